@@ -1,0 +1,416 @@
+Turret-PFB specification
+========================
+
+Turret-PFB is the 32-input polyphase filterbank channelizer of the tile receiver.
+It takes 8-bit complex samples from the down-converter, filters each of 64 branches
+with a four-tap FIR, transforms each 64-sample frame with a pipelined FFT and sends
+12-bit channels to the beamformer. The beamformer's 128-bit stream to the link
+framer crosses the block through two register stages. The block is one flat
+layout on IHP SG13G2, clocked at 140 MHz.
+
+Ports and registers are listed in the interface description (doc/interface.rst).
+The floorplan, power grid and clock trees are described in the floorplan document
+(doc/floorplan.rst).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Logic
+   * - ``core_clk``
+     - 140 MHz (7.142 ns)
+     - 25 MHz (40 ns)
+     - everything except the register port's own side
+   * - ``reg_clk``
+     - 20 MHz (50 ns)
+     - 25 MHz (40 ns)
+     - the register port's handshake, address, data and read-data registers
+
+The two clocks are asynchronous. Both must run while their reset is asserted.
+
+Each domain has its own active-low reset, ``core_rst_n`` and ``reg_rst_n``.
+The reset pin may change at any time. Each domain samples its reset pin through
+a two-flop synchronizer, so that the reset is asserted and released on a clock
+edge of its own domain. The domain's logic enters reset on the second rising edge
+after the pin falls and leaves it on the second rising edge after the pin rises.
+Because assertion is synchronous too, the ``chan_``, ``reg_ack`` and ``reg_rdata``
+outputs change only after a clock edge, and a word that the beamformer or the
+tile controller samples is never partly cleared.
+
+Each reset must be held low for at least three cycles of ``core_clk`` and three
+cycles of ``reg_clk`` (150 ns with the functional clocks). Three cycles of its own
+clock cover the synchronizer and one edge in reset. Three cycles of the other
+clock let the other domain's synchronizer observe the reset, which the register
+port's handshake relies on (see Register port).
+
+In scan shift (``test_mode`` high) both reset synchronizers are bypassed and the
+internal resets are held inactive.
+
+What each reset does
+~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears the framing state, the sample index, every valid flag of the
+data path (frames in flight are discarded and ``chan_valid`` falls), the register
+file to its reset values, the coefficient bank pointer, the loaded flags of both
+coefficient banks, the status and error counter, the core side of the register
+handshake, and the core-ready flag that the register port watches. It does not
+change the coefficient memories' contents, the ``reg_clk`` registers or the
+pass-through stages. After the core reset ends, the history is cleared and the
+block waits for coefficients before it accepts samples (see Start-up).
+
+A register reset returns the register port to idle with its internal request and
+``reg_ack`` low. It does not clear the captured address, write data or
+``reg_rdata``, and it changes nothing in the core domain. The core sees the
+request fall through its synchronizer and completes the handshake on its own.
+
+Neither reset touches the pass-through stages.
+
+Start-up
+--------
+
+After a core reset ends, the block clears the history store in 256 cycles, with
+all eight banks written in parallel (row 0 to 255). The status bit ``clear_busy``
+is set meanwhile. No sample is accepted before the clear is done, so outputs
+never depend on the power-up contents of the history.
+
+The coefficient bank pointer resets to bank 0, whose contents are unknown. The
+block accepts no sample until a swap has been taken since the reset, and
+``waiting_coefficients`` is set in the status until then. A swap is taken only
+to a bank that has been fully loaded since the reset (see Coefficients), so valid
+channels never come from coefficients that were not written since the reset.
+
+Once the clear is done and a swap has been taken, the block hunts for a frame
+start.
+
+Input and framing
+-----------------
+
+The down-converter sends one sample per cycle at most, on a valid-only stream.
+A sample is offered in every ``core_clk`` cycle in which ``ddc_valid`` is high.
+It carries ``ddc_i`` and ``ddc_q`` (two's complement), ``ddc_first`` (the first
+sample of a frame) and ``ddc_input`` (the input number, 0 to 31). The block never
+stalls the stream. Each offered sample is either accepted or discarded.
+
+The block keeps a sample index (0 to 63) and a frame input tag. The input tag of
+a frame is the ``ddc_input`` of its first sample. ``ddc_input`` of later samples
+is ignored.
+
+The framing rules are:
+
+#. While the block is in reset, clearing or waiting for coefficients, every
+   sample is discarded.
+#. While hunting, samples are discarded until one with ``ddc_first`` high
+   arrives. That sample is accepted as index 0, its ``ddc_input`` becomes the
+   tag, and the block is aligned. Samples discarded while hunting are not counted
+   as errors.
+#. While aligned, every sample is accepted at the current index, and the index
+   advances by one modulo 64.
+#. An aligned sample at index 0 without ``ddc_first`` is discarded. The framing
+   error bit and counter are set, and the block hunts again.
+#. A sample with ``ddc_first`` at an index other than 0 is accepted at the
+   block's own index, with the frame's tag. The error bit and counter are set. The
+   frame is completed with the samples that follow, and after its index 63 the
+   block hunts again.
+
+The index therefore advances by exactly one for each accepted sample and never
+jumps, and every frame that enters the filter has 64 samples. Sample ``b`` of a
+frame belongs to branch ``b``.
+
+The status bit ``aligned`` is set while the block is aligned.
+
+History store
+-------------
+
+The history holds the last three samples of each input ``i`` and branch ``b``,
+2,048 entries of 48 bits in eight single-port macros of 256 words by 48 bits.
+Entry (i, b) lives in bank ``b[2:0]`` at row ``{i[4:0], b[5:3]}``. The word holds
+the sample of the previous frame in bits 15:0, the one before in bits 31:16 and
+the oldest in bits 47:32. Each sample is stored as ``{I, Q}`` with I in the upper
+byte.
+
+For each accepted sample the entry is read, and the updated word (the new sample
+in bits 15:0, the two newer old samples shifted up) is written back exactly three
+cycles after the read is issued. Between a read and the write-back issued in the
+same cycle, one to three samples were accepted, so the two bank numbers differ
+by 1 to 3 modulo 8 and never meet in one macro. The RTL asserts this rule in every
+simulation. The bit masks are tied to all ones, ``A_DLY`` is tied high and the
+BIST pins are tied off. Every SRAM enable is forced low while ``scan_en`` is
+high.
+
+Multiply-accumulate
+-------------------
+
+Let ``x0`` be the accepted sample of branch ``b`` and ``x1``, ``x2``, ``x3`` the
+samples of the same input and branch from the three previous frames of that
+input, as held in the history (zero after the clear). With the coefficients
+``h0[b]`` to ``h3[b]`` of the active bank, the MAC forms, separately for I and Q:
+
+.. code-block:: text
+
+   acc = h0[b]*x0 + h1[b]*x1 + h2[b]*x2 + h3[b]*x3      (exact, 26 bits)
+   y   = (acc + 128) >>> 8                                (18 bits)
+
+``>>>`` is an arithmetic shift, so the rounding is half up. The sum lies in
+-16,776,704 to 16,777,216 and ``y`` in -65,535 to 65,536, so neither overflows.
+
+Coefficients
+------------
+
+The coefficients are 16-bit two's complement numbers common to all inputs, held
+in two macros of 64 words by 64 bits. Word ``b`` of a bank holds ``h0[b]`` in bits
+15:0, ``h1[b]`` in bits 31:16, ``h2[b]`` in 47:32 and ``h3[b]`` in 63:48. One bank
+is active and feeds the MAC. The other, inactive bank is seen through a window of
+128 32-bit words on the register port: word ``w`` is half ``w[0]`` of bank word
+``w[6:1]``, the lower half (``h1``, ``h0``) for ``w[0] = 0``.
+
+A coefficient access executes in one core cycle on the bank that is inactive in
+that cycle, so it never meets the MAC's read. Writes use the macro's bit masks to
+change one half of a word.
+
+Loaded flags
+~~~~~~~~~~~~
+
+Each bank has a loaded flag. It is cleared by a core reset and set once every one
+of the bank's 128 window words has been written since then (in any order, repeats
+allowed). The flags are shown in the status.
+
+Swaps
+~~~~~
+
+The controller asks for a swap by writing the number of the bank that is to become
+active. The request is handled as follows:
+
+* If that bank is already active, the request is ignored. A repeated request is
+  therefore harmless.
+* If that bank is not loaded, the request is refused and the sticky
+  ``swap_refused`` bit is set.
+* Otherwise ``swap_pending`` is set.
+
+While samples are being accepted, a pending swap is taken at the first accepted
+sample with index 0 and input tag 0, and that sample and all after it use the new
+bank, so the 32 inputs of a sweep use one coefficient set. While the block is
+clearing, waiting for coefficients or hunting, a pending swap is taken on the next
+cycle. Coefficient writes executed while ``swap_pending`` is set are not
+performed and set the sticky ``dropped_write`` bit.
+
+Output shift
+~~~~~~~~~~~~
+
+The output stage scales each channel by a shift of 0 to 15 bits. A written shift
+becomes pending and is applied by the same rule as a swap, at the first accepted
+index-0 sample of input 0, or on the next cycle while samples are not being
+accepted. A second write before it is applied replaces the pending value. Each
+frame carries the shift that was in force when its index-0 sample was accepted,
+so every frame has one scale, and a shift written with a swap request applies
+from the same frame as the new coefficients.
+
+FFT
+---
+
+The FFT is a 64-point radix-2\ :sup:`2` single-path delay-feedback pipeline
+with six butterfly stages and two twiddle multipliers. It takes each frame's 64
+MAC outputs ``y[0..63]`` in branch order and delivers the 64 channels in
+bit-reversed order. Its arithmetic is defined below as a sequence of operations
+on an array ``v`` of 64 complex integers, ``v = y`` at the start. The pipeline
+computes exactly the same integers.
+
+For stage ``s`` from 1 to 6, with span ``h = 2^(6-s)`` (32, 16, 8, 4, 2, 1):
+
+#. Butterfly: for every ``m`` with ``m & h == 0``, ``v[m] = a + b`` and
+   ``v[m+h] = a - b``, where ``a`` and ``b`` are the old ``v[m]`` and ``v[m+h]``.
+#. After stages 1, 3 and 5: every ``v[m]`` with both ``m & h`` and ``m & (h/2)``
+   set is multiplied by ``-j``, that is ``(re, im)`` becomes ``(im, -re)``.
+#. After stages 2 and 4: with ``B = 4h`` (64 or 16), let ``p = m mod B``,
+   ``q = p / h`` and ``k = p mod h``. Every ``v[m]`` is multiplied by the twiddle
+   of exponent ``e = r(q) * k * (64 / B)``, where ``r`` swaps the two bits of ``q``
+   (``r(0..3) = 0, 2, 1, 3``).
+
+Twiddle ``e`` is ``C(e) - j S(e)`` with ``C(e) = round(16384 cos(2 pi e / 64))``
+and ``S(e) = round(16384 sin(2 pi e / 64))``, rounded to the nearest integer.
+A twiddle product is rounded as:
+
+.. code-block:: text
+
+   re' = (re*C + im*S + 8192) >>> 14
+   im' = (im*C - re*S + 8192) >>> 14
+
+At the end ``v[m]`` is channel ``X[k]`` with ``k`` the bit reversal of the six
+bits of ``m``, and ``X[k]`` approximates ``sum over n of y[n] exp(-2 pi j n k / 64)``.
+
+Word widths
+~~~~~~~~~~~
+
+Each component is kept at a width that no input or coefficient set can overflow.
+A butterfly at most doubles the largest component, and ``-j`` moves it between
+I and Q. A twiddle product cannot exceed the magnitude of its input times
+``1 + 2^-14``, plus half a unit of rounding. With ``|y| <= 2^16``, the bounds and
+widths are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Bound on a component
+     - Width (bits)
+   * - MAC
+     - 65,536
+     - 18
+   * - stage 1
+     - 131,072
+     - 19
+   * - stage 2
+     - 262,144
+     - 20
+   * - twiddle 1
+     - 370,739
+     - 21
+   * - stage 3
+     - 741,478
+     - 22
+   * - stage 4
+     - 1,482,955
+     - 23
+   * - twiddle 2
+     - 1,482,998
+     - 23
+   * - stage 5
+     - 2,965,995
+     - 24
+   * - stage 6
+     - 5,931,990
+     - 25
+
+Every stage keeps one bit or more of margin over its bound.
+
+Self-draining stages
+~~~~~~~~~~~~~~~~~~~~
+
+Each butterfly stage with span ``h`` keeps ``h`` complex words in a small register
+file with separate fill and drain pointers. Within a frame the stage advances
+with its input. Once the last element of a frame has passed a stage, the stage
+drains its register file by itself on consecutive cycles, whether or not the next
+frame has started. A following frame's first elements may fill the register file
+while it drains. As a result every frame's 64 channels leave in 64 consecutive
+cycles, whatever gaps the input had and whether or not another frame follows.
+
+Output stage
+------------
+
+The output stage rounds each component of ``X[k]`` with the frame's shift ``s``
+and saturates it to 12 bits:
+
+.. code-block:: text
+
+   t    = (X + (s > 0 ? 2^(s-1) : 0)) >>> s
+   chan = min(max(t, -2048), 2047)
+
+A clipped value sets the sticky ``saturation`` bit. The channel leaves on the
+``chan_`` ports with ``chan_valid`` high, ``chan_input`` set to the frame's input
+tag and ``chan_index`` set to the natural channel number ``k``. The 64 channels of
+a frame leave in bit-reversed order of ``k`` (0, 32, 16, 48, 8 and so on). While
+``chan_valid`` is low, ``chan_input``, ``chan_index``, ``chan_i`` and ``chan_q``
+are all zero.
+
+Latency and throughput
+----------------------
+
+The latency L is counted from the cycle in which the last sample of a frame
+(index 63) is on the ``ddc_`` ports to the cycle in which that frame's first
+channel is on the ``chan_`` ports. L is exactly 21 cycles for every frame, within
+the required 24. Its stages are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - input register
+     - 1
+   * - framing, and history and coefficient read request
+     - 1
+   * - read issue (the macros latch address and enables)
+     - 1
+   * - SRAM access, captured in a register at each bank
+     - 1
+   * - bank select (one-hot AND-OR), registered
+     - 1
+   * - MAC multiply
+     - 2
+   * - MAC sum and rounding
+     - 1
+   * - FFT butterflies, six stages
+     - 6
+   * - FFT twiddle multipliers, two, three stages each
+     - 6
+   * - output rounding, saturation and register
+     - 1
+   * - total L
+     - 21
+
+The block accepts one sample per cycle and sends one channel per cycle, so a
+sustained stream of 32 inputs gives a 64-channel frame per input every 2,048
+cycles.
+
+Register port
+-------------
+
+The tile controller drives a four-phase handshake synchronous to ``reg_clk``. All
+registers other than the port logic live in the core domain.
+
+#. The port is idle. When ``reg_req`` is high, the core-ready flag has arrived
+   through its synchronizer and the core's acknowledge is low, the port captures
+   ``reg_addr``, ``reg_write`` and ``reg_wdata`` and raises its internal request.
+#. The request crosses to the core through a two-flop synchronizer. The core
+   executes the access once for each rising request, holds the read data in a
+   register, and raises its acknowledge.
+#. The acknowledge crosses back through a two-flop synchronizer. When it arrives
+   and the core-ready flag is high, the port loads ``reg_rdata`` from the core's
+   read-data register, drops its internal request, and raises ``reg_ack`` one cycle
+   later.
+#. The core drops its acknowledge when the request has fallen. The port lowers
+   ``reg_ack`` once ``reg_req`` is low and the core's acknowledge has returned low,
+   and only then takes a new request.
+
+``reg_rdata`` is valid while ``reg_ack`` is high and holds its value until the
+next completed access. Reads have no side effects, and every write can be
+repeated without harm.
+
+Neither reset clears a register or synchronizer of the other domain. A reset of
+one domain is seen by the other only through synchronized levels: the core's
+acknowledge and core-ready flag, and the port's request. The port takes no new
+request while the core is in reset, and it completes no transfer while its
+synchronized core-ready flag is low. A transfer that the core executed before a
+core reset may still complete within three ``reg_clk`` edges after
+``core_rst_n`` falls, with correct data. A transfer whose acknowledge had not
+arrived is executed again once the core leaves reset. During a register reset the
+port raises no ``reg_ack``, and the request that it drops is completed on the
+core side without effect on ``reg_ack``.
+
+Pass-through
+------------
+
+``pass_in_valid``, ``pass_in_side`` and ``pass_in_data`` pass two ``core_clk``
+register stages to ``pass_out_valid``, ``pass_out_side`` and ``pass_out_data``.
+The first stage sits at the north pins and the second at the south pins. Neither
+stage has a reset, so every output follows its input by exactly two cycles in
+every case, through either reset. After power-up the outputs are unknown until
+two clock edges have passed.
+
+Test
+----
+
+Every flop is on one of eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``.
+Chain 0 holds the ``reg_clk`` flops and chains 1 to 7 share the ``core_clk``
+flops in balanced lengths, so no chain mixes clocks. No chain ends on the first
+stage of a synchronizer. In the RTL ``scan_out`` is tied low, and the chains are
+stitched in placement order after global placement.
+
+In shift mode ``test_mode`` and ``scan_en`` are high, both clocks run at 25 MHz,
+the resets are held inactive, the reset synchronizers are bypassed, the clock
+gates are open and every SRAM enable is low. Clock gates are ``sg13g2_slgcp_1``
+cells behind a wrapper, with their test enable on ``scan_en``.
