@@ -111,15 +111,21 @@ The framing rules are:
 #. While aligned, every sample is accepted at the current index, and the index
    advances by one modulo 64.
 #. An aligned sample at index 0 without ``ddc_first`` is discarded. The framing
-   error bit and counter are set, and the block hunts again.
+   error bit is set, the counter counts one, and the block hunts again.
 #. A sample with ``ddc_first`` at an index other than 0 is accepted at the
-   block's own index, with the frame's tag. The error bit and counter are set. The
-   frame is completed with the samples that follow, and after its index 63 the
-   block hunts again.
+   block's own index, with the frame's tag. The error bit is set and the counter
+   counts one for each such sample. The frame is completed with the samples that
+   follow, and after its index 63 the block hunts again.
 
 The index therefore advances by exactly one for each accepted sample and never
 jumps, and every frame that enters the filter has 64 samples. Sample ``b`` of a
 frame belongs to branch ``b``.
+
+Note that a frame completed after an early ``ddc_first`` takes the samples of the
+next input under the cut frame's tag, so they are filtered with, and written into
+the history of, the wrong input. That input's channels are wrong for the next
+three frames. A pending swap or shift is taken at once while the block hunts, so
+after a framing error the rest of that sweep can use the new set.
 
 The status bit ``aligned`` is set while the block is aligned.
 
@@ -156,7 +162,7 @@ input, as held in the history (zero after the clear). With the coefficients
    y   = (acc + 128) >>> 8                                (18 bits)
 
 ``>>>`` is an arithmetic shift, so the rounding is half up. The sum lies in
--16,776,704 to 16,777,216 and ``y`` in -65,535 to 65,536, so neither overflows.
+-16,776,704 to 16,777,216 and ``y`` in -65,534 to 65,536, so neither overflows.
 
 Coefficients
 ------------
@@ -191,8 +197,8 @@ active. The request is handled as follows:
   ``swap_refused`` bit is set.
 * Otherwise ``swap_pending`` is set.
 
-While samples are being accepted, a pending swap is taken at the first accepted
-sample with index 0 and input tag 0, and that sample and all after it use the new
+While the block is aligned (also between frames), a pending swap is taken at the
+first accepted sample with index 0 and input tag 0, and that sample and all after it use the new
 bank, so the 32 inputs of a sweep use one coefficient set. While the block is
 clearing, waiting for coefficients or hunting, a pending swap is taken on the next
 cycle. Coefficient writes executed while ``swap_pending`` is set are not
@@ -247,8 +253,8 @@ Word widths
 
 Each component is kept at a width that no input or coefficient set can overflow.
 A butterfly at most doubles the largest component, and ``-j`` moves it between
-I and Q. A twiddle product cannot exceed the magnitude of its input times
-``1 + 2^-14``, plus half a unit of rounding. With ``|y| <= 2^16``, the bounds and
+I and Q. A twiddle product cannot exceed the magnitude of its input times the
+largest quantized twiddle magnitude (1 + 2.82e-5), plus half a unit of rounding. With ``|y| <= 2^16``, the bounds and
 widths are:
 
 .. list-table::
