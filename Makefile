@@ -1,0 +1,110 @@
+# Turret-PFB build
+
+TOP := pfb
+BUILD ?= build
+THREADS ?= 8
+
+RTL_FILES ?= rtl/pfb_pkg.sv $(filter-out rtl/pfb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FLOW ?= constraints/pfb_flow.sdc
+SDC_FILES ?= $(wildcard constraints/*.sdc)
+
+include tools/tools.mk
+
+B := $(abspath $(BUILD))
+FLOW_COMMON := flow/settings.tcl flow/open.tcl
+
+export PFB_TOP := $(TOP)
+export PFB_BUILD := $(B)
+export PFB_KIT := $(B)/setup/kit.tcl
+export PFB_SDC := $(abspath $(SDC_FLOW))
+export PFB_THREADS := $(THREADS)
+export PFB_HOOKS := $(LAYOUT_HOOKS)
+
+.PHONY: all setup synth floorplan scan pdn global_place place ci-flow ci-early \
+        check-withdrawn check-floorplan picture versions clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# Stage stamps hold a hash of each stage's inputs, so that a stage is redone
+# when their content changes and not when only their dates do.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo "$(2)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "make: inputs of $(notdir $(@D)) changed"; fi
+endef
+
+# Set-up: kit lists and the memory list without the withdrawn macros
+setup: $(B)/setup/kit.tcl
+$(B)/setup/kit.tcl: FORCE
+	@mkdir -p $(@D)
+	tclsh flow/setup.tcl $@ > $(@D)/setup.log 2>&1 || { cat $(@D)/setup.log; exit 1; }
+
+# Synthesis
+synth: $(B)/synth/$(TOP).v
+$(B)/synth/inputs.sha: $(B)/setup/kit.tcl FORCE
+	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(B)/setup/kit.tcl,$(RTL_FILES) $(SDC_FLOW))
+$(B)/synth/$(TOP).v: $(B)/synth/inputs.sha
+	@echo "synth: $(RTL_FILES)"
+	rm -rf $(@D)/stages $(@D)/run.json
+	PFB_SYNTH_DIR=$(@D) PFB_RTL="$(abspath $(RTL_FILES))" \
+	  $(call SYNTHESIZE,$(@D)) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	scripts/check_withdrawn_macro.sh $@
+	@mkdir -p $(B)/$(TOP)
+	cp $@ $(B)/$(TOP)/synth.v
+
+# Layout stages: each reads the database of the one before and writes its own
+define layout_stage
+$(1): $(B)/$(1)/$(TOP).odb
+$(B)/$(1)/inputs.sha: $(2) FORCE
+	$$(call content_stamp,$(2) flow/$(1).tcl $(FLOW_COMMON) $(SDC_FILES) $(B)/setup/kit.tcl $(wildcard tools/hooks/*.tcl),$(SDC_FLOW))
+$(B)/$(1)/$(TOP).odb: $(B)/$(1)/inputs.sha
+	@echo "$(1): running, log in $(B)/$(1)/$(1).log"
+	PFB_IN=$(2) PFB_OUT=$(B)/$(1) $$(LAYOUT) flow/$(1).tcl > $(B)/$(1)/$(1).log 2>&1 || { tail -40 $(B)/$(1)/$(1).log; exit 1; }
+	scripts/check_withdrawn_macro.sh $(B)/$(1)/$(TOP).v $(B)/$(1)/$(TOP).def
+endef
+
+$(eval $(call layout_stage,floorplan,$(B)/synth/$(TOP).v))
+$(eval $(call layout_stage,scan,$(B)/floorplan/$(TOP).odb))
+$(eval $(call layout_stage,pdn,$(B)/scan/$(TOP).odb))
+$(eval $(call layout_stage,global_place,$(B)/pdn/$(TOP).odb))
+$(eval $(call layout_stage,place,$(B)/global_place/$(TOP).odb))
+
+# Picture of the placed layout, drawn by KLayout
+picture: $(B)/place/$(TOP).png
+$(B)/place/$(TOP).png: $(B)/place/$(TOP).odb flow/picture.tcl flow/picture.py
+	PFB_IN=$(B)/place/$(TOP).odb PFB_SHAPES=$(B)/place/shapes.txt \
+	  $(LAYOUT) flow/picture.tcl > $(B)/place/picture.log 2>&1 || { tail $(B)/place/picture.log; exit 1; }
+	klayout -zz -r flow/picture.py -rd shapes=$(B)/place/shapes.txt -rd png=$@ >> $(B)/place/picture.log 2>&1 \
+	  || { tail $(B)/place/picture.log; exit 1; }
+
+# Checks
+CHECK_STAGE ?= place
+check-withdrawn: $(B)/synth/$(TOP).v
+	scripts/check_withdrawn_macro.sh $(wildcard $(B)/*/$(TOP).v $(B)/*/$(TOP).def)
+
+check-floorplan: $(B)/$(CHECK_STAGE)/$(TOP).odb
+	@mkdir -p $(B)/checks
+	PFB_IN=$< PFB_OUT=$(B)/checks $(LAYOUT) scripts/check_floorplan.tcl > $(B)/checks/$(CHECK_STAGE).log 2>&1; \
+	  status=$$?; grep "^check_floorplan" $(B)/checks/$(CHECK_STAGE).log || tail $(B)/checks/$(CHECK_STAGE).log; exit $$status
+
+# Continuous integration: through global placement, then the stage gates
+# (unconstrained endpoints, unmatched constraints, macros, supplies)
+CI_STAGES := floorplan scan pdn global_place
+ci-flow: global_place check-withdrawn
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=global_place
+	@awk '$$2 != 0 { print "ci-flow: FAIL " FILENAME ": " $$0; failed = 1 } END { exit failed }' \
+	  $(foreach stage,$(CI_STAGES),$(B)/$(stage)/gates.rpt)
+	@echo "ci-flow: PASS"
+
+# Constraints and taps of the placed design, by the sign-off command
+ci-early: $(B)/global_place/$(TOP).odb
+	signoff run signoff/$(TOP).toml --early $(B)/global_place/$(TOP).def
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(B)
+
+FORCE:

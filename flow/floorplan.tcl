@@ -1,0 +1,371 @@
+# Floorplan of the pfb block
+
+source [file join [file dirname [info script]] open.tcl]
+pfb_open $::env(PFB_IN)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[$db getTech] getDbUnitsPerMicron]
+set row_site [[$db findMaster sg13g2_inv_1] getSite]
+set row_height [expr {[$row_site getHeight] / double($dbu)}]
+set site_width [expr {[$row_site getWidth] / double($dbu)}]
+
+proc to_dbu {value} {
+    return [expr {int(round($value * $::dbu / 5.0)) * 5}]
+}
+proc snap_down {value step} {
+    return [expr {floor($value / $step + 1e-9) * $step}]
+}
+proc snap_up {value step} {
+    return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+proc master_area {master} {
+    return [expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
+}
+proc starts_with_any {name prefixes} {
+    foreach prefix $prefixes {
+        if {[string match $prefix.* $name] || [string match $prefix\\\[* $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Measure cell area as it will be after the scan swap
+array set scan_twin $scan_flop_pairs
+set cell_area 0.0
+set macro_area 0.0
+set flop_count 0
+set pass_area 0.0
+set middle_area 0.0
+set channel_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+        continue
+    }
+    set area [master_area $master]
+    if {[info exists scan_twin([$master getName])]} {
+        set area [master_area [$db findMaster $scan_twin([$master getName])]]
+        incr flop_count
+    }
+    set cell_area [expr {$cell_area + $area}]
+    set name [pfb_name $inst]
+    if {[starts_with_any $name $floor_pass_modules]} {
+        set pass_area [expr {$pass_area + $area}]
+    } elseif {[starts_with_any $name $floor_channel_modules]} {
+        set channel_area [expr {$channel_area + $area}]
+    } elseif {[starts_with_any $name $floor_middle_modules]} {
+        set middle_area [expr {$middle_area + $area}]
+    }
+}
+set east_area [expr {$cell_area - $pass_area - $channel_area - $middle_area}]
+puts [format "floorplan: cells after scan swap %.0f um2 (%d flops), macros %.0f um2" $cell_area $flop_count $macro_area]
+
+# Size the outline: die of the given aspect, core at the utilization target
+set core_target [expr {($cell_area + $macro_area) / $floor_utilization}]
+set a $floor_aspect
+set mx $floor_margin_x
+set my $floor_margin_y
+set b [expr {2.0 * $a * $my + 2.0 * $mx}]
+set c [expr {4.0 * $mx * $my - $core_target}]
+set die_height [expr {($b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set core_height [expr {round(($die_height - 2.0 * $my) / $row_height) * $row_height}]
+set core_width [expr {round(($a * $die_height - 2.0 * $mx) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2.0 * $mx}]
+set die_height [expr {$core_height + 2.0 * $my}]
+set core_area [expr {$core_width * $core_height}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "floorplan: die %.2f x %.2f um (ratio %.3f), core %.2f x %.2f um = %.0f um2, utilization %.2f%%" \
+    $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $core_area [expr {100.0 * $utilization}]]
+
+# Find the macros by master and bank index
+proc find_banks {master_name pattern} {
+    set banks [dict create]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} {
+            continue
+        }
+        if {[regexp $pattern [pfb_name $inst] -> index]} {
+            dict set banks $index $inst
+        }
+    }
+    return $banks
+}
+set history [find_banks $floor_history_master {^u_history\.g_bank\[([0-9]+)\]\.u_sram\.u_macro$}]
+set coef [find_banks $floor_coef_master {^u_coef\.g_bank\[([0-9]+)\]\.u_sram\.u_macro$}]
+if {[dict size $history] != 8 || [dict size $coef] != 2} {
+    error "floorplan: found [dict size $history] history and [dict size $coef] coefficient macros, expected 8 and 2"
+}
+set history_master [[dict get $history 0] getMaster]
+set coef_master [[dict get $coef 0] getMaster]
+set history_width [expr {[$history_master getWidth] / double($dbu)}]
+set history_height [expr {[$history_master getHeight] / double($dbu)}]
+set coef_width [expr {[$coef_master getWidth] / double($dbu)}]
+set coef_height [expr {[$coef_master getHeight] / double($dbu)}]
+
+# Derive the channel width and check that the history column fits
+set channel_wires [expr {2 * $floor_bank_wires + $floor_channel_extra_wires}]
+set track_use 0.0
+foreach {layer share} $floor_channel_track_use {
+    set track_use [expr {$track_use + $share}]
+}
+set channel_min [expr {$channel_wires * $floor_channel_pitch / $track_use}]
+set column_min [expr {8 * $history_height + 4 * $channel_min}]
+puts [format "floorplan: channel needs %.1f um for %d wires; column needs %.1f um of %.1f um" \
+    $channel_min $channel_wires $column_min $core_height]
+if {$column_min > $core_height} {
+    error [format "floorplan: history column (8 x %.2f um + 4 x %.1f um = %.1f um) exceeds the core height %.1f um at %.0f%% utilization; die %.1f x %.1f um" \
+        $history_height $channel_min $column_min $core_height [expr {100.0 * $floor_utilization}] $die_width $die_height]
+}
+set channel [snap_down [expr {($core_height - 8 * $history_height) / 4.0}] 0.01]
+
+# Initialize the die and rows
+set core_llx $mx
+set core_lly $my
+set core_urx [expr {$mx + $core_width}]
+set core_ury [expr {$my + $core_height}]
+initialize_floorplan -site $flow_site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_llx $core_lly $core_urx $core_ury]
+
+# Make tracks on the cell grid (0.48 um across, 0.42 um along the rows)
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+proc place_macro_at {inst x y orient} {
+    $inst setOrient $orient
+    $inst setLocation [to_dbu $x] [to_dbu $y]
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %-40s %-3s at %9.2f %9.2f" [pfb_name $inst] [expr {$orient eq "R0" ? "N" : "FS"}] $x $y]
+}
+
+# Place the history pairs from the top: upper bank N, lower bank FS, pins facing the channel
+set cursor $core_ury
+set channels {}
+foreach pair $floor_history_pairs {
+    lassign $pair upper lower
+    set upper_y [expr {$cursor - $history_height}]
+    place_macro_at [dict get $history $upper] $core_llx $upper_y R0
+    set lower_y [expr {$upper_y - $channel - $history_height}]
+    place_macro_at [dict get $history $lower] $core_llx $lower_y MX
+    lappend channels [list $pair [expr {$lower_y + $history_height}] $upper_y]
+    set cursor $lower_y
+}
+set column_east [expr {$core_llx + $history_width}]
+
+# Place the coefficient banks on the north and south edges, pins facing the MAC
+set coef_x [snap_up [expr {$column_east + $floor_column_gap}] $site_width]
+place_macro_at [dict get $coef 0] $coef_x [expr {$core_ury - $coef_height}] R0
+place_macro_at [dict get $coef 1] $coef_x $core_lly MX
+set coef_east [expr {$coef_x + $coef_width}]
+
+# Size the corridor and its pockets
+set corridor_width [snap_up [expr {double($floor_corridor_wires) / $floor_corridor_layers * $floor_corridor_pitch / $floor_corridor_track_use}] $site_width]
+set bank_area [expr {$pass_area / 2.0}]
+set pocket_area [expr {$bank_area / $floor_pocket_density}]
+set pocket_width [snap_up [expr {max($corridor_width, $pocket_area / $floor_pocket_reach)}] $site_width]
+set pocket_depth [snap_up [expr {$pocket_area / $pocket_width}] $row_height]
+puts [format "floorplan: corridor %.2f um wide; pockets %.2f x %.2f um for %.0f um2 of flops each" \
+    $corridor_width $pocket_width $pocket_depth $bank_area]
+
+# Place the corridor where the middle column and the east side reach equal density
+set macro_boxes {}
+foreach inst [concat [dict values $history] [dict values $coef]] {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+proc free_area {x0 x1 y0 y1} {
+    set area [expr {max(0.0, $x1 - $x0) * max(0.0, $y1 - $y0)}]
+    foreach box $::macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        set h $::floor_macro_halo
+        set w [expr {min($x1, $bx1 + $h) - max($x0, $bx0 - $h)}]
+        set t [expr {min($y1, $by1 + $h) - max($y0, $by0 - $h)}]
+        if {$w > 0 && $t > 0} {
+            set area [expr {$area - $w * $t}]
+        }
+    }
+    return $area
+}
+set corridor_least [expr {$coef_east + $floor_macro_halo + $site_width + ($pocket_width - $corridor_width) / 2.0}]
+set corridor_x $corridor_least
+for {set x $corridor_least} {$x < $core_urx - $corridor_width - 50.0} {set x [expr {$x + $site_width * 10}]} {
+    set middle_density [expr {$middle_area / [free_area $column_east $x $core_lly $core_ury]}]
+    set east_density [expr {$east_area / [free_area [expr {$x + $corridor_width}] $core_urx $core_lly $core_ury]}]
+    set corridor_x $x
+    if {$middle_density <= $east_density} {
+        break
+    }
+}
+set corridor_x [snap_up $corridor_x $site_width]
+set corridor_east [expr {$corridor_x + $corridor_width}]
+set pocket_x [expr {$corridor_x - ($pocket_width - $corridor_width) / 2.0}]
+set pocket_x [snap_up $pocket_x $site_width]
+set pocket_east [expr {$pocket_x + $pocket_width}]
+puts [format "floorplan: corridor from x %.2f to %.2f, pockets from %.2f to %.2f" $corridor_x $corridor_east $pocket_x $pocket_east]
+
+# Cut rows under the macros and their halos
+cut_rows -halo_width_x $floor_macro_halo -halo_width_y $floor_macro_halo -row_min_width 20
+
+# Keep other logic out of the corridor
+set north_pocket [list $pocket_x [expr {$core_ury - $pocket_depth}] $pocket_east $core_ury]
+set south_pocket [list $pocket_x $core_lly $pocket_east [expr {$core_lly + $pocket_depth}]]
+create_blockage -region [list $corridor_x [expr {$core_lly + $pocket_depth}] $corridor_east [expr {$core_ury - $pocket_depth}]] \
+    -max_density [expr {100.0 * $floor_corridor_density}]
+
+# Fence the pass-through banks into their pockets
+proc fence {name box pattern} {
+    set region [odb::dbRegion_create $::block $name]
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+    $region setRegionType EXCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$::block getInsts] {
+        if {[regexp $pattern [pfb_name $inst]]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts "floorplan: fence $name holds $count cells"
+    return $count
+}
+set north_count [fence pass_north $north_pocket {^u_pass\.stage1_}]
+set south_count [fence pass_south $south_pocket {^u_pass\.stage2_}]
+if {$north_count != $floor_corridor_wires || $south_count != $floor_corridor_wires} {
+    error "floorplan: pass-through banks hold $north_count and $south_count flops, expected $floor_corridor_wires each"
+}
+
+# Place the pins
+proc pin_size {layer} {
+    set width [expr {[[[$::db getTech] findLayer $layer] getWidth] / double($::dbu)}]
+    return [list $width 1.0]
+}
+proc place_pin_row {ports edge start pitch} {
+    set vertical [expr {$edge eq "north" || $edge eq "south"}]
+    set layer [expr {$vertical ? $::floor_pin_layer_vertical : $::floor_pin_layer_horizontal}]
+    set size [pin_size $layer]
+    if {!$vertical} {
+        set size [list [lindex $size 1] [lindex $size 0]]
+    }
+    set position $start
+    foreach port $ports {
+        switch $edge {
+            north { set location [list $position [expr {$::die_height - 0.5}]] }
+            south { set location [list $position 0.5] }
+            west  { set location [list 0.5 $position] }
+            east  { set location [list [expr {$::die_width - 0.5}] $position] }
+        }
+        place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
+        set position [expr {$position + $pitch}]
+    }
+}
+proc bus {name width} {
+    set bits {}
+    for {set i 0} {$i < $width} {incr i} {
+        lappend bits "$name\[$i\]"
+    }
+    return $bits
+}
+proc port_width {name} {
+    set count 0
+    foreach bterm [$::block getBTerms] {
+        if {[regexp "^[string map {[ \\[ ] \\]} $name](\\\[\[0-9\]+\\\])?\$" [$bterm getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+proc ports {args} {
+    set list {}
+    foreach name $args {
+        set width [port_width $name]
+        if {$width == 1 && [$::block findBTerm $name] ne "NULL"} {
+            lappend list $name
+        } else {
+            set list [concat $list [bus $name $width]]
+        }
+    }
+    return $list
+}
+
+# Pass-through pins, north and south in one order at the same x, across the pockets
+set pass_in [ports pass_in_valid pass_in_side pass_in_data]
+set pass_out [ports pass_out_valid pass_out_side pass_out_data]
+set pass_pitch [snap_down [expr {$pocket_width / [llength $pass_in]}] 0.48]
+set pass_start [snap_up [expr {$pocket_x + ($pocket_width - $pass_pitch * ([llength $pass_in] - 1)) / 2.0}] 0.48]
+place_pin_row $pass_in north $pass_start $pass_pitch
+place_pin_row $pass_out south $pass_start $pass_pitch
+
+# Down-converter pins in the mouth of the channel nearest the core's middle
+set middle_y [expr {($core_lly + $core_ury) / 2.0}]
+set best ""
+foreach entry $channels {
+    lassign $entry pair channel_y0 channel_y1
+    set centre [expr {($channel_y0 + $channel_y1) / 2.0}]
+    if {$best eq "" || abs($centre - $middle_y) < abs([lindex $best 1] - $middle_y)} {
+        set best [list $pair $centre]
+    }
+}
+set ddc [ports ddc_valid ddc_first ddc_input ddc_i ddc_q]
+set ddc_pitch 0.84
+set ddc_start [snap_up [expr {[lindex $best 1] - $ddc_pitch * ([llength $ddc] - 1) / 2.0}] 0.42]
+place_pin_row $ddc west $ddc_start $ddc_pitch
+puts "floorplan: down-converter pins in the channel of banks [lindex $best 0]"
+
+# Channel pins on the east edge, centred
+set chan [ports chan_valid chan_input chan_index chan_i chan_q]
+set chan_start [snap_up [expr {$middle_y - $floor_pin_pitch_east * ([llength $chan] - 1) / 2.0}] 0.42]
+place_pin_row $chan east $chan_start $floor_pin_pitch_east
+
+# Clock, reset, test and register pins on the south edge, east of the south pocket
+set south [ports core_clk core_rst_n test_mode scan_en scan_in scan_out reg_clk reg_rst_n \
+    reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata]
+set south_start [snap_up [expr {$pocket_east + 20.0}] 0.48]
+place_pin_row $south south $south_start $floor_pin_pitch_south
+
+# Every port must now be placed
+set unplaced 0
+foreach bterm [$block getBTerms] {
+    set placed 0
+    foreach pin [$bterm getBPins] {
+        if {[$pin getPlacementStatus] ne "NONE"} {
+            set placed 1
+        }
+    }
+    if {!$placed} {
+        puts "floorplan: port [$bterm getName] has no place"
+        incr unplaced
+    }
+}
+pfb_gate unplaced_ports $unplaced
+
+# Report the regions' estimated densities
+set regions [list \
+    channels $channel_area [expr {4 * $channel * $history_width}] \
+    middle $middle_area [free_area $column_east $corridor_x $core_lly $core_ury] \
+    corridor $pass_area [expr {2 * $pocket_width * $pocket_depth}] \
+    east $east_area [free_area $corridor_east $core_urx $core_lly $core_ury]]
+puts "floorplan: region estimate (cells after scan swap)"
+foreach {name area room} $regions {
+    puts [format "floorplan:   %-9s %10.0f um2 of cells in %10.0f um2, density %.1f%%" $name $area $room [expr {100.0 * $area / $room}]]
+}
+
+# Record the floorplan for the later stages and the checks
+set record [open $stage_out/floorplan.rpt w]
+foreach name {die_width die_height core_llx core_lly core_urx core_ury cell_area macro_area utilization \
+    channel channel_min corridor_x corridor_east pocket_x pocket_east pocket_depth pass_start pass_pitch} {
+    puts $record [format "%s %.4f" $name [set $name]]
+}
+close $record
+
+pfb_check_macros
+pfb_check_unconstrained
+pfb_hook floorplan
+pfb_write

@@ -1,0 +1,239 @@
+# Global placement and scan stitching of the pfb block
+
+source [file join [file dirname [info script]] open.tcl]
+pfb_open $::env(PFB_IN)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set_routing_layers -signal $flow_signal_layers -clock $flow_clock_layers
+pfb_hook global_place
+
+# Place each pass-through bank in columns beside its pins, in pin order, so
+# that every bit runs straight down the corridor
+proc place_bank {pattern direction pocket from_top} {
+    set dbu $::dbu
+    set entries {}
+    set width 0
+    foreach inst [$::block getInsts] {
+        if {![regexp $pattern [pfb_name $inst]]} {
+            continue
+        }
+        set bterm [pfb_port_of [$inst findITerm [expr {$direction eq "in" ? "D" : "Q"}]] $direction pass_*]
+        if {$bterm eq ""} {
+            error "place: [pfb_name $inst] reaches no port"
+        }
+        set box [$bterm getBBox]
+        lappend entries [list $inst [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set width [expr {max($width, [[$inst getMaster] getWidth])}]
+    }
+    set entries [lsort -integer -index 1 $entries]
+    lassign $pocket x0 y0 x1 y1
+    set rows {}
+    set low [expr {round($x0 * $dbu)}]
+    set high [expr {round($x1 * $dbu)}]
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= round($y0 * $dbu) && [$box yMax] <= round($y1 * $dbu) && [$box xMin] < $high && [$box xMax] > $low} {
+            lappend rows [list $row [$box yMin]]
+            set low [expr {max($low, [$box xMin])}]
+            set high [expr {min($high, [$box xMax])}]
+        }
+    }
+    set rows [lsort -integer -index 1 {*}[expr {$from_top ? "-decreasing" : ""}] $rows]
+    set columns [expr {($high - $low) / $width}]
+    set per_column [expr {int(ceil([llength $entries] / double($columns)))}]
+    if {$per_column > [llength $rows]} {
+        error "place: pocket of [llength $rows] rows too small for [llength $entries] flops"
+    }
+    set site [[[lindex $rows 0 0] getSite] getWidth]
+    set origin [[[lindex $rows 0 0] getBBox] xMin]
+    set left [expr {$low + ($high - $low - $columns * $width) / 2}]
+    set left [expr {$origin + ($left - $origin + $site - 1) / $site * $site}]
+    set k 0
+    foreach entry $entries {
+        set row [lindex $rows [expr {$k % $per_column}] 0]
+        set inst [lindex $entry 0]
+        $inst setOrient [$row getOrient]
+        $inst setLocation [expr {$left + ($k / $per_column) * $width}] [[$row getBBox] yMin]
+        $inst setPlacementStatus FIRM
+        incr k
+    }
+    puts "place: $k flops of $pattern in $columns columns of up to $per_column"
+}
+set pockets [lsort -real -index 1 [dict get [pfb_geometry] pockets]]
+place_bank {^u_pass\.stage1_} in [lindex $pockets 1] 1
+place_bank {^u_pass\.stage2_} out [lindex $pockets 0] 0
+
+# Place once to learn where the flops lie
+global_placement -timing_driven -density $place_density
+
+# Sort the scan flops by clock
+set scan_masters {}
+foreach {plain scan} $scan_flop_pairs {
+    lappend scan_masters $scan
+}
+set test_flops {}
+foreach cell [all_registers -cells -clock $scan_test_clock] {
+    dict set test_flops [string map {\\ "" / .} [get_full_name $cell]] 1
+}
+set clocked_flops {}
+foreach cell [all_registers -cells -clock [all_clocks]] {
+    dict set clocked_flops [string map {\\ "" / .} [get_full_name $cell]] 1
+}
+set test_chain {}
+set core_flops {}
+set unclocked 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $scan_masters} {
+        continue
+    }
+    if {![dict exists $clocked_flops [pfb_name $inst]]} {
+        puts "scan: [pfb_name $inst] has no clock"
+        incr unclocked
+    }
+    if {[dict exists $test_flops [pfb_name $inst]]} {
+        lappend test_chain $inst
+    } else {
+        lappend core_flops $inst
+    }
+}
+pfb_gate unclocked_flops $unclocked
+
+# Mark first synchronizer stages: named so, or loaded from a flop of the
+# other clock or from a reset port
+proc first_stage {inst} {
+    set name [pfb_name $inst]
+    if {[regexp {(^|\.)stage1_q} $name] && ![regexp {^u_pass\.} $name]} {
+        return 1
+    }
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [string match *rst_n [$bterm getName]]} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        if {[[$driver getMaster] getName] in $::scan_masters} {
+            set mine [dict exists $::test_flops [pfb_name $inst]]
+            set theirs [dict exists $::test_flops [pfb_name $driver]]
+            if {$mine != $theirs} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Order one chain: up the west half, down the east half, so that both ends lie south
+proc order_chain {insts} {
+    set by_x [lsort -integer -index 1 [lmap inst $insts {list $inst {*}[centre $inst]}]]
+    set half [expr {[llength $by_x] / 2}]
+    set west [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+    set east [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
+    set order [lmap entry [concat $west $east] {lindex $entry 0}]
+
+    # Keep a synchronizer's first stage off the end of the chain
+    set last [expr {[llength $order] - 1}]
+    for {set i $last} {$i >= 0} {incr i -1} {
+        if {![first_stage [lindex $order $i]]} {
+            break
+        }
+    }
+    if {$i < 0} {
+        error "scan: every flop of a chain is a first synchronizer stage"
+    }
+    if {$i != $last} {
+        set keep [lindex $order $i]
+        set order [lreplace $order $i $i]
+        lappend order $keep
+    }
+    return $order
+}
+
+# Split the core flops into balanced chains in vertical strips
+set chains [list [order_chain $test_chain]]
+set core_sorted [lmap entry [lsort -integer -index 1 [lmap inst $core_flops {list $inst {*}[centre $inst]}]] {lindex $entry 0}]
+set core_chains [expr {$scan_chains - 1}]
+set total [llength $core_sorted]
+for {set k 0} {$k < $core_chains} {incr k} {
+    set first [expr {$k * $total / $core_chains}]
+    set last [expr {($k + 1) * $total / $core_chains - 1}]
+    lappend chains [order_chain [lrange $core_sorted $first $last]]
+}
+
+proc port_net {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Stitch: scan_in to SCD, Q to the next SCD, the last Q to scan_out
+set order_file [open $stage_out/$scan_order_file w]
+set net_index 0
+for {set k 0} {$k < $scan_chains} {incr k} {
+    set previous [port_net "scan_in\[$k\]"]
+    set position 0
+    foreach inst [lindex $chains $k] {
+        [$inst findITerm SCD] connect $previous
+        set q [$inst findITerm Q]
+        set previous [$q getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_net_[incr net_index]"]
+            $q connect $previous
+        }
+        puts $order_file [format "%d %d %s" $k $position [pfb_name $inst]]
+        incr position
+    }
+
+    # Drop the tie cell that held scan_out low, and hang the port on the last Q
+    set out_port [$block findBTerm "scan_out\[$k\]"]
+    set old_net [$out_port getNet]
+    if {$old_net ne "NULL"} {
+        foreach iterm [$old_net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [$iterm getInst]
+            if {![pfb_is_tie $driver]} {
+                error "scan: scan_out\[$k\] is driven by [pfb_name $driver], not by a tie cell"
+            }
+            odb::dbInst_destroy $driver
+        }
+        $out_port disconnect
+        if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+            odb::dbNet_destroy $old_net
+        }
+    }
+    $out_port connect $previous
+    puts [format "scan: chain %d has %d flops, ends on %s" $k $position [pfb_name [lindex $chains $k end]]]
+}
+close $order_file
+
+# Place again with the chains in, and keep other logic out of the corridor
+global_placement -timing_driven -incremental -density $place_density
+pfb_clear_corridor
+
+pfb_check_unconstrained
+pfb_check_supplies
+pfb_check_macros
+pfb_write

@@ -1,0 +1,413 @@
+# Database loading and stage checks shared by the layout stages
+
+source [file join [file dirname [info script]] settings.tcl]
+source $::env(PFB_KIT)
+
+set ::stage_out $::env(PFB_OUT)
+set ::stage_gates {}
+file mkdir $::stage_out
+set_thread_count $::flow_threads
+
+proc pfb_hook {name} {
+    set hook $::env(PFB_HOOKS)/$name.tcl
+    if {[file exists $hook]} {
+        puts "hook: $hook"
+        uplevel #0 [list source $hook]
+    }
+}
+
+proc pfb_open {source} {
+    global kit_tech_lef kit_cell_lef kit_memory_lef kit_cell_lib kit_memory_lib kit_set_rc
+
+    # Read views and the design
+    if {[file extension $source] eq ".odb"} {
+        read_db $source
+    } else {
+        read_lef $kit_tech_lef
+        read_lef $kit_cell_lef
+        foreach lef $kit_memory_lef {
+            read_lef $lef
+        }
+    }
+    read_liberty $kit_cell_lib($::place_slow_corner)
+    foreach lib $kit_memory_lib($::place_slow_corner) {
+        read_liberty $lib
+    }
+    if {[file extension $source] ne ".odb"} {
+        read_verilog $source
+        link_design $::env(PFB_TOP)
+    }
+
+    # Read the constraints and count objects that they miss
+    sta::redirect_string_begin
+    set failed [catch {read_sdc $::env(PFB_SDC)} error]
+    set messages [sta::redirect_string_end]
+    puts -nonewline $messages
+    if {$failed} {
+        error $error
+    }
+    set unmatched 0
+    foreach line [split $messages \n] {
+        if {[regexp {not found|does nothing|matches no|no objects} $line]} {
+            incr unmatched
+        }
+    }
+    pfb_gate sdc_unmatched_objects $unmatched
+
+    # Wire values; derates and uncertainty come from the constraints
+    source $kit_set_rc
+    pfb_hook constraints
+}
+
+# Record one gate figure; the CI target fails on any that is not zero
+proc pfb_gate {name value} {
+    puts "gate: $name $value"
+    lappend ::stage_gates $name $value
+    set channel [open $::stage_out/gates.rpt w]
+    foreach {gate figure} $::stage_gates {
+        puts $channel "$gate $figure"
+    }
+    close $channel
+}
+
+proc pfb_check_unconstrained {} {
+    sta::redirect_string_begin
+    check_setup -unconstrained_endpoints
+    set messages [sta::redirect_string_end]
+    puts -nonewline $messages
+    set count 0
+    regexp {There are ([0-9]+) unconstrained endpoints} $messages -> count
+    if {$count > 0} {
+        report_checks -unconstrained -format end -group_path_count 20
+    }
+    pfb_gate unconstrained_endpoints $count
+}
+
+proc pfb_check_macros {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set grid [[[ord::get_db] getTech] getManufacturingGrid]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    set faults 0
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {![$inst isPlaced]} {
+            puts "macro: $name is not placed"
+            incr faults
+        }
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            puts "macro: $name lies outside the die"
+            incr faults
+        }
+        if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+            puts "macro: $name is off the manufacturing grid"
+            incr faults
+        }
+    }
+    foreach first $macros {
+        foreach second $macros {
+            if {[string compare [$first getName] [$second getName]] >= 0} {
+                continue
+            }
+            set a [$first getBBox]
+            set b [$second getBBox]
+            if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+                puts "macro: [$first getName] overlaps [$second getName]"
+                incr faults
+            }
+        }
+    }
+    pfb_gate macro_faults $faults
+}
+
+# Supply pins left off the grid's nets after global_connect, and grid
+# connectivity: of the wires alone until the cells stand in their rows
+proc pfb_check_supplies {{cells_legal 0}} {
+    set block [ord::get_db_block]
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ne "POWER" && $type ne "GROUND"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ni $::flow_supply_nets} {
+                incr open
+                if {$open <= 10} {
+                    puts "supply: [$inst getName]/[[$iterm getMTerm] getName] is not on a supply net"
+                }
+            }
+        }
+    }
+    pfb_gate unconnected_supply_pins $open
+    set options [expr {$cells_legal ? {} : {-floorplanning}}]
+    set failed 0
+    foreach net $::flow_supply_nets {
+        if {[catch {check_power_grid -net $net {*}$options} message]} {
+            puts "supply: check_power_grid -net $net: $message"
+            incr failed
+        }
+    }
+    pfb_gate power_grid_faults $failed
+}
+
+proc pfb_write {} {
+    set top $::env(PFB_TOP)
+    write_db $::stage_out/$top.odb.new
+    write_def $::stage_out/$top.def
+    write_verilog $::stage_out/$top.v
+    file rename -force $::stage_out/$top.odb.new $::stage_out/$top.odb
+}
+
+# Instance name without escapes, with levels joined by dots
+proc pfb_name {inst} {
+    return [string map {\\ "" / .} [$inst getName]]
+}
+
+# Floorplan geometry found in the database: history column, corridor strip
+# and pass-through pockets, in microns
+proc pfb_geometry {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set core [$block getCoreArea]
+    set geometry [dict create core [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+        [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]]
+    set column_east 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::floor_history_master} {
+            set column_east [expr {max($column_east, [[$inst getBBox] xMax] / double($dbu))}]
+        }
+    }
+    dict set geometry column_east $column_east
+    set pockets {}
+    foreach region [$block getRegions] {
+        if {[string match pass_* [$region getName]]} {
+            foreach box [$region getBoundaries] {
+                lappend pockets [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+            }
+        }
+    }
+    dict set geometry pockets $pockets
+    set strip {}
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        set x0 [expr {[$box xMin] / double($dbu)}]
+        if {$x0 > $column_east && [$blockage getMaxDensity] > 0} {
+            set strip [list $x0 [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        }
+    }
+    foreach region [$block getRegions] {
+        if {[$region getName] eq "corridor_repeaters"} {
+            foreach box [$region getBoundaries] {
+                set strip [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+            }
+        }
+    }
+    if {$strip eq "" || [llength $pockets] != 2} {
+        error "geometry: corridor or pockets not found"
+    }
+    dict set geometry strip $strip
+    return $geometry
+}
+
+proc inside {x y box} {
+    lassign $box x0 y0 x1 y1
+    return [expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}]
+}
+
+# Region of a point: channels, middle, corridor (strip and pockets) or east
+proc pfb_region {geometry x y} {
+    foreach pocket [dict get $geometry pockets] {
+        if {[inside $x $y $pocket]} {
+            return corridor
+        }
+    }
+    lassign [dict get $geometry strip] x0 y0 x1 y1
+    if {$x < [dict get $geometry column_east]} {
+        return channels
+    } elseif {$x < $x0} {
+        return middle
+    } elseif {$x < $x1} {
+        return corridor
+    }
+    return east
+}
+
+# Cell density of each region: cell area over row area, by cell centre
+proc pfb_density_report {file} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set geometry [pfb_geometry]
+    foreach name {channels middle corridor east} {
+        set row_area($name) 0.0
+        set cell_area($name) 0.0
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set height [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
+        set step 4.8
+        for {set x [expr {[$box xMin] / double($dbu)}]} {$x < [$box xMax] / double($dbu)} {set x [expr {$x + $step}]} {
+            set width [expr {min($step, [$box xMax] / double($dbu) - $x)}]
+            set region [pfb_region $geometry [expr {$x + $width / 2.0}] $y]
+            set row_area($region) [expr {$row_area($region) + $width * $height}]
+        }
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set region [pfb_region $geometry [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        set cell_area($region) [expr {$cell_area($region) + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    set channel [open $file w]
+    puts $channel [format "%-9s %12s %12s %8s" region row_um2 cell_um2 density]
+    foreach name {channels middle corridor east} {
+        puts $channel [format "%-9s %12.0f %12.0f %7.1f%%" $name $row_area($name) $cell_area($name) \
+            [expr {$row_area($name) > 0 ? 100.0 * $cell_area($name) / $row_area($name) : 0.0}]]
+    }
+    close $channel
+    set channel [open $file r]
+    puts [read $channel]
+    close $channel
+}
+
+# Tie cell: a master with a signal output and no signal input
+proc pfb_is_tie {inst} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+            incr inputs
+        } elseif {[$mterm getIoType] eq "OUTPUT"} {
+            incr outputs
+        }
+    }
+    return [expr {$inputs == 0 && $outputs == 1}]
+}
+
+proc pfb_is_repeater {inst} {
+    return [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
+}
+
+# Port reached from a pin through repeaters: "in" walks back to an input
+# port, "out" forward to an output port, of those matching pattern; empty if
+# there is none
+proc pfb_port_of {iterm direction {pattern *}} {
+    for {set step 0} {$step < 50} {incr step} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            if {($direction eq "in") == ([$bterm getIoType] eq "INPUT") && [string match $pattern [$bterm getName]]} {
+                return $bterm
+            }
+        }
+        set next ""
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {![pfb_is_repeater $inst]} {
+                continue
+            }
+            if {$direction eq "in" && [$other isOutputSignal]} {
+                set next [$inst findITerm A]
+            } elseif {$direction eq "out" && [$other isInputSignal]} {
+                foreach candidate [$inst getITerms] {
+                    if {[$candidate isOutputSignal]} {
+                        set next $candidate
+                    }
+                }
+            }
+        }
+        if {$next eq "" || $next eq "NULL"} {
+            return ""
+        }
+        set iterm $next
+    }
+    return ""
+}
+
+# Driver of a net behind repeaters, as {port NAME} or {inst NAME}
+proc pfb_net_source {net} {
+    for {set step 0} {$step < 50 && $net ne "NULL"} {incr step} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName]]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {![pfb_is_repeater $driver]} {
+            return [list inst [$driver getName]]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+proc pfb_source_of {iterm} {
+    return [pfb_net_source [$iterm getNet]]
+}
+
+# Move cells that do not serve the pass-through out of the corridor strip
+# and its pockets, to the nearer side; legalization then finds them rows
+proc pfb_clear_corridor {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set geometry [pfb_geometry]
+    set boxes [concat [list [dict get $geometry strip]] [dict get $geometry pockets]]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced] || [$inst getGroup] ne "NULL" || [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+            continue
+        }
+        if {[pfb_is_repeater $inst] && [pfb_on_pass_data $inst]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        foreach area $boxes {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] <= round($x0 * $dbu) || [$box xMin] >= round($x1 * $dbu) || [$box yMax] <= round($y0 * $dbu) || [$box yMin] >= round($y1 * $dbu)} {
+                continue
+            }
+            if {$x - $x0 < $x1 - $x} {
+                set target [expr {round(($x0 - 1.0) * $dbu) - [$box dx]}]
+            } else {
+                set target [expr {round(($x1 + 1.0) * $dbu)}]
+            }
+            $inst setLocation $target [$box yMin]
+            incr moved
+            break
+        }
+    }
+    puts "corridor: $moved cells moved out of the corridor"
+}
+
+# Repeater on the pass-through data path
+proc pfb_on_pass_data {inst} {
+    lassign [pfb_source_of [$inst findITerm A]] kind name
+    return [expr {($kind eq "port" && [string match pass_in_* $name]) || ($kind eq "inst" && [regexp {^u_pass\.} [string map {\\ ""} $name]])}]
+}

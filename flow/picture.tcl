@@ -1,0 +1,58 @@
+# Shapes of a layout for its picture
+
+source $::env(PFB_KIT)
+read_db $::env(PFB_IN)
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set out [open $::env(PFB_SHAPES) w]
+
+proc box_line {kind box} {
+    puts $::out [format "%s %.2f %.2f %.2f %.2f" $kind [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}] \
+        [expr {[$box xMax] / double($::dbu)}] [expr {[$box yMax] / double($::dbu)}]]
+}
+
+# Write die, macros, cells by group, blockages, fences, top straps and pins
+box_line die [$block getDieArea]
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+        continue
+    }
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        box_line macro [$inst getBBox]
+    } elseif {[$inst getGroup] ne "NULL"} {
+        box_line fenced [$inst getBBox]
+    } elseif {[$master getType] eq "CORE" || [string match CORE* [$master getType]]} {
+        box_line cell [$inst getBBox]
+    }
+}
+foreach blockage [$block getBlockages] {
+    box_line blockage [$blockage getBBox]
+}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        box_line fence $box
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
+                box_line strap $box
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[$bterm getSigType] eq "SIGNAL" || [$bterm getSigType] eq "CLOCK"} {
+                box_line pin $box
+            }
+        }
+    }
+}
+close $out

@@ -1,0 +1,80 @@
+# Flow settings for the pfb block
+
+# Set-up
+set flow_threads $::env(PFB_THREADS)
+set flow_site CoreSite
+set flow_signal_layers Metal1-Metal5
+set flow_clock_layers Metal3-Metal5
+set flow_supply_nets {VDD VSS}
+
+# Floorplan: outline
+set floor_utilization 0.52
+set floor_aspect 1.6
+set floor_margin_x 9.60
+set floor_margin_y 11.34
+
+# Floorplan: history column, pairs from the top, upper bank first
+set floor_history_pairs {{6 7} {4 5} {2 3} {0 1}}
+set floor_history_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set floor_coef_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set floor_macro_halo 3.78
+set floor_column_gap 9.60
+
+# Floorplan: channel width from the wires that leave it east on Metal3 and
+# Metal5 (0.42 um pitch), two banks of 8 address, 48 data in, 48 data out and
+# 4 control wires each, plus the down-converter pins in one mouth
+set floor_bank_wires [expr {8 + 48 + 48 + 4}]
+set floor_channel_extra_wires 23
+set floor_channel_pitch 0.42
+set floor_channel_track_use {Metal3 0.8 Metal5 0.8}
+
+# Floorplan: pass-through corridor from 131 wires on Metal2 and Metal4
+# (0.48 um pitch), half of the tracks kept for vias and repeater pins
+set floor_corridor_wires 131
+set floor_corridor_pitch 0.48
+set floor_corridor_layers 2
+set floor_corridor_track_use 0.5
+set floor_corridor_density 0.10
+set floor_pocket_density 0.60
+set floor_pocket_reach 85.0
+set floor_pass_modules {u_pass}
+
+# Floorplan: module groups of the regions, by instance name prefix
+set floor_middle_modules {u_input u_history u_coef u_mac u_fft.u_stage1 u_fft.u_stage2}
+set floor_channel_modules {u_history.g_bank}
+
+# Floorplan: pins
+set floor_pin_layer_vertical Metal2
+set floor_pin_layer_horizontal Metal3
+set floor_pin_pitch_east 1.68
+set floor_pin_pitch_south 1.92
+
+# Scan
+set scan_chains 8
+set scan_flop_pairs {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_test_clock reg_clk
+set scan_order_file scan_chains.txt
+
+# Power grid
+set pdn_rail_width 0.44
+set pdn_top_width 3.0
+set pdn_top_clearance 6.0
+set pdn_top_pitch_max 200.0
+set pdn_macro_strap_width 2.0
+set pdn_macro_strap_pitch 20.0
+
+# Placement
+set place_density 0.60
+set place_slow_corner slow
+
+# Floorplan checks
+set check_utilization_tolerance 0.01
+set check_aspect_tolerance 0.01
+set check_pass_reach 100.0
+set check_pass_reach_tolerance 0.15
+set check_south_ports {reg_* core_clk core_rst_n reg_clk reg_rst_n test_mode scan_en scan_in* scan_out*}

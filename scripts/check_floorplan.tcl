@@ -1,0 +1,412 @@
+# Floorplan and scan check of the placed pfb block
+#
+# Run by the layout tool on the database in PFB_IN, with the flow's settings;
+# reads the floorplan record and the chain order of the same build.
+
+source [file join [file dirname [info script]] .. flow open.tcl]
+set failures 0
+set build $::env(PFB_BUILD)
+
+proc verdict {name ok detail} {
+    if {$ok} {
+        puts "check_floorplan: ok   $name: $detail"
+    } else {
+        puts "check_floorplan: FAIL $name: $detail"
+        incr ::failures
+    }
+}
+
+# Run one check; one that cannot run fails
+proc check {name body} {
+    if {[catch {uplevel #0 $body} message]} {
+        verdict $name 0 "could not run: $message"
+    }
+}
+
+read_db $::env(PFB_IN)
+set db [ord::get_db]
+set tech [$db getTech]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+proc um {value} { return [expr {$value / double($::dbu)}] }
+set geometry [pfb_geometry]
+lassign [dict get $geometry core] core_llx core_lly core_urx core_ury
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+
+# Outline: 1.6:1, wider than tall, and 52% at the floorplan
+check outline {
+    set ratio [expr {$die_width / $die_height}]
+    verdict aspect [expr {abs($ratio - $floor_aspect) <= $check_aspect_tolerance && $die_width > $die_height}] \
+        [format "die %.2f x %.2f um, ratio %.3f, target %.2f" $die_width $die_height $ratio $floor_aspect]
+    set record [open $build/floorplan/floorplan.rpt r]
+    set text [read $record]
+    close $record
+    if {![regexp {utilization ([0-9.]+)} $text -> utilization]} {
+        error "no utilization in the floorplan record"
+    }
+    verdict utilization [expr {abs($utilization - $floor_utilization) <= $check_utilization_tolerance \
+        && abs($floor_utilization - 0.52) < 1e-9}] \
+        [format "%.2f%% at the floorplan, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $floor_utilization}]]
+}
+
+# Keep-outs: corridor free of macros, of cells other than the pass-through
+# banks and their repeaters, and of TopMetal1 straps; nothing on TopMetal2
+proc overlaps {box x0 y0 x1 y1} {
+    return [expr {[um [$box xMin]] < $x1 && [um [$box xMax]] > $x0 && [um [$box yMin]] < $y1 && [um [$box yMax]] > $y0}]
+}
+proc corridor_boxes {} {
+    return [concat [list [dict get $::geometry strip]] [dict get $::geometry pockets]]
+}
+proc touches_pass {net} {
+    foreach bterm [$net getBTerms] {
+        if {[string match pass_* [$bterm getName]]} {
+            return 1
+        }
+    }
+    foreach other [$net getITerms] {
+        if {[regexp {^u_pass\.} [pfb_name [$other getInst]]]} {
+            return 1
+        }
+    }
+    return 0
+}
+# A cell serves the pass-through if it is a bank flop, or a repeater or tie
+# cell whose nets reach a bank flop or pass-through port through repeaters
+proc serves_pass {inst} {
+    if {[regexp {^u_pass\.} [pfb_name $inst]]} {
+        return 1
+    }
+    if {![pfb_is_repeater $inst] && ![pfb_is_tie $inst]} {
+        return 0
+    }
+    set queue [list $inst]
+    set seen [dict create]
+    while {[llength $queue] > 0 && [dict size $seen] < 200} {
+        set queue [lassign $queue cell]
+        dict set seen [$cell getName] 1
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {[touches_pass $net]} {
+                return 1
+            }
+            foreach other [$net getITerms] {
+                set next [$other getInst]
+                if {[pfb_is_repeater $next] && ![dict exists $seen [$next getName]]} {
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    return 0
+}
+check keepouts {
+    set macros 0
+    set strangers {}
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach corridor [corridor_boxes] {
+            if {[overlaps $box {*}$corridor]} {
+                if {[[$inst getMaster] isBlock]} {
+                    incr macros
+                } elseif {![serves_pass $inst]} {
+                    lappend strangers [pfb_name $inst]
+                }
+                break
+            }
+        }
+    }
+    verdict corridor_macros [expr {$macros == 0}] "$macros macros in the corridor"
+    verdict corridor_cells [expr {[llength $strangers] == 0}] \
+        "[llength $strangers] cells in the corridor that serve no pass-through net [lrange $strangers 0 4]"
+    set straps 0
+    set top2 0
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    continue
+                }
+                set layer [[$box getTechLayer] getName]
+                if {$layer eq "TopMetal2"} {
+                    incr top2
+                }
+                if {$layer eq "TopMetal1"} {
+                    foreach corridor [corridor_boxes] {
+                        lassign $corridor x0 y0 x1 y1
+                        if {[overlaps $box $x0 $y0 $x1 $y1]} {
+                            incr straps
+                            break
+                        }
+                    }
+                }
+            }
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            foreach shape [odb::getWireShapes $wire] {
+                if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} {
+                    incr top2
+                }
+            }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+                    incr top2
+                }
+            }
+        }
+    }
+    verdict corridor_straps [expr {$straps == 0}] "$straps TopMetal1 strap pieces over the corridor"
+    verdict no_topmetal2 [expr {$top2 == 0}] "$top2 shapes on TopMetal2"
+}
+
+# Pins: sides, layers, and the pass-through order and x positions
+proc pin_side {bterm} {
+    set box [$bterm getBBox]
+    set die [$::block getDieArea]
+    set sides {}
+    if {[$box xMin] <= [$die xMin]} { lappend sides west }
+    if {[$box xMax] >= [$die xMax]} { lappend sides east }
+    if {[$box yMin] <= [$die yMin]} { lappend sides south }
+    if {[$box yMax] >= [$die yMax]} { lappend sides north }
+    return $sides
+}
+proc pin_layer {bterm} {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            return [[$box getTechLayer] getName]
+        }
+    }
+    return none
+}
+check pins {
+    set wrong {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$bterm getName]
+        set want ""
+        if {[string match ddc_* $name]} { set want west }
+        if {[string match chan_* $name]} { set want east }
+        if {[string match pass_in_* $name]} { set want north }
+        if {[string match pass_out_* $name]} { set want south }
+        foreach pattern $check_south_ports {
+            if {[string match $pattern $name]} { set want south }
+        }
+        set side [pin_side $bterm]
+        set layer [pin_layer $bterm]
+        if {$want eq "" || $side ne $want || $layer ni {Metal2 Metal3}} {
+            lappend wrong "$name:$side:$layer"
+        }
+    }
+    verdict pin_sides [expr {[llength $wrong] == 0}] "[llength $wrong] ports off their edge or layer [lrange $wrong 0 4]"
+
+    set pass_in {}
+    set pass_out {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {[regsub {^pass_in_} $name {} key]} { lappend pass_in [list $key $x] }
+        if {[regsub {^pass_out_} $name {} key]} { lappend pass_out [list $key $x] }
+    }
+    set pass_in [lsort -index 1 -integer $pass_in]
+    set pass_out [lsort -index 1 -integer $pass_out]
+    set same [expr {[llength $pass_in] == $floor_corridor_wires && $pass_in eq $pass_out}]
+    set inside 1
+    lassign [lindex [dict get $geometry pockets] 0] x0 y0 x1 y1
+    foreach entry $pass_in {
+        set x [um [lindex $entry 1]]
+        if {$x < $x0 || $x > $x1} {
+            set inside 0
+        }
+    }
+    verdict pass_pins [expr {$same && $inside}] \
+        "[llength $pass_in] pass_in and [llength $pass_out] pass_out pins, same order and x: $same, inside the corridor: $inside"
+}
+
+# Macro orientation: history pairs face a shared channel, coefficient banks face the MAC
+proc pin_edge {inst} {
+    set master [$inst getMaster]
+    set low 0
+    set high 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach pin [$mterm getMPins] {
+            foreach box [$pin getGeometry] {
+                if {[$box yMin] <= 0} { incr low }
+                if {[$box yMax] >= [$master getHeight]} { incr high }
+            }
+        }
+    }
+    set bottom [expr {$low >= $high}]
+    set orient [$inst getOrient]
+    if {$orient in {MX R180}} {
+        set bottom [expr {!$bottom}]
+    } elseif {$orient ni {R0 MY}} {
+        return sideways
+    }
+    return [expr {$bottom ? "south" : "north"}]
+}
+check macros {
+    set bad {}
+    set banks [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^u_(history|coef)\.g_bank\[([0-9]+)\]\.u_sram\.u_macro$} [pfb_name $inst] -> store index]} {
+            dict set banks $store$index $inst
+        }
+    }
+    foreach pair $floor_history_pairs {
+        lassign $pair upper lower
+        set a [dict get $banks history$upper]
+        set b [dict get $banks history$lower]
+        set facing [expr {[pin_edge $a] eq "south" && [pin_edge $b] eq "north" && [[$a getBBox] yMin] > [[$b getBBox] yMax]}]
+        if {!$facing} {
+            lappend bad "H$upper/H$lower"
+        }
+    }
+    set north [dict get $banks coef0]
+    set south [dict get $banks coef1]
+    if {[pin_edge $north] ne "south" || abs([um [[$north getBBox] yMax]] - $core_ury) > 0.01} {
+        lappend bad C0
+    }
+    if {[pin_edge $south] ne "north" || abs([um [[$south getBBox] yMin]] - $core_lly) > 0.01} {
+        lappend bad C1
+    }
+    verdict macro_orientation [expr {[llength $bad] == 0}] "history pairs facing, C0 north facing south, C1 south facing north; wrong: $bad"
+}
+
+# Routing layers for signals
+check layers {
+    set low [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
+    set high [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+    verdict signal_layers [expr {"$low-$high" eq "Metal1-Metal5" && $flow_signal_layers eq "Metal1-Metal5"}] \
+        "database $low-$high, settings $flow_signal_layers"
+}
+
+# Pass-through banks near their pins
+check pass_reach {
+    set worst 0.0
+    set lost 0
+    foreach inst [$block getInsts] {
+        set name [pfb_name $inst]
+        if {[regexp {^u_pass\.stage1_} $name]} {
+            set bterm [pfb_port_of [$inst findITerm D] in pass_*]
+        } elseif {[regexp {^u_pass\.stage2_} $name]} {
+            set bterm [pfb_port_of [$inst findITerm Q] out pass_*]
+        } else {
+            continue
+        }
+        if {$bterm eq ""} {
+            incr lost
+            continue
+        }
+        set pin [$bterm getBBox]
+        set box [$inst getBBox]
+        set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$pin xMin] + [$pin xMax]) / 2) \
+            + abs(([$box yMin] + [$box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)}]]
+        set worst [expr {max($worst, $distance)}]
+    }
+    set limit [expr {$check_pass_reach * (1 + $check_pass_reach_tolerance)}]
+    verdict pass_reach [expr {$lost == 0 && $worst <= $limit}] \
+        [format "farthest pass-through flop %.1f um from its pin (about %.0f um, up to %.0f), %d not traced" $worst $check_pass_reach $limit $lost]
+}
+
+# Scan chains, once stitched: eight, clocks not mixed, balanced, no chain
+# ending on a synchronizer's first stage, and wired as the order file says
+check scan {
+    set order_file $build/global_place/$scan_order_file
+    set channel [open $order_file r]
+    set chains [dict create]
+    foreach line [split [read $channel] \n] {
+        if {[llength $line] == 3} {
+            dict lappend chains [lindex $line 0] [lindex $line 2]
+        }
+    }
+    close $channel
+    verdict scan_count [expr {[dict size $chains] == $scan_chains}] "[dict size $chains] chains"
+
+    # Read clocks from the constraints
+    foreach lib [concat $kit_cell_lib($place_slow_corner) $kit_memory_lib($place_slow_corner)] {
+        read_liberty $lib
+    }
+    read_sdc $::env(PFB_SDC)
+    set test_flops [dict create]
+    foreach cell [all_registers -cells -clock $scan_test_clock] {
+        dict set test_flops [string map {\\ "" / .} [get_full_name $cell]] 1
+    }
+    set mixed 0
+    set lengths {}
+    set broken 0
+    set bad_ends {}
+    set listed [dict create]
+    dict for {k members} $chains {
+        foreach name $members {
+            dict set listed $name 1
+            if {[dict exists $test_flops $name] != ($k == 0)} {
+                incr mixed
+            }
+        }
+        if {$k > 0} {
+            lappend lengths [llength $members]
+        }
+        set last [lindex $members end]
+        if {[regexp {(^|\.)stage1_q} $last] && ![regexp {^u_pass\.} $last]} {
+            lappend bad_ends $last
+        }
+
+        # Follow the wiring from scan_in to scan_out, through repair buffers
+        set source [list port "scan_in\[$k\]"]
+        set wired 1
+        foreach name $members {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst $name]
+            }
+            if {$inst eq "NULL" || [pfb_source_of [$inst findITerm SCD]] ne $source} {
+                set wired 0
+                break
+            }
+            set source [list inst [$inst getName]]
+        }
+        set out_net [[$block findBTerm "scan_out\[$k\]"] getNet]
+        if {$wired && [pfb_net_source $out_net] ne $source} {
+            set wired 0
+        }
+        if {!$wired} {
+            incr broken
+        }
+    }
+    verdict scan_clocks [expr {$mixed == 0}] "$mixed flops on a chain of the other clock"
+    set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : -1}]
+    verdict scan_balance [expr {$spread >= 0 && $spread <= 1}] "core chain lengths $lengths"
+    verdict scan_ends [expr {[llength $bad_ends] == 0}] "chains ending on a first synchronizer stage: [llength $bad_ends] $bad_ends"
+    verdict scan_wiring [expr {$broken == 0}] "$broken chains not wired as listed"
+    set missing 0
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $listed [pfb_name $inst]]} {
+            incr missing
+        }
+    }
+    verdict scan_cover [expr {$missing == 0}] "$missing scan flops on no chain"
+}
+
+if {$failures > 0} {
+    puts "check_floorplan: FAIL, $failures checks failed"
+    exit 1
+}
+puts "check_floorplan: PASS"
