@@ -212,9 +212,10 @@ Register port:
    the next request.
 
 A transfer takes about six ``reg_clk`` cycles and a few ``core_clk`` cycles. The
-port ignores ``reg_req`` while either domain is in reset. ``reg_rdata`` keeps its
-value until the next completed transfer and is unknown after power-up until the
-first one.
+port ignores ``reg_req`` while either domain is in reset, as seen through its
+synchronizers. ``reg_rdata`` keeps its
+value until the next completed read, since a write leaves it unchanged, and it is
+unknown after power-up until the first read.
 
 Register map
 ------------
@@ -353,9 +354,11 @@ Where requests meet
    * - swap taken and a coefficient write in the same core cycle
      - the write is dropped (``swap_pending`` was set when it executed)
    * - core reset during a transfer
-     - the transfer either completes with correct data within three
-       ``reg_clk`` edges after ``core_rst_n`` falls, or is executed again once
-       the core leaves reset. Reads have no side effects and writes can repeat
+     - the transfer either completes with correct data, ``reg_ack`` rising by
+       the fifth ``reg_clk`` edge after ``core_rst_n`` falls, or is executed
+       again once the core leaves reset. Reads have no side effects and writes
+       can repeat
    * - register reset during a transfer
-     - no ``reg_ack``. The core may have executed the access once. Repeat the
-       transfer after the reset
+     - no ``reg_ack`` from the second ``reg_clk`` edge after ``reg_rst_n`` falls
+       (one may still rise on the first). The core may have executed the access
+       once. Repeat the transfer after the reset

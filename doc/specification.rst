@@ -42,11 +42,15 @@ Because assertion is synchronous too, the ``chan_``, ``reg_ack`` and ``reg_rdata
 outputs change only after a clock edge, and a word that the beamformer or the
 tile controller samples is never partly cleared.
 
-Each reset must be held low for at least three cycles of ``core_clk`` and three
-cycles of ``reg_clk`` (150 ns with the functional clocks). Three cycles of its own
+Each reset must be held low for at least 150 ns with the functional clocks. In
+general the minimum is three cycles of ``core_clk`` and three cycles of
+``reg_clk``, and for ``reg_rst_n`` also one ``reg_clk`` cycle plus five
+``core_clk`` cycles plus 7.142 ns, whichever is longest. Three cycles of its own
 clock cover the synchronizer and one edge in reset. Three cycles of the other
-clock let the other domain's synchronizer observe the reset, which the register
-port's handshake relies on (see Register port).
+clock let the other domain's synchronizer observe the reset. The last term covers
+the round trip of a request that the port dropped at its reset: the core must see
+it fall and drop its acknowledge before the port can take a new request, or a new
+transfer could complete on the old acknowledge (see Register port).
 
 In scan shift (``test_mode`` high) both reset synchronizers are bypassed and the
 internal resets are held inactive.
@@ -74,7 +78,10 @@ Start-up
 --------
 
 After a core reset ends, the block clears the history store in 256 cycles, with
-all eight banks written in parallel (row 0 to 255). The status bit ``clear_busy``
+all eight banks written in parallel (row 0 to 255). The clear starts on the first
+cycle after the reset. While the core is in reset the banks write zeros to row 0
+in every cycle. The core-ready flag of the register port does not wait for the
+clear. The status bit ``clear_busy``
 is set meanwhile. No sample is accepted before the clear is done, so outputs
 never depend on the power-up contents of the history.
 
@@ -204,6 +211,14 @@ clearing, waiting for coefficients or hunting, a pending swap is taken on the ne
 cycle. Coefficient writes executed while ``swap_pending`` is set are not
 performed and set the sticky ``dropped_write`` bit.
 
+Precisely, a pending swap is taken at the edge after any cycle in which the
+block is not aligned, or in the cycle of the boundary sample. The sample accepted
+in that cycle, also a frame start found while hunting, uses the new bank. A swap
+request executed in the cycle in which a swap is taken is judged against the bank
+that is active in that cycle. A loaded bank stays loaded through later partial
+rewrites and after it has been swapped out, and a dropped write sets no mask
+bit.
+
 Output shift
 ~~~~~~~~~~~~
 
@@ -297,11 +312,13 @@ Self-draining stages
 ~~~~~~~~~~~~~~~~~~~~
 
 Each butterfly stage with span ``h`` keeps ``h`` complex words in a small register
-file with separate fill and drain pointers. Within a frame the stage advances
-with its input. Once the last element of a frame has passed a stage, the stage
-drains its register file by itself on consecutive cycles, whether or not the next
-frame has started. A following frame's first elements may fill the register file
-while it drains. As a result every frame's 64 channels leave in 64 consecutive
+file with separate fill and drain pointers. The first ``h`` elements of each block
+of ``2h`` are stored. Each of the next ``h`` elements leaves as a sum at once,
+while its difference is stored. On the ``h`` cycles right after the block's last
+element, the stage drains the differences by itself, whether or not more input
+arrives. Elements of the next block, or of the next frame, may fill the register
+file while it drains, and a word drained and refilled in one cycle gives its old
+value. As a result every frame's 64 channels leave in 64 consecutive
 cycles, whatever gaps the input had and whether or not another frame follows.
 
 Output stage
@@ -345,9 +362,11 @@ the required 24. Its stages are:
      - 1
    * - bank select (one-hot AND-OR), registered
      - 1
-   * - MAC multiply
-     - 2
-   * - MAC sum and rounding
+   * - MAC products (16 by 8 bits)
+     - 1
+   * - MAC sum of the four taps
+     - 1
+   * - MAC rounding
      - 1
    * - FFT butterflies, six stages
      - 6
@@ -382,20 +401,32 @@ registers other than the port logic live in the core domain.
    ``reg_ack`` once ``reg_req`` is low and the core's acknowledge has returned low,
    and only then takes a new request.
 
+The core loads the captured address, write flag and data on the rising edge of
+its synchronized request and executes the access in the next cycle. Its
+read-data register is loaded two cycles later, for reads only, and its
+acknowledge rises four cycles after the synchronized request, if the request is
+still high.
+
 ``reg_rdata`` is valid while ``reg_ack`` is high and holds its value until the
-next completed access. Reads have no side effects, and every write can be
+next completed read. Reads have no side effects, and every write can be
 repeated without harm.
 
 Neither reset clears a register or synchronizer of the other domain. A reset of
 one domain is seen by the other only through synchronized levels: the core's
-acknowledge and core-ready flag, and the port's request. The port takes no new
-request while the core is in reset, and it completes no transfer while its
-synchronized core-ready flag is low. A transfer that the core executed before a
-core reset may still complete within three ``reg_clk`` edges after
-``core_rst_n`` falls, with correct data. A transfer whose acknowledge had not
-arrived is executed again once the core leaves reset. During a register reset the
-port raises no ``reg_ack``, and the request that it drops is completed on the
-core side without effect on ``reg_ack``.
+acknowledge and core-ready flag, and the port's request. The core raises its
+acknowledge only while its synchronized request is high. The port takes no new
+request and completes no transfer while its synchronized core-ready flag is low,
+which is the case from the third ``reg_clk`` edge after the core enters reset
+until the core is back. Within that window a transfer that the core executed
+before the reset may still complete, with correct data: ``reg_rdata`` is loaded
+by the fourth ``reg_clk`` edge after ``core_rst_n`` falls and ``reg_ack`` rises
+by the fifth. A request captured in the same window waits and is executed once
+the core leaves reset, as is a transfer whose acknowledge had not arrived.
+
+``reg_ack`` may still rise on the first ``reg_clk`` edge after ``reg_rst_n``
+falls, before the port enters reset. From the second edge on, the port raises no
+``reg_ack`` until its reset has ended, and the request that it drops is completed
+on the core side without effect on ``reg_ack``.
 
 Pass-through
 ------------

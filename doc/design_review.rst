@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across boundaries and
+corners, clock and power plans, and the design's own hazards. A second reading of
+the plan added four cases (R-13 to R-16). Each finding below names the bench run
+(``+test=NAME``), flow run or check that covers it. The bench runs are listed in
+the testbench's own description (tb/README.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R-1
+     - After power-up the coefficient pointer selects bank 0, whose contents are
+       unknown, and frames leave with ``chan_valid`` high while bank 1 is still
+       being loaded. After a core reset alone the pointer returns to bank 0 while
+       the loaded set sits in bank 1. With the input idle a pending swap never
+       clears and later writes are dropped.
+     - serious
+     - No sample is accepted after a core reset until a swap has been taken. A
+       swap is taken at once while the block is clearing, hunting or waiting.
+       A swap needs a bank loaded since the reset (R-14).
+     - ``powerup``, ``core_reset``, ``coefficients`` (swap with the input
+       idle); gate-level runs from random starts
+   * - R-2
+     - A core reset asserted while the acknowledge is in the ``reg_clk``
+       synchronizer lets ``reg_ack`` rise while the core is in reset. A register
+       reset clears address and data while the core's request synchronizer still
+       passes a request.
+     - serious
+     - Replaced by the fix of R-13: no reset clears the other domain. The port
+       takes no request and completes no transfer while its synchronized
+       core-ready flag is low. A transfer executed before a core reset may
+       complete within three ``reg_clk`` edges of it, with correct data, and
+       address and data registers are not reset.
+     - ``reset_sweep`` (each reset in each cycle of a transfer, both clock
+       phases); the crossings check of sign-off
+   * - R-3
+     - A read of A is acknowledged, a core reset drops the acknowledge, the core
+       reads A again while the controller has started a read of B and takes A's
+       data.
+     - serious
+     - The ``reg_clk`` side owns each transfer: it drops its request when the
+       acknowledge arrives, registers ``reg_rdata`` itself and takes a new request
+       only after the acknowledge has returned low. Reads have no side effects and
+       writes can be repeated.
+     - ``reset_sweep`` (back-to-back reads of different addresses across core
+       resets at every phase, each word checked against its address)
+   * - R-4
+     - ``reg_rdata`` launched by ``core_clk`` is never timed against its 20 ns
+       budget, or gets about -20 ns of slack when the clocks are related.
+     - serious
+     - ``reg_rdata`` comes from a ``reg_clk`` register loaded when the
+       synchronized acknowledge arrives. ``reg_ack`` rises one cycle later.
+     - early and full timing runs of sign-off (``reg_rdata`` on ``reg_clk``);
+       crossings lists the data as qualified
+   * - R-5
+     - A channelizer reset clears the pass-through valid flops, so the
+       beamformer's words in flight and during the reset are lost.
+     - serious
+     - The pass-through stages have no reset. ``pass_out_*`` follows
+       ``pass_in_*`` by exactly two cycles in every case.
+     - every bench run checks each pass-through word and its latency, including
+       the reset runs; the four-state run after reset
+   * - R-6
+     - A swap is taken, a register reset hides the acknowledge, the controller
+       repeats the request and the old set becomes active again.
+     - serious
+     - A swap request names its target bank and is ignored when that bank is
+       already active.
+     - ``reg_reset`` (swap repeated after a register reset, active bank and
+       channels checked)
+   * - R-7
+     - A TopMetal1 strap inside the pass-through corridor takes Metal2 and Metal4
+       tracks at every via stack, leaving about 11 bits without a track. One
+       scan flop per row puts each register bank about 495 um from its pins.
+     - serious
+     - No TopMetal1 strap inside the corridor, and pockets at both ends hold the
+       register banks within about 100 um of their pins.
+     - floorplan check (corridor free of macros and straps, bank distance to
+       pins); global route of the corridor without overflow
+   * - R-8
+     - The east strip is packed at about 62% while the middle column sits near
+       14%, so the FFT's densest logic meets routing overflow.
+     - serious
+     - The corridor lies after the second FFT stage, so the two largest delay
+       lines fill the middle column. The floorplan document gives each region's
+       density.
+     - placement run with the density per region (runs/)
+   * - R-9
+     - A build with three taps names the 256x32 history macro, which the flow
+       platform's folders lack.
+     - moderate
+     - The set-up takes every macro view from the kit's SRAM library and removes
+       the withdrawn 512x64 there.
+     - first synthesis and floorplan runs; the withdrawn-macro check, seen to
+       fail on a netlist that names the 512x64
+   * - R-10
+     - Netlist simulations do not see the bank-rule assertion, and the bench may
+       not watch the macro pins.
+     - minor
+     - Accepted. The rule rests on the assertion in every RTL run and on the
+       equivalence proofs for netlists.
+     - every RTL bench run; equivalence of the final netlist to the RTL; the
+       assertion seen to fire once on a broken copy of the history unit
+   * - R-11
+     - The SRAM clock-to-output was quoted at the table's best case (5.26 ns). At
+       real slew and load it is about 5.35 ns, 5.6 ns with the derate.
+     - minor
+     - Figure corrected. The output goes straight into a capture register at the
+       macro, which leaves about 1 ns.
+     - placed and routed timing reports of the capture paths at the slow corner
+   * - R-12
+     - The drawn outline, 1,990 by 1,240 um, gives 51.4% and not 52%.
+     - minor
+     - The outline is computed from the measured cell area at RTL freeze.
+     - utilization figure of the floorplan check
+   * - R-13
+     - A reset that clears the other domain's synchronizer changes a signal
+       asynchronously to the clock that samples it. A core reset just before a
+       ``reg_clk`` edge can leave the port's request and state flops disagreeing,
+       so the port hangs. A register reset about 1 ns before a ``core_clk`` edge
+       can change the coefficient address while the old enable still reaches the
+       macro and overwrite a loaded word.
+     - serious
+     - No reset clears anything of the other domain. Levels fall through their
+       synchronizers, address, data and read-data registers are not reset, and
+       the port watches a synchronized core-ready flag. Minimum reset lengths
+       cover three cycles of each clock.
+     - crossings check of sign-off (each raw reset reaches only its own
+       synchronizer); ``reset_sweep``
+   * - R-14
+     - Any swap opens the input, also to a bank that was not loaded since the
+       reset. A core reset during loading leaves half of the new set in each bank,
+       and a later swap mixes them without any error bit.
+     - serious
+     - Each bank has a loaded flag, cleared by a core reset and set once all 128
+       words have been written since. A swap to a bank without it is refused and
+       ``swap_refused`` is set.
+     - ``powerup`` (swap to an unloaded bank), ``core_reset`` (reset during
+       loading)
+   * - R-15
+     - An asynchronously asserted core reset clears the ``chan_`` flops at
+       slightly different times, so the beamformer can sample ``chan_valid`` high
+       with a partly cleared index or value.
+     - serious
+     - Both reset synchronizers assert as well as release on a clock edge, so the
+       outputs change only after an edge. The minimum reset length includes this
+       delay.
+     - timing runs (reset paths timed as recovery and removal, outputs against
+       their budget); ``core_reset``
+   * - R-16
+     - A written output shift applies at once, in the middle of a frame and apart
+       from its coefficient set, so a frame leaves with two scales.
+     - moderate
+     - A written shift is applied by the swap rule, at the first accepted
+       index-0 sample of input 0, and travels with each frame to the output
+       stage.
+     - ``coefficients`` (shift written with a swap, every channel checked)
