@@ -24,11 +24,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "reg_clk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "pfb_tb",
     "files": [
@@ -43,7 +61,7 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=gaps",
+      "+test=gaps +seed=1",
       "+test=framing",
       "+test=coefficients",
       "+test=core_reset",
@@ -52,8 +70,11 @@
       "+test=power_up",
       "+test=full_scale",
       "+test=registers",
-      "+test=random"
-    ]
+      "+test=random +seed=7",
+      "+test=random +seed=8"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 2
   },
   "spec": "doc/specification.rst",
   "model": "model/pfb_model.py",
@@ -70,7 +91,15 @@
     "RM_IHPSG13_1P_64x64_c2_bm_bist u_coef.g_bank[1].u_sram.u_macro"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/pfb_flow.sdc"]},
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/pfb_flow.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,743 @@
+// Channelizer reference model and scoreboard
+
+`timescale 1ns/1ps
+
+module pfb_model
+  import pfb_ref_pkg::*;
+(
+  input logic        core_clk,
+  input logic        core_rst_n,
+  input logic        test_mode,
+
+  input logic        ddc_valid,
+  input logic        ddc_first,
+  input logic [4:0]  ddc_input,
+  input logic [7:0]  ddc_i,
+  input logic [7:0]  ddc_q,
+
+  input logic        chan_valid,
+  input logic [4:0]  chan_input,
+  input logic [5:0]  chan_index,
+  input logic [11:0] chan_i,
+  input logic [11:0] chan_q,
+  input logic [7:0]  scan_out
+);
+
+  localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
+  localparam int RING = 256;
+  localparam int SNAPSHOTS = 8;
+  localparam int PRINT_LIMIT = 12;
+
+  typedef struct packed {
+    logic        active_bank;
+    logic        swap_pending;
+    logic [3:0]  shift_request;
+    logic [15:0] status;
+    logic [15:0] status_mask;
+    logic [15:0] errors_low;
+    logic [15:0] errors_high;
+  } snapshot_t;
+
+  typedef struct packed {
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] mask;
+  } read_choice_t;
+
+  // Cycle count: inputs of cycle c are taken at the rising edge that ends it,
+  // outputs of cycle c are judged at its falling edge
+  longint cycle;
+
+  // Reset synchronizer and core state
+  logic   sync_first;
+  logic   sync_second;
+  bit     in_reset;
+  bit     started;
+  int     clear_left;
+  bit     waiting;
+  bit     aligned;
+  int     index;
+  logic [4:0] tag;
+  bit     error_tail;
+  logic [3:0] frame_shift;
+
+  bit     active_bank;
+  bit     swap_pending;
+  bit     swap_target;
+  logic [3:0] shift_request;
+  logic [3:0] pending_shift;
+  logic [3:0] active_shift;
+  bit     shift_pending;
+
+  logic [15:0] sticky;
+  logic [15:0] sticky_mask;
+  longint sticky_last_event [16];
+  longint sticky_guard_until [16];
+  int     errors_low;
+  int     errors_high;
+  longint error_guard_until;
+  longint recent_errors [4];
+
+  bit     loaded [2];
+  bit     written [2][128];
+  int     written_count [2];
+  logic [63:0] coef [2][64];
+  bit     coef_known [2][128];
+  logic [47:0] history [32][64];
+  longint frame_re [64];
+  longint frame_im [64];
+
+  // Expected channels by cycle
+  bit     expect_valid [RING];
+  longint expect_cycle [RING];
+  logic [4:0]  expect_input [RING];
+  logic [5:0]  expect_index [RING];
+  logic [11:0] expect_i [RING];
+  logic [11:0] expect_q [RING];
+  bit     expect_clip [RING];
+  longint frame_ends [$];
+
+  // Register transfer in flight
+  bit     transfer_active;
+  bit     transfer_write;
+  logic [7:0]  transfer_addr;
+  logic [31:0] transfer_data;
+  longint transfer_open_cycle;
+  bit     transfer_deferred;
+  bit     transfer_core_fell;
+  bit     transfer_core_back;
+  bit     transfer_inactive_bank;
+  read_choice_t read_choices [$];
+  snapshot_t snapshots [SNAPSHOTS];
+  int     snapshot_head;
+
+  // Ordering guards for writes whose core cycle is not visible
+  longint swap_guard_until;
+  longint shift_guard_until;
+  longint last_boundary_event;
+  longint last_waiting_first;
+  longint coef_guard_until;
+  longint last_swap_cycle;
+
+  // Results
+  int     channel_mismatches;
+  int     register_mismatches;
+  int     bench_errors;
+  int     frames_expected;
+  int     channels_checked;
+  int     reads_checked;
+  int     max_latency;
+  int     frames_timed;
+  longint first_mismatch_cycle;
+  bit     window_open;
+  longint window_first;
+  longint window_last;
+  longint window_channels;
+  longint window_first_ns;
+  longint window_last_ns;
+
+  // Clear everything at time zero, because netlist runs fill it at random
+  initial begin
+    cycle = 0;
+    sync_first = 1'b1;
+    sync_second = 1'b1;
+    in_reset = 1'b0;
+    started = 1'b0;
+    transfer_active = 1'b0;
+    transfer_write = 1'b0;
+    transfer_addr = '0;
+    transfer_data = '0;
+    transfer_open_cycle = 0;
+    transfer_deferred = 1'b0;
+    transfer_core_fell = 1'b0;
+    transfer_core_back = 1'b0;
+    transfer_inactive_bank = 1'b0;
+    snapshot_head = 0;
+    swap_guard_until = -1;
+    shift_guard_until = -1;
+    last_boundary_event = -100;
+    last_waiting_first = -100;
+    coef_guard_until = -1;
+    last_swap_cycle = -100;
+    channel_mismatches = 0;
+    register_mismatches = 0;
+    bench_errors = 0;
+    frames_expected = 0;
+    channels_checked = 0;
+    reads_checked = 0;
+    max_latency = 0;
+    frames_timed = 0;
+    first_mismatch_cycle = -1;
+    window_open = 1'b0;
+    window_first = -1;
+    window_last = -1;
+    window_channels = 0;
+    window_first_ns = 0;
+    window_last_ns = 0;
+    for (int bank = 0; bank < 2; bank++)
+      for (int word = 0; word < 128; word++) begin
+        coef_known[bank][word] = 1'b0;
+        coef[bank][word / 2] = '0;
+      end
+    for (int slot = 0; slot < RING; slot++) begin
+      expect_valid[slot] = 1'b0;
+      expect_cycle[slot] = -1;
+      expect_input[slot] = '0;
+      expect_index[slot] = '0;
+      expect_i[slot] = '0;
+      expect_q[slot] = '0;
+      expect_clip[slot] = 1'b0;
+    end
+    reset_state();
+    for (int slot = 0; slot < SNAPSHOTS; slot++)
+      snapshots[slot] = snapshot();
+  end
+
+  // Core reset: the state of the specification's section What each reset does
+  function automatic void reset_state();
+    clear_left = CLEAR_CYCLES;
+    waiting = 1'b1;
+    aligned = 1'b0;
+    index = 0;
+    tag = '0;
+    error_tail = 1'b0;
+    frame_shift = '0;
+    active_bank = 1'b0;
+    swap_pending = 1'b0;
+    swap_target = 1'b0;
+    shift_request = '0;
+    pending_shift = '0;
+    active_shift = '0;
+    shift_pending = 1'b0;
+    sticky = '0;
+    sticky_mask = '0;
+    for (int bit_number = 0; bit_number < 16; bit_number++) begin
+      sticky_last_event[bit_number] = -100;
+      sticky_guard_until[bit_number] = -1;
+    end
+    errors_low = 0;
+    errors_high = 0;
+    error_guard_until = -1;
+    for (int slot = 0; slot < 4; slot++)
+      recent_errors[slot] = -100;
+    for (int bank = 0; bank < 2; bank++) begin
+      loaded[bank] = 1'b0;
+      written_count[bank] = 0;
+      for (int word = 0; word < 128; word++)
+        written[bank][word] = 1'b0;
+    end
+    for (int input_number = 0; input_number < 32; input_number++)
+      for (int branch = 0; branch < 64; branch++)
+        history[input_number][branch] = '0;
+  endfunction
+
+  // Reporting
+  function automatic void bench_error(string text);
+    bench_errors++;
+    $display("BENCH ERROR cycle %0d (%0.1f ns): %s", cycle, $realtime, text);
+  endfunction
+
+  function automatic void note_mismatch();
+    if (first_mismatch_cycle < 0)
+      first_mismatch_cycle = cycle;
+  endfunction
+
+  // Status word and register snapshot
+  function automatic logic [15:0] status_word();
+    logic [15:0] word;
+    word = sticky;
+    word[ST_ACTIVE_BANK] = active_bank;
+    word[ST_SWAP_PENDING] = swap_pending;
+    word[ST_CLEAR_BUSY] = clear_left > 0;
+    word[ST_WAITING] = waiting;
+    word[ST_ALIGNED] = aligned;
+    word[ST_BANK0_LOADED] = loaded[0];
+    word[ST_BANK1_LOADED] = loaded[1];
+    word[ST_SHIFT_PENDING] = shift_pending;
+    word[15:12] = active_shift;
+    return word;
+  endfunction
+
+  function automatic snapshot_t snapshot();
+    snapshot_t state;
+    state.active_bank = active_bank;
+    state.swap_pending = swap_pending;
+    state.shift_request = shift_request;
+    state.status = status_word();
+    state.status_mask = sticky_mask;
+    state.errors_low = 16'(errors_low);
+    state.errors_high = 16'(errors_high);
+    return state;
+  endfunction
+
+  function automatic read_choice_t read_choice(logic [7:0] addr, snapshot_t state);
+    read_choice_t choice;
+    logic [6:0] word;
+    bit bank;
+    choice.low = '0;
+    choice.mask = '0;
+    if (addr == ADDR_ID)
+      choice.low = ID_VALUE;
+    else if (addr == ADDR_SWAP)
+      choice.low = {30'b0, state.swap_pending, state.active_bank};
+    else if (addr == ADDR_SHIFT)
+      choice.low = {28'b0, state.shift_request};
+    else if (addr == ADDR_STATUS) begin
+      choice.low = {16'b0, state.status};
+      choice.mask = {16'b0, state.status_mask};
+    end else if (addr == ADDR_FRAME_ERRORS)
+      choice.low = {16'b0, state.errors_low};
+    else if (addr[7]) begin
+      word = addr[6:0];
+      bank = !state.active_bank;
+      if (coef_known[bank][word])
+        choice.low = word[0] ? coef[bank][word[6:1]][63:32] : coef[bank][word[6:1]][31:0];
+      else
+        choice.mask = '1;
+    end
+    choice.high = choice.low;
+    if (addr == ADDR_FRAME_ERRORS)
+      choice.high = {16'b0, state.errors_high};
+    return choice;
+  endfunction
+
+  function automatic void add_choice(snapshot_t state);
+    read_choice_t choice;
+    choice = read_choice(transfer_addr, state);
+    foreach (read_choices[n])
+      if (read_choices[n] == choice)
+        return;
+    if (read_choices.size() < 64)
+      read_choices.push_back(choice);
+  endfunction
+
+  // Sticky bits and the error counter, uncertain while a clear is in flight
+  function automatic void sticky_event(int bit_number);
+    sticky[bit_number] = 1'b1;
+    sticky_last_event[bit_number] = cycle;
+    sticky_mask[bit_number] = cycle <= sticky_guard_until[bit_number];
+  endfunction
+
+  function automatic void framing_error();
+    sticky_event(ST_FRAMING_ERROR);
+    for (int slot = 3; slot > 0; slot--)
+      recent_errors[slot] = recent_errors[slot - 1];
+    recent_errors[0] = cycle;
+    if (errors_high < 65535)
+      errors_high++;
+    if (cycle > error_guard_until && errors_low < 65535)
+      errors_low++;
+  endfunction
+
+  // Swap and shift
+  function automatic void take_swap();
+    if (cycle <= coef_guard_until)
+      bench_error("a swap was taken while a coefficient write was in flight");
+    active_bank = swap_target;
+    swap_pending = 1'b0;
+    waiting = 1'b0;
+    last_swap_cycle = cycle;
+  endfunction
+
+  function automatic void apply_shift();
+    active_shift = pending_shift;
+    shift_pending = 1'b0;
+  endfunction
+
+  // Register write, executed once somewhere in the transfer
+  function automatic void apply_write(logic [7:0] addr, logic [31:0] data);
+    bit bank;
+    logic [6:0] word;
+    if (addr == ADDR_SWAP) begin
+      if (data[0] == active_bank)
+        return;
+      if (!loaded[data[0]]) begin
+        sticky_event(ST_SWAP_REFUSED);
+        return;
+      end
+      if (last_boundary_event >= transfer_open_cycle - 4 || last_waiting_first >= transfer_open_cycle - 4)
+        bench_error("a swap request met a frame boundary");
+      swap_guard_until = NEVER;
+      swap_pending = 1'b1;
+      swap_target = data[0];
+    end else if (addr == ADDR_SHIFT) begin
+      if (last_boundary_event >= transfer_open_cycle - 4)
+        bench_error("a shift write met a frame boundary");
+      shift_guard_until = NEVER;
+      shift_request = data[3:0];
+      pending_shift = data[3:0];
+      shift_pending = 1'b1;
+    end else if (addr == ADDR_STATUS) begin
+      for (int bit_number = ST_FRAMING_ERROR; bit_number <= ST_SWAP_REFUSED; bit_number++)
+        if (data[bit_number]) begin
+          sticky[bit_number] = 1'b0;
+          sticky_mask[bit_number] = sticky_last_event[bit_number] >= transfer_open_cycle - 4;
+          sticky_guard_until[bit_number] = NEVER;
+        end
+    end else if (addr == ADDR_FRAME_ERRORS) begin
+      errors_low = 0;
+      errors_high = 0;
+      foreach (recent_errors[slot])
+        if (recent_errors[slot] >= transfer_open_cycle - 4)
+          errors_high++;
+      error_guard_until = NEVER;
+    end else if (addr[7]) begin
+      if (last_swap_cycle >= transfer_open_cycle - 4)
+        bench_error("a coefficient write met a swap");
+      coef_guard_until = NEVER;
+      if (swap_pending) begin
+        sticky_event(ST_DROPPED_WRITE);
+        return;
+      end
+      bank = !active_bank;
+      word = addr[6:0];
+      if (word[0])
+        coef[bank][word[6:1]][63:32] = data;
+      else
+        coef[bank][word[6:1]][31:0] = data;
+      coef_known[bank][word] = 1'b1;
+      if (!written[bank][word]) begin
+        written[bank][word] = 1'b1;
+        written_count[bank]++;
+        if (written_count[bank] == 128)
+          loaded[bank] = 1'b1;
+      end
+    end
+  endfunction
+
+  // Transfer interface for the test sequence
+  function automatic void transfer_open(bit write, logic [7:0] addr, logic [31:0] data);
+    transfer_active = 1'b1;
+    transfer_write = write;
+    transfer_addr = addr;
+    transfer_data = data;
+    transfer_open_cycle = cycle;
+    transfer_core_fell = 1'b0;
+    transfer_core_back = 1'b0;
+    transfer_inactive_bank = !active_bank;
+    transfer_deferred = in_reset || !started;
+    read_choices.delete();
+    if (!write) begin
+      for (int slot = 0; slot < SNAPSHOTS; slot++)
+        add_choice(snapshots[slot]);
+      add_choice(snapshot());
+    end else if (!transfer_deferred)
+      apply_write(addr, data);
+  endfunction
+
+  function automatic void transfer_close(bit completed, logic [31:0] rdata);
+    bit matched;
+    transfer_active = 1'b0;
+    if (!completed)
+      return;
+    if (transfer_write) begin
+      // Executed again after a core reset that it crossed
+      if (transfer_deferred || transfer_core_back) begin
+        if (transfer_core_fell && transfer_addr[7] && transfer_inactive_bank != !active_bank)
+          coef_known[transfer_inactive_bank][transfer_addr[6:0]] = 1'b0;
+        apply_write(transfer_addr, transfer_data);
+      end
+    end else begin
+      add_choice(snapshot());
+      matched = 1'b0;
+      foreach (read_choices[n])
+        if (((rdata & ~read_choices[n].mask) >= (read_choices[n].low & ~read_choices[n].mask))
+            && ((rdata & ~read_choices[n].mask) <= (read_choices[n].high & ~read_choices[n].mask))
+            && !$isunknown(rdata & ~read_choices[n].mask))
+          matched = 1'b1;
+      reads_checked++;
+      if (!matched) begin
+        register_mismatches++;
+        note_mismatch();
+        if (register_mismatches <= PRINT_LIMIT) begin
+          $display("MISMATCH cycle %0d (%0.1f ns): read of 0x%02h returned 0x%08h, expected one of:",
+                   cycle, $realtime, transfer_addr, rdata);
+          foreach (read_choices[n])
+            if (n < 6)
+              $display("    0x%08h to 0x%08h, don't care 0x%08h",
+                       read_choices[n].low, read_choices[n].high, read_choices[n].mask);
+        end
+      end
+    end
+    if (swap_guard_until == NEVER)
+      swap_guard_until = cycle + 8;
+    if (shift_guard_until == NEVER)
+      shift_guard_until = cycle + 8;
+    if (coef_guard_until == NEVER)
+      coef_guard_until = cycle + 8;
+    if (error_guard_until == NEVER)
+      error_guard_until = cycle + 4;
+    for (int bit_number = 0; bit_number < 16; bit_number++)
+      if (sticky_guard_until[bit_number] == NEVER)
+        sticky_guard_until[bit_number] = cycle + 4;
+  endfunction
+
+  // FFT of the specification, section FFT
+  function automatic void transform();
+    int span;
+    int block;
+    int position;
+    int quarter;
+    int offset;
+    int exponent;
+    longint a_re;
+    longint a_im;
+    longint swap_re;
+    longint cosine;
+    longint sine;
+    int reversed [4];
+    reversed = '{0, 2, 1, 3};
+    for (int stage = 1; stage <= 6; stage++) begin
+      span = 1 << (6 - stage);
+      for (int m = 0; m < 64; m++)
+        if ((m & span) == 0) begin
+          a_re = frame_re[m];
+          a_im = frame_im[m];
+          frame_re[m] = a_re + frame_re[m + span];
+          frame_im[m] = a_im + frame_im[m + span];
+          frame_re[m + span] = a_re - frame_re[m + span];
+          frame_im[m + span] = a_im - frame_im[m + span];
+        end
+      if (stage == 1 || stage == 3 || stage == 5) begin
+        for (int m = 0; m < 64; m++)
+          if ((m & span) != 0 && (m & (span / 2)) != 0) begin
+            swap_re = frame_re[m];
+            frame_re[m] = frame_im[m];
+            frame_im[m] = -swap_re;
+          end
+      end
+      if (stage == 2 || stage == 4) begin
+        block = 4 * span;
+        for (int m = 0; m < 64; m++) begin
+          position = m % block;
+          quarter = position / span;
+          offset = position % span;
+          exponent = reversed[quarter] * offset * (64 / block);
+          cosine = twiddle_cos(exponent);
+          sine = twiddle_sin(exponent);
+          a_re = frame_re[m];
+          a_im = frame_im[m];
+          frame_re[m] = (a_re * cosine + a_im * sine + 8192) >>> 14;
+          frame_im[m] = (a_im * cosine - a_re * sine + 8192) >>> 14;
+        end
+      end
+    end
+  endfunction
+
+  // Frame complete: schedule its 64 channels
+  function automatic void finish_frame();
+    longint when;
+    int slot;
+    bit clip_i;
+    bit clip_q;
+    transform();
+    frames_expected++;
+    frame_ends.push_back(cycle);
+    for (int n = 0; n < 64; n++) begin
+      when = cycle + LATENCY + n;
+      slot = int'(when % RING);
+      if (expect_valid[slot] && expect_cycle[slot] == when)
+        bench_error("two frames scheduled in one output cycle");
+      expect_valid[slot] = 1'b1;
+      expect_cycle[slot] = when;
+      expect_input[slot] = tag;
+      expect_index[slot] = bit_reverse(6'(n));
+      expect_i[slot] = 12'(scale_output(frame_re[n], int'(frame_shift), clip_i));
+      expect_q[slot] = 12'(scale_output(frame_im[n], int'(frame_shift), clip_q));
+      expect_clip[slot] = clip_i || clip_q;
+    end
+  endfunction
+
+  // Accepted sample: MAC with the active bank and the history of its input
+  function automatic void accept_sample();
+    logic [63:0] word;
+    logic [47:0] past;
+    if (!coef_known[active_bank][2 * index] || !coef_known[active_bank][2 * index + 1])
+      bench_error($sformatf("sample uses coefficient word %0d of bank %0d, never written", index, active_bank));
+    word = coef[active_bank][index];
+    past = history[tag][index];
+    frame_re[index] = mac(word, ddc_i, past[15:8], past[31:24], past[47:40]);
+    frame_im[index] = mac(word, ddc_q, past[7:0], past[23:16], past[39:32]);
+    history[tag][index] = {past[31:0], ddc_i, ddc_q};
+  endfunction
+
+  // Framing of the specification, section Input and framing
+  function automatic void take_sample();
+    bit clearing;
+    clearing = clear_left > 0;
+    if (!clearing && waiting && ddc_first) begin
+      last_waiting_first = cycle;
+      if (cycle <= swap_guard_until)
+        bench_error("a frame start met a swap request in flight");
+    end
+    if (!clearing && !waiting && ((!aligned && ddc_first) || (aligned && index == 0 && (!ddc_first || ddc_input == 0)))) begin
+      last_boundary_event = cycle;
+      if (cycle <= swap_guard_until || cycle <= shift_guard_until)
+        bench_error("a frame boundary met a swap or shift write in flight");
+    end
+    if (clearing || waiting)
+      return;
+    if (!aligned) begin
+      if (!ddc_first)
+        return;
+      aligned = 1'b1;
+      index = 0;
+      error_tail = 1'b0;
+      tag = ddc_input;
+    end else if (index == 0) begin
+      if (!ddc_first) begin
+        framing_error();
+        aligned = 1'b0;
+        return;
+      end
+      tag = ddc_input;
+    end else if (ddc_first) begin
+      framing_error();
+      error_tail = 1'b1;
+    end
+    if (index == 0) begin
+      if (tag == 0) begin
+        if (swap_pending)
+          take_swap();
+        if (shift_pending)
+          apply_shift();
+      end
+      frame_shift = active_shift;
+    end
+    accept_sample();
+    if (index == 63) begin
+      finish_frame();
+      index = 0;
+      if (error_tail) begin
+        aligned = 1'b0;
+        error_tail = 1'b0;
+      end
+    end else
+      index++;
+  endfunction
+
+  // Core reset acts: cancel every channel from this edge on
+  function automatic void enter_reset();
+    longint first_cancelled;
+    first_cancelled = cycle + 1;
+    for (int slot = 0; slot < RING; slot++)
+      if (expect_valid[slot] && expect_cycle[slot] >= first_cancelled)
+        expect_valid[slot] = 1'b0;
+    while (frame_ends.size() > 0 && frame_ends[frame_ends.size() - 1] + LATENCY >= first_cancelled)
+      void'(frame_ends.pop_back());
+    reset_state();
+    if (transfer_active)
+      transfer_core_fell = 1'b1;
+  endfunction
+
+  // Rising edge: reset synchronizer, then the sample of the cycle that ends.
+  // A high test_mode bypasses the synchronizer and holds the reset inactive.
+  always @(posedge core_clk) begin
+    sync_second = sync_first;
+    sync_first = core_rst_n;
+    if (sync_second !== 1'b1 && test_mode !== 1'b1) begin
+      enter_reset();
+      in_reset = 1'b1;
+      started = 1'b1;
+    end else if (in_reset) begin
+      in_reset = 1'b0;
+      clear_left = CLEAR_CYCLES;
+      if (transfer_active)
+        transfer_core_back = 1'b1;
+    end else if (started) begin
+      if (clear_left > 0)
+        clear_left--;
+      if (!aligned) begin
+        if (swap_pending)
+          take_swap();
+        if (shift_pending)
+          apply_shift();
+      end
+      if (ddc_valid)
+        take_sample();
+    end
+    snapshots[snapshot_head] = snapshot();
+    snapshot_head = (snapshot_head + 1) % SNAPSHOTS;
+    if (transfer_active && !transfer_write)
+      add_choice(snapshot());
+    cycle++;
+  end
+
+  // Falling edge: compare the channel ports with the expected channel
+  function automatic void compare_cycle();
+    int slot;
+    bit valid;
+    logic [4:0] input_number;
+    logic [5:0] channel;
+    logic [11:0] value_i;
+    logic [11:0] value_q;
+    slot = int'(cycle % RING);
+    valid = expect_valid[slot] && expect_cycle[slot] == cycle;
+    input_number = valid ? expect_input[slot] : '0;
+    channel = valid ? expect_index[slot] : '0;
+    value_i = valid ? expect_i[slot] : '0;
+    value_q = valid ? expect_q[slot] : '0;
+    if (started) begin
+      if (valid)
+        channels_checked++;
+      if ({chan_valid, chan_input, chan_index, chan_i, chan_q}
+          !== {valid, input_number, channel, value_i, value_q}) begin
+        channel_mismatches++;
+        note_mismatch();
+        if (channel_mismatches <= PRINT_LIMIT)
+          $display("MISMATCH cycle %0d (%0.1f ns): channel ports valid %b input %0d index %0d i %0d q %0d, expected valid %b input %0d index %0d i %0d q %0d",
+                   cycle, $realtime, chan_valid, chan_input, chan_index, $signed(chan_i), $signed(chan_q),
+                   valid, input_number, channel, $signed(value_i), $signed(value_q));
+      end
+      if (scan_out !== 8'h00 && test_mode === 1'b0) begin
+        channel_mismatches++;
+        note_mismatch();
+        if (channel_mismatches <= PRINT_LIMIT)
+          $display("MISMATCH cycle %0d (%0.1f ns): scan_out is %b in function", cycle, $realtime, scan_out);
+      end
+      if (valid && expect_clip[slot] && !in_reset)
+        sticky_event(ST_SATURATION);
+
+      // Latency of each frame, from its first channel
+      if (chan_valid === 1'b1 && chan_index === 6'd0 && frame_ends.size() > 0) begin
+        if (int'(cycle - frame_ends[0]) > max_latency)
+          max_latency = int'(cycle - frame_ends[0]);
+        frames_timed++;
+        void'(frame_ends.pop_front());
+      end
+
+      // Sustained window of the workload
+      if (window_open && chan_valid === 1'b1) begin
+        if (window_first < 0) begin
+          window_first = cycle;
+          window_first_ns = longint'($realtime);
+        end
+        window_last = cycle;
+        window_last_ns = longint'($realtime);
+        window_channels++;
+      end
+    end
+    if (valid)
+      expect_valid[slot] = 1'b0;
+  endfunction
+
+  // A clock that starts from x gives a falling edge at time zero, which is not a cycle
+  always @(negedge core_clk)
+    if ($realtime > 0.0)
+      compare_cycle();
+
+  // Queries for the test sequence
+  function automatic int expected_in_flight();
+    int count;
+    count = 0;
+    for (int slot = 0; slot < RING; slot++)
+      if (expect_valid[slot] && expect_cycle[slot] >= cycle)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int errors();
+    return channel_mismatches + register_mismatches + bench_errors;
+  endfunction
+
+endmodule

@@ -1,0 +1,249 @@
+// Tile-controller driver of the register port
+
+`timescale 1ns/1ps
+
+module pfb_reg_driver
+  import pfb_ref_pkg::*;
+(
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        test_mode,
+  output logic        reg_req,
+  output logic        reg_write,
+  output logic [7:0]  reg_addr,
+  output logic [31:0] reg_wdata,
+  input  logic        reg_ack,
+  input  logic [31:0] reg_rdata
+);
+
+  localparam int TIMEOUT_CYCLES = 400;
+  localparam int PRINT_LIMIT = 12;
+
+  int unsigned seed;
+  int unsigned state;
+  int          protocol_errors;
+  int          transfers;
+  int          retries;
+  longint      requests_raised;
+  realtime     request_time;
+  realtime     last_fall;
+  longint      first_error_edge;
+
+  // Reset synchronizers of both domains, as the port sees them
+  logic reg_sync_first;
+  logic reg_sync_second;
+  bit   reg_started;
+  bit   reg_in_reset;
+  bit   reg_leaving;
+  logic core_sync_first;
+  logic core_sync_second;
+  bit   core_down;
+  bit   core_seen_reset;
+  int   edges_since_core_fall;
+  realtime returned_at;
+
+  // Port history at the falling edge of reg_clk
+  longint      edge_count;
+  logic        ack_before;
+  logic        request_at_edge;
+  logic [31:0] rdata_before;
+  bit          rdata_loaded;
+  bit          rdata_changed;
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    state = seed_state(seed, 37);
+    protocol_errors = 0;
+    transfers = 0;
+    retries = 0;
+    requests_raised = 0;
+    request_time = 0;
+    last_fall = 0;
+    first_error_edge = -1;
+    reg_sync_first = 1'b1;
+    reg_sync_second = 1'b1;
+    reg_started = 1'b0;
+    reg_in_reset = 1'b0;
+    reg_leaving = 1'b0;
+    core_sync_first = 1'b1;
+    core_sync_second = 1'b1;
+    core_down = 1'b1;
+    core_seen_reset = 1'b0;
+    edges_since_core_fall = 100;
+    returned_at = -1.0;
+    edge_count = 0;
+    ack_before = 1'b0;
+    request_at_edge = 1'b0;
+    rdata_before = '0;
+    rdata_loaded = 1'b0;
+    rdata_changed = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+  end
+
+  function automatic int unsigned random_word();
+    state = next_state(state);
+    return state;
+  endfunction
+
+  function automatic void protocol_error(string text);
+    protocol_errors++;
+    if (first_error_edge < 0)
+      first_error_edge = edge_count;
+    if (protocol_errors <= PRINT_LIMIT)
+      $display("MISMATCH reg_clk edge %0d (%0.1f ns): %s", edge_count, $realtime, text);
+  endfunction
+
+  // Register domain reset, two flops from the pin
+  always @(posedge reg_clk) begin
+    request_at_edge = reg_req;
+    reg_sync_second = reg_sync_first;
+    reg_sync_first = reg_rst_n;
+    reg_leaving = reg_in_reset && (reg_sync_second === 1'b1 || test_mode === 1'b1);
+    reg_in_reset = reg_sync_second !== 1'b1 && test_mode !== 1'b1;
+    if (reg_in_reset)
+      reg_started = 1'b1;
+    if (core_down && edges_since_core_fall < 100)
+      edges_since_core_fall++;
+  end
+
+  // Core reset as the core sees it; the core is back when its logic leaves reset
+  always @(posedge core_clk) begin
+    core_sync_second = core_sync_first;
+    core_sync_first = core_rst_n;
+    if (core_sync_second !== 1'b1 && test_mode !== 1'b1)
+      core_seen_reset = 1'b1;
+    else if (core_seen_reset) begin
+      core_down = 1'b0;
+      core_seen_reset = 1'b0;
+    end
+  end
+
+  always @(negedge core_rst_n)
+    if (test_mode !== 1'b1) begin
+      core_down = 1'b1;
+      core_seen_reset = 1'b0;
+      edges_since_core_fall = 0;
+    end
+
+  // Port checks at the falling edge of reg_clk
+  function automatic void check_port();
+    bit resetting;
+    bit ack_rose;
+    bit changed;
+    edge_count++;
+    resetting = test_mode !== 1'b1 && (reg_rst_n !== 1'b1 || reg_sync_first !== 1'b1 || reg_sync_second !== 1'b1);
+    ack_rose = reg_ack === 1'b1 && ack_before !== 1'b1;
+    changed = rdata_loaded && reg_rdata !== rdata_before;
+    if (reg_started) begin
+      if ($isunknown(reg_ack))
+        protocol_error("reg_ack is unknown");
+      if ((reg_in_reset || reg_leaving) && reg_ack !== 1'b0)
+        protocol_error("reg_ack is high while the register port is in reset");
+      if (ack_rose) begin
+        if (core_down && edges_since_core_fall > 3)
+          protocol_error($sformatf("reg_ack rose %0d reg_clk edges after core_rst_n fell, before the core left reset",
+                                   edges_since_core_fall));
+        if (!request_at_edge && !resetting)
+          protocol_error("reg_ack rose with no request");
+      end
+
+      // Read data is loaded in the cycle before reg_ack rises and then held
+      if (rdata_changed && !ack_rose && !resetting)
+        protocol_error("reg_rdata changed without a completed transfer");
+      if (changed && reg_ack === 1'b1 && ack_before === 1'b1 && !resetting)
+        protocol_error("reg_rdata changed while reg_ack is high");
+    end
+    rdata_changed = changed && !ack_rose;
+    ack_before = reg_ack;
+    rdata_before = reg_rdata;
+  endfunction
+
+  always @(negedge reg_clk)
+    if ($realtime > 0.0)
+      check_port();
+
+  // One four-phase transfer; a register reset aborts it and it is repeated
+  // in the first cycle after the reset ends
+  task automatic transfer(input bit write, input logic [7:0] addr, input logic [31:0] data,
+                          output logic [31:0] rdata, output bit completed);
+    int waited;
+    bit aborted;
+    completed = 1'b0;
+    rdata = 'x;
+
+    // Start on a falling edge; straight away after a transfer that just ended
+    if ($realtime != returned_at)
+      @(negedge reg_clk);
+    forever begin
+      while (reg_rst_n !== 1'b1)
+        @(negedge reg_clk);
+      waited = 0;
+      while (reg_ack !== 1'b0 && reg_rst_n === 1'b1 && waited < TIMEOUT_CYCLES) begin
+        @(negedge reg_clk);
+        waited++;
+      end
+      if (reg_rst_n !== 1'b1)
+        continue;
+      if (waited >= TIMEOUT_CYCLES) begin
+        protocol_error("reg_ack stays high before a new request");
+        returned_at = $realtime;
+        return;
+      end
+
+      reg_req = 1'b1;
+      reg_write = write;
+      reg_addr = addr;
+      reg_wdata = write ? data : random_word();
+      requests_raised++;
+      request_time = $realtime;
+
+      aborted = 1'b0;
+      waited = 0;
+      forever begin
+        @(negedge reg_clk);
+        if (reg_rst_n !== 1'b1) begin
+          aborted = 1'b1;
+          break;
+        end
+        if (reg_ack === 1'b1)
+          break;
+        waited++;
+        if (waited >= TIMEOUT_CYCLES) begin
+          protocol_error($sformatf("no reg_ack for the %s of 0x%02h", write ? "write" : "read", addr));
+          reg_req = 1'b0;
+          returned_at = $realtime;
+          return;
+        end
+      end
+      if (aborted) begin
+        reg_req = 1'b0;
+        retries++;
+        continue;
+      end
+
+      rdata = reg_rdata;
+      rdata_loaded = 1'b1;
+      reg_req = 1'b0;
+      completed = 1'b1;
+      transfers++;
+      break;
+    end
+
+    // Wait for the acknowledge to fall before the next request
+    waited = 0;
+    while (reg_ack !== 1'b0 && reg_rst_n === 1'b1 && waited < TIMEOUT_CYCLES) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (waited >= TIMEOUT_CYCLES)
+      protocol_error("reg_ack does not fall after the request fell");
+    returned_at = $realtime;
+  endtask
+
+endmodule

@@ -1,0 +1,993 @@
+// Channelizer testbench
+
+`timescale 1ns/1ps
+
+module pfb_tb;
+  import pfb_ref_pkg::*;
+
+  // Coefficient sets
+  localparam int SET_RANDOM_A = 0;
+  localparam int SET_RANDOM_B = 1;
+  localparam int SET_MOST_NEGATIVE = 2;
+  localparam int SET_MIXED_EXTREME = 3;
+
+  // Clocks, resets and test pins
+  logic core_clk;
+  logic core_rst_n;
+  logic reg_clk;
+  logic reg_rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  // Down-converter, channels and pass-through
+  logic ddc_valid;
+  logic ddc_first;
+  logic [4:0] ddc_input;
+  logic [7:0] ddc_i;
+  logic [7:0] ddc_q;
+  logic chan_valid;
+  logic [4:0] chan_input;
+  logic [5:0] chan_index;
+  logic [11:0] chan_i;
+  logic [11:0] chan_q;
+  logic pass_in_valid;
+  logic [1:0] pass_in_side;
+  logic [127:0] pass_in_data;
+  logic pass_out_valid;
+  logic [1:0] pass_out_side;
+  logic [127:0] pass_out_data;
+
+  // Register port
+  logic reg_req;
+  logic reg_write;
+  logic [7:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  pfb dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .ddc_valid     (ddc_valid),
+    .ddc_first     (ddc_first),
+    .ddc_input     (ddc_input),
+    .ddc_i         (ddc_i),
+    .ddc_q         (ddc_q),
+    .chan_valid    (chan_valid),
+    .chan_input    (chan_input),
+    .chan_index    (chan_index),
+    .chan_i        (chan_i),
+    .chan_q        (chan_q),
+    .pass_in_valid (pass_in_valid),
+    .pass_in_side  (pass_in_side),
+    .pass_in_data  (pass_in_data),
+    .pass_out_valid(pass_out_valid),
+    .pass_out_side (pass_out_side),
+    .pass_out_data (pass_out_data),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata)
+  );
+
+  pfb_ddc_driver u_ddc (
+    .core_clk (core_clk),
+    .ddc_valid(ddc_valid),
+    .ddc_first(ddc_first),
+    .ddc_input(ddc_input),
+    .ddc_i    (ddc_i),
+    .ddc_q    (ddc_q)
+  );
+
+  pfb_reg_driver u_reg (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .core_clk  (core_clk),
+    .core_rst_n(core_rst_n),
+    .test_mode (test_mode),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  pfb_pass_check u_pass (
+    .core_clk      (core_clk),
+    .pass_in_valid (pass_in_valid),
+    .pass_in_side  (pass_in_side),
+    .pass_in_data  (pass_in_data),
+    .pass_out_valid(pass_out_valid),
+    .pass_out_side (pass_out_side),
+    .pass_out_data (pass_out_data)
+  );
+
+  pfb_model u_model (
+    .core_clk  (core_clk),
+    .core_rst_n(core_rst_n),
+    .test_mode (test_mode),
+    .ddc_valid (ddc_valid),
+    .ddc_first (ddc_first),
+    .ddc_input (ddc_input),
+    .ddc_i     (ddc_i),
+    .ddc_q     (ddc_q),
+    .chan_valid(chan_valid),
+    .chan_input(chan_input),
+    .chan_index(chan_index),
+    .chan_i    (chan_i),
+    .chan_q    (chan_q),
+    .scan_out  (scan_out)
+  );
+
+  // Run settings
+  string       test_name;
+  int unsigned seed;
+  real         core_period;
+  real         reg_period;
+  longint      core_half_ps;
+  longint      reg_half_ps;
+  longint      reg_offset_ps;
+  real         reset_length;
+  int unsigned stimulus;
+  int          check_failures;
+  logic [63:0] coef_sets [4][64];
+  bit          traffic_on;
+  bit          command_write = 1'b0;
+  logic [7:0]  command_addr = '0;
+  logic [31:0] command_data = '0;
+  logic [31:0] command_rdata = '0;
+  int          command_serial = 0;
+  int          done_serial = 0;
+  bit          traffic_running;
+  int          traffic_inputs;
+  int          traffic_kind;
+  int          traffic_gap;
+
+  // Plain checks of the test sequence
+  function automatic void check(bit condition, string text);
+    if (!condition) begin
+      check_failures++;
+      $display("MISMATCH cycle %0d (%0.1f ns): %s", u_model.cycle, $realtime, text);
+    end
+  endfunction
+
+  function automatic int unsigned random_word();
+    stimulus = next_state(stimulus);
+    return stimulus;
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned limit);
+    return random_word() % limit;
+  endfunction
+
+  // Edge times: keep reset pins clear of both clocks' edges
+  function automatic bit near_edge(longint at_ps);
+    longint phase;
+    phase = at_ps % core_half_ps;
+    if (phase < 200 || phase > core_half_ps - 200)
+      return 1'b1;
+    if (at_ps > reg_offset_ps) begin
+      phase = (at_ps - reg_offset_ps) % reg_half_ps;
+      if (phase < 200 || phase > reg_half_ps - 200)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0 + 0.5);
+  endfunction
+
+  task automatic step_clear_of_edges(real length);
+    longint length_ps;
+    length_ps = longint'(length * 1000.0 + 0.5);
+    while (near_edge(now_ps()) || near_edge(now_ps() + length_ps))
+      #0.25;
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count)
+      @(negedge core_clk);
+  endtask
+
+  // Resets at the specification's minimum length unless told otherwise
+  task automatic pulse_reset(bit core, bit register, real length = 0.0);
+    string pins;
+    if (length == 0.0)
+      length = reset_length;
+    step_clear_of_edges(length);
+    pins = core && register ? "core_rst_n and reg_rst_n" : core ? "core_rst_n" : "reg_rst_n";
+    $display("RESET %s low for %0.1f ns at %0.1f ns", pins, length, $realtime);
+    if (core)
+      core_rst_n = 1'b0;
+    if (register)
+      reg_rst_n = 1'b0;
+    #(length);
+    if (core)
+      core_rst_n = 1'b1;
+    if (register)
+      reg_rst_n = 1'b1;
+  endtask
+
+  // Register transfers run in one process, checked against the model,
+  // so that the driver and model code is elaborated once
+  task automatic reg_access(bit write, logic [7:0] addr, logic [31:0] data, output logic [31:0] rdata);
+    command_write = write;
+    command_addr = addr;
+    command_data = data;
+    command_serial++;
+    wait (done_serial == command_serial);
+    rdata = command_rdata;
+  endtask
+
+  initial begin : register_server
+    logic [31:0] rdata;
+    bit completed;
+    forever begin
+      wait (command_serial != done_serial);
+      u_model.transfer_open(command_write, command_addr, command_data);
+      u_reg.transfer(command_write, command_addr, command_data, rdata, completed);
+      u_model.transfer_close(completed, rdata);
+      command_rdata = rdata;
+      done_serial = command_serial;
+    end
+  end
+
+  task automatic reg_write_word(logic [7:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    reg_access(1'b1, addr, data, rdata);
+  endtask
+
+  task automatic reg_read_word(logic [7:0] addr, output logic [31:0] data);
+    reg_access(1'b0, addr, '0, data);
+  endtask
+
+  task automatic expect_read(logic [7:0] addr, logic [31:0] value, logic [31:0] care, string what);
+    logic [31:0] data;
+    reg_read_word(addr, data);
+    check((data & care) === (value & care),
+          $sformatf("%s: read of 0x%02h gave 0x%08h, expected 0x%08h under 0x%08h", what, addr, data, value, care));
+  endtask
+
+  task automatic expect_status_bit(int bit_number, bit value, string what);
+    expect_read(ADDR_STATUS, 32'(value) << bit_number, 32'd1 << bit_number, what);
+  endtask
+
+  // Coefficient sets
+  function automatic void make_sets();
+    int unsigned a;
+    int unsigned b;
+    for (int word = 0; word < 64; word++) begin
+      for (int tap = 0; tap < 4; tap++) begin
+        a = random_word();
+        b = random_word();
+        coef_sets[SET_RANDOM_A][word][tap * 16 +: 16] = 16'($signed(a[12:0]));
+        coef_sets[SET_RANDOM_B][word][tap * 16 +: 16] = 16'($signed(b[12:0]));
+        coef_sets[SET_MOST_NEGATIVE][word][tap * 16 +: 16] = 16'h8000;
+        coef_sets[SET_MIXED_EXTREME][word][tap * 16 +: 16] = ((word + tap) % 3 == 0) ? 16'h7fff : 16'h8000;
+      end
+    end
+  endfunction
+
+  // Load a set through the window onto the inactive bank, in shuffled order
+  // with one word written twice, reading back now and then
+  task automatic load_set(int set_number, int count = 128, bit shuffle = 1'b1);
+    int order [128];
+    int other;
+    int swap_word;
+    logic [31:0] data;
+    for (int word = 0; word < 128; word++)
+      order[word] = word;
+    if (shuffle)
+      for (int word = 127; word > 0; word--) begin
+        other = random_below(word + 1);
+        swap_word = order[word];
+        order[word] = order[other];
+        order[other] = swap_word;
+      end
+    $display("LOAD coefficient set %0d, %0d words, at %0.1f ns", set_number, count, $realtime);
+    for (int n = 0; n < count; n++) begin
+      data = order[n][0] ? coef_sets[set_number][order[n] / 2][63:32] : coef_sets[set_number][order[n] / 2][31:0];
+      reg_write_word(ADDR_COEF + 8'(order[n]), data);
+      if (n == 5)
+        reg_write_word(ADDR_COEF + 8'(order[n]), data);
+      if (n % 32 == 31)
+        reg_read_word(ADDR_COEF + 8'(order[n - 7]), data);
+    end
+  endtask
+
+  // Frames and sweeps, expanded by the driver
+  function automatic void push_frame(int input_number, int kind = RANDOM, int gap_percent = 0,
+                                     int misplaced_first = -1, bit random_later_inputs = 1'b0,
+                                     int parameter_value = 1, int misplaced_second = -1);
+    u_ddc.push_frame(input_number, kind, gap_percent, misplaced_first, misplaced_second,
+                     random_later_inputs, parameter_value);
+  endfunction
+
+  function automatic void push_sweep(int inputs, int kind = RANDOM, int gap_percent = 0, int parameter_value = 1);
+    for (int input_number = 0; input_number < inputs; input_number++)
+      u_ddc.push_frame(input_number, kind, gap_percent, -1, -1, 1'b0, parameter_value);
+  endfunction
+
+  // Background sweeps while traffic_on is set
+  task automatic traffic();
+    traffic_running = 1'b1;
+    while (traffic_on) begin
+      if (u_ddc.queued() < 64)
+        push_sweep(traffic_inputs, traffic_kind, traffic_gap);
+      @(negedge core_clk);
+    end
+    traffic_running = 1'b0;
+  endtask
+
+  task automatic start_traffic(int inputs, int kind = RANDOM, int gap_percent = 0);
+    traffic_inputs = inputs;
+    traffic_kind = kind;
+    traffic_gap = gap_percent;
+    traffic_on = 1'b1;
+    fork
+      traffic();
+    join_none
+    @(negedge core_clk);
+  endtask
+
+  // Stop after the sweeps already queued and let the stream go idle
+  task automatic stop_traffic();
+    traffic_on = 1'b0;
+    while (traffic_running || !u_ddc.idle())
+      @(negedge core_clk);
+    core_cycles(16);
+  endtask
+
+  task automatic wait_stream_idle();
+    while (!u_ddc.idle())
+      @(negedge core_clk);
+    core_cycles(16);
+  endtask
+
+  // Wait until a frame of input 0 has started, clear of its boundary
+  task automatic wait_input0_start();
+    longint started;
+    started = u_ddc.frames_started;
+    while (!(u_ddc.frames_started != started && u_ddc.last_frame_input == 0)) begin
+      started = u_ddc.frames_started;
+      @(negedge core_clk);
+    end
+    core_cycles(8);
+  endtask
+
+  // Reset release after power-up, then coefficients in bank 1
+  task automatic power_up();
+    #(reset_length + 50.0 + random_below(60));
+    step_clear_of_edges(0.0);
+    core_rst_n = 1'b1;
+    #(5.0 + random_below(40));
+    step_clear_of_edges(0.0);
+    reg_rst_n = 1'b1;
+    $display("POWER-UP resets released at %0.1f ns", $realtime);
+  endtask
+
+  task automatic bring_up(int set_number, int shift);
+    power_up();
+    load_set(set_number);
+    reg_write_word(ADDR_SHIFT, 32'(shift));
+    reg_write_word(ADDR_SWAP, 32'd1);
+    expect_read(ADDR_SWAP, 32'd1, '1, "swap to bank 1 taken with the input idle");
+  endtask
+
+  // 1. Sustained full-rate stream of all 32 inputs
+  task automatic test_workload();
+    logic [31:0] data;
+    bring_up(SET_RANDOM_A, 4);
+    expect_read(ADDR_STATUS, 32'h0000_4401, '1, "status before the stream");
+    u_model.window_open = 1'b1;
+    push_sweep(32);
+    push_sweep(32);
+    push_sweep(32);
+    push_sweep(32);
+    repeat (6) begin
+      core_cycles(1000);
+      reg_read_word(ADDR_STATUS, data);
+    end
+    wait_stream_idle();
+    core_cycles(120);
+    u_model.window_open = 1'b0;
+    expect_read(ADDR_FRAME_ERRORS, 32'd0, '1, "no framing errors in the stream");
+  endtask
+
+  // 2. Gaps inside and between frames, back-to-back frames
+  task automatic test_gaps();
+    int input_number;
+    int gap;
+    bring_up(SET_RANDOM_A, 5);
+    for (int frame = 0; frame < 48; frame++) begin
+      input_number = random_below(4) == 0 ? random_below(32) : random_below(5);
+      case (random_below(5))
+        0: gap = 0;
+        1: gap = 5;
+        2: gap = 20;
+        3: gap = 50;
+        default: gap = 0;
+      endcase
+      push_frame(input_number, RANDOM, gap, -1, 1'b1);
+      case (random_below(4))
+        0: u_ddc.push_idle(1 + random_below(4));
+        1: u_ddc.push_idle(20 + random_below(180));
+        default: ;
+      endcase
+    end
+    wait_stream_idle();
+    expect_read(ADDR_FRAME_ERRORS, 32'd0, '1, "no framing errors with gaps");
+  endtask
+
+  // 3. Framing errors, the counter and the sticky bit
+  task automatic test_framing();
+    bring_up(SET_RANDOM_B, 5);
+
+    // Send samples without ddc_first while hunting, not counted
+    for (int n = 0; n < 20; n++)
+      u_ddc.push_sample(1'b0, 5'(n), 8'(n), 8'(n + 1));
+    push_frame(0);
+    push_frame(1);
+    wait_stream_idle();
+    expect_read(ADDR_FRAME_ERRORS, 32'd0, '1, "hunting samples are not errors");
+    expect_status_bit(ST_ALIGNED, 1'b1, "aligned after a frame");
+
+    // Miss ddc_first at index 0, keep hunting, then send a frame
+    u_ddc.push_sample(1'b0, 5'd2, 8'd1, 8'd2);
+    for (int n = 0; n < 5; n++)
+      u_ddc.push_sample(1'b0, 5'd2, 8'(n), 8'(n));
+    wait_stream_idle();
+    expect_status_bit(ST_ALIGNED, 1'b0, "hunting after a missing ddc_first");
+    push_frame(2);
+
+    // Raise ddc_first at index 17 with another input number
+    push_frame(3, RANDOM, 0, 17, 1'b1);
+    for (int n = 0; n < 10; n++)
+      u_ddc.push_sample(1'b0, 5'd3, 8'(n), 8'(n));
+    push_frame(4);
+
+    // Raise ddc_first at indices 63 and 1, each followed by a frame
+    push_frame(5, RANDOM, 0, 63);
+    push_frame(6);
+    push_frame(7, RANDOM, 0, 1);
+    push_frame(7);
+
+    // Miss ddc_first right before a frame
+    push_frame(8);
+    u_ddc.push_sample(1'b0, 5'd8, 8'd3, 8'd4);
+    push_frame(9);
+
+    // Raise ddc_first twice inside one frame
+    push_frame(10, RANDOM, 0, 10, 1'b0, 1, 40);
+    push_frame(10, RANDOM, 10);
+    wait_stream_idle();
+    expect_read(ADDR_FRAME_ERRORS, 32'd7, '1, "seven framing errors");
+    expect_status_bit(ST_FRAMING_ERROR, 1'b1, "framing error bit");
+
+    // Clear the bit, then the counter
+    reg_write_word(ADDR_STATUS, 32'd1 << ST_FRAMING_ERROR);
+    expect_status_bit(ST_FRAMING_ERROR, 1'b0, "framing error bit cleared");
+    expect_read(ADDR_FRAME_ERRORS, 32'd7, '1, "counter kept by the status clear");
+    reg_write_word(ADDR_FRAME_ERRORS, 32'h0000_5a5a);
+    expect_read(ADDR_FRAME_ERRORS, 32'd0, '1, "counter cleared");
+    push_frame(11, RANDOM, 0, 30);
+    push_frame(12);
+    wait_stream_idle();
+    expect_read(ADDR_FRAME_ERRORS, 32'd1, '1, "counter counts again");
+    expect_status_bit(ST_FRAMING_ERROR, 1'b1, "framing error bit set again");
+  endtask
+
+  // 4. Coefficient loading, swaps and shifts with register traffic
+  task automatic test_coefficients();
+    logic [31:0] data;
+    bring_up(SET_RANDOM_A, 4);
+    start_traffic(8);
+
+    // Load bank 0 under traffic, refused until complete
+    load_set(SET_RANDOM_B, 127, 1'b0);
+    expect_status_bit(ST_BANK0_LOADED, 1'b0, "bank 0 not loaded with 127 words");
+    reg_write_word(ADDR_SWAP, 32'd0);
+    expect_read(ADDR_STATUS, 32'h0000_0501, 32'h0000_0783, "swap to a bank with 127 words refused");
+    reg_write_word(ADDR_COEF + 8'd127, coef_sets[SET_RANDOM_B][63][63:32]);
+    expect_status_bit(ST_BANK0_LOADED, 1'b1, "bank 0 loaded");
+    reg_write_word(ADDR_STATUS, 32'd1 << ST_SWAP_REFUSED);
+    expect_status_bit(ST_SWAP_REFUSED, 1'b0, "refused bit cleared");
+    for (int word = 0; word < 128; word += 37)
+      reg_read_word(ADDR_COEF + 8'(word), data);
+
+    // Request two shifts and a swap before one boundary, then drop a write
+    wait_input0_start();
+    reg_write_word(ADDR_SHIFT, 32'd9);
+    reg_write_word(ADDR_SHIFT, 32'd6);
+    reg_write_word(ADDR_SWAP, 32'd0);
+    reg_write_word(ADDR_SWAP, 32'd0);
+    expect_read(ADDR_SWAP, 32'd3, '1, "swap pending to bank 0");
+    reg_write_word(ADDR_COEF + 8'd20, 32'hdead_beef);
+    expect_status_bit(ST_DROPPED_WRITE, 1'b1, "coefficient write dropped while pending");
+    wait_input0_start();
+    expect_read(ADDR_SWAP, 32'd0, '1, "swap taken at the input 0 boundary");
+    expect_read(ADDR_STATUS, 32'h0000_6000, 32'h0000_f802, "shift 6 applied with the swap");
+    reg_write_word(ADDR_STATUS, 32'd1 << ST_DROPPED_WRITE);
+    for (int word = 1; word < 128; word += 25)
+      reg_read_word(ADDR_COEF + 8'(word), data);
+
+    // Repeat the request for the active bank
+    reg_write_word(ADDR_SWAP, 32'd0);
+    expect_read(ADDR_SWAP, 32'd0, '1, "request for the active bank ignored");
+
+    // Swap with the input idle while aligned
+    stop_traffic();
+    reg_write_word(ADDR_SWAP, 32'd1);
+    reg_write_word(ADDR_SHIFT, 32'd3);
+    core_cycles(300);
+    expect_read(ADDR_SWAP, 32'd2, '1, "swap still pending with the input idle");
+    expect_status_bit(ST_SHIFT_PENDING, 1'b1, "shift still pending with the input idle");
+    push_frame(5);
+    push_frame(6);
+    wait_stream_idle();
+    expect_read(ADDR_SWAP, 32'd2, '1, "swap still pending after other inputs");
+    push_sweep(4);
+    push_sweep(4);
+    wait_stream_idle();
+    expect_read(ADDR_SWAP, 32'd1, '1, "swap taken at input 0");
+    expect_read(ADDR_STATUS, 32'h0000_3000, 32'h0000_f802, "shift 3 applied");
+
+    // Swap with the input idle while hunting
+    u_ddc.push_sample(1'b0, 5'd0, 8'd0, 8'd0);
+    wait_stream_idle();
+    reg_write_word(ADDR_SWAP, 32'd0);
+    expect_read(ADDR_SWAP, 32'd0, '1, "swap taken while hunting");
+    core_cycles(16);
+    push_sweep(4);
+    push_sweep(4);
+    wait_stream_idle();
+    expect_read(ADDR_STATUS, 32'h0000_0630, 32'h0000_0fb3, "status after the swaps");
+  endtask
+
+  // 5. Core reset alone in mid-traffic
+  task automatic test_core_reset();
+    bring_up(SET_RANDOM_A, 4);
+    start_traffic(4);
+    core_cycles(900 + random_below(800));
+
+    // Reset at minimum length, then read in the next reg_clk cycle
+    pulse_reset(1'b1, 1'b0);
+    expect_read(ADDR_STATUS, 32'h0000_000c, 32'h0000_ffff, "status in the clear after a core reset");
+    core_cycles(300);
+    expect_read(ADDR_STATUS, 32'h0000_0008, 32'h0000_ffef, "waiting for coefficients after a core reset");
+    expect_read(ADDR_SHIFT, 32'd0, '1, "shift reset");
+
+    // Refuse bank 1, no longer loaded
+    reg_write_word(ADDR_SWAP, 32'd1);
+    expect_read(ADDR_STATUS, 32'h0000_0108, 32'h0000_ff0f, "swap refused after a core reset");
+    core_cycles(500);
+
+    // Reload under traffic, then swap with the input quiet
+    load_set(SET_RANDOM_B);
+    reg_write_word(ADDR_SHIFT, 32'd5);
+    stop_traffic();
+    reg_write_word(ADDR_SWAP, 32'd1);
+    expect_read(ADDR_SWAP, 32'd1, '1, "swap after the reload");
+    start_traffic(4);
+    core_cycles(1500 + random_below(400));
+
+    // Pulse both resets with test_mode high, which holds them inactive
+    test_mode = 1'b1;
+    core_cycles(4);
+    pulse_reset(1'b1, 1'b1);
+    #(reset_length);
+    test_mode = 1'b0;
+    expect_read(ADDR_SWAP, 32'd1, '1, "resets ignored with test_mode high");
+    core_cycles(600);
+
+    // Reset again and write in the next reg_clk cycle
+    pulse_reset(1'b1, 1'b0);
+    reg_write_word(ADDR_SHIFT, 32'd7);
+    expect_read(ADDR_SHIFT, 32'd7, '1, "shift written right after a core reset");
+    core_cycles(400);
+    stop_traffic();
+    expect_read(ADDR_STATUS, 32'h0000_7008, 32'h0000_ffef, "status after the second core reset");
+  endtask
+
+  // 6. Register reset alone in mid-traffic, and a repeated swap request
+  task automatic test_reg_reset();
+    logic [31:0] data;
+    bring_up(SET_RANDOM_A, 4);
+    start_traffic(8);
+    core_cycles(700 + random_below(500));
+
+    // Reset the port during a read, then read again
+    fork
+      reg_read_word(ADDR_STATUS, data);
+      begin
+        #(60.0 + random_below(150));
+        pulse_reset(1'b0, 1'b1);
+      end
+    join
+    reg_read_word(ADDR_ID, data);
+    check(data === ID_VALUE, "identity word right after a register reset");
+    expect_read(ADDR_SWAP, 32'd1, '1, "register reset keeps the active bank");
+
+    // Load bank 0, then repeat a swap request cut by a register reset
+    load_set(SET_RANDOM_B);
+    wait_input0_start();
+    fork
+      reg_write_word(ADDR_SWAP, 32'd0);
+      begin
+        #(170.0 + random_below(60));
+        pulse_reset(1'b0, 1'b1);
+      end
+    join
+    expect_read(ADDR_SWAP, 32'd3, '1, "swap pending after the repeated request");
+    wait_input0_start();
+    expect_read(ADDR_SWAP, 32'd0, '1, "swap to bank 0 taken");
+
+    // Repeat the request once the swap is taken
+    wait_input0_start();
+    fork
+      reg_write_word(ADDR_SWAP, 32'd0);
+      begin
+        #(100.0 + random_below(200));
+        pulse_reset(1'b0, 1'b1);
+      end
+    join
+    reg_write_word(ADDR_SWAP, 32'd0);
+    expect_read(ADDR_SWAP, 32'd0, '1, "active bank unchanged by the repeated request");
+    core_cycles(1200);
+    stop_traffic();
+    expect_read(ADDR_SWAP, 32'd0, '1, "active bank unchanged at the end");
+  endtask
+
+  // 7. Each reset in each half cycle of a transfer, and both together
+  task automatic test_reset_sweep();
+    logic [31:0] first_word;
+    logic [31:0] second_word;
+    logic [31:0] third_word;
+    longint raised;
+    power_up();
+    core_cycles(40);
+    reg_write_word(ADDR_COEF + 8'h05, 32'ha5a5_5a5a);
+    reg_write_word(ADDR_SHIFT, 32'd10);
+    // Sweep core, register, both and long core resets
+    for (int kind = 0; kind < 4; kind++)
+      for (int half_cycle = 0; half_cycle < 20; half_cycle++) begin
+        raised = u_reg.requests_raised;
+        fork
+          begin
+            reg_read_word(ADDR_ID, first_word);
+            reg_read_word(ADDR_COEF + 8'h05, second_word);
+            reg_read_word(ADDR_SHIFT, third_word);
+          end
+          begin
+            while (u_reg.requests_raised == raised)
+              #0.5;
+            #(u_reg.request_time + half_cycle * reg_period / 2.0 + 2.0 - $realtime);
+            pulse_reset(kind != 1, kind == 1 || kind == 2, kind == 3 ? 8.0 * reg_period : 0.0);
+          end
+        join
+        check(first_word === ID_VALUE, $sformatf("identity word across reset kind %0d at half cycle %0d", kind, half_cycle));
+        check(second_word === 32'ha5a5_5a5a, $sformatf("coefficient word across reset kind %0d at half cycle %0d", kind, half_cycle));
+        check(third_word === 32'd10 || (kind != 1 && third_word === 32'd0),
+              $sformatf("shift register across reset kind %0d at half cycle %0d", kind, half_cycle));
+        if (kind != 1) begin
+          reg_write_word(ADDR_SHIFT, 32'd10);
+          expect_read(ADDR_SHIFT, 32'd10, '1, "shift rewritten after a core reset");
+        end
+      end
+  endtask
+
+  // 8. Traffic from power-up with no coefficients loaded
+  task automatic test_power_up();
+    start_traffic(4);
+    power_up();
+    core_cycles(400);
+    expect_read(ADDR_STATUS, 32'h0000_0008, 32'h0000_ffef, "waiting for coefficients after power-up");
+    reg_write_word(ADDR_SWAP, 32'd1);
+    expect_status_bit(ST_SWAP_REFUSED, 1'b1, "swap to an unloaded bank refused");
+    reg_write_word(ADDR_SWAP, 32'd0);
+    expect_read(ADDR_STATUS, 32'h0000_0008, 32'h0000_0e0b, "request for the unloaded active bank ignored");
+    reg_write_word(ADDR_STATUS, 32'd1 << ST_SWAP_REFUSED);
+    load_set(SET_RANDOM_A, 127);
+    reg_write_word(ADDR_SWAP, 32'd1);
+    expect_read(ADDR_STATUS, 32'h0000_0108, 32'h0000_058b, "swap refused with 127 words");
+    load_set(SET_RANDOM_A, 128, 1'b0);
+    expect_status_bit(ST_BANK1_LOADED, 1'b1, "bank 1 loaded");
+    reg_write_word(ADDR_SHIFT, 32'd4);
+    stop_traffic();
+    reg_write_word(ADDR_SWAP, 32'd1);
+    expect_read(ADDR_STATUS, 32'h0000_0401, 32'h0000_040b, "swap taken once bank 1 is loaded");
+    start_traffic(4);
+    core_cycles(2000);
+    stop_traffic();
+    check(u_model.frames_expected >= 8, "frames after the swap");
+  endtask
+
+  // 9. Full-scale inputs with extreme coefficients at several shifts
+  task automatic test_full_scale();
+    int kinds [4];
+    int shifts [5];
+    kinds = '{FULL_NEGATIVE, TONE, ALTERNATING, FULL_RANDOM};
+    shifts = '{6, 11, 12, 13, 15};
+    bring_up(SET_MOST_NEGATIVE, 0);
+    for (int sweep = 0; sweep < 5; sweep++)
+      push_sweep(2, FULL_NEGATIVE);
+    wait_stream_idle();
+    expect_status_bit(ST_SATURATION, 1'b1, "saturation at shift 0");
+    foreach (shifts[n]) begin
+      push_sweep(2, FULL_NEGATIVE);
+      wait_input0_start();
+      reg_write_word(ADDR_SHIFT, 32'(shifts[n]));
+      wait_stream_idle();
+      foreach (kinds[k])
+        push_sweep(2, kinds[k], 0, 1 + n);
+      push_sweep(2, TONE, 0, 31);
+      wait_stream_idle();
+      if (shifts[n] == 12) begin
+        core_cycles(120);
+        reg_write_word(ADDR_STATUS, 32'd1 << ST_SATURATION);
+      end
+    end
+    core_cycles(120);
+    expect_status_bit(ST_SATURATION, 1'b0, "no saturation at shifts 13 and 15");
+
+    // Swap in mixed extremes at shift 0
+    load_set(SET_MIXED_EXTREME);
+    push_sweep(2, FULL_RANDOM);
+    wait_input0_start();
+    reg_write_word(ADDR_SWAP, 32'd0);
+    reg_write_word(ADDR_SHIFT, 32'd0);
+    wait_stream_idle();
+    for (int sweep = 0; sweep < 4; sweep++)
+      push_sweep(2, FULL_RANDOM);
+    push_sweep(2, TONE, 0, 7);
+    wait_stream_idle();
+    expect_status_bit(ST_SATURATION, 1'b1, "saturation with mixed extremes");
+    push_sweep(2, FULL_RANDOM);
+    wait_input0_start();
+    reg_write_word(ADDR_SHIFT, 32'd14);
+    wait_stream_idle();
+    push_sweep(2, FULL_NEGATIVE);
+    push_sweep(2, TONE, 0, 3);
+    push_sweep(2, ALTERNATING);
+    wait_stream_idle();
+  endtask
+
+  // 10. Register map
+  task automatic test_registers();
+    logic [7:0] unmapped [10];
+    logic [31:0] data;
+    unmapped = '{8'h05, 8'h06, 8'h08, 8'h0f, 8'h10, 8'h20, 8'h3f, 8'h40, 8'h7e, 8'h7f};
+    power_up();
+    expect_read(ADDR_STATUS, 32'h0000_000c, '1, "status during the clear");
+    core_cycles(300);
+    expect_read(ADDR_STATUS, 32'h0000_0008, '1, "status after the clear");
+    expect_read(ADDR_ID, ID_VALUE, '1, "identity word");
+    expect_read(ADDR_SWAP, 32'd0, '1, "swap register reset value");
+    expect_read(ADDR_SHIFT, 32'd0, '1, "shift register reset value");
+    expect_read(ADDR_FRAME_ERRORS, 32'd0, '1, "frame error reset value");
+
+    // Read and write unmapped addresses
+    foreach (unmapped[n]) begin
+      expect_read(unmapped[n], 32'd0, '1, "unmapped address");
+      reg_write_word(unmapped[n], 32'hffff_ffff);
+      expect_read(unmapped[n], 32'd0, '1, "unmapped address after a write");
+    end
+    reg_write_word(ADDR_ID, 32'h0000_0000);
+    expect_read(ADDR_ID, ID_VALUE, '1, "identity word after a write");
+    expect_read(ADDR_STATUS, 32'h0000_0008, '1, "status after unmapped writes");
+
+    // Check the shift and swap fields
+    reg_write_word(ADDR_SHIFT, 32'hffff_fff7);
+    expect_read(ADDR_SHIFT, 32'd7, '1, "shift keeps bits 3:0");
+    expect_read(ADDR_STATUS, 32'h0000_7008, '1, "shift applied with the block waiting");
+    reg_write_word(ADDR_SWAP, 32'hffff_fffe);
+    expect_read(ADDR_STATUS, 32'h0000_7008, '1, "swap to the active bank ignored");
+    reg_write_word(ADDR_SWAP, 32'h0000_0001);
+    expect_read(ADDR_STATUS, 32'h0000_7108, '1, "swap to an unloaded bank refused");
+
+    // Write bits that are not write-one-to-clear
+    reg_write_word(ADDR_STATUS, 32'h0000_0000);
+    reg_write_word(ADDR_STATUS, 32'hffff_fe1f);
+    expect_read(ADDR_STATUS, 32'h0000_7108, '1, "status ignores other bits");
+
+    // Set sticky bits with traffic, then clear each alone
+    load_set(SET_RANDOM_A);
+    reg_write_word(ADDR_SHIFT, 32'd0);
+    reg_write_word(ADDR_SWAP, 32'd1);
+    core_cycles(16);
+    push_sweep(2);
+    push_sweep(2);
+    wait_stream_idle();
+    u_ddc.push_sample(1'b0, 5'd0, 8'd1, 8'd1);
+    push_frame(0);
+    wait_stream_idle();
+    reg_write_word(ADDR_SWAP, 32'd0);
+    core_cycles(120);
+    expect_read(ADDR_STATUS, 32'h0000_0571, '1, "sticky bits set");
+    expect_read(ADDR_FRAME_ERRORS, 32'd1, '1, "one framing error");
+    reg_write_word(ADDR_STATUS, 32'd1 << ST_SATURATION);
+    expect_read(ADDR_STATUS, 32'h0000_0531, '1, "saturation cleared alone");
+    reg_write_word(ADDR_STATUS, 32'd1 << ST_SWAP_REFUSED);
+    expect_read(ADDR_STATUS, 32'h0000_0431, '1, "refused bit cleared alone");
+    reg_write_word(ADDR_STATUS, 32'd1 << ST_FRAMING_ERROR);
+    expect_read(ADDR_STATUS, 32'h0000_0411, '1, "framing bit cleared alone");
+    reg_write_word(ADDR_FRAME_ERRORS, 32'h8000_0000);
+    expect_read(ADDR_FRAME_ERRORS, 32'd0, '1, "frame errors cleared by any write");
+    reg_read_word(ADDR_COEF, data);
+  endtask
+
+  // 11. Random mix of traffic and register accesses
+  task automatic test_random();
+    logic [31:0] data;
+    bring_up(SET_RANDOM_A, 4);
+    start_traffic(8, RANDOM, 0);
+    load_set(SET_RANDOM_B);
+    for (int operation = 0; operation < 60; operation++) begin
+      traffic_inputs = 6 + random_below(4);
+      traffic_gap = random_below(3) == 0 ? random_below(15) : 0;
+      case (random_below(8))
+        0, 1: reg_read_word(8'(random_below(256)), data);
+        2: reg_read_word(8'(random_below(5)), data);
+        3: if (!u_model.swap_pending && u_model.cycle - u_model.last_swap_cycle > 8)
+             reg_write_word(ADDR_COEF + 8'(random_below(128)), random_word());
+        4: begin
+          wait_input0_start();
+          reg_write_word(ADDR_SHIFT, 32'(random_below(8)));
+          if (random_below(2) == 0)
+            reg_write_word(ADDR_SWAP, 32'(!u_model.active_bank));
+        end
+        5: reg_write_word(ADDR_STATUS, random_word());
+        6: if (random_below(3) == 0)
+             fork
+               reg_read_word(8'(random_below(5)), data);
+               begin
+                 #(random_below(400));
+                 pulse_reset(1'b0, 1'b1);
+               end
+             join
+           else
+             core_cycles(random_below(300));
+        default: reg_write_word(ADDR_FRAME_ERRORS, 32'd0);
+      endcase
+    end
+    stop_traffic();
+  endtask
+
+  // Drain the stream and the pipeline, then report
+  task automatic finish_run();
+    int errors;
+    int waited;
+    real rate;
+    traffic_on = 1'b0;
+    wait_stream_idle();
+    waited = 0;
+    while (u_model.expected_in_flight() > 0 && waited < 400) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    core_cycles(40);
+
+    if (test_name == "workload") begin
+      rate = u_model.window_last >= u_model.window_first && u_model.window_first >= 0
+           ? real'(u_model.window_channels) / real'(u_model.window_last - u_model.window_first + 1) : 0.0;
+      $display("FIGURE latency_cycles %0d", u_model.max_latency);
+      $display("FIGURE passthrough_cycles %0d", u_pass.measured_delay());
+      $display("FIGURE channels_per_cycle %0.4f", rate);
+      $display("FIGURE sustained_start_ns %0d", u_model.window_first_ns);
+      $display("FIGURE sustained_end_ns %0d", u_model.window_last_ns);
+      $display("FIGURE cycles %0d", u_model.cycle);
+    end
+    $display("SUMMARY frames %0d, channels checked %0d, reads checked %0d, transfers %0d (%0d repeated after a register reset), pass-through words %0d, largest latency %0d over %0d frames",
+             u_model.frames_expected, u_model.channels_checked, u_model.reads_checked, u_reg.transfers,
+             u_reg.retries, u_pass.words_checked, u_model.max_latency, u_model.frames_timed);
+    $display("SUMMARY channel mismatches %0d, register mismatches %0d, handshake errors %0d, pass-through mismatches %0d, check failures %0d, bench errors %0d",
+             u_model.channel_mismatches, u_model.register_mismatches, u_reg.protocol_errors,
+             u_pass.mismatches, check_failures, u_model.bench_errors);
+    if (u_model.first_mismatch_cycle >= 0)
+      $display("SUMMARY first model mismatch in core cycle %0d", u_model.first_mismatch_cycle);
+    if (u_pass.first_mismatch_cycle >= 0)
+      $display("SUMMARY first pass-through mismatch in core cycle %0d", u_pass.first_mismatch_cycle);
+    if (u_reg.first_error_edge >= 0)
+      $display("SUMMARY first handshake error at reg_clk edge %0d", u_reg.first_error_edge);
+    errors = u_model.errors() + u_reg.protocol_errors + u_pass.mismatches + check_failures;
+    if (test_name != "reset_sweep" && u_model.channels_checked == 0) begin
+      $display("MISMATCH no channel was compared");
+      errors++;
+    end
+    if (u_model.expected_in_flight() > 0) begin
+      $display("MISMATCH %0d expected channels never compared", u_model.expected_in_flight());
+      errors++;
+    end
+    $display("END test %s seed %0d at %0.1f ns, %0d core cycles", test_name, seed, $realtime, u_model.cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // Clocks, settings and the test
+  initial begin
+    real watchdog_us;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    core_clk = 1'b0;
+    reg_clk = 1'b0;
+    check_failures = 0;
+    traffic_on = 1'b0;
+    traffic_running = 1'b0;
+    traffic_inputs = 4;
+    traffic_kind = RANDOM;
+    traffic_gap = 0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 7.142;
+    if (!$value$plusargs("reg_period_ns=%f", reg_period))
+      reg_period = 50.0;
+    core_half_ps = longint'(core_period * 500.0 + 0.5);
+    reg_half_ps = longint'(reg_period * 500.0 + 0.5);
+    reset_length = 3.0 * (core_period > reg_period ? core_period : reg_period);
+    stimulus = seed_state(seed, 3);
+    reg_offset_ps = 2 * core_half_ps + 2 * longint'(random_below(int'(reg_half_ps)));
+    make_sets();
+    $display("START test %s seed %0d, core_clk %0.3f ns, reg_clk %0.3f ns", test_name, seed, core_period, reg_period);
+
+    fork
+      forever #(core_half_ps / 1000.0) core_clk = ~core_clk;
+      begin
+        #(reg_offset_ps / 1000.0);
+        forever #(reg_half_ps / 1000.0) reg_clk = ~reg_clk;
+      end
+    join_none
+
+    // Start the watchdog on simulated time
+    watchdog_us = 600.0;
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        $display("MISMATCH watchdog: test %s still running at %0.1f ns", test_name, $realtime);
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "gaps": test_gaps();
+      "framing": test_framing();
+      "coefficients": test_coefficients();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "reset_sweep": test_reset_sweep();
+      "power_up": test_power_up();
+      "full_scale": test_full_scale();
+      "registers": test_registers();
+      "random": test_random();
+      default: begin
+        $display("MISMATCH unknown test %s", test_name);
+        check_failures++;
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
