@@ -1,0 +1,1 @@
+pfb_fourstate_tb.sv

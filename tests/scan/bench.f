@@ -1,0 +1,1 @@
+pfb_scan_tb.sv
