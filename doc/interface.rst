@@ -79,7 +79,7 @@ Every input is assumed to be driven by ``sg13g2_buf_4`` and every output loads
      - south
      - shift clocks
      - 40% of 40 ns
-     - chain outputs, low in function
+     - chain outputs, known once the resets have acted
    * - ``ddc_valid``
      - in
      - 1

@@ -444,7 +444,9 @@ Test
 Every flop is on one of eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``.
 Chain 0 holds the ``reg_clk`` flops and chains 1 to 7 share the ``core_clk``
 flops in balanced lengths, so no chain mixes clocks. No chain ends on the first
-stage of a synchronizer. In the RTL ``scan_out`` is tied low, and the chains are
+stage of a synchronizer, and every chain ends on a flop with a reset, so that
+``scan_out`` is known after a reset in function mode. In the RTL ``scan_out`` is
+tied low, and the chains are
 stitched in placement order after global placement.
 
 In shift mode ``test_mode`` and ``scan_en`` are high, both clocks run at 25 MHz,

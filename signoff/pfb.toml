@@ -64,7 +64,7 @@ reason = "core ready level, two-flop synchronizer in the reg_clk domain"
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.read_data*"]
-reason = "read data is written in the cycle that raises the acknowledge level and held until the next access, and the reg_rdata register loads it only once the synchronized acknowledge is high"
+reason = "read data is written two core cycles before the acknowledge level rises and held until the next read, and the reg_rdata register loads it only once the synchronized acknowledge is high"
 
 # Resets
 [[crossing]]
@@ -75,5 +75,7 @@ reason = "asynchronous reset inputs, each sampled by the two-flop reset synchron
 
 [power]
 workload = "test=workload"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
 # The block is fed over its TopMetal1 supply pins until the chip's TopMetal2
 # feed points are known and can be listed as power.sources.
