@@ -56,15 +56,20 @@ module pfb_history
 
   logic [BANKS-1:0]                    writeback_bank;
 
+  // Keep the state as a done flag that resets to 0, since no plain flop of the
+  // kit has a set input and synthesis would otherwise hold its complement.
+  logic clear_done;
+  assign clear_busy = ~clear_done;
+
   // Start-up clear, one row of every bank a cycle
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      clear_busy <= 1'b1;
+      clear_done <= 1'b0;
       clear_row <= 8'd0;
     end else if (clear_busy) begin
       clear_row <= clear_row + 8'd1;
       if (clear_row == 8'd255) begin
-        clear_busy <= 1'b0;
+        clear_done <= 1'b1;
       end
     end
   end

@@ -149,16 +149,21 @@ module pfb_regs
   assign take_shift = shift_pending & apply;
   assign frame_shift = take_shift ? shift_request : active_shift;
 
+  // Keep the state as a flag that resets to 0, for the same reason as the
+  // history clear flag.
+  logic coefficients_loaded;
+  assign waiting_coefficients = ~coefficients_loaded;
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_bank <= 1'b0;
       swap_pending <= 1'b0;
-      waiting_coefficients <= 1'b1;
+      coefficients_loaded <= 1'b0;
     end else begin
       if (take_swap) begin
         active_bank <= ~active_bank;
         swap_pending <= 1'b0;
-        waiting_coefficients <= 1'b0;
+        coefficients_loaded <= 1'b1;
       end else if (swap_accepted) begin
         swap_pending <= 1'b1;
       end
