@@ -3,12 +3,15 @@
 TOP := pfb
 BUILD ?= build
 THREADS ?= 8
+PYTHON_EXE ?= python3
 
 RTL_FILES ?= rtl/pfb_pkg.sv $(filter-out rtl/pfb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FLOW ?= constraints/pfb_flow.sdc
 SDC_FILES ?= $(wildcard constraints/*.sdc)
 
 include tools/tools.mk
+-include tools/equivalence.mk tools/simulation.mk
+.DEFAULT_GOAL := all
 
 B := $(abspath $(BUILD))
 FLOW_COMMON := flow/settings.tcl flow/open.tcl
@@ -20,11 +23,11 @@ export PFB_SDC := $(abspath $(SDC_FLOW))
 export PFB_THREADS := $(THREADS)
 export PFB_HOOKS := $(LAYOUT_HOOKS)
 
-.PHONY: all setup synth floorplan scan pdn global_place place ci-flow ci-early \
-        check-withdrawn check-floorplan picture versions clean FORCE
+.PHONY: all setup synth floorplan scan pdn global_place place cts route finish ci-flow ci-early \
+        check-withdrawn check-floorplan check-clocks check-gds signoff-layout picture versions clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: finish
 
 # Stage stamps hold a hash of each stage's inputs, so that a stage is redone
 # when their content changes and not when only their dates do.
@@ -69,14 +72,34 @@ $(eval $(call layout_stage,scan,$(B)/floorplan/$(TOP).odb))
 $(eval $(call layout_stage,pdn,$(B)/scan/$(TOP).odb))
 $(eval $(call layout_stage,global_place,$(B)/pdn/$(TOP).odb))
 $(eval $(call layout_stage,place,$(B)/global_place/$(TOP).odb))
+$(eval $(call layout_stage,cts,$(B)/place/$(TOP).odb))
+$(eval $(call layout_stage,route,$(B)/cts/$(TOP).odb))
 
-# Picture of the placed layout, drawn by KLayout
-picture: $(B)/place/$(TOP).png
-$(B)/place/$(TOP).png: $(B)/place/$(TOP).odb flow/picture.tcl flow/picture.py
-	PFB_IN=$(B)/place/$(TOP).odb PFB_SHAPES=$(B)/place/shapes.txt \
-	  $(LAYOUT) flow/picture.tcl > $(B)/place/picture.log 2>&1 || { tail $(B)/place/picture.log; exit 1; }
-	klayout -zz -r flow/picture.py -rd shapes=$(B)/place/shapes.txt -rd png=$@ >> $(B)/place/picture.log 2>&1 \
-	  || { tail $(B)/place/picture.log; exit 1; }
+# Final views: DEF, netlists and the GDS merged by KLayout, copied to where
+# the sign-off configuration reads them
+finish: $(B)/$(TOP)/final.gds
+$(B)/finish/$(TOP).gds: $(B)/route/$(TOP).odb flow/finish.tcl flow/merge_gds.py $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	PFB_IN=$< PFB_OUT=$(@D) $(LAYOUT) flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
+	klayout -zz -r flow/merge_gds.py -rd design=$(@D)/$(TOP).def -rd views=$(@D)/views.txt -rd top=$(TOP) \
+	  -rd gds=$(@D)/new.gds >> $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
+	mv -f $(@D)/new.gds $@
+$(B)/$(TOP)/final.gds: $(B)/finish/$(TOP).gds scripts/check_no_topmetal2.py
+	scripts/check_withdrawn_macro.sh $(B)/finish/$(TOP).v $(B)/finish/$(TOP).def
+	$(PYTHON_EXE) scripts/check_no_topmetal2.py $< $(shell awk '$$1 == "map" { print $$2 }' $(B)/finish/views.txt)
+	@mkdir -p $(@D)
+	cp $(B)/finish/$(TOP).def $(@D)/final.def
+	cp $(B)/finish/$(TOP).v $(@D)/final.v
+	cp $< $@
+
+# Picture of a layout stage, drawn by KLayout
+PICTURE_STAGE ?= place
+picture: $(B)/$(PICTURE_STAGE)/$(TOP).png
+$(B)/$(PICTURE_STAGE)/$(TOP).png: $(B)/$(PICTURE_STAGE)/$(TOP).odb flow/picture.tcl flow/picture.py
+	PFB_IN=$< PFB_SHAPES=$(@D)/shapes.txt \
+	  $(LAYOUT) flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail $(@D)/picture.log; exit 1; }
+	klayout -zz -r flow/picture.py -rd shapes=$(@D)/shapes.txt -rd png=$@ >> $(@D)/picture.log 2>&1 \
+	  || { tail $(@D)/picture.log; exit 1; }
 
 # Checks
 CHECK_STAGE ?= place
@@ -87,6 +110,26 @@ check-floorplan: $(B)/$(CHECK_STAGE)/$(TOP).odb
 	@mkdir -p $(B)/checks
 	PFB_IN=$< PFB_OUT=$(B)/checks $(LAYOUT) scripts/check_floorplan.tcl > $(B)/checks/$(CHECK_STAGE).log 2>&1; \
 	  status=$$?; grep "^check_floorplan" $(B)/checks/$(CHECK_STAGE).log || tail $(B)/checks/$(CHECK_STAGE).log; exit $$status
+
+CLOCK_STAGE ?= route
+check-clocks: $(B)/$(CLOCK_STAGE)/$(TOP).odb
+	@mkdir -p $(B)/checks
+	PFB_IN=$< PFB_OUT=$(B)/checks $(LAYOUT) scripts/check_clocks.tcl > $(B)/checks/clocks_$(CLOCK_STAGE).log 2>&1; \
+	  status=$$?; grep "^check_clocks" $(B)/checks/clocks_$(CLOCK_STAGE).log || tail $(B)/checks/clocks_$(CLOCK_STAGE).log; \
+	  cat $(B)/checks/clocks.rpt; exit $$status
+
+check-gds: $(B)/$(TOP)/final.gds
+
+# Layout checks of the sign-off command on the finished layout. The
+# configuration reads build/, so a build elsewhere is checked from a folder
+# of links to the project with build/ pointing at it.
+LAYOUT_CHECKS := slack,electrical,clocks,placement,macros,grid,routing,antenna
+signoff-layout: $(B)/$(TOP)/final.gds
+	@mkdir -p $(B)/signoff-root
+	@for entry in $(CURDIR)/* $(CURDIR)/.ci; do \
+	  [ "$$(basename $$entry)" = build ] || ln -sfn $$entry $(B)/signoff-root/; done
+	ln -sfn $(B) $(B)/signoff-root/build
+	cd $(B)/signoff-root && signoff run signoff/$(TOP).toml -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(B)/signoff-layout
 
 # Continuous integration: through global placement, then the stage gates
 # (unconstrained endpoints, unmatched constraints, macros, supplies)

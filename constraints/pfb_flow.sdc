@@ -7,3 +7,9 @@ source [file join [file dirname [info script]] pfb_func.sdc]
 # layout steps repair hold on the shift paths as well. Sign-off times each mode
 # with its own case analysis.
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# The scan-out gates pass scan_en straight to scan_out. That path exists only
+# while scan_en is high, in shift mode, whose own constraints time it at the
+# shift clock. Leave it out here, so that repair does not buffer it for the
+# functional clock.
+set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]

@@ -18,18 +18,19 @@ stages, the twiddle multipliers, the output stage and the registers.
    | H4 N      |  input, bank logic,    |     |c |                     |
    |  channel  |  MAC, FFT stages 1-2   |     |o |  FFT stages 3-6,    | chan_*
    | H5 FS     |                        |     |r |  twiddles, output,  |
-   | H2 N      |                        |     |r |  registers          |
-   ddc_* channel                        |     |i |                     |
-   | H3 FS     |                        |     |d |                     |
-   | H0 N      |                        |     |o |                     |
-   |  channel  +------------------------+  +--+r-+--+                  |
+   ddc_* lane  |                        |     |r |  registers          |
+   | H2 N      |                        |     |i |                     |
+   |  channel  |                        |     |d |                     |
+   | H3 FS     |                        |     |o |                     |
+   | H0 N      |                        |     |r |                     |
+   |  channel  +------------------------+  +--+--+--+                  |
    | H1 FS     | C1 FS, pins north      |  | south  |                  |
    +-----------+------------------------+--+ pocket-+------------------+
                                               pass_out_*, reg_*, clocks
 
 Every figure below is printed by ``flow/floorplan.tcl`` and ``flow/pdn.tcl``
 from the synthesized netlist, so they follow the design when it changes. The
-values given are those of the run recorded in the first placement record. You
+values given are those of the run recorded in the first route record. You
 change a target or a margin in ``flow/settings.tcl``, and ``make floorplan``
 then redoes the floorplan and every stage after it.
 
@@ -44,15 +45,14 @@ tall, with margins of 9.60 um at the sides and 11.34 um at the top and bottom
 ========================================  ==================
 Figure                                    Value
 ========================================  ==================
-Cell area after the scan swap             594,479 um2
+Cell area after the scan swap             593,770 um2
 Macro area (8 x 70,850 + 2 x 50,489)      667,777 um2
-Core area for 52%                         2,427,415 um2
-Die                                       1,998.72 x 1,247.40 um (1.602:1)
-Core                                      1,979.52 x 1,224.72 um
-Utilization at the floorplan              52.07%
+Die                                       1,997.76 x 1,247.40 um (1.602:1)
+Core                                      1,978.56 x 1,224.72 um
+Utilization at the floorplan              52.06%
 ========================================  ==================
 
-The scan swap replaces each of the 5,520 flops by its scan twin (49.0 to
+The scan swap replaces each of the 5,518 flops by its scan twin (49.0 to
 63.5 um2 for ``sg13g2_dfrbpq_1``), which adds about 80,000 um2 to the
 synthesized cell area.
 
@@ -60,35 +60,49 @@ History column
 --------------
 
 Each history bank (``RM_IHPSG13_1P_256x48_c2_bm_bist``, 596.48 x 118.78 um)
-has all its signal pins on one long edge. In each pair the upper bank is placed
-N and the lower bank FS, so both pin edges face the channel between them, and
-the channel opens east towards the MAC. The pairs are, from the top, (H6, H7),
-(H4, H5), (H2, H3) and (H0, H1). The backs of two neighbouring pairs touch,
-because no pins lie there.
+has all its signal pins on Metal2 along one long edge. In each pair the upper
+bank is placed N and the lower bank FS, so both pin edges face the channel
+between them, and the channel opens east towards the MAC. The pairs are, from
+the top, (H6, H7), (H4, H5), (H2, H3) and (H0, H1). The backs of neighbouring
+pairs touch, but for the down-converter lane between (H4, H5) and (H2, H3).
 
-The width of a channel follows from the wires that leave it east. Each bank
-needs 8 address, 48 write data, 48 read data and 4 control wires, so a channel
-carries 216 wires, and the one that also takes the down-converter pins carries
-239. These run on Metal3 and Metal5 at 0.42 um pitch. Metal5 is free in the
-channels, because the grid puts Metal5 straps over the macros only, and
-80% of the tracks of each layer are counted as usable.
+Macros block Metal1 to Metal4, and Metal5 over them is partly taken by the
+straps of the macro grid, so every wire of a bank leaves its channel east on
+Metal3 or Metal5. A channel is sized for two banks of 8 address, 48 write
+data, 48 read data and 4 control wires (216 wires), at 0.42 um pitch and at
+the global router's capacity of 70% on each of the two layers. The two banks of
+a pair share one write data bus, so a channel carries about 170 wires in
+practice. The lane takes the 23 down-converter wires, with one pin on each
+Metal3 track, and is rounded up to whole rows.
 
-=========================================  =============
-Figure                                     Value
-=========================================  =============
-Least channel width (239 x 0.42 / 1.6)     62.7 um
-Column height needed (8 x 118.78 + 4 ch)   1,201.2 um
-Core height                                1,224.72 um
-Channel width used                         68.62 um
-=========================================  =============
+==========================================  =============
+Figure                                      Value
+==========================================  =============
+Least channel width (216 x 0.42 / 1.4)      64.8 um
+Lane (23 pins x 0.42 um, 3 rows)            11.34 um
+Column needed (8 banks, 4 channels, lane)   1,220.8 um
+Core height                                 1,224.72 um
+Channel width used                          65.78 um
+==========================================  =============
 
 The floorplan script stops with these figures if the column does not fit the
 core height, since the outline is not to be changed to make it fit. This
-happens if the cell area after the scan swap falls below about 543,000 um2.
+happens if the cell area after the scan swap falls below about 586,000 um2,
+1.3% below this run.
 
-The capture registers, address and data drivers and hold buffers of each bank
-are placed in its channel. The down-converter pins enter the west edge in the
-mouth of the (H2, H3) channel, the one nearest the middle of the core.
+Each channel is an exclusive fence for the cells of its two banks
+(``u_history/g_bank[K].u_sram``: capture registers, enable gates and clock
+gate). Tie cells, buffers and hold buffers that drive only those cells or the
+banks' pins join the fence, and so do the clock tree's leaf buffers of the
+capture registers. A net that reaches the pins of several channels, such as a
+bit of the write data, gets one driver in each channel, so that each such wire
+enters a channel once through its mouth. Every other cell stays out. Without
+the fences the placer pulled the shared history logic into the channels, and
+the global route overflowed at their mouths and in the die margin west of the
+column (see the channel routing record).
+
+The lane is a fence too, with one row in its middle, and holds only the port
+buffers of the ``ddc_*`` pins, at the west edge.
 
 Coefficient banks
 -----------------
@@ -136,23 +150,26 @@ Region densities
 
 At the floorplan the script estimates each region's density from the modules
 that belong there. The placed figures count cells by their centre and divide by
-the row area of the region.
+the row area of the region, after repair and legalization and before the
+clock tree.
 
 =========  ===========  ==========  ==================  ==============
 Region     Row area     Estimate    Placed cell area    Placed density
 =========  ===========  ==========  ==================  ==============
-channels   134,991 um2  15.0%       54,693 um2          40.5%
-middle     912,934 um2  18.6%       382,312 um2         41.9%
-corridor   93,950 um2   58.6%       18,429 um2          19.6%
-east       569,145 um2  65.9%       186,509 um2         32.8%
+channels   132,745 um2  15.7%       42,399 um2          31.9%
+middle     912,897 um2  18.6%       417,766 um2         45.8%
+corridor   93,950 um2   58.6%       20,182 um2          21.5%
+east       567,965 um2  65.9%       169,795 um2         29.9%
 =========  ===========  ==========  ==================  ==============
 
 Note that the modules east of the corridor need more area than those of the
 middle column, whose delay lines take less area than first estimated, so the
-estimate puts 66% in the east. The corridor cannot move further west, because its
-west pocket edge must clear the coefficient banks. The timing-driven placement
-spreads part of the east logic into the middle column, and the placed east
-density is 33%.
+estimate puts 66% in the east. The corridor cannot move further west, because
+its west pocket edge must clear the coefficient banks. The timing-driven
+placement spreads part of the east logic into the middle column, and the placed
+east density is 30%. The channels hold the capture registers, a tie cell for each
+of the banks' test, mask and delay pins (158 a bank), the channel drivers and
+the SRAM pin diodes.
 
 Pins
 ----
@@ -160,7 +177,7 @@ Pins
 ==========================  =======  ========  ================================
 Ports                       Edge     Layer     Place
 ==========================  =======  ========  ================================
-``ddc_*``                   west     Metal3    mouth of the (H2, H3) channel, 0.84 um pitch
+``ddc_*``                   west     Metal3    in the lane, 0.42 um pitch
 ``chan_*``                  east     Metal3    centred, 1.68 um pitch
 ``pass_in_*``               north    Metal2    across the north pocket
 ``pass_out_*``              south    Metal2    below the ``pass_in_*`` pins
@@ -169,7 +186,9 @@ Ports                       Edge     Layer     Place
 
 The south group holds, from west to east, ``core_clk``, ``core_rst_n``,
 ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``reg_clk``,
-``reg_rst_n`` and the register port.
+``reg_rst_n`` and the register port. Every port but the two clocks has a
+buffer next to its pin. The buffers of the ``ddc_*``, ``pass_in_*`` and
+``pass_out_*`` ports join the lane and the pockets.
 
 Power grid
 ----------
@@ -181,6 +200,8 @@ Over each SRAM, Metal5 straps (2.0 um at a 20 um pitch) cross the macro's
 Metal4 supply pins and join the TopMetal1 straps above. ``VDD!`` and
 ``VDDARRAY!`` connect to VDD and ``VSS!`` to VSS. Nothing is drawn on
 TopMetal2, which belongs to the chip.
+
+The lane's single row gets its rails and via stacks like every other row.
 
 The TopMetal1 pitch is chosen so that the corridor and its pockets, with 6 um
 of clearance on each side, fit between two strap pairs: 163.20 + 12 + 10 um
@@ -210,15 +231,71 @@ straps only at their two ends (2.2 um would give 2.4%). The current densities
 stay below the LEF's limits: 0.07 mA/um in a rail (limit 1) and 3.3 mA/um in a
 strap (limit 15).
 
+Clock trees
+-----------
+
+Both trees are built from their pins on the south edge at the slow corner,
+with leaf clusters of 8 sinks at most, because the kit's fanout limit of 8 holds
+on clock nets too. The ``core_clk`` tree reaches the flops and the ten SRAM
+clock pins. The capture registers of each history bank hang on leaf buffers
+behind the bank's clock gate, inside the bank's channel. The ``reg_clk`` tree
+serves the 82 flops of the register port and its reset synchronizer and stays
+within 61 um of the south edge. After the trees the constraints are read
+again, so that the port budgets count from the mean clock arrival, and setup
+and hold are repaired at the slow and fast corners. Setup repair keeps 0.1 ns
+in hand for the slow corner's maximum wire RC. Hold repair keeps 0.1 ns,
+because the SRAM inputs' hold times grow with the clock slew at the macro.
+
+``make check-clocks`` reports the trees of the routed layout at both corners
+(global-route parasitics). The figures of the first route record are:
+
+=========  ======  =====  ================  ===========  =====================
+Clock      Corner  Sinks  Registers (ns)    Skew (ns)    SRAM clock pins (ns)
+=========  ======  =====  ================  ===========  =====================
+core_clk   slow    5,436  1.288 to 1.653    0.365        1.263 to 1.340
+core_clk   fast    5,436  0.592 to 0.752    0.160        0.597 to 0.629
+reg_clk    slow    82     0.558 to 0.578    0.020
+reg_clk    fast    82     0.232 to 0.252    0.020
+=========  ======  =====  ================  ===========  =====================
+
+Every register and SRAM clock pin must lie within 3% of the period or 0.5 ns
+of its clock's mean arrival, whichever is larger, which is the sign-off limit
+for port registers of a block with macros. The SRAMs are clocked up to 0.09 ns
+before the mean of the flops, and the history capture registers, at the far
+ends of their leaves, up to 0.30 ns after it. No distance between clock buffers
+is set (see the clock tree record). ``scan_en`` reaches every scan flop through
+a tree of buffers with a fanout of 8 at most.
+
+Routing
+-------
+
+Signals route on Metal1 to Metal5 and clocks on Metal3 to Metal5. Before
+global routing, an ``sg13g2_antennanp`` diode is placed beside each SRAM input
+pin that a cell drives and beside each cell input that an SRAM output drives
+(1,258 diodes), because the SRAM abstracts carry no antenna values. Global
+routing keeps 30% of the tracks of Metal2 to Metal5 back for detailed
+routing, the figure from which the channel widths are derived. Timing is
+repaired on the global routes, antennas are repaired with diodes, the rows are
+filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8`` (no decap cells, which break
+rule M1.b), and detailed routing follows. ``make finish`` writes the DEF and
+the netlists, merges the GDS of the cells and the two SRAMs with KLayout and
+copies them to ``pfb/final.def`` and ``pfb/final.gds`` in the build folder,
+where the sign-off configuration reads them.
+
 Checks
 ------
 
-Run ``make check-floorplan`` after placement. It holds the placed design to
-these targets: the outline ratio and utilization, the corridor free of macros,
-of TopMetal1 straps and of cells that do not serve the pass-through, no
-TopMetal2 shape, the pin edges and layers, the pass-through pin order, the
-macro orientations, the signal layers Metal1 to Metal5, the distance of the
-pass-through flops from their pins, and the eight scan chains. ``make ci-flow``
-fails on an unconstrained endpoint, a constraint that matches nothing, a macro
-off the die, off grid or overlapping another, and a supply pin or grid part
-left unconnected.
+Run ``make check-floorplan`` after placement or on any later stage
+(``CHECK_STAGE=route``). It holds the design to these targets: the outline
+ratio and utilization, the corridor free of macros, of TopMetal1 straps and of
+cells that do not serve the pass-through, no TopMetal2 shape, the pin edges and
+layers, the pass-through pin order, the macro orientations, the signal layers
+Metal1 to Metal5, the distance of the pass-through flops from their pins, and
+the eight scan chains. ``make check-clocks`` holds the trees to the limits
+above, every clock net to a fanout of 8, each capture register to a leaf
+buffer in its channel and the ``reg_clk`` tree to within 250 um of the south
+edge. ``make finish`` fails if the GDS holds any TopMetal2 shape.
+``make signoff-layout`` runs the sign-off command's layout and timing checks
+on the finished layout. ``make ci-flow`` fails on an unconstrained endpoint,
+a constraint that matches nothing, a macro off the die, off grid or overlapping
+another, and a supply pin or grid part left unconnected.

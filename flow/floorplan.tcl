@@ -31,6 +31,35 @@ proc starts_with_any {name prefixes} {
     return 0
 }
 
+proc bus {name width} {
+    set bits {}
+    for {set i 0} {$i < $width} {incr i} {
+        lappend bits "$name\[$i\]"
+    }
+    return $bits
+}
+proc port_width {name} {
+    set count 0
+    foreach bterm [$::block getBTerms] {
+        if {[regexp "^[string map {[ \\[ ] \\]} $name](\\\[\[0-9\]+\\\])?\$" [$bterm getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+proc ports {args} {
+    set list {}
+    foreach name $args {
+        set width [port_width $name]
+        if {$width == 1 && [$::block findBTerm $name] ne "NULL"} {
+            lappend list $name
+        } else {
+            set list [concat $list [bus $name $width]]
+        }
+    }
+    return $list
+}
+
 # Measure cell area as it will be after the scan swap
 array set scan_twin $scan_flop_pairs
 set cell_area 0.0
@@ -105,21 +134,25 @@ set history_height [expr {[$history_master getHeight] / double($dbu)}]
 set coef_width [expr {[$coef_master getWidth] / double($dbu)}]
 set coef_height [expr {[$coef_master getHeight] / double($dbu)}]
 
-# Derive the channel width and check that the history column fits
-set channel_wires [expr {2 * $floor_bank_wires + $floor_channel_extra_wires}]
+# Derive the channel and lane widths from the wires that leave them on the
+# horizontal layers, at the global router's capacity of those layers
 set track_use 0.0
-foreach {layer share} $floor_channel_track_use {
-    set track_use [expr {$track_use + $share}]
+foreach layer $floor_channel_layers {
+    set track_use [expr {$track_use + 1.0 - [dict get $route_layer_adjustments $layer]}]
 }
+set channel_wires [expr {2 * $floor_bank_wires}]
 set channel_min [expr {$channel_wires * $floor_channel_pitch / $track_use}]
-set column_min [expr {8 * $history_height + 4 * $channel_min}]
-puts [format "floorplan: channel needs %.1f um for %d wires; column needs %.1f um of %.1f um" \
-    $channel_min $channel_wires $column_min $core_height]
+set lane_wires [llength [ports ddc_valid ddc_first ddc_input ddc_i ddc_q]]
+set lane_min [expr {max($lane_wires * $floor_channel_pitch / $track_use, $lane_wires * $floor_lane_pin_pitch)}]
+set lane [snap_up $lane_min $row_height]
+set column_min [expr {8 * $history_height + 4 * $channel_min + $lane}]
+puts [format "floorplan: channel needs %.1f um for %d wires, lane %.2f um for %d wires; column needs %.1f um of %.1f um" \
+    $channel_min $channel_wires $lane $lane_wires $column_min $core_height]
 if {$column_min > $core_height} {
-    error [format "floorplan: history column (8 x %.2f um + 4 x %.1f um = %.1f um) exceeds the core height %.1f um at %.0f%% utilization; die %.1f x %.1f um" \
-        $history_height $channel_min $column_min $core_height [expr {100.0 * $floor_utilization}] $die_width $die_height]
+    error [format "floorplan: history column (8 x %.2f um + 4 x %.1f um + %.2f um = %.1f um) exceeds the core height %.1f um at %.0f%% utilization; die %.1f x %.1f um" \
+        $history_height $channel_min $lane $column_min $core_height [expr {100.0 * $floor_utilization}] $die_width $die_height]
 }
-set channel [snap_down [expr {($core_height - 8 * $history_height) / 4.0}] 0.01]
+set channel [snap_down [expr {($core_height - 8 * $history_height - $lane) / 4.0}] 0.01]
 
 # Initialize the die and rows
 set core_llx $mx
@@ -144,9 +177,11 @@ proc place_macro_at {inst x y orient} {
     puts [format "floorplan: %-40s %-3s at %9.2f %9.2f" [pfb_name $inst] [expr {$orient eq "R0" ? "N" : "FS"}] $x $y]
 }
 
-# Place the history pairs from the top: upper bank N, lower bank FS, pins facing the channel
+# Place the history pairs from the top: upper bank N, lower bank FS, pins
+# facing the channel; the lane opens between the backs of the middle pairs
 set cursor $core_ury
 set channels {}
+set lane_after [expr {[llength $floor_history_pairs] / 2 - 1}]
 foreach pair $floor_history_pairs {
     lassign $pair upper lower
     set upper_y [expr {$cursor - $history_height}]
@@ -155,6 +190,11 @@ foreach pair $floor_history_pairs {
     place_macro_at [dict get $history $lower] $core_llx $lower_y MX
     lappend channels [list $pair [expr {$lower_y + $history_height}] $upper_y]
     set cursor $lower_y
+    if {[llength $channels] == $lane_after + 1} {
+        set lane_y1 $cursor
+        set cursor [expr {$cursor - $lane}]
+        set lane_y0 $cursor
+    }
 }
 set column_east [expr {$core_llx + $history_width}]
 
@@ -228,7 +268,7 @@ proc fence {name box pattern} {
     set group [odb::dbGroup_create $region $name]
     set count 0
     foreach inst [$::block getInsts] {
-        if {[regexp $pattern [pfb_name $inst]]} {
+        if {![[$inst getMaster] isBlock] && [regexp $pattern [pfb_name $inst]]} {
             $group addInst $inst
             incr count
         }
@@ -241,6 +281,42 @@ set south_count [fence pass_south $south_pocket {^u_pass\.stage2_}]
 if {$north_count != $floor_corridor_wires || $south_count != $floor_corridor_wires} {
     error "floorplan: pass-through banks hold $north_count and $south_count flops, expected $floor_corridor_wires each"
 }
+
+# Fence each channel for its two banks' capture registers and input drivers,
+# so that the placer keeps shared logic out and the channels carry only the
+# wires of their own banks
+foreach entry $channels {
+    lassign $entry pair channel_y0 channel_y1
+    lassign $pair upper lower
+    set count [fence channel_${upper}_$lower [list $core_llx $channel_y0 $column_east $channel_y1] \
+        "^u_history\\.g_bank\\\[($upper|$lower)\\\]\\.u_sram\\."]
+    if {$count == 0} {
+        error "floorplan: no cells of banks $upper and $lower for their channel"
+    }
+}
+
+while {[set joined [pfb_join_fences]] > 0} {
+    puts "floorplan: $joined cells joined their loads' fence"
+}
+
+# Give the lane one row in its middle, which the halos of the macros beside
+# it cut, and fence it for the port buffers of its pins alone
+set lane_row_y [expr {$core_lly + round(($lane_y0 + $lane_y1) / 2.0 / $row_height - 0.5 - $core_lly / $row_height) * $row_height}]
+set lane_row_index [expr {round(($lane_row_y - $core_lly) / $row_height)}]
+set lane_orient [expr {$lane_row_index % 2 == 0 ? "R0" : "MX"}]
+foreach row [$block getRows] {
+    if {round(([[$row getBBox] yMin] / double($dbu) - $core_lly) / $row_height) % 2 == $lane_row_index % 2} {
+        set lane_orient [$row getOrient]
+        break
+    }
+}
+odb::dbRow_create $block lane_row $row_site [to_dbu $core_llx] [to_dbu $lane_row_y] $lane_orient HORIZONTAL \
+    [expr {int(($column_east - $core_llx) / $site_width)}] [expr {round($site_width * $dbu)}]
+puts [format "floorplan: lane row at y %.2f" $lane_row_y]
+set region [odb::dbRegion_create $block ddc_lane]
+odb::dbBox_create $region [to_dbu $core_llx] [to_dbu $lane_y0] [to_dbu $column_east] [to_dbu $lane_y1]
+$region setRegionType EXCLUSIVE
+odb::dbGroup_create $region ddc_lane
 
 # Place the pins
 proc pin_size {layer} {
@@ -266,35 +342,6 @@ proc place_pin_row {ports edge start pitch} {
         set position [expr {$position + $pitch}]
     }
 }
-proc bus {name width} {
-    set bits {}
-    for {set i 0} {$i < $width} {incr i} {
-        lappend bits "$name\[$i\]"
-    }
-    return $bits
-}
-proc port_width {name} {
-    set count 0
-    foreach bterm [$::block getBTerms] {
-        if {[regexp "^[string map {[ \\[ ] \\]} $name](\\\[\[0-9\]+\\\])?\$" [$bterm getName]]} {
-            incr count
-        }
-    }
-    return $count
-}
-proc ports {args} {
-    set list {}
-    foreach name $args {
-        set width [port_width $name]
-        if {$width == 1 && [$::block findBTerm $name] ne "NULL"} {
-            lappend list $name
-        } else {
-            set list [concat $list [bus $name $width]]
-        }
-    }
-    return $list
-}
-
 # Pass-through pins, north and south in one order at the same x, across the pockets
 set pass_in [ports pass_in_valid pass_in_side pass_in_data]
 set pass_out [ports pass_out_valid pass_out_side pass_out_data]
@@ -303,21 +350,13 @@ set pass_start [snap_up [expr {$pocket_x + ($pocket_width - $pass_pitch * ([llen
 place_pin_row $pass_in north $pass_start $pass_pitch
 place_pin_row $pass_out south $pass_start $pass_pitch
 
-# Down-converter pins in the mouth of the channel nearest the core's middle
+# Down-converter pins in the lane, on every track
 set middle_y [expr {($core_lly + $core_ury) / 2.0}]
-set best ""
-foreach entry $channels {
-    lassign $entry pair channel_y0 channel_y1
-    set centre [expr {($channel_y0 + $channel_y1) / 2.0}]
-    if {$best eq "" || abs($centre - $middle_y) < abs([lindex $best 1] - $middle_y)} {
-        set best [list $pair $centre]
-    }
-}
 set ddc [ports ddc_valid ddc_first ddc_input ddc_i ddc_q]
-set ddc_pitch 0.84
-set ddc_start [snap_up [expr {[lindex $best 1] - $ddc_pitch * ([llength $ddc] - 1) / 2.0}] 0.42]
+set ddc_pitch $floor_lane_pin_pitch
+set ddc_start [snap_up [expr {($lane_y0 + $lane_y1) / 2.0 - $ddc_pitch * ([llength $ddc] - 1) / 2.0}] 0.42]
 place_pin_row $ddc west $ddc_start $ddc_pitch
-puts "floorplan: down-converter pins in the channel of banks [lindex $best 0]"
+puts [format "floorplan: down-converter lane from y %.2f to %.2f" $lane_y0 $lane_y1]
 
 # Channel pins on the east edge, centred
 set chan [ports chan_valid chan_input chan_index chan_i chan_q]
@@ -360,7 +399,7 @@ foreach {name area room} $regions {
 # Record the floorplan for the later stages and the checks
 set record [open $stage_out/floorplan.rpt w]
 foreach name {die_width die_height core_llx core_lly core_urx core_ury cell_area macro_area utilization \
-    channel channel_min corridor_x corridor_east pocket_x pocket_east pocket_depth pass_start pass_pitch} {
+    channel channel_min lane lane_y0 lane_y1 corridor_x corridor_east pocket_x pocket_east pocket_depth pass_start pass_pitch} {
     puts $record [format "%s %.4f" $name [set $name]]
 }
 close $record

@@ -65,8 +65,12 @@ set pockets [lsort -real -index 1 [dict get [pfb_geometry] pockets]]
 place_bank {^u_pass\.stage1_} in [lindex $pockets 1] 1
 place_bank {^u_pass\.stage2_} out [lindex $pockets 0] 0
 
-# Place once to learn where the flops lie
+# Place once to learn where the flops lie, and let the buffers that the
+# placer added for the banks into their channel
 global_placement -timing_driven -density $place_density
+while {[set joined [pfb_join_fences]] > 0} {
+    puts "place: $joined cells joined their loads' fence"
+}
 
 # Sort the scan flops by clock
 set scan_masters {}
@@ -137,23 +141,80 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Order flops by bands of rows, alternately west to east and east to west,
+# so that no scan wire runs the length of a channel
+proc by_bands {entries downward} {
+    set band [expr {round($::scan_band_height * $::dbu)}]
+    set bands [dict create]
+    foreach entry $entries {
+        dict lappend bands [expr {[lindex $entry 2] / $band}] $entry
+    }
+    set keys [lsort -integer [dict keys $bands]]
+    if {$downward} {
+        set keys [lreverse $keys]
+    }
+    set order {}
+    set eastward 1
+    foreach key $keys {
+        set row [lsort -integer -index 1 [dict get $bands $key]]
+        if {!$eastward} {
+            set row [lreverse $row]
+        }
+        set order [concat $order $row]
+        set eastward [expr {!$eastward}]
+    }
+    return $order
+}
+
+# A flop whose reset pin is tied off, also through buffers and inverters that
+# repair put on the constant net, has no reset
+proc no_reset {inst} {
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL"} {
+        return 1
+    }
+    set net [$reset getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 1
+        }
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 1
+}
+
 # Order one chain: up the west half, down the east half, so that both ends lie south
 proc order_chain {insts} {
     set by_x [lsort -integer -index 1 [lmap inst $insts {list $inst {*}[centre $inst]}]]
     set half [expr {[llength $by_x] / 2}]
-    set west [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-    set east [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
+    set west [by_bands [lrange $by_x 0 [expr {$half - 1}]] 0]
+    set east [by_bands [lrange $by_x $half end] 1]
     set order [lmap entry [concat $west $east] {lindex $entry 0}]
 
-    # Keep a synchronizer's first stage off the end of the chain
+    # End the chain on a flop with a reset that is no synchronizer's first
+    # stage, so that scan_out is known after a reset in function mode
     set last [expr {[llength $order] - 1}]
     for {set i $last} {$i >= 0} {incr i -1} {
-        if {![first_stage [lindex $order $i]]} {
+        set inst [lindex $order $i]
+        if {![first_stage $inst] && ![no_reset $inst]} {
             break
         }
     }
     if {$i < 0} {
-        error "scan: every flop of a chain is a first synchronizer stage"
+        error "scan: no flop of a chain can end it"
     }
     if {$i != $last} {
         set keep [lindex $order $i]
@@ -187,7 +248,7 @@ proc port_net {name} {
     return $net
 }
 
-# Stitch: scan_in to SCD, Q to the next SCD, the last Q to scan_out
+# Stitch: scan_in to SCD, Q to the next SCD, the last Q through a gate to scan_out
 set order_file [open $stage_out/$scan_order_file w]
 set net_index 0
 for {set k 0} {$k < $scan_chains} {incr k} {
@@ -224,13 +285,29 @@ for {set k 0} {$k < $scan_chains} {incr k} {
             odb::dbNet_destroy $old_net
         }
     }
-    $out_port connect $previous
+    # Gate the chain's end with scan_en, so that scan_out stays low in
+    # function mode and its pin does not toggle with the last flop
+    set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] "scan_out_gate_$k"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    set out_net [odb::dbNet_create $block "scan_out_net_$k"]
+    [$gate findITerm X] connect $out_net
+    $out_port connect $out_net
+    set pin_box [$out_port getBBox]
+    $gate setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 5 * $dbu}]
+    $gate setPlacementStatus PLACED
     puts [format "scan: chain %d has %d flops, ends on %s" $k $position [pfb_name [lindex $chains $k end]]]
 }
 close $order_file
 
-# Place again with the chains in, and keep other logic out of the corridor
-global_placement -timing_driven -incremental -density $place_density
+# Join the new gates to the supplies
+global_connect
+
+# Place again with the chains in, without new buffers, which would stand
+# outside the fences of their loads
+global_placement -timing_driven -incremental -density $place_density -keep_resize_below_overflow 0
+
+# Keep other logic out of the corridor
 pfb_clear_corridor
 
 pfb_check_unconstrained

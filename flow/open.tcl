@@ -16,7 +16,8 @@ proc pfb_hook {name} {
     }
 }
 
-proc pfb_open {source} {
+# Open a netlist or database; with corners, each gets its own libraries
+proc pfb_open {source {corners {}}} {
     global kit_tech_lef kit_cell_lef kit_memory_lef kit_cell_lib kit_memory_lib kit_set_rc
 
     # Read views and the design
@@ -29,9 +30,18 @@ proc pfb_open {source} {
             read_lef $lef
         }
     }
-    read_liberty $kit_cell_lib($::place_slow_corner)
-    foreach lib $kit_memory_lib($::place_slow_corner) {
-        read_liberty $lib
+    if {[llength $corners] > 0} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib [concat [list $kit_cell_lib($corner)] $kit_memory_lib($corner)] {
+                read_liberty -corner $corner $lib
+            }
+        }
+    } else {
+        read_liberty $kit_cell_lib($::place_slow_corner)
+        foreach lib $kit_memory_lib($::place_slow_corner) {
+            read_liberty $lib
+        }
     }
     if {[file extension $source] ne ".odb"} {
         read_verilog $source
@@ -410,4 +420,251 @@ proc pfb_clear_corridor {} {
 proc pfb_on_pass_data {inst} {
     lassign [pfb_source_of [$inst findITerm A]] kind name
     return [expr {($kind eq "port" && [string match pass_in_* $name]) || ($kind eq "inst" && [regexp {^u_pass\.} [string map {\\ ""} $name]])}]
+}
+
+# Fence of a load pin: its cell's group, or for a history bank the channel
+# fence that its pins face; "none" if there is none
+proc pfb_load_group {iterm} {
+    set inst [$iterm getInst]
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+        return [$group getName]
+    }
+    if {![[$inst getMaster] isBlock]} {
+        return none
+    }
+    set box [$inst getBBox]
+    foreach region [[ord::get_db_block] getRegions] {
+        if {![string match channel_* [$region getName]]} {
+            continue
+        }
+        foreach fence [$region getBoundaries] {
+            if {[$fence xMin] < [$box xMax] && [$fence xMax] > [$box xMin] \
+                && [$fence yMin] <= [$box yMax] && [$fence yMax] >= [$box yMin]} {
+                return [$region getName]
+            }
+        }
+    }
+    return none
+}
+
+# Put tie cells, and repeaters that do not carry the pass-through data, into
+# the fence of their loads where all their loads share one; returns the count.
+# Repeaters of the pass-through data stay in the corridor between the fences.
+proc pfb_join_fences {} {
+    set block [ord::get_db_block]
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set port_fence [pfb_port_fence $inst]
+        if {$port_fence ne ""} {
+            $port_fence addInst $inst
+            pfb_move_into $inst [lindex [[$port_fence getRegion] getBoundaries] 0] 1
+            incr joined
+            continue
+        }
+        if {![pfb_is_tie $inst] && !([pfb_is_repeater $inst] && ![pfb_on_pass_data $inst])} {
+            continue
+        }
+        set groups {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isOutputSignal]} {
+                    lappend groups [pfb_load_group $load]
+                }
+            }
+            if {[llength [[$iterm getNet] getBTerms]] > 0} {
+                lappend groups none
+            }
+        }
+        set groups [lsort -unique $groups]
+        if {[llength $groups] == 1 && $groups ne "none"} {
+            set group [$block findGroup $groups]
+            $group addInst $inst
+            pfb_move_into $inst [lindex [[$group getRegion] getBoundaries] 0]
+            incr joined
+        }
+    }
+    return $joined
+}
+
+# Fence of a port buffer: a repeater on a port's net, by the port's name in
+# floor_port_fences; empty for any other cell
+proc pfb_port_fence {inst} {
+    if {![pfb_is_repeater $inst]} {
+        return ""
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach bterm [$net getBTerms] {
+            foreach {pattern fence} $::floor_port_fences {
+                if {[string match $pattern [$bterm getName]]} {
+                    return [[ord::get_db_block] findGroup $fence]
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# Move a cell that lies outside a fence box to the middle of its loads,
+# held inside the box, so that legalization does not pull it to the box's
+# nearest corner, far from what it drives
+proc pfb_move_into {inst fence {stay 0}} {
+    set box [$inst getBBox]
+    if {[$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax] \
+        && [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} {
+        return
+    }
+    if {$stay} {
+        set x [expr {min(max([$box xMin], [$fence xMin]), [$fence xMax] - [$box dx])}]
+        set y [expr {min(max([$box yMin], [$fence yMin]), [$fence yMax] - [$box dy])}]
+        $inst setLocation $x $y
+        return
+    }
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal]} {
+                continue
+            }
+            set pin [$load getBBox]
+            set x [expr {$x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+            set y [expr {$y + ([$pin yMin] + [$pin yMax]) / 2.0}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        return
+    }
+    set x [expr {round($x / $count - [$box dx] / 2.0)}]
+    set y [expr {round($y / $count - [$box dy] / 2.0)}]
+    set x [expr {min(max($x, [$fence xMin]), [$fence xMax] - [$box dx])}]
+    set y [expr {min(max($y, [$fence yMin]), [$fence yMax] - [$box dy])}]
+    $inst setLocation $x $y
+}
+
+# Put repeaters of the pass-through data into the corridor strip's fence and
+# move them inside it; returns the count
+proc pfb_fence_pass_repeaters {} {
+    set block [ord::get_db_block]
+    set group [$block findGroup corridor_repeaters]
+    set strip [lindex [[$group getRegion] getBoundaries] 0]
+    set repeaters 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] eq "NULL" && [pfb_is_repeater $inst] && [pfb_on_pass_data $inst]} {
+            $group addInst $inst
+            set box [$inst getBBox]
+            set x [expr {min(max([$box xMin], [$strip xMin]), [$strip xMax] - [$box dx])}]
+            set y [expr {min(max([$box yMin], [$strip yMin]), [$strip yMax] - [$box dy])}]
+            $inst setLocation $x $y
+            incr repeaters
+        }
+    }
+    return $repeaters
+}
+
+# Worst setup and hold slack and total negative slack at each corner, printed
+# and written to a report with the worst paths
+proc pfb_slack_report {file} {
+    set channel [open $file w]
+    foreach corner [lmap scene [sta::scenes] {$scene name}] {
+        foreach {check delay} {setup max hold min} {
+            sta::redirect_string_begin
+            report_checks -path_delay $delay -scenes $corner -group_path_count 1 -format slack_only
+            set text [sta::redirect_string_end]
+            set worst ""
+            foreach line [split $text \n] {
+                if {[regexp {^\S.*\s(-?[0-9]+\.[0-9]+)\s*$} $line -> value] && ($worst eq "" || $value < $worst)} {
+                    set worst $value
+                }
+            }
+            set line [format "slack: %-5s %-4s worst %s ns" $corner $check $worst]
+            puts $line
+            puts $channel $line
+        }
+    }
+    close $channel
+    foreach corner [lmap scene [sta::scenes] {$scene name}] {
+        report_checks -path_delay max -scenes $corner -group_path_count 3 -fields {slew capacitance fanout} -digits 3 >> $file
+        report_checks -path_delay min -scenes $corner -group_path_count 3 -fields {slew capacitance fanout} -digits 3 >> $file
+    }
+    report_tns -max >> $file
+    report_tns -min >> $file
+}
+
+proc pfb_check_placement {stage} {
+    if {[catch {check_placement -verbose} message]} {
+        puts "$stage: check_placement: $message"
+        pfb_gate illegal_placement 1
+    } else {
+        pfb_gate illegal_placement 0
+    }
+}
+
+# Signal wire length and vias per layer from the detailed routes
+proc pfb_wire_report {file} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    array set length {}
+    set vias 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        foreach shape [pfb_wire_shapes $wire] {
+            if {[$shape isVia]} {
+                incr vias
+                continue
+            }
+            set layer [[$shape getTechLayer] getName]
+            set along [expr {max([$shape getDX], [$shape getDY]) / double($dbu)}]
+            if {![info exists length($layer)]} {
+                set length($layer) 0.0
+            }
+            set length($layer) [expr {$length($layer) + $along}]
+        }
+    }
+    set channel [open $file w]
+    set total 0.0
+    foreach layer [lsort [array names length]] {
+        puts $channel [format "wire %-10s %12.0f um" $layer $length($layer)]
+        set total [expr {$total + $length($layer)}]
+    }
+    puts $channel [format "wire %-10s %12.0f um" total $total]
+    puts $channel "vias $vias"
+    close $channel
+    puts [format "wires: %.0f um of signal wire, %d vias" $total $vias]
+}
+
+# Shapes of a net's routed wire
+proc pfb_wire_shapes {wire} {
+    set shapes {}
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    while 1 {
+        set shape [odb::dbShape]
+        if {![$iterator next $shape]} {
+            break
+        }
+        lappend shapes $shape
+    }
+    return $shapes
 }

@@ -11,13 +11,16 @@ proc box_line {kind box} {
         [expr {[$box xMax] / double($::dbu)}] [expr {[$box yMax] / double($::dbu)}]]
 }
 
-# Write die, macros, cells by group, blockages, fences, top straps and pins
+# Write die, macros, cells by group (no fill), blockages, fences, top straps and pins
 box_line die [$block getDieArea]
 foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {
         continue
     }
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     if {[$master isBlock]} {
         box_line macro [$inst getBBox]
     } elseif {[$inst getGroup] ne "NULL"} {

@@ -8,47 +8,64 @@ set dbu [$block getDefUnits]
 set_routing_layers -signal $flow_signal_layers -clock $flow_clock_layers
 pfb_hook place
 
+# Give each channel its own driver on nets that reach several channels, such
+# as the history write data, so that each such wire enters a channel once
+# through its mouth and no tree runs from channel to channel along the die edge
+set split 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set loads [dict create]
+    set skip 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            if {[pfb_is_tie [$iterm getInst]]} {
+                set skip 1
+            }
+            continue
+        }
+        if {[regexp {^(A_)?CLK$} [[$iterm getMTerm] getName]]} {
+            set skip 1
+        }
+        set group [pfb_load_group $iterm]
+        if {[string match channel_* $group]} {
+            dict lappend loads $group $iterm
+        }
+    }
+    if {$skip || [dict size $loads] < 2} {
+        continue
+    }
+    dict for {group iterms} $loads {
+        set pins {}
+        set x 0.0
+        set y 0.0
+        foreach iterm $iterms {
+            lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set box [$iterm getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        }
+        set fence [lindex [[[$block findGroup $group] getRegion] getBoundaries] 0]
+        set x [expr {$x / [llength $iterms]}]
+        set y [expr {([$fence yMin] + [$fence yMax]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell $place_channel_buffer -load_pins $pins -location [list $x $y] \
+            -buffer_name channel_driver -net_name channel_net
+        incr split
+    }
+}
+puts "place: $split channel drivers on nets shared between channels"
+
+# Put a buffer at every port
+buffer_ports -inputs -outputs
+
 # Give each tie load its own cell, then repair slew, load, fanout and long wires
 repair_tie_fanout -separation 1.0
 estimate_parasitics -placement
 repair_design
 
-# Let tie cells and enable or reset buffers that serve only fenced cells
-# into their fence, so that legalization keeps them beside their loads.
-# Repeaters of the pass-through data stay in the corridor between the fences.
-proc join_fences {} {
-    set joined 0
-    foreach inst [$::block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        if {![pfb_is_tie $inst] && !([pfb_is_repeater $inst] && ![pfb_on_pass_data $inst])} {
-            continue
-        }
-        set groups {}
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-                continue
-            }
-            foreach load [[$iterm getNet] getITerms] {
-                if {![$load isOutputSignal]} {
-                    set group [[$load getInst] getGroup]
-                    lappend groups [expr {$group eq "NULL" ? "none" : [$group getName]}]
-                }
-            }
-            if {[llength [[$iterm getNet] getBTerms]] > 0} {
-                lappend groups none
-            }
-        }
-        set groups [lsort -unique $groups]
-        if {[llength $groups] == 1 && $groups ne "none"} {
-            [$::block findGroup $groups] addInst $inst
-            incr joined
-        }
-    }
-    return $joined
-}
-while {[set joined [join_fences]] > 0} {
+# Let tie cells and buffers that serve only fenced cells or a bank into
+# their fence, so that legalization keeps them beside their loads
+while {[set joined [pfb_join_fences]] > 0} {
     puts "place: $joined cells joined their loads' fence"
 }
 
@@ -59,18 +76,8 @@ set region [odb::dbRegion_create $block corridor_repeaters]
 odb::dbBox_create $region [expr {round($strip_x0 * $dbu)}] [expr {round($strip_y0 * $dbu)}] \
     [expr {round($strip_x1 * $dbu)}] [expr {round($strip_y1 * $dbu)}]
 $region setRegionType EXCLUSIVE
-set group [odb::dbGroup_create $region corridor_repeaters]
-set repeaters 0
-foreach inst [$block getInsts] {
-    if {[$inst getGroup] eq "NULL" && [pfb_is_repeater $inst] && [pfb_on_pass_data $inst]} {
-        $group addInst $inst
-        set box [$inst getBBox]
-        set x [expr {min(max([$box xMin], round($strip_x0 * $dbu)), round($strip_x1 * $dbu) - [$box dx])}]
-        set y [expr {min(max([$box yMin], round($strip_y0 * $dbu)), round($strip_y1 * $dbu) - [$box dy])}]
-        $inst setLocation $x $y
-        incr repeaters
-    }
-}
+odb::dbGroup_create $region corridor_repeaters
+set repeaters [pfb_fence_pass_repeaters]
 puts "place: $repeaters pass-through repeaters fenced into the corridor strip"
 
 # Drop the strip's partial blockage, which the fence now replaces, because

@@ -20,13 +20,17 @@ set floor_coef_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set floor_macro_halo 3.78
 set floor_column_gap 9.60
 
-# Floorplan: channel width from the wires that leave it east on Metal3 and
-# Metal5 (0.42 um pitch), two banks of 8 address, 48 data in, 48 data out and
-# 4 control wires each, plus the down-converter pins in one mouth
+# Floorplan: channel widths from the wires that leave each channel east on
+# Metal3 and Metal5 (0.42 um pitch), two banks of 8 address, 48 data in,
+# 48 data out and 4 control wires each. The down-converter wires get a lane of
+# their own between the backs of the middle pairs, one pin on each track.
 set floor_bank_wires [expr {8 + 48 + 48 + 4}]
-set floor_channel_extra_wires 23
 set floor_channel_pitch 0.42
-set floor_channel_track_use {Metal3 0.8 Metal5 0.8}
+set floor_channel_layers {Metal3 Metal5}
+set floor_lane_pin_pitch 0.42
+
+# Global routing capacity left for detailed routing, per layer
+set route_layer_adjustments {Metal1 0.0 Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
 
 # Floorplan: pass-through corridor from 131 wires on Metal2 and Metal4
 # (0.48 um pitch), half of the tracks kept for vias and repeater pins
@@ -42,6 +46,9 @@ set floor_pass_modules {u_pass}
 # Floorplan: module groups of the regions, by instance name prefix
 set floor_middle_modules {u_input u_history u_coef u_mac u_fft.u_stage1 u_fft.u_stage2}
 set floor_channel_modules {u_history.g_bank}
+
+# Floorplan: fences that hold the buffers of a group of ports
+set floor_port_fences {ddc_* ddc_lane pass_in_* pass_north pass_out_* pass_south}
 
 # Floorplan: pins
 set floor_pin_layer_vertical Metal2
@@ -59,6 +66,7 @@ set scan_flop_pairs {
 }
 set scan_test_clock reg_clk
 set scan_order_file scan_chains.txt
+set scan_band_height 15.12
 
 # Power grid
 set pdn_rail_width 0.44
@@ -71,6 +79,22 @@ set pdn_macro_strap_pitch 20.0
 # Placement
 set place_density 0.60
 set place_slow_corner slow
+set place_channel_buffer sg13g2_buf_4
+
+# Clock trees
+set cts_corners {slow fast}
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set cts_hold_margin 0.1
+
+# Setup repair keeps back 0.1 ns for the slow corner's maximum wire RC, which
+# the sign-off extraction takes about 11% above the estimates' nominal values
+set repair_setup_margin 0.1
+
+# Routing
+set route_diode_cell sg13g2_antennanp
+set route_antenna_margin 10
+set route_fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # Floorplan checks
 set check_utilization_tolerance 0.01
@@ -78,3 +102,11 @@ set check_aspect_tolerance 0.01
 set check_pass_reach 100.0
 set check_pass_reach_tolerance 0.15
 set check_south_ports {reg_* core_clk core_rst_n reg_clk reg_rst_n test_mode scan_en scan_in* scan_out*}
+
+# Clock checks: registers and SRAM clock pins within 3% of the period or
+# 500 ps of the mean arrival, the sign-off limit for a block with macros,
+# and a fanout of 8 at most
+set check_clock_spread_pct 3.0
+set check_clock_spread 0.5
+set check_max_fanout 8
+set check_reg_tree_reach 250.0

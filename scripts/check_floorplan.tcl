@@ -73,7 +73,8 @@ proc touches_pass {net} {
     return 0
 }
 # A cell serves the pass-through if it is a bank flop, or a repeater or tie
-# cell whose nets reach a bank flop or pass-through port through repeaters
+# cell whose nets, clock nets included, reach a bank flop or pass-through port
+# through repeaters. Fill cells and diodes do not count.
 proc serves_pass {inst} {
     if {[regexp {^u_pass\.} [pfb_name $inst]]} {
         return 1
@@ -88,7 +89,7 @@ proc serves_pass {inst} {
         dict set seen [$cell getName] 1
         foreach iterm [$cell getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
                 continue
             }
             if {[touches_pass $net]} {
@@ -116,7 +117,7 @@ check keepouts {
             if {[overlaps $box {*}$corridor]} {
                 if {[[$inst getMaster] isBlock]} {
                     incr macros
-                } elseif {![serves_pass $inst]} {
+                } elseif {[[$inst getMaster] getType] ni {CORE_SPACER CORE_ANTENNACELL} && ![serves_pass $inst]} {
                     lappend strangers [pfb_name $inst]
                 }
                 break
@@ -151,7 +152,7 @@ check keepouts {
         }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
-            foreach shape [odb::getWireShapes $wire] {
+            foreach shape [pfb_wire_shapes $wire] {
                 if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} {
                     incr top2
                 }
@@ -383,9 +384,21 @@ check scan {
             }
             set source [list inst [$inst getName]]
         }
+        # The last flop reaches scan_out through its gate, opened by scan_en
         set out_net [[$block findBTerm "scan_out\[$k\]"] getNet]
-        if {$wired && [pfb_net_source $out_net] ne $source} {
+        set gate [$block findInst "scan_out_gate_$k"]
+        if {$gate eq "NULL"} {
             set wired 0
+        } elseif {$wired} {
+            if {[pfb_net_source $out_net] ne [list inst [$gate getName]]} {
+                set wired 0
+            }
+            if {[pfb_source_of [$gate findITerm A]] ne $source} {
+                set wired 0
+            }
+            if {[pfb_source_of [$gate findITerm B]] ne [list port scan_en]} {
+                set wired 0
+            }
         }
         if {!$wired} {
             incr broken

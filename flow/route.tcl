@@ -1,0 +1,117 @@
+# Routing of the pfb block
+
+source [file join [file dirname [info script]] open.tcl]
+set ::clock_tree_built 1
+pfb_open $::env(PFB_IN) $cts_corners
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set_routing_layers -signal $flow_signal_layers -clock $flow_clock_layers
+pfb_hook route
+
+# Guard the SRAM pins with diodes. The macros' abstracts carry no antenna
+# values, so a long net into or out of a macro can break the rule in the GDS
+# while the router's own check passes.
+set diode_master [$db findMaster $route_diode_cell]
+set diodes 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set guarded {}
+        if {[$iterm isInputSignal]} {
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver ne "" && [pfb_is_tie $driver]} {
+                continue
+            }
+            lappend guarded $iterm
+        } else {
+            foreach other [$net getITerms] {
+                if {[$other isInputSignal] && ![[[$other getInst] getMaster] isBlock]} {
+                    lappend guarded $other
+                }
+            }
+        }
+        foreach pin $guarded {
+            set diode [odb::dbInst_create $block $diode_master "macro_diode_[incr diodes]"]
+            [$diode findITerm A] connect $net
+            set box [$pin getBBox]
+            $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+            $diode setPlacementStatus PLACED
+            set group [pfb_load_group $pin]
+            if {$group ne "none"} {
+                [$block findGroup $group] addInst $diode
+            }
+        }
+    }
+}
+puts "route: $diodes diodes at the SRAM pins"
+global_connect
+detailed_placement
+pfb_check_placement route
+
+# Route globally, with capacity kept back on each layer for detailed routing
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $stage_out/congestion.rpt -verbose
+estimate_parasitics -global_routing
+read_sdc $::env(PFB_SDC)
+set_propagated_clock [all_clocks]
+pfb_slack_report $stage_out/global_route.rpt
+
+# Repair what the routes broke, within an incremental session
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+while {[pfb_join_fences] > 0} {}
+pfb_fence_pass_repeaters
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+pfb_slack_report $stage_out/repaired.rpt
+
+# Repair antennas on the global routes
+repair_antennas $route_diode_cell -ratio_margin $route_antenna_margin
+while {[pfb_join_fences] > 0} {}
+detailed_placement
+pfb_check_placement route
+
+# Fill the rows before detailed routing, with plain fill cells
+filler_placement $route_fill_cells
+global_connect
+
+# Route in detail
+detailed_route -output_drc $stage_out/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+set violations 0
+if {[file exists $stage_out/drc.rpt]} {
+    set channel [open $stage_out/drc.rpt r]
+    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+pfb_gate router_violations $violations
+pfb_gate antenna_violations [check_antennas -report_file $stage_out/antenna.rpt]
+
+# Report timing on the routes, area and wire length
+estimate_parasitics -global_routing
+pfb_slack_report $stage_out/timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $stage_out/timing.rpt
+report_design_area
+pfb_wire_report $stage_out/wires.rpt
+
+pfb_check_unconstrained
+pfb_check_supplies 1
+pfb_check_macros
+pfb_write

@@ -1,0 +1,30 @@
+Layout runs
+===========
+
+Each row is one run of the layout flow, or one global route of a placement made
+by hand to judge a floorplan change. Setup and hold are the worst slacks; WNS
+is at the slow corner and hold at the fast corner. Rows marked sign-off are
+``make signoff-layout`` figures on extracted parasitics, the others the flow's
+own estimates with ideal clocks. Overflow is in tracks at a capacity adjustment of 0.3, and area
+is the cell area without fill, as the sign-off placement check counts it, or
+the design area (cells and macros) where no sign-off ran. DRC is the count of
+the router's checker, which the sign-off routing check runs afresh. The
+KLayout deck was not run. n/r is not recorded.
+
+============  ==============  ===========  ========  ===========  ========  =====  =============================
+Run           Stage reached   WNS (ns)     TNS (ns)  Hold (ns)    Overflow  DRC    Area
+============  ==============  ===========  ========  ===========  ========  =====  =============================
+placement-1   placement       +0.326       0         not timed    1,556     none   1,309,721 um2 design
+g1            global route    +0.65        0         not timed    2,203     none   not recorded
+g2            global route    +0.35        0         not timed    532       none   not recorded
+g3            global route    +0.46        0         not timed    279       none   not recorded
+g4            global route    +0.32        0         not timed    0         none   not recorded
+route-1       GDS, sign-off   +0.182       0         -0.008       1         0      681,744 um2 cells
+route-2       GDS, sign-off   +0.499       0         +0.008       1         0      686,502 um2 cells
+route-3       GDS, sign-off   -0.451       -1.241    +0.037       n/r       0      683,452 um2 cells
+route-4       GDS, sign-off   +0.362       0         +0.081       2         0      675,465 um2 cells
+============  ==============  ===========  ========  ===========  ========  =====  =============================
+
+The global routes g1 to g4 and the changes between them are in the channel
+routing record, the clock tree settings in the clock tree record, and route-1
+to route-4 in the first route record.

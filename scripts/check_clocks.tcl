@@ -1,0 +1,213 @@
+# Clock tree and scan enable check of the pfb block
+#
+# Run by the layout tool on the database in PFB_IN, after the clock tree.
+
+source [file join [file dirname [info script]] .. flow open.tcl]
+set failures 0
+
+proc verdict {name ok detail} {
+    if {$ok} {
+        puts "check_clocks: ok   $name: $detail"
+    } else {
+        puts "check_clocks: FAIL $name: $detail"
+        incr ::failures
+    }
+}
+
+# Run one check; one that cannot run fails
+proc check {name body} {
+    if {[catch {uplevel #0 $body} message]} {
+        verdict $name 0 "could not run: $message"
+    }
+}
+
+set ::clock_tree_built 1
+pfb_open $::env(PFB_IN) $cts_corners
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+if {[catch {estimate_parasitics -global_routing}]} {
+    estimate_parasitics -placement
+}
+read_sdc $::env(PFB_SDC)
+set_propagated_clock [all_clocks]
+
+# Arrival of a clock's rising edge at a pin, midway between early and late
+proc arrival {pin clock corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+# Insertion delay and skew of each clock at each corner
+set report [open $stage_out/clocks.rpt w]
+puts $report [format "%-8s %-5s %8s %8s %8s %8s %8s  %s" clock corner sinks min_ns mean_ns max_ns skew_ns "macros min..max ns"]
+foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
+    set period [get_property [get_clocks $clock] period]
+    foreach corner $cts_corners {
+        check "insertion_${clock}_$corner" {
+            set registers {}
+            set macros {}
+            set missing 0
+            set pins [all_registers -clock $clock -clock_pins -rise_clock $clock]
+            set macro_pins {}
+            foreach inst [$block getInsts] {
+                set clock_pin [$inst findITerm A_CLK]
+                if {[[$inst getMaster] isBlock] && $clock_pin ne "NULL" \
+                    && [pfb_net_source [$clock_pin getNet]] eq [list port $clock]} {
+                    set pin [sta::find_pin "[$inst getName]/A_CLK"]
+                    dict set macro_pins [get_full_name $pin] 1
+                    if {$pin ni $pins} {
+                        lappend pins $pin
+                    }
+                }
+            }
+            foreach pin $pins {
+                set time [arrival $pin $clock $corner]
+                if {$time eq ""} {
+                    incr missing
+                } elseif {[dict exists $macro_pins [get_full_name $pin]]} {
+                    lappend macros $time
+                } else {
+                    lappend registers $time
+                }
+            }
+            set low [tcl::mathfunc::min {*}$registers]
+            set high [tcl::mathfunc::max {*}$registers]
+            set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+            set macro_text "-"
+            set macro_far 0.0
+            if {[llength $macros] > 0} {
+                set macro_text [format "%.3f..%.3f" [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
+                foreach time $macros {
+                    set macro_far [expr {max($macro_far, abs($time - $mean))}]
+                }
+            }
+            puts $report [format "%-8s %-5s %8d %8.3f %8.3f %8.3f %8.3f  %s" $clock $corner [llength $registers] \
+                $low $mean $high [expr {$high - $low}] $macro_text]
+            set far [expr {max($high - $mean, $mean - $low)}]
+            set limit [expr {max($check_clock_spread_pct / 100.0 * $period, $check_clock_spread)}]
+            verdict "insertion_${clock}_$corner" [expr {$missing == 0 && $far <= $limit && $macro_far <= $limit}] \
+                [format "mean %.3f ns, registers within %.3f ns of it, SRAMs within %.3f ns (up to %.3f), %d pins untimed" \
+                    $mean $far $macro_far $limit $missing]
+        }
+    }
+}
+close $report
+
+# Every clock net within the fanout limit, and driven by a tree
+check clock_fanout {
+    set worst 0
+    set widest ""
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" && ![regexp {^(clknet|core_clk|reg_clk)} [$net getName]]} {
+            continue
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads > $worst} {
+            set worst $loads
+            set widest [$net getName]
+        }
+    }
+    verdict clock_fanout [expr {$worst <= $check_max_fanout}] "largest clock net fanout $worst ($widest), limit $check_max_fanout"
+}
+
+# Each history bank's capture registers clocked from leaf buffers in its channel
+check capture_leaves {
+    set outside {}
+    set counted 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^u_history\.g_bank\[([0-9]+)\]\.u_sram\.dout_q} [pfb_name $inst]]} {
+            continue
+        }
+        incr counted
+        set net [[$inst findITerm CLK] getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set group [$inst getGroup]
+        if {$driver eq "" || $group eq "NULL" || ![pfb_is_repeater $driver] || [$driver getGroup] ne $group} {
+            lappend outside [pfb_name $inst]
+        }
+    }
+    verdict capture_leaves [expr {$counted == 8 * 48 && [llength $outside] == 0}] \
+        "$counted capture registers, [llength $outside] without a leaf buffer in their channel [lrange $outside 0 2]"
+}
+
+# The reg_clk tree stays near the south edge
+check reg_clk_tree {
+    set reach 0.0
+    set buffers 0
+    set nets [list [[$block findBTerm reg_clk] getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![pfb_is_repeater $inst]} {
+                continue
+            }
+            incr buffers
+            set reach [expr {max($reach, [[$inst getBBox] yMax] / double($dbu))}]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    verdict reg_clk_tree [expr {$buffers > 0 && $reach <= $check_reg_tree_reach}] \
+        [format "%d buffers, highest at y %.1f um (up to %.1f)" $buffers $reach $check_reg_tree_reach]
+}
+
+# scan_en reaches every scan flop through a buffer tree
+check scan_enable_tree {
+    set nets [list [[$block findBTerm scan_en] getNet]]
+    set buffers 0
+    set loads 0
+    set widest 0
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        set fanout 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr fanout
+            set inst [$iterm getInst]
+            if {[pfb_is_repeater $inst]} {
+                incr buffers
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "SCE" && [[$inst getMaster] getName] in [dict values $scan_flop_pairs]} {
+                incr loads
+            }
+        }
+        set widest [expr {max($widest, $fanout)}]
+    }
+    set flops 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in [dict values $scan_flop_pairs]} {
+            incr flops
+        }
+    }
+    verdict scan_enable_tree [expr {$buffers > 0 && $loads == $flops && $widest <= $check_max_fanout}] \
+        "$buffers buffers reach $loads of $flops scan flops, largest fanout $widest"
+}
+
+if {$failures > 0} {
+    puts "check_clocks: FAIL ($failures)"
+    exit 1
+}
+puts "check_clocks: PASS"
