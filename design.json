@@ -58,7 +58,11 @@
       "tb/pfb_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/vectors_basic.hex",
+      "tests/cases/vectors_framing.hex",
+      "tests/cases/vectors_full_scale.hex"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=gaps +seed=1",
@@ -71,7 +75,7 @@
       "+test=full_scale",
       "+test=registers",
       "+test=random +seed=7",
-      "+test=random +seed=8"
+      "+test=vectors"
     ],
     "timescale": "1ns/1ps",
     "seconds": 2

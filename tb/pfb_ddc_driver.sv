@@ -13,10 +13,11 @@ module pfb_ddc_driver
   output logic [7:0] ddc_q
 );
 
-  // Queued work: one sample, idle cycles or a whole frame
+  // Queued work: one sample, idle cycles, a whole frame or a word held as given
   localparam int ENTRY_SAMPLE = 0;
   localparam int ENTRY_IDLE = 1;
   localparam int ENTRY_FRAME = 2;
+  localparam int ENTRY_WORD = 3;
 
   typedef struct packed {
     logic [1:0]  entry;
@@ -24,7 +25,8 @@ module pfb_ddc_driver
     logic [4:0]  input_number;
     logic [7:0]  i;
     logic [7:0]  q;
-    logic [15:0] count;
+    logic        valid;
+    logic [31:0] count;
     logic [3:0]  kind;
     logic [7:0]  gap_percent;
     logic [7:0]  misplaced_first;
@@ -35,6 +37,7 @@ module pfb_ddc_driver
 
   typedef struct packed {
     logic       valid;
+    logic       given;
     logic       start;
     logic       first;
     logic [4:0] input_number;
@@ -91,7 +94,22 @@ module pfb_ddc_driver
     entry_t entry;
     entry = '0;
     entry.entry = ENTRY_IDLE;
-    entry.count = 16'(cycles);
+    entry.count = 32'(cycles);
+    entries.push_back(entry);
+  endfunction
+
+  // Every field as given, also while ddc_valid is low
+  function automatic void push_word(bit valid, bit first, logic [4:0] input_number, logic [7:0] i,
+                                    logic [7:0] q, int unsigned cycles);
+    entry_t entry;
+    entry = '0;
+    entry.entry = ENTRY_WORD;
+    entry.valid = valid;
+    entry.first = first;
+    entry.input_number = input_number;
+    entry.i = i;
+    entry.q = q;
+    entry.count = cycles;
     entries.push_back(entry);
   endfunction
 
@@ -158,10 +176,13 @@ module pfb_ddc_driver
     logic [4:0] input_field;
     int unsigned r;
     if (entry.entry == ENTRY_SAMPLE)
-      items.push_back({1'b1, entry.first, entry.first, entry.input_number, entry.i, entry.q});
+      items.push_back({1'b1, 1'b0, entry.first, entry.first, entry.input_number, entry.i, entry.q});
     else if (entry.entry == ENTRY_IDLE)
-      for (int n = 0; n < int'(entry.count); n++)
+      for (longint n = 0; n < longint'(entry.count); n++)
         items.push_back('0);
+    else if (entry.entry == ENTRY_WORD)
+      for (longint n = 0; n < longint'(entry.count); n++)
+        items.push_back({entry.valid, 1'b1, 1'b0, entry.first, entry.input_number, entry.i, entry.q});
     else
       for (int branch = 0; branch < 64; branch++) begin
         r = sample_random();
@@ -174,13 +195,13 @@ module pfb_ddc_driver
         input_field = entry.input_number;
         if (branch != 0 && entry.random_later_inputs)
           input_field = r[20:16];
-        items.push_back({1'b1, branch == 0, branch == 0 || branch == int'(entry.misplaced_first)
+        items.push_back({1'b1, 1'b0, branch == 0, branch == 0 || branch == int'(entry.misplaced_first)
                          || branch == int'(entry.misplaced_second),
                          input_field, value[15:8], value[7:0]});
       end
   endfunction
 
-  // Drive one item a cycle on the falling edge; idle cycles carry junk
+  // Drive one item a cycle on the falling edge; idle cycles carry junk unless given
   function automatic void drive_cycle();
     item_t item;
     int unsigned junk;
@@ -190,7 +211,13 @@ module pfb_ddc_driver
       item = items.pop_front();
     else
       item = '0;
-    if (item.valid) begin
+    if (item.given) begin
+      ddc_valid = item.valid;
+      ddc_first = item.first;
+      ddc_input = item.input_number;
+      ddc_i = item.i;
+      ddc_q = item.q;
+    end else if (item.valid) begin
       ddc_valid = 1'b1;
       ddc_first = item.first;
       ddc_input = item.input_number;

@@ -20,12 +20,13 @@ module pfb_model
   input logic [5:0]  chan_index,
   input logic [11:0] chan_i,
   input logic [11:0] chan_q,
+  input logic        scan_en,
   input logic [7:0]  scan_out
 );
 
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
   localparam int RING = 256;
-  localparam int SNAPSHOTS = 8;
+  localparam int HISTORY = 1024;
   localparam int PRINT_LIMIT = 12;
 
   typedef struct packed {
@@ -77,6 +78,7 @@ module pfb_model
   int     errors_high;
   longint error_guard_until;
   longint recent_errors [4];
+  longint error_cycles [$];
 
   bit     loaded [2];
   bit     written [2][128];
@@ -107,9 +109,22 @@ module pfb_model
   bit     transfer_core_fell;
   bit     transfer_core_back;
   bit     transfer_inactive_bank;
+  realtime transfer_open_time;
+  bit     transfer_coef_race;
   read_choice_t read_choices [$];
-  snapshot_t snapshots [SNAPSHOTS];
-  int     snapshot_head;
+
+  // Register state after each rising edge, for reads and clears whose core
+  // cycle is known only within a window
+  snapshot_t history_state [HISTORY];
+  realtime history_time [HISTORY];
+  real     core_period;
+
+  // Coefficient write left open by a swap taken while it was in flight
+  bit          coef_race;
+  bit          race_open;
+  bit          race_bank;
+  logic [6:0]  race_word;
+  logic [31:0] race_data;
 
   // Ordering guards for writes whose core cycle is not visible
   longint swap_guard_until;
@@ -152,7 +167,15 @@ module pfb_model
     transfer_core_fell = 1'b0;
     transfer_core_back = 1'b0;
     transfer_inactive_bank = 1'b0;
-    snapshot_head = 0;
+    transfer_open_time = 0;
+    transfer_coef_race = 1'b0;
+    coef_race = 1'b0;
+    race_open = 1'b0;
+    race_bank = 1'b0;
+    race_word = '0;
+    race_data = '0;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 7.142;
     swap_guard_until = -1;
     shift_guard_until = -1;
     last_boundary_event = -100;
@@ -189,8 +212,10 @@ module pfb_model
       expect_clip[slot] = 1'b0;
     end
     reset_state();
-    for (int slot = 0; slot < SNAPSHOTS; slot++)
-      snapshots[slot] = snapshot();
+    for (int slot = 0; slot < HISTORY; slot++) begin
+      history_state[slot] = snapshot();
+      history_time[slot] = -1.0;
+    end
   end
 
   // Core reset: the state of the specification's section What each reset does
@@ -220,6 +245,7 @@ module pfb_model
     error_guard_until = -1;
     for (int slot = 0; slot < 4; slot++)
       recent_errors[slot] = -100;
+    error_cycles.delete();
     for (int bank = 0; bank < 2; bank++) begin
       loaded[bank] = 1'b0;
       written_count[bank] = 0;
@@ -323,6 +349,9 @@ module pfb_model
     for (int slot = 3; slot > 0; slot--)
       recent_errors[slot] = recent_errors[slot - 1];
     recent_errors[0] = cycle;
+    error_cycles.push_back(cycle);
+    if (error_cycles.size() > 512)
+      void'(error_cycles.pop_front());
     if (errors_high < 65535)
       errors_high++;
     if (cycle > error_guard_until && errors_low < 65535)
@@ -331,7 +360,7 @@ module pfb_model
 
   // Swap and shift
   function automatic void take_swap();
-    if (cycle <= coef_guard_until)
+    if (cycle <= coef_guard_until && !coef_race)
       bench_error("a swap was taken while a coefficient write was in flight");
     active_bank = swap_target;
     swap_pending = 1'b0;
@@ -382,7 +411,7 @@ module pfb_model
           errors_high++;
       error_guard_until = NEVER;
     end else if (addr[7]) begin
-      if (last_swap_cycle >= transfer_open_cycle - 4)
+      if (last_swap_cycle >= transfer_open_cycle - 4 && !coef_race)
         bench_error("a coefficient write met a swap");
       coef_guard_until = NEVER;
       if (swap_pending) begin
@@ -405,6 +434,88 @@ module pfb_model
     end
   endfunction
 
+  // Model cycle of the last rising edge at or before a time
+  function automatic longint cycle_at(realtime at);
+    longint back;
+    for (back = cycle - 1; back >= 0 && back >= cycle - HISTORY; back--)
+      if (history_time[int'(back % HISTORY)] <= at)
+        return back;
+    return back;
+  endfunction
+
+  // A quiet clear executes a few core cycles after the port takes it. Events
+  // after that window survive it, events before it are cleared, and events
+  // inside it may go either way.
+  function automatic void settle_clear(realtime capture_time);
+    longint low_cycle;
+    longint high_cycle;
+    int low;
+    int high;
+    low_cycle = cycle_at(capture_time) - 3;
+    high_cycle = cycle_at(capture_time + 9.0 * core_period);
+    if (transfer_addr == ADDR_FRAME_ERRORS) begin
+      low = 0;
+      high = 0;
+      foreach (error_cycles[n]) begin
+        if (error_cycles[n] > high_cycle)
+          low++;
+        if (error_cycles[n] >= low_cycle)
+          high++;
+      end
+      errors_low = low < 65535 ? low : 65535;
+      errors_high = high < 65535 ? high : 65535;
+      error_guard_until = -1;
+    end else if (transfer_addr == ADDR_STATUS) begin
+      for (int bit_number = ST_FRAMING_ERROR; bit_number <= ST_SWAP_REFUSED; bit_number++)
+        if (transfer_data[bit_number]) begin
+          sticky[bit_number] = sticky_last_event[bit_number] >= low_cycle;
+          sticky_mask[bit_number] = sticky_last_event[bit_number] >= low_cycle
+                                    && sticky_last_event[bit_number] <= high_cycle;
+          sticky_guard_until[bit_number] = -1;
+        end
+    end
+  endfunction
+
+  // Coefficient write that may meet a swap: decided where the swap lies
+  // clear of the write's window, else left open for the test to settle
+  function automatic void decide_race(bit tight, realtime capture_time);
+    longint low_cycle;
+    longint high_cycle;
+    low_cycle = cycle_at(capture_time) - 3;
+    high_cycle = cycle_at(capture_time + 9.0 * core_period);
+    if (last_swap_cycle < transfer_open_cycle || (tight && last_swap_cycle < low_cycle)) begin
+      apply_write(transfer_addr, transfer_data);
+      return;
+    end
+    if (tight && last_swap_cycle > high_cycle) begin
+      sticky_event(ST_DROPPED_WRITE);
+      return;
+    end
+    race_open = 1'b1;
+    race_bank = !active_bank;
+    race_word = transfer_addr[6:0];
+    race_data = transfer_data;
+    coef_known[race_bank][race_word] = 1'b0;
+    sticky[ST_DROPPED_WRITE] = 1'b1;
+    sticky_mask[ST_DROPPED_WRITE] = 1'b1;
+    sticky_last_event[ST_DROPPED_WRITE] = cycle;
+  endfunction
+
+  function automatic void settle_race(bit written);
+    if (!race_open)
+      return;
+    if (written) begin
+      if (race_word[0])
+        coef[race_bank][race_word[6:1]][63:32] = race_data;
+      else
+        coef[race_bank][race_word[6:1]][31:0] = race_data;
+    end
+    coef_known[race_bank][race_word] = 1'b1;
+    sticky[ST_DROPPED_WRITE] = !written;
+    sticky_mask[ST_DROPPED_WRITE] = 1'b0;
+    race_open = 1'b0;
+  endfunction
+
   // Transfer interface for the test sequence
   function automatic void transfer_open(bit write, logic [7:0] addr, logic [31:0] data);
     transfer_active = 1'b1;
@@ -412,33 +523,57 @@ module pfb_model
     transfer_addr = addr;
     transfer_data = data;
     transfer_open_cycle = cycle;
+    transfer_open_time = $realtime;
     transfer_core_fell = 1'b0;
     transfer_core_back = 1'b0;
     transfer_inactive_bank = !active_bank;
     transfer_deferred = in_reset || !started;
-    read_choices.delete();
-    if (!write) begin
-      for (int slot = 0; slot < SNAPSHOTS; slot++)
-        add_choice(snapshots[slot]);
-      add_choice(snapshot());
-    end else if (!transfer_deferred)
+    transfer_coef_race = coef_race && write && addr[7];
+    if (write && !transfer_deferred && !transfer_coef_race)
       apply_write(addr, data);
   endfunction
 
-  function automatic void transfer_close(bit completed, logic [31:0] rdata);
+  // A quiet transfer was taken by the port at capture_time with both
+  // domains settled, so its core cycle lies in a short window
+  function automatic void transfer_close(bit completed, logic [31:0] rdata, realtime capture_time, bit quiet);
     bit matched;
+    bit tight;
+    realtime first_time;
+    realtime last_time;
+    int slot;
     transfer_active = 1'b0;
     if (!completed)
       return;
+    tight = quiet && !transfer_deferred && !transfer_core_fell && !transfer_core_back;
+    if (tight) begin
+      first_time = capture_time - 4.0 * core_period;
+      last_time = capture_time + 8.0 * core_period;
+    end else begin
+      first_time = transfer_open_time - 8.0 * core_period;
+      last_time = $realtime;
+    end
     if (transfer_write) begin
+      if (transfer_coef_race && !transfer_deferred && !transfer_core_back)
+        decide_race(tight, capture_time);
       // Executed again after a core reset that it crossed
-      if (transfer_deferred || transfer_core_back) begin
+      else if (transfer_deferred || transfer_core_back) begin
         if (transfer_core_fell && transfer_addr[7] && transfer_inactive_bank != !active_bank)
           coef_known[transfer_inactive_bank][transfer_addr[6:0]] = 1'b0;
         apply_write(transfer_addr, transfer_data);
       end
+      if (tight)
+        settle_clear(capture_time);
     end else begin
-      add_choice(snapshot());
+      read_choices.delete();
+      for (longint back = cycle - 1; back >= 0 && back >= cycle - HISTORY; back--) begin
+        slot = int'(back % HISTORY);
+        if (history_time[slot] < first_time)
+          break;
+        if (history_time[slot] <= last_time)
+          add_choice(history_state[slot]);
+      end
+      if (!tight || read_choices.size() == 0)
+        add_choice(snapshot());
       matched = 1'b0;
       foreach (read_choices[n])
         if (((rdata & ~read_choices[n].mask) >= (read_choices[n].low & ~read_choices[n].mask))
@@ -464,7 +599,7 @@ module pfb_model
     if (shift_guard_until == NEVER)
       shift_guard_until = cycle + 8;
     if (coef_guard_until == NEVER)
-      coef_guard_until = cycle + 8;
+      coef_guard_until = tight ? cycle_at(capture_time + 9.0 * core_period) : cycle + 8;
     if (error_guard_until == NEVER)
       error_guard_until = cycle + 4;
     for (int bit_number = 0; bit_number < 16; bit_number++)
@@ -656,10 +791,8 @@ module pfb_model
       if (ddc_valid)
         take_sample();
     end
-    snapshots[snapshot_head] = snapshot();
-    snapshot_head = (snapshot_head + 1) % SNAPSHOTS;
-    if (transfer_active && !transfer_write)
-      add_choice(snapshot());
+    history_state[int'(cycle % HISTORY)] = snapshot();
+    history_time[int'(cycle % HISTORY)] = $realtime;
     cycle++;
   end
 
@@ -689,11 +822,11 @@ module pfb_model
                    cycle, $realtime, chan_valid, chan_input, chan_index, $signed(chan_i), $signed(chan_q),
                    valid, input_number, channel, $signed(value_i), $signed(value_q));
       end
-      if (scan_out !== 8'h00 && test_mode === 1'b0) begin
+      if (scan_out !== 8'h00 && scan_en === 1'b0) begin
         channel_mismatches++;
         note_mismatch();
         if (channel_mismatches <= PRINT_LIMIT)
-          $display("MISMATCH cycle %0d (%0.1f ns): scan_out is %b in function", cycle, $realtime, scan_out);
+          $display("MISMATCH cycle %0d (%0.1f ns): scan_out is %b with scan_en low", cycle, $realtime, scan_out);
       end
       if (valid && expect_clip[slot] && !in_reset)
         sticky_event(ST_SATURATION);

@@ -42,7 +42,29 @@ module pfb_reg_driver
   bit   core_down;
   bit   core_seen_reset;
   int   edges_since_core_fall;
+  int   core_up_edges;
+  int   reg_up_edges;
   realtime returned_at;
+
+  // Handshake timing in reg_clk edges
+  real    core_period;
+  real    reg_period;
+  int     rise_min;
+  int     rise_max;
+  int     fall_min;
+  int     fall_max;
+  longint posedge_count;
+  longint capture_edge;
+  realtime capture_time;
+  bit     capture_quiet;
+  bit     core_disturbed;
+  bit     reg_disturbed;
+  longint rise_edge;
+  longint release_edge;
+  bit     rise_quiet;
+  bit     late_reported;
+  realtime last_capture_time;
+  bit     last_quiet;
 
   // Port history at the falling edge of reg_clk
   longint      edge_count;
@@ -73,7 +95,34 @@ module pfb_reg_driver
     core_down = 1'b1;
     core_seen_reset = 1'b0;
     edges_since_core_fall = 100;
+    core_up_edges = 0;
+    reg_up_edges = 0;
     returned_at = -1.0;
+    posedge_count = 0;
+    capture_edge = -1;
+    capture_time = 0;
+    capture_quiet = 1'b0;
+    core_disturbed = 1'b0;
+    reg_disturbed = 1'b0;
+    rise_edge = -1;
+    release_edge = -1;
+    rise_quiet = 1'b0;
+    late_reported = 1'b0;
+    last_capture_time = 0;
+    last_quiet = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 7.142;
+    if (!$value$plusargs("reg_period_ns=%f", reg_period))
+      reg_period = 50.0;
+
+    // The core's acknowledge rises six or seven core cycles after the port
+    // takes a request, then crosses two flops, loads reg_rdata and raises
+    // reg_ack. It falls two or three core cycles after the request drops
+    // and crosses back the same way before reg_ack may fall.
+    rise_min = int'($floor(5.0 * core_period / reg_period)) + 4;
+    rise_max = int'($floor(7.0 * core_period / reg_period)) + 4;
+    fall_min = int'($floor(core_period / reg_period)) + 2;
+    fall_max = int'($floor(4.0 * core_period / reg_period)) + 2;
     edge_count = 0;
     ack_before = 1'b0;
     request_at_edge = 1'b0;
@@ -110,6 +159,28 @@ module pfb_reg_driver
       reg_started = 1'b1;
     if (core_down && edges_since_core_fall < 100)
       edges_since_core_fall++;
+    if (!core_down && core_up_edges < 100)
+      core_up_edges++;
+
+    // The port takes a request at the first edge that finds it idle. The
+    // take is quiet when both domains have been out of reset long enough
+    // for the synchronized core-ready flag to be high.
+    posedge_count++;
+    if (reg_in_reset || reg_leaving) begin
+      reg_up_edges = 0;
+      capture_edge = -1;
+      rise_edge = -1;
+    end else begin
+      if (reg_up_edges < 100)
+        reg_up_edges++;
+      if (capture_edge < 0 && rise_edge < 0 && ack_before === 1'b0 && reg_req === 1'b1) begin
+        capture_edge = posedge_count;
+        capture_time = $realtime;
+        capture_quiet = !core_down && core_up_edges >= 4 && reg_up_edges >= 4 && core_rst_n === 1'b1;
+        core_disturbed = 1'b0;
+        reg_disturbed = 1'b0;
+      end
+    end
   end
 
   // Core reset as the core sees it; the core is back when its logic leaves reset
@@ -129,28 +200,81 @@ module pfb_reg_driver
       core_down = 1'b1;
       core_seen_reset = 1'b0;
       edges_since_core_fall = 0;
+      core_up_edges = 0;
+      core_disturbed = 1'b1;
     end
 
-  // Port checks at the falling edge of reg_clk
+  always @(negedge reg_rst_n)
+    if (test_mode !== 1'b1)
+      reg_disturbed = 1'b1;
+
+  // Port checks at the falling edge of reg_clk, for the edge just passed
   function automatic void check_port();
     bit resetting;
     bit ack_rose;
+    bit ack_fell;
     bit changed;
+    bit quiet;
+    longint fall_limit;
     edge_count++;
     resetting = test_mode !== 1'b1 && (reg_rst_n !== 1'b1 || reg_sync_first !== 1'b1 || reg_sync_second !== 1'b1);
     ack_rose = reg_ack === 1'b1 && ack_before !== 1'b1;
+    ack_fell = reg_ack === 1'b0 && ack_before === 1'b1;
     changed = rdata_loaded && reg_rdata !== rdata_before;
     if (reg_started) begin
       if ($isunknown(reg_ack))
         protocol_error("reg_ack is unknown");
       if ((reg_in_reset || reg_leaving) && reg_ack !== 1'b0)
         protocol_error("reg_ack is high while the register port is in reset");
+
+      // A core reset lets a transfer that the core already executed finish,
+      // with reg_rdata by the fourth edge and reg_ack by the fifth
+      if (core_down && changed && edges_since_core_fall > 4)
+        protocol_error($sformatf("reg_rdata changed %0d reg_clk edges after core_rst_n fell, before the core left reset",
+                                 edges_since_core_fall));
+      if (ack_rose && core_down && edges_since_core_fall > 5)
+        protocol_error($sformatf("reg_ack rose %0d reg_clk edges after core_rst_n fell, before the core left reset",
+                                 edges_since_core_fall));
+      if (ack_rose && !request_at_edge && !resetting)
+        protocol_error("reg_ack rose with no request");
+
+      // Rise counted from the edge that took the request
+      if (ack_rose && capture_edge >= 0 && !resetting) begin
+        if (posedge_count - capture_edge < rise_min)
+          protocol_error($sformatf("reg_ack rose %0d reg_clk edges after the port took the request, earliest %0d",
+                                   posedge_count - capture_edge, rise_min));
+        if (capture_quiet && !core_disturbed && !reg_disturbed && posedge_count - capture_edge > rise_max)
+          protocol_error($sformatf("reg_ack rose %0d reg_clk edges after the port took the request, latest %0d",
+                                   posedge_count - capture_edge, rise_max));
+      end
       if (ack_rose) begin
-        if (core_down && edges_since_core_fall > 3)
-          protocol_error($sformatf("reg_ack rose %0d reg_clk edges after core_rst_n fell, before the core left reset",
-                                   edges_since_core_fall));
-        if (!request_at_edge && !resetting)
-          protocol_error("reg_ack rose with no request");
+        rise_edge = posedge_count;
+        release_edge = -1;
+        rise_quiet = capture_edge >= 0 && capture_quiet && !core_disturbed && !reg_disturbed;
+        last_capture_time = capture_time;
+        last_quiet = rise_quiet;
+        capture_edge = -1;
+        late_reported = 1'b0;
+      end
+
+      // Fall counted from the rise and from the edge that saw reg_req low
+      if (rise_edge >= 0 && posedge_count > rise_edge && release_edge < 0 && request_at_edge === 1'b0)
+        release_edge = posedge_count;
+      quiet = rise_edge >= 0 && rise_quiet && !core_disturbed && !reg_disturbed && !resetting;
+      fall_limit = rise_edge + fall_max > release_edge ? rise_edge + fall_max : release_edge;
+      if (ack_fell && !resetting && rise_edge >= 0) begin
+        if (request_at_edge === 1'b1)
+          protocol_error("reg_ack fell while reg_req was high");
+        // A core reset may drop the core's acknowledge early
+        if (!core_disturbed && posedge_count - rise_edge < fall_min)
+          protocol_error($sformatf("reg_ack fell %0d reg_clk edges after it rose, earliest %0d",
+                                   posedge_count - rise_edge, fall_min));
+      end
+      if (quiet && release_edge >= 0 && posedge_count > fall_limit && (ack_fell || reg_ack === 1'b1) && !late_reported) begin
+        protocol_error($sformatf("reg_ack %0s %0d reg_clk edges after it rose and %0d after reg_req fell",
+                                 ack_fell ? "fell" : "is still high", posedge_count - rise_edge,
+                                 posedge_count - release_edge));
+        late_reported = 1'b1;
       end
 
       // Read data is loaded in the cycle before reg_ack rises and then held
@@ -159,6 +283,8 @@ module pfb_reg_driver
       if (changed && reg_ack === 1'b1 && ack_before === 1'b1 && !resetting)
         protocol_error("reg_rdata changed while reg_ack is high");
     end
+    if (ack_fell)
+      rise_edge = -1;
     rdata_changed = changed && !ack_rose;
     ack_before = reg_ack;
     rdata_before = reg_rdata;
@@ -173,6 +299,7 @@ module pfb_reg_driver
   task automatic transfer(input bit write, input logic [7:0] addr, input logic [31:0] data,
                           output logic [31:0] rdata, output bit completed);
     int waited;
+    int unsigned hold;
     bit aborted;
     completed = 1'b0;
     rdata = 'x;
@@ -227,8 +354,13 @@ module pfb_reg_driver
         continue;
       end
 
+      // Hold the request a little longer now and then, which reg_ack must follow
       rdata = reg_rdata;
       rdata_loaded = 1'b1;
+      hold = random_word() % 8;
+      if (hold < 3)
+        for (int n = 0; n <= hold && reg_rst_n === 1'b1; n++)
+          @(negedge reg_clk);
       reg_req = 1'b0;
       completed = 1'b1;
       transfers++;

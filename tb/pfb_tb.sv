@@ -127,6 +127,7 @@ module pfb_tb;
     .chan_index(chan_index),
     .chan_i    (chan_i),
     .chan_q    (chan_q),
+    .scan_en   (scan_en),
     .scan_out  (scan_out)
   );
 
@@ -138,7 +139,8 @@ module pfb_tb;
   longint      core_half_ps;
   longint      reg_half_ps;
   longint      reg_offset_ps;
-  real         reset_length;
+  real         core_reset_length;
+  real         reg_reset_length;
   int unsigned stimulus;
   int          check_failures;
   logic [63:0] coef_sets [4][64];
@@ -153,6 +155,8 @@ module pfb_tb;
   int          traffic_inputs;
   int          traffic_kind;
   int          traffic_gap;
+  int          race_dropped = 0;
+  int          race_written = 0;
 
   // Plain checks of the test sequence
   function automatic void check(bit condition, string text);
@@ -186,12 +190,12 @@ module pfb_tb;
   endfunction
 
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0 + 0.5);
+    return longint'($realtime * 1000.0);
   endfunction
 
   task automatic step_clear_of_edges(real length);
     longint length_ps;
-    length_ps = longint'(length * 1000.0 + 0.5);
+    length_ps = longint'(length * 1000.0);
     while (near_edge(now_ps()) || near_edge(now_ps() + length_ps))
       #0.25;
   endtask
@@ -205,7 +209,7 @@ module pfb_tb;
   task automatic pulse_reset(bit core, bit register, real length = 0.0);
     string pins;
     if (length == 0.0)
-      length = reset_length;
+      length = register && reg_reset_length > core_reset_length ? reg_reset_length : core_reset_length;
     step_clear_of_edges(length);
     pins = core && register ? "core_rst_n and reg_rst_n" : core ? "core_rst_n" : "reg_rst_n";
     $display("RESET %s low for %0.1f ns at %0.1f ns", pins, length, $realtime);
@@ -238,7 +242,7 @@ module pfb_tb;
       wait (command_serial != done_serial);
       u_model.transfer_open(command_write, command_addr, command_data);
       u_reg.transfer(command_write, command_addr, command_data, rdata, completed);
-      u_model.transfer_close(completed, rdata);
+      u_model.transfer_close(completed, rdata, u_reg.last_capture_time, u_reg.last_quiet);
       command_rdata = rdata;
       done_serial = command_serial;
     end
@@ -369,7 +373,7 @@ module pfb_tb;
 
   // Reset release after power-up, then coefficients in bank 1
   task automatic power_up();
-    #(reset_length + 50.0 + random_below(60));
+    #(reg_reset_length + 50.0 + random_below(60));
     step_clear_of_edges(0.0);
     core_rst_n = 1'b1;
     #(5.0 + random_below(40));
@@ -433,6 +437,7 @@ module pfb_tb;
 
   // 3. Framing errors, the counter and the sticky bit
   task automatic test_framing();
+    logic [31:0] data;
     bring_up(SET_RANDOM_B, 5);
 
     // Send samples without ddc_first while hunting, not counted
@@ -487,6 +492,22 @@ module pfb_tb;
     wait_stream_idle();
     expect_read(ADDR_FRAME_ERRORS, 32'd1, '1, "counter counts again");
     expect_status_bit(ST_FRAMING_ERROR, 1'b1, "framing error bit set again");
+
+    // Raise ddc_first on every sample, so that the counter moves in nearly
+    // every cycle, and read and clear it meanwhile
+    for (int n = 0; n < 768; n++)
+      u_ddc.push_sample(1'b1, 5'(n), 8'(random_word()), 8'(random_word()));
+    core_cycles(24);
+    repeat (4)
+      reg_read_word(ADDR_FRAME_ERRORS, data);
+    reg_write_word(ADDR_STATUS, 32'd1 << ST_FRAMING_ERROR);
+    expect_status_bit(ST_FRAMING_ERROR, 1'b1, "framing error bit set again by the errors that follow its clear");
+    reg_write_word(ADDR_FRAME_ERRORS, 32'd0);
+    repeat (2)
+      reg_read_word(ADDR_FRAME_ERRORS, data);
+    check(!u_ddc.idle(), "counter reads finished before the errors ran out");
+    wait_stream_idle();
+    reg_read_word(ADDR_FRAME_ERRORS, data);
   endtask
 
   // 4. Coefficient loading, swaps and shifts with register traffic
@@ -534,6 +555,12 @@ module pfb_tb;
     core_cycles(300);
     expect_read(ADDR_SWAP, 32'd2, '1, "swap still pending with the input idle");
     expect_status_bit(ST_SHIFT_PENDING, 1'b1, "shift still pending with the input idle");
+
+    // Name the active bank while the swap is pending, then read the window
+    reg_write_word(ADDR_SWAP, 32'd0);
+    expect_read(ADDR_SWAP, 32'd2, '1, "request for the active bank ignored while a swap is pending");
+    for (int word = 2; word < 128; word += 41)
+      reg_read_word(ADDR_COEF + 8'(word), data);
     push_frame(5);
     push_frame(6);
     wait_stream_idle();
@@ -554,6 +581,68 @@ module pfb_tb;
     push_sweep(4);
     wait_stream_idle();
     expect_read(ADDR_STATUS, 32'h0000_0630, 32'h0000_0fb3, "status after the swaps");
+
+    // Race coefficient writes against swaps at input-0 boundaries
+    start_traffic(2);
+    for (int trial = 0; trial < 14; trial++)
+      race_write_and_swap(trial);
+    stop_traffic();
+    check(race_dropped > 0 && race_written > 0,
+          $sformatf("coefficient writes on both sides of a swap: %0d dropped, %0d written", race_dropped, race_written));
+  endtask
+
+  // One coefficient write placed near the boundary that takes a pending swap.
+  // A write executed before or with the swap is dropped, and one executed
+  // after it lands in the bank that the swap left. None may reach the bank
+  // that becomes active.
+  task automatic race_write_and_swap(int trial);
+    longint boundary;
+    int word;
+    bit leaving;
+    logic [63:0] pair;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    logic [31:0] status;
+    wait_input0_start();
+    boundary = u_model.cycle - 8 + 128;
+    leaving = u_model.active_bank;
+    word = random_below(128);
+    pair = u_model.coef[leaving][word / 2];
+    old_value = word % 2 ? pair[63:32] : pair[31:0];
+    new_value = random_word();
+    new_value = {16'($signed(new_value[28:16])), 16'($signed(new_value[12:0]))};
+    if (new_value == old_value)
+      new_value = ~new_value;
+    reg_write_word(ADDR_SWAP, 32'(!leaving));
+
+    // Spread the calls from eleven to three cycles ahead of the boundary,
+    // because the write executes some cycles after the call
+    while (u_model.cycle < boundary - 7 + trial % 9 - 4)
+      @(negedge core_clk);
+    u_model.coef_race = 1'b1;
+    reg_write_word(ADDR_COEF + 8'(word), new_value);
+    u_model.coef_race = 1'b0;
+    core_cycles(4);
+
+    reg_read_word(ADDR_COEF + 8'(word), value);
+    reg_read_word(ADDR_STATUS, status);
+    check(status[ST_ACTIVE_BANK] == !leaving && !status[ST_SWAP_PENDING], "swap taken in a race trial");
+    check(value === old_value || value === new_value,
+          $sformatf("race trial %0d: word %0d of the bank left by the swap is 0x%08h, neither 0x%08h nor 0x%08h",
+                    trial, word, value, old_value, new_value));
+    check(status[ST_DROPPED_WRITE] == (value === old_value),
+          $sformatf("race trial %0d: dropped_write is %0b with the word %0s", trial, status[ST_DROPPED_WRITE],
+                    value === old_value ? "unchanged" : "written"));
+    u_model.settle_race(value === new_value);
+    $display("RACE trial %0d at %0.1f ns: coefficient write %0s", trial, $realtime,
+             value === new_value ? "landed after the swap" : "dropped");
+    if (value === new_value)
+      race_written++;
+    else
+      race_dropped++;
+    if (status[ST_DROPPED_WRITE])
+      reg_write_word(ADDR_STATUS, 32'd1 << ST_DROPPED_WRITE);
   endtask
 
   // 5. Core reset alone in mid-traffic
@@ -587,7 +676,7 @@ module pfb_tb;
     test_mode = 1'b1;
     core_cycles(4);
     pulse_reset(1'b1, 1'b1);
-    #(reset_length);
+    #(core_reset_length);
     test_mode = 1'b0;
     expect_read(ADDR_SWAP, 32'd1, '1, "resets ignored with test_mode high");
     core_cycles(600);
@@ -865,6 +954,172 @@ module pfb_tb;
     stop_traffic();
   endtask
 
+  // 12. Vector files of the reference model, replayed at the ports
+  logic [63:0] vectors [65536];
+  string       vector_folder;
+  bit          replay_active = 1'b0;
+  longint      replay_base;
+  int          replay_frames;
+  int          replay_frame_offset;
+  int          replay_next;
+  int          replay_channels;
+  int          replay_mismatches;
+
+  function automatic longint frame_cycle(int frame);
+    return longint'(vectors[replay_frame_offset + 65 * frame][63:32]);
+  endfunction
+
+  // Channel ports against the file's frames, zero between them
+  function automatic void replay_compare();
+    longint at;
+    logic [63:0] word;
+    logic [35:0] expected;
+    at = u_model.cycle - replay_base;
+    while (replay_next < replay_frames && at >= frame_cycle(replay_next) + 64)
+      replay_next++;
+    expected = '0;
+    if (replay_next < replay_frames && at >= frame_cycle(replay_next)) begin
+      word = vectors[replay_frame_offset + 65 * replay_next + 1 + int'(at - frame_cycle(replay_next))];
+      expected = {1'b1, word[34:0]};
+      replay_channels++;
+    end
+    if ({chan_valid, chan_input, chan_index, chan_i, chan_q} !== expected) begin
+      replay_mismatches++;
+      if (replay_mismatches <= 12)
+        $display("MISMATCH vector cycle %0d (%0.1f ns): channel ports valid %b input %0d index %0d i %0d q %0d, file has valid %b input %0d index %0d i %0d q %0d",
+                 at, $realtime, chan_valid, chan_input, chan_index, $signed(chan_i), $signed(chan_q),
+                 expected[35], expected[34:30], expected[29:24], $signed(expected[23:12]), $signed(expected[11:0]));
+    end
+  endfunction
+
+  always @(negedge core_clk)
+    if (replay_active)
+      replay_compare();
+
+  task automatic wait_cycle(longint target);
+    while (u_model.cycle < target)
+      @(negedge core_clk);
+  endtask
+
+  task automatic load_vector_set(int set_offset);
+    for (int word = 0; word < 128; word++)
+      reg_write_word(ADDR_COEF + 8'(word), vectors[set_offset + word][31:0]);
+  endtask
+
+  task automatic replay_file(string name, bit first_file);
+    string path;
+    int sets;
+    int sweeps;
+    int words;
+    longint cycles;
+    int set_offset;
+    int sweep_offset;
+    int stimulus_offset;
+    longint total;
+    longint last_cycle;
+    logic [63:0] word;
+    logic [63:0] previous;
+    logic [31:0] data;
+    int polls;
+    int mismatches_before;
+
+    path = {vector_folder, "/", name};
+    mismatches_before = replay_mismatches;
+    for (int n = 0; n < 12; n++)
+      vectors[n] = '0;
+    $readmemh(path, vectors);
+    if (vectors[0] !== 64'h5046_4256_0000_0001) begin
+      check(1'b0, $sformatf("%s has no vector header", path));
+      return;
+    end
+    sets = int'(vectors[1]);
+    sweeps = int'(vectors[2]);
+    words = int'(vectors[3]);
+    cycles = longint'(vectors[4]);
+    replay_frames = int'(vectors[5]);
+    set_offset = int'(vectors[8]);
+    sweep_offset = int'(vectors[9]);
+    stimulus_offset = int'(vectors[10]);
+    replay_frame_offset = int'(vectors[11]);
+    $display("VECTORS %s: %0d sets, %0d sweeps, %0d stimulus cycles, %0d frames, at %0.1f ns",
+             path, sets, sweeps, cycles, replay_frames, $realtime);
+
+    // Core reset, set 0 into bank 1 with the first shift, set 1 into bank 0
+    if (first_file)
+      power_up();
+    else begin
+      wait_stream_idle();
+      pulse_reset(1'b1, 1'b0);
+    end
+    load_vector_set(set_offset);
+    reg_write_word(ADDR_SWAP, 32'd1);
+    reg_write_word(ADDR_SHIFT, 32'(vectors[sweep_offset][3:0]));
+    polls = 0;
+    do begin
+      reg_read_word(ADDR_SWAP, data);
+      polls++;
+    end while (data[1] && polls < 20);
+    check(data === 32'd1, "swap to bank 1 taken before the vectors");
+    if (sets > 1)
+      load_vector_set(set_offset + 128);
+    polls = 0;
+    do begin
+      reg_read_word(ADDR_STATUS, data);
+      polls++;
+    end while ((data & 32'h0000_080e) != 0 && polls < 20);
+    check((data & 32'h0000_080e) == 0, "clear, swap and shift done before the vectors");
+
+    // Cycle 0 is the cycle after the next rising edge
+    @(posedge core_clk);
+    #(core_period / 4.0);
+    replay_base = u_model.cycle;
+    total = 0;
+    for (int n = 0; n < words; n++) begin
+      word = vectors[stimulus_offset + n];
+      u_ddc.push_word(word[22], word[21], word[20:16], word[15:8], word[7:0], word[63:32]);
+      total += longint'(word[63:32]);
+    end
+    check(total == cycles, $sformatf("%s: stimulus words cover %0d cycles, header says %0d", path, total, cycles));
+    replay_next = 0;
+    replay_channels = 0;
+    replay_active = 1'b1;
+
+    // Swap and shift of each sweep that changes them, clear of both boundaries
+    for (int sweep = 1; sweep < sweeps; sweep++) begin
+      previous = vectors[sweep_offset + sweep - 1];
+      word = vectors[sweep_offset + sweep];
+      if (word[15:8] == previous[15:8] && word[3:0] == previous[3:0])
+        continue;
+      wait_cycle(replay_base + longint'(previous[63:32]) + 16);
+      reg_write_word(ADDR_SWAP, word[15:8] == 8'd0 ? 32'd1 : 32'd0);
+      reg_write_word(ADDR_SHIFT, 32'(word[3:0]));
+      check(u_model.cycle <= replay_base + longint'(word[63:32]) - 16,
+            $sformatf("%s: set and shift of sweep %0d written in time", path, sweep));
+    end
+
+    // Last channel, then the counters
+    last_cycle = cycles;
+    if (replay_frames > 0 && frame_cycle(replay_frames - 1) + 64 > last_cycle)
+      last_cycle = frame_cycle(replay_frames - 1) + 64;
+    wait_cycle(replay_base + last_cycle + 8);
+    replay_active = 1'b0;
+    check(replay_channels == 64 * replay_frames,
+          $sformatf("%s: %0d channels compared, file has %0d", path, replay_channels, 64 * replay_frames));
+    expect_read(ADDR_FRAME_ERRORS, 32'(vectors[6][15:0]), '1, $sformatf("%s: framing errors", path));
+    expect_read(ADDR_STATUS, (32'(vectors[7][0]) << ST_SATURATION) | (32'(vectors[6] != 0) << ST_FRAMING_ERROR),
+                (32'd1 << ST_SATURATION) | (32'd1 << ST_FRAMING_ERROR), $sformatf("%s: saturation and framing bits", path));
+    $display("VECTORS %s: %0d channels compared, %0d mismatches", path, replay_channels,
+             replay_mismatches - mismatches_before);
+  endtask
+
+  task automatic test_vectors();
+    replay_mismatches = 0;
+    replay_file("vectors_basic.hex", 1'b1);
+    replay_file("vectors_framing.hex", 1'b0);
+    replay_file("vectors_full_scale.hex", 1'b0);
+    check(replay_mismatches == 0, $sformatf("%0d channel mismatches against the vector files", replay_mismatches));
+  endtask
+
   // Drain the stream and the pipeline, then report
   task automatic finish_run();
     int errors;
@@ -943,9 +1198,17 @@ module pfb_tb;
       core_period = 7.142;
     if (!$value$plusargs("reg_period_ns=%f", reg_period))
       reg_period = 50.0;
-    core_half_ps = longint'(core_period * 500.0 + 0.5);
-    reg_half_ps = longint'(reg_period * 500.0 + 0.5);
-    reset_length = 3.0 * (core_period > reg_period ? core_period : reg_period);
+    if (!$value$plusargs("vectors=%s", vector_folder))
+      vector_folder = "tests/cases";
+    core_half_ps = longint'(core_period * 500.0);
+    reg_half_ps = longint'(reg_period * 500.0);
+
+    // Minimum reset lengths, the register port's covering a dropped request's round trip
+    core_reset_length = 3.0 * (core_period > reg_period ? core_period : reg_period);
+    reg_reset_length = reg_period + 5.0 * core_period + 7.142;
+    if (reg_reset_length < core_reset_length)
+      reg_reset_length = core_reset_length;
+
     stimulus = seed_state(seed, 3);
     reg_offset_ps = 2 * core_half_ps + 2 * longint'(random_below(int'(reg_half_ps)));
     make_sets();
@@ -960,7 +1223,7 @@ module pfb_tb;
     join_none
 
     // Start the watchdog on simulated time
-    watchdog_us = 600.0;
+    watchdog_us = test_name == "vectors" ? 1200.0 : 600.0;
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -982,6 +1245,7 @@ module pfb_tb;
       "full_scale": test_full_scale();
       "registers": test_registers();
       "random": test_random();
+      "vectors": test_vectors();
       default: begin
         $display("MISMATCH unknown test %s", test_name);
         check_failures++;
