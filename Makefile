@@ -23,8 +23,8 @@ export PFB_SDC := $(abspath $(SDC_FLOW))
 export PFB_THREADS := $(THREADS)
 export PFB_HOOKS := $(LAYOUT_HOOKS)
 
-.PHONY: all setup synth floorplan scan pdn global_place place cts route finish ci-flow ci-early \
-        check-withdrawn check-floorplan check-clocks check-gds signoff-layout picture versions clean FORCE
+.PHONY: all setup synth floorplan scan pdn global_place place cts route finish views ci-flow ci-early \
+        check-withdrawn check-floorplan check-clocks check-gds signoff-layout signoff picture versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -92,6 +92,46 @@ $(B)/$(TOP)/final.gds: $(B)/finish/$(TOP).gds scripts/check_no_topmetal2.py
 	cp $(B)/finish/$(TOP).v $(@D)/final.v
 	cp $< $@
 
+# Hand-off views of the finished layout: GDS, netlist and pin order, the
+# abstract, and parasitics and a timing model at each corner, and the
+# constraints of each mode
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES := func shift
+V := $(B)/views
+VIEW_FILES := $(V)/$(TOP).gds $(V)/$(TOP).v $(V)/$(TOP)_pins.txt $(V)/$(TOP).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(V)/$(TOP)_$(corner).spef $(V)/$(TOP)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(V)/$(TOP)_$(mode).sdc)
+
+views: $(VIEW_FILES) scripts/check_views.py
+	$(PYTHON_EXE) scripts/check_views.py --top $(TOP) --def $(B)/$(TOP)/final.def \
+	  --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --rtl $(RTL_FILES) -- $(V)
+
+$(V)/$(TOP).gds $(V)/$(TOP).v $(V)/$(TOP)_pins.txt &: $(B)/$(TOP)/final.gds
+	@mkdir -p $(V)
+	cp $(B)/$(TOP)/final.gds $(V)/$(TOP).gds
+	cp $(B)/$(TOP)/final.v $(V)/$(TOP).v
+	cp $(B)/finish/pins.txt $(V)/$(TOP)_pins.txt
+
+$(V)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(V)/$(TOP)_$(corner).spef) &: \
+  $(B)/route/$(TOP).odb $(B)/$(TOP)/final.gds flow/abstract.tcl $(FLOW_COMMON)
+	@mkdir -p $(V)
+	PFB_IN=$< PFB_OUT=$(V) PFB_CORNERS="$(VIEW_CORNERS)" \
+	  $(LAYOUT) flow/abstract.tcl > $(V)/abstract.log 2>&1 || { tail -20 $(V)/abstract.log; exit 1; }
+
+# The timing models are of the functional mode, read without set_driving_cell,
+# because the model counts the driver of a clock port into every arc
+$(V)/model/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+$(V)/$(TOP)_%.lib: $(V)/$(TOP)_%.spef $(patsubst constraints/%,$(V)/model/%,$(SDC_FILES)) flow/timing_model.tcl $(FLOW_COMMON)
+	PFB_IN=$(B)/route/$(TOP).odb PFB_OUT=$(V) PFB_CORNER=$* PFB_SPEF=$< PFB_MODEL_SDC=$(V)/model/$(TOP)_func.sdc \
+	  $(LAYOUT) flow/timing_model.tcl > $(V)/model_$*.log 2>&1 || { tail -20 $(V)/model_$*.log; exit 1; }
+
+$(V)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(V)/$(TOP)_typ_1p20V_25C.spef $(SDC_FILES) flow/mode_sdc.tcl $(FLOW_COMMON)
+	PFB_IN=$(B)/route/$(TOP).odb PFB_OUT=$(V) PFB_MODE=$* PFB_MODE_SDC=$(abspath $<) PFB_SPEF=$(V)/$(TOP)_typ_1p20V_25C.spef \
+	  $(LAYOUT) flow/mode_sdc.tcl > $(V)/sdc_$*.log 2>&1 || { tail -20 $(V)/sdc_$*.log; exit 1; }
+
 # Picture of a layout stage, drawn by KLayout
 PICTURE_STAGE ?= place
 picture: $(B)/$(PICTURE_STAGE)/$(TOP).png
@@ -130,6 +170,25 @@ signoff-layout: $(B)/$(TOP)/final.gds
 	  [ "$$(basename $$entry)" = build ] || ln -sfn $$entry $(B)/signoff-root/; done
 	ln -sfn $(B) $(B)/signoff-root/build
 	cd $(B)/signoff-root && signoff run signoff/$(TOP).toml -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(B)/signoff-layout
+
+# Give SIGNOFF_FLAGS=--record to write the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+# Sign-off: the whole run of the sign-off command on the finished layout, then
+# the project's own checks of what the command does not measure. The command's
+# verdict comes first; every check runs even when an earlier one fails.
+signoff: $(B)/$(TOP)/final.gds
+	@mkdir -p $(B)/signoff-root
+	@for entry in $(CURDIR)/* $(CURDIR)/.ci; do \
+	  [ "$$(basename $$entry)" = build ] || ln -sfn $$entry $(B)/signoff-root/; done
+	ln -sfn $(B) $(B)/signoff-root/build
+	status=0; \
+	(cd $(B)/signoff-root && signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(B)/signoff/$(TOP)) || status=1; \
+	for check in check-withdrawn check-floorplan check-clocks check-gds check-scan check-fourstate; do \
+	  $(MAKE) --no-print-directory $$check CHECK_STAGE=route SCAN_STAGE=finish \
+	    FOURSTATE_NETLIST=$(B)/finish/$(TOP).v || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # Continuous integration: through global placement, then the stage gates
 # (unconstrained endpoints, unmatched constraints, macros, supplies)

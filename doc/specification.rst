@@ -453,3 +453,14 @@ In shift mode ``test_mode`` and ``scan_en`` are high, both clocks run at 25 MHz,
 the resets are held inactive, the reset synchronizers are bypassed, the clock
 gates are open and every SRAM enable is low. Clock gates are ``sg13g2_slgcp_1``
 cells behind a wrapper, with their test enable on ``scan_en``.
+
+Power
+-----
+
+The block has one supply, ``VDD`` at 1.2 V, and ground ``VSS``. The SRAMs'
+``VDDARRAY!`` joins ``VDD`` inside the block. The supply pins are the
+north-south TopMetal1 straps of the block's grid, in pairs of ``VDD`` and
+``VSS``. TopMetal2 is left to the chip, whose grid must connect to every strap
+at least at its north and south ends. The static drop on each rail, with the
+block fed at those points only, is at most 2% of the supply. The floorplan
+document derives the strap widths and pitches from this limit.

@@ -23,8 +23,10 @@ route-1       GDS, sign-off   +0.182       0         -0.008       1         0   
 route-2       GDS, sign-off   +0.499       0         +0.008       1         0      686,502 um2 cells
 route-3       GDS, sign-off   -0.451       -1.241    +0.037       n/r       0      683,452 um2 cells
 route-4       GDS, sign-off   +0.362       0         +0.081       2         0      675,465 um2 cells
+full-1        whole sign-off  +0.262       0         +0.075       n/r       66     673,523 um2 cells
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
 routing record, the clock tree settings in the clock tree record, and route-1
-to route-4 in the first route record.
+to route-4 in the first route record, and full-1, the first whole sign-off
+run of route-4, in its own record. Its DRC column is the KLayout deck's count.
