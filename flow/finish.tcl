@@ -31,4 +31,37 @@ foreach name $kit_memories lef $kit_memory_lef gds $kit_memory_gds {
 puts $channel "map $kit_platform/sg13g2.map"
 puts $channel "lyt $kit_platform/sg13g2.lyt"
 close $channel
-puts "finish: wrote $stage_out/$top.def and its netlists"
+
+# Write the pin order: each signal pin's edge, layer and centre in microns,
+# edge by edge and along each edge from west to east or south to north
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set gaps [list \
+                north [expr {[$die yMax] - [$box yMax]}] south [expr {[$box yMin] - [$die yMin]}] \
+                east [expr {[$die xMax] - [$box xMax]}] west [expr {[$box xMin] - [$die xMin]}]]
+            set edge [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]
+            set along [expr {$edge in {north south} ? $x : $y}]
+            lappend pins [list $edge $along [$bterm getName] [[$box getTechLayer] getName] $x $y]
+        }
+    }
+}
+set channel [open $stage_out/pins.txt w]
+puts $channel "# pin edge layer x_um y_um"
+foreach edge {north east south west} {
+    foreach pin [lsort -real -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
+        lassign $pin edge along name layer x y
+        puts $channel [format "%s %s %s %.3f %.3f" $name $edge $layer $x $y]
+    }
+}
+close $channel
+puts "finish: wrote $stage_out/$top.def, its netlists and the order of [llength $pins] pins"
