@@ -27,7 +27,7 @@ the testbench's own description (tb/README.rst).
      - No sample is accepted after a core reset until a swap has been taken. A
        swap is taken at once while the block is clearing, hunting or waiting.
        A swap needs a bank loaded since the reset (R-14).
-     - ``powerup``, ``core_reset``, ``coefficients`` (swap with the input
+     - ``power_up``, ``core_reset``, ``coefficients`` (swap with the input
        idle); gate-level runs from random starts
    * - R-2
      - A core reset asserted while the acknowledge is in the ``reg_clk``
@@ -144,7 +144,7 @@ the testbench's own description (tb/README.rst).
      - Each bank has a loaded flag, cleared by a core reset and set once all 128
        words have been written since. A swap to a bank without it is refused and
        ``swap_refused`` is set.
-     - ``powerup`` (swap to an unloaded bank), ``core_reset`` (reset during
+     - ``power_up`` (swap to an unloaded bank), ``core_reset`` (reset during
        loading)
    * - R-15
      - An asynchronously asserted core reset clears the ``chan_`` flops at
