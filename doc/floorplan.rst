@@ -101,8 +101,16 @@ the fences the placer pulled the shared history logic into the channels, and
 the global route overflowed at their mouths and in the die margin west of the
 column (see the channel routing record).
 
-The lane is a fence too, with one row in its middle, and holds only the port
-buffers of the ``ddc_*`` pins, at the west edge.
+The lane is a fence too, with one row, and holds only the port buffers of the
+``ddc_*`` pins, at the west edge. The lane's edges fall half a row off the
+core's row grid, so the row nearest its middle (y 623.70 to 627.48 um) lies
+5.66 um above H2 and 1.90 um below H5. The N-well of a bank reaches its back
+edge, and rule NW.b1 asks for 1.8 um of P-well between that N-well and the
+cells' N-well, which overhangs a row's VDD edge by 0.39 um. The row is
+therefore turned so that its VDD edge faces the farther bank (FS here, VDD
+5.66 um from H2), whatever the core rows' alternation would give at that
+height. The floorplan script stops if the VDD edge comes closer to a bank than
+2.19 um.
 
 Coefficient banks
 -----------------
@@ -201,7 +209,8 @@ Metal4 supply pins and join the TopMetal1 straps above. ``VDD!`` and
 ``VDDARRAY!`` connect to VDD and ``VSS!`` to VSS. Nothing is drawn on
 TopMetal2, which belongs to the chip.
 
-The lane's single row gets its rails and via stacks like every other row.
+The lane's single row gets its rails and via stacks like every other row, with
+VDD on its south edge because the row is turned.
 
 The TopMetal1 pitch is chosen so that the corridor and its pockets, with 6 um
 of clearance on each side, fit between two strap pairs: 163.20 + 12 + 10 um
@@ -282,6 +291,13 @@ the netlists, merges the GDS of the cells and the two SRAMs with KLayout and
 copies them to ``pfb/final.def`` and ``pfb/final.gds`` in the build folder,
 where the sign-off configuration reads them.
 
+The router keeps a Metal1 wire 0.18 um from an SRAM's obstruction, the least
+Metal1 space of the technology LEF. The SRAMs draw wide Metal1 along their
+edges, however, and rule M1.e asks for 0.22 um to it. The floorplan therefore
+adds a Metal1 obstruction over each SRAM that reaches 0.1 um beyond its edges.
+No row comes that close to a macro, so the obstruction only keeps wires out of
+the strip of halo next to the SRAM.
+
 Checks
 ------
 
@@ -289,12 +305,14 @@ Run ``make check-floorplan`` after placement or on any later stage
 (``CHECK_STAGE=route``). It holds the design to these targets: the outline
 ratio and utilization, the corridor free of macros, of TopMetal1 straps and of
 cells that do not serve the pass-through, no TopMetal2 shape, the pin edges and
-layers, the pass-through pin order, the macro orientations, the signal layers
-Metal1 to Metal5, the distance of the pass-through flops from their pins, and
-the eight scan chains. ``make check-clocks`` holds the trees to the limits
-above, every clock net to a fanout of 8, each capture register to a leaf
-buffer in its channel and the ``reg_clk`` tree to within 250 um of the south
-edge. ``make finish`` fails if the GDS holds any TopMetal2 shape.
+layers, the pass-through pin order, the macro orientations, the distance of
+the lane row's VDD edge from the banks, the Metal1 obstructions of the SRAMs,
+the signal layers Metal1 to Metal5, the distance of the pass-through flops
+from their pins, and the eight scan chains. ``make check-clocks`` holds the
+trees to the limits above, every clock net to a fanout of 8, each capture
+register to a leaf buffer in its channel and the ``reg_clk`` tree to within
+250 um of the south edge. ``make finish`` fails if the GDS holds any TopMetal2
+shape.
 ``make signoff-layout`` runs the sign-off command's layout and timing checks
 on the finished layout. ``make ci-flow`` fails on an unconstrained endpoint,
 a constraint that matches nothing, a macro off the die, off grid or overlapping

@@ -253,6 +253,17 @@ puts [format "floorplan: corridor from x %.2f to %.2f, pockets from %.2f to %.2f
 # Cut rows under the macros and their halos
 cut_rows -halo_width_x $floor_macro_halo -halo_width_y $floor_macro_halo -row_min_width 20
 
+# Widen each SRAM's Metal1 obstruction by a margin. The router keeps a wire
+# only the LEF's least Metal1 space (0.18 um) from a macro's obstruction, but
+# the SRAMs draw wide Metal1 at their edges, and rule M1.e asks 0.22 um to it.
+set metal1 [[$db getTech] findLayer Metal1]
+set margin [to_dbu $floor_macro_metal1_margin]
+foreach inst [concat [dict values $history] [dict values $coef]] {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal1 [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}
+
 # Keep other logic out of the corridor
 set north_pocket [list $pocket_x [expr {$core_ury - $pocket_depth}] $pocket_east $core_ury]
 set south_pocket [list $pocket_x $core_lly $pocket_east [expr {$core_lly + $pocket_depth}]]
@@ -299,20 +310,27 @@ while {[set joined [pfb_join_fences]] > 0} {
     puts "floorplan: $joined cells joined their loads' fence"
 }
 
-# Give the lane one row in its middle, which the halos of the macros beside
-# it cut, and fence it for the port buffers of its pins alone
-set lane_row_y [expr {$core_lly + round(($lane_y0 + $lane_y1) / 2.0 / $row_height - 0.5 - $core_lly / $row_height) * $row_height}]
-set lane_row_index [expr {round(($lane_row_y - $core_lly) / $row_height)}]
-set lane_orient [expr {$lane_row_index % 2 == 0 ? "R0" : "MX"}]
-foreach row [$block getRows] {
-    if {round(([[$row getBBox] yMin] / double($dbu) - $core_lly) / $row_height) % 2 == $lane_row_index % 2} {
-        set lane_orient [$row getOrient]
-        break
-    }
+# Give the lane one row on the row grid nearest its middle, and fence it for
+# the port buffers of its pins alone. The banks' N-well reaches their back
+# edges, so turn the row's VDD edge, the side of the cells' N-well, to the
+# farther bank. The row abuts no other row, so the core rows' alternation does
+# not bind it.
+set lane_row_y [expr {$core_lly + round((($lane_y0 + $lane_y1) / 2.0 - $core_lly) / $row_height - 0.5) * $row_height}]
+set lane_below [expr {$lane_row_y - $lane_y0}]
+set lane_above [expr {$lane_y1 - $lane_row_y - $row_height}]
+if {$lane_above >= $lane_below} {
+    set lane_orient R0
+    set lane_well $lane_above
+} else {
+    set lane_orient MX
+    set lane_well $lane_below
+}
+if {$lane_well < $floor_lane_well_clearance - 1e-6} {
+    error [format "floorplan: lane row VDD edge %.2f um from a bank, needs %.2f um" $lane_well $floor_lane_well_clearance]
 }
 odb::dbRow_create $block lane_row $row_site [to_dbu $core_llx] [to_dbu $lane_row_y] $lane_orient HORIZONTAL \
     [expr {int(($column_east - $core_llx) / $site_width)}] [expr {round($site_width * $dbu)}]
-puts [format "floorplan: lane row at y %.2f" $lane_row_y]
+puts [format "floorplan: lane row at y %.2f, %s, VDD edge %.2f um from a bank" $lane_row_y $lane_orient $lane_well]
 set region [odb::dbRegion_create $block ddc_lane]
 odb::dbBox_create $region [to_dbu $core_llx] [to_dbu $lane_y0] [to_dbu $column_east] [to_dbu $lane_y1]
 $region setRegionType EXCLUSIVE

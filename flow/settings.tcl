@@ -19,6 +19,7 @@ set floor_history_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set floor_coef_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set floor_macro_halo 3.78
 set floor_column_gap 9.60
+set floor_macro_metal1_margin 0.1
 
 # Floorplan: channel widths from the wires that leave each channel east on
 # Metal3 and Metal5 (0.42 um pitch), two banks of 8 address, 48 data in,
@@ -28,6 +29,11 @@ set floor_bank_wires [expr {8 + 48 + 48 + 4}]
 set floor_channel_pitch 0.42
 set floor_channel_layers {Metal3 Metal5}
 set floor_lane_pin_pitch 0.42
+
+# Floorplan: least distance from the lane row's VDD edge to a bank, 1.8 um of
+# P-well (rule NW.b1) and the 0.39 um by which the cells' N-well overhangs
+# their VDD edge
+set floor_lane_well_clearance 2.19
 
 # Global routing capacity left for detailed routing, per layer
 set route_layer_adjustments {Metal1 0.0 Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}

@@ -9,7 +9,7 @@ own estimates with ideal clocks. Overflow is in tracks at a capacity adjustment 
 is the cell area without fill, as the sign-off placement check counts it, or
 the design area (cells and macros) where no sign-off ran. DRC is the count of
 the router's checker, which the sign-off routing check runs afresh. The
-KLayout deck was not run. n/r is not recorded.
+KLayout deck was not run before full-1. n/r is not recorded.
 
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 Run           Stage reached   WNS (ns)     TNS (ns)  Hold (ns)    Overflow  DRC    Area
@@ -24,9 +24,13 @@ route-2       GDS, sign-off   +0.499       0         +0.008       1         0   
 route-3       GDS, sign-off   -0.451       -1.241    +0.037       n/r       0      683,452 um2 cells
 route-4       GDS, sign-off   +0.362       0         +0.081       2         0      675,465 um2 cells
 full-1        whole sign-off  +0.262       0         +0.075       n/r       66     673,523 um2 cells
+drc-clean     GDS, sign-off   +0.185       0         +0.061       0         0      671,876 um2 cells
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
 routing record, the clock tree settings in the clock tree record, and route-1
 to route-4 in the first route record, and full-1, the first whole sign-off
 run of route-4, in its own record. Its DRC column is the KLayout deck's count.
+Drc-clean is the layout with the lane row turned and the SRAMs' Metal1
+obstructions widened, which cleared those markers. Its DRC column is the
+KLayout deck's count as well, and the run is in the kit DRC record.

@@ -291,6 +291,62 @@ check macros {
     verdict macro_orientation [expr {[llength $bad] == 0}] "history pairs facing, C0 north facing south, C1 south facing north; wrong: $bad"
 }
 
+# Bank edges: the lane row's VDD edge clear of the banks' N-well, and each
+# SRAM's Metal1 obstruction widened by the margin
+check bank_edges {
+    set lane ""
+    foreach row [$block getRows] {
+        if {[$row getName] eq "lane_row"} {
+            set lane $row
+        }
+    }
+    if {$lane eq ""} {
+        error "no lane row"
+    }
+    set box [$lane getBBox]
+    set vdd_top [expr {[$lane getOrient] eq "R0"}]
+    set clearance 1e9
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        lappend macros $inst
+        set bank [$inst getBBox]
+        if {[$bank xMax] <= [$box xMin] || [$bank xMin] >= [$box xMax]} {
+            continue
+        }
+        if {$vdd_top && [$bank yMin] >= [$box yMax]} {
+            set clearance [expr {min($clearance, [um [expr {[$bank yMin] - [$box yMax]}]])}]
+        } elseif {!$vdd_top && [$bank yMax] <= [$box yMin]} {
+            set clearance [expr {min($clearance, [um [expr {[$box yMin] - [$bank yMax]}]])}]
+        }
+    }
+    verdict lane_well [expr {$clearance >= $floor_lane_well_clearance - 1e-6}] \
+        [format "lane row %s, VDD edge %.2f um from a bank (at least %.2f)" [$lane getOrient] $clearance $floor_lane_well_clearance]
+
+    set margin [expr {round($floor_macro_metal1_margin * $dbu)}]
+    set bare {}
+    foreach inst $macros {
+        set bank [$inst getBBox]
+        set covered 0
+        foreach obstruction [$block getObstructions] {
+            set shape [$obstruction getBBox]
+            if {[[$shape getTechLayer] getName] eq "Metal1" \
+                && [$shape xMin] <= [$bank xMin] - $margin && [$shape yMin] <= [$bank yMin] - $margin \
+                && [$shape xMax] >= [$bank xMax] + $margin && [$shape yMax] >= [$bank yMax] + $margin} {
+                set covered 1
+            }
+        }
+        if {!$covered} {
+            lappend bare [pfb_name $inst]
+        }
+    }
+    verdict macro_metal1 [expr {[llength $macros] > 0 && [llength $bare] == 0}] \
+        [format "%d of %d SRAMs without a Metal1 obstruction %.2f um beyond their edges %s" \
+            [llength $bare] [llength $macros] $floor_macro_metal1_margin [lrange $bare 0 2]]
+}
+
 # Routing layers for signals
 check layers {
     set low [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
