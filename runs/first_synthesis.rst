@@ -34,3 +34,15 @@ computed from whichever netlist the build holds, so none of these figures is
 typed into a script.
 
 No netlist names the withdrawn 512x64 macro (``scripts/check_withdrawn_macro.sh``).
+
+Taps
+----
+
+The plan accepts three or four taps a branch and asks for the value that comes
+nearest the estimate of 32,000 instances. With four taps the first synthesis
+gave 32,318 instances, 1% over the estimate. Three taps would remove one
+8 by 16 bit product and one sum input from each of the MAC's eight lanes and
+shrink the history word to 32 bits, which moves the count further below the
+estimate, so ``TAPS`` stays at 4 and the history uses the eight
+``RM_IHPSG13_1P_256x48_c2_bm_bist`` banks. A three-tap build was not
+synthesized.
