@@ -176,14 +176,16 @@ SIGNOFF_FLAGS ?=
 
 # Sign-off: the whole run of the sign-off command on the finished layout, then
 # the project's own checks of what the command does not measure. The command's
-# verdict comes first; every check runs even when an earlier one fails.
+# verdict comes first; every check runs even when an earlier one fails. A build
+# in build/ is judged from the project's root, so that the lock is compared.
 signoff: $(B)/$(TOP)/final.gds
 	@mkdir -p $(B)/signoff-root
 	@for entry in $(CURDIR)/* $(CURDIR)/.ci; do \
 	  [ "$$(basename $$entry)" = build ] || ln -sfn $$entry $(B)/signoff-root/; done
 	ln -sfn $(B) $(B)/signoff-root/build
 	status=0; \
-	(cd $(B)/signoff-root && signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(B)/signoff/$(TOP)) || status=1; \
+	root=$(B)/signoff-root; [ "$(B)" = "$(CURDIR)/build" ] && root=$(CURDIR); \
+	(cd $$root && signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(B)/signoff/$(TOP)) || status=1; \
 	for check in check-withdrawn check-floorplan check-clocks check-gds check-scan check-fourstate; do \
 	  $(MAKE) --no-print-directory $$check CHECK_STAGE=route SCAN_STAGE=finish \
 	    FOURSTATE_NETLIST=$(B)/finish/$(TOP).v || { echo "signoff: $$check failed"; status=1; }; \

@@ -25,12 +25,15 @@ route-3       GDS, sign-off   -0.451       -1.241    +0.037       n/r       0   
 route-4       GDS, sign-off   +0.362       0         +0.081       2         0      675,465 um2 cells
 full-1        whole sign-off  +0.262       0         +0.075       n/r       66     673,523 um2 cells
 drc-clean     GDS, sign-off   +0.185       0         +0.061       0         0      671,876 um2 cells
+full-2        whole sign-off  +0.185       0         +0.061       0         0      671,876 um2 cells
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
 routing record, the clock tree settings in the clock tree record, and route-1
 to route-4 in the first route record, and full-1, the first whole sign-off
 run of route-4, in its own record. Its DRC column is the KLayout deck's count.
-Drc-clean is the layout with the lane row turned and the SRAMs' Metal1
+The drc-clean row is the layout with the lane row turned and the SRAMs' Metal1
 obstructions widened, which cleared those markers. Its DRC column is the
-KLayout deck's count as well, and the run is in the kit DRC record.
+KLayout deck's count as well, and the run is in the kit DRC record. Full-2 is
+the whole sign-off run of that layout, which ended SIGNOFF PASS, in its own
+record.
