@@ -59,3 +59,19 @@ allows for registers at ports in a block with macros, and the tree's own skew
 bound of 0.15 ns is not met. The capture registers in the history channels,
 at the far ends of their leaves, set it. Hold at the fast corner has 61 ps.
 Both pass, with little room for a later change.
+
+Repeat from the project's root (full-3)
+---------------------------------------
+
+``make signoff`` was run again on commit e2748c3, with no change to the layout,
+now from the project's root. It took 22 minutes and ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1298 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS pfb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal those of full-2, and the project's checks passed after it.

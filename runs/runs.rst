@@ -26,6 +26,7 @@ route-4       GDS, sign-off   +0.362       0         +0.081       2         0   
 full-1        whole sign-off  +0.262       0         +0.075       n/r       66     673,523 um2 cells
 drc-clean     GDS, sign-off   +0.185       0         +0.061       0         0      671,876 um2 cells
 full-2        whole sign-off  +0.185       0         +0.061       0         0      671,876 um2 cells
+full-3        whole sign-off  +0.185       0         +0.061       0         0      671,876 um2 cells
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
@@ -36,4 +37,5 @@ The drc-clean row is the layout with the lane row turned and the SRAMs' Metal1
 obstructions widened, which cleared those markers. Its DRC column is the
 KLayout deck's count as well, and the run is in the kit DRC record. Full-2 is
 the whole sign-off run of that layout, which ended SIGNOFF PASS, in its own
-record.
+record, and full-3 its repeat from the project's root, with the lock and record
+checks compared.
