@@ -30,10 +30,11 @@ export PFB_HOOKS := $(LAYOUT_HOOKS)
 all: finish
 
 # Stage stamps hold a hash of each stage's inputs, so that a stage is redone
-# when their content changes and not when only their dates do.
+# when their content changes and not when only their dates do. Paths in the
+# build folder are written relative to it, so that a copied build stays current.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo "$(2)"; sha256sum $(1); } > $@.new
+	@{ echo "$(2)"; sha256sum $(1) | sed 's|  $(B)/|  build/|'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "make: inputs of $(notdir $(@D)) changed"; fi
 endef
 
