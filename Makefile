@@ -23,7 +23,7 @@ export PFB_SDC := $(abspath $(SDC_FLOW))
 export PFB_THREADS := $(THREADS)
 export PFB_HOOKS := $(LAYOUT_HOOKS)
 
-.PHONY: all setup synth floorplan scan pdn global_place place cts route eco finish views ci-flow ci-early \
+.PHONY: all setup synth floorplan scan pdn global_place place cts route eco finish views update-views check-views check-view-faults ci-flow ci-early \
         check-withdrawn check-floorplan check-clocks check-gds check-power-sources check-eco signoff-layout signoff picture versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -94,24 +94,52 @@ $(B)/$(TOP)/final.gds: $(B)/finish/$(TOP).gds scripts/check_no_topmetal2.py
 	cp $(B)/finish/$(TOP).v $(@D)/final.v
 	cp $< $@
 
-# Hand-off views of the finished layout: GDS, netlist and pin order, the
+# Hand-off views of the finished layout: GDS, netlists and pin order, the
 # abstract, and parasitics and a timing model at each corner, and the
 # constraints of each mode
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift
 V := $(B)/views
-VIEW_FILES := $(V)/$(TOP).gds $(V)/$(TOP).v $(V)/$(TOP)_pins.txt $(V)/$(TOP).lef \
+VIEW_FILES := $(V)/$(TOP).gds $(V)/$(TOP).v $(V)/$(TOP)_power.v $(V)/$(TOP)_pins.txt $(V)/$(TOP).lef \
   $(foreach corner,$(VIEW_CORNERS),$(V)/$(TOP)_$(corner).spef $(V)/$(TOP)_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(V)/$(TOP)_$(mode).sdc)
 
-views: $(VIEW_FILES) scripts/check_views.py
+# Views that the repository holds in views/, each with a generated-file line
+RELEASE_VIEWS := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) $(TOP)_pins.txt \
+  $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc)
+
+views: $(VIEW_FILES) scripts/check_views.py scripts/check_view_netlist.py scripts/check_view_lef.py \
+  $(foreach corner,$(VIEW_CORNERS),$(V)/port_timing_$(corner).txt) scripts/check_view_timing.py scripts/view_header.py
+	$(PYTHON_EXE) scripts/view_header.py $(addprefix $(V)/,$(RELEASE_VIEWS))
+	$(MAKE) --no-print-directory check-views
+
+# View checks alone, on the views in the build folder: the abstract against
+# the routed DEF, the formats and ports, the timing models against the
+# block's own timing at the ports, and both netlists against the routed DEF
+check-views:
+	$(PYTHON_EXE) scripts/check_view_lef.py --top $(TOP) --def $(B)/$(TOP)/final.def --kit $(PFB_KIT) $(V)/$(TOP).lef
 	$(PYTHON_EXE) scripts/check_views.py --top $(TOP) --def $(B)/$(TOP)/final.def \
 	  --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --rtl $(RTL_FILES) -- $(V)
+	$(PYTHON_EXE) scripts/check_view_timing.py --top $(TOP) --corners $(VIEW_CORNERS) --table $(V)/timing_compare.rst $(V)
+	$(PYTHON_EXE) scripts/check_view_netlist.py --top $(TOP) --def $(B)/$(TOP)/final.def \
+	  --lef $$(awk '$$1 == "lef" { print $$2 }' $(B)/finish/views.txt) --power $(V)/$(TOP)_power.v --plain $(V)/$(TOP).v
 
-$(V)/$(TOP).gds $(V)/$(TOP).v $(V)/$(TOP)_pins.txt &: $(B)/$(TOP)/final.gds
+# Every damaged view of tests/views, each caught by its check
+check-view-faults: views
+	tests/views/lef_faults.sh $(B)
+	tests/views/netlist_faults.sh $(B)
+	tests/views/lib_faults.sh $(B)
+
+# Copy the views of a finished build into views/, to be committed after a
+# layout change; the whole sign-off run compares them with the rebuilt ones
+update-views: views
+	cp $(addprefix $(V)/,$(RELEASE_VIEWS)) views/
+
+$(V)/$(TOP).gds $(V)/$(TOP).v $(V)/$(TOP)_power.v $(V)/$(TOP)_pins.txt &: $(B)/$(TOP)/final.gds
 	@mkdir -p $(V)
 	cp $(B)/$(TOP)/final.gds $(V)/$(TOP).gds
 	cp $(B)/$(TOP)/final.v $(V)/$(TOP).v
+	cp $(B)/finish/$(TOP)_power.v $(V)/$(TOP)_power.v
 	cp $(B)/finish/pins.txt $(V)/$(TOP)_pins.txt
 
 $(V)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(V)/$(TOP)_$(corner).spef) &: \
@@ -129,6 +157,15 @@ $(V)/model/%.sdc: constraints/%.sdc
 $(V)/$(TOP)_%.lib: $(V)/$(TOP)_%.spef $(patsubst constraints/%,$(V)/model/%,$(SDC_FILES)) flow/timing_model.tcl $(FLOW_COMMON)
 	PFB_IN=$(B)/eco/$(TOP).odb PFB_OUT=$(V) PFB_CORNER=$* PFB_SPEF=$< PFB_MODEL_SDC=$(V)/model/$(TOP)_func.sdc \
 	  $(LAYOUT) flow/timing_model.tcl > $(V)/model_$*.log 2>&1 || { tail -20 $(V)/model_$*.log; exit 1; }
+
+# Timing at the ports at each corner, once with the ports driven as sign-off
+# drives them and once from ideal edges of the same slews, as the model sees
+# them
+$(V)/port_timing_%.txt: $(V)/$(TOP)_%.spef $(SDC_FILES) $(patsubst constraints/%,$(V)/model/%,$(SDC_FILES)) flow/port_timing.tcl $(FLOW_COMMON)
+	PFB_IN=$(B)/eco/$(TOP).odb PFB_OUT=$(V) PFB_CORNER=$* PFB_SPEF=$< PFB_PORTS=driven PFB_MODE_SDC=$(abspath constraints/$(TOP)_func.sdc) \
+	  $(LAYOUT) flow/port_timing.tcl > $(V)/port_timing_$*.log 2>&1 || { tail -20 $(V)/port_timing_$*.log; exit 1; }
+	PFB_IN=$(B)/eco/$(TOP).odb PFB_OUT=$(V) PFB_CORNER=$* PFB_SPEF=$< PFB_PORTS=ramp PFB_MODE_SDC=$(V)/model/$(TOP)_func.sdc \
+	  $(LAYOUT) flow/port_timing.tcl >> $(V)/port_timing_$*.log 2>&1 || { tail -20 $(V)/port_timing_$*.log; exit 1; }
 
 $(V)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(V)/$(TOP)_typ_1p20V_25C.spef $(SDC_FILES) flow/mode_sdc.tcl $(FLOW_COMMON)
 	PFB_IN=$(B)/eco/$(TOP).odb PFB_OUT=$(V) PFB_MODE=$* PFB_MODE_SDC=$(abspath $<) PFB_SPEF=$(V)/$(TOP)_typ_1p20V_25C.spef \
@@ -204,6 +241,7 @@ signoff: $(B)/$(TOP)/final.gds
 	  [ "$$(basename $$entry)" = build ] || ln -sfn $$entry $(B)/signoff-root/; done
 	ln -sfn $(B) $(B)/signoff-root/build
 	status=0; \
+	$(MAKE) --no-print-directory views || { echo "signoff: views failed"; status=1; }; \
 	root=$(B)/signoff-root; [ "$(B)" = "$(CURDIR)/build" ] && root=$(CURDIR); \
 	(cd $$root && signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(B)/signoff/$(TOP)) || status=1; \
 	for check in check-withdrawn check-floorplan check-clocks check-gds check-power-sources check-scan check-fourstate; do \

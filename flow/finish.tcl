@@ -6,10 +6,31 @@ read_db $::env(PFB_IN)
 set top $::env(PFB_TOP)
 file mkdir $stage_out
 
-# Write the routed layout and its netlists
+# Write the routed layout and its netlist for LVS, with every cell
 write_def $stage_out/$top.def
-write_verilog $stage_out/$top.v
 write_verilog -include_pwr_gnd $stage_out/${top}_power.v
+
+# Write the netlist for simulation and timing without the physical-only cells:
+# fill, decap, well taps, end caps and any cell that has no signal pin. Antenna
+# diodes stay, because the parasitics name their nets and their pins load them.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set signal_pins 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                incr signal_pins
+            }
+        }
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP} \
+            || [string match ENDCAP* [$master getType]] || $signal_pins == 0} {
+            lappend physical [$master getName]
+        }
+    }
+}
+set physical [lsort -unique $physical]
+puts "finish: [llength $physical] physical-only masters left out of $top.v: $physical"
+write_verilog -remove_cells $physical $stage_out/$top.v
 
 # List the LEF and GDS views for the stream-out, of the SRAMs in use only
 set used {}

@@ -33,5 +33,109 @@ set_propagated_clock [all_clocks]
 report_parasitic_annotation
 
 # Write the model
-write_timing_model -library_name ${top}_$corner -cell_name $top $stage_out/${top}_$corner.lib
+set model $stage_out/${top}_$corner.lib
+write_timing_model -library_name ${top}_$corner -cell_name $top $model.new
+
+# Find the inputs that the constraints bound by a delay without clock latency,
+# which are the resets. The model times them as setup checks against the
+# clock and counts the capture clock's insertion, which makes their arcs
+# looser than that bound by the insertion. Each such input must reach one
+# register.
+set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+set bounded [dict create]
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} {
+        continue
+    }
+    set ends [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+    set free [lmap end $ends {expr {[$end is_path_delay] && [$end target_clk_delay] == 0.0}}]
+    if {[llength $ends] == 0 || 0 in $free} {
+        continue
+    }
+    if {[llength $ends] != 1} {
+        error "timing_model: $name reaches [llength $ends] registers under a bound without clock latency"
+    }
+    dict set bounded $name [get_full_name [get_property [lindex $ends 0] endpoint]]
+}
+
+# Read the table templates of the model
+set channel [open $model.new r]
+set lines [split [read $channel] \n]
+close $channel
+set templates [dict create]
+set template ""
+foreach line $lines {
+    if {[regexp {^\s*lu_table_template\((\S+)\)} $line -> template]} {
+        set variable ""
+    } elseif {$template eq ""} {
+    } elseif {[regexp {^\s*\}} $line]} {
+        set template ""
+    } elseif {[regexp {^\s*variable_1 : (\S+);} $line -> variable]} {
+    } elseif {[regexp {^\s*index_1\("([^"]*)"\);} $line -> index] && $variable eq "related_pin_transition"} {
+        dict set templates $template [split $index ,]
+    }
+}
+
+# Measure the capture clock's insertion at a clock edge slew
+proc capture_insertion {port clock_port slew} {
+    if {![dict exists $::insertions $port $slew]} {
+        set_input_transition $slew [get_ports $clock_port]
+        set end [lindex [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1 -endpoint_path_count 1] 0]
+        dict set ::insertions $port $slew [expr {([$end target_clk_arrival] - [$end target_clk_time]) * 1e9}]
+    }
+    return [dict get $::insertions $port $slew]
+}
+set insertions [dict create]
+
+# Add the capture clock's insertion back into the setup tables of those
+# inputs, row by row of the clock edge slew, so that the arcs meet the bound.
+# Drop the writer's comment lines, since the integration guide gives the
+# model's conventions.
+set pin ""
+set patched 0
+set table ""
+set output {}
+foreach line $lines {
+    if {[regexp {^\s*/\*.*\*/\s*$} $line]} {
+        continue
+    }
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set related ""
+        set kind ""
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type : (\S+);} $line -> kind]} {
+    } elseif {[dict exists $bounded $pin] && $kind eq "setup_rising" \
+              && [regexp {^\s*(rise|fall)_constraint\((\S+)\)} $line -> edge table]} {
+        if {![dict exists $templates $table]} {
+            error "timing_model: the setup table of $pin is not indexed by the clock edge slew"
+        }
+        set row 0
+        incr patched
+    } elseif {$table ne "" && [regexp {^(.*")([^"]+)(".*)$} $line -> head values tail]} {
+        set slew [lindex [dict get $templates $table] $row]
+        set insertion [capture_insertion $pin $related $slew]
+        set values [join [lmap value [split $values ,] {format %.5f [expr {$value + $insertion}]}] ,]
+        set line "$head$values$tail"
+        incr row
+        if {[string match "*);" $tail]} {
+            if {$row != [llength [dict get $templates $table]]} {
+                error "timing_model: the setup table of $pin does not match its index"
+            }
+            set table ""
+        }
+    }
+    lappend output $line
+}
+if {$patched != 2 * [dict size $bounded]} {
+    error "timing_model: patched $patched setup tables of [dict size $bounded] bounded inputs"
+}
+dict for {name endpoint} $bounded {
+    puts "timing_model: setup of $name to $endpoint counts from the clock edge at its port"
+}
+
+set channel [open $model.new w]
+puts -nonewline $channel [join $output \n]
+close $channel
+file rename -force $model.new $model
 puts "timing_model: wrote ${top}_$corner.lib"
