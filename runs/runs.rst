@@ -31,6 +31,7 @@ tree-3        GDS, sign-off   +0.266       0         +0.057       n/r       0   
 full-4        whole sign-off  +0.266       0         +0.088       n/r       0      683,150 um2 cells
 full-5        whole sign-off  +0.273       0         +0.081       n/r       0      683,504 um2 cells
 full-6        whole sign-off  +0.273       0         +0.081       n/r       0      683,504 um2 cells
+full-7        whole sign-off  +0.273       0         +0.081       n/r       0      683,504 um2 cells
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
@@ -54,3 +55,7 @@ record checks. Full-5 ran from a clean clone and wrote runs/signoff.csv, and
 full-6 repeated it as a release run, which also compared the record. The
 ECO stage's first runs, on the layout of full-3 and on a damaged copy, are in
 the ECO record.
+
+Full-7 is the release run of version 1.0, from a clean clone with the
+hand-off views built and compared with the committed ones, in the release
+record.

@@ -1,0 +1,117 @@
+Turret-PFB release 1.0
+======================
+
+Release 1.0 is the channelizer block ``pfb``, a 32-input polyphase filterbank
+with eight history SRAMs, a four-tap multiply-accumulate, a 64-point FFT,
+12-bit channel output, the register port and the 131-bit pass-through bus, as
+one flat hard block on IHP SG13G2 at 140 MHz. It is signed off: the release
+run full-7, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of
+commit 00bf327 with an empty build folder, ended SIGNOFF PASS with nothing
+pending. The run is recorded in the release record of the run records.
+The layout is the one first signed off by full-5 on commit f4d949d, and
+later commits changed only the views, their checks and the documents.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+   * - RTL, one module per file, SRAMs, clock gates and synchronizers behind
+       wrappers
+     - ``rtl/``
+   * - Bit-exact reference model and its tests
+     - ``model/``
+   * - Self-checking testbench (12 runs)
+     - ``tb/``
+   * - Constraints of the functional and scan shift modes, and of the flow
+     - ``constraints/``
+   * - Synthesis, scan, floorplan, power grid, placement, clock tree,
+       routing, ECO and finishing scripts
+     - ``flow/``, ``Makefile``, ``tools/``
+   * - Sign-off configuration with the locked limits, and the project's own
+       checks and faults
+     - ``signoff/``, ``scripts/``, ``tests/``
+   * - Hand-off views: abstract, timing models at three corners, pin order,
+       mode constraints
+     - ``views/``
+   * - GDS, power and plain netlists, parasitics at three corners
+     - built by ``make views``, not committed
+   * - Specification, interface, floorplan, review findings, integration
+       guide
+     - ``doc/``
+   * - Run table and run records
+     - ``runs/``
+
+Figures
+-------
+
+Every figure below comes from full-7 on commit 00bf327 and equals that of
+full-5 on commit f4d949d, unless the run column says otherwise.
+
+==========================================  =============================  ======================================  ========
+Figure                                      Limit or target                Result                                  Run
+==========================================  =============================  ======================================  ========
+Setup, slow 1.08 V 125 C, func / shift      0 ns at 7.142 / 40 ns          +0.273 / +4.984 ns                      full-7
+Hold, fast 1.32 V -40 C, func / shift       0 ns                           +0.081 / +0.081 ns                      full-7
+Core clock skew, slow                       0.20 ns (derived)              0.189 ns                                full-7
+Core clock insertion, slow                  1.3 ns (derived)               1.627 ns, missed                        full-7
+Port register skew, slow                    0.5 ns                         0.062 ns                                full-7
+Latency, last sample to first channel       at most 24 cycles              21 cycles                               full-7
+Pass-through latency                        exactly 2 cycles               2 cycles                                full-7
+Throughput                                  1 channel a cycle              1.0                                     full-7
+Power, sustained workload, typical          none                           68.9 mW                                 full-7
+Static IR drop, fed at the strap ends       2%                             0.81% VDD, 0.80% VSS                    full-7
+Die                                         1.6:1 at 52% utilization       1,997.76 x 1,247.40 um                  full-7
+Cells, synthesized / placed                 64,000 at most                 30,485 / 40,647                         full-7
+DRC, LVS, antennas                          no marker                      0, clean, 0                             full-7
+Coverage, lines and branches                90%, 85%                       100%, 100%                              full-7
+Mutants                                     70%                            100%                                    full-7
+Faults planted and caught                   every one                      20 of 20                                full-7
+Committed views equal to rebuilt            every one                      7 of 7                                  full-7
+Timing models against block timing          tolerance per arc              every arc within, 4,884 compared        full-7
+Continuous integration                      every step                     9 of 9                                  CI run on 00bf327
+==========================================  =============================  ======================================  ========
+
+What was not run or not measured
+--------------------------------
+
+- No chip-level run has read the views. Pin access by a chip router, and the
+  timing models at a chip's top, were not tried.
+- Equivalence covers the functional mode only, and 577 of 19,054 compare
+  points of the RTL against the netlist rest on 20,000 random cycles, not on
+  a proof.
+- DRC and LVS treat the SRAMs as black boxes. The kit's extra rules were not
+  run, and metal density was not checked. The block carries no metal fill.
+- The IR drop is static. Dynamic drop and electromigration of signal wires
+  were not measured.
+- Power leaves glitches out, because the activity comes from a simulation
+  without cell delays.
+- The kit's extraction rules are nominal only. The slow and fast RC are taken
+  as 1.12 and 0.88 times the nominal capacitance.
+- The kit has no SRAM model at -40 C. The fast corner reads the SRAMs' model
+  at 1.32 V -55 C, so fast-corner figures on paths through the SRAMs rest on
+  that model.
+- No simulation with back-annotated delays was run. The testbench runs on
+  the RTL and on both netlists without delays.
+
+Open weaknesses
+---------------
+
+- The core clock's insertion delay is 1.627 ns at slow against the 1.3 ns that
+  the floorplan derives. The tree builder pads the nearer regions against its
+  own estimate of the gated branches. Six tree structures were tried.
+- Two history SRAM pairs are clocked up to 0.06 ns after the registers' mean
+  arrival, outside the derived window of 0 to 0.15 ns before it.
+- The rows beside the coefficient banks in the pocket columns are fed from
+  one side only: 58% of the Metal1 current limit and 6.1 mV of drop (full-3).
+- The hold margin is 81 ps at fast, on ``scan_in[1]``, whose port net runs
+  1.3 mm. The timing models are up to 7.6 ps optimistic in its setup.
+- The worst setup path, +0.273 ns, ends in the first twiddle multiplier,
+  whose partial-product adder is a 22-cell ripple carry.
+- The timing models count the clock's insertion out of the reset setup arcs
+  only after a correction in ``make views``, because the model writer counts
+  it in. The clock-to-output arcs carry no on-chip variation derate.
+- The abstract leaves TopMetal1 between the supply straps unobstructed.
