@@ -72,7 +72,7 @@ Mutants                                     70%                            100% 
 Faults planted and caught                   every one                      20 of 20                                full-7
 Committed views equal to rebuilt            every one                      7 of 7                                  full-7
 Timing models against block timing          tolerance per arc              every arc within, 4,884 compared        full-7
-Continuous integration                      every step                     9 of 9                                  CI run on 00bf327
+Continuous integration                      every step                     10 of 10                                CI on 8cf37be
 ==========================================  =============================  ======================================  ========
 
 What was not run or not measured
