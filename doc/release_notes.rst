@@ -7,7 +7,9 @@ with eight history SRAMs, a four-tap multiply-accumulate, a 64-point FFT,
 one flat hard block on IHP SG13G2 at 140 MHz. It is signed off: the release
 run full-7, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of
 commit 00bf327 with an empty build folder, ended SIGNOFF PASS with nothing
-pending. The run is recorded in the release record of the run records.
+pending. Its repeat full-8 on commit ab47e55, which adds only these notes,
+the records and the CI set-up, gave the same verdict and figures. Both runs
+are recorded in the release record of the run records.
 The layout is the one first signed off by full-5 on commit f4d949d, and
 later commits changed only the views, their checks and the documents.
 

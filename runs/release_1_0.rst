@@ -100,3 +100,9 @@ DRC markers, LVS                    0, clean           0, clean
 Faults caught                       16 of 16 (full-6)  20 of 20
 Committed views equal to rebuilt    not compared       7 of 7
 ==================================  =================  ================
+
+full-8 repeated the release run on commit ab47e55, which adds only the
+release notes, the records and the CI set-up to 00bf327, again from a clean
+clone with an empty build folder (13 min 10 s). It ended SIGNOFF PASS with 32
+checks passed, the same two not applicable, rebuilt 7 of 7, faults 20 of 20
+and record 21 of 21, and the view and project checks passed.

@@ -32,6 +32,7 @@ full-4        whole sign-off  +0.266       0         +0.088       n/r       0   
 full-5        whole sign-off  +0.273       0         +0.081       n/r       0      683,504 um2 cells
 full-6        whole sign-off  +0.273       0         +0.081       n/r       0      683,504 um2 cells
 full-7        whole sign-off  +0.273       0         +0.081       n/r       0      683,504 um2 cells
+full-8        whole sign-off  +0.273       0         +0.081       n/r       0      683,504 um2 cells
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
@@ -57,5 +58,5 @@ ECO stage's first runs, on the layout of full-3 and on a damaged copy, are in
 the ECO record.
 
 Full-7 is the release run of version 1.0, from a clean clone with the
-hand-off views built and compared with the committed ones, in the release
-record.
+hand-off views built and compared with the committed ones, and full-8 its
+repeat on the release commit, both in the release record.
