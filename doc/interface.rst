@@ -256,6 +256,11 @@ Addresses are word addresses. Unlisted addresses read as zero and ignore writes.
      - read, write to clear
      - 0
      - bits 15:0, framing errors, saturating at 65,535
+   * - 0x05
+     - ``SATURATIONS``
+     - read, write to clear
+     - 0
+     - bits 15:0, clipped output components, saturating at 65,535
    * - 0x80 to 0xFF
      - ``COEF``
      - read, write
@@ -313,6 +318,13 @@ Addresses are word addresses. Unlisted addresses read as zero and ignore writes.
 Writing a 1 to bits 5 to 8 clears them; other bits ignore writes. After a core
 reset ``STATUS`` reads 0x008 with the clear done, and 0x00C during the clear.
 
+``SATURATIONS`` counts every output component that the output stage clipped
+since the core reset or the last write to it, so a channel whose I and Q are both
+clipped counts two. It stops at 65,535, and a write with any data clears it.
+Bits 31:16 read as zero. A register reset leaves it unchanged. The count and
+the ``saturation`` bit of ``STATUS`` are cleared apart, so clearing one leaves
+the other as it is.
+
 ``COEF`` word ``w`` (address ``0x80 + w``) is bits 31:0 of bank word ``w[6:1]``
 for an even ``w`` (``h1`` in 31:16, ``h0`` in 15:0) and bits 63:32 for an odd
 ``w`` (``h3``, ``h2``).
@@ -351,6 +363,15 @@ Where requests meet
      - the event wins and the bit stays set
    * - ``FRAME_ERRORS`` write and a framing error in the same core cycle
      - the count becomes 1
+   * - ``SATURATIONS`` write and one or two clipped components in the same core
+       cycle
+     - the count becomes the number clipped in that cycle (1 or 2), so no clip
+       is lost
+   * - ``SATURATIONS`` read while channels are clipped
+     - returns the count of the core cycle in which the read data is taken,
+       which holds the clips up to the cycle before. That cycle is not visible
+       at the port, so the value lies between the counts when you raise
+       ``reg_req`` and when ``reg_ack`` rises
    * - swap taken and a coefficient write in the same core cycle
      - the write is dropped (``swap_pending`` was set when it executed)
    * - core reset during a transfer
@@ -358,7 +379,14 @@ Where requests meet
        the fifth ``reg_clk`` edge after ``core_rst_n`` falls, or is executed
        again once the core leaves reset. Reads have no side effects and writes
        can repeat
+   * - core reset during a ``SATURATIONS`` transfer
+     - the reset clears the count. A read that completes returns the count from
+       before the reset, and one executed again returns the count since the
+       reset. A write executed again clears the count once more
    * - register reset during a transfer
      - no ``reg_ack`` from the second ``reg_clk`` edge after ``reg_rst_n`` falls
        (one may still rise on the first). The core may have executed the access
        once. Repeat the transfer after the reset
+   * - register reset alone, while the counters count
+     - ``FRAME_ERRORS`` and ``SATURATIONS`` keep counting through it. A clearing
+       write cut by the reset may or may not have cleared the counter

@@ -61,16 +61,18 @@ What each reset does
 A core reset clears the framing state, the sample index, every valid flag of the
 data path (frames in flight are discarded and ``chan_valid`` falls), the register
 file to its reset values, the coefficient bank pointer, the loaded flags of both
-coefficient banks, the status and error counter, the core side of the register
-handshake, and the core-ready flag that the register port watches. It does not
-change the coefficient memories' contents, the ``reg_clk`` registers or the
-pass-through stages. After the core reset ends, the history is cleared and the
-block waits for coefficients before it accepts samples (see Start-up).
+coefficient banks, the status bits, the framing error and saturation counters,
+the core side of the register handshake, and the core-ready flag that the
+register port watches. It does not change the coefficient memories' contents,
+the ``reg_clk`` registers or the pass-through stages. After the core reset ends,
+the history is cleared and the block waits for coefficients before it accepts
+samples (see Start-up).
 
 A register reset returns the register port to idle with its internal request and
 ``reg_ack`` low. It does not clear the captured address, write data or
-``reg_rdata``, and it changes nothing in the core domain. The core sees the
-request fall through its synchronizer and completes the handshake on its own.
+``reg_rdata``, and it changes nothing in the core domain, so both counters keep
+their values. The core sees the request fall through its synchronizer and
+completes the handshake on its own.
 
 Neither reset touches the pass-through stages.
 
@@ -332,12 +334,16 @@ and saturates it to 12 bits:
    t    = (X + (s > 0 ? 2^(s-1) : 0)) >>> s
    chan = min(max(t, -2048), 2047)
 
-A clipped value sets the sticky ``saturation`` bit. The channel leaves on the
-``chan_`` ports with ``chan_valid`` high, ``chan_input`` set to the frame's input
-tag and ``chan_index`` set to the natural channel number ``k``. The 64 channels of
-a frame leave in bit-reversed order of ``k`` (0, 32, 16, 48, 8 and so on). While
-``chan_valid`` is low, ``chan_input``, ``chan_index``, ``chan_i`` and ``chan_q``
-are all zero.
+A clipped value sets the sticky ``saturation`` bit and counts one in the
+saturation counter (``SATURATIONS`` in the interface description), so a channel
+whose I and Q are both clipped counts two. The counter is updated on the edge
+that ends the cycle in which the clipped channel is on the ``chan_`` ports.
+
+The channel leaves on the ``chan_`` ports with ``chan_valid`` high, ``chan_input``
+set to the frame's input tag and ``chan_index`` set to the natural channel number
+``k``. The 64 channels of a frame leave in bit-reversed order of ``k`` (0, 32, 16,
+48, 8 and so on). While ``chan_valid`` is low, ``chan_input``, ``chan_index``,
+``chan_i`` and ``chan_q`` are all zero.
 
 Latency and throughput
 ----------------------
@@ -401,11 +407,13 @@ registers other than the port logic live in the core domain.
    ``reg_ack`` once ``reg_req`` is low and the core's acknowledge has returned low,
    and only then takes a new request.
 
-The core loads the captured address, write flag and data on the rising edge of
-its synchronized request and executes the access in the next cycle. Its
-read-data register is loaded two cycles later, for reads only, and its
-acknowledge rises four cycles after the synchronized request, if the request is
-still high.
+The synchronized request rises on the second ``core_clk`` edge after the port
+raises its request. The core loads the captured address, write flag and data on
+the next edge and executes the access in the cycle that follows. A write takes
+effect on the edge that ends that cycle. For a read, the read-data register is
+loaded two cycles later, with the value that the register holds in the cycle
+that ends with the load. The acknowledge rises four cycles after the
+synchronized request, if the request is still high.
 
 ``reg_rdata`` is valid while ``reg_ack`` is high and holds its value until the
 next completed read. Reads have no side effects, and every write can be

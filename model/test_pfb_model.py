@@ -109,6 +109,23 @@ def default_settings(shift=8):
     return [model.Setting(model.windowed_sinc(np.hanning), shift)]
 
 
+def clipping_frame(source, components, spread=False):
+    """A frame of -128 on the given components (0 for I, 1 for Q), at
+    branch 0 alone or on every branch."""
+    frame = []
+    for position in range(64):
+        value = [0, 0]
+        if spread or position == 0:
+            for component in components:
+                value[component] = -128
+        frame.append((1, int(position == 0), source, value[0], value[1]))
+    return frame
+
+
+def clipping_settings():
+    return [model.Setting(np.full((4, 64), -32768, dtype=np.int64), 0)]
+
+
 # Twiddles and order
 
 def test_twiddle_table_matches_numpy():
@@ -428,6 +445,59 @@ def test_frame_error_counter_saturates():
     assert result.frame_error_count == 65535
 
 
+# Saturation counter
+
+def test_both_components_of_a_channel_count_two():
+    # Impulses clip every channel, constants only channel 0, on inputs
+    # whose history holds nothing else
+    stream = (clipping_frame(2, [0]) + clipping_frame(3, [1]) + clipping_frame(4, [0, 1])
+              + clipping_frame(5, [0], spread=True) + clipping_frame(6, [0, 1], spread=True)
+              + clipping_frame(4, [0, 1]) + clipping_frame(6, [0, 1], spread=True))
+    stream += [(0, 0, 0, 0, 0)] * 100
+    result = model.run_stream(stream, clipping_settings())
+    counts = [int(frame.clipped.sum()) for frame in result.frames]
+    assert counts == [64, 64, 128, 1, 2, 128, 2]
+    assert result.saturation_count == sum(counts)
+
+    trace = result.clip_trace(len(stream))
+    first = result.frames[4].first_channel_cycle
+    assert trace[first] == 2 and trace.sum() == sum(counts)
+    assert np.all(trace[result.frames[2].first_channel_cycle:][:64] == 2)
+    assert np.all(trace[result.frames[0].first_channel_cycle:][:64] == 1)
+
+
+def test_saturation_counter_stops_at_65535():
+    stream = []
+    for frame in range(513):
+        stream += clipping_frame(8 + frame % 24, [0, 1])
+    stream += [(0, 0, 0, 0, 0)] * 100
+    result = model.run_stream(stream, clipping_settings())
+    assert all(frame.clipped.all() for frame in result.frames)
+    assert result.saturation_count == 65535
+
+    # The step from 65,534 takes two clips at once and must not wrap
+    values = model.saturation_counter(result.clip_trace(len(stream)))
+    full = values.index(65535)
+    assert values[full - 1] == 65534
+    assert all(value == 65535 for value in values[full:])
+
+
+def test_clearing_write_counts_the_clips_of_its_cycle():
+    clips = [2, 2, 1, 2, 0, 2, 1, 0, 0]
+    assert model.saturation_counter(clips) == [2, 4, 5, 7, 7, 9, 10, 10, 10]
+    assert model.saturation_counter(clips, writes=[1]) == [2, 2, 3, 5, 5, 7, 8, 8, 8]
+    assert model.saturation_counter(clips, writes=[2]) == [2, 4, 1, 3, 3, 5, 6, 6, 6]
+    assert model.saturation_counter(clips, writes=[4]) == [2, 4, 5, 7, 0, 2, 3, 3, 3]
+    assert model.saturation_counter(clips, writes=[6, 7]) == [2, 4, 5, 7, 7, 9, 1, 0, 0]
+
+
+def test_core_reset_clears_the_saturation_counter():
+    clips = [2] * 5 + [0] * 3 + [1] * 4
+    values = model.saturation_counter(clips, writes=[9], resets=[5, 6, 7])
+    assert values == [2, 4, 6, 8, 10, 0, 0, 0, 1, 1, 2, 3]
+    assert model.saturation_counter([2] * 40000)[-1] == 65535
+
+
 # History, settings and timing
 
 def test_history_is_per_input_and_zero_after_clear():
@@ -561,6 +631,7 @@ def test_vector_files_read_back(name):
     header = content["header"]
     assert header[5] == len(content["frames"]) == len(result.frames)
     assert header[6] == len(result.errors)
+    assert header[12] == result.saturation_count
     for (boundary, _, _), cycle in zip(content["sweeps"], result.boundaries):
         assert boundary == cycle
     for (frame_header, channels), frame in zip(content["frames"], result.frames):

@@ -64,6 +64,7 @@ module pfb
   logic                        waiting_coefficients;
   logic [SHIFT_WIDTH-1:0]      frame_shift;
   logic                        saturated;
+  logic                        saturated_both;
 
   logic                        read_valid;
   logic [7:0]                  read_bank;
@@ -155,6 +156,7 @@ module pfb
     .boundary             (boundary),
     .framing_error        (framing_error),
     .saturated            (saturated),
+    .saturated_both       (saturated_both),
     .waiting_coefficients (waiting_coefficients),
     .frame_shift          (frame_shift),
     .active_bank          (active_bank),
@@ -278,7 +280,8 @@ module pfb
     .chan_index   (chan_index),
     .chan_i       (chan_i),
     .chan_q       (chan_q),
-    .saturated    (saturated)
+    .saturated    (saturated),
+    .saturated_both (saturated_both)
   );
 
   // Pass-through

@@ -16,7 +16,8 @@ module pfb_output
   output logic [5:0]               chan_index,
   output logic [OUT_WIDTH-1:0]     chan_i,
   output logic [OUT_WIDTH-1:0]     chan_q,
-  output logic                     saturated
+  output logic                     saturated,
+  output logic                     saturated_both
 );
 
   localparam logic [OUT_WIDTH-1:0] MAXIMUM = {1'b0, {(OUT_WIDTH-1){1'b1}}};
@@ -109,6 +110,7 @@ module pfb_output
       chan_i <= '0;
       chan_q <= '0;
       saturated <= 1'b0;
+      saturated_both <= 1'b0;
     end else begin
       chan_valid <= in_valid;
       chan_input <= !in_valid ? '0 : in_first ? in_tag_input : chan_input;
@@ -116,6 +118,7 @@ module pfb_output
       chan_i <= in_valid ? scaled_i : '0;
       chan_q <= in_valid ? scaled_q : '0;
       saturated <= in_valid && (clip_i || clip_q);
+      saturated_both <= in_valid && clip_i && clip_q;
     end
   end
 

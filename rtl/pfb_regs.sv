@@ -21,6 +21,7 @@ module pfb_regs
   input  logic                      boundary,
   input  logic                      framing_error,
   input  logic                      saturated,
+  input  logic                      saturated_both,
   output logic                      waiting_coefficients,
   output logic [SHIFT_WIDTH-1:0]    frame_shift,
 
@@ -39,6 +40,7 @@ module pfb_regs
   localparam logic [REG_ADDR_WIDTH-1:0] ADDRESS_SHIFT = 8'h02;
   localparam logic [REG_ADDR_WIDTH-1:0] ADDRESS_STATUS = 8'h03;
   localparam logic [REG_ADDR_WIDTH-1:0] ADDRESS_FRAME_ERRORS = 8'h04;
+  localparam logic [REG_ADDR_WIDTH-1:0] ADDRESS_SATURATIONS = 8'h05;
   localparam int WINDOW_WORDS = 128;
 
   logic                          request_synced;
@@ -56,6 +58,7 @@ module pfb_regs
   logic                          write_shift;
   logic                          write_status;
   logic                          write_frame_errors;
+  logic                          write_saturations;
   logic                          coef_access;
   logic                          write_dropped;
   logic                          swap_target;
@@ -76,6 +79,9 @@ module pfb_regs
   logic                          swap_refused_seen;
   logic [3:0]                    status_clear;
   logic [15:0]                   frame_errors;
+  logic [1:0]                    saturation_step;
+  logic [16:0]                   saturation_sum;
+  logic [15:0]                   saturations;
   logic [1:0][WINDOW_WORDS-1:0]  written;
   logic [1:0]                    bank_loaded;
   logic [REG_DATA_WIDTH-1:0]     status;
@@ -130,6 +136,7 @@ module pfb_regs
   assign write_shift = register_write & (access_address == ADDRESS_SHIFT);
   assign write_status = register_write & (access_address == ADDRESS_STATUS);
   assign write_frame_errors = register_write & (access_address == ADDRESS_FRAME_ERRORS);
+  assign write_saturations = register_write & (access_address == ADDRESS_SATURATIONS);
   assign coef_access = access_valid & access_address[7];
   assign coef_read = coef_access & ~access_write;
   assign coef_write = coef_access & access_write & ~swap_pending;
@@ -230,6 +237,22 @@ module pfb_regs
     end
   end
 
+  // Saturation counter: each clipped output component counts, so a channel
+  // whose I and Q are both clipped counts two. A write clears it and the clips
+  // of its own cycle count, as for the framing error counter.
+  assign saturation_step = {saturated_both, saturated & ~saturated_both};
+  assign saturation_sum = {1'b0, saturations} + {15'd0, saturation_step};
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturations <= 16'd0;
+    end else if (write_saturations) begin
+      saturations <= {14'd0, saturation_step};
+    end else if (saturated) begin
+      saturations <= saturation_sum[16] ? 16'hFFFF : saturation_sum[15:0];
+    end
+  end
+
   // Read data
   assign status = {16'd0,
                    active_shift,
@@ -252,6 +275,7 @@ module pfb_regs
       ADDRESS_SHIFT: register_value = {28'd0, shift_request};
       ADDRESS_STATUS: register_value = status;
       ADDRESS_FRAME_ERRORS: register_value = {16'd0, frame_errors};
+      ADDRESS_SATURATIONS: register_value = {16'd0, saturations};
       default: register_value = '0;
     endcase
   end

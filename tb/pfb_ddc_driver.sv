@@ -162,6 +162,12 @@ module pfb_ddc_driver
         i = $cos(angle) >= 0.0 ? 8'h80 : 8'h7f;
         q = $sin(angle) >= 0.0 ? 8'h80 : 8'h7f;
       end
+      // The parameter selects the components that carry -128, bit 0 for I
+      // and bit 1 for Q, at branch 0 alone or on every branch
+      IMPULSE, CONSTANT: begin
+        i = (parameter_value[0] && (kind == CONSTANT || branch == 0)) ? 8'h80 : 8'h00;
+        q = (parameter_value[1] && (kind == CONSTANT || branch == 0)) ? 8'h80 : 8'h00;
+      end
       default: begin
         i = r[7:0];
         q = r[15:8];

@@ -37,6 +37,8 @@ module pfb_model
     logic [15:0] status_mask;
     logic [15:0] errors_low;
     logic [15:0] errors_high;
+    logic [15:0] saturations_low;
+    logic [15:0] saturations_high;
   } snapshot_t;
 
   typedef struct packed {
@@ -79,6 +81,11 @@ module pfb_model
   longint error_guard_until;
   longint recent_errors [4];
   longint error_cycles [$];
+  int     saturations_low;
+  int     saturations_high;
+  longint saturation_guard_until;
+  longint clip_cycles [$];
+  int     clip_counts [$];
 
   bit     loaded [2];
   bit     written [2][128];
@@ -96,7 +103,7 @@ module pfb_model
   logic [5:0]  expect_index [RING];
   logic [11:0] expect_i [RING];
   logic [11:0] expect_q [RING];
-  bit     expect_clip [RING];
+  int     expect_clips [RING];
   longint frame_ends [$];
 
   // Register transfer in flight
@@ -209,7 +216,7 @@ module pfb_model
       expect_index[slot] = '0;
       expect_i[slot] = '0;
       expect_q[slot] = '0;
-      expect_clip[slot] = 1'b0;
+      expect_clips[slot] = 0;
     end
     reset_state();
     for (int slot = 0; slot < HISTORY; slot++) begin
@@ -246,6 +253,11 @@ module pfb_model
     for (int slot = 0; slot < 4; slot++)
       recent_errors[slot] = -100;
     error_cycles.delete();
+    saturations_low = 0;
+    saturations_high = 0;
+    saturation_guard_until = -1;
+    clip_cycles.delete();
+    clip_counts.delete();
     for (int bank = 0; bank < 2; bank++) begin
       loaded[bank] = 1'b0;
       written_count[bank] = 0;
@@ -293,6 +305,8 @@ module pfb_model
     state.status_mask = sticky_mask;
     state.errors_low = 16'(errors_low);
     state.errors_high = 16'(errors_high);
+    state.saturations_low = 16'(saturations_low);
+    state.saturations_high = 16'(saturations_high);
     return state;
   endfunction
 
@@ -313,6 +327,8 @@ module pfb_model
       choice.mask = {16'b0, state.status_mask};
     end else if (addr == ADDR_FRAME_ERRORS)
       choice.low = {16'b0, state.errors_low};
+    else if (addr == ADDR_SATURATIONS)
+      choice.low = {16'b0, state.saturations_low};
     else if (addr[7]) begin
       word = addr[6:0];
       bank = !state.active_bank;
@@ -324,6 +340,8 @@ module pfb_model
     choice.high = choice.low;
     if (addr == ADDR_FRAME_ERRORS)
       choice.high = {16'b0, state.errors_high};
+    if (addr == ADDR_SATURATIONS)
+      choice.high = {16'b0, state.saturations_high};
     return choice;
   endfunction
 
@@ -356,6 +374,35 @@ module pfb_model
       errors_high++;
     if (cycle > error_guard_until && errors_low < 65535)
       errors_low++;
+  endfunction
+
+  // Clipped components of one output cycle, and those from a cycle on
+  function automatic void saturation_event(int count);
+    clip_cycles.push_back(cycle);
+    clip_counts.push_back(count);
+    if (clip_cycles.size() > 1024) begin
+      void'(clip_cycles.pop_front());
+      void'(clip_counts.pop_front());
+    end
+    saturations_high = saturations_high + count < 65535 ? saturations_high + count : 65535;
+    if (cycle > saturation_guard_until)
+      saturations_low = saturations_low + count < 65535 ? saturations_low + count : 65535;
+  endfunction
+
+  function automatic int clips_from(longint first_cycle);
+    int total;
+    total = 0;
+    foreach (clip_cycles[n])
+      if (clip_cycles[n] >= first_cycle)
+        total += clip_counts[n];
+    return total < 65535 ? total : 65535;
+  endfunction
+
+  // A clearing write whose core cycle the test has found
+  function automatic void settle_saturations(longint write_cycle);
+    saturations_low = clips_from(write_cycle);
+    saturations_high = saturations_low;
+    saturation_guard_until = -1;
   endfunction
 
   // Swap and shift
@@ -410,6 +457,10 @@ module pfb_model
         if (recent_errors[slot] >= transfer_open_cycle - 4)
           errors_high++;
       error_guard_until = NEVER;
+    end else if (addr == ADDR_SATURATIONS) begin
+      saturations_low = 0;
+      saturations_high = clips_from(transfer_open_cycle - 4);
+      saturation_guard_until = NEVER;
     end else if (addr[7]) begin
       if (last_swap_cycle >= transfer_open_cycle - 4 && !coef_race)
         bench_error("a coefficient write met a swap");
@@ -465,6 +516,10 @@ module pfb_model
       errors_low = low < 65535 ? low : 65535;
       errors_high = high < 65535 ? high : 65535;
       error_guard_until = -1;
+    end else if (transfer_addr == ADDR_SATURATIONS) begin
+      saturations_low = clips_from(high_cycle + 1);
+      saturations_high = clips_from(low_cycle);
+      saturation_guard_until = -1;
     end else if (transfer_addr == ADDR_STATUS) begin
       for (int bit_number = ST_FRAMING_ERROR; bit_number <= ST_SWAP_REFUSED; bit_number++)
         if (transfer_data[bit_number]) begin
@@ -602,6 +657,8 @@ module pfb_model
       coef_guard_until = tight ? cycle_at(capture_time + 9.0 * core_period) : cycle + 8;
     if (error_guard_until == NEVER)
       error_guard_until = cycle + 4;
+    if (saturation_guard_until == NEVER)
+      saturation_guard_until = cycle + 4;
     for (int bit_number = 0; bit_number < 16; bit_number++)
       if (sticky_guard_until[bit_number] == NEVER)
         sticky_guard_until[bit_number] = cycle + 4;
@@ -679,7 +736,7 @@ module pfb_model
       expect_index[slot] = bit_reverse(6'(n));
       expect_i[slot] = 12'(scale_output(frame_re[n], int'(frame_shift), clip_i));
       expect_q[slot] = 12'(scale_output(frame_im[n], int'(frame_shift), clip_q));
-      expect_clip[slot] = clip_i || clip_q;
+      expect_clips[slot] = int'(clip_i) + int'(clip_q);
     end
   endfunction
 
@@ -828,8 +885,10 @@ module pfb_model
         if (channel_mismatches <= PRINT_LIMIT)
           $display("MISMATCH cycle %0d (%0.1f ns): scan_out is %b with scan_en low", cycle, $realtime, scan_out);
       end
-      if (valid && expect_clip[slot] && !in_reset)
+      if (valid && expect_clips[slot] > 0 && !in_reset) begin
         sticky_event(ST_SATURATION);
+        saturation_event(expect_clips[slot]);
+      end
 
       // Latency of each frame, from its first channel
       if (chan_valid === 1'b1 && chan_index === 6'd0 && frame_ends.size() > 0) begin
@@ -860,6 +919,10 @@ module pfb_model
       compare_cycle();
 
   // Queries for the test sequence
+  function automatic realtime edge_time(longint cycle_number);
+    return history_time[int'(cycle_number % HISTORY)];
+  endfunction
+
   function automatic int expected_in_flight();
     int count;
     count = 0;

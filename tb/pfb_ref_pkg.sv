@@ -10,6 +10,7 @@ package pfb_ref_pkg;
   localparam logic [7:0] ADDR_SHIFT = 8'h02;
   localparam logic [7:0] ADDR_STATUS = 8'h03;
   localparam logic [7:0] ADDR_FRAME_ERRORS = 8'h04;
+  localparam logic [7:0] ADDR_SATURATIONS = 8'h05;
   localparam logic [7:0] ADDR_COEF = 8'h80;
   localparam logic [31:0] ID_VALUE = 32'h5046_4201;
 
@@ -33,6 +34,8 @@ package pfb_ref_pkg;
   localparam int FULL_RANDOM = 2;
   localparam int ALTERNATING = 3;
   localparam int TONE = 4;
+  localparam int IMPULSE = 5;
+  localparam int CONSTANT = 6;
 
   // Pipeline figures
   localparam int LATENCY = 21;

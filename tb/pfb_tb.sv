@@ -190,7 +190,9 @@ module pfb_tb;
   endfunction
 
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
   endfunction
 
   task automatic step_clear_of_edges(real length);
@@ -803,13 +805,230 @@ module pfb_tb;
     check(u_model.frames_expected >= 8, "frames after the swap");
   endtask
 
+  // Saturation counter. At shift 0 with every coefficient at -32768, an
+  // impulse at branch 0 clips all 64 channels and a constant clips channel 0
+  // alone, in the components that carry it. Each kind has inputs of its own,
+  // so that no history mixes two kinds.
+  localparam int BURST_FRAMES = 3;
+  int clips_expected;
+  int impulse_frames;
+
+  function automatic void push_clips(int kind, int components);
+    int input_number;
+    int count;
+    if (kind == IMPULSE && components == 3) begin
+      input_number = 8 + impulse_frames % 24;
+      impulse_frames++;
+      count = 128;
+    end else if (kind == IMPULSE) begin
+      input_number = 1 + components;
+      count = 64;
+    end else begin
+      input_number = 4 + components;
+      count = components == 3 ? 2 : 1;
+    end
+    push_frame(input_number, kind, 0, -1, 1'b0, components);
+    clips_expected = clips_expected + count < 65535 ? clips_expected + count : 65535;
+  endfunction
+
+  task automatic wait_channels_out();
+    wait_stream_idle();
+    while (u_model.expected_in_flight() > 0)
+      @(negedge core_clk);
+    core_cycles(4);
+  endtask
+
+  task automatic expect_saturations(int value, string what);
+    expect_read(ADDR_SATURATIONS, 32'(value), '1, what);
+  endtask
+
+  // Cycle ended by the first core_clk edge after a time, and the distance
+  // to the nearest edge, counted from an edge that the model saw
+  function automatic longint cycle_ended_after(longint at_ps, longint known_cycle, longint known_ps);
+    return known_cycle + (at_ps - known_ps) / (2 * core_half_ps) + 1;
+  endfunction
+
+  function automatic longint edge_distance(longint at_ps, longint known_ps);
+    longint phase;
+    phase = (at_ps - known_ps) % (2 * core_half_ps);
+    return phase < 2 * core_half_ps - phase ? phase : 2 * core_half_ps - phase;
+  endfunction
+
+  // A clearing write timed into the last cycle of a burst of clips. The
+  // synchronized request rises on the second core_clk edge after the port
+  // takes a request, so an access executes in the third cycle after the one
+  // ended by the first edge, and a read takes its data two cycles later. A
+  // read inside the burst, where the count moves in every cycle, checks that
+  // timing to the cycle before the write relies on it.
+  task automatic clear_meets_clips(int components);
+    int per_cycle;
+    int base;
+    int expected;
+    longint known_cycle;
+    longint known_ps;
+    longint write_ps;
+    longint read_ps;
+    longint write_cycle;
+    longint read_cycle;
+    longint burst_start;
+    longint idle_cycles;
+    logic [31:0] data;
+    per_cycle = components == 3 ? 2 : 1;
+    base = clips_expected;
+
+    // Take the cycle now running, before its falling edge
+    @(posedge reg_clk);
+    write_ps = now_ps();
+    @(posedge core_clk);
+    #(core_period / 4.0);
+    known_cycle = u_model.cycle - 1;
+    known_ps = longint'(u_model.edge_time(known_cycle) * 1000.0);
+
+    // Pick the write's reg_clk edge with room for the burst ahead of it and
+    // the read's 14 edges earlier, both 0.2 ns or more from a core_clk edge
+    do begin
+      write_ps += 2 * reg_half_ps;
+      read_ps = write_ps - 28 * reg_half_ps;
+      write_cycle = cycle_ended_after(write_ps, known_cycle, known_ps) + 3;
+      read_cycle = cycle_ended_after(read_ps, known_cycle, known_ps) + 3;
+      burst_start = write_cycle - 64 * BURST_FRAMES + 1;
+      idle_cycles = burst_start - LATENCY - 63 - u_model.cycle;
+    end while (idle_cycles < 1 || read_ps - 3 * reg_half_ps / 2 < now_ps() + 1000
+               || read_cycle + 1 <= burst_start || edge_distance(write_ps, known_ps) < 200
+               || edge_distance(read_ps, known_ps) < 200);
+
+    // Lay the burst so that its last channel leaves in the write's cycle
+    u_ddc.push_idle(int'(idle_cycles));
+    repeat (BURST_FRAMES)
+      push_clips(IMPULSE, components);
+
+    // Read in the burst, up to the clips of the cycle before its data is taken
+    #((read_ps - 3 * reg_half_ps / 2 - now_ps()) / 1000.0);
+    reg_read_word(ADDR_SATURATIONS, data);
+    check(longint'(u_reg.last_capture_time * 1000.0) == read_ps && u_reg.last_quiet,
+          $sformatf("read of the count taken at %0.1f ns, planned at %0.3f ns", u_reg.last_capture_time, read_ps / 1000.0));
+    expected = base + per_cycle * int'(read_cycle + 2 - burst_start);
+    check(data === 32'(expected),
+          $sformatf("read in the burst returned %0d, expected %0d from core cycle %0d", data, expected, read_cycle + 2));
+
+    // Clear in the last cycle of the burst
+    check(now_ps() < write_ps - 3 * reg_half_ps / 2, "read of the count ended before the write's edge");
+    if (now_ps() < write_ps - 3 * reg_half_ps / 2)
+      #((write_ps - 3 * reg_half_ps / 2 - now_ps()) / 1000.0);
+    reg_write_word(ADDR_SATURATIONS, random_word());
+    check(longint'(u_reg.last_capture_time * 1000.0) == write_ps && u_reg.last_quiet,
+          $sformatf("clearing write taken at %0.1f ns, planned at %0.3f ns", u_reg.last_capture_time, write_ps / 1000.0));
+    check(u_model.edge_time(write_cycle - 4) < u_reg.last_capture_time && u_model.edge_time(write_cycle - 3) > u_reg.last_capture_time,
+          "clearing write executed in the planned core cycle");
+    check(u_model.clips_from(write_cycle) == per_cycle && u_model.clips_from(write_cycle + 1) == 0,
+          $sformatf("core cycle %0d holds the last %0d clips of the burst", write_cycle, per_cycle));
+    u_model.settle_saturations(write_cycle);
+    clips_expected = per_cycle;
+    wait_channels_out();
+    expect_saturations(per_cycle, "clips of the clearing write's own cycle counted");
+    $display("CLEAR count written in core cycle %0d, the last of %0d cycles with %0d clipped components each, and a read in cycle %0d returned %0d",
+             write_cycle, 64 * BURST_FRAMES, per_cycle, read_cycle + 2, data);
+  endtask
+
+  // Count from zero, clear, and fill to the limit
+  task automatic check_saturation_count();
+    int remaining;
+    int reads;
+    logic [31:0] data;
+    logic [31:0] previous;
+    clips_expected = 0;
+    impulse_frames = 0;
+    expect_saturations(0, "saturation count after the core reset");
+
+    // Count I and Q apart, both in one channel, and both in one cycle
+    push_clips(IMPULSE, 1);
+    wait_channels_out();
+    expect_saturations(64, "I clipped in 64 channels");
+    push_clips(IMPULSE, 2);
+    wait_channels_out();
+    expect_saturations(128, "Q clipped in 64 channels");
+    push_clips(IMPULSE, 3);
+    wait_channels_out();
+    expect_saturations(256, "I and Q clipped in each of 64 channels");
+    push_clips(CONSTANT, 3);
+    wait_channels_out();
+    expect_saturations(258, "I and Q of channel 0 clipped in one cycle");
+    push_clips(CONSTANT, 1);
+    wait_channels_out();
+    expect_saturations(259, "I of channel 0 clipped");
+    pulse_reset(1'b0, 1'b1);
+    expect_saturations(259, "count kept by a register reset");
+    reg_write_word(ADDR_SATURATIONS, 32'hffff_ffff);
+    clips_expected = 0;
+    expect_saturations(0, "count cleared by a write");
+    expect_status_bit(ST_SATURATION, 1'b1, "saturation bit kept by the count's clear");
+
+    // Clear in the cycle of two clips, then of one
+    clear_meets_clips(3);
+    clear_meets_clips(1);
+
+    // Fill to 65,533, reading on the way, with a register reset in mid-count
+    remaining = 65533 - clips_expected;
+    repeat (remaining / 128)
+      push_clips(IMPULSE, 3);
+    remaining = remaining % 128;
+    if (remaining >= 64) begin
+      push_clips(IMPULSE, 1);
+      remaining -= 64;
+    end
+    repeat (remaining / 2)
+      push_clips(CONSTANT, 3);
+    if (remaining % 2 == 1)
+      push_clips(CONSTANT, 1);
+    $display("FILL %0d frames queued towards a count of %0d at %0.1f ns", u_ddc.entries.size(), clips_expected, $realtime);
+    previous = 0;
+    reads = 0;
+    while (!u_ddc.idle()) begin
+      core_cycles(2000);
+      if (reads == 6)
+        fork
+          reg_read_word(ADDR_SATURATIONS, data);
+          begin
+            #(60.0 + random_below(150));
+            pulse_reset(1'b0, 1'b1);
+          end
+        join
+      else
+        reg_read_word(ADDR_SATURATIONS, data);
+      check(data >= previous && data <= 32'(clips_expected),
+            $sformatf("count %0d during the fill, after %0d and at most %0d", data, previous, clips_expected));
+      previous = data;
+      reads++;
+    end
+    wait_channels_out();
+    expect_saturations(65533, "count after the fill");
+
+    // Step to the limit by one and by two, then hold there
+    push_clips(CONSTANT, 1);
+    wait_channels_out();
+    expect_saturations(65534, "count one below the limit");
+    push_clips(CONSTANT, 3);
+    wait_channels_out();
+    expect_saturations(65535, "two clips at 65,534 stop at the limit");
+    push_clips(IMPULSE, 3);
+    push_clips(CONSTANT, 1);
+    wait_channels_out();
+    expect_saturations(65535, "count held at the limit");
+    reg_write_word(ADDR_SATURATIONS, 32'h0001_0000);
+    clips_expected = 0;
+    expect_saturations(0, "count cleared from the limit");
+  endtask
+
   // 9. Full-scale inputs with extreme coefficients at several shifts
   task automatic test_full_scale();
     int kinds [4];
     int shifts [5];
+    logic [31:0] moving;
+    logic [31:0] data;
     kinds = '{FULL_NEGATIVE, TONE, ALTERNATING, FULL_RANDOM};
     shifts = '{6, 11, 12, 13, 15};
     bring_up(SET_MOST_NEGATIVE, 0);
+    check_saturation_count();
     for (int sweep = 0; sweep < 5; sweep++)
       push_sweep(2, FULL_NEGATIVE);
     wait_stream_idle();
@@ -851,13 +1070,39 @@ module pfb_tb;
     push_sweep(2, TONE, 0, 3);
     push_sweep(2, ALTERNATING);
     wait_stream_idle();
+
+    // Read the count of the sweeps above
+    core_cycles(120);
+    reg_read_word(ADDR_SATURATIONS, data);
+    check(data != 0, "count of the full-scale sweeps");
+
+    // Core reset in mid-count, with a read of the count in flight
+    push_sweep(2, FULL_RANDOM);
+    wait_input0_start();
+    reg_write_word(ADDR_SHIFT, 32'd0);
+    start_traffic(2, FULL_RANDOM);
+    core_cycles(700);
+    reg_read_word(ADDR_SATURATIONS, moving);
+    core_cycles(100);
+    fork
+      reg_read_word(ADDR_SATURATIONS, data);
+      begin
+        #(40.0 + random_below(200));
+        pulse_reset(1'b1, 1'b0);
+      end
+    join
+    expect_saturations(0, "count cleared by a core reset in mid-count");
+    check(moving != 0, "count moving before the core reset");
+    core_cycles(400);
+    expect_saturations(0, "no count while the block waits for coefficients");
+    stop_traffic();
   endtask
 
   // 10. Register map
   task automatic test_registers();
     logic [7:0] unmapped [10];
     logic [31:0] data;
-    unmapped = '{8'h05, 8'h06, 8'h08, 8'h0f, 8'h10, 8'h20, 8'h3f, 8'h40, 8'h7e, 8'h7f};
+    unmapped = '{8'h06, 8'h07, 8'h08, 8'h0f, 8'h10, 8'h20, 8'h3f, 8'h40, 8'h7e, 8'h7f};
     power_up();
     expect_read(ADDR_STATUS, 32'h0000_000c, '1, "status during the clear");
     core_cycles(300);
@@ -866,6 +1111,7 @@ module pfb_tb;
     expect_read(ADDR_SWAP, 32'd0, '1, "swap register reset value");
     expect_read(ADDR_SHIFT, 32'd0, '1, "shift register reset value");
     expect_read(ADDR_FRAME_ERRORS, 32'd0, '1, "frame error reset value");
+    expect_read(ADDR_SATURATIONS, 32'd0, '1, "saturation count reset value");
 
     // Read and write unmapped addresses
     foreach (unmapped[n]) begin
@@ -914,6 +1160,10 @@ module pfb_tb;
     expect_read(ADDR_STATUS, 32'h0000_0411, '1, "framing bit cleared alone");
     reg_write_word(ADDR_FRAME_ERRORS, 32'h8000_0000);
     expect_read(ADDR_FRAME_ERRORS, 32'd0, '1, "frame errors cleared by any write");
+    reg_read_word(ADDR_SATURATIONS, data);
+    check(data != 0 && data[31:16] == 16'd0, $sformatf("saturation count 0x%08h kept by the clear of the saturation bit", data));
+    reg_write_word(ADDR_SATURATIONS, 32'h0000_0000);
+    expect_read(ADDR_SATURATIONS, 32'd0, '1, "saturation count cleared by a write of zero");
     reg_read_word(ADDR_COEF, data);
   endtask
 
@@ -928,7 +1178,7 @@ module pfb_tb;
       traffic_gap = random_below(3) == 0 ? random_below(15) : 0;
       case (random_below(8))
         0, 1: reg_read_word(8'(random_below(256)), data);
-        2: reg_read_word(8'(random_below(5)), data);
+        2: reg_read_word(8'(random_below(6)), data);
         3: if (!u_model.swap_pending && u_model.cycle - u_model.last_swap_cycle > 8)
              reg_write_word(ADDR_COEF + 8'(random_below(128)), random_word());
         4: begin
@@ -940,7 +1190,7 @@ module pfb_tb;
         5: reg_write_word(ADDR_STATUS, random_word());
         6: if (random_below(3) == 0)
              fork
-               reg_read_word(8'(random_below(5)), data);
+               reg_read_word(8'(random_below(6)), data);
                begin
                  #(random_below(400));
                  pulse_reset(1'b0, 1'b1);
@@ -948,7 +1198,7 @@ module pfb_tb;
              join
            else
              core_cycles(random_below(300));
-        default: reg_write_word(ADDR_FRAME_ERRORS, 32'd0);
+        default: reg_write_word(random_below(2) == 0 ? ADDR_FRAME_ERRORS : ADDR_SATURATIONS, random_word());
       endcase
     end
     stop_traffic();
@@ -1025,10 +1275,10 @@ module pfb_tb;
 
     path = {vector_folder, "/", name};
     mismatches_before = replay_mismatches;
-    for (int n = 0; n < 12; n++)
+    for (int n = 0; n < 13; n++)
       vectors[n] = '0;
     $readmemh(path, vectors);
-    if (vectors[0] !== 64'h5046_4256_0000_0001) begin
+    if (vectors[0] !== 64'h5046_4256_0000_0002) begin
       check(1'b0, $sformatf("%s has no vector header", path));
       return;
     end
@@ -1108,6 +1358,7 @@ module pfb_tb;
     expect_read(ADDR_FRAME_ERRORS, 32'(vectors[6][15:0]), '1, $sformatf("%s: framing errors", path));
     expect_read(ADDR_STATUS, (32'(vectors[7][0]) << ST_SATURATION) | (32'(vectors[6] != 0) << ST_FRAMING_ERROR),
                 (32'd1 << ST_SATURATION) | (32'd1 << ST_FRAMING_ERROR), $sformatf("%s: saturation and framing bits", path));
+    expect_read(ADDR_SATURATIONS, 32'(vectors[12][15:0]), '1, $sformatf("%s: saturation count", path));
     $display("VECTORS %s: %0d channels compared, %0d mismatches", path, replay_channels,
              replay_mismatches - mismatches_before);
   endtask
