@@ -11,3 +11,7 @@ set_extraction_version e6c046fa
 # Change the cells of failing paths alone, and move no other cells
 lappend ::eco_setup_options -few_cells -skip_cell_moves
 lappend ::eco_hold_options -skip_cell_moves
+
+# Pad only the ends that miss the hold aim, so that an ECO leaves the rest of
+# a released layout as it was
+lappend ::eco_hold_options -hold_missed_only
