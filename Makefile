@@ -23,8 +23,8 @@ export PFB_SDC := $(abspath $(SDC_FLOW))
 export PFB_THREADS := $(THREADS)
 export PFB_HOOKS := $(LAYOUT_HOOKS)
 
-.PHONY: all setup synth floorplan scan pdn global_place place cts route eco finish views update-views check-views check-view-faults ci-flow ci-early \
-        check-withdrawn check-floorplan check-clocks check-gds check-power-sources check-eco signoff-layout signoff picture versions clean FORCE
+.PHONY: all setup synth floorplan scan pdn global_place place cts route func_eco eco finish views update-views check-views check-view-faults ci-flow ci-early \
+        release-1.0 signoff-1.0 check-withdrawn check-floorplan check-clocks check-gds check-power-sources check-eco signoff-layout signoff picture eco-picture versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -57,6 +57,34 @@ $(B)/synth/$(TOP).v: $(B)/synth/inputs.sha
 	@mkdir -p $(B)/$(TOP)
 	cp $@ $(B)/$(TOP)/synth.v
 
+# Release 1.0: its routed database, rebuilt from the files of its commit at
+# the thread count that made it, as the start of the functional ECO. The
+# build lies inside the extracted tree, as in a clean checkout, and must
+# give the final DEF, netlist, synthesized netlist and scan order of the
+# release runs (flow/release_1_0.sha256; the GDS carries its writing time).
+# The commit must be in the clone's history.
+RELEASE_1_0_COMMIT := 7a1c410df985efc71dac18615558aed6f22156d6
+RELEASE_1_0_THREADS := 8
+R10 := $(B)/release_1_0
+R10B := $(R10)/src/build
+release-1.0: $(R10B)/eco/$(TOP).odb
+$(R10)/commit.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(RELEASE_1_0_COMMIT) $(RELEASE_1_0_THREADS)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+$(R10B)/eco/$(TOP).odb: $(R10)/commit.txt flow/release_1_0.sha256
+	@git cat-file -e $(RELEASE_1_0_COMMIT)^{commit} 2>/dev/null || \
+	  { echo "release-1.0: commit $(RELEASE_1_0_COMMIT) is not in this clone's history"; exit 1; }
+	rm -rf $(R10)/src
+	@mkdir -p $(R10)/src
+	git archive $(RELEASE_1_0_COMMIT) | tar -x -C $(R10)/src
+	$(MAKE) --no-print-directory -C $(R10)/src BUILD=build THREADS=$(RELEASE_1_0_THREADS) finish
+	cd $(R10B) && sha256sum -c $(CURDIR)/flow/release_1_0.sha256
+
+# Sign-off of the rebuilt release 1.0, by its own configuration
+signoff-1.0: $(R10B)/eco/$(TOP).odb
+	$(MAKE) --no-print-directory -C $(R10)/src BUILD=build THREADS=$(RELEASE_1_0_THREADS) signoff
+
 # Layout stages: each reads the database of the one before and writes its own
 define layout_stage
 $(1): $(B)/$(1)/$(TOP).odb
@@ -75,7 +103,26 @@ $(eval $(call layout_stage,global_place,$(B)/pdn/$(TOP).odb))
 $(eval $(call layout_stage,place,$(B)/global_place/$(TOP).odb))
 $(eval $(call layout_stage,cts,$(B)/place/$(TOP).odb))
 $(eval $(call layout_stage,route,$(B)/cts/$(TOP).odb))
-$(eval $(call layout_stage,eco,$(B)/route/$(TOP).odb))
+
+# Functional ECO: the routed layout of release 1.0 takes on the netlist of the
+# changed RTL. The reference is that netlist with the released scan chains.
+ECO_START := $(R10B)/eco/$(TOP).odb
+ECO_RELEASED := $(R10B)/$(TOP)/final.v $(R10B)/global_place/scan_chains.txt
+func_eco: $(B)/func_eco/$(TOP).odb
+$(B)/func_eco/inputs.sha: $(ECO_START) $(B)/synth/$(TOP).v FORCE
+	$(call content_stamp,$(ECO_START) $(ECO_RELEASED) $(B)/synth/$(TOP).v scripts/eco_reference.py flow/func_eco.tcl \
+	  $(FLOW_COMMON) $(SDC_FILES) $(B)/setup/kit.tcl $(wildcard tools/hooks/*.tcl),$(SDC_FLOW))
+$(B)/func_eco/$(TOP).odb: $(B)/func_eco/inputs.sha
+	@echo "func_eco: running, log in $(@D)/func_eco.log"
+	$(PYTHON_EXE) scripts/eco_reference.py --synth $(B)/synth/$(TOP).v --released $(word 1,$(ECO_RELEASED)) \
+	  --order $(word 2,$(ECO_RELEASED)) --settings flow/settings.tcl \
+	  --out $(@D)/reference.v --new-registers $(@D)/new_registers.txt > $(@D)/reference.log 2>&1 || { cat $(@D)/reference.log; exit 1; }
+	PFB_IN=$(ECO_START) PFB_OUT=$(@D) PFB_ECO_NETLIST=$(@D)/reference.v PFB_ECO_REGISTERS=$(@D)/new_registers.txt \
+	  PFB_SCAN_ORDER=$(word 2,$(ECO_RELEASED)) $(LAYOUT) flow/func_eco.tcl > $(@D)/func_eco.log 2>&1 || { tail -40 $(@D)/func_eco.log; exit 1; }
+	scripts/check_withdrawn_macro.sh $(@D)/$(TOP).v $(@D)/$(TOP).def
+$(B)/func_eco/scan_chains.txt: $(B)/func_eco/$(TOP).odb ;
+
+$(eval $(call layout_stage,eco,$(B)/func_eco/$(TOP).odb))
 
 # Final views: DEF, netlists and the GDS merged by KLayout, copied to where
 # the sign-off configuration reads them
@@ -180,14 +227,34 @@ $(B)/$(PICTURE_STAGE)/$(TOP).png: $(B)/$(PICTURE_STAGE)/$(TOP).odb flow/picture.
 	klayout -zz -r flow/picture.py -rd shapes=$(@D)/shapes.txt -rd png=$@ >> $(@D)/picture.log 2>&1 \
 	  || { tail $(@D)/picture.log; exit 1; }
 
+# Pictures of the finished layout with the cells that the functional ECO
+# added, and the repairs of the ECO stage after it, marked: whole, and around
+# the register file and the output stage
+ECO_WINDOW ?= 1000 150 1700 560
+eco-picture: $(B)/eco/$(TOP)_changes.png
+$(B)/eco/$(TOP)_changes.png: $(B)/eco/$(TOP).odb flow/picture.tcl flow/picture.py
+	{ awk '$$1 == "added" { print "added", $$2 }' $(B)/func_eco/func_eco.rpt; \
+	  awk '$$1 == "added" { print "repair", $$2 }' $(B)/eco/eco.rpt; } > $(B)/eco/changes.txt
+	PFB_IN=$< PFB_SHAPES=$(B)/eco/changes_shapes.txt PFB_MARK=$(B)/eco/changes.txt \
+	  $(LAYOUT) flow/picture.tcl > $(B)/eco/picture.log 2>&1 || { tail $(B)/eco/picture.log; exit 1; }
+	klayout -zz -r flow/picture.py -rd shapes=$(B)/eco/changes_shapes.txt -rd png=$(B)/eco/$(TOP)_changes_zoom.png \
+	  -rd window="$(ECO_WINDOW)" >> $(B)/eco/picture.log 2>&1 || { tail $(B)/eco/picture.log; exit 1; }
+	klayout -zz -r flow/picture.py -rd shapes=$(B)/eco/changes_shapes.txt -rd png=$@ >> $(B)/eco/picture.log 2>&1 \
+	  || { tail $(B)/eco/picture.log; exit 1; }
+
 # Checks
 CHECK_STAGE ?= place
 check-withdrawn: $(B)/synth/$(TOP).v
 	scripts/check_withdrawn_macro.sh $(wildcard $(B)/*/$(TOP).v $(B)/*/$(TOP).def)
 
+# The layout after the functional ECO, and the faults' copies of it, keep
+# the floorplan of release 1.0 and the scan order of the functional ECO
+ECO_CHECK_STAGES := func_eco eco fault
+CHECK_RECORD = $(if $(filter $(ECO_CHECK_STAGES),$(CHECK_STAGE)),$(R10B),$(B))/floorplan/floorplan.rpt
+CHECK_ORDER = $(if $(filter $(ECO_CHECK_STAGES),$(CHECK_STAGE)),$(B)/func_eco,$(B)/global_place)/scan_chains.txt
 check-floorplan: $(B)/$(CHECK_STAGE)/$(TOP).odb
 	@mkdir -p $(B)/checks
-	PFB_IN=$< PFB_OUT=$(B)/checks $(LAYOUT) scripts/check_floorplan.tcl > $(B)/checks/$(CHECK_STAGE).log 2>&1; \
+	PFB_IN=$< PFB_OUT=$(B)/checks PFB_FLOOR_RECORD=$(CHECK_RECORD) PFB_SCAN_ORDER=$(CHECK_ORDER) $(LAYOUT) scripts/check_floorplan.tcl > $(B)/checks/$(CHECK_STAGE).log 2>&1; \
 	  status=$$?; grep "^check_floorplan" $(B)/checks/$(CHECK_STAGE).log || tail $(B)/checks/$(CHECK_STAGE).log; exit $$status
 
 CLOCK_STAGE ?= eco
@@ -205,16 +272,16 @@ POWER_DEF ?= $(B)/$(TOP)/final.def
 check-power-sources:
 	$(PYTHON_EXE) scripts/power_sources.py --check signoff/$(TOP).toml $(POWER_DEF)
 
-# ECO test: the ECO stage must repair a copy of the routed layout to which
+# ECO test: the ECO stage must repair a copy of the layout that it takes, to which
 # tests/eco/damage.tcl gives setup and hold misses, and route it clean
 ECO_TEST := $(B)/checks/eco
-check-eco: $(B)/route/$(TOP).odb
+check-eco: $(B)/func_eco/$(TOP).odb
 	rm -rf $(ECO_TEST)
-	@mkdir -p $(ECO_TEST)/route
-	PFB_IN=$< PFB_OUT=$(ECO_TEST)/route PFB_SDC=$(abspath constraints/$(TOP)_func.sdc) \
+	@mkdir -p $(ECO_TEST)/func_eco
+	PFB_IN=$< PFB_OUT=$(ECO_TEST)/func_eco PFB_SDC=$(abspath constraints/$(TOP)_func.sdc) \
 	  $(LAYOUT) tests/eco/damage.tcl > $(ECO_TEST)/damage.log 2>&1 || { tail -20 $(ECO_TEST)/damage.log; exit 1; }
 	@grep "^damage:" $(ECO_TEST)/damage.log
-	$(MAKE) --no-print-directory BUILD=$(ECO_TEST) -o $(ECO_TEST)/route/$(TOP).odb setup eco
+	$(MAKE) --no-print-directory BUILD=$(ECO_TEST) -o $(ECO_TEST)/func_eco/$(TOP).odb setup eco
 	$(PYTHON_EXE) tests/eco/check_eco.py $(ECO_TEST)/eco
 
 # Layout checks of the sign-off command on the finished layout. The
@@ -245,7 +312,7 @@ signoff: $(B)/$(TOP)/final.gds
 	root=$(B)/signoff-root; [ "$(B)" = "$(CURDIR)/build" ] && root=$(CURDIR); \
 	(cd $$root && signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(B)/signoff/$(TOP)) || status=1; \
 	for check in check-withdrawn check-floorplan check-clocks check-gds check-power-sources check-scan check-fourstate; do \
-	  $(MAKE) --no-print-directory $$check CHECK_STAGE=eco SCAN_STAGE=finish \
+	  $(MAKE) --no-print-directory $$check CHECK_STAGE=eco SCAN_STAGE=finish SCAN_ORDER=$(B)/func_eco/scan_chains.txt \
 	    FOURSTATE_NETLIST=$(B)/finish/$(TOP).v || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -150,6 +150,7 @@ proc eco_timing {} {
                 dict set figures $scene ${check}_worst $worst
                 dict set figures $scene ${check}_total $total
                 dict set figures $scene ${check}_misses [dict size $slacks]
+                dict set figures $scene ${check}_endpoints $slacks
             }
             sta::redirect_string_begin
             report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $scene
@@ -191,6 +192,15 @@ proc eco_table {title figures} {
             [dict get $values setup_worst] [dict get $values setup_total] [dict get $values setup_misses] \
             [dict get $values hold_worst] [dict get $values hold_total] [dict get $values hold_misses] \
             [dict get $values slew] [dict get $values capacitance] [dict get $values fanout]]
+    }
+    lappend lines ""
+    dict for {scene values} $figures {
+        foreach check {setup hold} {
+            set endpoints [lsort -stride 2 -index 1 -real [dict get $values ${check}_endpoints]]
+            foreach {endpoint slack} [lrange $endpoints 0 19] {
+                lappend lines [format "%-12s %-5s %8.3f %s" $scene $check $slack $endpoint]
+            }
+        }
     }
     lappend lines ""
     foreach line $lines {
@@ -316,8 +326,8 @@ while {$round < $eco_rounds && [eco_misses $figures] > 0} {
         lappend diodes_moved "[$diode getName] to [$net getName]"
     }
 
-    # Give new cells their fences
-    while {[pfb_join_fences] > 0} {}
+    # Give new cells their fences, and leave the others where they stand
+    while {[pfb_join_fences $placed] > 0} {}
     pfb_fence_pass_repeaters
 
     # Legalize new, resized and moved cells around the others

@@ -450,12 +450,13 @@ proc pfb_load_group {iterm} {
 
 # Put tie cells, and repeaters that do not carry the pass-through data, into
 # the fence of their loads where all their loads share one; returns the count.
-# Repeaters of the pass-through data stay in the corridor between the fences.
-proc pfb_join_fences {} {
+# Repeaters of the pass-through data stay in the corridor between the fences,
+# and cells named in keep, a dictionary by cell name, stay where they are.
+proc pfb_join_fences {{keep {}}} {
     set block [ord::get_db_block]
     set joined 0
     foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [dict exists $keep [$inst getName]]} {
             continue
         }
         set port_fence [pfb_port_fence $inst]

@@ -1,6 +1,7 @@
 # Layout picture, drawn by KLayout from the shapes of flow/picture.tcl
 #
 # Usage: klayout -zz -r flow/picture.py -rd shapes=SHAPES.txt -rd png=OUT.png [-rd width=PIXELS]
+#        [-rd window="X0 Y0 X1 Y1"] (um)
 
 import klayout.db as db
 import klayout.lay as lay
@@ -15,6 +16,8 @@ STYLES = {
     "macro": (6, 0xb0b0b0, 0x404040, 0),
     "strap": (7, 0xff4040, 0xff4040, 0),
     "pin": (8, 0xff00ff, 0xff00ff, 0),
+    "added": (9, 0xff8000, 0xa04000, 0),
+    "repair": (10, 0xe000e0, 0x800080, 0),
 }
 
 layout = db.Layout()
@@ -29,6 +32,8 @@ with open(shapes) as text:
         box = db.DBox(float(x0), float(y0), float(x1), float(y1))
         if kind == "pin":
             box = box.enlarged(3.0, 3.0)
+        if kind in ("added", "repair"):
+            box = box.enlarged(2.0, 2.0)
         top.shapes(layers[kind]).insert(box)
 
 # Draw them in a fixed order and colour
@@ -49,6 +54,8 @@ for kind, (number, fill, frame, dither) in STYLES.items():
     view.insert_layer(view.end_layers(), props)
 view.max_hier()
 view.zoom_fit()
+if globals().get("window"):
+    view.zoom_box(db.DBox(*[float(value) for value in window.split()]))
 pixels = int(globals().get("width", 1600))
 view.save_image(png, pixels, pixels * 5 // 8)
 print("picture: wrote", png)

@@ -58,4 +58,20 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+
+# Mark the cells that a list names, each line a kind and a cell name
+if {[info exists ::env(PFB_MARK)]} {
+    set marks [open $::env(PFB_MARK) r]
+    foreach line [split [read $marks] \n] {
+        if {[llength $line] != 2} {
+            continue
+        }
+        set inst [$block findInst [lindex $line 1]]
+        if {$inst eq "NULL"} {
+            error "picture: no cell [lindex $line 1] to mark"
+        }
+        box_line [lindex $line 0] [$inst getBBox]
+    }
+    close $marks
+}
 close $out

@@ -135,6 +135,10 @@ set eco_rounds 2
 set eco_setup_aim 0.03
 set eco_hold_aim 0.08
 
+# Functional ECO: new registers join a scan chain at a flop within this
+# reach of their centre, in um
+set eco_stitch_reach 150.0
+
 # Floorplan checks
 set check_utilization_tolerance 0.01
 set check_aspect_tolerance 0.01

@@ -1,11 +1,11 @@
 # Floorplan and scan check of the placed pfb block
 #
 # Run by the layout tool on the database in PFB_IN, with the flow's settings;
-# reads the floorplan record and the chain order of the same build.
+# reads the floorplan record in PFB_FLOOR_RECORD and the chain order in
+# PFB_SCAN_ORDER.
 
 source [file join [file dirname [info script]] .. flow open.tcl]
 set failures 0
-set build $::env(PFB_BUILD)
 
 proc verdict {name ok detail} {
     if {$ok} {
@@ -40,7 +40,7 @@ check outline {
     set ratio [expr {$die_width / $die_height}]
     verdict aspect [expr {abs($ratio - $floor_aspect) <= $check_aspect_tolerance && $die_width > $die_height}] \
         [format "die %.2f x %.2f um, ratio %.3f, target %.2f" $die_width $die_height $ratio $floor_aspect]
-    set record [open $build/floorplan/floorplan.rpt r]
+    set record [open $::env(PFB_FLOOR_RECORD) r]
     set text [read $record]
     close $record
     if {![regexp {utilization ([0-9.]+)} $text -> utilization]} {
@@ -386,7 +386,7 @@ check pass_reach {
 # Scan chains, once stitched: eight, clocks not mixed, balanced, no chain
 # ending on a synchronizer's first stage, and wired as the order file says
 check scan {
-    set order_file $build/global_place/$scan_order_file
+    set order_file $::env(PFB_SCAN_ORDER)
     set channel [open $order_file r]
     set chains [dict create]
     foreach line [split [read $channel] \n] {

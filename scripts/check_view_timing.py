@@ -347,7 +347,8 @@ def check_corner(name, report, pins, arcs):
             continue
         pin_cap, wire_cap = report.loads[port]
         model_cap = float(pins[port].attributes.get("rise_capacitance", "nan"))
-        if not abs(model_cap - wire_cap) <= 1e-6:
+        # Both files give the load to 1e-6 pF, each rounded on its own
+        if not abs(model_cap - wire_cap) <= 1e-6 + 1e-9:
             fault(f"{name}: {port} carries {model_cap} pF in the model, and its net {wire_cap} pF at sign-off")
         ramps = report.outputs.get(("ramp_nominal", port, edge), {})
         for clock, (late, late_wire, early, early_wire) in sorted(launches.items()):

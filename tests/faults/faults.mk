@@ -12,7 +12,7 @@ FINAL_STAGE ?= $(if $(wildcard build/eco/$(TOP).odb),eco,route)
 FINAL_DB := build/$(FINAL_STAGE)/$(TOP).odb
 FINAL_NETLIST := build/$(TOP)/final.v
 FINAL_GDS := build/$(TOP)/final.gds
-SCAN_ORDER_FILE := build/global_place/scan_chains.txt
+SCAN_ORDER_FILE := build/func_eco/scan_chains.txt
 
 # Write damaged databases to the stage "fault", which has no rule in the main
 # Makefile. A check of a stage that has one would rebuild it in a copy,
