@@ -24,7 +24,7 @@ export PFB_THREADS := $(THREADS)
 export PFB_HOOKS := $(LAYOUT_HOOKS)
 
 .PHONY: all setup synth floorplan scan pdn global_place place cts route func_eco eco finish views update-views check-views check-view-faults ci-flow ci-early \
-        release-1.0 signoff-1.0 check-withdrawn check-floorplan check-clocks check-gds check-power-sources check-eco signoff-layout signoff picture eco-picture versions clean FORCE
+        release-1.0 signoff-1.0 release-ports check-withdrawn check-floorplan check-clocks check-gds check-power-sources check-eco signoff-layout signoff picture eco-picture versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -227,10 +227,17 @@ $(B)/$(PICTURE_STAGE)/$(TOP).png: $(B)/$(PICTURE_STAGE)/$(TOP).odb flow/picture.
 	klayout -zz -r flow/picture.py -rd shapes=$(@D)/shapes.txt -rd png=$@ >> $(@D)/picture.log 2>&1 \
 	  || { tail $(@D)/picture.log; exit 1; }
 
+# Port timing of this release against release 1.0, as the table of the
+# integration guide
+release-ports: views $(R10B)/eco/$(TOP).odb scripts/compare_port_timing.py
+	$(MAKE) --no-print-directory -C $(R10)/src BUILD=build THREADS=$(RELEASE_1_0_THREADS) views
+	$(PYTHON_EXE) scripts/compare_port_timing.py --corners $(VIEW_CORNERS) --table runs/release_1_1_ports.rst \
+	  -- $(R10B)/views $(V)
+
 # Pictures of the finished layout with the cells that the functional ECO
 # added, and the repairs of the ECO stage after it, marked: whole, and around
 # the register file and the output stage
-ECO_WINDOW ?= 1000 150 1700 560
+ECO_WINDOW ?= 950 50 1700 520
 eco-picture: $(B)/eco/$(TOP)_changes.png
 $(B)/eco/$(TOP)_changes.png: $(B)/eco/$(TOP).odb flow/picture.tcl flow/picture.py
 	{ awk '$$1 == "added" { print "added", $$2 }' $(B)/func_eco/func_eco.rpt; \
