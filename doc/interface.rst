@@ -2,9 +2,9 @@ Turret-PFB interface
 ====================
 
 This is what you see at the ports and registers of ``pfb``. Behaviour behind it
-(framing, filter arithmetic, latency, resets) is given in the specification
-(doc/specification.rst); this document gives the ports, timing budgets, the
-register map and the outcome wherever two requests meet.
+(framing, filter arithmetic, latency, resets) is given in the specification.
+This document gives the ports, timing budgets, the register map and the outcome
+wherever two requests meet.
 
 Ports
 -----
@@ -377,8 +377,8 @@ Where requests meet
    * - core reset during a transfer
      - the transfer either completes with correct data, ``reg_ack`` rising by
        the fifth ``reg_clk`` edge after ``core_rst_n`` falls, or is executed
-       again once the core leaves reset. Reads have no side effects and writes
-       can repeat
+       again once the core leaves reset. Reads have no side effects, and writes
+       other than counter clears can repeat
    * - core reset during a ``SATURATIONS`` transfer
      - the reset clears the count. A read that completes returns the count from
        before the reset, and one executed again returns the count since the
@@ -390,3 +390,12 @@ Where requests meet
    * - register reset alone, while the counters count
      - ``FRAME_ERRORS`` and ``SATURATIONS`` keep counting through it. A clearing
        write cut by the reset may or may not have cleared the counter
+   * - clear of ``FRAME_ERRORS`` or ``SATURATIONS`` executed twice, as when you
+       repeat a clearing write cut by a register reset
+     - the second execution clears the counter again, so the events counted
+       between the two executions are lost
+   * - read of ``FRAME_ERRORS`` or ``SATURATIONS`` followed by a clear of the
+       same counter
+     - the events from the core cycle in which the read takes its data to the
+       cycle before the clear executes are counted by neither. While events
+       occur, a read followed by a clear therefore misses some of them

@@ -8,9 +8,8 @@ with a four-tap FIR, transforms each 64-sample frame with a pipelined FFT and se
 framer crosses the block through two register stages. The block is one flat
 layout on IHP SG13G2, clocked at 140 MHz.
 
-Ports and registers are listed in the interface description (doc/interface.rst).
-The floorplan, power grid and clock trees are described in the floorplan document
-(doc/floorplan.rst).
+Ports and registers are listed in the interface description. The floorplan,
+power grid and clock trees are described in the floorplan document.
 
 Clocks and resets
 -----------------
@@ -408,16 +407,22 @@ registers other than the port logic live in the core domain.
    and only then takes a new request.
 
 The synchronized request rises on the second ``core_clk`` edge after the port
-raises its request. The core loads the captured address, write flag and data on
-the next edge and executes the access in the cycle that follows. A write takes
+raises its request, or on the third when the request level changes within the
+setup window of the synchronizer's first flop (in a timing simulation or in
+silicon). The core loads the captured address, write flag and data on the next
+edge and executes the access in the cycle that follows. A write takes
 effect on the edge that ends that cycle. For a read, the read-data register is
 loaded two cycles later, with the value that the register holds in the cycle
 that ends with the load. The acknowledge rises four cycles after the
-synchronized request, if the request is still high.
+synchronized request, if the request is still high. A check at the ports
+relies on the bounds of the interface description instead, which hold in both
+cases.
 
 ``reg_rdata`` is valid while ``reg_ack`` is high and holds its value until the
-next completed read. Reads have no side effects, and every write can be
-repeated without harm.
+next completed read. Reads have no side effects, and every write other than a
+clear of ``FRAME_ERRORS`` or ``SATURATIONS`` can be repeated without harm. What
+a repeated clear loses is given in the interface description, section Where
+requests meet.
 
 Neither reset clears a register or synchronizer of the other domain. A reset of
 one domain is seen by the other only through synchronized levels: the core's

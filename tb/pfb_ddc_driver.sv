@@ -168,6 +168,11 @@ module pfb_ddc_driver
         i = (parameter_value[0] && (kind == CONSTANT || branch == 0)) ? 8'h80 : 8'h00;
         q = (parameter_value[1] && (kind == CONSTANT || branch == 0)) ? 8'h80 : 8'h00;
       end
+      // The parameter is the sample of branch 0, in I and Q alike
+      PULSE: begin
+        i = branch == 0 ? 8'(parameter_value) : 8'h00;
+        q = i;
+      end
       default: begin
         i = r[7:0];
         q = r[15:8];

@@ -405,6 +405,14 @@ module pfb_model
     saturation_guard_until = -1;
   endfunction
 
+  // A clearing write cut off by a register reset, which the test settles
+  // from a read once the clips have stopped
+  function automatic void allow_saturations(int low, int high);
+    saturations_low = low;
+    saturations_high = high;
+    saturation_guard_until = -1;
+  endfunction
+
   // Swap and shift
   function automatic void take_swap();
     if (cycle <= coef_guard_until && !coef_race)

@@ -36,6 +36,7 @@ package pfb_ref_pkg;
   localparam int TONE = 4;
   localparam int IMPULSE = 5;
   localparam int CONSTANT = 6;
+  localparam int PULSE = 7;
 
   // Pipeline figures
   localparam int LATENCY = 21;

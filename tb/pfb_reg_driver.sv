@@ -65,6 +65,8 @@ module pfb_reg_driver
   bit     late_reported;
   realtime last_capture_time;
   bit     last_quiet;
+  bit     repeat_after_reset;
+  int     cut_transfers;
 
   // Port history at the falling edge of reg_clk
   longint      edge_count;
@@ -110,6 +112,8 @@ module pfb_reg_driver
     late_reported = 1'b0;
     last_capture_time = 0;
     last_quiet = 1'b0;
+    repeat_after_reset = 1'b1;
+    cut_transfers = 0;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 7.142;
     if (!$value$plusargs("reg_period_ns=%f", reg_period))
@@ -295,7 +299,7 @@ module pfb_reg_driver
       check_port();
 
   // One four-phase transfer; a register reset aborts it and it is repeated
-  // in the first cycle after the reset ends
+  // in the first cycle after the reset ends, unless repeat_after_reset is clear
   task automatic transfer(input bit write, input logic [7:0] addr, input logic [31:0] data,
                           output logic [31:0] rdata, output bit completed);
     int waited;
@@ -350,6 +354,11 @@ module pfb_reg_driver
       end
       if (aborted) begin
         reg_req = 1'b0;
+        if (!repeat_after_reset) begin
+          cut_transfers++;
+          returned_at = $realtime;
+          return;
+        end
         retries++;
         continue;
       end

@@ -930,6 +930,62 @@ module pfb_tb;
              write_cycle, 64 * BURST_FRAMES, per_cycle, read_cycle + 2, data);
   endtask
 
+  // A clearing write cut off by a register reset while the clips flow. The
+  // driver does not repeat it, so the read afterwards shows whether the core
+  // executed it. Either outcome is allowed, and the clips before the write
+  // keep the two counts apart.
+  task automatic clear_cut_by_register_reset();
+    int kept;
+    int cleared_low;
+    int cleared_high;
+    int cut_before;
+    longint open_cycle;
+    longint close_cycle;
+    logic [31:0] data;
+
+    // Queue 1,024 clips and let the first few hundred leave
+    repeat (8)
+      push_clips(IMPULSE, 3);
+    kept = clips_expected;
+    core_cycles(2 * 64 + LATENCY + int'(random_below(64)));
+
+    // Write, and pull reg_rst_n before reg_ack can rise
+    open_cycle = u_model.cycle;
+    cut_before = u_reg.cut_transfers;
+    u_reg.repeat_after_reset = 1'b0;
+    fork
+      reg_write_word(ADDR_SATURATIONS, random_word());
+      begin
+        wait (reg_req === 1'b1);
+        #(5.0 + random_below(100));
+        pulse_reset(1'b0, 1'b1);
+      end
+    join
+    u_reg.repeat_after_reset = 1'b1;
+    close_cycle = u_model.cycle + 8;
+    check(u_reg.cut_transfers == cut_before + 1, "clearing write cut off by the register reset");
+
+    // Read once the burst has left, against both outcomes
+    wait_channels_out();
+    cleared_low = u_model.clips_from(close_cycle);
+    cleared_high = u_model.clips_from(open_cycle);
+    check(cleared_low > 0 && cleared_high < kept,
+          $sformatf("clips after the cut write (%0d) and a kept count (%0d) above a cleared one (%0d)",
+                    cleared_low, kept, cleared_high));
+    u_model.allow_saturations(cleared_low, kept);
+    reg_read_word(ADDR_SATURATIONS, data);
+    if (data == 32'(kept))
+      $display("CUT clearing write opened in core cycle %0d was not executed: count %0d kept", open_cycle, data);
+    else if (data >= 32'(cleared_low) && data <= 32'(cleared_high))
+      $display("CUT clearing write opened in core cycle %0d was executed: count %0d, from %0d to %0d if cleared",
+               open_cycle, data, cleared_low, cleared_high);
+    else
+      check(1'b0, $sformatf("count %0d after a cut clearing write, expected %0d kept or %0d to %0d cleared",
+                            data, kept, cleared_low, cleared_high));
+    u_model.allow_saturations(int'(data), int'(data));
+    clips_expected = int'(data);
+  endtask
+
   // Count from zero, clear, and fill to the limit
   task automatic check_saturation_count();
     int remaining;
@@ -966,6 +1022,7 @@ module pfb_tb;
     // Clear in the cycle of two clips, then of one
     clear_meets_clips(3);
     clear_meets_clips(1);
+    clear_cut_by_register_reset();
 
     // Fill to 65,533, reading on the way, with a register reset in mid-count
     remaining = 65533 - clips_expected;
@@ -1019,6 +1076,90 @@ module pfb_tb;
     expect_saturations(0, "count cleared from the limit");
   endtask
 
+  // Channels exactly at 2047 and -2048, which must not count. With h0 = 4126,
+  // h1 = 30 and h2 = 8194 at branch 0, a pulse of 127 at branch 0 of an input
+  // with empty history gives 2047 in every channel at shift 0, -128 after it
+  // gives -2048, and 127 after 127 gives 2062, which clips. At shift 1, -128
+  // two frames back gives -4097, which rounds up to -2048 from a shifted
+  // -2049. The other branches carry zeros, so their coefficients do not
+  // matter.
+  localparam logic [31:0] PULSE_TAPS_LOW = {16'd30, 16'd4126};
+  localparam logic [31:0] PULSE_TAPS_HIGH = {16'd0, 16'd8194};
+  int limit_channels;
+  logic [11:0] limit_value = '0;
+
+  always @(negedge core_clk)
+    if (chan_valid === 1'b1 && chan_i === limit_value && chan_q === limit_value)
+      limit_channels++;
+
+  task automatic pulse_frame(int input_number, logic [7:0] sample, logic [11:0] channel, string what);
+    limit_channels = 0;
+    limit_value = channel;
+    push_frame(input_number, PULSE, 0, -1, 1'b0, int'(sample));
+    wait_channels_out();
+    check(limit_channels == 64,
+          $sformatf("%s: %0d of 64 channels at %0d in I and Q", what, limit_channels, $signed(channel)));
+  endtask
+
+  task automatic check_channel_limits();
+    expect_saturations(0, "count before the pulses");
+    expect_status_bit(ST_SATURATION, 1'b0, "saturation bit before the pulses");
+    pulse_frame(2, 8'h7f, 12'h7ff, "pulse of 127");
+    pulse_frame(2, 8'h80, 12'h800, "pulse of -128 after 127");
+    pulse_frame(3, 8'h7f, 12'h7ff, "pulse of 127 on a second input");
+    expect_saturations(0, "channels at exactly 2047 and -2048 not counted");
+    expect_status_bit(ST_SATURATION, 1'b0, "no saturation at exactly 2047 and -2048");
+    pulse_frame(3, 8'h7f, 12'h7ff, "pulse of 127 after 127, clipped");
+    expect_saturations(128, "I and Q clipped to 2047 in 64 channels");
+    expect_status_bit(ST_SATURATION, 1'b1, "saturation at 2062");
+
+    // Round up to -2048 at shift 1, taken with an empty frame of input 0
+    reg_write_word(ADDR_SHIFT, 32'd1);
+    core_cycles(16);
+    pulse_frame(0, 8'h00, 12'h000, "empty frame that takes shift 1");
+    push_frame(4, PULSE, 0, -1, 1'b0, 8'h80);
+    push_frame(4, PULSE, 0, -1, 1'b0, 8'h00);
+    pulse_frame(4, 8'h00, 12'h800, "-4097 at shift 1");
+    expect_saturations(128, "-4097 rounded to -2048 at shift 1 not counted");
+    $display("LIMITS 256 channels at exactly 2047 or -2048 left the count alone, and 64 clipped from 2062 counted 128");
+
+    // Clear both for the sweeps that follow, at shift 0 again
+    reg_write_word(ADDR_SHIFT, 32'd0);
+    reg_write_word(ADDR_SATURATIONS, '0);
+    reg_write_word(ADDR_STATUS, 32'd1 << ST_SATURATION);
+  endtask
+
+  // Core reset while a clearing write of the count is in flight. Either the
+  // write completes before the reset acts or the core executes it again once
+  // it is back. The count is zero after both, and reg_ack tells them apart.
+  task automatic clear_meets_core_reset();
+    bit ack_in_reset;
+    realtime ack_time;
+    string outcome;
+    ack_in_reset = 1'b0;
+    ack_time = 0;
+    fork
+      reg_write_word(ADDR_SATURATIONS, random_word());
+      begin
+        wait (reg_req === 1'b1);
+        #(10.0 + random_below(40));
+        pulse_reset(1'b1, 1'b0);
+      end
+      begin
+        @(posedge reg_ack);
+        ack_in_reset = u_reg.core_down;
+        ack_time = $realtime;
+      end
+    join
+    check(u_model.transfer_core_fell, "clearing write in flight when the core reset acted");
+    if (ack_in_reset)
+      outcome = "before the core was back, so it completed before the reset";
+    else
+      outcome = "after the core was back, so the core executed it again";
+    $display("CORE RESET met a clearing write of the count, whose reg_ack rose at %0.1f ns %s", ack_time, outcome);
+    expect_saturations(0, "count after a clearing write that met a core reset");
+  endtask
+
   // 9. Full-scale inputs with extreme coefficients at several shifts
   task automatic test_full_scale();
     int kinds [4];
@@ -1050,13 +1191,24 @@ module pfb_tb;
     core_cycles(120);
     expect_status_bit(ST_SATURATION, 1'b0, "no saturation at shifts 13 and 15");
 
-    // Swap in mixed extremes at shift 0
-    load_set(SET_MIXED_EXTREME);
-    push_sweep(2, FULL_RANDOM);
+    // Core reset during a clearing write, with every channel clipped
+    push_sweep(2, FULL_NEGATIVE);
     wait_input0_start();
-    reg_write_word(ADDR_SWAP, 32'd0);
     reg_write_word(ADDR_SHIFT, 32'd0);
-    wait_stream_idle();
+    start_traffic(2, FULL_NEGATIVE);
+    core_cycles(400);
+    reg_read_word(ADDR_SATURATIONS, moving);
+    check(moving != 0, "count moving before the core reset during a clear");
+    clear_meets_core_reset();
+    stop_traffic();
+
+    // Swap in mixed extremes at shift 0, with the pulse taps at branch 0
+    load_set(SET_MIXED_EXTREME);
+    reg_write_word(ADDR_COEF, PULSE_TAPS_LOW);
+    reg_write_word(ADDR_COEF + 8'd1, PULSE_TAPS_HIGH);
+    reg_write_word(ADDR_SWAP, 32'd1);
+    expect_read(ADDR_SWAP, 32'd1, '1, "swap to bank 1 after the core reset");
+    check_channel_limits();
     for (int sweep = 0; sweep < 4; sweep++)
       push_sweep(2, FULL_RANDOM);
     push_sweep(2, TONE, 0, 7);
