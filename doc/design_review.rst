@@ -240,3 +240,211 @@ runs are in runs/.
        80 ps of hold at every corner. The paths that set the remaining margins
        are named in the final whole run record.
      - final whole run record
+
+Release 1.1 review
+------------------
+
+The changed specification, RTL, bench and the functional ECO of release 1.1
+were read against the requirements before the release run, with concrete
+cases worked through them, the bench run on the new RTL and four faults
+planted in the counter (a clip flagged at an unrounded 2047, a clear decoded
+on address bits 3:0 only, the both-clipped flag without the valid flag, a
+clear that keeps only the both-clipped step). The last three were caught at
+once and the first led to R-22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R-17
+     - A channel with I and Q both clipped counts two. At 65,534 such a channel
+       must give 65,535 and not wrap to 0, and later clips must leave 65,535.
+     - moderate
+     - The counter adds 0, 1 or 2 in a 17-bit sum and takes 65,535 when bit 16
+       is set. A clear from 65,535 gives 0.
+     - ``full_scale`` (I alone, Q alone, both, both in one cycle, 65,534 by
+       one, the limit by two, held, cleared from the limit); fault
+       ``saturation_count_wraps``
+   * - R-18
+     - A clearing write executes in the cycle in which the last channel of a
+       burst of clips is on the ``chan_`` ports. A clear that drops that
+       cycle's clips, or lands a cycle early or late, leaves 0 or twice the
+       cycle's clips instead of 2 (or 1).
+     - moderate
+     - The clear loads the clips of its own cycle. The specification, section
+       Register port, gives the execute and read-data cycles, and the run
+       checks a read inside the burst to the cycle before it times the write.
+     - ``full_scale`` (timed clears at 2 and 1 clips a cycle); fault
+       ``saturation_clear_loses_clip``
+   * - R-19
+     - Between frames the output stage still sees stale values that clip while
+       ``chan_valid`` is low. A both-clipped flag without the valid
+       qualification makes a clear in an idle cycle load 2.
+     - minor
+     - Both flags are qualified by the valid flag, and only channels on the
+       ports count. A copy without the qualification fails the bench.
+     - ``registers``
+   * - R-20
+     - A register reset clears the count, a ``STATUS`` write of bit 6 clears
+       it, its clear clears bit 6, a write of zero leaves it, bits 31:16 are
+       not zero, or a write to another address clears it.
+     - minor
+     - None needed. The count lives in the core domain, is cleared apart from
+       bit 6 by a write of any data to 0x05 alone, and reads zero above bit
+       15. A decode of address bits 3:0 alone fails the bench.
+     - ``full_scale``, ``registers``, ``random``
+   * - R-21
+     - A core reset arrives while the count moves and a read of it is in
+       flight.
+     - minor
+     - The interface description, section Where requests meet, allows the old
+       count or a read executed again. A read or clear executed again meets
+       0, because no channel leaves before a coefficient set is loaded again.
+     - ``full_scale`` (core reset during a read, reads after it)
+   * - R-22
+     - A channel that lands exactly on 2047 or -2048 is not clipped and must
+       not count. An output stage that flags an unrounded 2047, or a -2048
+       rounded from a shifted -2049, as clipped gives the same channel values
+       and passed all twelve runs.
+     - moderate
+     - ``full_scale`` now plays frames whose every channel is exactly 2047 or
+       -2048 (no count), one that clips (128 counted), and a shift-1 frame
+       that rounds -2049 to -2048. Both output-stage changes fail it.
+     - ``full_scale``
+   * - R-23
+     - The controller reads the count and then clears it. The clips between the
+       read's data cycle and the clear are counted by neither. A clear
+       repeated after a register reset also discards the clips between its
+       two executions, against the rule that every write can be repeated.
+     - minor
+     - Write to clear is as requested. The specification, section Register
+       port, exempts counter clears from the repeat rule, and the interface
+       description, section Where requests meet, gives what each case loses.
+       A write that subtracts the written value would lose nothing, but the
+       change asks for a clear.
+     - documents only
+   * - R-24
+     - A clearing ``SATURATIONS`` write cut by a register reset, and one met by
+       a core reset, have outcomes in the interface description but no run.
+     - minor
+     - ``full_scale`` cuts one of each while clips flow and checks the count
+       against either allowed outcome. Only the outcome "executed" has been
+       seen for the cut write, and only "executed again" for the core reset:
+       at these clock rates the core always takes a request that the port has
+       raised for a whole ``reg_clk`` cycle.
+     - ``full_scale``
+   * - R-25
+     - The specification, section Register port, said that the synchronized
+       request rises on the second ``core_clk`` edge. A level that changes
+       within the first flop's setup window arrives on the third in a timing
+       simulation or in silicon.
+     - minor
+     - The text now says second or third, and checks at the ports rely on the
+       interface description's bounds. The bench takes ``reg_clk`` edges at
+       least 0.2 ns from a ``core_clk`` edge. No delay-annotated simulation
+       was run.
+     - ``full_scale`` at RTL and on netlists without delays
+   * - R-26
+     - Balancing the core chains after the ECO moves flops across chain ends,
+       so a chain can end on a flop without a reset (three did in a trial
+       build), against the specification, section Test.
+     - minor
+     - The functional ECO ends each chain on the last flop with a reset that
+       is no first synchronizer stage, as the scan stage does, and the plan
+       describes the balancing. The floorplan and scan check tests the first
+       stage by name and the wiring against the order. No check tests the
+       reset of each chain's last flop: the stage's report names each end
+       that it moved.
+     - ``make check-floorplan``; the functional ECO's report
+   * - R-27
+     - New registers stitched before the first flop of a chain that then gives
+       flops from its start would take the chain's input net from a flop that
+       had moved, leaving ``scan_in`` open.
+     - minor
+     - The ECO stitches only after a chain's first flop, the balance keeps
+       every chain's first flop, and the input nets are read before any
+       rewiring. No ``scan_in`` net changes its loads.
+     - ``make check-floorplan`` (scan wiring, corridor cells), ``make
+       check-scan``
+   * - R-28
+     - The count path becomes the worst setup path of the block: the count
+       registers missed by up to 1.2 ns after the patch, and
+       ``u_output.saturated_both`` to ``u_regs.saturations[9]``, a 13-stage
+       ripple increment after a 0.5 ns launch from a leaf 0.18 ns late, meets
+       by less than 1.0's worst path.
+     - moderate
+     - The ECO stage repairs it above its 30 ps aim, and the release record
+       names the path and its margin against 1.0's. Forming the count plus
+       one and plus two ahead of the flags would shorten it, but the update
+       edge is fixed by the specification and no stage can be added.
+     - sign-off ``slack``; ECO stage report; release record
+   * - R-29
+     - Seventeen new registers on released leaves, their resets on leaves 100
+       to 210 um away, and rewired scan connections can move skew and break
+       hold in shift mode.
+     - moderate
+     - Leaves take new sinks only below the fanout limit of 8, within the
+       region of the nearest released sink. Skew and hold are measured again.
+     - ``make check-clocks``; sign-off ``clocks``, ``slack`` (both modes,
+       three corners), ``electrical``
+   * - R-30
+     - The netlist patch keeps a cell that no longer serves, removes one that
+       does, or hangs a new register's reset on another domain's reset net;
+       released cells move.
+     - serious
+     - The patch starts from the new netlist with the released scan
+       structure, a sweep removes cells that drive nothing, released cells
+       are locked while new ones are legalized, and ``frozen`` allows only
+       the 17 new registers and the 16 named removed gates. The names under
+       ``except`` come from the stage's own report, so an unexpected removal
+       of one of those names would not fail.
+     - sign-off ``equiv``, ``rtl``, ``frozen``; ``make check-scan``
+   * - R-31
+     - The ECO keeps the abstract and pin order but changes the timing models
+       and mode constraints, and ``rebuilt`` cannot show that the abstract
+       equals 1.0's once the views are committed again.
+     - minor
+     - The plan states which views change. The committed abstract and pin
+       order are unchanged since release 1.0, and the integration guide says
+       what to take over, with the port timing against 1.0.
+     - ``git diff 7a1c410 -- views/pfb.lef views/pfb_pins.txt`` (empty);
+       sign-off ``rebuilt``; ``make release-ports``
+   * - R-32
+     - The ECO starts from a rebuild of 1.0. After a tool or kit update the
+       rebuild can differ from the delivered 1.0 without a failure, and a
+       shallow clone cannot extract the commit.
+     - moderate
+     - ``make release-1.0`` stops unless the final DEF, final netlist,
+       synthesized netlist and scan order have the release runs' SHA-256
+       sums, and unless the commit is in the clone. CI fetches the full
+       history of a shallow clone first.
+     - ``make release-1.0``; ``make signoff-1.0``
+   * - R-33
+     - CI took the changed RTL through a new floorplan and placement that is
+       never delivered, and the functional ECO ran only in a whole sign-off
+       run.
+     - moderate
+     - CI now builds 1.0, runs the functional ECO and holds its result to the
+       floorplan and scan targets.
+     - ``.ci/run``
+   * - R-34
+     - The identity word stays 0x50464201, and 1.0 reads 0x05 as zero, so
+       software cannot tell the releases apart by their registers.
+     - minor
+     - None in this release: the change is the counter alone. The
+       integration guide says so.
+     - not covered
+   * - R-35
+     - The crossing reason of ``u_regs.read_data`` said that read data is
+       written two core cycles before the acknowledge rises; both are loaded
+       on the same edge.
+     - minor
+     - The reason is corrected. The crossing stays safe, because
+       ``reg_rdata`` loads only after the acknowledge has passed two
+       ``reg_clk`` flops.
+     - sign-off ``crossings``; ``full_scale`` (read inside a burst)

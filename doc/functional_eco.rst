@@ -11,13 +11,18 @@ the rest (``[frozen]``).
 Start
 -----
 
-``make release-1.0`` extracts the files of the release 1.0 commit
-(``7a1c410``) into the build folder and builds them with the thread count of
-that release (8). The result is the same layout: its final DEF, netlists and
-synthesized netlist are byte for byte those of the release build.
-``make signoff-1.0`` runs that commit's own sign-off on it. The routed
-database after 1.0's ECO stage is the start of the functional ECO, and its
-final DEF is the start that ``[frozen]`` compares with.
+Release 1.0 is commit ``7a1c410``. Its layout is that of the release runs
+full-7 (commit ``00bf327``) and full-8 (``ab47e55``), because the commits
+between them changed only documents, CI and the records. ``make release-1.0``
+extracts the files of ``7a1c410`` into ``build/release_1_0/src``, builds them
+there with the thread count of that release (8), and stops unless the final
+DEF, final netlist, synthesized netlist and scan order have the SHA-256 sums
+of the release runs (``flow/release_1_0.sha256``; the GDS is left out because
+it records the time it was written). The clone must hold the commit, so a
+shallow clone needs ``git fetch --unshallow`` first. ``make signoff-1.0`` runs
+that commit's own sign-off on the rebuild. The routed database after 1.0's
+ECO stage is the start of the functional ECO, and its final DEF is the start
+that ``[frozen]`` compares with.
 
 Steps
 -----
@@ -42,9 +47,16 @@ Steps
    free-running tree of its clock that has fewer than 8 sinks, the fanout
    limit of the cell library. Its reset and scan enable join leaves of the
    released reset and scan enable trees in the same way. No tree is rebuilt.
-#. Scan chain. The new registers join the chain at the position where they add
-   the least wire, among flops within 150 um of their centre, in
-   nearest-neighbour order. The stage writes the new scan order.
+#. Scan chains. The new registers join a chain of their clock at the position
+   where they add the least wire, after the chain's first flop and among
+   flops within 150 um of their centre, in nearest-neighbour order. The seven
+   ``core_clk`` chains are then balanced again to within one flop, as the
+   specification (section Test) requires: neighbouring chains end side by
+   side at the south edge, so flops pass from the end of one chain to the
+   start of the next, behind its first flop, so that no ``scan_in`` net
+   changes its loads. A chain whose last flop then has no reset, or is a
+   synchronizer's first stage, ends on the last flop that qualifies, as in
+   the scan stage. The stage writes the new scan order.
 #. Routing. The wires of every net whose pins changed are removed, then global
    routing runs incrementally, the rows are filled again, and detailed
    routing and antenna repair follow.
@@ -71,8 +83,20 @@ Checks
      - ``make check-scan`` on the final netlist with the new scan order
    * - setup 30 ps and hold 80 ps at every corner and mode
      - ECO stage report, then sign-off ``slack``
+   * - chains balanced, ending on flops with a reset, wired as the order
+       says
+     - ``make check-floorplan`` on the ECO stage's database
    * - abstract and pin order equal to 1.0's
-     - sign-off ``rebuilt`` against the committed views
+     - the committed ``views/pfb.lef`` and ``views/pfb_pins.txt`` unchanged
+       from ``7a1c410``, and sign-off ``rebuilt`` against the rebuilt views
+
+The timing models and mode constraints are rebuilt and committed for 1.1.
+They differ from 1.0's: the new sinks move the clock arrivals by about a
+picosecond, so every port delay of the mode constraints names another
+reference register, and the balanced chains give ``scan_in`` and some
+outputs other loads. The integration guide lists what to take over.
 
 The record of the run, with the changes, the timing before and after and a
-picture of the new cells, is in ``runs/release_1_1.rst``.
+picture of the new cells, is in ``runs/release_1_1.rst``. Continuous
+integration runs ``make func_eco`` and the floorplan and scan checks on its
+result.
