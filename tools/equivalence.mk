@@ -28,9 +28,10 @@ define equivalence_check
 	  echo "equivalence: $(1) exit $$status"; exit $$status; }
 endef
 
-# Last netlist of the CI flow: placed, with the scan chains stitched
-ci-equivalence: $(EQUIVALENCE_BUILD)/global_place/$(TOP).odb
-	$(call equivalence_check,global_place,$(EQUIVALENCE_BUILD)/global_place/$(TOP).v)
+# Netlist of the CI flow: the layout after the functional ECO, routed, with
+# the scan chains stitched
+ci-equivalence: $(EQUIVALENCE_BUILD)/func_eco/$(TOP).odb
+	$(call equivalence_check,func_eco,$(EQUIVALENCE_BUILD)/func_eco/$(TOP).v)
 
 equivalence-synth: $(EQUIVALENCE_BUILD)/synth/$(TOP).v
 	$(call equivalence_check,synth,$<)
