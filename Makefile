@@ -324,19 +324,20 @@ signoff: $(B)/$(TOP)/final.gds
 	done; \
 	exit $$status
 
-# Continuous integration: through global placement, then the stage gates
-# (unconstrained endpoints, unmatched constraints, macros, supplies)
-CI_STAGES := floorplan scan pdn global_place
-ci-flow: global_place check-withdrawn
-	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=global_place
-	$(MAKE) --no-print-directory check-power-sources POWER_DEF=$(B)/pdn/$(TOP).def
-	@awk '$$2 != 0 { print "ci-flow: FAIL " FILENAME ": " $$0; failed = 1 } END { exit failed }' \
-	  $(foreach stage,$(CI_STAGES),$(B)/$(stage)/gates.rpt)
+# Continuous integration: release 1.0 rebuilt and taken through the
+# functional ECO, then the stage's gates (unmatched constraints, router and
+# antenna violations, released cells moved, unconstrained endpoints, macros,
+# supplies), the floorplan and scan targets, and the power sources
+ci-flow: func_eco check-withdrawn
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=func_eco
+	$(MAKE) --no-print-directory check-power-sources POWER_DEF=$(B)/func_eco/$(TOP).def
+	@awk '$$2 != 0 { print "ci-flow: FAIL " FILENAME ": " $$0; failed = 1 } END { exit failed }' $(B)/func_eco/gates.rpt
 	@echo "ci-flow: PASS"
 
-# Constraints and taps of the placed design, by the sign-off command
-ci-early: $(B)/global_place/$(TOP).odb
-	signoff run signoff/$(TOP).toml --early $(B)/global_place/$(TOP).def
+# Constraints and taps of the layout after the functional ECO, by the
+# sign-off command
+ci-early: $(B)/func_eco/$(TOP).odb
+	signoff run signoff/$(TOP).toml --early $(B)/func_eco/$(TOP).def
 
 versions:
 	@$(TOOL_VERSIONS)
