@@ -48,15 +48,17 @@ Steps
    limit of the cell library. Its reset and scan enable join leaves of the
    released reset and scan enable trees in the same way. No tree is rebuilt.
 #. Scan chains. The new registers join a chain of their clock at the position
-   where they add the least wire, after the chain's first flop and among
-   flops within 150 um of their centre, in nearest-neighbour order. The seven
-   ``core_clk`` chains are then balanced again to within one flop, as the
-   specification (section Test) requires: neighbouring chains end side by
-   side at the south edge, so flops pass from the end of one chain to the
-   start of the next, behind its first flop, so that no ``scan_in`` net
-   changes its loads. A chain whose last flop then has no reset, or is a
-   synchronizer's first stage, ends on the last flop that qualifies, as in
-   the scan stage. The stage writes the new scan order.
+   where they add the least wire, between the chain's first and last flops,
+   after no flop that drives an output port and among flops within 150 um of
+   their centre, in nearest-neighbour order. The seven ``core_clk`` chains
+   are then balanced again to within one flop, as the specification (section
+   Test) requires: neighbouring chains end side by side at the south edge, so
+   runs of flops pass from the tail of one chain to the next, or from the
+   head of the next back, each run where it adds the least wire. Every chain
+   keeps its first and last flops, so that no ``scan_in`` net changes its
+   loads and every chain ends as released, on a flop with a reset. No flop
+   that drives an output port gets another scan load, so that the ports'
+   timing stays as released. The stage writes the new scan order.
 #. Routing. The wires of every net whose pins changed are removed, then global
    routing runs incrementally, the rows are filled again, and detailed
    routing and antenna repair follow.

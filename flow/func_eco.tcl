@@ -366,10 +366,78 @@ dict for {chain names} $chains {
 }
 puts "func_eco: chains of $clocks: $same_clock"
 
+# Tell whether a flop's output reaches an output port through repeaters
+proc eco_drives_port {inst} {
+    set nets [list [[$inst findITerm Q] getNet]]
+    for {set step 0} {$step < 8 && [llength $nets] > 0} {incr step} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT"} {
+                    return 1
+                }
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [pfb_is_repeater [$iterm getInst]]} {
+                    foreach output [[$iterm getInst] getITerms] {
+                        if {[$output isOutputSignal]} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return 0
+}
+
+# First index of a run of count flops to move out of a chain, from its tail
+# (direction -1) or its head (1), between its first and last flops. Neither
+# the run's last flop nor the flop before it may drive an output port,
+# because both get another scan load.
+proc eco_group {names count direction} {
+    set start [expr {$direction < 0 ? [llength $names] - 1 - $count : 1}]
+    while {$start >= 1 && $start + $count <= [llength $names] - 1} {
+        set before [dict get $::scan_flops [lindex $names [expr {$start - 1}]]]
+        set last [dict get $::scan_flops [lindex $names [expr {$start + $count - 1}]]]
+        if {![eco_drives_port $before] && ![eco_drives_port $last]} {
+            return $start
+        }
+        incr start $direction
+    }
+    error "func_eco: no run of $count flops to move"
+}
+
+# Position in a chain, between its first and last flops, where a group of
+# flops adds the least scan wire, after no flop that drives an output port,
+# so that the ports' timing stays as released; returns the index to insert at
+proc eco_insertion {names group} {
+    set first [eco_centre [lindex $group 0]]
+    set last [eco_centre [lindex $group end]]
+    set best ""
+    for {set index 1} {$index < [llength $names]} {incr index} {
+        set before [dict get $::scan_flops [lindex $names [expr {$index - 1}]]]
+        set after [dict get $::scan_flops [lindex $names $index]]
+        set cost [expr {[eco_distance [eco_centre $before] $first] + [eco_distance $last [eco_centre $after]]
+            - [eco_distance [eco_centre $before] [eco_centre $after]]}]
+        if {($best eq "" || $cost < $best_cost) && ![eco_drives_port $before]} {
+            set best $index
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} {
+        error "func_eco: no place in the chain for [llength $group] flops"
+    }
+    return [list $best $best_cost]
+}
+
 # Stitch the new registers into the chain where they add the least wire,
-# after a chain's first flop: each takes the net that fed the scan input, or
-# the chain end's gate, that it stands before, and feeds that pin from its
-# own output
+# between a chain's first and last flops: each takes the net that fed the
+# scan input that it stands before, and feeds that pin from its own output
 set centre {0 0}
 foreach inst $new_flops {
     lassign [eco_centre $inst] x y
@@ -386,7 +454,9 @@ foreach chain $same_clock {
     set index -1
     foreach pin $pins {
         incr index
-        if {$index == 0 || [eco_distance $centre [eco_centre [$pin getInst]]] > $eco_stitch_reach * $dbu} {
+        if {$index == 0 || $index == [llength $pins] - 1
+            || [eco_drives_port [dict get $scan_flops [lindex [dict get $chains $chain] [expr {$index - 1}]]]]
+            || [eco_distance $centre [eco_centre [$pin getInst]]] > $eco_stitch_reach * $dbu} {
             continue
         }
         set from [eco_driver_place [$pin getNet]]
@@ -439,9 +509,12 @@ set scan_lines [list [format "New flops: %d stitched into chain %d %s, %.1f um o
     [llength $tour] $chain $at [expr {$best_cost / double($dbu)}]]]
 
 # Balance the chains of that clock again. Neighbouring chains end side by
-# side at the south edge, so flops pass from the end of one chain to the
-# start of the next, or back, until the lengths differ by at most one. Each
-# chain keeps its first flop, so that no scan_in net changes its loads.
+# side at the south edge, so runs of flops pass from the tail of one chain to
+# the next, or from the head of the next back, until the lengths differ by at
+# most one, each run where it adds the least wire. Every chain keeps its
+# first and last flops, so that no scan_in net changes its loads and every
+# chain ends as released, and no flop that drives an output port gets
+# another scan load.
 set lengths {}
 foreach chain $same_clock {
     lappend lengths [llength [dict get $chains $chain]]
@@ -468,16 +541,24 @@ for {set position 0} {$position < $count - 1} {incr position} {
     set left_names [dict get $chains $left]
     set right_names [dict get $chains $right]
     if {$flow > 0} {
-        set moved [lrange $left_names end-[expr {$flow - 1}] end]
-        dict set chains $left [lrange $left_names 0 end-$flow]
-        dict set chains $right [concat [lrange $right_names 0 0] $moved [lrange $right_names 1 end]]
-        lappend scan_lines "Balance: $flow flops from the end of chain $left to the start of chain $right, after its first flop"
+        set start [eco_group $left_names $flow -1]
+        set moved [lrange $left_names $start [expr {$start + $flow - 1}]]
+        dict set chains $left [lreplace $left_names $start [expr {$start + $flow - 1}]]
+        set into $right
     } elseif {$flow < 0} {
-        set moved [lrange $right_names 1 [expr {-$flow}]]
-        dict set chains $left [concat $left_names $moved]
-        dict set chains $right [concat [lrange $right_names 0 0] [lrange $right_names [expr {-$flow + 1}] end]]
-        lappend scan_lines "Balance: [expr {-$flow}] flops from the start of chain $right, after its first flop, to the end of chain $left"
+        set start [eco_group $right_names [expr {-$flow}] 1]
+        set moved [lrange $right_names $start [expr {$start - $flow - 1}]]
+        dict set chains $right [lreplace $right_names $start [expr {$start - $flow - 1}]]
+        set into $left
+    } else {
+        continue
     }
+    set from [expr {$into eq $right ? $left : $right}]
+    set names [dict get $chains $into]
+    lassign [eco_insertion $names [lmap name $moved {dict get $scan_flops $name}]] index cost
+    dict set chains $into [concat [lrange $names 0 [expr {$index - 1}]] $moved [lrange $names $index end]]
+    lappend scan_lines [format "Balance: %d flops from chain %d into chain %d before %s, %.1f um of wire added" \
+        [llength $moved] $from $into [lindex $names $index] [expr {$cost / double($dbu)}]]
 }
 
 # End each chain on a flop with a reset that is no synchronizer's first

@@ -9,8 +9,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_views import read_liberty  # noqa: E402
 
 # Both files write times to 1e-5 ns, so each value read is within half of
-# that, and an interpolated one too, since its weights add up to one
-ROUNDING_NS = 2 * 0.5e-5
+# that, and an interpolated one too, since its weights add up to one. Four
+# values meet in a comparison: the model's, sign-off's, and the two whose
+# difference widens the tolerance.
+ROUNDING_NS = 4 * 0.5e-5
 
 PASSES = ("signoff", "nominal", "ramp", "ramp_nominal")
 KINDS = ("insertion", "setup", "setup against a bound", "hold", "clock to output")
@@ -410,7 +412,7 @@ def main():
     options = parser.parse_args()
     views = Path(options.views)
 
-    print("check_view_timing: each arc's tolerance is 0.01 ps of rounding and the interpolation bound of its table, and")
+    print("check_view_timing: each arc's tolerance is 0.02 ps of rounding and the interpolation bound of its table, and")
     print("check_view_timing:   insertion: the difference between the clock port driven and an ideal edge")
     print("check_view_timing:   setup and hold: that difference at both ports, and the spread of the data port net's delay")
     print("check_view_timing:     from an ideal edge")
