@@ -354,29 +354,29 @@ once and the first led to R-22.
        so a chain can end on a flop without a reset (three did in a trial
        build), against the specification, section Test.
      - minor
-     - The functional ECO ends each chain on the last flop with a reset that
-       is no first synchronizer stage, as the scan stage does, and the plan
-       describes the balancing. The floorplan and scan check tests the first
-       stage by name and the wiring against the order. No check tests the
-       reset of each chain's last flop: the stage's report names each end
-       that it moved.
-     - ``make check-floorplan``; the functional ECO's report
+     - The functional ECO moves runs of flops from between a chain's first
+       and last flops, so every chain keeps its released ends, which the scan
+       stage chose as flops with a reset that are no first synchronizer
+       stage. The plan describes the balancing. The floorplan and scan check
+       tests the first stage by name and the wiring against the order; no
+       check tests the reset of each chain's last flop.
+     - ``make check-floorplan``; the scan order against release 1.0's
    * - R-27
      - New registers stitched before the first flop of a chain that then gives
        flops from its start would take the chain's input net from a flop that
        had moved, leaving ``scan_in`` open.
      - minor
-     - The ECO stitches only after a chain's first flop, the balance keeps
-       every chain's first flop, and the input nets are read before any
-       rewiring. No ``scan_in`` net changes its loads.
+     - The ECO stitches only between a chain's first and last flops, the
+       balance keeps both, and the input nets are read before any rewiring.
+       No ``scan_in`` net changes its loads.
      - ``make check-floorplan`` (scan wiring, corridor cells), ``make
        check-scan``
    * - R-28
      - The count path becomes the worst setup path of the block: the count
        registers missed by up to 1.2 ns after the patch, and
-       ``u_output.saturated_both`` to ``u_regs.saturations[9]``, a 13-stage
-       ripple increment after a 0.5 ns launch from a leaf 0.18 ns late, meets
-       by less than 1.0's worst path.
+       ``u_output.saturated_both`` to the count registers, a 13-stage ripple
+       increment after a 0.5 ns launch from a leaf about 0.18 ns later than
+       theirs, meets by less than 1.0's worst path.
      - moderate
      - The ECO stage repairs it above its 30 ps aim, and the release record
        names the path and its margin against 1.0's. Forming the count plus
@@ -448,3 +448,15 @@ once and the first led to R-22.
        ``reg_rdata`` loads only after the acknowledge has passed two
        ``reg_clk`` flops.
      - sign-off ``crossings``; ``full_scale`` (read inside a burst)
+   * - R-36
+     - Balancing the chains hangs a run of flops from the register file behind
+       ``u_pass.stage2_valid``, whose output is also ``pass_out_valid``. Its
+       new 0.3 mm scan wire made the port's clock to output 162 ps later at
+       slow in a trial build, which the chip's budget for that port would
+       have to absorb.
+     - moderate
+     - No flop that drives an output port gets another scan load, neither as
+       the flop before an inserted run nor as a run's last flop. The largest
+       change of an output's timing against 1.0 is now 11.7 ps at slow.
+     - ``make release-ports`` (the port timing table of the integration
+       guide)

@@ -35,8 +35,8 @@ Steps
    scan flop that the layout holds, stitched in the released order, and each
    chain ends on its ``scan_out`` gate. The registers that the change adds
    stay plain flops. The patch then sees only the functional change.
-#. Netlist patch (``flow/func_eco.tcl``, with the router's own command, see
-   ``tools/README.rst``). Registers, macros and ports take the reference's
+#. Netlist patch (``flow/func_eco.tcl``, with the router's own command, which the
+   tools description names). Registers, macros and ports take the reference's
    signals, cells that still serve stay, the gates that the change needs come
    in and those that it makes dead go. A sweep then removes any cell that
    drives nothing.
@@ -99,6 +99,6 @@ reference register, and the balanced chains give ``scan_in`` and some
 outputs other loads. The integration guide lists what to take over.
 
 The record of the run, with the changes, the timing before and after and a
-picture of the new cells, is in ``runs/release_1_1.rst``. Continuous
+picture of the new cells, is the release 1.1 record of the run records. Continuous
 integration runs ``make func_eco`` and the floorplan and scan checks on its
 result.

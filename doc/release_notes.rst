@@ -1,5 +1,83 @@
-Turret-PFB release 1.0
-======================
+Turret-PFB release notes
+========================
+
+Release 1.1
+-----------
+
+Release 1.1 adds the saturation count register ``SATURATIONS`` at word
+address 0x05. It counts the output components, I and Q each, that the output
+stage clipped since the core reset or the last write to it, stops at 65,535,
+and is cleared by any write, which keeps the clips of its own core cycle.
+The tile controller sets the output shift from that rate. Nothing else
+changes at the ports. The specification, the interface description, the
+reference model and the testbench describe and check the register.
+
+The change was made as a functional ECO on the routed layout of release 1.0
+(the functional ECO document). ``make release-1.0`` rebuilds that layout from
+commit 7a1c410 and checks it against the release runs' sums. The stage takes
+the resynthesized RTL into the layout with the router's netlist patch, adds 17
+registers and 121 gates and ties in free sites with every 1.0 cell locked,
+removes 16 gates of the read multiplexer, hangs the new registers on leaves
+of the released clock, reset and scan enable trees, stitches them into scan
+chain 4, balances the seven core chains to 779 flops each, and routes the
+changed nets. The post-route ECO stage then repairs timing as in 1.0. The
+release 1.1 record of the run records lists every change and the timing
+before and after.
+
+The figures below come from full-9, ``make signoff SIGNOFF_FLAGS=--record``
+from a clean clone of commit 5f8d603 with an empty build folder, which ended
+SIGNOFF PASS with ``frozen``, ``faults`` (13 of 13 outside a release run) and
+``rebuilt`` passing, and wrote runs/signoff.csv.
+
+=========================================  ==================  ==================
+Figure                                     1.0 (full-7)        1.1 (full-9)
+=========================================  ==================  ==================
+Setup, slow, func / shift                  +0.273 / +4.984 ns  +0.196 / +4.983 ns
+Hold, fast, func / shift                   +0.081 / +0.081 ns  +0.106 / +0.106 ns
+Core clock skew / insertion, slow          0.189 / 1.627 ns    0.189 / 1.628 ns
+Power, sustained workload                  68.9 mW             69.0 mW
+Static IR drop, VDD / VSS                  0.81% / 0.80%       0.81% / 0.80%
+Cells, synthesized / placed                30,485 / 40,647     30,773 / 40,780
+Cells added / removed / resized / moved    n/a                 149 / 16 / 1 / 0
+Nets routed anew                           n/a                 324
+Scan chains, core                          776 or 777 flops    779 flops each
+DRC, LVS, antennas                         0, clean, 0         0, clean, 0
+Faults planted and caught                  20 of 20            13 of 13 (no release)
+Committed views equal to rebuilt           7 of 7              7 of 7
+=========================================  ==================  ==================
+
+The abstract and pin order are those of 1.0, byte for byte. The timing models
+and mode constraints are new, and the integration guide, section Updating
+from release 1.0, lists what a chip must take over, with the port timing
+against 1.0.
+
+Not run in 1.1, beyond what 1.0 did not run:
+
+- The bench's timed clears rest on simulation without delays. In a timing
+  simulation the synchronizer can take its request one edge later, which the
+  specification allows but no run exercised.
+- Of the two outcomes that the interface description allows for a clearing
+  write cut by a register reset, and for one met by a core reset, the bench
+  reached one each.
+- No check tests that each chain ends on a flop with a reset; the ECO stage
+  applies the rule and its report names the ends it moved.
+- CI runs the functional ECO and its checks, but not the post-route ECO stage
+  or the sign-off of the finished layout, which only the whole run does.
+
+Open in 1.1:
+
+- The new count path, ``u_output.saturated_both`` to
+  ``u_regs.saturations[14]``, is the worst setup path at +0.196 ns: a
+  13-stage ripple increment behind a register 0.5 mm away. 1.0's worst path
+  lost 73 ps to +0.200 ns, because its launch leaf took two new sinks.
+- Software cannot tell 1.1 from 1.0 by the identity word, which the change
+  left as it was.
+- The open weaknesses of 1.0 below stand, except the hold margin on
+  ``scan_in[1]``, which the ECO stage raised to the 80 ps aim.
+
+Release 1.0
+-----------
+
 
 Release 1.0 is the channelizer block ``pfb``, a 32-input polyphase filterbank
 with eight history SRAMs, a four-tap multiply-accumulate, a 64-point FFT,
@@ -13,8 +91,8 @@ are recorded in the release record of the run records.
 The layout is the one first signed off by full-5 on commit f4d949d, and
 later commits changed only the views, their checks and the documents.
 
-Contents
---------
+Contents of 1.0
+~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -47,8 +125,8 @@ Contents
    * - Run table and run records
      - ``runs/``
 
-Figures
--------
+Figures of 1.0
+~~~~~~~~~~~~~~
 
 Every figure below comes from full-7 on commit 00bf327 and equals that of
 full-5 on commit f4d949d, unless the run column says otherwise.
@@ -77,8 +155,8 @@ Timing models against block timing          tolerance per arc              every
 Continuous integration                      every step                     10 of 10                                CI on 8cf37be
 ==========================================  =============================  ======================================  ========
 
-What was not run or not measured
---------------------------------
+What was not run in 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 - No chip-level run has read the views. Pin access by a chip router, and the
   timing models at a chip's top, were not tried.
@@ -99,8 +177,8 @@ What was not run or not measured
 - No simulation with back-annotated delays was run. The testbench runs on
   the RTL and on both netlists without delays.
 
-Open weaknesses
----------------
+Open weaknesses of 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 - The core clock's insertion delay is 1.627 ns at slow against the 1.3 ns that
   the floorplan derives. The tree builder pads the nearer regions against its

@@ -33,6 +33,10 @@ full-5        whole sign-off  +0.273       0         +0.081       n/r       0   
 full-6        whole sign-off  +0.273       0         +0.081       n/r       0      683,504 um2 cells
 full-7        whole sign-off  +0.273       0         +0.081       n/r       0      683,504 um2 cells
 full-8        whole sign-off  +0.273       0         +0.081       n/r       0      683,504 um2 cells
+rebuild-1     whole sign-off  +0.273       0         +0.081       n/r       0      683,504 um2 cells
+eco-1         GDS, sign-off   +0.133       0         +0.106       n/r       0      685,849 um2 cells
+rebuild-2     whole sign-off  +0.273       0         +0.081       n/r       0      683,504 um2 cells
+full-9        whole sign-off  +0.196       0         +0.106       n/r       0      685,660 um2 cells
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
@@ -60,3 +64,10 @@ the ECO record.
 Full-7 is the release run of version 1.0, from a clean clone with the
 hand-off views built and compared with the committed ones, and full-8 its
 repeat on the release commit, both in the release record.
+
+Rebuild-1 and rebuild-2 are release 1.0 rebuilt from its commit by ``make
+release-1.0`` and signed off by its own configuration (``make signoff-1.0``),
+with the same figures as full-7. Eco-1 is the first build of the functional
+ECO of release 1.1, judged by the layout, timing, equivalence and frozen
+checks alone, and full-9 the whole run of the finished stage from a clean
+clone, which wrote runs/signoff.csv. Both are in the release 1.1 record.
