@@ -27,7 +27,11 @@ before and after.
 The figures below come from full-9, ``make signoff SIGNOFF_FLAGS=--record``
 from a clean clone of commit 5f8d603 with an empty build folder, which ended
 SIGNOFF PASS with ``frozen``, ``faults`` (13 of 13 outside a release run) and
-``rebuilt`` passing, and wrote runs/signoff.csv.
+``rebuilt`` passing, and wrote runs/signoff.csv. Release 1.1 is signed off by
+full-10, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of
+commit 4942bbd with an empty build folder, which ended SIGNOFF PASS with 33
+checks passed, ``frozen``, ``faults`` (22 of 22), ``rebuilt`` and ``record``
+among them, and every figure equal to full-9's.
 
 =========================================  ==================  ==================
 Figure                                     1.0 (full-7)        1.1 (full-9)
@@ -42,7 +46,7 @@ Cells added / removed / resized / moved    n/a                 149 / 16 / 1 / 0
 Nets routed anew                           n/a                 324
 Scan chains, core                          776 or 777 flops    779 flops each
 DRC, LVS, antennas                         0, clean, 0         0, clean, 0
-Faults planted and caught                  20 of 20            13 of 13 (no release)
+Faults planted and caught                  20 of 20            22 of 22 (full-10)
 Committed views equal to rebuilt           7 of 7              7 of 7
 =========================================  ==================  ==================
 

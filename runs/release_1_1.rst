@@ -219,3 +219,75 @@ The abstract and pin order built from full-9 equal those of release 1.0 byte
 for byte. The timing models and mode constraints changed: the port timing
 against 1.0 is tabled in the integration guide, section Updating from
 release 1.0.
+
+Release run
+-----------
+
+full-10 is the release run of Turret-PFB 1.1: ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` from a clean clone of commit 4942bbd, with build/
+empty at the start. It ran from 01:31 to 01:46 UTC, 15 min 23 s for the
+rebuild of release 1.0, synthesis, the functional ECO, the ECO stage, the
+views, the whole sign-off run and the project's own checks, and ended SIGNOFF
+PASS with 33 checks passed. signoff/pending was empty. Every figure equals
+full-9's, so the record check found all 21 within their bounds. The command's
+verdict lines::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      7 of 7 items passed, 2 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 8 s
+    PASS  structure    6 of 6 items passed, 36 s
+    PASS  placement    3 of 3 items passed, 70 s
+    PASS  antenna      1 of 1 items passed, 73 s
+    PASS  coverage     3 of 3 items passed, 80 s
+    PASS  grid         7 of 7 items passed, 81 s
+    PASS  crossings    8 of 8 items passed, 103 s
+    PASS  bench        16 of 16 items passed, 115 s
+    PASS  equiv        6 of 6 items passed, 123 s
+    PASS  parasitics   3 of 3 items passed, 124 s
+    PASS  electrical   19 of 19 items passed, 125 s
+    PASS  corners      12 of 12 items passed, 126 s
+    PASS  slack        36 of 36 items passed, 127 s
+    PASS  macros       11 of 11 items passed, 133 s
+    PASS  frozen       7 of 7 items passed, 179 s
+    PASS  constrained  19 of 19 items passed, 209 s
+    PASS  clocks       16 of 16 items passed, 209 s
+    PASS  exceptions   3 of 3 items passed, 209 s
+    PASS  sdc          21 of 21 items passed, 210 s
+    PASS  power        4 of 4 items passed, 331 s
+    PASS  routing      6 of 6 items passed, 350 s
+    PASS  rtl          7 of 7 items passed, 392 s
+    PASS  gatesim      24 of 24 items passed, 488 s
+    PASS  mutants      2 of 2 items passed, 495 s
+    PASS  ir           2 of 2 items passed, 527 s
+    PASS  drc          3 of 3 items passed, 555 s
+    PASS  lvs          11 of 11 items passed, 561 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       22 of 22 items passed, 125 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS pfb: 33 passed; not applicable: levels
+
+``frozen`` passed all seven items: ports, pins, pin order and outline with no
+change, placement with the 16 removed gates and the clock tree with the 17
+new registers allowed by ``except``. ``equiv`` compared the final netlist
+with the resynthesized RTL and ``rtl`` with the new RTL. The faults check
+planted 22 faults, the nine release faults in the RTL (the two of the
+counter among them), nine on the project's own checks and four on the view
+checks, and each was caught. ``levels`` has nothing to judge, because the
+block is flat.
+
+The command's notes are those of release 1.0 (equivalence in the functional
+mode only, 577 compare points of the RTL check resting on random cycles,
+SRAMs as black boxes, the kit's extra DRC rules not run and density not
+checked, glitch power left out, a static drop at the strap ends, nominal
+extraction rules). After the command, ``make views`` had passed its four
+checks, and the project's checks passed: no withdrawn macro, the floorplan
+and scan targets with the functional ECO's scan order, the clock tree (span
+0.168 ns against 0.20 ns), no TopMetal2 shape, the power sources at the
+strap ends, scan shift through all eight chains of the final netlist, and
+the four-state start-up of the RTL and the netlist.
+
+Not run: a timing simulation of the timed clears, a chip-level use of the
+new views, and the functional ECO on any layout but release 1.0's.
+

@@ -37,6 +37,7 @@ rebuild-1     whole sign-off  +0.273       0         +0.081       n/r       0   
 eco-1         GDS, sign-off   +0.133       0         +0.106       n/r       0      685,849 um2 cells
 rebuild-2     whole sign-off  +0.273       0         +0.081       n/r       0      683,504 um2 cells
 full-9        whole sign-off  +0.196       0         +0.106       n/r       0      685,660 um2 cells
+full-10       whole sign-off  +0.196       0         +0.106       n/r       0      685,660 um2 cells
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
@@ -70,4 +71,5 @@ release-1.0`` and signed off by its own configuration (``make signoff-1.0``),
 with the same figures as full-7. Eco-1 is the first build of the functional
 ECO of release 1.1, judged by the layout, timing, equivalence and frozen
 checks alone, and full-9 the whole run of the finished stage from a clean
-clone, which wrote runs/signoff.csv. Both are in the release 1.1 record.
+clone, which wrote runs/signoff.csv. Full-10 is the release run of version
+1.1, from a clean clone. All three are in the release 1.1 record.
