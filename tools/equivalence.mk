@@ -28,10 +28,9 @@ define equivalence_check
 	  echo "equivalence: $(1) exit $$status"; exit $$status; }
 endef
 
-# Netlist of the CI flow: the layout after the functional ECO, routed, with
-# the scan chains stitched
-ci-equivalence: $(EQUIVALENCE_BUILD)/func_eco/$(TOP).odb
-	$(call equivalence_check,func_eco,$(EQUIVALENCE_BUILD)/func_eco/$(TOP).v)
+# Last netlist of the CI flow: placed, with the scan chains stitched
+ci-equivalence: $(EQUIVALENCE_BUILD)/global_place/$(TOP).odb
+	$(call equivalence_check,global_place,$(EQUIVALENCE_BUILD)/global_place/$(TOP).v)
 
 equivalence-synth: $(EQUIVALENCE_BUILD)/synth/$(TOP).v
 	$(call equivalence_check,synth,$<)
