@@ -23,8 +23,8 @@ export PFB_SDC := $(abspath $(SDC_FLOW))
 export PFB_THREADS := $(THREADS)
 export PFB_HOOKS := $(LAYOUT_HOOKS)
 
-.PHONY: all setup synth floorplan scan pdn global_place place cts route func_eco eco finish views update-views check-views check-view-faults ci-flow ci-early \
-        release-1.0 signoff-1.0 release-ports check-withdrawn check-floorplan check-clocks check-gds check-power-sources check-eco signoff-layout signoff picture eco-picture versions clean FORCE
+.PHONY: all setup synth floorplan scan pdn spares global_place place cts route eco finish views update-views check-views check-view-faults ci-flow ci-early \
+        release-1.0 signoff-1.0 release-1.1 signoff-1.1 release-ports check-withdrawn check-floorplan check-floorplan-faults check-clocks check-gds check-power-sources check-eco signoff-layout signoff picture versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -85,6 +85,36 @@ $(R10B)/eco/$(TOP).odb: $(R10)/commit.txt flow/release_1_0.sha256
 signoff-1.0: $(R10B)/eco/$(TOP).odb
 	$(MAKE) --no-print-directory -C $(R10)/src BUILD=build THREADS=$(RELEASE_1_0_THREADS) signoff
 
+# Release 1.1: the functional ECO on the rebuilt layout of release 1.0, built
+# from the files of its commit by its own Makefile, which rebuilds release 1.0
+# inside its build folder and extracts that commit by git. The extracted tree
+# has no repository of its own, so the sub-make is pointed at this clone's.
+# The build must give the final DEF, netlist, synthesized netlist and scan
+# order of the release run of 1.1 (flow/release_1_1.sha256).
+RELEASE_1_1_COMMIT := 019c4b55a35e87f6fef13376a3de5189189daf0c
+RELEASE_1_1_THREADS := 8
+R11 := $(B)/release_1_1
+R11B := $(R11)/src/build
+R11_FLAGS = --no-print-directory -C $(R11)/src BUILD=build THREADS=$(RELEASE_1_1_THREADS)
+R11_GIT = GIT_DIR=$$(git rev-parse --absolute-git-dir)
+release-1.1: $(R11B)/$(TOP)/final.gds
+$(R11)/commit.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(RELEASE_1_1_COMMIT) $(RELEASE_1_1_THREADS)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+$(R11B)/$(TOP)/final.gds: $(R11)/commit.txt flow/release_1_1.sha256
+	@git cat-file -e $(RELEASE_1_1_COMMIT)^{commit} 2>/dev/null || \
+	  { echo "release-1.1: commit $(RELEASE_1_1_COMMIT) is not in this clone's history"; exit 1; }
+	rm -rf $(R11)/src
+	@mkdir -p $(R11)/src
+	git archive $(RELEASE_1_1_COMMIT) | tar -x -C $(R11)/src
+	$(R11_GIT) $(MAKE) $(R11_FLAGS) finish
+	cd $(R11B) && sha256sum -c $(CURDIR)/flow/release_1_1.sha256
+
+# Sign-off of the rebuilt release 1.1, by its own configuration
+signoff-1.1: $(R11B)/$(TOP)/final.gds
+	$(R11_GIT) $(MAKE) $(R11_FLAGS) signoff
+
 # Layout stages: each reads the database of the one before and writes its own
 define layout_stage
 $(1): $(B)/$(1)/$(TOP).odb
@@ -99,30 +129,13 @@ endef
 $(eval $(call layout_stage,floorplan,$(B)/synth/$(TOP).v))
 $(eval $(call layout_stage,scan,$(B)/floorplan/$(TOP).odb))
 $(eval $(call layout_stage,pdn,$(B)/scan/$(TOP).odb))
-$(eval $(call layout_stage,global_place,$(B)/pdn/$(TOP).odb))
+$(eval $(call layout_stage,spares,$(B)/pdn/$(TOP).odb))
+$(eval $(call layout_stage,global_place,$(B)/spares/$(TOP).odb))
 $(eval $(call layout_stage,place,$(B)/global_place/$(TOP).odb))
 $(eval $(call layout_stage,cts,$(B)/place/$(TOP).odb))
 $(eval $(call layout_stage,route,$(B)/cts/$(TOP).odb))
 
-# Functional ECO: the routed layout of release 1.0 takes on the netlist of the
-# changed RTL. The reference is that netlist with the released scan chains.
-ECO_START := $(R10B)/eco/$(TOP).odb
-ECO_RELEASED := $(R10B)/$(TOP)/final.v $(R10B)/global_place/scan_chains.txt
-func_eco: $(B)/func_eco/$(TOP).odb
-$(B)/func_eco/inputs.sha: $(ECO_START) $(B)/synth/$(TOP).v FORCE
-	$(call content_stamp,$(ECO_START) $(ECO_RELEASED) $(B)/synth/$(TOP).v scripts/eco_reference.py flow/func_eco.tcl \
-	  $(FLOW_COMMON) $(SDC_FILES) $(B)/setup/kit.tcl $(wildcard tools/hooks/*.tcl),$(SDC_FLOW))
-$(B)/func_eco/$(TOP).odb: $(B)/func_eco/inputs.sha
-	@echo "func_eco: running, log in $(@D)/func_eco.log"
-	$(PYTHON_EXE) scripts/eco_reference.py --synth $(B)/synth/$(TOP).v --released $(word 1,$(ECO_RELEASED)) \
-	  --order $(word 2,$(ECO_RELEASED)) --settings flow/settings.tcl \
-	  --out $(@D)/reference.v --new-registers $(@D)/new_registers.txt > $(@D)/reference.log 2>&1 || { cat $(@D)/reference.log; exit 1; }
-	PFB_IN=$(ECO_START) PFB_OUT=$(@D) PFB_ECO_NETLIST=$(@D)/reference.v PFB_ECO_REGISTERS=$(@D)/new_registers.txt \
-	  PFB_SCAN_ORDER=$(word 2,$(ECO_RELEASED)) $(LAYOUT) flow/func_eco.tcl > $(@D)/func_eco.log 2>&1 || { tail -40 $(@D)/func_eco.log; exit 1; }
-	scripts/check_withdrawn_macro.sh $(@D)/$(TOP).v $(@D)/$(TOP).def
-$(B)/func_eco/scan_chains.txt: $(B)/func_eco/$(TOP).odb ;
-
-$(eval $(call layout_stage,eco,$(B)/func_eco/$(TOP).odb))
+$(eval $(call layout_stage,eco,$(B)/route/$(TOP).odb))
 
 # Final views: DEF, netlists and the GDS merged by KLayout, copied to where
 # the sign-off configuration reads them
@@ -227,42 +240,38 @@ $(B)/$(PICTURE_STAGE)/$(TOP).png: $(B)/$(PICTURE_STAGE)/$(TOP).odb flow/picture.
 	klayout -zz -r flow/picture.py -rd shapes=$(@D)/shapes.txt -rd png=$@ >> $(@D)/picture.log 2>&1 \
 	  || { tail $(@D)/picture.log; exit 1; }
 
-# Port timing of this release against release 1.0, as the table of the
+# Port timing of this release against release 1.1, as the table of the
 # integration guide
-release-ports: views $(R10B)/eco/$(TOP).odb scripts/compare_port_timing.py
-	$(MAKE) --no-print-directory -C $(R10)/src BUILD=build THREADS=$(RELEASE_1_0_THREADS) views
-	$(PYTHON_EXE) scripts/compare_port_timing.py --corners $(VIEW_CORNERS) --table runs/release_1_1_ports.rst \
-	  -- $(R10B)/views $(V)
-
-# Pictures of the finished layout with the cells that the functional ECO
-# added, and the repairs of the ECO stage after it, marked: whole, and around
-# the register file and the output stage
-ECO_WINDOW ?= 950 50 1700 520
-eco-picture: $(B)/eco/$(TOP)_changes.png
-$(B)/eco/$(TOP)_changes.png: $(B)/eco/$(TOP).odb flow/picture.tcl flow/picture.py
-	{ awk '$$1 == "added" { print "added", $$2 }' $(B)/func_eco/func_eco.rpt; \
-	  awk '$$1 == "added" { print "repair", $$2 }' $(B)/eco/eco.rpt; } > $(B)/eco/changes.txt
-	PFB_IN=$< PFB_SHAPES=$(B)/eco/changes_shapes.txt PFB_MARK=$(B)/eco/changes.txt \
-	  $(LAYOUT) flow/picture.tcl > $(B)/eco/picture.log 2>&1 || { tail $(B)/eco/picture.log; exit 1; }
-	klayout -zz -r flow/picture.py -rd shapes=$(B)/eco/changes_shapes.txt -rd png=$(B)/eco/$(TOP)_changes_zoom.png \
-	  -rd window="$(ECO_WINDOW)" >> $(B)/eco/picture.log 2>&1 || { tail $(B)/eco/picture.log; exit 1; }
-	klayout -zz -r flow/picture.py -rd shapes=$(B)/eco/changes_shapes.txt -rd png=$@ >> $(B)/eco/picture.log 2>&1 \
-	  || { tail $(B)/eco/picture.log; exit 1; }
+release-ports: views $(R11B)/$(TOP)/final.gds scripts/compare_port_timing.py
+	$(R11_GIT) $(MAKE) $(R11_FLAGS) views
+	$(PYTHON_EXE) scripts/compare_port_timing.py --corners $(VIEW_CORNERS) --label "release 1.2 against release 1.1" \
+	  --table runs/release_1_2_ports.rst -- $(R11B)/views $(V)
 
 # Checks
 CHECK_STAGE ?= place
 check-withdrawn: $(B)/synth/$(TOP).v
 	scripts/check_withdrawn_macro.sh $(wildcard $(B)/*/$(TOP).v $(B)/*/$(TOP).def)
 
-# The layout after the functional ECO, and the faults' copies of it, keep
-# the floorplan of release 1.0 and the scan order of the functional ECO
-ECO_CHECK_STAGES := func_eco eco fault
-CHECK_RECORD = $(if $(filter $(ECO_CHECK_STAGES),$(CHECK_STAGE)),$(R10B),$(B))/floorplan/floorplan.rpt
-CHECK_ORDER = $(if $(filter $(ECO_CHECK_STAGES),$(CHECK_STAGE)),$(B)/func_eco,$(B)/global_place)/scan_chains.txt
 check-floorplan: $(B)/$(CHECK_STAGE)/$(TOP).odb
 	@mkdir -p $(B)/checks
-	PFB_IN=$< PFB_OUT=$(B)/checks PFB_FLOOR_RECORD=$(CHECK_RECORD) PFB_SCAN_ORDER=$(CHECK_ORDER) $(LAYOUT) scripts/check_floorplan.tcl > $(B)/checks/$(CHECK_STAGE).log 2>&1; \
+	PFB_IN=$< PFB_OUT=$(B)/checks PFB_FLOOR_RECORD=$(B)/floorplan/floorplan.rpt PFB_SCAN_ORDER=$(B)/global_place/scan_chains.txt $(LAYOUT) scripts/check_floorplan.tcl > $(B)/checks/$(CHECK_STAGE).log 2>&1; \
 	  status=$$?; grep "^check_floorplan" $(B)/checks/$(CHECK_STAGE).log || tail $(B)/checks/$(CHECK_STAGE).log; exit $$status
+
+# Floorplan check faults: a copy of the placed database without one spare
+# cluster must fail the spare cluster check
+FLOOR_FAULTS := $(B)/checks/floorplan_faults
+check-floorplan-faults: $(B)/global_place/$(TOP).odb
+	rm -rf $(FLOOR_FAULTS)
+	@mkdir -p $(FLOOR_FAULTS)
+	PFB_IN=$< PFB_OUT=$(FLOOR_FAULTS) $(LAYOUT) tests/floorplan/missing_spare.tcl > $(FLOOR_FAULTS)/missing_spare.log 2>&1 \
+	  || { tail -20 $(FLOOR_FAULTS)/missing_spare.log; exit 1; }
+	@grep "^missing_spare:" $(FLOOR_FAULTS)/missing_spare.log
+	PFB_IN=$(FLOOR_FAULTS)/$(TOP).odb PFB_OUT=$(FLOOR_FAULTS) PFB_FLOOR_RECORD=$(B)/floorplan/floorplan.rpt PFB_SCAN_ORDER=$(B)/global_place/scan_chains.txt \
+	  $(LAYOUT) scripts/check_floorplan.tcl > $(FLOOR_FAULTS)/check.log 2>&1; status=$$?; \
+	  grep "^check_floorplan: FAIL" $(FLOOR_FAULTS)/check.log; \
+	  if [ $$status -ne 0 ] && grep -q "^check_floorplan: FAIL spare_clusters: .*missing ($$(cat $(FLOOR_FAULTS)/removed.txt))" $(FLOOR_FAULTS)/check.log; then \
+	    echo "check-floorplan-faults: PASS, the missing cluster failed the check"; \
+	  else echo "check-floorplan-faults: FAIL, the check did not report the missing cluster (status $$status)"; exit 1; fi
 
 CLOCK_STAGE ?= eco
 check-clocks: $(B)/$(CLOCK_STAGE)/$(TOP).odb
@@ -279,16 +288,16 @@ POWER_DEF ?= $(B)/$(TOP)/final.def
 check-power-sources:
 	$(PYTHON_EXE) scripts/power_sources.py --check signoff/$(TOP).toml $(POWER_DEF)
 
-# ECO test: the ECO stage must repair a copy of the layout that it takes, to which
+# ECO test: the ECO stage must repair a copy of the routed layout to which
 # tests/eco/damage.tcl gives setup and hold misses, and route it clean
 ECO_TEST := $(B)/checks/eco
-check-eco: $(B)/func_eco/$(TOP).odb
+check-eco: $(B)/route/$(TOP).odb
 	rm -rf $(ECO_TEST)
-	@mkdir -p $(ECO_TEST)/func_eco
-	PFB_IN=$< PFB_OUT=$(ECO_TEST)/func_eco PFB_SDC=$(abspath constraints/$(TOP)_func.sdc) \
+	@mkdir -p $(ECO_TEST)/route
+	PFB_IN=$< PFB_OUT=$(ECO_TEST)/route PFB_SDC=$(abspath constraints/$(TOP)_func.sdc) \
 	  $(LAYOUT) tests/eco/damage.tcl > $(ECO_TEST)/damage.log 2>&1 || { tail -20 $(ECO_TEST)/damage.log; exit 1; }
 	@grep "^damage:" $(ECO_TEST)/damage.log
-	$(MAKE) --no-print-directory BUILD=$(ECO_TEST) -o $(ECO_TEST)/func_eco/$(TOP).odb setup eco
+	$(MAKE) --no-print-directory BUILD=$(ECO_TEST) -o $(ECO_TEST)/route/$(TOP).odb setup eco
 	$(PYTHON_EXE) tests/eco/check_eco.py $(ECO_TEST)/eco
 
 # Layout checks of the sign-off command on the finished layout. The
@@ -309,7 +318,7 @@ SIGNOFF_FLAGS ?=
 # the project's own checks of what the command does not measure. The command's
 # verdict comes first; every check runs even when an earlier one fails. A build
 # in build/ is judged from the project's root, so that the lock is compared.
-signoff: $(B)/$(TOP)/final.gds
+signoff: $(B)/$(TOP)/final.gds $(R10B)/eco/$(TOP).odb
 	@mkdir -p $(B)/signoff-root
 	@for entry in $(CURDIR)/* $(CURDIR)/.ci; do \
 	  [ "$$(basename $$entry)" = build ] || ln -sfn $$entry $(B)/signoff-root/; done
@@ -319,25 +328,24 @@ signoff: $(B)/$(TOP)/final.gds
 	root=$(B)/signoff-root; [ "$(B)" = "$(CURDIR)/build" ] && root=$(CURDIR); \
 	(cd $$root && signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(B)/signoff/$(TOP)) || status=1; \
 	for check in check-withdrawn check-floorplan check-clocks check-gds check-power-sources check-scan check-fourstate; do \
-	  $(MAKE) --no-print-directory $$check CHECK_STAGE=eco SCAN_STAGE=finish SCAN_ORDER=$(B)/func_eco/scan_chains.txt \
+	  $(MAKE) --no-print-directory $$check CHECK_STAGE=eco SCAN_STAGE=finish \
 	    FOURSTATE_NETLIST=$(B)/finish/$(TOP).v || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
-# Continuous integration: release 1.0 rebuilt and taken through the
-# functional ECO, then the stage's gates (unmatched constraints, router and
-# antenna violations, released cells moved, unconstrained endpoints, macros,
-# supplies), the floorplan and scan targets, and the power sources
-ci-flow: func_eco check-withdrawn
-	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=func_eco
-	$(MAKE) --no-print-directory check-power-sources POWER_DEF=$(B)/func_eco/$(TOP).def
-	@awk '$$2 != 0 { print "ci-flow: FAIL " FILENAME ": " $$0; failed = 1 } END { exit failed }' $(B)/func_eco/gates.rpt
+# Continuous integration: through global placement, then the stage gates
+# (unconstrained endpoints, unmatched constraints, macros, supplies)
+CI_STAGES := floorplan scan pdn spares global_place
+ci-flow: global_place check-withdrawn
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=global_place
+	$(MAKE) --no-print-directory check-power-sources POWER_DEF=$(B)/pdn/$(TOP).def
+	@awk '$$2 != 0 { print "ci-flow: FAIL " FILENAME ": " $$0; failed = 1 } END { exit failed }' \
+	  $(foreach stage,$(CI_STAGES),$(B)/$(stage)/gates.rpt)
 	@echo "ci-flow: PASS"
 
-# Constraints and taps of the layout after the functional ECO, by the
-# sign-off command
-ci-early: $(B)/func_eco/$(TOP).odb
-	signoff run signoff/$(TOP).toml --early $(B)/func_eco/$(TOP).def
+# Constraints and taps of the placed design, by the sign-off command
+ci-early: $(B)/global_place/$(TOP).odb
+	signoff run signoff/$(TOP).toml --early $(B)/global_place/$(TOP).def
 
 versions:
 	@$(TOOL_VERSIONS)

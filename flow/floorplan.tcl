@@ -92,18 +92,16 @@ foreach inst [$block getInsts] {
 set east_area [expr {$cell_area - $pass_area - $channel_area - $middle_area}]
 puts [format "floorplan: cells after scan swap %.0f um2 (%d flops), macros %.0f um2" $cell_area $flop_count $macro_area]
 
-# Size the outline: die of the given aspect, core at the utilization target
-set core_target [expr {($cell_area + $macro_area) / $floor_utilization}]
-set a $floor_aspect
+# Set the outline fixed at RTL freeze. It was sized for 52% utilization of
+# the cells after the scan swap and the macros of the frozen RTL at a 1.6:1
+# aspect, and stays so that the pins and the abstract of the released block
+# do not move.
+set die_width 1997.76
+set die_height 1247.40
 set mx $floor_margin_x
 set my $floor_margin_y
-set b [expr {2.0 * $a * $my + 2.0 * $mx}]
-set c [expr {4.0 * $mx * $my - $core_target}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_height [expr {round(($die_height - 2.0 * $my) / $row_height) * $row_height}]
-set core_width [expr {round(($a * $die_height - 2.0 * $mx) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $mx}]
-set die_height [expr {$core_height + 2.0 * $my}]
+set core_width [expr {$die_width - 2.0 * $mx}]
+set core_height [expr {$die_height - 2.0 * $my}]
 set core_area [expr {$core_width * $core_height}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "floorplan: die %.2f x %.2f um (ratio %.3f), core %.2f x %.2f um = %.0f um2, utilization %.2f%%" \

@@ -72,7 +72,8 @@ while {[set joined [pfb_join_fences]] > 0} {
     puts "place: $joined cells joined their loads' fence"
 }
 
-# Sort the scan flops by clock
+# Sort the scan flops by clock. Spare flops stay off the chains, because
+# their clock is tied off and they would stop the shift.
 set scan_masters {}
 foreach {plain scan} $scan_flop_pairs {
     lappend scan_masters $scan
@@ -89,7 +90,7 @@ set test_chain {}
 set core_flops {}
 set unclocked 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $scan_masters} {
+    if {[[$inst getMaster] getName] ni $scan_masters || [string match $spare_prefix* [$inst getName]]} {
         continue
     }
     if {![dict exists $clocked_flops [pfb_name $inst]]} {

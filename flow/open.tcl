@@ -398,20 +398,43 @@ proc pfb_clear_corridor {} {
         }
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set side ""
         foreach area $boxes {
             lassign $area x0 y0 x1 y1
             if {[$box xMax] <= round($x0 * $dbu) || [$box xMin] >= round($x1 * $dbu) || [$box yMax] <= round($y0 * $dbu) || [$box yMin] >= round($y1 * $dbu)} {
                 continue
             }
-            if {$x - $x0 < $x1 - $x} {
-                set target [expr {round(($x0 - 1.0) * $dbu) - [$box dx]}]
-            } else {
-                set target [expr {round(($x1 + 1.0) * $dbu)}]
-            }
-            $inst setLocation $target [$box yMin]
-            incr moved
+            set side [expr {$x - $x0 < $x1 - $x ? "west" : "east"}]
             break
         }
+        if {$side eq ""} {
+            continue
+        }
+
+        # Step past every box that the cell still overlaps, since a cell
+        # moved out of the strip can land in a pocket at the strip's ends
+        set left [$box xMin]
+        set width [$box dx]
+        for {set step 0} {$step <= [llength $boxes]} {incr step} {
+            set clear 1
+            foreach area $boxes {
+                lassign $area x0 y0 x1 y1
+                if {$left + $width <= round($x0 * $dbu) || $left >= round($x1 * $dbu) || [$box yMax] <= round($y0 * $dbu) || [$box yMin] >= round($y1 * $dbu)} {
+                    continue
+                }
+                set clear 0
+                if {$side eq "west"} {
+                    set left [expr {round(($x0 - 1.0) * $dbu) - $width}]
+                } else {
+                    set left [expr {round(($x1 + 1.0) * $dbu)}]
+                }
+            }
+            if {$clear} {
+                break
+            }
+        }
+        $inst setLocation $left [$box yMin]
+        incr moved
     }
     puts "corridor: $moved cells moved out of the corridor"
 }

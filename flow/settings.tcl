@@ -7,9 +7,8 @@ set flow_signal_layers Metal1-Metal5
 set flow_clock_layers Metal3-Metal5
 set flow_supply_nets {VDD VSS}
 
-# Floorplan: outline
+# Floorplan: outline margins, and the utilization that sized the fixed outline
 set floor_utilization 0.52
-set floor_aspect 1.6
 set floor_margin_x 9.60
 set floor_margin_y 11.34
 
@@ -82,6 +81,28 @@ set pdn_top_pitch_max 200.0
 set pdn_macro_strap_width 2.0
 set pdn_macro_strap_pitch 20.0
 
+# Spare cells: one cluster in each tile of a grid over the rows east of the
+# history column, tiles at most spare_pitch on a side. The tiehi of a cluster
+# is left open as a logic 1 for an ECO, and every input is tied low.
+set spare_prefix spare_
+set spare_mix {
+    sg13g2_sdfrbpq_1 1
+    sg13g2_nand2_1 2
+    sg13g2_nor2_1 2
+    sg13g2_inv_2 2
+    sg13g2_mux2_1 1
+    sg13g2_a21oi_1 1
+    sg13g2_o21ai_1 1
+    sg13g2_xor2_1 1
+    sg13g2_buf_4 1
+    sg13g2_tiehi 1
+}
+set spare_tie_cell sg13g2_tielo
+set spare_tie_fanout 8
+set spare_pitch 280.0
+set spare_block_rows 3
+set spare_reach 270.0
+
 # Placement
 set place_density 0.60
 set place_slow_corner slow
@@ -141,7 +162,6 @@ set eco_stitch_reach 150.0
 
 # Floorplan checks
 set check_utilization_tolerance 0.01
-set check_aspect_tolerance 0.01
 set check_pass_reach 100.0
 set check_pass_reach_tolerance 0.15
 set check_south_ports {reg_* core_clk core_rst_n reg_clk reg_rst_n test_mode scan_en scan_in* scan_out*}

@@ -35,11 +35,13 @@ set die [$block getDieArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 
-# Outline: 1.6:1, wider than tall, and 52% at the floorplan
+# Outline: the released die exactly, and 52% at the floorplan
+set released_die {1997.76 1247.40}
 check outline {
-    set ratio [expr {$die_width / $die_height}]
-    verdict aspect [expr {abs($ratio - $floor_aspect) <= $check_aspect_tolerance && $die_width > $die_height}] \
-        [format "die %.2f x %.2f um, ratio %.3f, target %.2f" $die_width $die_height $ratio $floor_aspect]
+    lassign $released_die released_width released_height
+    verdict outline [expr {[$die dx] == round($released_width * $dbu) && [$die dy] == round($released_height * $dbu)}] \
+        [format "die %.2f x %.2f um (ratio %.3f), released %.2f x %.2f um" $die_width $die_height \
+            [expr {$die_width / $die_height}] $released_width $released_height]
     set record [open $::env(PFB_FLOOR_RECORD) r]
     set text [read $record]
     close $record
@@ -466,12 +468,216 @@ check scan {
     verdict scan_ends [expr {[llength $bad_ends] == 0}] "chains ending on a first synchronizer stage: [llength $bad_ends] $bad_ends"
     verdict scan_wiring [expr {$broken == 0}] "$broken chains not wired as listed"
     set missing 0
+    set spares 0
     foreach inst [$block getInsts] {
-        if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $listed [pfb_name $inst]]} {
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [dict exists $listed [pfb_name $inst]]} {
+            continue
+        }
+        if {[string match $spare_prefix* [$inst getName]]} {
+            incr spares
+        } else {
             incr missing
         }
     }
-    verdict scan_cover [expr {$missing == 0}] "$missing scan flops on no chain"
+    verdict scan_cover [expr {$missing == 0}] "$missing scan flops on no chain, $spares spare flops left off"
+}
+
+# Spare cells: a complete cluster in each tile of the grid, placed and fixed
+# in its tile, each unused spare tied within its cluster, and every open row
+# within reach of a cluster
+proc spare_cluster {inst} {
+    if {[regexp "^$::spare_prefix\\d+_\\d+" [$inst getName] cluster]} {
+        return $cluster
+    }
+    return ""
+}
+proc spare_tie_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [pfb_is_tie [$iterm getInst]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+check spares {
+    set grid_x0 [dict get $geometry column_east]
+    set columns [expr {int(ceil(($core_urx - $grid_x0) / $spare_pitch - 1e-9))}]
+    set tile_rows [expr {int(ceil(($core_ury - $core_lly) / $spare_pitch - 1e-9))}]
+    set tile_width [expr {($core_urx - $grid_x0) / $columns}]
+    set tile_height [expr {($core_ury - $core_lly) / $tile_rows}]
+
+    # Expect the mix and one tie cell for each full fanout of its inputs
+    set expected [dict create]
+    set inputs 0
+    foreach {master_name count} $spare_mix {
+        dict incr expected $master_name $count
+        foreach mterm [[$db findMaster $master_name] getMTerms] {
+            if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
+                incr inputs $count
+            }
+        }
+    }
+    dict incr expected $spare_tie_cell [expr {($inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+
+    # Gather the spares by cluster
+    set clusters [dict create]
+    set members [dict create]
+    set loose 0
+    set unfixed 0
+    set used 0
+    set tied_away {}
+    set open_inputs 0
+    set crowded 0
+    foreach inst [$block getInsts] {
+        if {![string match $spare_prefix* [$inst getName]]} {
+            continue
+        }
+        set cluster [spare_cluster $inst]
+        if {$cluster eq ""} {
+            incr loose
+            continue
+        }
+        set master_name [[$inst getMaster] getName]
+        dict set clusters $cluster count $master_name [expr {[dict exists $clusters $cluster count $master_name] \
+            ? [dict get $clusters $cluster count $master_name] + 1 : 1}]
+        dict lappend members $cluster $inst
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            incr unfixed
+        }
+        if {[pfb_is_tie $inst]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+                    && [llength [[$iterm getNet] getITerms]] - 1 > $spare_tie_fanout} {
+                    incr crowded
+                }
+            }
+            continue
+        }
+
+        # A spare with an input off the tie cells serves an ECO
+        set functional 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK} || [[$iterm getMTerm] getIoType] ne "INPUT"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                incr open_inputs
+                continue
+            }
+            set tie [spare_tie_of $net]
+            if {$tie eq ""} {
+                set functional 1
+            } elseif {[spare_cluster $tie] ne $cluster} {
+                lappend tied_away [$inst getName]
+            }
+        }
+        incr used $functional
+    }
+
+    # Compare each tile with its cluster
+    set missing {}
+    set incomplete {}
+    set off_tile {}
+    set centres {}
+    for {set i 0} {$i < $columns} {incr i} {
+        for {set j 0} {$j < $tile_rows} {incr j} {
+            set cluster "$spare_prefix${i}_$j"
+            if {![dict exists $clusters $cluster]} {
+                lappend missing $cluster
+                continue
+            }
+            if {[lsort -stride 2 [dict get $clusters $cluster count]] ne [lsort -stride 2 $expected]} {
+                lappend incomplete $cluster
+            }
+            set x0 1e9
+            set y0 1e9
+            set x1 -1e9
+            set y1 -1e9
+            foreach inst [dict get $members $cluster] {
+                set box [$inst getBBox]
+                set x0 [expr {min($x0, [um [$box xMin]])}]
+                set y0 [expr {min($y0, [um [$box yMin]])}]
+                set x1 [expr {max($x1, [um [$box xMax]])}]
+                set y1 [expr {max($y1, [um [$box yMax]])}]
+            }
+            set x [expr {($x0 + $x1) / 2.0}]
+            set y [expr {($y0 + $y1) / 2.0}]
+            lappend centres [list $x $y]
+            set tile_x0 [expr {$grid_x0 + $i * $tile_width}]
+            set tile_y0 [expr {$core_lly + $j * $tile_height}]
+            if {$x < $tile_x0 || $x >= $tile_x0 + $tile_width || $y < $tile_y0 || $y >= $tile_y0 + $tile_height} {
+                lappend off_tile $cluster
+            }
+            dict unset clusters $cluster
+        }
+    }
+    set strays [dict keys $clusters]
+    verdict spare_clusters [expr {[llength $missing] == 0 && [llength $incomplete] == 0 && [llength $strays] == 0 && $loose == 0}] \
+        [format "%d of %d tiles (%d x %d of %.1f x %.1f um) hold a complete cluster, missing (%s), incomplete (%s), off the grid (%s)" \
+            [expr {$columns * $tile_rows - [llength $missing] - [llength $incomplete]}] [expr {$columns * $tile_rows}] \
+            $columns $tile_rows $tile_width $tile_height $missing $incomplete [concat $strays [expr {$loose ? "$loose unnamed" : ""}]]]
+    verdict spare_places [expr {[llength $off_tile] == 0 && $unfixed == 0}] \
+        "[llength $off_tile] clusters outside their tile ([lrange $off_tile 0 4]), $unfixed spares not fixed"
+    verdict spare_ties [expr {[llength $tied_away] == 0 && $open_inputs == 0 && $crowded == 0}] \
+        "[llength $tied_away] spares tied outside their cluster ([lrange $tied_away 0 4]), $open_inputs open inputs,\
+ $crowded tie cells over $spare_tie_fanout loads, $used spares in use"
+
+    # Measure the reach from every 4.8 um of each open row's centre line, ends
+    # included, to the nearest cluster centre along x and y
+    set keepouts [concat [list [dict get $geometry strip]] [dict get $geometry pockets]]
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend keepouts [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend keepouts [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+    set farthest 0.0
+    set farthest_at {0 0}
+    set points 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+        set row_x0 [um [$box xMin]]
+        set row_x1 [um [$box xMax]]
+        set samples {}
+        for {set x $row_x0} {$x < $row_x1} {set x [expr {$x + 4.8}]} {
+            lappend samples $x
+        }
+        lappend samples $row_x1
+        foreach x $samples {
+            set kept 0
+            foreach area $keepouts {
+                if {[inside $x $y $area]} {
+                    set kept 1
+                    break
+                }
+            }
+            if {$kept} {
+                continue
+            }
+            incr points
+            set nearest 1e9
+            foreach centre $centres {
+                lassign $centre cx cy
+                set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+            }
+            if {$nearest > $farthest} {
+                set farthest $nearest
+                set farthest_at [list $x $y]
+            }
+        }
+    }
+    if {[llength $centres] == 0} {
+        verdict spare_reach 0 "no cluster to reach"
+    } else {
+        verdict spare_reach [expr {$points > 0 && $farthest <= $spare_reach}] \
+            [format "farthest of %d row points %.1f um from a cluster at (%.1f, %.1f), up to %.1f um" \
+                $points $farthest {*}$farthest_at $spare_reach]
+    }
 }
 
 if {$failures > 0} {

@@ -53,9 +53,13 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--plusargs", required=True)
     parser.add_argument("--include", required=True)
+    parser.add_argument("--spare-prefix", default="spare_")
     args = parser.parse_args()
 
     flops, memories = read_netlist(args.netlist)
+    spares = {flop for flop in flops if flop.startswith(args.spare_prefix)}
+    flops -= spares
+    print(f"scan_setup: {len(spares)} spare flops left off the chains")
     chains = read_chains(args.order)
     print(f"scan_setup: {len(flops)} scan flops and {len(memories)} memories in {args.netlist}")
 

@@ -12,14 +12,14 @@ FINAL_STAGE ?= $(if $(wildcard build/eco/$(TOP).odb),eco,route)
 FINAL_DB := build/$(FINAL_STAGE)/$(TOP).odb
 FINAL_NETLIST := build/$(TOP)/final.v
 FINAL_GDS := build/$(TOP)/final.gds
-SCAN_ORDER_FILE := build/func_eco/scan_chains.txt
+SCAN_ORDER_FILE := build/global_place/scan_chains.txt
 
 # Write damaged databases to the stage "fault", which has no rule in the main
 # Makefile. A check of a stage that has one would rebuild it in a copy,
 # because the stage stamps hold the absolute path of the build.
 FAULT_STAGE := build/fault
 DATABASE_FAULTS := turned_macro pin_off_edge broken_chain clock_sink
-.PHONY: fault_stage $(DATABASE_FAULTS) skipped_flop withdrawn_macro topmetal2_shape unreset_request netlist_only
+.PHONY: fault_stage $(DATABASE_FAULTS) missing_spare skipped_flop withdrawn_macro topmetal2_shape unreset_request netlist_only
 
 # Give the stage "fault" an undamaged copy of the finished layout, unless a
 # fault has written one
@@ -35,6 +35,14 @@ $(DATABASE_FAULTS):
 	PFB_IN=$(FINAL_DB) PFB_OUT=$(FAULT_STAGE) PFB_ORDER=$(SCAN_ORDER_FILE) \
 	  $(LAYOUT) tests/faults/$@.tcl > $(FAULT_STAGE)/$@.log 2>&1 || { tail -20 $(FAULT_STAGE)/$@.log; exit 1; }
 	@grep "^fault:" $(FAULT_STAGE)/$@.log
+
+# Finished layout with one spare cluster taken out
+missing_spare:
+	@mkdir -p $(FAULT_STAGE)
+	@echo "fault: $@ from $(FINAL_DB) into $(FAULT_STAGE)"
+	PFB_IN=$(FINAL_DB) PFB_OUT=$(FAULT_STAGE) PFB_TOP=$(TOP) \
+	  $(LAYOUT) tests/floorplan/missing_spare.tcl > $(FAULT_STAGE)/$@.log 2>&1 || { tail -20 $(FAULT_STAGE)/$@.log; exit 1; }
+	@grep "^missing_spare:" $(FAULT_STAGE)/$@.log
 
 # Finished netlist with a flop left out of a scan chain
 skipped_flop: broken_chain
