@@ -75,6 +75,60 @@ completes the handshake on its own.
 
 Neither reset touches the pass-through stages.
 
+Clock gates
+~~~~~~~~~~~
+
+Registers that load only now and then are clocked through clock gates. A gate is
+enabled in exactly the cycles at whose end one of its registers may change, so
+every register takes the same value in every cycle as it would on the free
+clock. The internal resets drive the registers' clear pins directly, so a
+register behind a closed gate is cleared like any other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers behind one gate
+     - Gate enabled in a cycle in which
+   * - ``core_clk``
+     - capture registers of one history bank or one coefficient bank
+     - the bank's read data arrives
+   * - ``core_clk``
+     - one word of an FFT register file
+     - the word is written
+   * - ``core_clk``
+     - captured address, write flag and write data of an access
+     - the synchronized request rises
+   * - ``core_clk``
+     - active bank, ``swap_pending``, the coefficient-wait flag, requested and
+       active shift, ``shift_pending``
+     - a swap is accepted or taken, or a shift is written or applied
+   * - ``core_clk``
+     - loaded flags of both coefficient banks
+     - a coefficient write is performed
+   * - ``core_clk``
+     - sticky status bits
+     - a framing error, a clipped channel, a dropped write or a refused swap
+       occurs, or ``STATUS`` is written
+   * - ``core_clk``
+     - framing error counter
+     - the counter is written, or a framing error occurs below 65,535
+   * - ``core_clk``
+     - saturation counter
+     - the counter is written, or a channel is clipped
+   * - ``core_clk``
+     - core read-data register
+     - a register read takes its data
+   * - ``reg_clk``
+     - captured address, write flag and write data of a request
+     - the port captures a request
+   * - ``reg_clk``
+     - ``reg_rdata``
+     - the acknowledge arrives
+
+The synchronizers, the core's handshake flags and the rest of the data path run
+on the free clock.
+
 Start-up
 --------
 
@@ -321,6 +375,63 @@ arrives. Elements of the next block, or of the next frame, may fill the register
 file while it drains, and a word drained and refilled in one cycle gives its old
 value. As a result every frame's 64 channels leave in 64 consecutive
 cycles, whatever gaps the input had and whether or not another frame follows.
+
+Each word of a register file has its own clock gate. The write data reaches the
+D inputs of a group of consecutive words through AND gates with the group's
+select, which is high while a word of the group is written, so the D inputs of
+the other groups stay still. A group holds two words in the 32 and 16-word
+register files and one word in the 8 and 4-word ones. The 2-word and 1-word
+register files take the write data directly.
+
+The group sizes give the least power by the estimate below, at the sustained
+workload's activity of about one write-data transition every two cycles. In the
+typical corner's power analysis a D transition of the scan flop costs 44 fJ and
+an AND output transition 6 fJ, and each input on the write bus adds its load.
+A group of G words in a file of N words moves each of its D inputs (G + 1) / 2
+times in N cycles, against N / 2 times without the AND gates. The table gives
+the estimated power of each register file's D inputs, AND gates and write bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Word bits
+     - Words a group
+     - AND gates
+     - Without groups (mW)
+     - With groups (mW)
+   * - 32
+     - 38
+     - 2
+     - 608
+     - 4.12
+     - 0.59
+   * - 16
+     - 40
+     - 2
+     - 320
+     - 2.17
+     - 0.52
+   * - 8
+     - 44
+     - 1
+     - 352
+     - 1.17
+     - 0.45
+   * - 4
+     - 46
+     - 1
+     - 184
+     - 0.61
+     - 0.44
+   * - 2
+     - 48
+     - none
+     - 0
+     - 0.32
+     - 0.32
+
+One-word groups in the 2-word file would cost 0.43 mW, more than they save.
 
 Output stage
 ------------

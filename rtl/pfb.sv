@@ -144,6 +144,7 @@ module pfb
   pfb_regs u_regs (
     .core_clk             (core_clk),
     .rst_n                (core_reset_n),
+    .scan_en              (scan_en),
     .request_level        (request_level),
     .address_q            (request_address),
     .write_q              (request_write),

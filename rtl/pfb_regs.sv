@@ -5,6 +5,7 @@ module pfb_regs
 (
   input  logic                      core_clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // Register port
   input  logic                      request_level,
@@ -80,12 +81,28 @@ module pfb_regs
   logic [3:0]                    status_clear;
   logic [15:0]                   frame_errors;
   logic [1:0]                    saturation_step;
-  logic [16:0]                   saturation_sum;
+  logic [16:0]                   saturation_plus_one;
+  logic [16:0]                   saturation_plus_two;
+  logic [15:0]                   saturation_next_one;
+  logic [15:0]                   saturation_next_two;
   logic [15:0]                   saturations;
   logic [1:0][WINDOW_WORDS-1:0]  written;
   logic [1:0]                    bank_loaded;
   logic [REG_DATA_WIDTH-1:0]     status;
   logic [REG_DATA_WIDTH-1:0]     register_value;
+
+  logic                          access_clk;
+  logic                          control_load;
+  logic                          control_clk;
+  logic                          written_clk;
+  logic                          status_load;
+  logic                          status_clk;
+  logic                          frame_errors_load;
+  logic                          frame_errors_clk;
+  logic                          saturations_load;
+  logic                          saturations_clk;
+  logic                          read_data_load;
+  logic                          read_data_clk;
 
   // Request handshake
   pfb_sync u_request_sync (
@@ -122,12 +139,17 @@ module pfb_regs
   end
 
   // Take the access from the port's registers, which hold while the request is high
-  always_ff @(posedge core_clk) begin
-    if (access_start) begin
-      access_write <= write_q;
-      access_address <= address_q;
-      access_wdata <= wdata_q;
-    end
+  pfb_clock_gate u_access_gate (
+    .clk       (core_clk),
+    .enable    (access_start),
+    .scan_en   (scan_en),
+    .gated_clk (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_write <= write_q;
+    access_address <= address_q;
+    access_wdata <= wdata_q;
   end
 
   // Access decode
@@ -161,7 +183,17 @@ module pfb_regs
   logic coefficients_loaded;
   assign waiting_coefficients = ~coefficients_loaded;
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  // Clock the swap and shift state only when one of its registers changes
+  assign control_load = take_swap | swap_accepted | write_shift | take_shift;
+
+  pfb_clock_gate u_control_gate (
+    .clk       (core_clk),
+    .enable    (control_load),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_bank <= 1'b0;
       swap_pending <= 1'b0;
@@ -177,7 +209,7 @@ module pfb_regs
     end
   end
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_request <= '0;
       shift_pending <= 1'b0;
@@ -198,10 +230,17 @@ module pfb_regs
   end
 
   // Loaded flags
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  pfb_clock_gate u_written_gate (
+    .clk       (core_clk),
+    .enable    (coef_write),
+    .scan_en   (scan_en),
+    .gated_clk (written_clk)
+  );
+
+  always_ff @(posedge written_clk or negedge rst_n) begin
     if (!rst_n) begin
       written <= '0;
-    end else if (coef_write) begin
+    end else begin
       written[~active_bank][coef_word] <= 1'b1;
     end
   end
@@ -211,8 +250,16 @@ module pfb_regs
 
   // Sticky status bits, where a new event wins over a clear
   assign status_clear = write_status ? access_wdata[8:5] : 4'd0;
+  assign status_load = framing_error | saturated | write_dropped | swap_refused | write_status;
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  pfb_clock_gate u_status_gate (
+    .clk       (core_clk),
+    .enable    (status_load),
+    .scan_en   (scan_en),
+    .gated_clk (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       framing_error_seen <= 1'b0;
       saturation_seen <= 1'b0;
@@ -226,13 +273,23 @@ module pfb_regs
     end
   end
 
-  // Framing error counter
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  // Framing error counter. Its gate stays closed at 65,535, which holds the count
+  // there.
+  assign frame_errors_load = write_frame_errors | (framing_error & ~(&frame_errors));
+
+  pfb_clock_gate u_frame_errors_gate (
+    .clk       (core_clk),
+    .enable    (frame_errors_load),
+    .scan_en   (scan_en),
+    .gated_clk (frame_errors_clk)
+  );
+
+  always_ff @(posedge frame_errors_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_errors <= 16'd0;
     end else if (write_frame_errors) begin
       frame_errors <= {15'd0, framing_error};
-    end else if (framing_error && !(&frame_errors)) begin
+    end else begin
       frame_errors <= frame_errors + 16'd1;
     end
   end
@@ -241,15 +298,31 @@ module pfb_regs
   // whose I and Q are both clipped counts two. A write clears it and the clips
   // of its own cycle count, as for the framing error counter.
   assign saturation_step = {saturated_both, saturated & ~saturated_both};
-  assign saturation_sum = {1'b0, saturations} + {15'd0, saturation_step};
+  assign saturations_load = write_saturations | saturated;
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  // Form both sums from the count alone, so that the late clip flags only
+  // select between them
+  assign saturation_plus_one = {1'b0, saturations} + 17'd1;
+  assign saturation_plus_two = {1'b0, saturations} + 17'd2;
+  assign saturation_next_one = saturation_plus_one[16] ? 16'hFFFF : saturation_plus_one[15:0];
+  assign saturation_next_two = saturation_plus_two[16] ? 16'hFFFF : saturation_plus_two[15:0];
+
+  pfb_clock_gate u_saturations_gate (
+    .clk       (core_clk),
+    .enable    (saturations_load),
+    .scan_en   (scan_en),
+    .gated_clk (saturations_clk)
+  );
+
+  always_ff @(posedge saturations_clk or negedge rst_n) begin
     if (!rst_n) begin
       saturations <= 16'd0;
     end else if (write_saturations) begin
       saturations <= {14'd0, saturation_step};
-    end else if (saturated) begin
-      saturations <= saturation_sum[16] ? 16'hFFFF : saturation_sum[15:0];
+    end else if (saturated_both) begin
+      saturations <= saturation_next_two;
+    end else begin
+      saturations <= saturation_next_one;
     end
   end
 
@@ -280,10 +353,17 @@ module pfb_regs
     endcase
   end
 
-  always_ff @(posedge core_clk) begin
-    if (access_captured && !access_write) begin
-      read_data <= access_address[7] ? coef_rdata : register_value;
-    end
+  assign read_data_load = access_captured & ~access_write;
+
+  pfb_clock_gate u_read_data_gate (
+    .clk       (core_clk),
+    .enable    (read_data_load),
+    .scan_en   (scan_en),
+    .gated_clk (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    read_data <= access_address[7] ? coef_rdata : register_value;
   end
 
 endmodule
