@@ -40,24 +40,29 @@ then redoes the floorplan and every stage after it.
 Outline
 -------
 
-The core is sized so that the cells, taken with their scan flops, and the
-macros fill 52% of it at the floorplan. The die is then 1.6 times as wide as
-tall, with margins of 9.60 um at the sides and 11.34 um at the top and bottom
-(20 sites and 3 rows), and the core is rounded to whole rows and sites.
+The outline was fixed at RTL freeze and stands in ``flow/floorplan.tcl`` as
+numbers, so that the pins and the abstract stay where release 1.0 put them.
+It was sized from the frozen RTL: the cells, taken with their scan flops, and
+the macros filled 52% of the core at the floorplan, the die was 1.6 times as
+wide as tall, with margins of 9.60 um at the sides and 11.34 um at the top and
+bottom (20 sites and 3 rows), and the core was rounded to whole rows and
+sites. Cells that later releases add raise the utilization a little, and the
+floorplan check holds it within one point of 52%.
 
 ========================================  ==================
 Figure                                    Value
 ========================================  ==================
-Cell area after the scan swap             593,770 um2
+Cell area after the scan swap, at freeze  593,770 um2
 Macro area (8 x 70,850 + 2 x 50,489)      667,777 um2
 Die                                       1,997.76 x 1,247.40 um (1.602:1)
-Core                                      1,978.56 x 1,224.72 um
-Utilization at the floorplan              52.06%
+Core (4,122 sites x 324 rows)             1,978.56 x 1,224.72 um
+Utilization at the floorplan, at freeze   52.06%
 ========================================  ==================
 
-The scan swap replaces each of the 5,518 flops by its scan twin (49.0 to
-63.5 um2 for ``sg13g2_dfrbpq_1``), which adds about 80,000 um2 to the
-synthesized cell area.
+The scan swap replaces each flop by its scan twin (49.0 to 63.5 um2 for
+``sg13g2_dfrbpq_1``), which adds about 80,000 um2 to the synthesized cell
+area. The utilization of the current RTL at the floorplan is printed by the
+floorplan stage and given in the layout record of release 1.2.
 
 History column
 --------------
@@ -341,6 +346,121 @@ The margin rests on the workload's power, because the drop grows with it. With
 the straps fed at their ends, a workload drawing more than about 165 mW would
 exceed 2%.
 
+Spare cells
+-----------
+
+The layout carries clusters of spare cells, so that a later fix that needs a
+few gates or a register can be made as a metal-only ECO. The cells stay where
+they are, and only the metal and via layers above them change.
+``flow/spares.tcl`` places them after the power grid and before global
+placement, from the settings under "Spare cells" in ``flow/settings.tcl``,
+and writes ``spares/spares.rpt`` with the place of each cluster.
+
+Mix
+~~~
+
+Each cluster holds the cells below, packed into a block of three rows
+(20.16 x 11.34 um, 208.7 um2). NAND, NOR and inverters make any function. The
+other gates save cells on the fixes that this data path tends to need: an
+enable qualified by another signal (AOI, OAI), a select or hold (mux), a sign
+or sum bit (XOR), and a wire that has become too slow (buffer). The register
+covers a missed pipeline stage or a status bit, and it is the kit's scan flop
+with reset, so that it can join a chain later.
+
+======================  =====  ==========================================
+Cell                    Count  Inputs
+======================  =====  ==========================================
+``sg13g2_sdfrbpq_1``    1      D, SCD, SCE, CLK, RESET_B
+``sg13g2_nand2_1``      2      2 each
+``sg13g2_nor2_1``       2      2 each
+``sg13g2_inv_2``        2      1 each
+``sg13g2_mux2_1``       1      3
+``sg13g2_a21oi_1``      1      3
+``sg13g2_o21ai_1``      1      3
+``sg13g2_xor2_1``       1      2
+``sg13g2_buf_4``        1      1
+``sg13g2_tiehi``        1      none, its output is left open as a logic 1
+``sg13g2_tielo``        4      ties the 27 inputs above, 7, 7, 7 and 6
+======================  =====  ==========================================
+
+Every input is tied low, so each spare has a known output and the register
+is held in reset. The library allows a fanout of 8, so the 27 inputs need
+four tie cells. Each tie cell is placed next to the cells that it ties, and
+each spare's outputs are left open.
+
+Count and grid
+~~~~~~~~~~~~~~
+
+The clusters stand on a grid of tiles over the rows east of the history
+column, from x 606.08 um to the east edge of the core and over the whole core
+height, an area of 1,382.08 x 1,224.72 um. Tiles of at most 280 um on a side
+give 5 x 5 tiles of 276.42 x 244.94 um, and each tile gets one cluster at the
+free place nearest its centre. A cluster keeps out of the macros and their
+halos, the fences (the history channels, the lane, the pockets and the port
+fences) and the corridor's blockage. In the current layout every cluster lies
+within 2.3 um of its tile's centre.
+
+============================================  ======================
+Figure                                        Value
+============================================  ======================
+Clusters                                      25 (5 x 5)
+Spare cells (25 x 17)                         425
+Share of the 40,800 cells of the layout       1.0%
+Spare cell area                               5,216 um2
+Share of the cell area after the scan swap    0.87%
+Leakage, typical corner                       0.061 uW
+Leakage, slow corner (125 C)                  0.21 uW
+============================================  ======================
+
+The leakage is that of the tied cells at each corner's Liberty values, read
+on the placed design. It counts in the block's power but is below 0.001% of
+the power goal.
+
+From the centre of a tile to its corners is 138.2 + 122.5 = 260.7 um along x
+and y. Every point of the open rows must therefore lie within 270 um of a
+cluster's centre, measured along x and y, which leaves 9 um for a cluster that
+a keep-out moves off its tile's centre. The check measures 259.2 um. The fences
+hold no spares, because they serve dedicated logic. The corridor and its
+pockets lie within 260 um of a cluster. The far west end of a history channel
+lies up to 854 um and the lane up to 742 um from the nearest cluster, so a fix
+there uses the clusters at the channel mouths.
+
+Protection
+~~~~~~~~~~
+
+The clusters are placed and fixed before global placement, so the placer
+works around them. The spare gates, the tie cells and the tie nets are marked
+dont_touch, which keeps the repairs of the later stages off them. Without it
+the tie repair of placement gives every spare input a tie cell of its own.
+The clusters pass the check below after placement and after the clock tree
+stage. The routing and ECO stages have not yet been run with them. The spare flops are left free, because the clock tree builder
+stops on a dont_touch register. Their clock is tied low, so they sit on no
+clock tree, and no timing path starts or ends at them. The scan stitching
+leaves them off the chains, where their tied clock would stop the shift. The
+chains keep their lengths (82 ``reg_clk`` flops on chain 0 and 779 on each of
+chains 1 to 7).
+
+Use in an ECO
+~~~~~~~~~~~~~
+
+Every spare is named ``spare_<column>_<row>_<kind>_<index>``, for example
+``spare_2_3_nand2_1``, and the tie nets of a cluster
+``spare_<column>_<row>_low_<index>``. Column 0 and row 0 are the south-west
+tile. To use a spare, you take the cluster whose tile holds the fix (the
+report gives each cluster's centre) and a cell of the needed kind whose inputs
+are still on its cluster's tie nets. In the ECO script you lift dont_touch from
+the cell and its tie net, move its inputs from the tie net to the logic,
+connect its output, and route the changed nets again. A spare flop also needs
+its clock from a nearby leaf of its clock tree and its reset, and a scan chain
+only if the test program can take a longer chain.
+
+``make check-floorplan`` requires a complete cluster in each tile of the grid,
+fixed and inside its tile, every unused spare tied within its own cluster, no
+tie net with more than 8 loads and the 270 um reach. A spare with an input on
+other logic counts as used and is reported, not failed. ``make
+check-floorplan-faults`` removes the middle cluster from a copy of the placed
+database, and passes only if the check then fails on the missing cluster.
+
 Clock trees
 -----------
 
@@ -454,6 +574,84 @@ with the balancing moved to the estimate that the global routes give.
 
 ``scan_en`` reaches every scan flop through a tree of buffers with a fanout of
 8 at most.
+
+Power
+-----
+
+Release 1.1 drew 69.00 mW on the sustained workload at the typical corner.
+The power record of release 1.1 (run records) breaks the check's own
+per-instance figures down by group, unit, clock tree level and register
+class. The goal of release 1.2 is at most 62.0 mW on the same workload window
+and corner, 10% below release 1.1, with the function, latency, pins and
+timing margins unchanged.
+
+=========================  =========  ============================================
+Group, release 1.1         mW         Held by
+=========================  =========  ============================================
+Sequential                 31.76      5,535 scan flops. Clock pins 13.5 mW, D pins
+                                      10.7 mW, scan data pins 2.8 mW (estimates)
+Combinational              17.72      Twiddle multipliers, MAC, FFT adders, and
+                                      5.23 mW of repair buffers
+Macros                     10.94      Active coefficient bank 5.46 mW (read in 99%
+                                      of cycles), eight history banks 5.48 mW
+Clock network              8.59       1,167 tree buffers in 14 levels, 73 clock
+                                      gates. Leaf levels 5.97 mW
+=========================  =========  ============================================
+
+Much of this is fixed by the function. The coefficient bank is read once for
+every sample, the history is read and written back once for every sample, and
+the twiddle multipliers, the MAC and the pass-through registers load in
+nearly every cycle of the workload. Each flop's scan data pin follows the Q
+of the flop before it in its chain, whatever the chain's order, so those
+2.8 mW stay too.
+
+Measures
+~~~~~~~~
+
+The measures below come from that breakdown. Each estimate is taken from the
+power record of release 1.1 and the kit's Liberty energies, and the result of
+each is stated in the release 1.2 layout record (run records).
+
+1. Lay the block out anew by the main flow. Release 1.1 was the layout of
+   release 1.0 with the functional ECO on top, and it kept that release's
+   hold padding and clock tree. The same RTL laid out anew in the same
+   outline (run b0) drew 67.17 mW, 1.83 mW less, mostly in the clock network
+   (7.14 mW against 8.59 mW).
+2. Isolate the write data of the FFT delay lines. Each word of a delay line
+   loads through its own clock gate once in every 32, 16, 8, 4 or 2 writes,
+   but the shared write data reaches the D pins of every word and moves about
+   0.5 times a cycle. The D pins of the 2,488 word bits whose clock is
+   stopped take an estimated 6.3 mW, and 449 buffers that carry only this
+   data take 0.77 mW more. Each group of words (two words in the 32 and
+   16-word lines, one word in the 8 and 4-word lines) gets the write data
+   through AND gates opened by the group's own select, so that its D pins
+   stay at zero outside its own writes. Estimated saving 5.9 mW. A word's
+   value is unchanged, because a word only loads while its group is
+   selected.
+3. Gate the clocks of the register file's registers that load only on
+   register accesses or rare events. 383 registers in the register file
+   (the written-word flags of the coefficient window alone are 256) take an
+   estimated 2.27 mW in their clock pins although they never change in the
+   workload. Each group gets a clock gate behind the clock gate wrapper,
+   enabled exactly when one of its registers may load, with ``scan_en``
+   forcing it open as at the other gates. Estimated saving 2.3 mW, less about
+   3 uW for each new gate.
+4. Build the core clock tree to its insertion target of 1.3 ns (section
+   Clock trees). Fewer levels mean fewer buffers above the leaves, whose
+   2.61 mW are an upper bound on that saving.
+5. Form the saturation count's next values (count plus one and plus two)
+   from the count alone, so that the late clip flags only select between
+   them. This is for timing, not for power: the count was the worst setup
+   path of release 1.1 (+0.196 ns at the slow corner), and its clock gate
+   now also waits for the clip flags.
+
+The repair buffers stay: they serve the fanout, slew and load limits, only
+0.88 mW of their power is their own, and removing one leaves its wire. With
+measures 1 to 3 the estimate is about 59 mW.
+
+The measures change the RTL (2, 3 and 5) and the clock structure (3 and 4),
+so they were reviewed as the plan was. The findings and the tests that cover
+them are in the design review (rows from R-37 on).
 
 Routing
 -------
