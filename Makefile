@@ -24,7 +24,7 @@ export PFB_THREADS := $(THREADS)
 export PFB_HOOKS := $(LAYOUT_HOOKS)
 
 .PHONY: all setup synth floorplan scan pdn spares global_place place cts route eco finish views update-views check-views check-view-faults ci-flow ci-early \
-        release-1.0 signoff-1.0 release-1.1 signoff-1.1 release-ports check-withdrawn check-floorplan check-floorplan-faults check-clocks check-gds check-power-sources check-eco signoff-layout signoff picture versions clean FORCE
+        release-1.0 signoff-1.0 release-1.1 signoff-1.1 release-ports check-withdrawn check-floorplan check-floorplan-faults check-connections check-connections-fault check-clocks check-gds check-power-sources check-eco signoff-layout signoff picture versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -273,6 +273,22 @@ check-floorplan-faults: $(B)/global_place/$(TOP).odb
 	    echo "check-floorplan-faults: PASS, the missing cluster failed the check"; \
 	  else echo "check-floorplan-faults: FAIL, the check did not report the missing cluster (status $$status)"; exit 1; fi
 
+# Every input of every instance in the RTL connected, and seen to fail on a
+# copy of the RTL whose instances lost their scan enable connections
+CONNECTION_FAULT := $(B)/checks/connections
+check-connections: $(B)/setup/kit.tcl
+	PFB_RTL="$(abspath $(RTL_FILES))" yosys -q -c scripts/check_connections.tcl
+
+check-connections-fault: $(B)/setup/kit.tcl
+	rm -rf $(CONNECTION_FAULT)
+	@mkdir -p $(CONNECTION_FAULT)
+	cp $(RTL_FILES) $(CONNECTION_FAULT)/
+	sed -i '/^    \.scan_en *(scan_en),$$/d' $(CONNECTION_FAULT)/$(TOP).sv
+	@! grep -q '\.scan_en *(scan_en)' $(CONNECTION_FAULT)/$(TOP).sv || { echo "check-connections-fault: no connection removed"; exit 1; }
+	@if PFB_RTL="$(addprefix $(CONNECTION_FAULT)/,$(notdir $(RTL_FILES)))" yosys -q -c scripts/check_connections.tcl; then \
+	  echo "check-connections-fault: FAIL, the damaged RTL passed"; exit 1; \
+	else echo "check-connections-fault: PASS, the damaged RTL failed"; fi
+
 CLOCK_STAGE ?= eco
 check-clocks: $(B)/$(CLOCK_STAGE)/$(TOP).odb
 	@mkdir -p $(B)/checks
@@ -327,7 +343,7 @@ signoff: $(B)/$(TOP)/final.gds $(R10B)/eco/$(TOP).odb
 	$(MAKE) --no-print-directory views || { echo "signoff: views failed"; status=1; }; \
 	root=$(B)/signoff-root; [ "$(B)" = "$(CURDIR)/build" ] && root=$(CURDIR); \
 	(cd $$root && signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(B)/signoff/$(TOP)) || status=1; \
-	for check in check-withdrawn check-floorplan check-clocks check-gds check-power-sources check-scan check-fourstate; do \
+	for check in check-withdrawn check-connections check-floorplan check-clocks check-gds check-power-sources check-scan check-fourstate; do \
 	  $(MAKE) --no-print-directory $$check CHECK_STAGE=eco SCAN_STAGE=finish \
 	    FOURSTATE_NETLIST=$(B)/finish/$(TOP).v || { echo "signoff: $$check failed"; status=1; }; \
 	done; \

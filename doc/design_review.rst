@@ -460,3 +460,67 @@ once and the first led to R-22.
        change of an output's timing against 1.0 is now 11.7 ps at slow.
      - ``make release-ports`` (the port timing table of the integration
        guide)
+
+Release 1.2 review
+------------------
+
+The plan of savings (floorplan description, section Power) and the RTL that
+carries it were given, with the specification, to a reading that had no part
+in them, with the task of breaking them: register loads skipped behind the
+new clock gates, scan and reset behaviour of the new gates, the timing of
+their enables, and the latency. Each changed module was proved equal to its
+release 1.1 form from any equal state with ``scan_en`` low (the register
+file at 687 of 687 points, the delay line at every depth used, seven
+deliberately broken copies failing), and the whole block, old and new side by
+side in the simulator, gave the same outputs and register contents for three
+seeds of up to 1.37 million cycles, with counters held at 65,535, resets in
+mid-traffic and swaps and writes while a swap was pending. Every new gate's
+enable met setup with at least 1.37 ns at the slow corner on layout i1, and
+its test enable followed ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R-37
+     - The register file took a ``scan_en`` input for its new clock gates, but
+       the top level did not connect it in the first working copy. The gates'
+       test enables then float: in the four-state simulator with the kit's
+       gate model ``FRAME_ERRORS`` and ``SATURATIONS`` counted up in every cycle
+       from cycle 45. Neither the bench nor the four-state check saw it,
+       because the simulator ties an open input low.
+     - serious
+     - The top level connects it. A new check elaborates the RTL and fails on
+       any wire that is read but driven by nothing; it fails on a copy whose
+       instances lost their ``scan_en`` connections.
+     - ``make check-connections``, ``make check-connections-fault`` (CI)
+   * - R-38
+     - The clock check passed a layout whose core clock insertion was 1.695 ns
+       (run i1), because it tested only the spread around the mean, not the
+       1.3 ns target of the floorplan description.
+     - moderate
+     - The clock check fails when the mean insertion at the slow corner is
+       over the target, which ``flow/settings.tcl`` holds; it fails on run b0
+       (1.531 ns).
+     - ``make check-clocks``
+   * - R-39
+     - The specification said that every register behind a new gate takes the
+       same value in every cycle as on the free clock. With ``scan_en`` high
+       the counters, loaded flags and read data load in every cycle, and
+       unselected delay-line words load zero.
+     - minor
+     - The specification now states it for ``scan_en`` low. In shift mode the
+       flops take scan data, so the difference is never seen in function.
+     - documents only; equivalence holds ``scan_en`` at 0
+   * - R-40
+     - The clock check's scan enable tree count took the 25 spare flops as
+       scan flops that the tree misses (5,535 of 5,560).
+     - minor
+     - The check leaves out the spare flops by their prefix, as the floorplan
+       check and the scan bench do.
+     - ``make check-clocks``

@@ -632,7 +632,8 @@ each is stated in the release 1.2 layout record (run records).
    register accesses or rare events. 383 registers in the register file
    (the written-word flags of the coefficient window alone are 256) take an
    estimated 2.27 mW in their clock pins although they never change in the
-   workload. Each group gets a clock gate behind the clock gate wrapper,
+   workload. Seven gates take 377 of them; the six handshake flags stay on
+   the free clock. Each group gets a clock gate behind the clock gate wrapper,
    enabled exactly when one of its registers may load, with ``scan_en``
    forcing it open as at the other gates. Estimated saving 2.3 mW, less about
    3 uW for each new gate.

@@ -80,8 +80,9 @@ Clock gates
 
 Registers that load only now and then are clocked through clock gates. A gate is
 enabled in exactly the cycles at whose end one of its registers may change, so
-every register takes the same value in every cycle as it would on the free
-clock. The internal resets drive the registers' clear pins directly, so a
+that, while ``scan_en`` is low, every register takes the same value in every
+cycle as it would on the free clock. In shift mode ``scan_en`` holds every gate
+open. The internal resets drive the registers' clear pins directly, so a
 register behind a closed gate is cleared like any other.
 
 .. list-table::
