@@ -464,12 +464,14 @@ database, and passes only if the check then fails on the missing cluster.
 Clock trees
 -----------
 
-The core clock reaches 5,436 registers and the clock pins of the ten SRAMs.
-73 clock gates sit in the tree: one in front of each history bank's 48 capture
-registers, one in front of each coefficient bank's capture registers, and one
-for each word of the FFT delay lines. The register port's clock serves 82
-registers at the south edge. The figures below are read from the placed design
-of the run tree-3 (see the clock structure record).
+The core clock reaches 5,453 registers and the clock pins of the ten SRAMs.
+80 clock gates sit in the tree: one in front of each history bank's 48 capture
+registers, one in front of each coefficient bank's capture registers, one for
+each word of the FFT delay lines, and seven in front of the register file's
+groups. The register port's clock serves 82 registers at the south edge. The
+region figures below are those of release 1.0's run tree-3 (see the clock
+structure record); they were not measured again on the layout of release
+1.2.
 
 ==================  =========  ===========  ==============  =====================
 Region              Registers  SRAM clocks  Load centre um  From the pin (um)
@@ -510,36 +512,49 @@ The target follows from the distances above and from two paths at the SRAMs.
 Structure
 ~~~~~~~~~
 
-``flow/cts.tcl`` builds the tree in these steps.
+Release 1.0 left the whole tree below twelve region roots to the tree
+builder, which reached 1.6 ns: it took six stages of 0.13 to 0.2 ns to a
+delay-line word's clock gate, four more behind the gate's weak output, and
+padded every other branch up to that. Since release 1.2 ``flow/cts.tcl``
+builds the upper tree by script and leaves the tree builder the branches
+below it.
 
-1. Each load of ``core_clk`` is given a region by query: the history channel
+1. Each clock gate of ``core_clk`` is moved to the centre of the registers
+   that it clocks, so that the branch behind its weak output starts in the
+   middle of its loads (a centre in the corridor strip goes to the strip's
+   nearer side).
+2. Each load of ``core_clk`` is given a region by query: the history channel
    whose fence holds it, a quarter of the middle column, a half of the east
-   side, or a corridor pocket. The middle column is split at its centre line
-   and the core at its mid-height.
-2. Each history capture gate is moved to the centre of the 48 registers that it
-   clocks. At the channel's mouth, where placement leaves it, its leaves reach
-   down the whole 596 um channel and those registers came 0.2 ns late.
-3. Each region gets a root buffer (``sg13g2_buf_16``) at the centre of its
-   loads, which drives only that region. A channel's root serves its two SRAM
-   clock pins and two capture gates and joins the channel's fence, so no leaf
-   mixes a channel with the middle column.
-4. The tree builder builds the trunk from the pin to the twelve roots and each
-   region's tree below its root, with leaf clusters of 8 sinks at most (the
-   kit's fanout limit holds on clock nets too), and its skew bound at 0.05 ns.
-5. On the global routes, which foretell the extracted tree within a few ps,
-   ``flow/route.tcl`` measures the arrival of every register at the slow corner.
-   A gated branch whose registers arrive more than 0.04 ns before the mean, and
-   an SRAM clock pin more than 0.14 ns before it, get one ``sg13g2_buf_2``
-   (about 0.09 ns) in front of the gate or the pin for each step of the time
-   that they lack. The routes are then mended incrementally and the branches
-   measured again, for up to three rounds.
+   side, or a corridor pocket. Each region gets a root buffer
+   (``sg13g2_buf_16``) at the centre of its free registers and SRAM clock
+   pins, and each group of up to 8 of its clock gates a feeder buffer of its
+   own. The gates are so fed one level earlier than the registers, which
+   makes up for the gate's own delay.
+3. The trunk is built by script. Each part of the floorplan (channels, middle
+   column, pockets, east side) gets branch buffers at the centre of its roots
+   and feeders, 8 at most each, and each branch an ``sg13g2_inv_16`` at the
+   pin that drives its long wire, with repeaters at even steps on a wire over
+   1,250 um. One ``sg13g2_inv_16`` at the pin drives those. An inverter
+   drives a long trunk wire faster than a buffer of the same size.
+4. Every clock gate gets an ``sg13g2_buf_8`` beside it, so that its output
+   drives one small load.
+5. The tree builder builds the trees below the roots, the feeders and the
+   gates' buffers, and the ``reg_clk`` tree, with leaf clusters of 8 sinks at
+   most (the kit's fanout limit holds on clock nets too).
+6. The trees are balanced on global routes. Every part of a tree whose
+   earliest sink arrives more than 0.10 ns before the latest sink of the
+   first routes gets a chain of pads (``sg13g2_buf_2``, or ``sg13g2_buf_4``
+   in front of an input of more than 10 fF), placed as high in the tree as
+   it can, and each pad is timed at the sinks and taken out again where it
+   makes a sink the latest. SRAM clock pins count 0.03 ns later than they
+   arrive, so that they lead the registers a little. The route stage repeats
+   the balancing on its own global routes.
 
-The ``reg_clk`` tree is built by the tree builder from its own pin at
-x 1,626.72 um, and stays within 46 um of the south edge. After the trees the
-constraints are read again, so that the port budgets count from the mean clock
-arrival, and setup and hold are repaired at the slow and fast corners. Setup
-repair keeps 0.1 ns in hand for the slow corner's maximum wire RC and leaves
-the tree as built. Hold repair keeps 0.1 ns.
+After the trees the constraints are read again, so that the port budgets
+count from the mean clock arrival, and setup and hold are repaired at the slow
+and fast corners on the global routes. Setup repair keeps 0.1 ns in hand for
+the slow corner's maximum wire RC and leaves the tree as built. Hold repair
+keeps 0.1 ns.
 
 Result
 ~~~~~~

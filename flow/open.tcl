@@ -694,22 +694,16 @@ proc pfb_wire_shapes {wire} {
 }
 
 # Arrival of a clock's rising edge at a pin at the slow corner, midway
-# between early and late
+# between early and late. Behind an inverter the pin sees it fall.
 proc pfb_clock_arrival {iterm {clock core_clk}} {
     set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     with_output_to_variable text {report_arrival -scene $::place_slow_corner -digits 6 $pin}
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    set number {(-?[0-9]+\.[0-9]+)}
+    if {![regexp "\\($clock \\^\\) . \\S+ . \\S+" $text line] \
+        || !([regexp "r $number:$number" $line -> early late] || [regexp "f $number:$number" $line -> early late])} {
         error "no $clock arrival at [get_full_name $pin]"
     }
     return [expr {($early + $late) / 2.0}]
-}
-
-proc pfb_mean_arrival {iterms} {
-    set sum 0.0
-    foreach iterm $iterms {
-        set sum [expr {$sum + [pfb_clock_arrival $iterm]}]
-    }
-    return [expr {$sum / [llength $iterms]}]
 }
 
 # Clock gate that a register's clock passes last, found back through the
@@ -733,62 +727,206 @@ proc pfb_clock_gate_of {iterm} {
     return ""
 }
 
-# Early clock branches of the core clock: each clock gate whose registers
-# arrive more than the tolerance before the registers' mean, and each SRAM
-# clock pin that arrives earlier than its lead before that mean. Returns a
-# list of the pin to delay and the time that it lacks.
-proc pfb_early_branches {} {
+# A clock's tree seen from its port: each sink (register or SRAM clock pin)
+# with the input pins of the tree's cells above it, from the top down
+proc pfb_clock_paths {clock} {
     set block [ord::get_db_block]
-    set registers {}
-    set branches [dict create]
-    set macro_pins {}
-    foreach pin [all_registers -clock core_clk -clock_pins -rise_clock core_clk] {
-        set iterm [$block findITerm [get_full_name $pin]]
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            lappend macro_pins $iterm
-            continue
-        }
-        lappend registers $iterm
-        set gate [pfb_clock_gate_of $iterm]
-        if {$gate ne ""} {
-            dict lappend branches [$gate getName] $iterm
+    set sinks [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins -rise_clock $clock] {
+        dict set sinks [$block findITerm [get_full_name $pin]] 1
+    }
+    set paths [dict create]
+    set pending [list [list [[$block findBTerm $clock] getNet] {}]]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending item]
+        lassign $item net above
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[pfb_is_repeater $inst] || [[$inst getMaster] getName] eq $::cts_gate_cell} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [list [$output getNet] [concat $above [list $iterm]]]
+                    }
+                }
+            } elseif {[dict exists $sinks $iterm]} {
+                dict set paths $iterm $above
+            }
         }
     }
-    set mean [pfb_mean_arrival $registers]
-    puts [format "clock: registers' mean arrival %.3f ns at the slow corner" $mean]
-    set early {}
-    dict for {name pins} $branches {
-        set gate [$block findInst $name]
-        set lack [expr {$mean - [pfb_mean_arrival $pins]}]
-        puts [format "clock: branch of %-52s %+.3f ns from the mean" [pfb_name $gate] [expr {-$lack}]]
-        if {$lack > $::cts_balance_tolerance} {
-            lappend early [$gate findITerm CLK] $lack
-        }
-    }
-    foreach iterm $macro_pins {
-        set lack [expr {$mean - $::cts_macro_clock_lead - [pfb_clock_arrival $iterm]}]
-        puts [format "clock: clock pin of %-49s %+.3f ns from the mean" [pfb_name [$iterm getInst]] \
-            [expr {[pfb_clock_arrival $iterm] - $mean}]]
-        if {$lack > $::cts_balance_tolerance} {
-            lappend early $iterm $lack
-        }
-    }
-    return $early
+    return $paths
 }
 
-# Delay a clock pin by buffers in front of it, as many as the lacking time
-# takes at the delay of one; returns the count
-proc pfb_pad_clock_pin {iterm lack} {
-    set block [ord::get_db_block]
-    set dbu [$block getDefUnits]
-    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set box [$iterm getBBox]
-    set place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    set count [expr {max(1, int(round($lack / $::cts_pad_delay)))}]
-    for {set index 0} {$index < $count} {incr index} {
-        set pad [insert_buffer -buffer_cell $::cts_pad_cell -load_pins $pin -location $place \
+# Pad the early parts of a clock tree, so that no sink arrives more than
+# the skew aim before the given latest arrival. Buffers go in front of the
+# highest tree cell whose sinks all lack time, as many as that time takes,
+# and never so many that its latest sink passes the latest arrival. Sinks
+# that still lack time under a cell that cannot wait get a chain of their
+# own, which the early registers of one net share. Returns the number of
+# buffers.
+proc pfb_balance_clock {clock late} {
+    set paths [pfb_clock_paths $clock]
+    set time [dict create]
+    set first [dict create]
+    set last [dict create]
+    set above_of [dict create]
+    dict for {sink above} $paths {
+        dict set time $sink [pfb_sink_time $sink $clock]
+        for {set index 0} {$index < [llength $above]} {incr index} {
+            set node [lindex $above $index]
+            if {![dict exists $first $node] || [dict get $time $sink] < [dict get $time [dict get $first $node]]} {
+                dict set first $node $sink
+            }
+            if {![dict exists $last $node] || [dict get $time $sink] > [dict get $time [dict get $last $node]]} {
+                dict set last $node $sink
+            }
+            dict set above_of $node $index
+        }
+    }
+    set floor [expr {$late - $::cts_skew_aim}]
+    puts [format "clock: %s %d sinks, latest %.3f ns at the slow corner, padding up to %.3f ns" \
+        $clock [dict size $paths] $late $floor]
+
+    # Tree cells from the top down
+    set total 0
+    foreach node [lsort -command {apply {{a b} {
+        upvar 1 above_of above_of
+        expr {[dict get $above_of $a] - [dict get $above_of $b]}
+    }}} [dict keys $first]] {
+        incr total [pfb_pad_clock_chain $node $clock $floor $late [dict get $first $node] [dict get $last $node]]
+    }
+
+    # Early sinks left: each SRAM clock pin alone, registers by net
+    set groups [dict create]
+    dict for {sink above} $paths {
+        if {$floor - [pfb_sink_time $sink $clock] <= $::cts_balance_tolerance} {
+            continue
+        }
+        if {[[[$sink getInst] getMaster] isBlock]} {
+            incr total [pfb_pad_clock_chain $sink $clock $floor $late $sink $sink]
+        } else {
+            dict lappend groups [$sink getNet] $sink
+        }
+    }
+    dict for {net sinks} $groups {
+        set sinks [lsort -command {apply {{a b} {
+            upvar 1 time time
+            expr {[dict get $time $a] < [dict get $time $b] ? -1 : 1}
+        }}} $sinks]
+        set pins [lmap sink $sinks {sta::find_pin "[[$sink getInst] getName]/[[$sink getMTerm] getName]"}]
+        set pad [insert_buffer -buffer_cell $::cts_pad_cell -load_pins $pins -location [pfb_pin_centre $sinks] \
             -buffer_name clock_pad -net_name clock_pad]
-        set_dont_touch $pad
+        set pad [[ord::get_db_block] findInst [get_full_name $pad]]
+        if {[pfb_sink_time [lindex $sinks end] $clock] > $late + $::cts_balance_tolerance} {
+            pfb_remove_pad $pad
+            continue
+        }
+        set_dont_touch [get_cells [$pad getName]]
+        incr total [expr {1 + [pfb_pad_clock_chain [$pad findITerm A] $clock $floor $late [lindex $sinks 0] [lindex $sinks end]]}]
+    }
+    return $total
+}
+
+# Latest arrival of a clock's sinks for the balancing
+proc pfb_latest_sink {clock} {
+    set late ""
+    foreach sink [dict keys [pfb_clock_paths $clock]] {
+        set time [pfb_sink_time $sink $clock]
+        if {$late eq "" || $time > $late} {
+            set late $time
+        }
+    }
+    return $late
+}
+
+# Arrival of a sink's clock for the balancing: SRAM clock pins count the
+# lead later, so that they come that much before the registers
+proc pfb_sink_time {sink clock} {
+    set time [pfb_clock_arrival $sink $clock]
+    if {[[[$sink getInst] getMaster] isBlock]} {
+        set time [expr {$time + $::cts_macro_clock_lead}]
+    }
+    return $time
+}
+
+# Delay a clock pin by a chain of buffers in front of it, while its
+# earliest sink lacks more than the tolerance. Each buffer is timed at the
+# sinks, since its delay and the slew that it leaves depend on the pin that
+# it drives, and one that takes the latest sink past the latest of all is
+# taken out again. Returns the number of buffers.
+proc pfb_pad_clock_chain {iterm clock floor late first last} {
+    set count 0
+    while {$count < $::cts_pad_chain_limit && $floor - [pfb_sink_time $first $clock] > $::cts_balance_tolerance} {
+        pfb_pad_clock_pin $iterm
+        if {[pfb_sink_time $last $clock] > $late + $::cts_balance_tolerance} {
+            pfb_unpad_clock_pin $iterm
+            break
+        }
+        incr count
     }
     return $count
+}
+
+# Centre of pins, in microns
+proc pfb_pin_centre {iterms} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set count [llength $iterms]
+    return [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
+}
+
+# Buffer in front of a clock pin, held as placed. A pin of a large input
+# gets a stronger buffer, whose delay depends less on the slew that a long
+# wire brings it.
+proc pfb_pad_clock_pin {iterm} {
+    set inst [$iterm getInst]
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set cell $::cts_pad_cell
+    set port [lindex [get_lib_pins "*/[[$inst getMaster] getName]/[[$iterm getMTerm] getName]"] 0]
+    if {[get_property $port capacitance] > $::cts_pad_strong_load} {
+        set cell $::cts_pad_strong_cell
+    }
+    set held [$inst isDoNotTouch]
+    if {$held} {
+        unset_dont_touch [get_cells [$inst getName]]
+    }
+    set pad [insert_buffer -buffer_cell $cell -load_pins $pin -location [pfb_pin_centre [list $iterm]] \
+        -buffer_name clock_pad -net_name clock_pad]
+    set_dont_touch $pad
+    if {$held} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+
+# Take out the buffer right in front of a clock pin
+proc pfb_unpad_clock_pin {iterm} {
+    pfb_remove_pad [[[$iterm getNet] getFirstOutput] getInst]
+}
+
+# Take out a padding buffer, its loads going back to its input's net
+proc pfb_remove_pad {pad} {
+    set output [[$pad findITerm X] getNet]
+    set input [[$pad findITerm A] getNet]
+    $pad setDoNotTouch 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $pad} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $input
+        $inst setDoNotTouch $held
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
 }

@@ -94,23 +94,26 @@ read_sdc $::env(PFB_SDC)
 set_propagated_clock [all_clocks]
 pfb_slack_report $stage_out/global_route.rpt
 
-# Balance the early clock branches on the global routes, which foretell the
-# extracted tree well, by buffers in front of their gates and SRAM clock pins
+# Balance the trees again on the global routes, up to the latest sink of
+# each clock as the routes give it
+set marks [dict create]
+foreach clock {core_clk reg_clk} {
+    dict set marks $clock [pfb_latest_sink $clock]
+}
 for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
-    set early [pfb_early_branches]
-    if {[llength $early] == 0} {
-        break
-    }
     global_route -start_incremental
     set pads 0
-    foreach {iterm lack} $early {
-        incr pads [pfb_pad_clock_pin $iterm $lack]
+    dict for {clock late} $marks {
+        incr pads [pfb_balance_clock $clock $late]
     }
     while {[pfb_join_fences] > 0} {}
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
     puts "route: balancing round $round added $pads clock buffers"
+    if {$pads == 0} {
+        break
+    }
 }
 
 # Repair what the routes broke, within an incremental session

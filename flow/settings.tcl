@@ -112,21 +112,38 @@ set place_channel_buffer sg13g2_buf_4
 set cts_corners {slow fast}
 set cts_cluster_size 8
 set cts_root_cell sg13g2_buf_16
+set cts_trunk_cell sg13g2_buf_16
+set cts_trunk_reach 1250.0
 set cts_gate_cell sg13g2_slgcp_1
+set cts_gate_buffer_cell sg13g2_buf_8
 
-# Bound the tree builder's own skew tightly. The branches that it leaves
-# early, behind the history capture gates and at the SRAM clock pins, are
-# padded on the global routes, one sg13g2_buf_2 (about 0.09 ns at the slow
-# corner) for each step of the time that they lack.
+# The inverter at the pin and the branch drivers beside it make one pair on
+# every path. An inverter drives the long trunk wires faster than a buffer
+# of the same size.
+set cts_drive_cell sg13g2_inv_16
+
+# Bound the tree builder's own skew tightly
 set cts_max_skew 0.05
+
+# Balancing pads every early part of a tree up to the skew aim before its
+# latest sink, on the global routes. The aim leaves half of the 0.20 ns skew
+# target, because the clock check's estimate, made without the kit's
+# extraction rules, reads a 1.9 mm trunk wire 0.06 ns slower than the
+# flow's own estimate, and a pad behind such a wire slower again. Pads in
+# front of an input of more than 10 fF are stronger, so that their delay
+# depends less on the slew that they receive.
+set cts_skew_aim 0.10
 set cts_pad_cell sg13g2_buf_2
-set cts_pad_delay 0.09
-set cts_balance_tolerance 0.04
+set cts_pad_strong_cell sg13g2_buf_4
+set cts_pad_strong_load 0.010
+set cts_pad_chain_limit 12
+set cts_balance_tolerance 0.02
 set cts_balance_rounds 3
 
-# SRAM clock pins may lead the registers' mean by up to 0.1 ns, which the
-# history read path affords and the SRAM input hold gains from
-set cts_macro_clock_lead 0.10
+# SRAM clock pins are balanced as if they came 0.03 ns later than they do,
+# so that they lead the registers a little, which the history read path
+# affords and the SRAM input hold gains from
+set cts_macro_clock_lead 0.03
 set cts_hold_margin 0.1
 
 # Setup repair keeps back 0.1 ns for the slow corner's maximum wire RC, which
@@ -149,16 +166,11 @@ set eco_corners {slow typ fast}
 set eco_modes {func shift}
 set eco_rounds 2
 
-# ECO aims: 30 ps of setup, five times the most this stage's slack has read
-# above sign-off's. Hold keeps 80 ps, because the tree and routing stages aim
-# at 0.1 ns on estimates that read up to 45 ps above sign-off's at the fast
-# corner, and the padding takes only short paths.
-set eco_setup_aim 0.03
-set eco_hold_aim 0.08
-
-# Functional ECO: new registers join a scan chain at a flop within this
-# reach of their centre, in um
-set eco_stitch_reach 150.0
+# ECO aims: sign-off must read at least 30 ps of setup and 80 ps of hold. On
+# the tree of release 1.2 this stage's slack read up to 28 ps of setup and
+# 16 ps of hold above sign-off's, so each aim keeps that back as well.
+set eco_setup_aim 0.06
+set eco_hold_aim 0.10
 
 # Floorplan checks
 set check_utilization_tolerance 0.01
@@ -173,7 +185,8 @@ set check_clock_spread_pct 3.0
 set check_clock_spread 0.5
 set check_max_fanout 8
 
-# Skew target of the core clock tree at the slow corner, derived in the
-# floorplan document
+# Skew and insertion targets of the core clock tree at the slow corner,
+# derived in the floorplan document
 array set check_clock_skew_target {core_clk 0.20}
+array set check_clock_insertion_target {core_clk 1.3}
 set check_reg_tree_reach 250.0

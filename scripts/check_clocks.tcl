@@ -97,6 +97,10 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
                 verdict "skew_target_$clock" [expr {$spread <= $check_clock_skew_target($clock)}] \
                     [format "registers and SRAM clock pins span %.3f ns (target %.3f)" $spread $check_clock_skew_target($clock)]
             }
+            if {$corner eq $place_slow_corner && [info exists check_clock_insertion_target($clock)]} {
+                verdict "insertion_target_$clock" [expr {$mean <= $check_clock_insertion_target($clock)}] \
+                    [format "registers' mean arrival %.3f ns at the slow corner (target %.3f)" $mean $check_clock_insertion_target($clock)]
+            }
         }
     }
 }
@@ -202,9 +206,10 @@ check scan_enable_tree {
         }
         set widest [expr {max($widest, $fanout)}]
     }
+    # Count the scan flops except the spares, whose scan enable is tied off
     set flops 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] in [dict values $scan_flop_pairs]} {
+        if {[[$inst getMaster] getName] in [dict values $scan_flop_pairs] && ![string match $spare_prefix* [$inst getName]]} {
             incr flops
         }
     }
