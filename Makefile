@@ -24,7 +24,7 @@ export PFB_THREADS := $(THREADS)
 export PFB_HOOKS := $(LAYOUT_HOOKS)
 
 .PHONY: all setup synth floorplan scan pdn spares global_place place cts route eco finish views update-views check-views check-view-faults ci-flow ci-early \
-        release-1.0 signoff-1.0 release-1.1 signoff-1.1 release-ports check-withdrawn check-floorplan check-floorplan-faults check-connections check-connections-fault check-clocks check-gds check-power-sources check-eco signoff-layout signoff picture versions clean FORCE
+        release-1.0 signoff-1.0 release-1.1 signoff-1.1 release-ports check-withdrawn check-floorplan check-floorplan-faults check-connections check-connections-fault check-clocks check-gds check-power-sources check-eco signoff-layout signoff picture spare-picture versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -246,6 +246,18 @@ release-ports: views $(R11B)/$(TOP)/final.gds scripts/compare_port_timing.py
 	$(R11_GIT) $(MAKE) $(R11_FLAGS) views
 	$(PYTHON_EXE) scripts/compare_port_timing.py --corners $(VIEW_CORNERS) --label "release 1.2 against release 1.1" \
 	  --table runs/release_1_2_ports.rst -- $(R11B)/views $(V)
+
+# Picture of the finished layout with the spare cell clusters marked
+SPARE_PREFIX := $(shell awk '$$1 == "set" && $$2 == "spare_prefix" { print $$3 }' flow/settings.tcl)
+spare-picture: $(B)/eco/$(TOP)_spares.png
+$(B)/eco/$(TOP)_spares.png: $(B)/eco/$(TOP).odb $(B)/eco/$(TOP).def flow/picture.tcl flow/picture.py
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && $$1 == "-" && $$2 ~ /^$(SPARE_PREFIX)/ { print "spare", $$2 }' $(B)/eco/$(TOP).def > $(B)/eco/spares.txt
+	@test -s $(B)/eco/spares.txt || { echo "spare-picture: no spare cell in $(B)/eco/$(TOP).def"; exit 1; }
+	PFB_IN=$< PFB_SHAPES=$(B)/eco/spares_shapes.txt PFB_MARK=$(B)/eco/spares.txt \
+	  $(LAYOUT) flow/picture.tcl > $(B)/eco/picture.log 2>&1 || { tail $(B)/eco/picture.log; exit 1; }
+	klayout -zz -r flow/picture.py -rd shapes=$(B)/eco/spares_shapes.txt -rd png=$@ >> $(B)/eco/picture.log 2>&1 \
+	  || { tail $(B)/eco/picture.log; exit 1; }
 
 # Checks
 CHECK_STAGE ?= place

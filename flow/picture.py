@@ -18,6 +18,7 @@ STYLES = {
     "pin": (8, 0xff00ff, 0xff00ff, 0),
     "added": (9, 0xff8000, 0xa04000, 0),
     "repair": (10, 0xe000e0, 0x800080, 0),
+    "spare": (11, 0xff8000, 0xa04000, 0),
 }
 
 layout = db.Layout()
@@ -34,6 +35,8 @@ with open(shapes) as text:
             box = box.enlarged(3.0, 3.0)
         if kind in ("added", "repair"):
             box = box.enlarged(2.0, 2.0)
+        if kind == "spare":
+            box = box.enlarged(8.0, 8.0)
         top.shapes(layers[kind]).insert(box)
 
 # Draw them in a fixed order and colour
