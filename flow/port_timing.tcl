@@ -54,12 +54,34 @@ if {$ramp} {
         error "port_timing: $report gives the slew of $ramps inputs out of [llength [all_inputs]]"
     }
 }
+# Every driver with a net must have parasitics. The spare cells' outputs
+# have no net and are left out.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-puts -nonewline $annotation
-if {![regexp {Found 0 unannotated drivers} $annotation]} {
-    error "port_timing: the parasitics of $corner leave drivers unannotated"
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
+    error "port_timing: no count of unannotated drivers for $corner"
+}
+set missing {}
+set open 0
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [get_nets -quiet -of_objects $pin] in {{} NULL}} {
+        incr open
+        continue
+    }
+    lappend missing $name
+}
+if {$open + [llength $missing] != $listed} {
+    error "port_timing: read [expr {$open + [llength $missing]}] of $listed unannotated drivers for $corner"
+}
+puts "port_timing: $listed unannotated drivers at $corner, $open of them without a net"
+if {[llength $missing] > 0} {
+    error "port_timing: the parasitics of $corner leave [llength $missing] drivers unannotated, first [lindex $missing 0]"
 }
 
 proc ns {seconds} {
