@@ -40,7 +40,7 @@ $(DATABASE_FAULTS):
 missing_spare:
 	@mkdir -p $(FAULT_STAGE)
 	@echo "fault: $@ from $(FINAL_DB) into $(FAULT_STAGE)"
-	PFB_IN=$(FINAL_DB) PFB_OUT=$(FAULT_STAGE) PFB_TOP=$(TOP) \
+	PFB_IN=$(FINAL_DB) PFB_OUT=$(FAULT_STAGE) PFB_TOP=$(TOP) PFB_THREADS=$(THREADS) \
 	  $(LAYOUT) tests/floorplan/missing_spare.tcl > $(FAULT_STAGE)/$@.log 2>&1 || { tail -20 $(FAULT_STAGE)/$@.log; exit 1; }
 	@grep "^missing_spare:" $(FAULT_STAGE)/$@.log
 
