@@ -38,6 +38,13 @@ eco-1         GDS, sign-off   +0.133       0         +0.106       n/r       0   
 rebuild-2     whole sign-off  +0.273       0         +0.081       n/r       0      683,504 um2 cells
 full-9        whole sign-off  +0.196       0         +0.106       n/r       0      685,660 um2 cells
 full-10       whole sign-off  +0.196       0         +0.106       n/r       0      685,660 um2 cells
+b0            GDS, power      +0.45        0         +0.10        n/r       n/r    n/r
+i1            whole sign-off  +0.216       0         +0.081       n/r       0      693,504 um2 cells
+t26           GDS, sign-off   +0.287       0         +0.071       n/r       0      707,113 um2 cells
+t30           GDS, sign-off   +0.012       0         +0.074       n/r       0      704,532 um2 cells
+t32           GDS, sign-off   +0.469       0         +0.096       n/r       0      706,299 um2 cells
+t35           GDS, sign-off   +0.469       0         +0.096       n/r       n/r    n/r
+full-12       whole sign-off  +0.469       0         +0.096       n/r       0      706,299 um2 cells
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
@@ -73,3 +80,20 @@ ECO of release 1.1, judged by the layout, timing, equivalence and frozen
 checks alone, and full-9 the whole run of the finished stage from a clean
 clone, which wrote runs/signoff.csv. Full-10 is the release run of version
 1.1, from a clean clone. All three are in the release 1.1 record.
+
+Release 1.2 lays the block out anew by the main flow in the fixed outline.
+B0 is the RTL of release 1.1 laid out so, with the ECO stage's own slack and
+the sign-off command's power check alone (67.17 mW). I1 is the RTL of release
+1.2 with release 1.0's clock tree, judged by every check but the bench's
+(60.60 mW); its goals check failed only for the bench figures that the run
+left out. T26 to t35 are runs of the scripted clock tree on the RTL of
+release 1.2, judged by the layout checks of the sign-off command (t35 by its
+slack, clocks and power checks, 60.62 mW); they and the runs on the
+tree builder's settings are in the release 1.2 clock record.
+
+Full-12 is the whole run of release 1.2 from a clean clone of 2e85cc7 with
+an empty build folder (``make signoff SIGNOFF_FLAGS=--record``). It wrote
+runs/signoff.csv, passed 31 checks and failed the faults check on one item:
+the damaged view netlist was caught, but on ``scan_in[1]`` where the fault's
+expected message named ``scan_in[6]``, the net of release 1.1's layout. The
+release 1.2 record has its figures and the release run after it.
