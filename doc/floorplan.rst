@@ -30,10 +30,11 @@ stages, the twiddle multipliers, the output stage and the registers.
 
 Every figure below is printed by ``flow/floorplan.tcl`` and ``flow/pdn.tcl``
 from the synthesized netlist, so they follow the design when it changes. The
-outline and the sizes of the channels, the corridor and the grid are those of
-full-5, the last whole sign-off run, and equal those of the first route
-record. The placed densities are those of the first route record, and the
-power grid and clock tree sections name their own runs. You
+sizes of the channels, the corridor and the grid are those of full-5, a
+whole sign-off run of release 1.0, and equal those of the first route record.
+The placed densities are those of the first route record. The outline is
+fixed; the spare cell, clock tree and power sections give the figures of
+release 1.2 and name their runs. You
 change a target or a margin in ``flow/settings.tcl``, and ``make floorplan``
 then redoes the floorplan and every stage after it.
 
@@ -397,7 +398,7 @@ height, an area of 1,382.08 x 1,224.72 um. Tiles of at most 280 um on a side
 give 5 x 5 tiles of 276.42 x 244.94 um, and each tile gets one cluster at the
 free place nearest its centre. A cluster keeps out of the macros and their
 halos, the fences (the history channels, the lane, the pockets and the port
-fences) and the corridor's blockage. In the current layout every cluster lies
+fences) and the corridor's blockage. In run full-12 every cluster lies
 within 2.3 um of its tile's centre.
 
 ============================================  ======================
@@ -419,7 +420,8 @@ the power goal.
 From the centre of a tile to its corners is 138.2 + 122.5 = 260.7 um along x
 and y. Every point of the open rows must therefore lie within 270 um of a
 cluster's centre, measured along x and y, which leaves 9 um for a cluster that
-a keep-out moves off its tile's centre. The check measures 259.2 um. The fences
+a keep-out moves off its tile's centre. The check measured 259.2 um on run
+full-12. The fences
 hold no spares, because they serve dedicated logic. The corridor and its
 pockets lie within 260 um of a cluster. The far west end of a history channel
 lies up to 854 um and the lane up to 742 um from the nearest cluster, so a fix
@@ -559,33 +561,29 @@ keeps 0.1 ns.
 Result
 ~~~~~~
 
-The table gives the routed tree of run tree-3 (global-route estimate, which
-``make check-clocks`` reports) and the sign-off command's figures for the same
-layout.
+The table gives the routed tree of run full-12, release 1.2 (the global-route
+estimate, which ``make check-clocks`` reports, and the sign-off command's
+figures for the same layout), beside release 1.0's tree-3. The release 1.2
+clock record follows the variants that led to it.
 
 ==========================  ============  ============  ======================
-Figure                      Slow          Fast          Target
+Figure                      tree-3        full-12       Target
 ==========================  ============  ============  ======================
-Registers, ns               1.493 to      0.661 to
-                            1.662         0.781
-Skew, all clock pins        0.168 ns      0.120 ns      0.20 ns at slow, met
-Skew, sign-off              0.188 ns                    met
-SRAM clock pins from mean   -0.07 to      -0.02 to      -0.15 to 0, late by
-                            +0.06 ns      +0.06 ns      0.06 ns
-Insertion (mean)            1.566 ns      0.708 ns      1.3 ns, missed
-Insertion, sign-off         1.615 ns
+Insertion (mean), slow      1.566 ns      1.252 ns      1.3 ns, met
+Insertion (mean), fast      0.708 ns      0.576 ns
+Span, all clock pins, slow  0.168 ns      0.129 ns      0.20 ns, met
+Skew, sign-off, slow        0.188 ns      0.140 ns
+Latency, sign-off, slow     1.615 ns      1.252 ns
+SRAM clock pins from mean   -0.07 to      within        -0.15 to 0
+                            +0.06 ns      0.042 ns
+Levels of cells             14            10
+Tree buffers, clock gates   1,167, 73     1,179, 80
 ==========================  ============  ============  ======================
 
-The skew target is met. The insertion misses its target by 0.3 ns. The tree
-builder balances the trunk and the region trees against its own estimate of
-the gated branches, made on the placement, and pads the nearer regions to it
-(nine levels to the corridor roots, against five to the channels). On the
-global routes the gated branches turn out faster than that estimate, and the
-balancing then pads them up to the mean as well: three buffers, 0.28 ns, in
-front of a channel's capture gate. Two SRAM pairs in the channels come up to
-0.06 ns after the mean, which the balancing cannot mend because it only adds
-delay. The next step on the insertion is a trunk built by script to the roots,
-with the balancing moved to the estimate that the global routes give.
+Both targets are met. The SRAM clock pins lie within 0.042 ns of the
+registers' mean on either side: the balancing counts them 0.03 ns late, so
+that they lead a little, but it only adds delay and cannot pull a late pin
+forward, and the clock check does not hold them to the window.
 
 ``scan_en`` reaches every scan flop through a tree of buffers with a fanout of
 8 at most.

@@ -1,6 +1,108 @@
 Turret-PFB release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 draws 60.62 mW on the sustained workload at the typical corner,
+12.2% less than release 1.1's 69.00 mW, with the same function, latency,
+throughput, outline, pins and bench. It is a new layout of the current RTL by
+the main flow, so main's RTL and scripts build the released database again,
+and it carries 25 clusters of spare cells for a later metal-only ECO.
+
+What changed:
+
+- RTL. The FFT delay lines feed each group of words its write data through
+  AND gates opened by the group's select, so that the D pins of words that
+  do not load stay still (they drew an estimated 6.3 mW). Seven new clock
+  gates behind the clock gate wrapper, with ``scan_en`` forcing them open,
+  take 377 registers of the register file that load only on accesses or rare
+  events. The saturation count forms count plus one and plus two from its
+  own output. The specification lists every clock gate and its enable. The
+  changed modules were proved equal to release 1.1's, and the bench,
+  coverage and mutants are as in 1.1.
+- Floorplan. The outline fixed at RTL freeze is written as numbers. A new
+  stage places 25 spare clusters of 17 cells (a scan flop with reset, NAND,
+  NOR, inverters, a multiplexer, AOI, OAI, XOR, a buffer and tie cells) on a
+  5 x 5 grid before global placement, inputs tied low, named ``spare_``.
+- Clock tree. The upper tree is built by script (an inverter trunk from the
+  pin, region roots, feeders that reach the clock gates one level early, a
+  buffer beside each gate) and balanced on global routes. Mean insertion at
+  the slow corner fell from 1.628 to 1.252 ns, within the 1.3 ns target for
+  the first time, and the span is 0.129 ns.
+- Flow. The ECO stage reads the routed layout again and aims at 60 ps of
+  setup and 100 ps of hold, so that sign-off reads at least 30 ps and 80 ps.
+  ``make release-1.1`` rebuilds release 1.1 from commit 019c4b5 and checks it
+  against its release run's sums.
+- Checks. The floorplan check counts the spare clusters and fails on a
+  missing one (a new fault), the clock check fails over the insertion
+  target, and a new check fails on any unconnected input in the RTL (a
+  review finding). CI runs the main flow through global placement again.
+
+The figures come from full-12, ``make signoff SIGNOFF_FLAGS=--record`` from a
+clean clone of commit 2e85cc7 with an empty build folder, which wrote
+runs/signoff.csv and whose only failed item was the view netlist fault's
+expected message (the fault was caught on another net, and the message was
+updated). Release 1.2 is signed off by full-13, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of commit e710473 with an empty
+build folder; the README gives its verdict.
+
+=========================================  ==================  ==================
+Figure                                     1.1 (full-9)        1.2 (full-12)
+=========================================  ==================  ==================
+Power, sustained workload                  69.00 mW            60.62 mW
+Clock / sequential / combinational /       8.59 / 31.76 /      7.49 / 23.96 /
+macro                                      17.72 / 10.94 mW    18.24 / 10.93 mW
+Setup, slow, func / shift                  +0.196 / +4.983 ns  +0.469 / +5.371 ns
+Hold, fast, func / shift                   +0.106 / +0.106 ns  +0.096 / +0.100 ns
+Core clock insertion / skew, slow          1.628 / 0.189 ns    1.252 / 0.140 ns
+Clock tree levels, buffers, gates          14, 1,167, 73       10, 1,179, 80
+Port register skew, slow                   0.063 ns            0.066 ns
+Static IR drop, worst rail                 0.81%               0.74%
+Cells, synthesized / placed                30,773 / 40,780     32,061 / 42,519
+Cell area                                  685,660 um2         706,299 um2
+Spare cells                                none                425 in 25 clusters
+DRC, LVS, antennas                         0, clean, 0         0, clean, 0
+Kit's extra DRC rules                      not run             862 rules, 0
+=========================================  ==================  ==================
+
+The abstract keeps the outline and every pin, and the pin order is
+byte-identical to 1.1's. The abstract's antenna figures and obstruction
+windows, the timing models and the mode constraints are new; the integration
+guide, section Updating from release 1.1, says what a chip must take over.
+
+How release 1.1 was arranged: its RTL, documents and sign-off configuration
+were changed in place on main, and release 1.0 was rebuilt from its commit as
+the ECO's start. The requirements ask instead that the frozen design stay
+unchanged, with the change as a patch applied to a copy under its own
+sign-off configuration. Release 1.2 is a new layout, not an ECO, so it needs
+neither; ``make release-1.0`` and ``make release-1.1`` rebuild both earlier
+releases from their commits.
+
+Not run in 1.2, beyond what 1.1 did not run:
+
+- Power at the slow and fast corners, and glitch power.
+- A timing simulation of the new clock gates' enables; the sign-off command
+  times them.
+- The metal density rules.
+- The integration guide of release 1.1 gave its timing model ranges from
+  single-bit ports only, which understated the bus ports' clock to output
+  and hold ranges; the ranges of 1.2 are read over every bit by
+  ``scripts/model_ranges.py``.
+
+Open in 1.2:
+
+- The port register skew is 0.066 ns at slow, 3 ps wider than 1.1's, set by
+  the register file's read data behind its new clock gate (limit 0.5 ns).
+- The clock check and the sign-off command time the long trunk wires
+  differently; nothing in the flow bounds the sign-off skew itself.
+- ``scan_in[1]``'s setup arc in the fast model differs from the block's own
+  timing by 12.71 ps against a tolerance of 12.73 ps, so a change of that net
+  could fail ``make views``.
+- The identity word is the same in 1.0, 1.1 and 1.2.
+- The rows beside the coefficient banks in the pocket columns are still fed
+  from one side only.
+
 Release 1.1
 -----------
 
