@@ -429,8 +429,10 @@ once and the first led to R-22.
        never delivered, and the functional ECO ran only in a whole sign-off
        run.
      - moderate
-     - CI now builds 1.0, runs the functional ECO and holds its result to the
-       floorplan and scan targets.
+     - In release 1.1, CI built 1.0, ran the functional ECO and held its
+       result to the floorplan and scan targets. Release 1.2 is delivered
+       from the main flow again, so CI takes that flow through global
+       placement once more.
      - ``.ci/run``
    * - R-34
      - The identity word stays 0x50464201, and 1.0 reads 0x05 as zero, so

@@ -45,7 +45,9 @@ runs/signoff.csv and whose only failed item was the view netlist fault's
 expected message (the fault was caught on another net, and the message was
 updated). Release 1.2 is signed off by full-13, ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean clone of commit e710473 with an empty
-build folder; the README gives its verdict.
+build folder, which ended SIGNOFF PASS with 33 checks passed, ``frozen``,
+``faults`` (23 of 23), ``rebuilt`` and ``record`` among them, and every
+figure equal to full-12's.
 
 =========================================  ==================  ==================
 Figure                                     1.1 (full-9)        1.2 (full-12)

@@ -191,8 +191,17 @@ check caught the damaged view netlist on ``scan_in[1]``, but the fault
 expected the message on ``scan_in[6]``, the net of release 1.1's layout. The
 fault now expects ``scan_in[1]``, and the spare cluster fault passes its
 thread count to the flow settings; the faults check then passed 14 of 14 on
-the full-12 build. The project's own checks passed after it. The release
-run full-13 is recorded in the release notes.
+the full-12 build. The project's own checks passed after it.
+
+Full-13, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of
+commit e710473 with an empty build folder, took 21 minutes and ended::
+
+    PASS  faults       23 of 23 items passed, 228 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS pfb: 33 passed; not applicable: levels
+
+and the project's own checks passed after it. Its final DEF has the same
+SHA-256 sum as full-12's.
 
 Not run
 -------

@@ -45,6 +45,7 @@ t30           GDS, sign-off   +0.012       0         +0.074       n/r       0   
 t32           GDS, sign-off   +0.469       0         +0.096       n/r       0      706,299 um2 cells
 t35           GDS, sign-off   +0.469       0         +0.096       n/r       n/r    n/r
 full-12       whole sign-off  +0.469       0         +0.096       n/r       0      706,299 um2 cells
+full-13       whole sign-off  +0.469       0         +0.096       n/r       0      706,299 um2 cells
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
@@ -96,4 +97,6 @@ an empty build folder (``make signoff SIGNOFF_FLAGS=--record``). It wrote
 runs/signoff.csv, passed 31 checks and failed the faults check on one item:
 the damaged view netlist was caught, but on ``scan_in[1]`` where the fault's
 expected message named ``scan_in[6]``, the net of release 1.1's layout. The
-release 1.2 record has its figures and the release run after it.
+release 1.2 record has its figures. Full-13 is the release run of version
+1.2 from a clean clone of e710473, which ended SIGNOFF PASS with 33 checks
+passed and every recorded figure equal to full-12's.
