@@ -23,11 +23,11 @@ export PFB_SDC := $(abspath $(SDC_FLOW))
 export PFB_THREADS := $(THREADS)
 export PFB_HOOKS := $(LAYOUT_HOOKS)
 
-.PHONY: all setup synth floorplan scan pdn spares global_place place cts route eco finish views update-views check-views check-view-faults ci-flow ci-early \
+.PHONY: all release-1.2 eco-copy eco-reference eco-layout eco-finish eco-views eco-masks check-masks-fault setup synth floorplan scan pdn spares global_place place cts route eco finish views update-views check-views check-view-faults ci-flow ci-early \
         release-1.0 signoff-1.0 release-1.1 signoff-1.1 release-ports check-withdrawn check-floorplan check-floorplan-faults check-connections check-connections-fault check-clocks check-gds check-power-sources check-eco signoff-layout signoff picture spare-picture versions clean FORCE
 .DELETE_ON_ERROR:
 
-all: finish
+all: release-1.2 eco-finish
 
 # Stage stamps hold a hash of each stage's inputs, so that a stage is redone
 # when their content changes and not when only their dates do. Paths in the
@@ -115,6 +115,18 @@ $(R11B)/$(TOP)/final.gds: $(R11)/commit.txt flow/release_1_1.sha256
 signoff-1.1: $(R11B)/$(TOP)/final.gds
 	$(R11_GIT) $(MAKE) $(R11_FLAGS) signoff
 
+# Release 1.2: the layout that main's own files build. Its final DEF, netlist,
+# synthesized netlist and scan order must have the sums of its release runs,
+# and its GDS the sum without its writing times (flow/release_1_2.sha256).
+release-1.2: $(B)/$(TOP)/release_1_2.txt
+$(B)/$(TOP)/release_1_2.txt: $(B)/$(TOP)/final.gds flow/release_1_2.sha256 scripts/gds_sum.py
+	cd $(B) && grep -v '^#' $(CURDIR)/flow/release_1_2.sha256 | grep -v ' $(TOP)/final.gds$$' | sha256sum -c -
+	cd $(B) && $(PYTHON_EXE) $(CURDIR)/scripts/gds_sum.py $(TOP)/final.gds > $(@D)/gds_sum.txt
+	@grep -x "$$(cat $(@D)/gds_sum.txt)" flow/release_1_2.sha256 > /dev/null || \
+	  { echo "release-1.2: $(TOP)/final.gds has not the sum of release 1.2"; exit 1; }
+	@echo "$(TOP)/final.gds: OK (sum without writing times)"
+	cp flow/release_1_2.sha256 $@
+
 # Layout stages: each reads the database of the one before and writes its own
 define layout_stage
 $(1): $(B)/$(1)/$(TOP).odb
@@ -159,7 +171,9 @@ $(B)/$(TOP)/final.gds: $(B)/finish/$(TOP).gds scripts/check_no_topmetal2.py
 # constraints of each mode
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift
-V := $(B)/views
+V ?= $(B)/views
+VIEW_FROM ?= $(B)
+VIEW_DB ?= $(B)/eco/$(TOP).odb
 VIEW_FILES := $(V)/$(TOP).gds $(V)/$(TOP).v $(V)/$(TOP)_power.v $(V)/$(TOP)_pins.txt $(V)/$(TOP).lef \
   $(foreach corner,$(VIEW_CORNERS),$(V)/$(TOP)_$(corner).spef $(V)/$(TOP)_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(V)/$(TOP)_$(mode).sdc)
@@ -177,12 +191,12 @@ views: $(VIEW_FILES) scripts/check_views.py scripts/check_view_netlist.py script
 # the routed DEF, the formats and ports, the timing models against the
 # block's own timing at the ports, and both netlists against the routed DEF
 check-views:
-	$(PYTHON_EXE) scripts/check_view_lef.py --top $(TOP) --def $(B)/$(TOP)/final.def --kit $(PFB_KIT) $(V)/$(TOP).lef
-	$(PYTHON_EXE) scripts/check_views.py --top $(TOP) --def $(B)/$(TOP)/final.def \
+	$(PYTHON_EXE) scripts/check_view_lef.py --top $(TOP) --def $(VIEW_FROM)/$(TOP)/final.def --kit $(PFB_KIT) $(V)/$(TOP).lef
+	$(PYTHON_EXE) scripts/check_views.py --top $(TOP) --def $(VIEW_FROM)/$(TOP)/final.def \
 	  --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --rtl $(RTL_FILES) -- $(V)
 	$(PYTHON_EXE) scripts/check_view_timing.py --top $(TOP) --corners $(VIEW_CORNERS) --table $(V)/timing_compare.rst $(V)
-	$(PYTHON_EXE) scripts/check_view_netlist.py --top $(TOP) --def $(B)/$(TOP)/final.def \
-	  --lef $$(awk '$$1 == "lef" { print $$2 }' $(B)/finish/views.txt) --power $(V)/$(TOP)_power.v --plain $(V)/$(TOP).v
+	$(PYTHON_EXE) scripts/check_view_netlist.py --top $(TOP) --def $(VIEW_FROM)/$(TOP)/final.def \
+	  --lef $$(awk '$$1 == "lef" { print $$2 }' $(VIEW_FROM)/finish/views.txt) --power $(V)/$(TOP)_power.v --plain $(V)/$(TOP).v
 
 # Every damaged view of tests/views, each caught by its check
 check-view-faults: views
@@ -195,15 +209,15 @@ check-view-faults: views
 update-views: views
 	cp $(addprefix $(V)/,$(RELEASE_VIEWS)) views/
 
-$(V)/$(TOP).gds $(V)/$(TOP).v $(V)/$(TOP)_power.v $(V)/$(TOP)_pins.txt &: $(B)/$(TOP)/final.gds
+$(V)/$(TOP).gds $(V)/$(TOP).v $(V)/$(TOP)_power.v $(V)/$(TOP)_pins.txt &: $(VIEW_FROM)/$(TOP)/final.gds
 	@mkdir -p $(V)
-	cp $(B)/$(TOP)/final.gds $(V)/$(TOP).gds
-	cp $(B)/$(TOP)/final.v $(V)/$(TOP).v
-	cp $(B)/finish/$(TOP)_power.v $(V)/$(TOP)_power.v
-	cp $(B)/finish/pins.txt $(V)/$(TOP)_pins.txt
+	cp $(VIEW_FROM)/$(TOP)/final.gds $(V)/$(TOP).gds
+	cp $(VIEW_FROM)/$(TOP)/final.v $(V)/$(TOP).v
+	cp $(VIEW_FROM)/finish/$(TOP)_power.v $(V)/$(TOP)_power.v
+	cp $(VIEW_FROM)/finish/pins.txt $(V)/$(TOP)_pins.txt
 
 $(V)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(V)/$(TOP)_$(corner).spef) &: \
-  $(B)/eco/$(TOP).odb $(B)/$(TOP)/final.gds flow/abstract.tcl $(FLOW_COMMON)
+  $(VIEW_DB) $(VIEW_FROM)/$(TOP)/final.gds flow/abstract.tcl $(FLOW_COMMON)
 	@mkdir -p $(V)
 	PFB_IN=$< PFB_OUT=$(V) PFB_CORNERS="$(VIEW_CORNERS)" \
 	  $(LAYOUT) flow/abstract.tcl > $(V)/abstract.log 2>&1 || { tail -20 $(V)/abstract.log; exit 1; }
@@ -215,20 +229,20 @@ $(V)/model/%.sdc: constraints/%.sdc
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
 $(V)/$(TOP)_%.lib: $(V)/$(TOP)_%.spef $(patsubst constraints/%,$(V)/model/%,$(SDC_FILES)) flow/timing_model.tcl $(FLOW_COMMON)
-	PFB_IN=$(B)/eco/$(TOP).odb PFB_OUT=$(V) PFB_CORNER=$* PFB_SPEF=$< PFB_MODEL_SDC=$(V)/model/$(TOP)_func.sdc \
+	PFB_IN=$(VIEW_DB) PFB_OUT=$(V) PFB_CORNER=$* PFB_SPEF=$< PFB_MODEL_SDC=$(V)/model/$(TOP)_func.sdc \
 	  $(LAYOUT) flow/timing_model.tcl > $(V)/model_$*.log 2>&1 || { tail -20 $(V)/model_$*.log; exit 1; }
 
 # Timing at the ports at each corner, once with the ports driven as sign-off
 # drives them and once from ideal edges of the same slews, as the model sees
 # them
 $(V)/port_timing_%.txt: $(V)/$(TOP)_%.spef $(SDC_FILES) $(patsubst constraints/%,$(V)/model/%,$(SDC_FILES)) flow/port_timing.tcl $(FLOW_COMMON)
-	PFB_IN=$(B)/eco/$(TOP).odb PFB_OUT=$(V) PFB_CORNER=$* PFB_SPEF=$< PFB_PORTS=driven PFB_MODE_SDC=$(abspath constraints/$(TOP)_func.sdc) \
+	PFB_IN=$(VIEW_DB) PFB_OUT=$(V) PFB_CORNER=$* PFB_SPEF=$< PFB_PORTS=driven PFB_MODE_SDC=$(abspath constraints/$(TOP)_func.sdc) \
 	  $(LAYOUT) flow/port_timing.tcl > $(V)/port_timing_$*.log 2>&1 || { tail -20 $(V)/port_timing_$*.log; exit 1; }
-	PFB_IN=$(B)/eco/$(TOP).odb PFB_OUT=$(V) PFB_CORNER=$* PFB_SPEF=$< PFB_PORTS=ramp PFB_MODE_SDC=$(V)/model/$(TOP)_func.sdc \
+	PFB_IN=$(VIEW_DB) PFB_OUT=$(V) PFB_CORNER=$* PFB_SPEF=$< PFB_PORTS=ramp PFB_MODE_SDC=$(V)/model/$(TOP)_func.sdc \
 	  $(LAYOUT) flow/port_timing.tcl >> $(V)/port_timing_$*.log 2>&1 || { tail -20 $(V)/port_timing_$*.log; exit 1; }
 
 $(V)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(V)/$(TOP)_typ_1p20V_25C.spef $(SDC_FILES) flow/mode_sdc.tcl $(FLOW_COMMON)
-	PFB_IN=$(B)/eco/$(TOP).odb PFB_OUT=$(V) PFB_MODE=$* PFB_MODE_SDC=$(abspath $<) PFB_SPEF=$(V)/$(TOP)_typ_1p20V_25C.spef \
+	PFB_IN=$(VIEW_DB) PFB_OUT=$(V) PFB_MODE=$* PFB_MODE_SDC=$(abspath $<) PFB_SPEF=$(V)/$(TOP)_typ_1p20V_25C.spef \
 	  $(LAYOUT) flow/mode_sdc.tcl > $(V)/sdc_$*.log 2>&1 || { tail -20 $(V)/sdc_$*.log; exit 1; }
 
 # Picture of a layout stage, drawn by KLayout
@@ -258,6 +272,101 @@ $(B)/eco/$(TOP)_spares.png: $(B)/eco/$(TOP).odb $(B)/eco/$(TOP).def flow/picture
 	  $(LAYOUT) flow/picture.tcl > $(B)/eco/picture.log 2>&1 || { tail $(B)/eco/picture.log; exit 1; }
 	klayout -zz -r flow/picture.py -rd shapes=$(B)/eco/spares_shapes.txt -rd png=$@ >> $(B)/eco/picture.log 2>&1 \
 	  || { tail $(B)/eco/picture.log; exit 1; }
+
+# Release 1.3, a metal-only ECO on the layout of release 1.2. The patches
+# of eco/ are applied to a copy of the sources in the build folder, which
+# gets a design description of its own; main's sources stay those of 1.2.
+ECO := eco_1_3
+E := $(B)/$(ECO)
+ECO_PATCHES := eco/rtl.patch $(filter-out eco/rtl.patch,$(sort $(wildcard eco/*.patch)))
+ECO_SOURCES := rtl tb model tests/cases tests/fourstate tests/scan constraints design.json
+ECO_RTL_FILES = $(addprefix $(E)/src/,$(RTL_FILES))
+eco-copy: $(E)/design.json
+$(E)/inputs.sha: FORCE
+	$(call content_stamp,$(ECO_PATCHES) $(sort $(shell find $(ECO_SOURCES) -type f -not -name '*.pyc')) scripts/eco_design.py,$(ECO_PATCHES))
+$(E)/design.json: $(E)/inputs.sha
+	rm -rf $(E)/src
+	@mkdir -p $(E)/src
+	tar -c --exclude '__pycache__' $(ECO_SOURCES) | tar -x -C $(E)/src
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco-copy: $$patch"; patch -p1 -s -N -d $(E)/src < $$patch || exit 1; done
+	$(PYTHON_EXE) scripts/eco_design.py $(E)/src/design.json build/$(ECO)/src --output $@
+
+# Reference netlist of release 1.3: the patched copy, synthesized with the
+# script and settings of release 1.2
+eco-reference: $(E)/synth/$(TOP).v
+$(E)/synth/inputs.sha: $(E)/design.json $(B)/setup/kit.tcl FORCE
+	$(call content_stamp,$(ECO_RTL_FILES) $(E)/src/$(SDC_FLOW) tools/synth.tcl $(B)/setup/kit.tcl,$(RTL_FILES))
+$(E)/synth/$(TOP).v: $(E)/synth/inputs.sha
+	rm -rf $(@D)/stages $(@D)/run.json
+	PFB_SYNTH_DIR=$(@D) PFB_RTL="$(ECO_RTL_FILES)" PFB_SDC=$(E)/src/$(SDC_FLOW) \
+	  $(call SYNTHESIZE,$(@D)) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	scripts/check_withdrawn_macro.sh $@
+
+# Logic difference between the released netlist and the reference, which
+# must be the points that eco/differs_1_3.txt lists, and the gate-level
+# patch of eco/ resolved onto the nets of the released netlist
+$(E)/difference.txt: $(E)/synth/$(TOP).v $(B)/$(TOP)/final.v eco/differs_1_3.txt flow/eco_logic.py
+	$(PYTHON_EXE) flow/eco_logic.py difference --kit $(B)/setup/kit.tcl --released $(B)/$(TOP)/final.v \
+	  --reference $(E)/synth/$(TOP).v --expect eco/differs_1_3.txt --output $@.new
+	mv -f $@.new $@
+$(E)/edits.txt: $(B)/$(TOP)/final.v eco/gates_1_3.txt flow/eco_logic.py
+	$(PYTHON_EXE) flow/eco_logic.py resolve --kit $(B)/setup/kit.tcl --released $(B)/$(TOP)/final.v \
+	  --patch eco/gates_1_3.txt --output $@.new
+	mv -f $@.new $@
+
+# ECO stage: the patch on spare cells, routed on the released database
+eco-layout: $(E)/layout/$(TOP).odb
+$(E)/layout/inputs.sha: $(E)/edits.txt $(E)/difference.txt $(B)/eco/$(TOP).odb FORCE
+	$(call content_stamp,$(E)/edits.txt $(E)/difference.txt $(B)/eco/$(TOP).odb $(B)/global_place/scan_chains.txt \
+	  flow/eco_1_3.tcl flow/eco_1_3_settings.tcl $(FLOW_COMMON) $(SDC_FILES) $(B)/setup/kit.tcl $(wildcard tools/hooks/*.tcl),$(SDC_FLOW))
+$(E)/layout/$(TOP).odb: $(E)/layout/inputs.sha
+	@echo "eco-layout: running, log in $(E)/layout/eco.log"
+	PFB_IN=$(B)/eco/$(TOP).odb PFB_OUT=$(E)/layout PFB_EDITS=$(E)/edits.txt PFB_SCAN_ORDER=$(B)/global_place/scan_chains.txt \
+	  $(LAYOUT) flow/eco_1_3.tcl > $(E)/layout/eco.log 2>&1 || { tail -40 $(E)/layout/eco.log; exit 1; }
+	@awk '$$2 != 0 { print "eco-layout: FAIL " $$0; failed = 1 } END { exit failed }' $(E)/layout/gates.rpt
+
+# Final views of the ECO layout, as for release 1.2
+eco-finish: $(E)/$(TOP)/final.gds
+$(E)/finish/$(TOP).gds: $(E)/layout/$(TOP).odb flow/finish.tcl flow/merge_gds.py $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	PFB_IN=$< PFB_OUT=$(@D) $(LAYOUT) flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
+	klayout -zz -r flow/merge_gds.py -rd design=$(@D)/$(TOP).def -rd views=$(@D)/views.txt -rd top=$(TOP) \
+	  -rd gds=$(@D)/new.gds >> $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
+	mv -f $(@D)/new.gds $@
+$(E)/$(TOP)/final.gds: $(E)/finish/$(TOP).gds scripts/check_no_topmetal2.py
+	scripts/check_withdrawn_macro.sh $(E)/finish/$(TOP).v $(E)/finish/$(TOP).def
+	$(PYTHON_EXE) scripts/check_no_topmetal2.py $< $(shell awk '$$1 == "map" { print $$2 }' $(E)/finish/views.txt)
+	@mkdir -p $(@D)
+	cp $(E)/finish/$(TOP).def $(@D)/final.def
+	cp $(E)/finish/$(TOP).v $(@D)/final.v
+	cp $(E)/layout/$(call flow_setting,scan_order_file) $(@D)/scan_chains.txt
+	cp $< $@
+
+# Masks that the ECO changed: the GDS of 1.3 against that of 1.2, layer by
+# layer. Only the signal wiring's layers may change; a copy with a TopMetal1
+# shape added must fail.
+ECO_MASKS := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+eco-masks: $(E)/masks.rst
+$(E)/masks.rst: $(B)/$(TOP)/final.gds $(E)/$(TOP)/final.gds scripts/compare_gds_layers.py
+	$(PYTHON_EXE) scripts/compare_gds_layers.py --top $(TOP) --may-change $(ECO_MASKS) --labels 1.2 1.3 \
+	  --table $@.new $(B)/$(TOP)/final.gds $(E)/$(TOP)/final.gds
+	mv -f $@.new $@
+
+check-masks-fault: $(E)/$(TOP)/final.gds
+	@mkdir -p $(E)/checks
+	$(PYTHON_EXE) tests/eco/gds_damage.py --top $(TOP) --damage add-topmetal1 $(E)/$(TOP)/final.gds $(E)/checks/damaged.gds
+	@if $(PYTHON_EXE) scripts/compare_gds_layers.py --top $(TOP) --may-change $(ECO_MASKS) \
+	    $(B)/$(TOP)/final.gds $(E)/checks/damaged.gds > $(E)/checks/masks_fault.log 2>&1; then \
+	  tail -3 $(E)/checks/masks_fault.log; echo "check-masks-fault: FAIL, the damaged copy passed"; exit 1; fi
+	@grep "compare_gds_layers: FAIL" $(E)/checks/masks_fault.log
+	@echo "check-masks-fault: PASS, the damaged copy failed"
+	rm -f $(E)/checks/damaged.gds
+
+# Hand-off views of the ECO layout
+ECO_VIEWS = V=$(E)/views VIEW_FROM=$(E) VIEW_DB=$(E)/layout/$(TOP).odb
+eco-views: $(E)/$(TOP)/final.gds
+	$(MAKE) --no-print-directory views $(ECO_VIEWS)
 
 # Checks
 CHECK_STAGE ?= place
