@@ -44,11 +44,12 @@ check-scan: $(SCAN_NETLIST) $(SCAN_ORDER)
 FOURSTATE_RTL ?= $(RTL_FILES)
 FOURSTATE_NETLIST ?= $(SIM_BUILD)/synth/$(TOP).v
 FOURSTATE_PLUSARGS ?=
+FOURSTATE_BENCH ?= tests/fourstate
 FOURSTATE_DIR = $(SIM_BUILD)/checks/fourstate
 
 define fourstate_run
 	@echo "check-fourstate: simulating the $(1), log in $(FOURSTATE_DIR)/$(1).log"
-	@$(SIMULATE) --top pfb_fourstate_tb $(2) $(FOURSTATE_PLUSARGS) -F tests/fourstate/bench.f -F tests/fourstate/models.f $(3) \
+	@$(SIMULATE) --top pfb_fourstate_tb $(2) $(FOURSTATE_PLUSARGS) -F $(FOURSTATE_BENCH)/bench.f -F $(FOURSTATE_BENCH)/models.f $(3) \
 	  > $(FOURSTATE_DIR)/$(1).log 2>&1; \
 	  status=$$?; \
 	  grep -E "^fourstate: |^(ERROR|FATAL|error)" $(FOURSTATE_DIR)/$(1).log | head -30; \
