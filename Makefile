@@ -23,7 +23,7 @@ export PFB_SDC := $(abspath $(SDC_FLOW))
 export PFB_THREADS := $(THREADS)
 export PFB_HOOKS := $(LAYOUT_HOOKS)
 
-.PHONY: all release-1.2 eco-copy eco-reference eco-layout eco-finish eco-views eco-masks check-masks-fault setup synth floorplan scan pdn spares global_place place cts route eco finish views update-views check-views check-view-faults ci-flow ci-early \
+.PHONY: all release-1.2 check-eco-1.3 eco-copy eco-reference eco-layout eco-finish eco-views eco-check-views eco-update-views eco-masks check-masks-fault setup synth floorplan scan pdn spares global_place place cts route eco finish views update-views check-views check-view-faults ci-flow ci-early \
         release-1.0 signoff-1.0 release-1.1 signoff-1.1 release-ports check-withdrawn check-floorplan check-floorplan-faults check-connections check-connections-fault check-clocks check-gds check-power-sources check-eco signoff-layout signoff picture spare-picture versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -204,10 +204,12 @@ check-view-faults: views
 	tests/views/netlist_faults.sh $(B)
 	tests/views/lib_faults.sh $(B)
 
-# Copy the views of a finished build into views/, to be committed after a
-# layout change; the whole sign-off run compares them with the rebuilt ones
+# Copy the views of a finished build into the repository, to be committed
+# after a layout change; the whole sign-off run compares them with the
+# rebuilt ones. views/ holds those of the newest release, release 1.3.
+VIEWS_DIR ?= views/release_1_2
 update-views: views
-	cp $(addprefix $(V)/,$(RELEASE_VIEWS)) views/
+	cp $(addprefix $(V)/,$(RELEASE_VIEWS)) $(VIEWS_DIR)/
 
 $(V)/$(TOP).gds $(V)/$(TOP).v $(V)/$(TOP)_power.v $(V)/$(TOP)_pins.txt &: $(VIEW_FROM)/$(TOP)/final.gds
 	@mkdir -p $(V)
@@ -349,34 +351,56 @@ $(E)/$(TOP)/final.gds: $(E)/finish/$(TOP).gds scripts/check_no_topmetal2.py
 ECO_MASKS := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
 eco-masks: $(E)/masks.rst
 $(E)/masks.rst: $(B)/$(TOP)/final.gds $(E)/$(TOP)/final.gds scripts/compare_gds_layers.py
-	$(PYTHON_EXE) scripts/compare_gds_layers.py --top $(TOP) --may-change $(ECO_MASKS) --labels 1.2 1.3 \
-	  --table $@.new $(B)/$(TOP)/final.gds $(E)/$(TOP)/final.gds
+	$(PYTHON_EXE) scripts/compare_gds_layers.py $(B)/$(TOP)/final.gds $(E)/$(TOP)/final.gds \
+	  --top $(TOP) --labels 1.2 1.3 --table $@.new --may-change $(ECO_MASKS)
 	mv -f $@.new $@
 
 check-masks-fault: $(E)/$(TOP)/final.gds
 	@mkdir -p $(E)/checks
 	$(PYTHON_EXE) tests/eco/gds_damage.py --top $(TOP) --damage add-topmetal1 $(E)/$(TOP)/final.gds $(E)/checks/damaged.gds
-	@if $(PYTHON_EXE) scripts/compare_gds_layers.py --top $(TOP) --may-change $(ECO_MASKS) \
-	    $(B)/$(TOP)/final.gds $(E)/checks/damaged.gds > $(E)/checks/masks_fault.log 2>&1; then \
+	@if $(PYTHON_EXE) scripts/compare_gds_layers.py $(B)/$(TOP)/final.gds $(E)/checks/damaged.gds \
+	    --top $(TOP) --may-change $(ECO_MASKS) > $(E)/checks/masks_fault.log 2>&1; then \
 	  tail -3 $(E)/checks/masks_fault.log; echo "check-masks-fault: FAIL, the damaged copy passed"; exit 1; fi
 	@grep "compare_gds_layers: FAIL" $(E)/checks/masks_fault.log
 	@echo "check-masks-fault: PASS, the damaged copy failed"
 	rm -f $(E)/checks/damaged.gds
+
+# Own checks of the ECO layout of release 1.3, with its own scan order and
+# the patched four-state bench
+check-eco-1.3: $(E)/$(TOP)/final.gds $(E)/design.json
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=$(ECO)/layout CHECK_ORDER=$(E)/$(TOP)/scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory check-clocks CLOCK_STAGE=$(ECO)/layout || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(E)/$(TOP)/final.v SCAN_ORDER=$(E)/$(TOP)/scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory check-fourstate FOURSTATE_BENCH=$(E)/src/tests/fourstate FOURSTATE_RTL="$(ECO_RTL_FILES)" \
+	  FOURSTATE_NETLIST=$(E)/$(TOP)/final.v || status=1; \
+	$(MAKE) --no-print-directory check-power-sources POWER_DEF=$(E)/$(TOP)/final.def POWER_CONFIG=signoff/pfb_eco_1_3.toml || status=1; \
+	scripts/check_withdrawn_macro.sh $(E)/synth/$(TOP).v $(E)/$(TOP)/final.v $(E)/$(TOP)/final.def || status=1; \
+	$(PYTHON_EXE) scripts/check_no_topmetal2.py $(E)/$(TOP)/final.gds $(shell awk '$$1 == "map" { print $$2 }' $(E)/finish/views.txt) || status=1; \
+	exit $$status
 
 # Hand-off views of the ECO layout
 ECO_VIEWS = V=$(E)/views VIEW_FROM=$(E) VIEW_DB=$(E)/layout/$(TOP).odb
 eco-views: $(E)/$(TOP)/final.gds
 	$(MAKE) --no-print-directory views $(ECO_VIEWS)
 
+eco-check-views:
+	$(MAKE) --no-print-directory check-views $(ECO_VIEWS)
+
+eco-update-views: $(E)/$(TOP)/final.gds
+	$(MAKE) --no-print-directory update-views $(ECO_VIEWS) VIEWS_DIR=views
+
 # Checks
 CHECK_STAGE ?= place
 check-withdrawn: $(B)/synth/$(TOP).v
 	scripts/check_withdrawn_macro.sh $(wildcard $(B)/*/$(TOP).v $(B)/*/$(TOP).def)
 
+CHECK_ORDER ?= $(B)/global_place/scan_chains.txt
+CHECK_LOG = $(B)/checks/$(subst /,_,$(CHECK_STAGE)).log
 check-floorplan: $(B)/$(CHECK_STAGE)/$(TOP).odb
 	@mkdir -p $(B)/checks
-	PFB_IN=$< PFB_OUT=$(B)/checks PFB_FLOOR_RECORD=$(B)/floorplan/floorplan.rpt PFB_SCAN_ORDER=$(B)/global_place/scan_chains.txt $(LAYOUT) scripts/check_floorplan.tcl > $(B)/checks/$(CHECK_STAGE).log 2>&1; \
-	  status=$$?; grep "^check_floorplan" $(B)/checks/$(CHECK_STAGE).log || tail $(B)/checks/$(CHECK_STAGE).log; exit $$status
+	PFB_IN=$< PFB_OUT=$(B)/checks PFB_FLOOR_RECORD=$(B)/floorplan/floorplan.rpt PFB_SCAN_ORDER=$(CHECK_ORDER) $(LAYOUT) scripts/check_floorplan.tcl > $(CHECK_LOG) 2>&1; \
+	  status=$$?; grep "^check_floorplan" $(CHECK_LOG) || tail $(CHECK_LOG); exit $$status
 
 # Floorplan check faults: a copy of the placed database without one spare
 # cluster must fail the spare cluster check
@@ -413,8 +437,8 @@ check-connections-fault: $(B)/setup/kit.tcl
 CLOCK_STAGE ?= eco
 check-clocks: $(B)/$(CLOCK_STAGE)/$(TOP).odb
 	@mkdir -p $(B)/checks
-	PFB_IN=$< PFB_OUT=$(B)/checks $(LAYOUT) scripts/check_clocks.tcl > $(B)/checks/clocks_$(CLOCK_STAGE).log 2>&1; \
-	  status=$$?; grep "^check_clocks" $(B)/checks/clocks_$(CLOCK_STAGE).log || tail $(B)/checks/clocks_$(CLOCK_STAGE).log; \
+	PFB_IN=$< PFB_OUT=$(B)/checks $(LAYOUT) scripts/check_clocks.tcl > $(B)/checks/clocks_$(subst /,_,$(CLOCK_STAGE)).log 2>&1; \
+	  status=$$?; grep "^check_clocks" $(B)/checks/clocks_$(subst /,_,$(CLOCK_STAGE)).log || tail $(B)/checks/clocks_$(subst /,_,$(CLOCK_STAGE)).log; \
 	  cat $(B)/checks/clocks.rpt; exit $$status
 
 check-gds: $(B)/$(TOP)/final.gds
@@ -422,8 +446,9 @@ check-gds: $(B)/$(TOP)/final.gds
 # Sign-off power sources against the TopMetal1 straps of a layout, from the
 # power grid stage on
 POWER_DEF ?= $(B)/$(TOP)/final.def
+POWER_CONFIG ?= signoff/$(TOP).toml
 check-power-sources:
-	$(PYTHON_EXE) scripts/power_sources.py --check signoff/$(TOP).toml $(POWER_DEF)
+	$(PYTHON_EXE) scripts/power_sources.py --check $(POWER_CONFIG) $(POWER_DEF)
 
 # ECO test: the ECO stage must repair a copy of the routed layout to which
 # tests/eco/damage.tcl gives setup and hold misses, and route it clean

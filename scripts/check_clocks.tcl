@@ -40,6 +40,47 @@ proc arrival {pin clock corner} {
     return ""
 }
 
+# Sort the spares by use. A spare is in use once an input leaves the tie
+# cells or an output has a load, and then counts as a register and a scan
+# flop like any other.
+proc spare_in_use {inst} {
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        set net [$iterm getNet]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || $net eq "NULL"} {
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![pfb_is_tie [$driver getInst]]} {
+                return 1
+            }
+        } elseif {[$mterm getIoType] eq "OUTPUT" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+            return 1
+        }
+    }
+    return 0
+}
+set spares_in_use [dict create]
+set spares_unused [dict create]
+foreach inst [$block getInsts] {
+    if {![string match $spare_prefix* [$inst getName]] || [[$inst getMaster] getName] eq $spare_tie_cell} {
+        continue
+    }
+    if {[spare_in_use $inst]} {
+        dict set spares_in_use [$inst getName] $inst
+    } else {
+        dict set spares_unused [$inst getName] $inst
+    }
+}
+set spare_flops_in_use {}
+dict for {name inst} $spares_in_use {
+    if {[[$inst getMaster] getName] in [dict values $scan_flop_pairs]} {
+        lappend spare_flops_in_use $inst
+    }
+}
+puts "check_clocks: [dict size $spares_in_use] spare cells in use, [llength $spare_flops_in_use] of them flops"
+
 # Insertion delay and skew of each clock at each corner
 set report [open $stage_out/clocks.rpt w]
 puts $report [format "%-8s %-5s %8s %8s %8s %8s %8s  %s" clock corner sinks min_ns mean_ns max_ns skew_ns "macros min..max ns"]
@@ -50,7 +91,17 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
             set registers {}
             set macros {}
             set missing 0
-            set pins [all_registers -clock $clock -clock_pins -rise_clock $clock]
+            # Leave out unused spares
+            set pins {}
+            set spares 0
+            foreach pin [all_registers -clock $clock -clock_pins -rise_clock $clock] {
+                regsub {/[^/]+$} [get_full_name $pin] "" name
+                if {[dict exists $spares_unused $name]} {
+                    continue
+                }
+                incr spares [dict exists $spares_in_use $name]
+                lappend pins $pin
+            }
             set macro_pins {}
             foreach inst [$block getInsts] {
                 set clock_pin [$inst findITerm A_CLK]
@@ -89,8 +140,8 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
             set far [expr {max($high - $mean, $mean - $low)}]
             set limit [expr {max($check_clock_spread_pct / 100.0 * $period, $check_clock_spread)}]
             verdict "insertion_${clock}_$corner" [expr {$missing == 0 && $far <= $limit && $macro_far <= $limit}] \
-                [format "mean %.3f ns, registers within %.3f ns of it, SRAMs within %.3f ns (up to %.3f), %d pins untimed" \
-                    $mean $far $macro_far $limit $missing]
+                [format "mean %.3f ns, registers within %.3f ns of it, SRAMs within %.3f ns (up to %.3f), %d pins untimed, %d spare flops counted" \
+                    $mean $far $macro_far $limit $missing $spares]
             if {$corner eq $place_slow_corner && [info exists check_clock_skew_target($clock)]} {
                 set pins [concat $registers $macros]
                 set spread [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]
@@ -103,6 +154,34 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
             }
         }
     }
+}
+
+# Each spare flop in use on an ungated leaf of its clock, with at most seven
+# sinks on that leaf
+check spare_clocks {
+    set leaf_sinks 7
+    set strays {}
+    foreach inst $spare_flops_in_use {
+        set pin [$inst findITerm CLK]
+        set leaf [$pin getNet]
+        set source [pfb_source_of $pin]
+        set sinks 0
+        foreach iterm [$leaf getITerms] {
+            incr sinks [$iterm isInputSignal]
+        }
+        set clock [lindex $source 1]
+        set time ""
+        if {[lindex $source 0] eq "port" && $clock in [lmap item [all_clocks] {get_name $item}]} {
+            set time [arrival [sta::find_pin "[$inst getName]/CLK"] $clock $place_slow_corner]
+        }
+        puts $report [format "spare flop %s on %s, %d sinks, clock from %s, arrival %s ns at the slow corner" \
+            [$inst getName] [$leaf getName] $sinks $source [expr {$time eq "" ? "-" : [format %.3f $time]}]]
+        if {$time eq "" || $sinks > $leaf_sinks} {
+            lappend strays [$inst getName]
+        }
+    }
+    verdict spare_clocks [expr {[llength $strays] == 0}] \
+        "[llength $strays] of [llength $spare_flops_in_use] spare flops in use off an ungated clock leaf of up to $leaf_sinks sinks ([lrange $strays 0 4])"
 }
 close $report
 
@@ -206,10 +285,10 @@ check scan_enable_tree {
         }
         set widest [expr {max($widest, $fanout)}]
     }
-    # Count the scan flops except the spares, whose scan enable is tied off
+    # Count the scan flops but the unused spares, whose scan enable is tied off
     set flops 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] in [dict values $scan_flop_pairs] && ![string match $spare_prefix* [$inst getName]]} {
+        if {[[$inst getMaster] getName] in [dict values $scan_flop_pairs] && ![dict exists $spares_unused [$inst getName]]} {
             incr flops
         }
     }

@@ -385,6 +385,48 @@ check pass_reach {
         [format "farthest pass-through flop %.1f um from its pin (about %.0f um, up to %.0f), %d not traced" $worst $check_pass_reach $limit $lost]
 }
 
+# A spare is in use once an input leaves the tie cells or an output has a
+# load. Only unused spares are exempt from the scan checks.
+proc spare_cluster {inst} {
+    if {[regexp "^$::spare_prefix\\d+_\\d+" [$inst getName] cluster]} {
+        return $cluster
+    }
+    return ""
+}
+proc spare_tie_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [pfb_is_tie [$iterm getInst]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+proc spare_in_use {inst} {
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        set net [$iterm getNet]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || $net eq "NULL"} {
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT" && [spare_tie_of $net] eq ""} {
+            return 1
+        }
+        if {[$mterm getIoType] eq "OUTPUT" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Find a chain flop by its name in the order file
+proc chain_flop {name} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst $name]
+    }
+    return $inst
+}
+
 # Scan chains, once stitched: eight, clocks not mixed, balanced, no chain
 # ending on a synchronizer's first stage, and wired as the order file says
 check scan {
@@ -432,10 +474,7 @@ check scan {
         set source [list port "scan_in\[$k\]"]
         set wired 1
         foreach name $members {
-            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst $name]
-            }
+            set inst [chain_flop $name]
             if {$inst eq "NULL" || [pfb_source_of [$inst findITerm SCD]] ne $source} {
                 set wired 0
                 break
@@ -467,38 +506,75 @@ check scan {
     verdict scan_balance [expr {$spread >= 0 && $spread <= 1}] "core chain lengths $lengths"
     verdict scan_ends [expr {[llength $bad_ends] == 0}] "chains ending on a first synchronizer stage: [llength $bad_ends] $bad_ends"
     verdict scan_wiring [expr {$broken == 0}] "$broken chains not wired as listed"
-    set missing 0
+
+    # Find scan flops on no chain, unused spares aside
+    set missing {}
     set spares 0
+    set used_spares {}
     foreach inst [$block getInsts] {
-        if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [dict exists $listed [pfb_name $inst]]} {
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
             continue
         }
-        if {[string match $spare_prefix* [$inst getName]]} {
+        set spare [string match $spare_prefix* [$inst getName]]
+        if {$spare && [spare_in_use $inst]} {
+            lappend used_spares $inst
+        }
+        if {[dict exists $listed [pfb_name $inst]]} {
+            continue
+        }
+        if {$spare && ![spare_in_use $inst]} {
             incr spares
         } else {
-            incr missing
+            lappend missing [pfb_name $inst]
         }
     }
-    verdict scan_cover [expr {$missing == 0}] "$missing scan flops on no chain, $spares spare flops left off"
+    verdict scan_cover [expr {[llength $missing] == 0}] \
+        "[llength $missing] scan flops on no chain ([lrange $missing 0 4]), [llength $used_spares] spare flops in use, $spares unused spare flops left off"
+
+    # Trace the scan enable of every chain flop to scan_en
+    set unenabled {}
+    dict for {name _} $listed {
+        set inst [chain_flop $name]
+        if {$inst eq "NULL" || [pfb_source_of [$inst findITerm SCE]] ne [list port scan_en]} {
+            lappend unenabled $name
+        }
+    }
+    verdict scan_enables [expr {[dict size $listed] > 0 && [llength $unenabled] == 0}] \
+        "[llength $unenabled] of [dict size $listed] chain flops without scan_en on SCE ([lrange $unenabled 0 4])"
+
+    # Compare the reset of each spare flop in use with those of the other
+    # flops of its module, which its output net's name gives. Theirs come
+    # after the test mode bypass, and a spare's must too.
+    set strays {}
+    foreach inst $used_spares {
+        set source [pfb_source_of [$inst findITerm RESET_B]]
+        set tied [expr {[lindex $source 0] eq "inst" && [pfb_is_tie [$block findInst [lindex $source 1]]]}]
+        set output [[$inst findITerm Q] getNet]
+        set module ""
+        if {$output ne "NULL"} {
+            regexp {^(.+)\.[^.]+$} [string map {\\ ""} [$output getName]] -> module
+        }
+        set shared 0
+        if {$module ne "" && $source ne "" && !$tied} {
+            foreach other [$block getInsts] {
+                set reset [$other findITerm RESET_B]
+                if {$reset ne "NULL" && [string match $module.* [pfb_name $other]] && [pfb_source_of $reset] eq $source} {
+                    set shared 1
+                    break
+                }
+            }
+        }
+        if {!$shared} {
+            lappend strays "[$inst getName]:$module"
+        }
+    }
+    verdict spare_flop_resets [expr {[llength $strays] == 0}] \
+        "[llength $strays] of [llength $used_spares] spare flops in use without the reset of their module ([lrange $strays 0 4])"
 }
 
 # Spare cells: a complete cluster in each tile of the grid, placed and fixed
 # in its tile, each unused spare tied within its cluster, and every open row
 # within reach of a cluster
-proc spare_cluster {inst} {
-    if {[regexp "^$::spare_prefix\\d+_\\d+" [$inst getName] cluster]} {
-        return $cluster
-    }
-    return ""
-}
-proc spare_tie_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [pfb_is_tie [$iterm getInst]]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
 check spares {
     set grid_x0 [dict get $geometry column_east]
     set columns [expr {int(ceil(($core_urx - $grid_x0) / $spare_pitch - 1e-9))}]
@@ -524,7 +600,9 @@ check spares {
     set members [dict create]
     set loose 0
     set unfixed 0
+    set stock 0
     set used 0
+    set taken [dict create]
     set tied_away {}
     set open_inputs 0
     set crowded 0
@@ -544,6 +622,13 @@ check spares {
         if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
             incr unfixed
         }
+        if {[dict exists $spare_mix $master_name]} {
+            incr stock
+            if {[spare_in_use $inst]} {
+                incr used
+                dict lappend taken $cluster [string range [$inst getName] [string length $cluster]+1 end]
+            }
+        }
         if {[pfb_is_tie $inst]} {
             foreach iterm [$inst getITerms] {
                 if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
@@ -554,8 +639,7 @@ check spares {
             continue
         }
 
-        # A spare with an input off the tie cells serves an ECO
-        set functional 0
+        # Check that tied inputs stay within the cluster
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK} || [[$iterm getMTerm] getIoType] ne "INPUT"} {
                 continue
@@ -566,13 +650,10 @@ check spares {
                 continue
             }
             set tie [spare_tie_of $net]
-            if {$tie eq ""} {
-                set functional 1
-            } elseif {[spare_cluster $tie] ne $cluster} {
+            if {$tie ne "" && [spare_cluster $tie] ne $cluster} {
                 lappend tied_away [$inst getName]
             }
         }
-        incr used $functional
     }
 
     # Compare each tile with its cluster
@@ -580,9 +661,11 @@ check spares {
     set incomplete {}
     set off_tile {}
     set centres {}
+    set tiles {}
     for {set i 0} {$i < $columns} {incr i} {
         for {set j 0} {$j < $tile_rows} {incr j} {
             set cluster "$spare_prefix${i}_$j"
+            lappend tiles $cluster
             if {![dict exists $clusters $cluster]} {
                 lappend missing $cluster
                 continue
@@ -613,6 +696,45 @@ check spares {
         }
     }
     set strays [dict keys $clusters]
+
+    # Tabulate the free cells of each kind by cluster, and those in use
+    set header [format "%-10s" cluster]
+    foreach master_name [dict keys $spare_mix] {
+        regsub {_[0-9]+$} [string map {sg13g2_ ""} $master_name] "" kind
+        append header [format " %7s" $kind]
+    }
+    set lines [list "$header  in use"]
+    set totals [dict create]
+    foreach cluster [concat $tiles $strays] {
+        set line [format "%-10s" $cluster]
+        if {![dict exists $members $cluster]} {
+            lappend lines "$line  missing"
+            continue
+        }
+        set free [dict create]
+        foreach inst [dict get $members $cluster] {
+            set master_name [[$inst getMaster] getName]
+            if {[dict exists $spare_mix $master_name] && ![spare_in_use $inst]} {
+                dict incr free $master_name
+            }
+        }
+        foreach master_name [dict keys $spare_mix] {
+            set count [expr {[dict exists $free $master_name] ? [dict get $free $master_name] : 0}]
+            dict incr totals $master_name $count
+            append line [format " %7d" $count]
+        }
+        lappend lines "$line  [expr {[dict exists $taken $cluster] ? [lsort [dict get $taken $cluster]] : "-"}]"
+    }
+    set line [format "%-10s" total]
+    foreach master_name [dict keys $spare_mix] {
+        append line [format " %7d" [expr {[dict exists $totals $master_name] ? [dict get $totals $master_name] : 0}]]
+    }
+    lappend lines "$line  $used" "" "[expr {$stock - $used}] of $stock spare cells free, $used in use"
+    set report [open $stage_out/spares_left.rpt w]
+    puts $report [join $lines \n]
+    close $report
+    puts [join $lines \n]
+
     verdict spare_clusters [expr {[llength $missing] == 0 && [llength $incomplete] == 0 && [llength $strays] == 0 && $loose == 0}] \
         [format "%d of %d tiles (%d x %d of %.1f x %.1f um) hold a complete cluster, missing (%s), incomplete (%s), off the grid (%s)" \
             [expr {$columns * $tile_rows - [llength $missing] - [llength $incomplete]}] [expr {$columns * $tile_rows}] \
@@ -621,7 +743,7 @@ check spares {
         "[llength $off_tile] clusters outside their tile ([lrange $off_tile 0 4]), $unfixed spares not fixed"
     verdict spare_ties [expr {[llength $tied_away] == 0 && $open_inputs == 0 && $crowded == 0}] \
         "[llength $tied_away] spares tied outside their cluster ([lrange $tied_away 0 4]), $open_inputs open inputs,\
- $crowded tie cells over $spare_tie_fanout loads, $used spares in use"
+ $crowded tie cells over $spare_tie_fanout loads, $used of $stock spares in use"
 
     # Measure the reach from every 4.8 um of each open row's centre line, ends
     # included, to the nearest cluster centre along x and y

@@ -6,28 +6,66 @@ import re
 import sys
 from collections import defaultdict
 
-SCAN_FLOP = re.compile(r"^\s*(sg13g2_sdf\w+)\s+(\\\S+|\w+)\s*\(")
-MEMORY = re.compile(r"^\s*(RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\(")
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.DOTALL)
+CONNECTION = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
+PORT = re.compile(r"^\s*(?:input|output|inout)\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)\s*$")
+SCAN_FLOP = re.compile(r"^sg13g2_sdf\w+$")
+TIE_CELL = re.compile(r"^sg13g2_tie(lo|hi)$")
+MEMORY = re.compile(r"^RM_IHPSG13_\w+$")
 MEMORY_ENABLES = ("A_MEN", "A_WEN", "A_REN")
+FLOP_OUTPUTS = ("Q", "Q_N")
 
 
 def plain_name(name):
     return name.lstrip("\\").replace("/", ".")
 
 
+def bare_net(net):
+    return re.sub(r"\[[0-9]+\]$", "", net.strip())
+
+
 def read_netlist(path):
-    flops = set()
+    flops = {}
     memories = []
+    tie_nets = set()
+    ports = set()
+    loads = defaultdict(int)
     with open(path) as netlist:
-        for line in netlist:
-            match = SCAN_FLOP.match(line)
-            if match:
-                flops.add(plain_name(match.group(2)))
-                continue
-            match = MEMORY.match(line)
-            if match:
-                memories.append(match.group(2))
-    return flops, memories
+        statements = netlist.read().split(";")
+    for statement in statements:
+        match = PORT.match(statement)
+        if match:
+            ports.add(match.group(1))
+            continue
+        match = INSTANCE.match(statement)
+        if not match or match.group(1) == "module":
+            continue
+        master, name, body = match.groups()
+        pins = {pin: net.strip() for pin, net in CONNECTION.findall(body)}
+        for net in pins.values():
+            if net:
+                loads[net] += 1
+        if SCAN_FLOP.match(master):
+            flops[plain_name(name)] = pins
+        elif MEMORY.match(master):
+            memories.append(name)
+        elif TIE_CELL.match(master):
+            tie_nets.update(net for net in pins.values() if net)
+    return flops, memories, tie_nets, ports, loads
+
+
+# A spare flop is in use once an input leaves the tie cells or its output
+# has a load
+def spare_in_use(pins, tie_nets, ports, loads):
+    for pin, net in pins.items():
+        if not net:
+            continue
+        if pin in FLOP_OUTPUTS:
+            if loads[net] > 1 or bare_net(net) in ports:
+                return True
+        elif net not in tie_nets:
+            return True
+    return False
 
 
 def read_chains(path):
@@ -56,10 +94,13 @@ def main():
     parser.add_argument("--spare-prefix", default="spare_")
     args = parser.parse_args()
 
-    flops, memories = read_netlist(args.netlist)
-    spares = {flop for flop in flops if flop.startswith(args.spare_prefix)}
-    flops -= spares
-    print(f"scan_setup: {len(spares)} spare flops left off the chains")
+    netlist_flops, memories, tie_nets, ports, loads = read_netlist(args.netlist)
+    spares = {flop for flop in netlist_flops if flop.startswith(args.spare_prefix)}
+    unused = {flop for flop in spares if not spare_in_use(netlist_flops[flop], tie_nets, ports, loads)}
+    flops = set(netlist_flops) - unused
+    print(f"scan_setup: {len(unused)} unused spare flops left off the chains, {len(spares - unused)} in use kept on them")
+    for flop in sorted(spares - unused):
+        print(f"scan_setup: spare flop {flop} is in use")
     chains = read_chains(args.order)
     print(f"scan_setup: {len(flops)} scan flops and {len(memories)} memories in {args.netlist}")
 

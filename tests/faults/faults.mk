@@ -65,3 +65,27 @@ unreset_request:
 netlist_only:
 	$(MAKE) --no-print-directory floorplan BUILD=build THREADS=$(THREADS)
 	python3 tests/faults/replace_layout.py build/floorplan/$(TOP)
+
+# The ECO layout of release 1.3, its scan order, and a stage for its damaged
+# copies
+ECO_DB := build/eco_1_3/layout/$(TOP).odb
+ECO_ORDER := build/eco_1_3/$(TOP)/scan_chains.txt
+ECO_FAULT_STAGE := build/eco_1_3/fault
+ECO_FAULTS := eco_1_3_control_off_chain eco_1_3_control_scan_enable_tied eco_1_3_control_far_clock \
+  eco_1_3_control_gated_clock eco_1_3_control_raw_reset
+.PHONY: eco_fault_stage $(ECO_FAULTS)
+
+eco_fault_stage: $(ECO_FAULT_STAGE)/$(TOP).odb
+$(ECO_FAULT_STAGE)/$(TOP).odb:
+	@mkdir -p $(@D)
+	cp $(ECO_DB) $@
+	cp build/eco_1_3/$(TOP)/final.v $(@D)/$(TOP).v
+	cp $(ECO_ORDER) $(@D)/scan_chains.txt
+
+# Damage a copy of the ECO database, and write its netlist beside it
+$(ECO_FAULTS):
+	@mkdir -p $(ECO_FAULT_STAGE)
+	@echo "fault: $@ from $(ECO_DB) into $(ECO_FAULT_STAGE)"
+	PFB_IN=$(ECO_DB) PFB_OUT=$(ECO_FAULT_STAGE) PFB_ORDER=$(ECO_ORDER) PFB_TOP=$(TOP) PFB_THREADS=$(THREADS) PFB_KIT=build/setup/kit.tcl \
+	  $(LAYOUT) tests/faults/$@.tcl > $(ECO_FAULT_STAGE)/$@.log 2>&1 || { tail -20 $(ECO_FAULT_STAGE)/$@.log; exit 1; }
+	@grep "^fault:" $(ECO_FAULT_STAGE)/$@.log
