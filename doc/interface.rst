@@ -233,8 +233,8 @@ Addresses are word addresses. Unlisted addresses read as zero and ignore writes.
    * - 0x00
      - ``ID``
      - read
-     - 0x50464201
-     - identity word
+     - 0x50464213
+     - identity word (changed in 1.3)
    * - 0x01
      - ``SWAP``
      - read, write
@@ -253,19 +253,31 @@ Addresses are word addresses. Unlisted addresses read as zero and ignore writes.
      - state and sticky error bits
    * - 0x04
      - ``FRAME_ERRORS``
-     - read, write to clear
+     - read, write to clear, read to clear while ``read_clears`` is 1 (new in
+       1.3)
      - 0
      - bits 15:0, framing errors, saturating at 65,535
    * - 0x05
      - ``SATURATIONS``
-     - read, write to clear
+     - read, write to clear, read to clear while ``read_clears`` is 1 (new in
+       1.3)
      - 0
      - bits 15:0, clipped output components, saturating at 65,535
+   * - 0x06
+     - ``CONTROL`` (new in 1.3)
+     - read, write
+     - 0
+     - bit 0, ``read_clears``. Bits 31:1 read as zero and ignore writes
    * - 0x80 to 0xFF
      - ``COEF``
      - read, write
      - unknown
      - window of 128 words onto the inactive coefficient bank
+
+Bits 31:8 of ``ID`` are 0x504642, the ASCII characters "PFB". Bits 7:4 hold the
+major and bits 3:0 the minor release, so release 1.3 reads 0x50464213.
+Releases 1.0 to 1.2 read 0x50464201, whose bits 7:0 do not follow this
+encoding.
 
 ``STATUS`` bits:
 
@@ -318,12 +330,34 @@ Addresses are word addresses. Unlisted addresses read as zero and ignore writes.
 Writing a 1 to bits 5 to 8 clears them; other bits ignore writes. After a core
 reset ``STATUS`` reads 0x008 with the clear done, and 0x00C during the clear.
 
-``SATURATIONS`` counts every output component that the output stage clipped
-since the core reset or the last write to it, so a channel whose I and Q are both
-clipped counts two. It stops at 65,535, and a write with any data clears it.
-Bits 31:16 read as zero. A register reset leaves it unchanged. The count and
-the ``saturation`` bit of ``STATUS`` are cleared apart, so clearing one leaves
-the other as it is.
+``FRAME_ERRORS`` counts framing errors and ``SATURATIONS`` counts every output
+component that the output stage clipped, so a channel whose I and Q are both
+clipped counts two. Each counts from the core reset or its last clear and
+stops at 65,535. Bits 31:16 read as zero. A write with any data clears a
+counter. A clear sets the counter to the events of its own core cycle (0 or 1
+framing errors, 0 to 2 clipped components), so no event is lost at a clear. A
+register reset leaves both counters unchanged. A count and its sticky bit in
+``STATUS`` are cleared apart, so clearing one leaves the other as it is.
+
+``CONTROL`` is new in release 1.3. Its bit 0, ``read_clears``, selects how the
+counters are read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``read_clears``
+     - Read of ``FRAME_ERRORS`` or ``SATURATIONS``
+   * - 0
+     - returns the count and leaves the counter as it is, as in release 1.2
+   * - 1
+     - returns the count of the core cycle in which the read takes its data,
+       and clears the counter in that cycle, as a write would
+
+While ``read_clears`` is 1, each read returns the events up to its own core
+cycle and the counter restarts from the events of that cycle. A series of
+reads therefore counts every event once, and you need no clearing write.
+Writes clear the counters in both settings. A core reset sets ``read_clears``
+to 0, and a register reset leaves it as it is, as it leaves the counters.
 
 ``COEF`` word ``w`` (address ``0x80 + w``) is bits 31:0 of bank word ``w[6:1]``
 for an even ``w`` (``h1`` in 31:16, ``h0`` in 15:0) and bits 63:32 for an odd
@@ -372,30 +406,95 @@ Where requests meet
        which holds the clips up to the cycle before. That cycle is not visible
        at the port, so the value lies between the counts when you raise
        ``reg_req`` and when ``reg_ack`` rises
+   * - read of ``FRAME_ERRORS`` or ``SATURATIONS`` while ``read_clears`` is 1,
+       and events in the core cycle in which the read takes its data
+     - the read returns the count up to the cycle before, and the counter
+       becomes the number of events of that cycle (1 framing error, or 1 or 2
+       clipped components). No event is lost or returned by two reads
+   * - read of a counter at 65,535 while ``read_clears`` is 1
+     - the read returns 65,535 and the counter restarts from the events of
+       that core cycle. Events that arrived while the counter stood at 65,535
+       are not counted
    * - swap taken and a coefficient write in the same core cycle
      - the write is dropped (``swap_pending`` was set when it executed)
    * - core reset during a transfer
      - the transfer either completes with correct data, ``reg_ack`` rising by
        the fifth ``reg_clk`` edge after ``core_rst_n`` falls, or is executed
-       again once the core leaves reset. Reads have no side effects, and writes
-       other than counter clears can repeat
+       again once the core leaves reset. A read executed again has no side
+       effect, because the reset sets ``read_clears`` to 0. Writes other than
+       counter clears can repeat
    * - core reset during a ``SATURATIONS`` transfer
      - the reset clears the count. A read that completes returns the count from
        before the reset, and one executed again returns the count since the
        reset. A write executed again clears the count once more
+   * - core reset during a read of ``FRAME_ERRORS`` or ``SATURATIONS`` while
+       ``read_clears`` is 1
+     - the reset clears both counters and sets ``read_clears`` to 0. A read
+       that completes returns the count from before the reset, taken in the
+       core cycle in which the core cleared the counter. A read executed again
+       after the reset returns the count since the reset and leaves the counter
+       as it is, because ``read_clears`` is then 0
+   * - core reset and a ``CONTROL`` write
+     - the reset sets ``read_clears`` to 0, also when the write completed
+       before it. A write executed again after the reset takes effect then.
+       Write ``CONTROL`` again after every core reset to keep the counters
+       clearing on read
    * - register reset during a transfer
      - no ``reg_ack`` from the second ``reg_clk`` edge after ``reg_rst_n`` falls
        (one may still rise on the first). The core may have executed the access
        once. Repeat the transfer after the reset
+   * - register reset during a read of ``FRAME_ERRORS`` or ``SATURATIONS``
+       while ``read_clears`` is 1
+     - if ``reg_ack`` rises, the read completes as usual. If it does not, the
+       core may or may not have executed the read, and the port does not show
+       which. If it did, the counter was cleared in the read's core cycle and
+       the count is lost, because no ``reg_ack`` carries it. For example, with
+       ``FRAME_ERRORS`` at 37, the read repeated after the reset returns only
+       the errors since that clear, and the 37 are reported nowhere. Treat a
+       counter read cut by a register reset while ``read_clears`` is 1 as a
+       possible loss of events
    * - register reset alone, while the counters count
-     - ``FRAME_ERRORS`` and ``SATURATIONS`` keep counting through it. A clearing
-       write cut by the reset may or may not have cleared the counter
+     - ``FRAME_ERRORS`` and ``SATURATIONS`` keep counting through it, and
+       ``read_clears`` keeps its value. A clearing write, or a counter read
+       while ``read_clears`` is 1, cut by the reset may or may not have cleared
+       the counter
    * - clear of ``FRAME_ERRORS`` or ``SATURATIONS`` executed twice, as when you
        repeat a clearing write cut by a register reset
      - the second execution clears the counter again, so the events counted
        between the two executions are lost
-   * - read of ``FRAME_ERRORS`` or ``SATURATIONS`` followed by a clear of the
-       same counter
+   * - read of ``FRAME_ERRORS`` or ``SATURATIONS`` while ``read_clears`` is 0,
+       followed by a clear of the same counter
      - the events from the core cycle in which the read takes its data to the
        cycle before the clear executes are counted by neither. While events
-       occur, a read followed by a clear therefore misses some of them
+       occur, a read followed by a clear therefore misses some of them. With
+       ``read_clears`` at 1 the read clears the counter itself and misses none
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 keeps the ports, timing budgets, channel stream and handshake of
+release 1.2. It changes the register map as follows:
+
+* ``CONTROL`` at 0x06 is new. Up to release 1.2 the address was unlisted, read
+  as zero and ignored writes.
+* While ``read_clears`` is 1, a read of ``FRAME_ERRORS`` or ``SATURATIONS``
+  clears the counter. While it is 0, which is its value after a core reset,
+  the counters behave as in release 1.2.
+* ``ID`` reads 0x50464213 instead of 0x50464201, and bits 7:0 now give the
+  release.
+* In section Where requests meet, the rows on reads while ``read_clears`` is 1
+  and on ``CONTROL`` are new. The rows on a core reset during a transfer, on a
+  register reset alone and on a read followed by a clear state how
+  ``read_clears`` changes them.
+
+Software and chip-level tests must be updated where they rely on the old
+behaviour:
+
+* A check of the identity word must accept 0x50464213. To tell the releases
+  apart, read bits 7:0, which are 0x01 in releases 1.0 to 1.2.
+* A test that writes to unlisted addresses and expects zero back must leave
+  0x06 out, or expect bit 0 of the written data back from it. A write with bit
+  0 set turns read-and-clear on.
+* To use read-and-clear, write 1 to ``CONTROL`` after every core reset and
+  drop the clearing writes that followed counter reads. Treat a counter read
+  cut by a register reset as a possible loss of events.

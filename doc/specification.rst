@@ -61,17 +61,18 @@ A core reset clears the framing state, the sample index, every valid flag of the
 data path (frames in flight are discarded and ``chan_valid`` falls), the register
 file to its reset values, the coefficient bank pointer, the loaded flags of both
 coefficient banks, the status bits, the framing error and saturation counters,
-the core side of the register handshake, and the core-ready flag that the
-register port watches. It does not change the coefficient memories' contents,
-the ``reg_clk`` registers or the pass-through stages. After the core reset ends,
+``read_clears`` in ``CONTROL``, the core side of the register handshake, and the
+core-ready flag that the register port watches. It does not change the
+coefficient memories' contents, the ``reg_clk`` registers or the pass-through
+stages. After the core reset ends,
 the history is cleared and the block waits for coefficients before it accepts
 samples (see Start-up).
 
 A register reset returns the register port to idle with its internal request and
 ``reg_ack`` low. It does not clear the captured address, write data or
-``reg_rdata``, and it changes nothing in the core domain, so both counters keep
-their values. The core sees the request fall through its synchronizer and
-completes the handshake on its own.
+``reg_rdata``, and it changes nothing in the core domain, so both counters and
+``read_clears`` keep their values. The core sees the request fall through its
+synchronizer and completes the handshake on its own.
 
 Neither reset touches the pass-through stages.
 
@@ -113,10 +114,12 @@ register behind a closed gate is cleared like any other.
        occurs, or ``STATUS`` is written
    * - ``core_clk``
      - framing error counter
-     - the counter is written, or a framing error occurs below 65,535
+     - the counter is cleared by a write or by a read while ``read_clears`` is
+       1, or a framing error occurs below 65,535
    * - ``core_clk``
      - saturation counter
-     - the counter is written, or a channel is clipped
+     - the counter is cleared by a write or by a read while ``read_clears`` is
+       1, or a channel is clipped
    * - ``core_clk``
      - core read-data register
      - a register read takes its data
@@ -127,8 +130,8 @@ register behind a closed gate is cleared like any other.
      - ``reg_rdata``
      - the acknowledge arrives
 
-The synchronizers, the core's handshake flags and the rest of the data path run
-on the free clock.
+The synchronizers, the core's handshake flags, ``read_clears`` and the rest of
+the data path run on the free clock.
 
 Start-up
 --------
@@ -525,16 +528,20 @@ silicon). The core loads the captured address, write flag and data on the next
 edge and executes the access in the cycle that follows. A write takes
 effect on the edge that ends that cycle. For a read, the read-data register is
 loaded two cycles later, with the value that the register holds in the cycle
-that ends with the load. The acknowledge rises four cycles after the
-synchronized request, if the request is still high. A check at the ports
-relies on the bounds of the interface description instead, which hold in both
-cases.
+that ends with the load. While ``read_clears`` is 1, a read of
+``FRAME_ERRORS`` or ``SATURATIONS`` clears the counter on the same edge. The
+acknowledge rises four cycles after the synchronized request, if the request is
+still high. Note that the read-data load and the clear do not wait for the
+acknowledge, so a read whose request falls after the synchronized request has
+risen still clears the counter. A check at the ports relies on the bounds of
+the interface description instead, which hold in both cases.
 
 ``reg_rdata`` is valid while ``reg_ack`` is high and holds its value until the
-next completed read. Reads have no side effects, and every write other than a
-clear of ``FRAME_ERRORS`` or ``SATURATIONS`` can be repeated without harm. What
-a repeated clear loses is given in the interface description, section Where
-requests meet.
+next completed read. While ``read_clears`` is 0, reads have no side effects.
+While it is 1, a read of ``FRAME_ERRORS`` or ``SATURATIONS`` is a clear of that
+counter. Every write other than a clear of ``FRAME_ERRORS`` or ``SATURATIONS``
+can be repeated without harm. What a repeated or cut clear loses is given in
+the interface description, section Where requests meet.
 
 Neither reset clears a register or synchronizer of the other domain. A reset of
 one domain is seen by the other only through synchronized levels: the core's
@@ -552,6 +559,11 @@ the core leaves reset, as is a transfer whose acknowledge had not arrived.
 falls, before the port enters reset. From the second edge on, the port raises no
 ``reg_ack`` until its reset has ended, and the request that it drops is completed
 on the core side without effect on ``reg_ack``.
+
+A counter read cut by a register reset while ``read_clears`` is 1 may have
+cleared the counter, and its count is then lost, because no ``reg_ack``
+returns it. The port cannot show whether the core executed the read, so you
+must treat such a read as a possible loss of events.
 
 Pass-through
 ------------
@@ -589,3 +601,22 @@ north-south TopMetal1 straps of the block's grid, in pairs of ``VDD`` and
 at least at its north and south ends. The static drop on each rail, with the
 block fed at those points only, is at most 2% of the supply. The floorplan
 document derives the strap widths and pitches from this limit.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 adds the ``CONTROL`` register with its ``read_clears`` bit, which
+lets a read of ``FRAME_ERRORS`` or ``SATURATIONS`` clear the counter, and its
+identity word reads 0x50464213. With ``read_clears`` at 0, its value after a
+core reset, the block behaves as release 1.2. The register and its outcomes
+are given in the interface description, sections Register map and Where
+requests meet. In this specification the following sections changed:
+
+* What each reset does: a core reset sets ``read_clears`` to 0, and a register
+  reset leaves it as it is.
+* Clock gates: each counter's gate also opens for a clearing read, and
+  ``read_clears`` runs on the free clock.
+* Register port: a clearing read clears its counter on the edge that loads the
+  read data, whether or not the request is still high. Reads have no side
+  effects only while ``read_clears`` is 0, and a counter read cut by a register
+  reset may lose its count.
