@@ -23,7 +23,7 @@ export PFB_SDC := $(abspath $(SDC_FLOW))
 export PFB_THREADS := $(THREADS)
 export PFB_HOOKS := $(LAYOUT_HOOKS)
 
-.PHONY: all release-1.2 check-eco-1.3 eco-copy eco-reference eco-layout eco-finish eco-views eco-check-views eco-update-views eco-masks check-masks-fault setup synth floorplan scan pdn spares global_place place cts route eco finish views update-views check-views check-view-faults ci-flow ci-early \
+.PHONY: all release-1.2 signoff-1.2 check-eco-1.3 eco-copy eco-reference eco-layout eco-finish eco-views eco-check-views eco-update-views eco-masks check-masks-fault setup synth floorplan scan pdn spares global_place place cts route eco finish views update-views check-views check-view-faults ci-flow ci-early \
         release-1.0 signoff-1.0 release-1.1 signoff-1.1 release-ports check-withdrawn check-floorplan check-floorplan-faults check-connections check-connections-fault check-clocks check-gds check-power-sources check-eco signoff-layout signoff picture spare-picture versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -377,6 +377,7 @@ check-eco-1.3: $(E)/$(TOP)/final.gds $(E)/design.json
 	$(MAKE) --no-print-directory check-power-sources POWER_DEF=$(E)/$(TOP)/final.def POWER_CONFIG=signoff/pfb_eco_1_3.toml || status=1; \
 	scripts/check_withdrawn_macro.sh $(E)/synth/$(TOP).v $(E)/$(TOP)/final.v $(E)/$(TOP)/final.def || status=1; \
 	$(PYTHON_EXE) scripts/check_no_topmetal2.py $(E)/$(TOP)/final.gds $(shell awk '$$1 == "map" { print $$2 }' $(E)/finish/views.txt) || status=1; \
+	PFB_RTL="$(ECO_RTL_FILES)" yosys -q -c scripts/check_connections.tcl || status=1; \
 	exit $$status
 
 # Hand-off views of the ECO layout
@@ -476,22 +477,39 @@ signoff-layout: $(B)/$(TOP)/final.gds
 # Give SIGNOFF_FLAGS=--record to write the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-# Sign-off: the whole run of the sign-off command on the finished layout, then
-# the project's own checks of what the command does not measure. The command's
-# verdict comes first; every check runs even when an earlier one fails. A build
-# in build/ is judged from the project's root, so that the lock is compared.
-signoff: $(B)/$(TOP)/final.gds $(R10B)/eco/$(TOP).odb
+# Sign-off of release 1.3: release 1.2 rebuilt with its sums, the ECO and
+# its views, the whole run of the sign-off command on the ECO layout, then
+# the project's own checks of what the command does not measure. The
+# command's verdict comes first; every check runs even when an earlier one
+# fails. A build in build/ is judged from the project's root, so that the
+# lock is compared.
+signoff: $(B)/$(TOP)/release_1_2.txt $(E)/$(TOP)/final.gds $(E)/design.json
 	@mkdir -p $(B)/signoff-root
 	@for entry in $(CURDIR)/* $(CURDIR)/.ci; do \
 	  [ "$$(basename $$entry)" = build ] || ln -sfn $$entry $(B)/signoff-root/; done
 	ln -sfn $(B) $(B)/signoff-root/build
 	status=0; \
-	$(MAKE) --no-print-directory views || { echo "signoff: views failed"; status=1; }; \
+	$(MAKE) --no-print-directory eco-views || { echo "signoff: views failed"; status=1; }; \
+	root=$(B)/signoff-root; [ "$(B)" = "$(CURDIR)/build" ] && root=$(CURDIR); \
+	(cd $$root && signoff run signoff/pfb_eco_1_3.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(B)/signoff/pfb_eco_1_3) || status=1; \
+	for check in check-eco-1.3 eco-masks check-masks-fault; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Sign-off of release 1.2 on its rebuild, by its own configuration
+signoff-1.2: $(B)/$(TOP)/release_1_2.txt $(R10B)/eco/$(TOP).odb
+	@mkdir -p $(B)/signoff-root
+	@for entry in $(CURDIR)/* $(CURDIR)/.ci; do \
+	  [ "$$(basename $$entry)" = build ] || ln -sfn $$entry $(B)/signoff-root/; done
+	ln -sfn $(B) $(B)/signoff-root/build
+	status=0; \
+	$(MAKE) --no-print-directory views || { echo "signoff-1.2: views failed"; status=1; }; \
 	root=$(B)/signoff-root; [ "$(B)" = "$(CURDIR)/build" ] && root=$(CURDIR); \
 	(cd $$root && signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(B)/signoff/$(TOP)) || status=1; \
 	for check in check-withdrawn check-connections check-floorplan check-clocks check-gds check-power-sources check-scan check-fourstate; do \
 	  $(MAKE) --no-print-directory $$check CHECK_STAGE=eco SCAN_STAGE=finish \
-	    FOURSTATE_NETLIST=$(B)/finish/$(TOP).v || { echo "signoff: $$check failed"; status=1; }; \
+	    FOURSTATE_NETLIST=$(B)/finish/$(TOP).v || { echo "signoff-1.2: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
