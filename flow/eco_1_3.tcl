@@ -301,20 +301,135 @@ dict for {name gate} $gates {
     }
     set best ""
     foreach inst [dict get $spares $kind] {
-        set distance [eco_distance [eco_centre $inst] [dict get $places $name]]
-        set cost $distance
+        set cost [eco_distance [eco_centre $inst] [dict get $places $name]]
         if {[dict get $gate type] eq "flop"} {
-            set cost [expr {$distance + [lindex [eco_nearest_net $free_leaves [eco_centre $inst] $eco_leaf_sinks] 1]}]
+            set cost [expr {$cost + [lindex [eco_nearest_net $free_leaves [eco_centre $inst] $eco_leaf_sinks] 1]}]
         }
         if {$best eq "" || $cost < $best_cost} {
             set best_cost $cost
             set best $inst
-            set best_distance $distance
         }
     }
     dict set spares $kind [lsearch -all -inline -not -exact [dict get $spares $kind] $best]
     dict set mapped $name $best
-    set line [format "spare   %-18s %-8s %-26s %6s um from its logic" $name $kind [$best getName] [eco_um $best_distance]]
+}
+
+# Wire that a gate adds at a spare: a branch to the nearest pin of each
+# released net that it joins, a wire to each pin that it takes over and to
+# each new gate that it drives or reads, and a flop's way to a clock leaf
+set pins_of {}
+dict for {name gate} $gates {
+    foreach signal [dict get $gate pins] {
+        if {[string match net:* $signal] && ![dict exists $pins_of $signal]} {
+            set points {}
+            foreach iterm [[eco_net [string range $signal 4 end]] getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    lappend points [eco_centre $iterm]
+                }
+            }
+            dict set pins_of $signal $points
+        }
+    }
+}
+
+proc eco_nearest {place points} {
+    set nearest ""
+    foreach point $points {
+        set distance [eco_distance $place $point]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    return $nearest
+}
+
+proc eco_gate_wire {name place} {
+    global gates rewires pins_of mapped free_leaves eco_leaf_sinks
+    set gate [dict get $gates $name]
+    set length 0
+    foreach {pin signal} [dict get $gate pins] {
+        if {[string match net:* $signal]} {
+            set nearest ""
+            foreach point [dict get $pins_of $signal] {
+                set distance [eco_distance $place $point]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+            incr length $nearest
+        } elseif {[string match new:* $signal]} {
+            incr length [eco_distance $place [eco_centre [dict get $mapped [string range $signal 4 end]]]]
+        }
+    }
+    dict for {other other_gate} $gates {
+        if {[lsearch -exact [dict get $other_gate pins] new:$name] >= 0} {
+            incr length [eco_distance $place [eco_centre [dict get $mapped $other]]]
+        }
+    }
+    foreach {pin signal} $rewires {
+        if {$signal eq "new:$name"} {
+            incr length [eco_distance $place [eco_centre [eco_iterm $pin]]]
+        }
+    }
+    if {[dict get $gate type] eq "flop"} {
+        incr length [lindex [eco_nearest_net $free_leaves $place $eco_leaf_sinks] 1]
+    }
+    return $length
+}
+
+# Improve the mapping: move a gate to a free spare of its kind, or swap two
+# gates of one kind, while that shortens the wire they add
+set wire_before 0
+dict for {name inst} $mapped {
+    incr wire_before [eco_gate_wire $name [eco_centre $inst]]
+}
+for {set pass 0} {$pass < 20} {incr pass} {
+    set moves 0
+    dict for {name gate} $gates {
+        set kind [dict get $gate kind]
+        set inst [dict get $mapped $name]
+        set here [eco_gate_wire $name [eco_centre $inst]]
+        foreach other [dict get $spares $kind] {
+            set there [eco_gate_wire $name [eco_centre $other]]
+            if {$there < $here} {
+                dict set spares $kind [lsearch -all -inline -not -exact [dict get $spares $kind] $other]
+                dict lappend spares $kind $inst
+                dict set mapped $name $other
+                set inst $other
+                set here $there
+                incr moves
+            }
+        }
+        dict for {partner partner_gate} $gates {
+            if {$partner eq $name || [dict get $partner_gate kind] ne $kind} {
+                continue
+            }
+            set other [dict get $mapped $partner]
+            set before [expr {[eco_gate_wire $name [eco_centre $inst]] + [eco_gate_wire $partner [eco_centre $other]]}]
+            dict set mapped $name $other
+            dict set mapped $partner $inst
+            set after [expr {[eco_gate_wire $name [eco_centre $other]] + [eco_gate_wire $partner [eco_centre $inst]]}]
+            if {$after < $before} {
+                set inst $other
+                incr moves
+            } else {
+                dict set mapped $name $inst
+                dict set mapped $partner $other
+            }
+        }
+    }
+    if {$moves == 0} {
+        break
+    }
+}
+set wire_after 0
+dict for {name inst} $mapped {
+    incr wire_after [eco_gate_wire $name [eco_centre $inst]]
+}
+lappend report "Mapping: [eco_um $wire_before] um of estimated new wire at the nearest spares, [eco_um $wire_after] um after [expr {$pass + 1}] passes of moves and swaps (wires between new gates counted at both ends)"
+dict for {name inst} $mapped {
+    set line [format "spare   %-18s %-8s %-26s %6s um of new wire" $name [dict get $gates $name kind] [$inst getName] \
+        [eco_um [eco_gate_wire $name [eco_centre $inst]]]]
     puts "eco_1_3: $line"
     lappend report $line
 }
@@ -481,7 +596,13 @@ dict for {chain length} $counts {
 }
 lappend report ""
 
-# Route the new branches; sound wires stay as they are
+# Route the new branches; sound wires stay as they are. New nets keep to
+# the branch layers where the router can, so that fewer masks change.
+set ::eco_branch_nets {}
+dict for {name gate} $gates {
+    lappend ::eco_branch_nets [eco_odb_name $name]
+}
+pfb_hook eco_1_3_branches
 global_route -end_incremental
 detailed_route -output_drc $stage_out/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
 
@@ -536,17 +657,21 @@ dict for {name shapes} $wires_after {
             incr kept
         }
     }
+    set changed {}
     foreach shape $shapes {
         if {$shape ni $old} {
             dict incr layers "[lindex $shape 0] added"
+            dict incr changed "+[lindex $shape 0]"
         }
     }
     foreach shape $old {
         if {$shape ni $shapes} {
             dict incr layers "[lindex $shape 0] removed"
+            dict incr changed "-[lindex $shape 0]"
         }
     }
-    lappend rerouted [format "routed  %-40s %5d shapes, %5d kept of %5d" $name [llength $shapes] $kept [llength $old]]
+    lappend rerouted [format "routed  %-40s %5d shapes, %5d kept of %5d: %s" $name [llength $shapes] $kept [llength $old] \
+        [lsort [dict keys $changed]]]
 }
 dict for {name shapes} $wires_before {
     if {![dict exists $wires_after $name]} {

@@ -10,3 +10,7 @@ set eco_fanout 8
 
 # Chains of the core clock, whose lengths may differ by one flop
 set eco_scan_chains {1 2 3 4 5 6 7}
+
+# Layers of the new branches: the lower signal layers, so that Metal4,
+# Metal5 and their vias change only where a released wire is cut
+set eco_branch_layers Metal1-Metal3

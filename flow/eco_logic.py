@@ -126,6 +126,18 @@ class Netlist:
         connections = self.instances[instance][1]
         return connections[name]
 
+    # An input pin that a chain of buffers alone drives, taken ahead of
+    # them, so that a change there leaves the buffers' wires as they are
+    def ahead_of_buffers(self, pin):
+        while True:
+            net = self.pin_net(pin)
+            if net not in self.driver or len(self.loads.get(net, [])) != 1:
+                return pin
+            instance, _ = self.driver[net]
+            if not re.fullmatch(r"sg13g2_buf_\d+", self.instances[instance][0]):
+                return pin
+            pin = f"{instance}/A"
+
 
 class Evaluator:
     """Values of nets for a set of patterns, held as the bits of integers."""
@@ -257,8 +269,9 @@ def resolve(netlist, patch_path, output):
             vectors[name] = [registers[bit][1] for bit in bits]
             signals[name] = vectors[name][0] if len(bits) == 1 else None
         elif kind == "pin":
-            signals[words[1]] = netlist.pin_net(words[2])
-            print(f"eco_logic: {words[1]} is net {signals[words[1]]} on pin {words[2]}")
+            pin = words[2] if words[2].endswith("/Q") else netlist.ahead_of_buffers(words[2])
+            signals[words[1]] = netlist.pin_net(pin)
+            print(f"eco_logic: {words[1]} is net {signals[words[1]]} on pin {pin}")
         elif kind == "net":
             queries.append((number, words[1], words[2]))
         else:
@@ -314,7 +327,10 @@ def resolve(netlist, patch_path, output):
                 target, source = rest[0], rest[1].split()[0]
                 new = f"new:{source}" if source not in signals else f"net:{signals[source]}"
                 if "/" in target:
-                    channel.write(f"rewire {{{target}}} {new}\n")
+                    ahead = netlist.ahead_of_buffers(target)
+                    if ahead != target:
+                        print(f"eco_logic: {target} is rewired at {ahead}, ahead of its buffers")
+                    channel.write(f"rewire {{{ahead}}} {new}\n")
                     continue
                 output_signal, input_signal = target.split(".")
                 driven = signals[output_signal]
