@@ -336,8 +336,10 @@ $(E)/finish/$(TOP).gds: $(E)/layout/$(TOP).odb flow/finish.tcl flow/merge_gds.py
 	klayout -zz -r flow/merge_gds.py -rd design=$(@D)/$(TOP).def -rd views=$(@D)/views.txt -rd top=$(TOP) \
 	  -rd gds=$(@D)/new.gds >> $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
 	mv -f $(@D)/new.gds $@
-$(E)/$(TOP)/final.gds: $(E)/finish/$(TOP).gds scripts/check_no_topmetal2.py
+$(E)/$(TOP)/final.gds: $(E)/finish/$(TOP).gds scripts/check_no_topmetal2.py flow/eco_logic.py
 	scripts/check_withdrawn_macro.sh $(E)/finish/$(TOP).v $(E)/finish/$(TOP).def
+	$(PYTHON_EXE) flow/eco_logic.py difference --kit $(B)/setup/kit.tcl --released $(E)/finish/$(TOP).v \
+	  --reference $(E)/synth/$(TOP).v --expect /dev/null --output $(E)/finish/difference.txt
 	$(PYTHON_EXE) scripts/check_no_topmetal2.py $< $(shell awk '$$1 == "map" { print $$2 }' $(E)/finish/views.txt)
 	@mkdir -p $(@D)
 	cp $(E)/finish/$(TOP).def $(@D)/final.def

@@ -276,7 +276,7 @@ foreach inst [$block getInsts] {
     }
     dict set leaves [$clock getNet] 1
     if {[string match u_regs.* [$inst getName]]} {
-        dict set resets [$reset getNet] 1
+        dict lappend resets [pfb_source_of $reset] [$reset getNet]
     }
     dict set enables [$enable getNet] 1
 }
@@ -287,6 +287,18 @@ foreach net [dict keys $leaves] {
     }
 }
 puts "eco_1_3: [llength $free_leaves] leaves of the free-running $eco_clock_port tree"
+
+# The module's registers take their reset from one source, the core reset
+# after its test bypass; nets of any other source, such as a tie, are no
+# candidates
+set reset_source ""
+dict for {source nets} $resets {
+    if {$reset_source eq "" || [llength $nets] > [llength [dict get $resets $reset_source]]} {
+        set reset_source $source
+    }
+}
+set reset_nets [lsort -unique [dict get $resets $reset_source]]
+puts "eco_1_3: [llength $reset_nets] reset nets of the register file, from $reset_source; other sources: [dict keys [dict remove $resets $reset_source]]"
 
 # Map each gate onto the nearest free spare of its kind, and a flop onto
 # the one nearest to its logic and a clock leaf together
@@ -529,10 +541,10 @@ dict for {name gate} $gates {
     set ::eco_leaf $leaf
 
     set reset_pin [$inst findITerm RESET_B]
-    lassign [eco_nearest_net [dict keys $resets] [eco_centre $reset_pin] $eco_fanout] net distance
+    lassign [eco_nearest_net $reset_nets [eco_centre $reset_pin] $eco_fanout] net distance
     eco_take $reset_pin
     $reset_pin connect $net
-    lappend report "reset   $name from [$net getName], [eco_um $distance] um"
+    lappend report "reset   $name from [$net getName] of $reset_source, [eco_um $distance] um"
 
     set enable_pin [$inst findITerm SCE]
     lassign [eco_nearest_net [dict keys $enables] [eco_centre $enable_pin] $eco_fanout] net distance
@@ -763,7 +775,7 @@ dict for {name inst} $mapped {
 set leaf_sinks {}
 foreach iterm [$::eco_leaf getITerms] {
     if {[$iterm isInputSignal]} {
-        lappend leaf_sinks [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        lappend leaf_sinks [get_cells [[$iterm getInst] getName]]
     }
 }
 lappend report [format "%-6s %-5s %9s %9s %10s %10s %10s %10s" mode corner setup_ns hold_ns \

@@ -156,8 +156,8 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
     }
 }
 
-# Each spare flop in use on an ungated leaf of its clock, with at most seven
-# sinks on that leaf
+# Each spare flop in use on an ungated leaf of its clock that had at most
+# seven other sinks, so that the leaf stays within the fanout limit of 8
 check spare_clocks {
     set leaf_sinks 7
     set strays {}
@@ -176,12 +176,12 @@ check spare_clocks {
         }
         puts $report [format "spare flop %s on %s, %d sinks, clock from %s, arrival %s ns at the slow corner" \
             [$inst getName] [$leaf getName] $sinks $source [expr {$time eq "" ? "-" : [format %.3f $time]}]]
-        if {$time eq "" || $sinks > $leaf_sinks} {
+        if {$time eq "" || $sinks - 1 > $leaf_sinks} {
             lappend strays [$inst getName]
         }
     }
     verdict spare_clocks [expr {[llength $strays] == 0}] \
-        "[llength $strays] of [llength $spare_flops_in_use] spare flops in use off an ungated clock leaf of up to $leaf_sinks sinks ([lrange $strays 0 4])"
+        "[llength $strays] of [llength $spare_flops_in_use] spare flops in use off an ungated clock leaf of up to $leaf_sinks other sinks ([lrange $strays 0 4])"
 }
 close $report
 
