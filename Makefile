@@ -23,7 +23,7 @@ export PFB_SDC := $(abspath $(SDC_FLOW))
 export PFB_THREADS := $(THREADS)
 export PFB_HOOKS := $(LAYOUT_HOOKS)
 
-.PHONY: all release-1.2 signoff-1.2 check-eco-1.3 eco-copy eco-reference eco-layout eco-finish eco-views eco-check-views eco-update-views eco-masks check-masks-fault setup synth floorplan scan pdn spares global_place place cts route eco finish views update-views check-views check-view-faults ci-flow ci-early \
+.PHONY: all release-1.2 signoff-1.2 check-eco-1.3 eco-picture eco-copy eco-reference eco-layout eco-finish eco-views eco-check-views eco-update-views eco-masks check-masks-fault setup synth floorplan scan pdn spares global_place place cts route eco finish views update-views check-views check-view-faults ci-flow ci-early \
         release-1.0 signoff-1.0 release-1.1 signoff-1.1 release-ports check-withdrawn check-floorplan check-floorplan-faults check-connections check-connections-fault check-clocks check-gds check-power-sources check-eco signoff-layout signoff picture spare-picture versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -381,6 +381,19 @@ check-eco-1.3: $(E)/$(TOP)/final.gds $(E)/design.json
 	$(PYTHON_EXE) scripts/check_no_topmetal2.py $(E)/$(TOP)/final.gds $(shell awk '$$1 == "map" { print $$2 }' $(E)/finish/views.txt) || status=1; \
 	PFB_RTL="$(ECO_RTL_FILES)" yosys -q -c scripts/check_connections.tcl || status=1; \
 	exit $$status
+
+# Picture of the area that the ECO changed: its wires and the spares that
+# it uses, with 60 um around them
+eco-picture: $(E)/layout/$(TOP).png
+$(E)/layout/$(TOP).png: $(E)/layout/$(TOP).odb flow/picture.tcl flow/picture.py
+	PFB_IN=$< PFB_SHAPES=$(E)/layout/shapes.txt PFB_MARK=$(E)/layout/changed.txt \
+	  $(LAYOUT) flow/picture.tcl > $(E)/layout/picture.log 2>&1 || { tail $(E)/layout/picture.log; exit 1; }
+	window=$$(awk '$$1 == "wire" || $$1 == "used" { if (n++ == 0) { x0 = $$2; y0 = $$3; x1 = $$4; y1 = $$5 } \
+	  x0 = ($$2 < x0) ? $$2 : x0; y0 = ($$3 < y0) ? $$3 : y0; x1 = ($$4 > x1) ? $$4 : x1; y1 = ($$5 > y1) ? $$5 : y1 } \
+	  END { if (n) print x0 - 60, y0 - 60, x1 + 60, y1 + 60 }' $(E)/layout/shapes.txt); \
+	  test -n "$$window" || { echo "eco-picture: no changed wire or used spare"; exit 1; }; \
+	  klayout -zz -r flow/picture.py -rd shapes=$(E)/layout/shapes.txt -rd png=$@ -rd window="$$window" \
+	    >> $(E)/layout/picture.log 2>&1 || { tail $(E)/layout/picture.log; exit 1; }
 
 # Hand-off views of the ECO layout
 ECO_VIEWS = V=$(E)/views VIEW_FROM=$(E) VIEW_DB=$(E)/layout/$(TOP).odb

@@ -691,6 +691,18 @@ dict for {name shapes} $wires_before {
     }
 }
 lappend report "Nets whose wires changed: [llength $rerouted]" {*}$rerouted ""
+
+# List the used spares and the changed nets for the picture of the change
+set channel [open $stage_out/changed.txt w]
+dict for {name inst} $mapped {
+    puts $channel "used [$inst getName]"
+}
+foreach line $rerouted {
+    if {![string match "*wire removed" $line]} {
+        puts $channel "net [lindex $line 1]"
+    }
+}
+close $channel
 lappend report "Shapes by layer or via:"
 foreach key [lsort [dict keys $layers]] {
     lappend report [format "  %-24s %5d" $key [dict get $layers $key]]

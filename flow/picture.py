@@ -19,6 +19,8 @@ STYLES = {
     "added": (9, 0xff8000, 0xa04000, 0),
     "repair": (10, 0xe000e0, 0x800080, 0),
     "spare": (11, 0xff8000, 0xa04000, 0),
+    "wire": (12, 0x00b0b0, 0x008080, 0),
+    "used": (13, 0xff0000, 0x800000, 0),
 }
 
 layout = db.Layout()
@@ -37,6 +39,10 @@ with open(shapes) as text:
             box = box.enlarged(2.0, 2.0)
         if kind == "spare":
             box = box.enlarged(8.0, 8.0)
+        if kind == "used":
+            box = box.enlarged(4.0, 4.0)
+        if kind == "wire":
+            box = box.enlarged(0.5, 0.5)
         top.shapes(layers[kind]).insert(box)
 
 # Draw them in a fixed order and colour

@@ -59,11 +59,32 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Mark the cells that a list names, each line a kind and a cell name
+# Mark the cells that a list names, each line a kind and a cell name, and
+# draw the wires of the nets that it names on lines of kind net
 if {[info exists ::env(PFB_MARK)]} {
     set marks [open $::env(PFB_MARK) r]
     foreach line [split [read $marks] \n] {
         if {[llength $line] != 2} {
+            continue
+        }
+        if {[lindex $line 0] eq "net"} {
+            set net [$block findNet [lindex $line 1]]
+            if {$net eq "NULL"} {
+                error "picture: no net [lindex $line 1] to draw"
+            }
+            if {[$net getWire] ne "NULL"} {
+                set iterator [odb::dbWireShapeItr]
+                $iterator begin [$net getWire]
+                while 1 {
+                    set shape [odb::dbShape]
+                    if {![$iterator next $shape]} {
+                        break
+                    }
+                    if {![$shape isVia]} {
+                        box_line wire $shape
+                    }
+                }
+            }
             continue
         }
         set inst [$block findInst [lindex $line 1]]
