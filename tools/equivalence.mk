@@ -8,17 +8,19 @@ EQUIVALENCE_WALL_S ?= 420
 # register-by-register claim refuses. Use paired once both reset to 0.
 EQUIVALENCE_REGISTERS ?= paired
 EQUIVALENCE_BUILD = $(abspath $(BUILD))
+EQUIVALENCE_RTL = $(RTL_FILES)
+EQUIVALENCE_STAGES = $(EQUIVALENCE_BUILD)/synth/stages
 
 # Leave the default goal to the Makefile, which may include this file early
 equivalence_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: ci-equivalence equivalence-synth equivalence-netlist
+.PHONY: ci-equivalence ci-eco-equivalence equivalence-synth equivalence-netlist
 
 # Write the job and the reference in the run's real folder, then prove
 define equivalence_check
 	@mkdir -p $(EQUIVALENCE_BUILD)/equivalence/$(1)
 	@folder=$$(realpath $(EQUIVALENCE_BUILD)/equivalence/$(1)) && \
-	PFB_RTL="$(abspath $(RTL_FILES))" PFB_EQ_REGISTERS=$(EQUIVALENCE_REGISTERS) \
+	PFB_RTL="$(abspath $(EQUIVALENCE_RTL))" PFB_EQ_STAGES=$(EQUIVALENCE_STAGES) PFB_EQ_REGISTERS=$(EQUIVALENCE_REGISTERS) \
 	  PFB_EQ_THREADS=$(EQUIVALENCE_THREADS) PFB_EQ_WALL_S=$(EQUIVALENCE_WALL_S) \
 	  tclsh tools/equivalence/prepare.tcl $(abspath $(2)) $$folder && \
 	echo "equivalence: eqcheck in $$folder" && \
@@ -31,6 +33,13 @@ endef
 # Last netlist of the CI flow: placed, with the scan chains stitched
 ci-equivalence: $(EQUIVALENCE_BUILD)/global_place/$(TOP).odb
 	$(call equivalence_check,global_place,$(EQUIVALENCE_BUILD)/global_place/$(TOP).v)
+
+# Synthesized netlist of the patched copy of release 1.3 against the copy's
+# RTL
+ci-eco-equivalence: EQUIVALENCE_RTL = $(addprefix $(EQUIVALENCE_BUILD)/eco_1_3/src/,$(RTL_FILES))
+ci-eco-equivalence: EQUIVALENCE_STAGES = $(EQUIVALENCE_BUILD)/eco_1_3/synth/stages
+ci-eco-equivalence: $(EQUIVALENCE_BUILD)/eco_1_3/synth/$(TOP).v
+	$(call equivalence_check,eco_1_3_synth,$<)
 
 equivalence-synth: $(EQUIVALENCE_BUILD)/synth/$(TOP).v
 	$(call equivalence_check,synth,$<)

@@ -47,7 +47,7 @@ foreach memory $kit_memories library $kit_memory_lib(slow) {
 }
 
 # Stages of the synthesis that wrote the netlist, as hints
-file copy $::env(PFB_BUILD)/synth/stages $folder/in/stages
+file copy $::env(PFB_EQ_STAGES) $folder/in/stages
 
 # Reference from the RTL, without scan_out
 set command [list gatesyn ref --top $top -o $folder/in/ref.v --findings $folder/in/ref.findings --remove-port scan_out]
