@@ -445,9 +445,11 @@ Where requests meet
        once. Repeat the transfer after the reset
    * - register reset during a read of ``FRAME_ERRORS`` or ``SATURATIONS``
        while ``read_clears`` is 1
-     - if ``reg_ack`` rises, the read completes as usual. If it does not, the
-       core may or may not have executed the read, and the port does not show
-       which. If it did, the counter was cleared in the read's core cycle and
+     - if you take ``reg_rdata`` while ``reg_ack`` is high, the read completes
+       as usual. A ``reg_ack`` that rises on the first ``reg_clk`` edge after
+       ``reg_rst_n`` falls lasts one ``reg_clk`` cycle; if you do not take it,
+       treat the read as cut. For a cut read, the core may or may not have
+       executed it, and the port does not show which. If it did, the counter was cleared in the read's core cycle and
        the count is lost, because no ``reg_ack`` carries it. For example, with
        ``FRAME_ERRORS`` at 37, the read repeated after the reset returns only
        the errors since that clear, and the 37 are reported nowhere. Treat a
