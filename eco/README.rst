@@ -16,9 +16,11 @@ a copy of those sources in ``build/eco_1_3/src``.
      - ``pfb_regs.sv``: the ``CONTROL`` register at 0x06 (``read_clears``),
        read-and-clear of ``FRAME_ERRORS`` and ``SATURATIONS``, and the
        identity word 0x50464213
-   * - ``tb.patch``, ``tests.patch``, ``design.patch``
+   * - ``tb.patch``, ``tests.patch``, ``model.patch``, ``design.patch``
      - the testbench and its reference model, the four-state expectations,
-       and the tests that the design description runs
+       the reference model's saturation counter, and the bench runs of the
+       design description, two of which take the new tests
+       (``registers,read_clear`` and ``reset_sweep,read_clear_resets``)
    * - ``gates_1_3.txt``
      - the change as gates on spare cells, in terms of the nets of the
        released netlist
