@@ -526,3 +526,154 @@ its test enable followed ``scan_en``.
      - The check leaves out the spare flops by their prefix, as the floorplan
        check and the scan bench do.
      - ``make check-clocks``
+
+Release 1.3 review
+------------------
+
+The plan of release 1.3 (the ``CONTROL`` register with ``read_clears``,
+read-and-clear of both event counters, and the identity word 0x50464213, as
+a metal-only ECO with the spare cells of release 1.2) was reviewed twice.
+The first reading had the requirements, the plan and the released
+documents; its findings are E-1 to E-5. The second had no part in the plan
+and read the built change: the RTL patch, the specification, the gate-level
+patch on spares, the ECO stage and its report. It proved the ECO netlist
+equal to the patched RTL with the equivalence checker (two broken copies
+failing), compared it with the reference over 131,072 random patterns (0 of
+8,116 points differ), ran its own unit bench of the register file (3,410
+reads, three broken copies failing), shifted all eight chains and ran the
+four-state start-up on the ECO netlist. Its findings are R13-1 to R13-10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E-1
+     - A register reset cuts a read-clear: with ``read_clears`` at 1 and
+       ``FRAME_ERRORS`` at 37, the core executes the read and clears the
+       counter, but the port is in reset when the acknowledge arrives, so
+       the 37 events are lost. The specification said that reads have no
+       side effects.
+     - serious
+     - The specification and the interface description state the outcome,
+       and "reads have no side effects" holds only while ``read_clears`` is
+       0.
+     - bench ``+test=reset_sweep,read_clear_resets``: a register reset in
+       each core cycle of a read-clear transfer, both outcomes accepted and
+       the count checked against the model for the one that happened
+   * - E-2
+     - Freezing Via4 and Metal5 rests on a wrong premise: Metal5 is the
+       core's horizontal signal layer, and the nets that the ECO taps may
+       already use it.
+     - serious
+     - ``[frozen]`` keeps the grid's masks (TopVia1, TopMetal1) and the base
+       layers. The ECO keeps the wiring of every touched net and routes only
+       the new branches; the changed masks are listed with their shape
+       counts.
+     - sign-off ``frozen``; ``make eco-masks`` (fails on a copy with a
+       TopMetal1 shape, ``make check-masks-fault``)
+   * - E-3
+     - The 1.2 bench writes 0xFFFFFFFF to 0x06 and expects zero, and the
+       bench, model and four-state run expect the identity of 1.2. The plan
+       left coverage and mutants out for the new RTL.
+     - moderate
+     - The testbench patch takes 0x06 out of the unmapped addresses and
+       changes the identity value in the bench, model and four-state
+       expectations. Coverage and mutants run on the patched copy.
+     - CI: lock, design, bench, coverage and mutants of the ECO
+       configuration; four-state run on the ECO netlist
+       (``make check-eco-1.3``)
+   * - E-4
+     - The CONTROL flop left off the chains breaks full scan, and the
+       floorplan check exempted every flop named ``spare_*``. Its reset
+       taken ahead of the test-mode bypass would hold it in reset in shift.
+     - moderate
+     - The flop joins chain 4 (780 flops against 779), SCE on ``scan_en``,
+       with the scan order written again, and takes the register file's
+       reset. The scan and floorplan checks exempt only unused spares.
+     - ``make check-eco-1.3`` (scan shift through every chain, floorplan
+       ``scan_cover``, ``scan_enables``, ``spare_flop_resets``); faults
+       ``eco_1_3_control_off_chain``, ``eco_1_3_control_unlisted``,
+       ``eco_1_3_control_scan_enable_tied``, ``eco_1_3_control_raw_reset``
+   * - E-5
+     - A full clock leaf cannot take another sink within the fanout limit
+       of 8, and new wire on a leaf slows its other sinks.
+     - moderate
+     - The flop's clock comes from an ungated leaf with at most seven sinks
+       (six before the ECO), and every path of that leaf's flops is timed
+       again in the ECO stage.
+     - sign-off ``electrical`` and ``slack``; clock check ``spare_clocks``
+       and the insertion and skew targets with the used flop counted; faults
+       ``eco_1_3_control_far_clock``, ``eco_1_3_control_gated_clock``
+   * - R13-1
+     - ``make signoff`` did not run the ECO configuration, and the own checks
+       pointed at the database, scan order and four-state bench of 1.2.
+     - moderate
+     - ``make signoff`` judges the ECO layout with
+       ``signoff/pfb_eco_1_3.toml`` and runs ``make check-eco-1.3`` with the
+       ECO's scan order and the patched four-state bench.
+     - the release run of 1.3
+   * - R13-2
+     - The ECO stage chose the new flop's reset net by distance alone, among
+       every reset net of the register file, some of which are tied high.
+     - minor
+     - The stage groups the nets by their source and takes only those of the
+       core reset after its bypass (66 nets).
+     - floorplan ``spare_flop_resets``; fault ``eco_1_3_control_raw_reset``
+   * - R13-3
+     - The ECO stage allowed a leaf of eight sinks after the change, the clock
+       check only seven.
+     - minor
+     - Both allow seven other sinks, which keeps the leaf within the fanout
+       limit.
+     - clock check ``spare_clocks``, ``clock_fanout``
+   * - R13-4
+     - The ECO report's leaf columns named clock pins, so they held no path.
+     - minor
+     - They name the leaf's flops.
+     - the ECO report
+   * - R13-5
+     - Mapping each gate on its own made ``read_data[0]`` the block's worst
+       setup path (+0.172 ns), with about 920 um of new wire on it.
+     - minor
+     - The ECO stage moves and swaps gates among free spares while the
+       estimated wire falls (8,402 to 4,454 um).
+     - the ECO report's timing table; sign-off ``slack``
+   * - R13-6
+     - The new register-reset sweep grows the bench from about 304,000 to
+       825,000 cycles; the gate-level runs and mutants repeat it.
+     - moderate
+     - See the bench record of release 1.3.
+     - the sign-off run times of ``bench``, ``gatesim`` and ``mutants``
+   * - R13-7
+     - The interface description said that a read completes if ``reg_ack``
+       rises; an acknowledge on the first edge of a register reset lasts one
+       ``reg_clk`` cycle.
+     - minor
+     - The row states that the data must be taken in that cycle, else the
+       read counts as cut.
+     - documents only
+   * - R13-8
+     - The register-reset sweep never reaches the outcome in which a cut read
+       was not executed (0 of 114 cases), so the model's branch that keeps the
+       count is not exercised.
+     - note
+     - None in the function: at the functional clocks a request that the
+       port took stays high for a full ``reg_clk`` cycle, so the core always
+       sees it. Listed as a limit of the bench.
+     - not covered
+   * - R13-9
+     - No step compared the ECO netlist with the reference before sign-off.
+     - note
+     - ``make eco-finish`` compares them and fails on any differing point.
+     - ``flow/eco_logic.py difference`` in ``eco-finish``; sign-off ``equiv``
+   * - R13-10
+     - The floorplan description said that every core chain has 779 flops,
+       and the release notes had no entry for 1.3.
+     - minor
+     - Both documents are updated.
+     - documents only

@@ -440,7 +440,8 @@ stops on a dont_touch register. Their clock is tied low, so they sit on no
 clock tree, and no timing path starts or ends at them. The scan stitching
 leaves them off the chains, where their tied clock would stop the shift. The
 chains keep their lengths (82 ``reg_clk`` flops on chain 0 and 779 on each of
-chains 1 to 7).
+chains 1 to 7). In release 1.3 the ECO puts the spare flop that holds
+``read_clears`` on chain 4, which then has 780 flops.
 
 Use in an ECO
 ~~~~~~~~~~~~~
@@ -453,13 +454,17 @@ report gives each cluster's centre) and a cell of the needed kind whose inputs
 are still on its cluster's tie nets. In the ECO script you lift dont_touch from
 the cell and its tie net, move its inputs from the tie net to the logic,
 connect its output, and route the changed nets again. A spare flop also needs
-its clock from a nearby leaf of its clock tree and its reset, and a scan chain
-only if the test program can take a longer chain.
+its clock from a nearby leaf of its clock tree and its reset, and a place on
+a scan chain of its clock. Release 1.3 does this by script (``flow/eco_1_3.tcl``,
+with the gate-level patch ``eco/gates_1_3.txt``).
 
 ``make check-floorplan`` requires a complete cluster in each tile of the grid,
 fixed and inside its tile, every unused spare tied within its own cluster, no
 tie net with more than 8 loads and the 270 um reach. A spare with an input on
-other logic counts as used and is reported, not failed. ``make
+other logic counts as used and is reported, not failed; a used spare flop must
+be on a listed chain with ``scan_en`` on its scan enable and take the reset of
+its module's registers, and the check tabulates the free cells that each
+cluster has left. ``make
 check-floorplan-faults`` removes the middle cluster from a copy of the placed
 database, and passes only if the check then fails on the missing cluster.
 
