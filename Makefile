@@ -23,7 +23,7 @@ export PFB_SDC := $(abspath $(SDC_FLOW))
 export PFB_THREADS := $(THREADS)
 export PFB_HOOKS := $(LAYOUT_HOOKS)
 
-.PHONY: all release-1.2 signoff-1.2 check-eco-1.3 eco-picture eco-copy eco-reference eco-layout eco-finish eco-views eco-check-views eco-update-views eco-masks check-masks-fault setup synth floorplan scan pdn spares global_place place cts route eco finish views update-views check-views check-view-faults ci-flow ci-early \
+.PHONY: all release-1.2 signoff-1.2 check-eco-1.3 check-eco-connections eco-picture eco-copy eco-reference eco-layout eco-finish eco-views eco-check-views eco-update-views eco-masks check-masks-fault setup synth floorplan scan pdn spares global_place place cts route eco finish views update-views check-views check-view-faults ci-flow ci-early \
         release-1.0 signoff-1.0 release-1.1 signoff-1.1 release-ports check-withdrawn check-floorplan check-floorplan-faults check-connections check-connections-fault check-clocks check-gds check-power-sources check-eco signoff-layout signoff picture spare-picture versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -309,10 +309,12 @@ $(E)/synth/$(TOP).v: $(E)/synth/inputs.sha
 # must be the points that eco/differs_1_3.txt lists, and the gate-level
 # patch of eco/ resolved onto the nets of the released netlist
 $(E)/difference.txt: $(E)/synth/$(TOP).v $(B)/$(TOP)/final.v eco/differs_1_3.txt flow/eco_logic.py
+	@mkdir -p $(@D)
 	$(PYTHON_EXE) flow/eco_logic.py difference --kit $(B)/setup/kit.tcl --released $(B)/$(TOP)/final.v \
 	  --reference $(E)/synth/$(TOP).v --expect eco/differs_1_3.txt --output $@.new
 	mv -f $@.new $@
 $(E)/edits.txt: $(B)/$(TOP)/final.v eco/gates_1_3.txt flow/eco_logic.py
+	@mkdir -p $(@D)
 	$(PYTHON_EXE) flow/eco_logic.py resolve --kit $(B)/setup/kit.tcl --released $(B)/$(TOP)/final.v \
 	  --patch eco/gates_1_3.txt --output $@.new
 	mv -f $@.new $@
@@ -379,7 +381,7 @@ check-eco-1.3: $(E)/$(TOP)/final.gds $(E)/design.json
 	$(MAKE) --no-print-directory check-power-sources POWER_DEF=$(E)/$(TOP)/final.def POWER_CONFIG=signoff/pfb_eco_1_3.toml || status=1; \
 	scripts/check_withdrawn_macro.sh $(E)/synth/$(TOP).v $(E)/$(TOP)/final.v $(E)/$(TOP)/final.def || status=1; \
 	$(PYTHON_EXE) scripts/check_no_topmetal2.py $(E)/$(TOP)/final.gds $(shell awk '$$1 == "map" { print $$2 }' $(E)/finish/views.txt) || status=1; \
-	PFB_RTL="$(ECO_RTL_FILES)" yosys -q -c scripts/check_connections.tcl || status=1; \
+	$(MAKE) --no-print-directory check-eco-connections || status=1; \
 	exit $$status
 
 # Picture of the area that the ECO changed: its wires and the spares that
@@ -439,6 +441,9 @@ check-floorplan-faults: $(B)/global_place/$(TOP).odb
 CONNECTION_FAULT := $(B)/checks/connections
 check-connections: $(B)/setup/kit.tcl
 	PFB_RTL="$(abspath $(RTL_FILES))" yosys -q -c scripts/check_connections.tcl
+
+check-eco-connections: $(E)/design.json $(B)/setup/kit.tcl
+	PFB_RTL="$(ECO_RTL_FILES)" yosys -q -c scripts/check_connections.tcl
 
 check-connections-fault: $(B)/setup/kit.tcl
 	rm -rf $(CONNECTION_FAULT)
