@@ -453,8 +453,9 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 global_route -start_incremental
 
-# Take a pin off its net, releasing a spare's tie. A tie cell whose net
-# has no load left keeps an open output, as an unused spare does.
+# Take a pin off its net, releasing a spare's tie, and note a tie net that
+# has no load left
+set drained {}
 proc eco_take {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -464,9 +465,7 @@ proc eco_take {iterm} {
     $iterm disconnect
     set driver [$net getFirstOutput]
     if {$driver ne "NULL" && [pfb_is_tie [$driver getInst]] && [llength [$net getITerms]] == 1} {
-        [$driver getInst] setDoNotTouch 0
-        $driver disconnect
-        odb::dbNet_destroy $net
+        lappend ::drained $net
     }
 }
 
@@ -589,6 +588,46 @@ dict for {name gate} $gates {
     $next_input connect [[$inst findITerm Q] getNet]
     set scan_lines [linsert $scan_lines [expr {$best + 1}] [list $chain 0 [$inst getName]]]
     set line "scan    $name in chain $chain after $previous, before $next, [eco_um $best_cost] um more wire"
+    puts "eco_1_3: $line"
+    lappend report $line
+}
+lappend report ""
+
+# Give each tie cell that lost every load an input of an unused spare of its
+# cluster from a tie that keeps others, so that no cell is left unconnected
+set used_spares [dict values $mapped]
+foreach net [lsort -unique $drained] {
+    if {[llength [$net getITerms]] != 1} {
+        continue
+    }
+    set tie [[$net getFirstOutput] getInst]
+    regexp "^$spare_prefix\\d+_\\d+_" [$tie getName] cluster
+    set moved ""
+    foreach inst [$block getInsts] {
+        if {$moved ne "" || ![string match $cluster* [$inst getName]] || $inst in $used_spares || [pfb_is_tie $inst]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set other [$iterm getNet]
+            if {![$iterm isInputSignal] || $other eq "NULL" || $other eq $net || [llength [$other getITerms]] < 3} {
+                continue
+            }
+            set source [$other getFirstOutput]
+            if {$source eq "NULL" || ![pfb_is_tie [$source getInst]]} {
+                continue
+            }
+            $inst setDoNotTouch 0
+            $other setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $net
+            set moved "[$inst getName]/[[$iterm getMTerm] getName] from [$other getName]"
+            break
+        }
+    }
+    if {$moved eq ""} {
+        error "eco_1_3: tie net [$net getName] lost every load, and no unused spare of its cluster can take it"
+    }
+    set line "tie     [$net getName] keeps a load: $moved"
     puts "eco_1_3: $line"
     lappend report $line
 }
