@@ -647,7 +647,10 @@ four-state start-up on the ECO netlist. Its findings are R13-1 to R13-10.
      - The new register-reset sweep grows the bench from about 304,000 to
        825,000 cycles; the gate-level runs and mutants repeat it.
      - moderate
-     - See the bench record of release 1.3.
+     - None needed: the whole bench takes 6.0 s of RTL simulation, and the
+       gate-level runs (24 items) and mutants pass within the sign-off
+       command's time-outs (record run full-15). The register-reset sweep
+       steps over core cycles, not over ``reg_clk`` phases, and stays so.
      - the sign-off run times of ``bench``, ``gatesim`` and ``mutants``
    * - R13-7
      - The interface description said that a read completes if ``reg_ack``

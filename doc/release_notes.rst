@@ -1,6 +1,110 @@
 Turret-PFB release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 adds the ``CONTROL`` register at word address 0x06. While its
+bit ``read_clears`` is 1, a read of ``FRAME_ERRORS`` or ``SATURATIONS``
+returns the count and clears the counter in the core cycle in which the read
+takes its data, with the events of that cycle counted in the new value, so
+that no event is lost between a read and a clearing write. The identity word
+reads 0x50464213 (bits 7:4 the major and 3:0 the minor release); 1.0 to 1.2
+read 0x50464201. With ``read_clears`` at 0, its value after a core reset,
+the block behaves as release 1.2.
+
+The change is a metal-only ECO on the layout of release 1.2. Every cell of
+1.2, fill included, keeps its master and place; 13 of the 325 spare logic
+cells carry the change, and only signal wiring on Metal1 to Metal5 and Via1
+to Via4 differs. The grid's masks (TopVia1, TopMetal1) and every base layer
+are those of 1.2.
+
+What changed:
+
+- Arrangement. main's RTL, constraints, testbench, model and scripts stay
+  those of release 1.2, and ``make`` rebuilds 1.2's final database and checks
+  it against the sums of its release runs. Every change of 1.3 is a patch in
+  ``eco/`` that ``make eco-copy`` applies to a copy in the build folder, with
+  its own design description; ``make eco-reference`` synthesizes the copy
+  with 1.2's script into the reference netlist. The ECO has its own sign-off
+  configuration, ``signoff/pfb_eco_1_3.toml``, with the same locked limits, a
+  ``[frozen]`` table that keeps ports, pins, pin order, outline, base layers
+  and the grid's masks of the rebuilt 1.2, and goals of no cell added,
+  removed, resized or moved, at most 62.0 mW, 30 ps of setup and 80 ps of
+  hold in every mode and corner, and 1.2's port register skew.
+- RTL (patch). ``CONTROL`` with ``read_clears`` on the free clock, reset by
+  the core reset and kept through a register reset; each counter's clock
+  gate and clear select take a clearing read as a clearing write; the read
+  multiplexer returns ``CONTROL`` and the new identity.
+- ECO stage (``flow/eco_1_3.tcl``, ``flow/eco_logic.py``). The logic
+  difference between the released netlist and the reference (38 points);
+  the gate-level patch ``eco/gates_1_3.txt`` on released nets found by their
+  function; mapping onto the nearest free spares, improved by moves and
+  swaps; the flop's clock from an ungated leaf that had 6 sinks, its reset
+  from the core reset after its bypass, and chain 4; incremental routing of
+  the new branches, new nets on Metal1 to Metal3; timing with sign-off's
+  extraction.
+- Tests (patch). Two new bench tests, ``read_clear`` and
+  ``read_clear_resets`` (a core and a register reset in each core cycle of a
+  clearing read), the identity and unmapped-address changes, the four-state
+  expectations, and ten faults of the new function. The floorplan, scan and
+  clock checks exempt only unused spares, count the used flop, and tabulate
+  what each cluster has left. ``make eco-masks`` lists the changed masks.
+- Views. The abstract and the pin order are byte-identical to 1.2's; the
+  timing models and mode constraints are new (the integration guide, section
+  Updating from release 1.2). 1.2's views stay in ``views/release_1_2``.
+
+The figures come from full-16, ``make signoff SIGNOFF_FLAGS=--record`` on a
+clone of commit ff49263, which ended SIGNOFF PASS with 32 checks passed and
+wrote runs/signoff.csv; the release 1.3 layout record gives the ECO's own
+figures. The release run is given in the README.
+
+=========================================  ==================  ==================
+Figure                                     1.2 (full-12)       1.3 (full-16)
+=========================================  ==================  ==================
+Power, sustained workload                  60.62 mW            60.63 mW
+Setup, slow, func / shift                  +0.469 / +5.371 ns  +0.268 / +5.371 ns
+Hold, fast, func / shift                   +0.096 / +0.100 ns  +0.096 / +0.100 ns
+Core clock insertion / skew, slow          1.252 / 0.140 ns    1.252 / 0.140 ns
+Port register skew, slow                   0.066 ns            0.066 ns
+Static IR drop, worst rail                 0.74%               0.74%
+Cells added, removed, resized, moved       a new layout        0, 0, 0, 0
+Spare cells in use                         none of 425         13 logic cells
+Nets rerouted                              a new layout        36
+Masks changed                              all                 Metal1-5, Via1-4
+Scan chains, core                          779 flops each      779, chain 4 780
+DRC, LVS, antennas                         0, clean, 0         0, clean, 0
+Bench, coverage, mutants                   16 runs, 100/100%,  16 items, 100/100%,
+                                           30/30, 20/20        30/30, 20/20
+=========================================  ==================  ==================
+
+The worst setup path now ends at ``read_data[4]``, through two spare cells;
+the next at ``read_data[0]``, and the third is 1.2's worst path. The kit's
+extra DRC rules were not run on the 1.3 GDS in a release run; see the README
+for their run.
+
+Not run in 1.3, beyond what 1.2 did not run:
+
+- A timing simulation of the paths through the spare cells; sign-off times
+  them.
+- A clearing read cut by a register reset that the core did not execute: at
+  the functional clocks the core always sees the request, so the bench
+  accepts that outcome but never reaches it. ``FRAME_ERRORS`` was not read at
+  65,535 (``SATURATIONS`` was).
+- Other cut points or spare places that would keep Metal4, Metal5, Via3 and
+  Via4 as released.
+
+Open in 1.3:
+
+- Nine masks change (Metal1 to Metal5, Via1 to Via4), 68 of the ECO's
+  shapes on the upper four; the release 1.3 layout record gives the three
+  tries to change fewer.
+- The worst setup path of the block now runs through the spare cells into
+  ``read_data[0]``, with less margin than 1.2's worst path.
+- The port register skew, the trunk timing difference, ``scan_in[1]``'s fast
+  setup arc (0.02 ps inside the view check) and the pocket rows fed from one
+  side stay as in 1.2.
+
 Release 1.2
 -----------
 

@@ -46,6 +46,9 @@ t32           GDS, sign-off   +0.469       0         +0.096       n/r       0   
 t35           GDS, sign-off   +0.469       0         +0.096       n/r       n/r    n/r
 full-12       whole sign-off  +0.469       0         +0.096       n/r       0      706,299 um2 cells
 full-13       whole sign-off  +0.469       0         +0.096       n/r       0      706,299 um2 cells
+eco13-1       ECO, sign-off   +0.140       0         +0.096       n/r       0      706,299 um2 cells
+full-15       whole sign-off  +0.278       0         +0.096       n/r       0      706,299 um2 cells
+full-16       whole sign-off  +0.268       0         +0.096       n/r       0      706,299 um2 cells
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
@@ -100,3 +103,12 @@ expected message named ``scan_in[6]``, the net of release 1.1's layout. The
 release 1.2 record has its figures. Full-13 is the release run of version
 1.2 from a clean clone of e710473, which ended SIGNOFF PASS with 33 checks
 passed and every recorded figure equal to full-12's.
+
+Eco13-1 is the first layout of the release 1.3 ECO (nearest spares, every
+layer free), judged by ``signoff run signoff/pfb_eco_1_3.toml --only`` with
+the layout checks: every check passed; its goals failed only for want of
+the bench's figures. Full-15 is the record run of release 1.3 on commit
+555438a, which passed every check but the goal ``cells_removed`` (a tie cell
+left with no load). Full-16 is the record run on commit ff49263, which ended
+SIGNOFF PASS with 32 checks passed and wrote the rows of ``pfb_eco_1_3`` in
+runs/signoff.csv. The release 1.3 layout record has their figures.
