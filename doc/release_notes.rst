@@ -79,9 +79,14 @@ Bench, coverage, mutants                   16 runs, 100/100%,  16 items, 100/100
 =========================================  ==================  ==================
 
 The worst setup path now ends at ``read_data[4]``, through two spare cells;
-the next at ``read_data[0]``, and the third is 1.2's worst path. The kit's
-extra DRC rules were not run on the 1.3 GDS in a release run; see the README
-for their run.
+the next at ``read_data[0]``, and the third is 1.2's worst path. Release 1.3
+is signed off by full-17, ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean clone of commit 3ca414e with an empty build folder, which ended
+SIGNOFF PASS with 33 checks passed, ``frozen``, ``faults`` (30 of 30),
+``rebuilt`` and ``record`` among them, and a final layout byte for byte
+that of full-16. The kit's extra DRC rules, which a release run leaves out
+at this size, ran once on the 1.3 GDS (run extra-drc-13): 862 rules, no
+marker.
 
 Not run in 1.3, beyond what 1.2 did not run:
 

@@ -198,6 +198,11 @@ through all eight chains PASS, four-state start-up of the patched RTL and of
 the ECO netlist PASS, power sources, TopMetal2, withdrawn macro and RTL
 connections PASS.
 
+The release run full-17 (clean clone of commit 3ca414e, empty build folder)
+ended SIGNOFF PASS with 33 checks passed, faults 30 of 30 and record 21 of
+21, with the same final DEF and netlist. The kit's extra DRC rules (run
+extra-drc-13) found no marker in 862 rules.
+
 What was not run: a timing simulation of the new paths, metal density,
 power at the slow and fast corners, and a try of cut points that keep Metal4
 and Metal5 as released.

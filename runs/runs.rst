@@ -49,6 +49,7 @@ full-13       whole sign-off  +0.469       0         +0.096       n/r       0   
 eco13-1       ECO, sign-off   +0.140       0         +0.096       n/r       0      706,299 um2 cells
 full-15       whole sign-off  +0.278       0         +0.096       n/r       0      706,299 um2 cells
 full-16       whole sign-off  +0.268       0         +0.096       n/r       0      706,299 um2 cells
+full-17       whole sign-off  +0.268       0         +0.096       n/r       0      706,299 um2 cells
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
@@ -111,4 +112,9 @@ the bench's figures. Full-15 is the record run of release 1.3 on commit
 555438a, which passed every check but the goal ``cells_removed`` (a tie cell
 left with no load). Full-16 is the record run on commit ff49263, which ended
 SIGNOFF PASS with 32 checks passed and wrote the rows of ``pfb_eco_1_3`` in
-runs/signoff.csv. The release 1.3 layout record has their figures.
+runs/signoff.csv. The release 1.3 layout record has their figures. Full-17 is the release run of version 1.3 from a clean clone of 3ca414e with
+an empty build folder, which ended SIGNOFF PASS with 33 checks passed,
+faults 30 of 30 and every recorded figure within 2% of full-16's.
+Extra-drc-13 ran the kit's 862 extra DRC rules on the GDS of full-16
+(``signoff/pfb_eco_1_3_extra_rules.toml``, ``--only drc``), without a
+marker.
