@@ -101,7 +101,7 @@ Not run in 1.3, beyond what 1.2 did not run:
 
 Open in 1.3:
 
-- Nine masks change (Metal1 to Metal5, Via1 to Via4), 68 of the ECO's
+- Nine masks change (Metal1 to Metal5, Via1 to Via4), 67 of the ECO's
   shapes on the upper four; the release 1.3 layout record gives the three
   tries to change fewer.
 - The worst setup path of the block now runs through the spare cells into

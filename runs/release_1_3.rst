@@ -133,7 +133,8 @@ Nine masks change. Three tries were made to change fewer:
    Metal5 shapes.
 
 The layout kept (mapping by wire, cuts ahead of the buffers, new nets on
-Metal1-Metal3) has 68 shapes on the four upper masks. They cannot all go:
+Metal1-Metal3) has 67 shapes of the ECO stage's count on the four upper
+masks (68 before the tie fix of full-16). They cannot all go:
 the net cut ahead of ``read_data[0]``'s buffer runs on Metal5 in 1.2, and
 branches of the released decode nets reach Metal4. Removing Metal4, Metal5,
 Via3 and Via4 from the change would need other cut points or spare places,

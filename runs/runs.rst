@@ -50,6 +50,7 @@ eco13-1       ECO, sign-off   +0.140       0         +0.096       n/r       0   
 full-15       whole sign-off  +0.278       0         +0.096       n/r       0      706,299 um2 cells
 full-16       whole sign-off  +0.268       0         +0.096       n/r       0      706,299 um2 cells
 full-17       whole sign-off  +0.268       0         +0.096       n/r       0      706,299 um2 cells
+full-18       whole sign-off  +0.268       0         +0.096       n/r       0      706,299 um2 cells
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
@@ -117,4 +118,6 @@ an empty build folder, which ended SIGNOFF PASS with 33 checks passed,
 faults 30 of 30 and every recorded figure within 2% of full-16's.
 Extra-drc-13 ran the kit's 862 extra DRC rules on the GDS of full-16
 (``signoff/pfb_eco_1_3_extra_rules.toml``, ``--only drc``), without a
-marker.
+marker. Full-18 is the same release run on commit e0f046e, after two goals on the
+clock tree's targets were added: SIGNOFF PASS, goals 26 of 26, the same
+final layout.
