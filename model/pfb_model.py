@@ -341,20 +341,21 @@ def run_stream(stream, settings, ready_cycle=0):
 
 # Saturation counter
 
-def saturation_counter(clips, writes=(), resets=()):
+def saturation_counter(clips, writes=(), resets=(), clearing_reads=()):
     """SATURATIONS after the edge that ends each cycle, for the clipped
     components of each cycle, the cycles in which a write executes and the
     cycles in which the core is in reset. The clips of a write's own cycle
     are counted. A read whose data is taken in cycle c returns the value
-    after cycle c - 1."""
-    writes = set(writes)
+    after cycle c - 1. While read_clears is 1 that read also clears the
+    counter in cycle c, as a write does (clearing_reads)."""
+    clears = set(writes) | set(clearing_reads)
     resets = set(resets)
     value = 0
     values = []
     for cycle, count in enumerate(clips):
         if cycle in resets:
             value = 0
-        elif cycle in writes:
+        elif cycle in clears:
             value = int(count)
         else:
             value = min(value + int(count), SATURATION_LIMIT)

@@ -491,6 +491,23 @@ def test_clearing_write_counts_the_clips_of_its_cycle():
     assert model.saturation_counter(clips, writes=[6, 7]) == [2, 4, 5, 7, 7, 9, 1, 0, 0]
 
 
+def test_clearing_reads_return_every_clip_once():
+    clips = [2, 2, 1, 2, 0, 2, 1, 0, 0]
+    reads = [3, 6]
+    values = model.saturation_counter(clips, clearing_reads=reads)
+    assert values == [2, 4, 5, 2, 2, 4, 1, 1, 1]
+    returned = [values[cycle - 1] for cycle in reads]
+    assert returned == [5, 4]
+    assert sum(returned) + values[-1] == sum(clips)
+
+
+def test_clearing_read_at_65535_restarts_from_its_own_cycle():
+    values = model.saturation_counter([2] * 40000, clearing_reads=[39000])
+    assert values[38999] == 65535
+    assert values[39000] == 2
+    assert values[-1] == 2 * 1000
+
+
 def test_core_reset_clears_the_saturation_counter():
     clips = [2] * 5 + [0] * 3 + [1] * 4
     values = model.saturation_counter(clips, writes=[9], resets=[5, 6, 7])

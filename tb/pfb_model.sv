@@ -32,6 +32,7 @@ module pfb_model
   typedef struct packed {
     logic        active_bank;
     logic        swap_pending;
+    logic        read_clears;
     logic [3:0]  shift_request;
     logic [15:0] status;
     logic [15:0] status_mask;
@@ -68,6 +69,7 @@ module pfb_model
   bit     swap_pending;
   bit     swap_target;
   logic [3:0] shift_request;
+  bit     read_clears;
   logic [3:0] pending_shift;
   logic [3:0] active_shift;
   bit     shift_pending;
@@ -118,7 +120,16 @@ module pfb_model
   bit     transfer_inactive_bank;
   realtime transfer_open_time;
   bit     transfer_coef_race;
+  bit     transfer_read_clear;
   read_choice_t read_choices [$];
+
+  // Cycles from which the last clearing read may have restarted its counter,
+  // and when the model learnt of each counter's last restart
+  longint read_clear_first;
+  longint read_clear_last;
+  int     read_clears_settled;
+  realtime errors_restart_time;
+  realtime saturations_restart_time;
 
   // Register state after each rising edge, for reads and clears whose core
   // cycle is known only within a window
@@ -176,6 +187,12 @@ module pfb_model
     transfer_inactive_bank = 1'b0;
     transfer_open_time = 0;
     transfer_coef_race = 1'b0;
+    transfer_read_clear = 1'b0;
+    read_clear_first = -1;
+    read_clear_last = -1;
+    read_clears_settled = 0;
+    errors_restart_time = -1.0e9;
+    saturations_restart_time = -1.0e9;
     coef_race = 1'b0;
     race_open = 1'b0;
     race_bank = 1'b0;
@@ -238,6 +255,7 @@ module pfb_model
     swap_pending = 1'b0;
     swap_target = 1'b0;
     shift_request = '0;
+    read_clears = 1'b0;
     pending_shift = '0;
     active_shift = '0;
     shift_pending = 1'b0;
@@ -300,6 +318,7 @@ module pfb_model
     snapshot_t state;
     state.active_bank = active_bank;
     state.swap_pending = swap_pending;
+    state.read_clears = read_clears;
     state.shift_request = shift_request;
     state.status = status_word();
     state.status_mask = sticky_mask;
@@ -329,6 +348,8 @@ module pfb_model
       choice.low = {16'b0, state.errors_low};
     else if (addr == ADDR_SATURATIONS)
       choice.low = {16'b0, state.saturations_low};
+    else if (addr == ADDR_CONTROL)
+      choice.low = {31'b0, state.read_clears};
     else if (addr[7]) begin
       word = addr[6:0];
       bank = !state.active_bank;
@@ -396,6 +417,21 @@ module pfb_model
       if (clip_cycles[n] >= first_cycle)
         total += clip_counts[n];
     return total < 65535 ? total : 65535;
+  endfunction
+
+  function automatic int errors_from(longint first_cycle);
+    int total;
+    total = 0;
+    foreach (error_cycles[n])
+      if (error_cycles[n] >= first_cycle)
+        total++;
+    return total < 65535 ? total : 65535;
+  endfunction
+
+  function automatic int events_at(logic [7:0] addr, longint at_cycle);
+    if (addr == ADDR_FRAME_ERRORS)
+      return errors_from(at_cycle) - errors_from(at_cycle + 1);
+    return clips_from(at_cycle) - clips_from(at_cycle + 1);
   endfunction
 
   // A clearing write whose core cycle the test has found
@@ -469,6 +505,8 @@ module pfb_model
       saturations_low = 0;
       saturations_high = clips_from(transfer_open_cycle - 4);
       saturation_guard_until = NEVER;
+    end else if (addr == ADDR_CONTROL) begin
+      read_clears = data[0];
     end else if (addr[7]) begin
       if (last_swap_cycle >= transfer_open_cycle - 4 && !coef_race)
         bench_error("a coefficient write met a swap");
@@ -539,6 +577,67 @@ module pfb_model
     end
   endfunction
 
+  // The model learns of a clearing read only when it returns, so the
+  // counter's snapshots from before then are stale
+  function automatic bit stale_count(logic [7:0] addr, realtime at);
+    if (addr == ADDR_FRAME_ERRORS)
+      return at <= errors_restart_time;
+    if (addr == ADDR_SATURATIONS)
+      return at <= saturations_restart_time;
+    return 1'b0;
+  endfunction
+
+  // Counter restarted by a clear in some cycle from first_cycle to
+  // last_cycle, with the events of that cycle
+  function automatic void restart_counter(logic [7:0] addr, longint first_cycle, longint last_cycle);
+    if (addr == ADDR_FRAME_ERRORS) begin
+      errors_low = errors_from(last_cycle);
+      errors_high = errors_from(first_cycle);
+      error_guard_until = -1;
+      errors_restart_time = $realtime;
+    end else begin
+      saturations_low = clips_from(last_cycle);
+      saturations_high = clips_from(first_cycle);
+      saturation_guard_until = -1;
+      saturations_restart_time = $realtime;
+    end
+    read_clear_first = first_cycle;
+    read_clear_last = last_cycle;
+    read_clears_settled++;
+  endfunction
+
+  // A clearing read restarts its counter in the cycle after the one whose
+  // count it returned. Where the count stays the same over several cycles no
+  // event lies between them, so every matching cycle gives the same restart.
+  function automatic void settle_read_clear(logic [31:0] rdata, realtime first_time, realtime last_time);
+    longint first_cycle;
+    longint last_cycle;
+    int slot;
+    read_choice_t choice;
+    first_cycle = -1;
+    last_cycle = -1;
+    for (longint back = cycle - 1; back >= 0 && back >= cycle - HISTORY; back--) begin
+      slot = int'(back % HISTORY);
+      if (history_time[slot] < first_time)
+        break;
+      if (history_time[slot] > last_time || stale_count(transfer_addr, history_time[slot]))
+        continue;
+      choice = read_choice(transfer_addr, history_state[slot]);
+      if (rdata >= choice.low && rdata <= choice.high) begin
+        if (last_cycle < 0)
+          last_cycle = back + 1;
+        first_cycle = back + 1;
+      end
+    end
+
+    // Leave the count open over the window after a read that matched nothing
+    if (last_cycle < 0) begin
+      first_cycle = cycle_at(first_time) + 1;
+      last_cycle = cycle;
+    end
+    restart_counter(transfer_addr, first_cycle, last_cycle);
+  endfunction
+
   // Coefficient write that may meet a swap: decided where the swap lies
   // clear of the write's window, else left open for the test to settle
   function automatic void decide_race(bit tight, realtime capture_time);
@@ -592,21 +691,42 @@ module pfb_model
     transfer_inactive_bank = !active_bank;
     transfer_deferred = in_reset || !started;
     transfer_coef_race = coef_race && write && addr[7];
+    transfer_read_clear = !write && !transfer_deferred && read_clears
+                          && (addr == ADDR_FRAME_ERRORS || addr == ADDR_SATURATIONS);
     if (write && !transfer_deferred && !transfer_coef_race)
       apply_write(addr, data);
   endfunction
 
   // A quiet transfer was taken by the port at capture_time with both
-  // domains settled, so its core cycle lies in a short window
-  function automatic void transfer_close(bit completed, logic [31:0] rdata, realtime capture_time, bit quiet);
+  // domains settled, so its core cycle lies in a short window. A repeated
+  // transfer was cut by a register reset at least once before.
+  function automatic void transfer_close(bit completed, logic [31:0] rdata, realtime capture_time, bit quiet,
+                                         bit repeated);
     bit matched;
     bit tight;
+    bit clearing_read;
     realtime first_time;
     realtime last_time;
     int slot;
+    read_choice_t choice;
     transfer_active = 1'b0;
-    if (!completed)
+    clearing_read = transfer_read_clear && !transfer_core_fell;
+
+    // A clearing read cut by a register reset may have cleared its counter
+    if (!completed) begin
+      if (clearing_read) begin
+        if (transfer_addr == ADDR_FRAME_ERRORS) begin
+          errors_low = 0;
+          error_guard_until = -1;
+          errors_restart_time = $realtime;
+        end else begin
+          saturations_low = 0;
+          saturation_guard_until = -1;
+          saturations_restart_time = $realtime;
+        end
+      end
       return;
+    end
     tight = quiet && !transfer_deferred && !transfer_core_fell && !transfer_core_back;
     if (tight) begin
       first_time = capture_time - 4.0 * core_period;
@@ -632,11 +752,18 @@ module pfb_model
         slot = int'(back % HISTORY);
         if (history_time[slot] < first_time)
           break;
-        if (history_time[slot] <= last_time)
+        if (history_time[slot] <= last_time && !stale_count(transfer_addr, history_time[slot]))
           add_choice(history_state[slot]);
       end
       if (!tight || read_choices.size() == 0)
         add_choice(snapshot());
+
+      // An earlier attempt of a repeated clearing read may have cleared the counter
+      if (clearing_read && repeated) begin
+        choice = read_choice(transfer_addr, snapshot());
+        choice.low = '0;
+        read_choices.push_back(choice);
+      end
       matched = 1'b0;
       foreach (read_choices[n])
         if (((rdata & ~read_choices[n].mask) >= (read_choices[n].low & ~read_choices[n].mask))
@@ -656,6 +783,10 @@ module pfb_model
                        read_choices[n].low, read_choices[n].high, read_choices[n].mask);
         end
       end
+      if (clearing_read && repeated)
+        restart_counter(transfer_addr, cycle_at(first_time) + 1, cycle);
+      else if (clearing_read)
+        settle_read_clear(rdata, first_time, last_time);
     end
     if (swap_guard_until == NEVER)
       swap_guard_until = cycle + 8;

@@ -11,8 +11,9 @@ package pfb_ref_pkg;
   localparam logic [7:0] ADDR_STATUS = 8'h03;
   localparam logic [7:0] ADDR_FRAME_ERRORS = 8'h04;
   localparam logic [7:0] ADDR_SATURATIONS = 8'h05;
+  localparam logic [7:0] ADDR_CONTROL = 8'h06;
   localparam logic [7:0] ADDR_COEF = 8'h80;
-  localparam logic [31:0] ID_VALUE = 32'h5046_4201;
+  localparam logic [31:0] ID_VALUE = 32'h5046_4213;
 
   // Status bits
   localparam int ST_ACTIVE_BANK = 0;

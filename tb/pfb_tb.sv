@@ -240,11 +240,13 @@ module pfb_tb;
   initial begin : register_server
     logic [31:0] rdata;
     bit completed;
+    int retries;
     forever begin
       wait (command_serial != done_serial);
       u_model.transfer_open(command_write, command_addr, command_data);
+      retries = u_reg.retries;
       u_reg.transfer(command_write, command_addr, command_data, rdata, completed);
-      u_model.transfer_close(completed, rdata, u_reg.last_capture_time, u_reg.last_quiet);
+      u_model.transfer_close(completed, rdata, u_reg.last_capture_time, u_reg.last_quiet, u_reg.retries != retries);
       command_rdata = rdata;
       done_serial = command_serial;
     end
@@ -1252,9 +1254,9 @@ module pfb_tb;
 
   // 10. Register map
   task automatic test_registers();
-    logic [7:0] unmapped [10];
+    logic [7:0] unmapped [9];
     logic [31:0] data;
-    unmapped = '{8'h06, 8'h07, 8'h08, 8'h0f, 8'h10, 8'h20, 8'h3f, 8'h40, 8'h7e, 8'h7f};
+    unmapped = '{8'h07, 8'h08, 8'h0f, 8'h10, 8'h20, 8'h3f, 8'h40, 8'h7e, 8'h7f};
     power_up();
     expect_read(ADDR_STATUS, 32'h0000_000c, '1, "status during the clear");
     core_cycles(300);
@@ -1523,6 +1525,504 @@ module pfb_tb;
     check(replay_mismatches == 0, $sformatf("%0d channel mismatches against the vector files", replay_mismatches));
   endtask
 
+  // 13. CONTROL and counters cleared by reads
+  localparam int DENSE_SAMPLES = 768;
+  localparam int DENSE_ERRORS = 756;
+  realtime core_reset_fell = -1.0;
+
+  always @(negedge core_rst_n)
+    core_reset_fell = $realtime;
+
+  // A frame of zeros on input 1 with ddc_first on its first errors + 1
+  // samples. From index 0 it counts that many framing errors and clips
+  // nothing, and the block hunts after it.
+  function automatic void push_misframed(int errors);
+    for (int n = 0; n < 64; n++)
+      u_ddc.push_sample(n <= errors, 5'd1, 8'd0, 8'd0);
+  endfunction
+
+  task automatic read_twice(logic [7:0] addr, int count, bit clears, string what);
+    expect_read(addr, 32'(count), '1, what);
+    expect_read(addr, clears ? 32'd0 : 32'(count), '1, {what, clears ? ", then cleared by the read" : ", then kept by the read"});
+  endtask
+
+  // Read FRAME_ERRORS while ddc_first is high on 768 samples in a row,
+  // which raises an error in 63 cycles of 64. Every error must be counted
+  // once, by the last read alone or by the sum of clearing reads.
+  task automatic read_among_errors(bit clears);
+    int total;
+    int reads;
+    int hits;
+    logic [31:0] data;
+    logic [31:0] previous;
+    reg_write_word(ADDR_CONTROL, 32'(clears));
+    for (int n = 0; n < DENSE_SAMPLES; n++)
+      u_ddc.push_sample(1'b1, 5'd1, 8'd0, 8'd0);
+    core_cycles(24);
+    total = 0;
+    reads = 0;
+    hits = 0;
+    previous = 0;
+    while (!u_ddc.idle()) begin
+      reg_read_word(ADDR_FRAME_ERRORS, data);
+      reads++;
+      if (clears) begin
+        total += int'(data);
+        if (u_model.read_clear_first == u_model.read_clear_last
+            && u_model.events_at(ADDR_FRAME_ERRORS, u_model.read_clear_last) == 1)
+          hits++;
+      end else begin
+        check(data >= previous, $sformatf("count %0d after %0d with read_clears at 0", data, previous));
+        previous = data;
+      end
+    end
+    wait_channels_out();
+    reg_read_word(ADDR_FRAME_ERRORS, data);
+    total = clears ? total + int'(data) : int'(data);
+    check(total == DENSE_ERRORS, $sformatf("%0d framing errors counted with read_clears at %0b, expected %0d",
+                                           total, clears, DENSE_ERRORS));
+    if (clears) begin
+      check(hits > 0, "a clearing read took its data in a cycle with a framing error");
+      $display("DENSE %0d clearing reads among %0d framing errors returned %0d in all, %0d of them taken in a cycle with an error",
+               reads + 1, DENSE_ERRORS, total, hits);
+    end else begin
+      $display("DENSE %0d reads with read_clears at 0 among %0d framing errors, the last returned %0d", reads + 1, DENSE_ERRORS, total);
+      reg_write_word(ADDR_FRAME_ERRORS, 32'd0);
+    end
+  endtask
+
+  // Clearing reads of SATURATIONS while eight frames clip every channel
+  task automatic read_among_clips(int components);
+    int per_cycle;
+    int total;
+    int reads;
+    int hits;
+    logic [31:0] data;
+    per_cycle = components == 3 ? 2 : 1;
+    clips_expected = 0;
+    repeat (8)
+      push_clips(IMPULSE, components);
+    core_cycles(64 + LATENCY + 8);
+    total = 0;
+    reads = 0;
+    hits = 0;
+    while (u_model.expected_in_flight() > 0) begin
+      reg_read_word(ADDR_SATURATIONS, data);
+      total += int'(data);
+      reads++;
+      if (u_model.read_clear_first == u_model.read_clear_last
+          && u_model.events_at(ADDR_SATURATIONS, u_model.read_clear_last) == per_cycle)
+        hits++;
+    end
+    wait_channels_out();
+    reg_read_word(ADDR_SATURATIONS, data);
+    total += int'(data);
+    check(total == clips_expected, $sformatf("clearing reads returned %0d clips, expected %0d", total, clips_expected));
+    check(hits > 0, $sformatf("a clearing read took its data in a cycle with %0d clips", per_cycle));
+    $display("CLIPS %0d clearing reads among %0d clips, %0d a cycle, returned %0d in all, %0d of them taken in a cycle with clips",
+             reads + 1, clips_expected, per_cycle, total, hits);
+    clips_expected = 0;
+  endtask
+
+  // A clearing read timed so that it takes its data in the last cycle of a
+  // burst of clips, planned as for the clearing write above. It returns the
+  // clips up to the cycle before, or 65,535, and the count restarts from the
+  // clips of that cycle.
+  task automatic read_clear_meets_clips(int components);
+    int per_cycle;
+    int expected;
+    longint known_cycle;
+    longint known_ps;
+    longint read_ps;
+    longint clear_cycle;
+    longint burst_start;
+    longint idle_cycles;
+    logic [31:0] data;
+    per_cycle = components == 3 ? 2 : 1;
+
+    // Take the cycle now running, before its falling edge
+    @(posedge reg_clk);
+    read_ps = now_ps();
+    @(posedge core_clk);
+    #(core_period / 4.0);
+    known_cycle = u_model.cycle - 1;
+    known_ps = longint'(u_model.edge_time(known_cycle) * 1000.0);
+
+    // Pick the read's reg_clk edge 0.2 ns or more from a core_clk edge
+    do begin
+      read_ps += 2 * reg_half_ps;
+      clear_cycle = cycle_ended_after(read_ps, known_cycle, known_ps) + 3 + 2;
+      burst_start = clear_cycle - 64 * BURST_FRAMES + 1;
+      idle_cycles = burst_start - LATENCY - 63 - u_model.cycle;
+    end while (idle_cycles < 1 || read_ps - 3 * reg_half_ps / 2 < now_ps() + 1000
+               || edge_distance(read_ps, known_ps) < 200);
+
+    // Lay the burst so that its last channel leaves in the read's cycle
+    expected = clips_expected + per_cycle * (64 * BURST_FRAMES - 1);
+    expected = expected < 65535 ? expected : 65535;
+    u_ddc.push_idle(int'(idle_cycles));
+    repeat (BURST_FRAMES)
+      push_clips(IMPULSE, components);
+    #((read_ps - 3 * reg_half_ps / 2 - now_ps()) / 1000.0);
+    reg_read_word(ADDR_SATURATIONS, data);
+    check(longint'(u_reg.last_capture_time * 1000.0) == read_ps && u_reg.last_quiet,
+          $sformatf("clearing read taken at %0.1f ns, planned at %0.3f ns", u_reg.last_capture_time, read_ps / 1000.0));
+    check(data === 32'(expected),
+          $sformatf("clearing read in the last cycle of the burst returned %0d, expected %0d", data, expected));
+    check(u_model.clips_from(clear_cycle) == per_cycle && u_model.clips_from(clear_cycle + 1) == 0,
+          $sformatf("core cycle %0d holds the last %0d clips of the burst", clear_cycle, per_cycle));
+
+    // The model places the read by its value. At the limit the count stands
+    // still, so hand it the planned cycle there.
+    if (expected < 65535)
+      check(u_model.read_clear_first == clear_cycle && u_model.read_clear_last == clear_cycle,
+            $sformatf("model placed the clearing read in cycles %0d to %0d, planned in %0d",
+                      u_model.read_clear_first, u_model.read_clear_last, clear_cycle));
+    else
+      check(u_model.read_clear_first <= clear_cycle && u_model.read_clear_last >= clear_cycle,
+            $sformatf("model placed the clearing read at the limit in cycles %0d to %0d, planned in %0d",
+                      u_model.read_clear_first, u_model.read_clear_last, clear_cycle));
+    u_model.restart_counter(ADDR_SATURATIONS, clear_cycle, clear_cycle);
+    wait_channels_out();
+    expect_saturations(per_cycle, "clips of the clearing read's own cycle counted");
+    clips_expected = 0;
+    $display("CLEAR by a read in core cycle %0d, the last of %0d cycles with %0d clipped components each, which returned %0d",
+             clear_cycle, 64 * BURST_FRAMES, per_cycle, data);
+  endtask
+
+  // A clearing read cut off by a register reset while the clips flow. The
+  // driver does not repeat it, and the read afterwards finds either the
+  // count kept with every clip of the burst, or the clips from some cycle
+  // between the request and the end of the reset.
+  task automatic read_clear_cut_by_register_reset();
+    int kept;
+    int cleared_low;
+    int cleared_high;
+    int cut_before;
+    longint open_cycle;
+    longint close_cycle;
+    logic [31:0] data;
+    clips_expected = 0;
+    repeat (8)
+      push_clips(IMPULSE, 3);
+    kept = clips_expected;
+    core_cycles(2 * 64 + LATENCY + int'(random_below(64)));
+
+    // Read, and pull reg_rst_n before reg_ack can rise
+    open_cycle = u_model.cycle;
+    cut_before = u_reg.cut_transfers;
+    u_reg.repeat_after_reset = 1'b0;
+    fork
+      reg_read_word(ADDR_SATURATIONS, data);
+      begin
+        wait (reg_req === 1'b1);
+        #(5.0 + random_below(100));
+        pulse_reset(1'b0, 1'b1);
+      end
+    join
+    u_reg.repeat_after_reset = 1'b1;
+    close_cycle = u_model.cycle + 8;
+    check(u_reg.cut_transfers == cut_before + 1, "clearing read cut off by the register reset");
+
+    // Read once the burst has left, against both outcomes
+    wait_channels_out();
+    cleared_low = u_model.clips_from(close_cycle);
+    cleared_high = u_model.clips_from(open_cycle);
+    check(cleared_low > 0 && cleared_high < kept,
+          $sformatf("clips after the cut read (%0d) and a kept count (%0d) above a cleared one (%0d)",
+                    cleared_low, kept, cleared_high));
+    reg_read_word(ADDR_SATURATIONS, data);
+    if (data == 32'(kept))
+      $display("CUT clearing read opened in core cycle %0d was not executed: count %0d kept", open_cycle, data);
+    else if (data >= 32'(cleared_low) && data <= 32'(cleared_high))
+      $display("CUT clearing read opened in core cycle %0d was executed: %0d clips lost, %0d counted after it",
+               open_cycle, kept - int'(data), data);
+    else
+      check(1'b0, $sformatf("count %0d after a cut clearing read, expected %0d kept or %0d to %0d cleared",
+                            data, kept, cleared_low, cleared_high));
+    clips_expected = 0;
+  endtask
+
+  // A CONTROL write of 1 that meets a core reset. The reset leaves
+  // read_clears at 0 when reg_ack rose before the core was back, and a
+  // write executed again after the reset sets it.
+  task automatic control_meets_core_reset(real delay);
+    realtime ack_time;
+    realtime fell_before;
+    bit ack_in_reset;
+    bit completed_first;
+    ack_time = -1.0;
+    ack_in_reset = 1'b0;
+    fell_before = core_reset_fell;
+    fork
+      reg_write_word(ADDR_CONTROL, 32'd1);
+      begin
+        wait (reg_req === 1'b1);
+        #(delay);
+        pulse_reset(1'b1, 1'b0);
+      end
+      begin
+        @(posedge reg_ack);
+        ack_time = $realtime;
+        ack_in_reset = u_reg.core_down;
+      end
+    join
+    check(core_reset_fell != fell_before, "core reset pulsed during the CONTROL write");
+    completed_first = ack_in_reset || ack_time < core_reset_fell;
+    u_model.read_clears = !completed_first;
+    expect_read(ADDR_CONTROL, 32'(!completed_first), '1,
+                $sformatf("CONTROL after a write that met a core reset %0.1f ns after reg_req", delay));
+    $display("CORE RESET %0.1f ns after reg_req of a CONTROL write: %s", delay,
+             completed_first ? "write completed before the reset, read_clears 0" : "write executed again after the reset, read_clears 1");
+    reg_write_word(ADDR_CONTROL, 32'd0);
+  endtask
+
+  task automatic test_read_clear();
+    power_up();
+    core_cycles(300);
+
+    // Identity word and CONTROL from power-up
+    expect_read(ADDR_ID, ID_VALUE, '1, "identity word of release 1.3");
+    expect_read(ADDR_CONTROL, 32'd0, '1, "CONTROL reset value");
+    reg_write_word(ADDR_CONTROL, 32'hffff_ffff);
+    expect_read(ADDR_CONTROL, 32'd1, '1, "CONTROL keeps bit 0 alone");
+    reg_write_word(ADDR_CONTROL, 32'hffff_fffe);
+    expect_read(ADDR_CONTROL, 32'd0, '1, "read_clears written back to 0");
+    reg_write_word(ADDR_CONTROL, 32'h0000_0001);
+
+    // Keep read_clears through a register reset and lose it in a core
+    // reset, each seen by the first access after the reset
+    pulse_reset(1'b0, 1'b1);
+    expect_read(ADDR_CONTROL, 32'd1, '1, "read_clears kept by a register reset");
+    pulse_reset(1'b1, 1'b0);
+    expect_read(ADDR_CONTROL, 32'd0, '1, "read_clears cleared by a core reset");
+    pulse_reset(1'b1, 1'b0);
+    reg_write_word(ADDR_CONTROL, 32'd1);
+    expect_read(ADDR_CONTROL, 32'd1, '1, "read_clears written right after a core reset");
+    reg_write_word(ADDR_CONTROL, 32'd0);
+    for (int step = 0; step < 8; step++)
+      control_meets_core_reset(10.0 + 40.0 * step);
+
+    // Coefficients that clip, at shift 0
+    core_cycles(300);
+    load_set(SET_MOST_NEGATIVE);
+    reg_write_word(ADDR_SHIFT, 32'd0);
+    reg_write_word(ADDR_SWAP, 32'd1);
+    expect_read(ADDR_SWAP, 32'd1, '1, "swap to bank 1 taken with the input idle");
+    clips_expected = 0;
+    impulse_frames = 0;
+
+    // Read both counts twice with read_clears at 0, as in release 1.2
+    push_misframed(37);
+    push_clips(IMPULSE, 1);
+    wait_channels_out();
+    read_twice(ADDR_FRAME_ERRORS, 37, 1'b0, "37 framing errors with read_clears at 0");
+    read_twice(ADDR_SATURATIONS, 64, 1'b0, "64 clips with read_clears at 0");
+
+    // Read both counts twice with read_clears at 1
+    reg_write_word(ADDR_CONTROL, 32'd1);
+    read_twice(ADDR_FRAME_ERRORS, 37, 1'b1, "37 framing errors with read_clears at 1");
+    read_twice(ADDR_SATURATIONS, 64, 1'b1, "64 clips with read_clears at 1");
+
+    // Clear both by writes with read_clears at 1
+    push_misframed(5);
+    push_clips(IMPULSE, 2);
+    wait_channels_out();
+    reg_write_word(ADDR_FRAME_ERRORS, 32'd0);
+    reg_write_word(ADDR_SATURATIONS, 32'hffff_ffff);
+    expect_read(ADDR_FRAME_ERRORS, 32'd0, '1, "framing errors cleared by a write with read_clears at 1");
+    expect_read(ADDR_SATURATIONS, 32'd0, '1, "clips cleared by a write with read_clears at 1");
+    expect_read(ADDR_CONTROL, 32'd1, '1, "read_clears kept by the clearing writes");
+
+    // Read among events in nearly every cycle
+    read_among_errors(1'b0);
+    read_among_errors(1'b1);
+    read_among_clips(3);
+    read_among_clips(1);
+
+    // Read in the last cycle of a burst of two clips, then of one clip
+    clips_expected = 0;
+    read_clear_meets_clips(3);
+    read_clear_meets_clips(1);
+    read_clear_cut_by_register_reset();
+
+    // Fill to 65,280 with read_clears at 0, then read in the last cycle of a
+    // burst that takes the count to the limit
+    reg_write_word(ADDR_CONTROL, 32'd0);
+    clips_expected = 0;
+    repeat (510)
+      push_clips(IMPULSE, 3);
+    $display("FILL %0d frames queued towards a count of %0d at %0.1f ns", u_ddc.entries.size(), clips_expected, $realtime);
+    wait_channels_out();
+    expect_saturations(65280, "count after the fill");
+    reg_write_word(ADDR_CONTROL, 32'd1);
+    read_clear_meets_clips(3);
+    expect_saturations(0, "count cleared by the read of the restarted count");
+  endtask
+
+  // 14. Each reset in each core cycle of a clearing read of FRAME_ERRORS
+  int cuts_executed;
+  int cuts_kept;
+  int reads_completed;
+  int reads_repeated;
+  int reads_before_core_reset;
+  int reads_after_core_reset;
+
+  // Register reset from one core cycle after reg_req rises. The port may
+  // complete the read, or drop it before or after the core executed it,
+  // and the driver repeats it or not. The count left tells which.
+  task automatic read_clear_meets_register_reset(int offset, bit repeated);
+    int count;
+    int kept;
+    int left;
+    int cut_before;
+    int retries_before;
+    longint raised;
+    logic [31:0] data;
+    logic [31:0] remaining;
+    string outcome;
+    count = 1 + (13 * offset + 29 * int'(repeated)) % 63;
+    push_misframed(count);
+    wait_channels_out();
+    kept = u_model.errors_high;
+    check(kept == count && u_model.errors_low == count, $sformatf("model holds %0d to %0d framing errors, %0d sent",
+                                                                  u_model.errors_low, u_model.errors_high, count));
+
+    raised = u_reg.requests_raised;
+    cut_before = u_reg.cut_transfers;
+    retries_before = u_reg.retries;
+    u_reg.repeat_after_reset = repeated;
+    data = 'x;
+    fork
+      reg_read_word(ADDR_FRAME_ERRORS, data);
+      begin
+        while (u_reg.requests_raised == raised)
+          #0.5;
+        #(u_reg.request_time + offset * core_period + 1.0 - $realtime);
+        pulse_reset(1'b0, 1'b1);
+      end
+    join
+    u_reg.repeat_after_reset = 1'b1;
+
+    // First access after the reset, then read_clears
+    reg_read_word(ADDR_FRAME_ERRORS, remaining);
+    left = int'(remaining);
+    expect_read(ADDR_CONTROL, 32'd1, '1, $sformatf("read_clears kept by a register reset %0d core cycles into a clearing read", offset));
+    if (u_reg.cut_transfers != cut_before) begin
+      check(left == kept || left == 0, $sformatf("count %0d after a cut clearing read of %0d, expected one of both", left, kept));
+      outcome = left == kept ? "cut before the core executed it, count kept" : "cut after the core executed it, count lost";
+      if (left == kept)
+        cuts_kept++;
+      else
+        cuts_executed++;
+    end else if (u_reg.retries != retries_before) begin
+      check(data === 32'(kept) || data === 32'd0, $sformatf("repeated clearing read returned %0d, expected %0d or 0", data, kept));
+      check(left == 0, $sformatf("count %0d after a repeated clearing read", left));
+      outcome = data === 32'(kept) ? "repeated, the first request never executed" : "repeated after the core executed it, count lost";
+      if (data === 32'(kept))
+        cuts_kept++;
+      else
+        cuts_executed++;
+      reads_repeated++;
+    end else begin
+      check(data === 32'(kept) && left == 0, $sformatf("clearing read completed with %0d and left %0d, expected %0d and 0",
+                                                       data, left, kept));
+      outcome = "completed before the port was reset";
+      reads_completed++;
+    end
+    $display("SWEEP register reset %0d core cycles after reg_req, clearing read of %0d framing errors: %s",
+             offset, kept, outcome);
+  endtask
+
+  // Core reset from one core cycle after reg_req rises. The read completes
+  // with the count from before the reset, or is executed again once the core
+  // is back and then finds the count reset and read_clears at 0.
+  task automatic read_clear_meets_core_reset(int offset);
+    int count;
+    longint raised;
+    realtime ack_time;
+    realtime fell_before;
+    bit ack_in_reset;
+    bit completed_first;
+    logic [31:0] data;
+
+    // Load coefficients again after the core reset, and read with
+    // read_clears at 0 as in release 1.2
+    load_set(SET_RANDOM_A, 128, 1'b0);
+    reg_write_word(ADDR_SWAP, 32'd1);
+    expect_read(ADDR_SWAP, 32'd1, '1, "swap to bank 1 taken after the core reset");
+    count = 1 + (17 * offset) % 63;
+    push_misframed(count);
+    wait_channels_out();
+    read_twice(ADDR_FRAME_ERRORS, count, 1'b0, "framing errors after a core reset");
+    reg_write_word(ADDR_CONTROL, 32'd1);
+
+    raised = u_reg.requests_raised;
+    fell_before = core_reset_fell;
+    ack_time = -1.0;
+    ack_in_reset = 1'b0;
+    data = 'x;
+    fork
+      reg_read_word(ADDR_FRAME_ERRORS, data);
+      begin
+        while (u_reg.requests_raised == raised)
+          #0.5;
+        #(u_reg.request_time + offset * core_period + 1.0 - $realtime);
+        pulse_reset(1'b1, 1'b0);
+      end
+      begin
+        @(posedge reg_ack);
+        ack_time = $realtime;
+        ack_in_reset = u_reg.core_down;
+      end
+    join
+    check(core_reset_fell != fell_before, "core reset pulsed in the trial");
+    completed_first = ack_in_reset || ack_time < core_reset_fell;
+    check(data === (completed_first ? 32'(count) : 32'd0),
+          $sformatf("clearing read returned %0d with reg_ack at %0.1f ns, core_rst_n low at %0.1f ns, expected %0d",
+                    data, ack_time, core_reset_fell, completed_first ? count : 0));
+    expect_read(ADDR_CONTROL, 32'd0, '1, $sformatf("read_clears cleared by a core reset %0d core cycles into a clearing read", offset));
+    expect_read(ADDR_FRAME_ERRORS, 32'd0, '1, "framing errors cleared by the core reset");
+    if (completed_first)
+      reads_before_core_reset++;
+    else
+      reads_after_core_reset++;
+    $display("SWEEP core reset %0d core cycles after reg_req, clearing read of %0d framing errors: %s",
+             offset, count, completed_first ? "completed with the count from before the reset" : "executed again after the reset, count 0");
+  endtask
+
+  task automatic test_read_clear_resets();
+    int sweep_cycles;
+    power_up();
+    core_cycles(300);
+    load_set(SET_RANDOM_A);
+    reg_write_word(ADDR_SWAP, 32'd1);
+    expect_read(ADDR_SWAP, 32'd1, '1, "swap to bank 1 taken with the input idle");
+    reg_write_word(ADDR_CONTROL, 32'd1);
+    cuts_executed = 0;
+    cuts_kept = 0;
+    reads_completed = 0;
+    reads_repeated = 0;
+    reads_before_core_reset = 0;
+    reads_after_core_reset = 0;
+
+    // One core cycle steps over a transfer of about eight reg_clk cycles
+    sweep_cycles = int'($ceil(8.0 * reg_period / core_period));
+    for (int repeated = 0; repeated < 2; repeated++)
+      for (int offset = 0; offset < sweep_cycles; offset++)
+        read_clear_meets_register_reset(offset, repeated);
+    pulse_reset(1'b1, 1'b0);
+    expect_read(ADDR_CONTROL, 32'd0, '1, "read_clears cleared by a core reset");
+    for (int offset = 0; offset < sweep_cycles; offset++)
+      read_clear_meets_core_reset(offset);
+    $display("SWEEP %0d register resets: %0d reads completed, %0d repeated, %0d counts lost and %0d kept by a cut read",
+             2 * sweep_cycles, reads_completed, reads_repeated, cuts_executed, cuts_kept);
+    $display("SWEEP %0d core resets: %0d reads completed before the reset, %0d executed again after it",
+             sweep_cycles, reads_before_core_reset, reads_after_core_reset);
+    check(reads_before_core_reset > 0 && reads_after_core_reset > 0, "core resets on both sides of the read");
+    check(reads_completed > 0 && cuts_executed > 0, "register resets on both sides of reg_ack");
+  endtask
+
   // Drain the stream and the pipeline, then report
   task automatic finish_run();
     int errors;
@@ -1576,9 +2076,45 @@ module pfb_tb;
     $finish;
   endtask
 
+  // Tests of a comma-separated list run one after another, each from both
+  // resets as at power-up
+  task automatic restart(string name);
+    stop_traffic();
+    wait_channels_out();
+    step_clear_of_edges(0.0);
+    $display("RESTART core_rst_n and reg_rst_n low at %0.1f ns for test %s", $realtime, name);
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "gaps": test_gaps();
+      "framing": test_framing();
+      "coefficients": test_coefficients();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "reset_sweep": test_reset_sweep();
+      "power_up": test_power_up();
+      "full_scale": test_full_scale();
+      "registers": test_registers();
+      "random": test_random();
+      "vectors": test_vectors();
+      "read_clear": test_read_clear();
+      "read_clear_resets": test_read_clear_resets();
+      default: begin
+        $display("MISMATCH unknown test %s", name);
+        check_failures++;
+      end
+    endcase
+  endtask
+
   // Clocks, settings and the test
   initial begin
     real watchdog_us;
+    string tests [$];
+    int start;
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
     test_mode = 1'b0;
@@ -1625,8 +2161,16 @@ module pfb_tb;
       end
     join_none
 
-    // Start the watchdog on simulated time
-    watchdog_us = test_name == "vectors" ? 1200.0 : 600.0;
+    // Start the watchdog on simulated time, from the tests of the list
+    watchdog_us = 0.0;
+    start = 0;
+    for (int n = 0; n <= test_name.len(); n++)
+      if (n == test_name.len() || test_name[n] == ",") begin
+        tests.push_back(test_name.substr(start, n - 1));
+        start = n + 1;
+      end
+    foreach (tests[n])
+      watchdog_us += tests[n] == "vectors" ? 1200.0 : tests[n] == "read_clear_resets" ? 5000.0 : 600.0;
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -1636,24 +2180,11 @@ module pfb_tb;
       end
     join_none
 
-    case (test_name)
-      "workload": test_workload();
-      "gaps": test_gaps();
-      "framing": test_framing();
-      "coefficients": test_coefficients();
-      "core_reset": test_core_reset();
-      "reg_reset": test_reg_reset();
-      "reset_sweep": test_reset_sweep();
-      "power_up": test_power_up();
-      "full_scale": test_full_scale();
-      "registers": test_registers();
-      "random": test_random();
-      "vectors": test_vectors();
-      default: begin
-        $display("MISMATCH unknown test %s", test_name);
-        check_failures++;
-      end
-    endcase
+    foreach (tests[n]) begin
+      if (n > 0)
+        restart(tests[n]);
+      run_test(tests[n]);
+    end
     finish_run();
   end
 
