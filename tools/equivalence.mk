@@ -7,20 +7,21 @@ EQUIVALENCE_WALL_S ?= 420
 # u_regs.waiting_coefficients) as the complement of a reset flop, which a
 # register-by-register claim refuses. Use paired once both reset to 0.
 EQUIVALENCE_REGISTERS ?= paired
-EQUIVALENCE_BUILD = $(abspath $(BUILD))
+EQUIVALENCE_BUILD = $(B)
 EQUIVALENCE_RTL = $(RTL_FILES)
+EQUIVALENCE_DEFINES = $(LEVEL_DEFINES)
 EQUIVALENCE_STAGES = $(EQUIVALENCE_BUILD)/synth/stages
 
 # Leave the default goal to the Makefile, which may include this file early
 equivalence_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: ci-equivalence ci-eco-equivalence equivalence-synth equivalence-netlist
+.PHONY: ci-equivalence equivalence-synth equivalence-commit equivalence-netlist
 
 # Write the job and the reference in the run's real folder, then prove
 define equivalence_check
 	@mkdir -p $(EQUIVALENCE_BUILD)/equivalence/$(1)
 	@folder=$$(realpath $(EQUIVALENCE_BUILD)/equivalence/$(1)) && \
-	PFB_RTL="$(abspath $(EQUIVALENCE_RTL))" PFB_EQ_STAGES=$(EQUIVALENCE_STAGES) PFB_EQ_REGISTERS=$(EQUIVALENCE_REGISTERS) \
+	PFB_RTL="$(abspath $(EQUIVALENCE_RTL))" PFB_EQ_STAGES=$(EQUIVALENCE_STAGES) PFB_EQ_REGISTERS=$(EQUIVALENCE_REGISTERS) PFB_EQ_DEFINES="$(EQUIVALENCE_DEFINES)" \
 	  PFB_EQ_THREADS=$(EQUIVALENCE_THREADS) PFB_EQ_WALL_S=$(EQUIVALENCE_WALL_S) \
 	  tclsh tools/equivalence/prepare.tcl $(abspath $(2)) $$folder && \
 	echo "equivalence: eqcheck in $$folder" && \
@@ -34,12 +35,17 @@ endef
 ci-equivalence: $(EQUIVALENCE_BUILD)/global_place/$(TOP).odb
 	$(call equivalence_check,global_place,$(EQUIVALENCE_BUILD)/global_place/$(TOP).v)
 
-# Synthesized netlist of the patched copy of release 1.3 against the copy's
-# RTL
-ci-eco-equivalence: EQUIVALENCE_RTL = $(addprefix $(EQUIVALENCE_BUILD)/eco_1_3/src/,$(RTL_FILES))
-ci-eco-equivalence: EQUIVALENCE_STAGES = $(EQUIVALENCE_BUILD)/eco_1_3/synth/stages
-ci-eco-equivalence: $(EQUIVALENCE_BUILD)/eco_1_3/synth/$(TOP).v
-	$(call equivalence_check,eco_1_3_synth,$<)
+# Synthesized netlist against the RTL of another commit, given as
+# EQUIVALENCE_COMMIT=HASH, read without the level's defines
+COMMIT_RTL = $(EQUIVALENCE_BUILD)/equivalence/rtl_$(EQUIVALENCE_COMMIT)
+equivalence-commit: EQUIVALENCE_RTL = $(addprefix $(COMMIT_RTL)/,$(RTL_FILES))
+equivalence-commit: EQUIVALENCE_DEFINES =
+equivalence-commit: $(EQUIVALENCE_BUILD)/synth/$(TOP).v
+	@test -n "$(EQUIVALENCE_COMMIT)" || { echo "equivalence: give EQUIVALENCE_COMMIT=HASH"; exit 1; }
+	rm -rf $(COMMIT_RTL)
+	@mkdir -p $(COMMIT_RTL)
+	git archive $(EQUIVALENCE_COMMIT) rtl | tar -x -C $(COMMIT_RTL)
+	$(call equivalence_check,synth_rtl_$(EQUIVALENCE_COMMIT),$<)
 
 equivalence-synth: $(EQUIVALENCE_BUILD)/synth/$(TOP).v
 	$(call equivalence_check,synth,$<)

@@ -3,11 +3,11 @@
 ifeq ($(BUILD),)
 $(error tools/simulation.mk needs BUILD)
 endif
-SIM_BUILD := $(abspath $(BUILD))
+SIM_BUILD := $(B)
 
 SIM_THREADS ?= 2
 SIM_SEED ?= 1
-SIMULATE = poppy sim --threads $(SIM_THREADS) --seed $(SIM_SEED) --timescale 1ns/1ps
+SIMULATE = poppy sim --threads $(SIM_THREADS) --seed $(SIM_SEED) --timescale 1ns/1ps $(addprefix -D ,$(LEVEL_DEFINES))
 
 .PHONY: check-scan check-fourstate
 

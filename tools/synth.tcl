@@ -1,4 +1,4 @@
-# Synthesis of the pfb block with gatesyn
+# Synthesis of the pfb blocks with gatesyn
 #
 # Run by tools.mk as: gatesyn tools/synth.tcl, with PFB_* in the environment.
 
@@ -25,8 +25,14 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Read the design
-read_rtl -top $top {*}$::env(PFB_RTL)
+# Read the design, with the level's defines (NAME=VALUE words)
+set define_options {}
+if {[info exists ::env(PFB_DEFINES)]} {
+    foreach define $::env(PFB_DEFINES) {
+        lappend define_options -define $define
+    }
+}
+read_rtl -top $top {*}$define_options {*}$::env(PFB_RTL)
 read_sdc -read_dir /opt/signoff $::env(PFB_SDC)
 
 # Build, with stages for the equivalence check

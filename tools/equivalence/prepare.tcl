@@ -54,6 +54,9 @@ set command [list gatesyn ref --top $top -o $folder/in/ref.v --findings $folder/
 foreach library $libraries {
     lappend command --lib $library
 }
+foreach define $::env(PFB_EQ_DEFINES) {
+    lappend command -D $define
+}
 if {[catch {exec {*}$command {*}$::env(PFB_RTL) > $folder/ref.log 2>@1} message]} {
     puts [exec tail -20 $folder/ref.log]
     error "equivalence: the reference was not written"
