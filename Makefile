@@ -1,6 +1,11 @@
 # Turret-PFB build
 
-TOP := pfb
+# Level: pfb, the four-tap block, or pfb_t3, the three-tap derivative. Each
+# level's top, defines, design description and build folder are in
+# flow/levels/LEVEL.mk, and its flow settings in flow/levels/LEVEL.tcl.
+LEVEL ?= pfb
+LEVELS := pfb pfb_t3
+include flow/levels/$(LEVEL).mk
 BUILD ?= build
 THREADS ?= 8
 PYTHON_EXE ?= python3
@@ -9,25 +14,37 @@ RTL_FILES ?= rtl/pfb_pkg.sv $(filter-out rtl/pfb_pkg.sv,$(sort $(wildcard rtl/*.
 SDC_FLOW ?= constraints/pfb_flow.sdc
 SDC_FILES ?= $(wildcard constraints/*.sdc)
 
+# Build folders: the root, which the sign-off configurations name build/,
+# and the level's own folder inside it
+ROOT_B := $(abspath $(BUILD))
+B := $(ROOT_B)$(LEVEL_FOLDER)
+
 include tools/tools.mk
 -include tools/equivalence.mk tools/simulation.mk
 .DEFAULT_GOAL := all
 
-B := $(abspath $(BUILD))
-FLOW_COMMON := flow/settings.tcl flow/open.tcl
+FLOW_COMMON := flow/settings.tcl flow/levels/$(LEVEL).tcl flow/open.tcl
 
 export PFB_TOP := $(TOP)
+export PFB_LEVEL := $(LEVEL)
+export PFB_DEFINES := $(LEVEL_DEFINES)
 export PFB_BUILD := $(B)
 export PFB_KIT := $(B)/setup/kit.tcl
 export PFB_SDC := $(abspath $(SDC_FLOW))
 export PFB_THREADS := $(THREADS)
 export PFB_HOOKS := $(LAYOUT_HOOKS)
 
-.PHONY: all release-1.2 signoff-1.2 check-eco-1.3 check-eco-connections eco-picture eco-copy eco-reference eco-layout eco-finish eco-views eco-check-views eco-update-views eco-masks check-masks-fault setup synth floorplan scan pdn spares global_place place cts route eco finish views update-views check-views check-view-faults ci-flow ci-early \
-        release-1.0 signoff-1.0 release-1.1 signoff-1.1 release-ports check-withdrawn check-floorplan check-floorplan-faults check-connections check-connections-fault check-clocks check-gds check-power-sources check-eco signoff-layout signoff picture spare-picture versions clean FORCE
+.PHONY: all levels release-1.2 signoff-1.2 release-1.3 signoff-1.3 setup synth floorplan scan pdn spares global_place place cts route eco finish \
+        views update-views check-views check-view-faults ci-flow ci-early ci-macros level-macros release-1.0 signoff-1.0 release-1.1 signoff-1.1 \
+        check-withdrawn check-floorplan check-floorplan-faults check-connections check-connections-fault check-clocks check-gds \
+        check-power-sources check-eco signoff-layout signoff signoff-level check-level picture spare-picture versions clean FORCE
 .DELETE_ON_ERROR:
 
-all: release-1.2 eco-finish
+# Every result: both levels to GDS and the rebuilt releases 1.2 and 1.3
+all: levels release-1.2 release-1.3
+
+levels:
+	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level finish || exit 1; done
 
 # Stage stamps hold a hash of each stage's inputs, so that a stage is redone
 # when their content changes and not when only their dates do. Paths in the
@@ -47,7 +64,7 @@ $(B)/setup/kit.tcl: FORCE
 # Synthesis
 synth: $(B)/synth/$(TOP).v
 $(B)/synth/inputs.sha: $(B)/setup/kit.tcl FORCE
-	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(B)/setup/kit.tcl,$(RTL_FILES) $(SDC_FLOW))
+	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(B)/setup/kit.tcl,$(TOP) $(LEVEL_DEFINES) $(RTL_FILES) $(SDC_FLOW))
 $(B)/synth/$(TOP).v: $(B)/synth/inputs.sha
 	@echo "synth: $(RTL_FILES)"
 	rm -rf $(@D)/stages $(@D)/run.json
@@ -65,7 +82,7 @@ $(B)/synth/$(TOP).v: $(B)/synth/inputs.sha
 # The commit must be in the clone's history.
 RELEASE_1_0_COMMIT := 7a1c410df985efc71dac18615558aed6f22156d6
 RELEASE_1_0_THREADS := 8
-R10 := $(B)/release_1_0
+R10 := $(ROOT_B)/release_1_0
 R10B := $(R10)/src/build
 release-1.0: $(R10B)/eco/$(TOP).odb
 $(R10)/commit.txt: FORCE
@@ -93,7 +110,7 @@ signoff-1.0: $(R10B)/eco/$(TOP).odb
 # order of the release run of 1.1 (flow/release_1_1.sha256).
 RELEASE_1_1_COMMIT := 019c4b55a35e87f6fef13376a3de5189189daf0c
 RELEASE_1_1_THREADS := 8
-R11 := $(B)/release_1_1
+R11 := $(ROOT_B)/release_1_1
 R11B := $(R11)/src/build
 R11_FLAGS = --no-print-directory -C $(R11)/src BUILD=build THREADS=$(RELEASE_1_1_THREADS)
 R11_GIT = GIT_DIR=$$(git rev-parse --absolute-git-dir)
@@ -115,17 +132,75 @@ $(R11B)/$(TOP)/final.gds: $(R11)/commit.txt flow/release_1_1.sha256
 signoff-1.1: $(R11B)/$(TOP)/final.gds
 	$(R11_GIT) $(MAKE) $(R11_FLAGS) signoff
 
-# Release 1.2: the layout that main's own files build. Its final DEF, netlist,
-# synthesized netlist and scan order must have the sums of its release runs,
-# and its GDS the sum without its writing times (flow/release_1_2.sha256).
-release-1.2: $(B)/$(TOP)/release_1_2.txt
-$(B)/$(TOP)/release_1_2.txt: $(B)/$(TOP)/final.gds flow/release_1_2.sha256 scripts/gds_sum.py
-	cd $(B) && grep -v '^#' $(CURDIR)/flow/release_1_2.sha256 | grep -v ' $(TOP)/final.gds$$' | sha256sum -c -
-	cd $(B) && $(PYTHON_EXE) $(CURDIR)/scripts/gds_sum.py $(TOP)/final.gds > $(@D)/gds_sum.txt
-	@grep -x "$$(cat $(@D)/gds_sum.txt)" flow/release_1_2.sha256 > /dev/null || \
-	  { echo "release-1.2: $(TOP)/final.gds has not the sum of release 1.2"; exit 1; }
-	@echo "$(TOP)/final.gds: OK (sum without writing times)"
-	cp flow/release_1_2.sha256 $@
+# Release 1.2: a new layout of the four-tap block in the outline and with the
+# pins of release 1.0, rebuilt from the files of its commit by its own
+# Makefile. Its final DEF, netlist, synthesized netlist and scan order must
+# have the sums of its release runs, and its GDS the sum without its writing
+# times (flow/release_1_2.sha256).
+RELEASE_1_2_COMMIT := 280a3cc4b5e82f7d18d76307f138e57aaf5bf812
+RELEASE_1_2_THREADS := 8
+R12 := $(ROOT_B)/release_1_2
+R12B := $(R12)/src/build
+R12_FLAGS = --no-print-directory -C $(R12)/src BUILD=build THREADS=$(RELEASE_1_2_THREADS)
+R12_GIT = GIT_DIR=$$(git rev-parse --absolute-git-dir)
+release-1.2: $(R12)/sums.txt
+$(R12)/commit.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(RELEASE_1_2_COMMIT) $(RELEASE_1_2_THREADS)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+$(R12B)/$(TOP)/final.gds: $(R12)/commit.txt
+	@git cat-file -e $(RELEASE_1_2_COMMIT)^{commit} 2>/dev/null || \
+	  { echo "release-1.2: commit $(RELEASE_1_2_COMMIT) is not in this clone's history"; exit 1; }
+	rm -rf $(R12)/src
+	@mkdir -p $(R12)/src
+	git archive $(RELEASE_1_2_COMMIT) | tar -x -C $(R12)/src
+	$(R12_GIT) $(MAKE) $(R12_FLAGS) finish
+$(R12)/sums.txt: $(R12B)/$(TOP)/final.gds flow/release_1_2.sha256 scripts/gds_sum.py
+	$(call release_sums,$(R12B),flow/release_1_2.sha256,$(TOP)/final.gds)
+
+# Sign-off of the rebuilt release 1.2, by its own configuration
+signoff-1.2: $(R12)/sums.txt
+	$(R12_GIT) $(MAKE) $(R12_FLAGS) signoff
+
+# Release 1.3: the metal-only ECO on release 1.2, rebuilt from the files of
+# its commit, whose Makefile rebuilds release 1.2 in its own build folder,
+# checks it against its sums and applies the ECO. The ECO layout must have
+# the sums of the release runs of 1.3 (flow/release_1_3.sha256).
+RELEASE_1_3_COMMIT := 63019e160de5eb05282e3d5a58d63ef53f19c79a
+RELEASE_1_3_THREADS := 8
+R13 := $(ROOT_B)/release_1_3
+R13B := $(R13)/src/build
+R13_FLAGS = --no-print-directory -C $(R13)/src BUILD=build THREADS=$(RELEASE_1_3_THREADS)
+R13_GIT = GIT_DIR=$$(git rev-parse --absolute-git-dir)
+release-1.3: $(R13)/sums.txt
+$(R13)/commit.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(RELEASE_1_3_COMMIT) $(RELEASE_1_3_THREADS)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+$(R13B)/eco_1_3/$(TOP)/final.gds: $(R13)/commit.txt
+	@git cat-file -e $(RELEASE_1_3_COMMIT)^{commit} 2>/dev/null || \
+	  { echo "release-1.3: commit $(RELEASE_1_3_COMMIT) is not in this clone's history"; exit 1; }
+	rm -rf $(R13)/src
+	@mkdir -p $(R13)/src
+	git archive $(RELEASE_1_3_COMMIT) | tar -x -C $(R13)/src
+	$(R13_GIT) $(MAKE) $(R13_FLAGS) all
+$(R13)/sums.txt: $(R13B)/eco_1_3/$(TOP)/final.gds flow/release_1_3.sha256 scripts/gds_sum.py
+	$(call release_sums,$(R13B),flow/release_1_3.sha256,eco_1_3/$(TOP)/final.gds)
+
+# Sign-off of the rebuilt release 1.3, by its own configuration
+signoff-1.3: $(R13)/sums.txt
+	$(R13_GIT) $(MAKE) $(R13_FLAGS) signoff
+
+# Sums of a rebuilt release: every file but the GDS by sha256sum, the GDS by
+# its sum without writing times
+define release_sums
+	cd $(1) && grep -v '^#' $(CURDIR)/$(2) | grep -v ' $(3)$$' | sha256sum -c -
+	cd $(1) && $(PYTHON_EXE) $(CURDIR)/scripts/gds_sum.py $(3) > $(1)/gds_sum.txt
+	@grep -x "$$(cat $(1)/gds_sum.txt)" $(2) > /dev/null || \
+	  { echo "$(3) has not the sum of its release"; exit 1; }
+	@echo "$(3): OK (sum without writing times)"
+	cp $(2) $@
+endef
 
 # Layout stages: each reads the database of the one before and writes its own
 define layout_stage
@@ -256,13 +331,6 @@ $(B)/$(PICTURE_STAGE)/$(TOP).png: $(B)/$(PICTURE_STAGE)/$(TOP).odb flow/picture.
 	klayout -zz -r flow/picture.py -rd shapes=$(@D)/shapes.txt -rd png=$@ >> $(@D)/picture.log 2>&1 \
 	  || { tail $(@D)/picture.log; exit 1; }
 
-# Port timing of this release against release 1.1, as the table of the
-# integration guide
-release-ports: views $(R11B)/$(TOP)/final.gds scripts/compare_port_timing.py
-	$(R11_GIT) $(MAKE) $(R11_FLAGS) views
-	$(PYTHON_EXE) scripts/compare_port_timing.py --corners $(VIEW_CORNERS) --label "release 1.2 against release 1.1" \
-	  --table runs/release_1_2_ports.rst -- $(R11B)/views $(V)
-
 # Picture of the finished layout with the spare cell clusters marked
 SPARE_PREFIX := $(shell awk '$$1 == "set" && $$2 == "spare_prefix" { print $$3 }' flow/settings.tcl)
 spare-picture: $(B)/eco/$(TOP)_spares.png
@@ -274,139 +342,6 @@ $(B)/eco/$(TOP)_spares.png: $(B)/eco/$(TOP).odb $(B)/eco/$(TOP).def flow/picture
 	  $(LAYOUT) flow/picture.tcl > $(B)/eco/picture.log 2>&1 || { tail $(B)/eco/picture.log; exit 1; }
 	klayout -zz -r flow/picture.py -rd shapes=$(B)/eco/spares_shapes.txt -rd png=$@ >> $(B)/eco/picture.log 2>&1 \
 	  || { tail $(B)/eco/picture.log; exit 1; }
-
-# Release 1.3, a metal-only ECO on the layout of release 1.2. The patches
-# of eco/ are applied to a copy of the sources in the build folder, which
-# gets a design description of its own; main's sources stay those of 1.2.
-ECO := eco_1_3
-E := $(B)/$(ECO)
-ECO_PATCHES := eco/rtl.patch $(filter-out eco/rtl.patch,$(sort $(wildcard eco/*.patch)))
-ECO_SOURCES := rtl tb model tests/cases tests/fourstate tests/scan constraints design.json
-ECO_RTL_FILES = $(addprefix $(E)/src/,$(RTL_FILES))
-eco-copy: $(E)/design.json
-$(E)/inputs.sha: FORCE
-	$(call content_stamp,$(ECO_PATCHES) $(sort $(shell find $(ECO_SOURCES) -type f -not -name '*.pyc')) scripts/eco_design.py,$(ECO_PATCHES))
-$(E)/design.json: $(E)/inputs.sha
-	rm -rf $(E)/src
-	@mkdir -p $(E)/src
-	tar -c --exclude '__pycache__' $(ECO_SOURCES) | tar -x -C $(E)/src
-	for patch in $(ECO_PATCHES); do \
-	  echo "eco-copy: $$patch"; patch -p1 -s -N -d $(E)/src < $$patch || exit 1; done
-	$(PYTHON_EXE) scripts/eco_design.py $(E)/src/design.json build/$(ECO)/src --output $@
-
-# Reference netlist of release 1.3: the patched copy, synthesized with the
-# script and settings of release 1.2
-eco-reference: $(E)/synth/$(TOP).v
-$(E)/synth/inputs.sha: $(E)/design.json $(B)/setup/kit.tcl FORCE
-	$(call content_stamp,$(ECO_RTL_FILES) $(E)/src/$(SDC_FLOW) tools/synth.tcl $(B)/setup/kit.tcl,$(RTL_FILES))
-$(E)/synth/$(TOP).v: $(E)/synth/inputs.sha
-	rm -rf $(@D)/stages $(@D)/run.json
-	PFB_SYNTH_DIR=$(@D) PFB_RTL="$(ECO_RTL_FILES)" PFB_SDC=$(E)/src/$(SDC_FLOW) \
-	  $(call SYNTHESIZE,$(@D)) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
-	scripts/check_withdrawn_macro.sh $@
-
-# Logic difference between the released netlist and the reference, which
-# must be the points that eco/differs_1_3.txt lists, and the gate-level
-# patch of eco/ resolved onto the nets of the released netlist
-$(E)/difference.txt: $(E)/synth/$(TOP).v $(B)/$(TOP)/final.v eco/differs_1_3.txt flow/eco_logic.py
-	@mkdir -p $(@D)
-	$(PYTHON_EXE) flow/eco_logic.py difference --kit $(B)/setup/kit.tcl --released $(B)/$(TOP)/final.v \
-	  --reference $(E)/synth/$(TOP).v --expect eco/differs_1_3.txt --output $@.new
-	mv -f $@.new $@
-$(E)/edits.txt: $(B)/$(TOP)/final.v eco/gates_1_3.txt flow/eco_logic.py
-	@mkdir -p $(@D)
-	$(PYTHON_EXE) flow/eco_logic.py resolve --kit $(B)/setup/kit.tcl --released $(B)/$(TOP)/final.v \
-	  --patch eco/gates_1_3.txt --output $@.new
-	mv -f $@.new $@
-
-# ECO stage: the patch on spare cells, routed on the released database
-eco-layout: $(E)/layout/$(TOP).odb
-$(E)/layout/inputs.sha: $(E)/edits.txt $(E)/difference.txt $(B)/eco/$(TOP).odb FORCE
-	$(call content_stamp,$(E)/edits.txt $(E)/difference.txt $(B)/eco/$(TOP).odb $(B)/global_place/scan_chains.txt \
-	  flow/eco_1_3.tcl flow/eco_1_3_settings.tcl $(FLOW_COMMON) $(SDC_FILES) $(B)/setup/kit.tcl $(wildcard tools/hooks/*.tcl),$(SDC_FLOW))
-$(E)/layout/$(TOP).odb: $(E)/layout/inputs.sha
-	@echo "eco-layout: running, log in $(E)/layout/eco.log"
-	PFB_IN=$(B)/eco/$(TOP).odb PFB_OUT=$(E)/layout PFB_EDITS=$(E)/edits.txt PFB_SCAN_ORDER=$(B)/global_place/scan_chains.txt \
-	  $(LAYOUT) flow/eco_1_3.tcl > $(E)/layout/eco.log 2>&1 || { tail -40 $(E)/layout/eco.log; exit 1; }
-	@awk '$$2 != 0 { print "eco-layout: FAIL " $$0; failed = 1 } END { exit failed }' $(E)/layout/gates.rpt
-
-# Final views of the ECO layout, as for release 1.2
-eco-finish: $(E)/$(TOP)/final.gds
-$(E)/finish/$(TOP).gds: $(E)/layout/$(TOP).odb flow/finish.tcl flow/merge_gds.py $(FLOW_COMMON)
-	@mkdir -p $(@D)
-	PFB_IN=$< PFB_OUT=$(@D) $(LAYOUT) flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
-	klayout -zz -r flow/merge_gds.py -rd design=$(@D)/$(TOP).def -rd views=$(@D)/views.txt -rd top=$(TOP) \
-	  -rd gds=$(@D)/new.gds >> $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
-	mv -f $(@D)/new.gds $@
-$(E)/$(TOP)/final.gds: $(E)/finish/$(TOP).gds scripts/check_no_topmetal2.py flow/eco_logic.py
-	scripts/check_withdrawn_macro.sh $(E)/finish/$(TOP).v $(E)/finish/$(TOP).def
-	$(PYTHON_EXE) flow/eco_logic.py difference --kit $(B)/setup/kit.tcl --released $(E)/finish/$(TOP).v \
-	  --reference $(E)/synth/$(TOP).v --expect /dev/null --output $(E)/finish/difference.txt
-	$(PYTHON_EXE) scripts/check_no_topmetal2.py $< $(shell awk '$$1 == "map" { print $$2 }' $(E)/finish/views.txt)
-	@mkdir -p $(@D)
-	cp $(E)/finish/$(TOP).def $(@D)/final.def
-	cp $(E)/finish/$(TOP).v $(@D)/final.v
-	cp $(E)/layout/$(call flow_setting,scan_order_file) $(@D)/scan_chains.txt
-	cp $< $@
-
-# Masks that the ECO changed: the GDS of 1.3 against that of 1.2, layer by
-# layer. Only the signal wiring's layers may change; a copy with a TopMetal1
-# shape added must fail.
-ECO_MASKS := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
-eco-masks: $(E)/masks.rst
-$(E)/masks.rst: $(B)/$(TOP)/final.gds $(E)/$(TOP)/final.gds scripts/compare_gds_layers.py
-	$(PYTHON_EXE) scripts/compare_gds_layers.py $(B)/$(TOP)/final.gds $(E)/$(TOP)/final.gds \
-	  --top $(TOP) --labels 1.2 1.3 --table $@.new --may-change $(ECO_MASKS)
-	mv -f $@.new $@
-
-check-masks-fault: $(E)/$(TOP)/final.gds
-	@mkdir -p $(E)/checks
-	$(PYTHON_EXE) tests/eco/gds_damage.py --top $(TOP) --damage add-topmetal1 $(E)/$(TOP)/final.gds $(E)/checks/damaged.gds
-	@if $(PYTHON_EXE) scripts/compare_gds_layers.py $(B)/$(TOP)/final.gds $(E)/checks/damaged.gds \
-	    --top $(TOP) --may-change $(ECO_MASKS) > $(E)/checks/masks_fault.log 2>&1; then \
-	  tail -3 $(E)/checks/masks_fault.log; echo "check-masks-fault: FAIL, the damaged copy passed"; exit 1; fi
-	@grep "compare_gds_layers: FAIL" $(E)/checks/masks_fault.log
-	@echo "check-masks-fault: PASS, the damaged copy failed"
-	rm -f $(E)/checks/damaged.gds
-
-# Own checks of the ECO layout of release 1.3, with its own scan order and
-# the patched four-state bench
-check-eco-1.3: $(E)/$(TOP)/final.gds $(E)/design.json
-	status=0; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=$(ECO)/layout CHECK_ORDER=$(E)/$(TOP)/scan_chains.txt || status=1; \
-	$(MAKE) --no-print-directory check-clocks CLOCK_STAGE=$(ECO)/layout || status=1; \
-	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(E)/$(TOP)/final.v SCAN_ORDER=$(E)/$(TOP)/scan_chains.txt || status=1; \
-	$(MAKE) --no-print-directory check-fourstate FOURSTATE_BENCH=$(E)/src/tests/fourstate FOURSTATE_RTL="$(ECO_RTL_FILES)" \
-	  FOURSTATE_NETLIST=$(E)/$(TOP)/final.v || status=1; \
-	$(MAKE) --no-print-directory check-power-sources POWER_DEF=$(E)/$(TOP)/final.def POWER_CONFIG=signoff/pfb_eco_1_3.toml || status=1; \
-	scripts/check_withdrawn_macro.sh $(E)/synth/$(TOP).v $(E)/$(TOP)/final.v $(E)/$(TOP)/final.def || status=1; \
-	$(PYTHON_EXE) scripts/check_no_topmetal2.py $(E)/$(TOP)/final.gds $(shell awk '$$1 == "map" { print $$2 }' $(E)/finish/views.txt) || status=1; \
-	$(MAKE) --no-print-directory check-eco-connections || status=1; \
-	exit $$status
-
-# Picture of the area that the ECO changed: its wires and the spares that
-# it uses, with 60 um around them
-eco-picture: $(E)/layout/$(TOP).png
-$(E)/layout/$(TOP).png: $(E)/layout/$(TOP).odb flow/picture.tcl flow/picture.py
-	PFB_IN=$< PFB_SHAPES=$(E)/layout/shapes.txt PFB_MARK=$(E)/layout/changed.txt \
-	  $(LAYOUT) flow/picture.tcl > $(E)/layout/picture.log 2>&1 || { tail $(E)/layout/picture.log; exit 1; }
-	window=$$(awk '$$1 == "wire" || $$1 == "used" { if (n++ == 0) { x0 = $$2; y0 = $$3; x1 = $$4; y1 = $$5 } \
-	  x0 = ($$2 < x0) ? $$2 : x0; y0 = ($$3 < y0) ? $$3 : y0; x1 = ($$4 > x1) ? $$4 : x1; y1 = ($$5 > y1) ? $$5 : y1 } \
-	  END { if (n) print x0 - 60, y0 - 60, x1 + 60, y1 + 60 }' $(E)/layout/shapes.txt); \
-	  test -n "$$window" || { echo "eco-picture: no changed wire or used spare"; exit 1; }; \
-	  klayout -zz -r flow/picture.py -rd shapes=$(E)/layout/shapes.txt -rd png=$@ -rd window="$$window" \
-	    >> $(E)/layout/picture.log 2>&1 || { tail $(E)/layout/picture.log; exit 1; }
-
-# Hand-off views of the ECO layout
-ECO_VIEWS = V=$(E)/views VIEW_FROM=$(E) VIEW_DB=$(E)/layout/$(TOP).odb
-eco-views: $(E)/$(TOP)/final.gds
-	$(MAKE) --no-print-directory views $(ECO_VIEWS)
-
-eco-check-views:
-	$(MAKE) --no-print-directory check-views $(ECO_VIEWS)
-
-eco-update-views: $(E)/$(TOP)/final.gds
-	$(MAKE) --no-print-directory update-views $(ECO_VIEWS) VIEWS_DIR=views
 
 # Checks
 CHECK_STAGE ?= place
@@ -442,15 +377,12 @@ CONNECTION_FAULT := $(B)/checks/connections
 check-connections: $(B)/setup/kit.tcl
 	PFB_RTL="$(abspath $(RTL_FILES))" yosys -q -c scripts/check_connections.tcl
 
-check-eco-connections: $(E)/design.json $(B)/setup/kit.tcl
-	PFB_RTL="$(ECO_RTL_FILES)" yosys -q -c scripts/check_connections.tcl
-
 check-connections-fault: $(B)/setup/kit.tcl
 	rm -rf $(CONNECTION_FAULT)
 	@mkdir -p $(CONNECTION_FAULT)
 	cp $(RTL_FILES) $(CONNECTION_FAULT)/
-	sed -i '/^    \.scan_en *(scan_en),$$/d' $(CONNECTION_FAULT)/$(TOP).sv
-	@! grep -q '\.scan_en *(scan_en)' $(CONNECTION_FAULT)/$(TOP).sv || { echo "check-connections-fault: no connection removed"; exit 1; }
+	sed -i '/^    \.scan_en *(scan_en),$$/d' $(CONNECTION_FAULT)/pfb.sv
+	@! grep -q '\.scan_en *(scan_en)' $(CONNECTION_FAULT)/pfb.sv || { echo "check-connections-fault: no connection removed"; exit 1; }
 	@if PFB_RTL="$(addprefix $(CONNECTION_FAULT)/,$(notdir $(RTL_FILES)))" yosys -q -c scripts/check_connections.tcl; then \
 	  echo "check-connections-fault: FAIL, the damaged RTL passed"; exit 1; \
 	else echo "check-connections-fault: PASS, the damaged RTL failed"; fi
@@ -497,39 +429,39 @@ signoff-layout: $(B)/$(TOP)/final.gds
 # Give SIGNOFF_FLAGS=--record to write the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-# Sign-off of release 1.3: release 1.2 rebuilt with its sums, the ECO and
-# its views, the whole run of the sign-off command on the ECO layout, then
-# the project's own checks of what the command does not measure. The
-# command's verdict comes first; every check runs even when an earlier one
-# fails. A build in build/ is judged from the project's root, so that the
-# lock is compared.
-signoff: $(B)/$(TOP)/release_1_2.txt $(E)/$(TOP)/final.gds $(E)/design.json
-	@mkdir -p $(B)/signoff-root
-	@for entry in $(CURDIR)/* $(CURDIR)/.ci; do \
-	  [ "$$(basename $$entry)" = build ] || ln -sfn $$entry $(B)/signoff-root/; done
-	ln -sfn $(B) $(B)/signoff-root/build
+# Sign-off of every level: each is built from main's sources to GDS and
+# judged by its own configuration, then by the project's own checks of what
+# the command does not measure. The four-tap level is compared with the
+# outline, ports and pins of release 1.3, rebuilt from its commit. Every check
+# runs even when an earlier one fails.
+signoff:
 	status=0; \
-	$(MAKE) --no-print-directory eco-views || { echo "signoff: views failed"; status=1; }; \
-	root=$(B)/signoff-root; [ "$(B)" = "$(CURDIR)/build" ] && root=$(CURDIR); \
-	(cd $$root && signoff run signoff/pfb_eco_1_3.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(B)/signoff/pfb_eco_1_3) || status=1; \
-	for check in check-eco-1.3 eco-masks check-masks-fault; do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; \
 	done; \
 	exit $$status
 
-# Sign-off of release 1.2 on its rebuild, by its own configuration
-signoff-1.2: $(B)/$(TOP)/release_1_2.txt $(R10B)/eco/$(TOP).odb
-	@mkdir -p $(B)/signoff-root
+# The four-tap level's view faults need its views
+SIGNOFF_NEEDS_pfb := $(R13)/sums.txt
+SIGNOFF_VIEWS_pfb := views
+signoff-level: $(B)/$(TOP)/final.gds $(SIGNOFF_NEEDS_$(LEVEL))
+	@mkdir -p $(ROOT_B)/signoff-root
 	@for entry in $(CURDIR)/* $(CURDIR)/.ci; do \
-	  [ "$$(basename $$entry)" = build ] || ln -sfn $$entry $(B)/signoff-root/; done
-	ln -sfn $(B) $(B)/signoff-root/build
+	  [ "$$(basename $$entry)" = build ] || ln -sfn $$entry $(ROOT_B)/signoff-root/; done
+	ln -sfn $(ROOT_B) $(ROOT_B)/signoff-root/build
 	status=0; \
-	$(MAKE) --no-print-directory views || { echo "signoff-1.2: views failed"; status=1; }; \
-	root=$(B)/signoff-root; [ "$(B)" = "$(CURDIR)/build" ] && root=$(CURDIR); \
+	for target in $(SIGNOFF_VIEWS_$(LEVEL)); do $(MAKE) --no-print-directory $$target || { echo "signoff: $(LEVEL) $$target failed"; status=1; }; done; \
+	root=$(ROOT_B)/signoff-root; [ "$(ROOT_B)" = "$(CURDIR)/build" ] && root=$(CURDIR); \
 	(cd $$root && signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(B)/signoff/$(TOP)) || status=1; \
+	$(MAKE) --no-print-directory check-level || status=1; \
+	exit $$status
+
+# Own checks of a level's finished layout
+check-level: $(B)/$(TOP)/final.gds
+	status=0; \
 	for check in check-withdrawn check-connections check-floorplan check-clocks check-gds check-power-sources check-scan check-fourstate; do \
 	  $(MAKE) --no-print-directory $$check CHECK_STAGE=eco SCAN_STAGE=finish \
-	    FOURSTATE_NETLIST=$(B)/finish/$(TOP).v || { echo "signoff-1.2: $$check failed"; status=1; }; \
+	    FOURSTATE_NETLIST=$(B)/finish/$(TOP).v || { echo "signoff: $(LEVEL) $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -542,6 +474,21 @@ ci-flow: global_place check-withdrawn
 	@awk '$$2 != 0 { print "ci-flow: FAIL " FILENAME ": " $$0; failed = 1 } END { exit failed }' \
 	  $(foreach stage,$(CI_STAGES),$(B)/$(stage)/gates.rpt)
 	@echo "ci-flow: PASS"
+
+# Macro masters of the level in its synthesized and placed netlists, and the
+# count seen to fail on the other level's netlist
+OTHER_LEVEL := $(firstword $(filter-out $(LEVEL),$(LEVELS)))
+ci-macros: $(B)/global_place/$(TOP).odb
+	@mkdir -p $(B)/checks
+	$(PYTHON_EXE) scripts/count_macros.py $(addprefix --expect ,$(LEVEL_MACROS)) \
+	  $(B)/synth/$(TOP).v $(B)/global_place/$(TOP).v $(B)/global_place/$(TOP).def
+	@other=$$($(MAKE) --no-print-directory -s LEVEL=$(OTHER_LEVEL) level-macros); \
+	if $(PYTHON_EXE) scripts/count_macros.py $$(printf -- '--expect %s ' $$other) $(B)/synth/$(TOP).v > $(B)/checks/macros_fault.log 2>&1; then \
+	  echo "ci-macros: FAIL, the list of $(OTHER_LEVEL) passed on $(TOP)"; exit 1; \
+	else echo "ci-macros: PASS, the list of $(OTHER_LEVEL) failed on $(TOP)"; fi
+
+level-macros:
+	@echo $(LEVEL_MACROS)
 
 # Constraints and taps of the placed design, by the sign-off command
 ci-early: $(B)/global_place/$(TOP).odb

@@ -96,8 +96,7 @@ puts [format "floorplan: cells after scan swap %.0f um2 (%d flops), macros %.0f 
 # the cells after the scan swap and the macros of the frozen RTL at a 1.6:1
 # aspect, and stays so that the pins and the abstract of the released block
 # do not move.
-set die_width 1997.76
-set die_height 1247.40
+lassign $floor_die die_width die_height
 set mx $floor_margin_x
 set my $floor_margin_y
 set core_width [expr {$die_width - 2.0 * $mx}]

@@ -1,4 +1,10 @@
-# Flow settings for the pfb block
+# Flow settings of both levels
+
+# Level: its own settings follow at the end
+if {![info exists ::env(PFB_LEVEL)]} {
+    error "settings: PFB_LEVEL names no level (pfb or pfb_t3)"
+}
+set flow_level $::env(PFB_LEVEL)
 
 # Set-up
 set flow_threads $::env(PFB_THREADS)
@@ -14,8 +20,6 @@ set floor_margin_y 11.34
 
 # Floorplan: history column, pairs from the top, upper bank first
 set floor_history_pairs {{6 7} {4 5} {2 3} {0 1}}
-set floor_history_master RM_IHPSG13_1P_256x48_c2_bm_bist
-set floor_coef_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set floor_macro_halo 3.78
 set floor_column_gap 9.60
 set floor_macro_metal1_margin 0.1
@@ -190,3 +194,6 @@ set check_max_fanout 8
 array set check_clock_skew_target {core_clk 0.20}
 array set check_clock_insertion_target {core_clk 1.3}
 set check_reg_tree_reach 250.0
+
+# Level settings: top, macro masters, outline
+source [file join [file dirname [info script]] levels $flow_level.tcl]

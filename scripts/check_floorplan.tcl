@@ -36,7 +36,7 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 
 # Outline: the released die exactly, and 52% at the floorplan
-set released_die {1997.76 1247.40}
+set released_die $floor_die
 check outline {
     lassign $released_die released_width released_height
     verdict outline [expr {[$die dx] == round($released_width * $dbu) && [$die dy] == round($released_height * $dbu)}] \

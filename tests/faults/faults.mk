@@ -2,22 +2,24 @@
 
 # Keep every path relative to the project's root. A fault runs in a copy of
 # the project and its build, and an absolute path would damage the original.
-TOP := pfb
+LEVEL ?= pfb
 THREADS ?= 4
+include flow/levels/$(LEVEL).mk
+LB := build$(LEVEL_FOLDER)
 include tools/tools.mk
 
 # The finished layout: the ECO stage's database where there is one, else the
 # routed one. The netlist and GDS are the hand-off copies of the same layout.
-FINAL_STAGE ?= $(if $(wildcard build/eco/$(TOP).odb),eco,route)
-FINAL_DB := build/$(FINAL_STAGE)/$(TOP).odb
-FINAL_NETLIST := build/$(TOP)/final.v
-FINAL_GDS := build/$(TOP)/final.gds
-SCAN_ORDER_FILE := build/global_place/scan_chains.txt
+FINAL_STAGE ?= $(if $(wildcard $(LB)/eco/$(TOP).odb),eco,route)
+FINAL_DB := $(LB)/$(FINAL_STAGE)/$(TOP).odb
+FINAL_NETLIST := $(LB)/$(TOP)/final.v
+FINAL_GDS := $(LB)/$(TOP)/final.gds
+SCAN_ORDER_FILE := $(LB)/global_place/scan_chains.txt
 
 # Write damaged databases to the stage "fault", which has no rule in the main
 # Makefile. A check of a stage that has one would rebuild it in a copy,
 # because the stage stamps hold the absolute path of the build.
-FAULT_STAGE := build/fault
+FAULT_STAGE := $(LB)/fault
 DATABASE_FAULTS := turned_macro pin_off_edge broken_chain clock_sink
 .PHONY: fault_stage $(DATABASE_FAULTS) missing_spare skipped_flop withdrawn_macro topmetal2_shape unreset_request netlist_only
 
@@ -63,29 +65,5 @@ unreset_request:
 # Synthesized and linked design of the patched RTL, in place of the layout
 # that the sign-off configuration names, for checks of the netlist alone
 netlist_only:
-	$(MAKE) --no-print-directory floorplan BUILD=build THREADS=$(THREADS)
-	python3 tests/faults/replace_layout.py build/floorplan/$(TOP)
-
-# The ECO layout of release 1.3, its scan order, and a stage for its damaged
-# copies
-ECO_DB := build/eco_1_3/layout/$(TOP).odb
-ECO_ORDER := build/eco_1_3/$(TOP)/scan_chains.txt
-ECO_FAULT_STAGE := build/eco_1_3/fault
-ECO_FAULTS := eco_1_3_control_off_chain eco_1_3_control_scan_enable_tied eco_1_3_control_far_clock \
-  eco_1_3_control_gated_clock eco_1_3_control_raw_reset
-.PHONY: eco_fault_stage $(ECO_FAULTS)
-
-eco_fault_stage: $(ECO_FAULT_STAGE)/$(TOP).odb
-$(ECO_FAULT_STAGE)/$(TOP).odb:
-	@mkdir -p $(@D)
-	cp $(ECO_DB) $@
-	cp build/eco_1_3/$(TOP)/final.v $(@D)/$(TOP).v
-	cp $(ECO_ORDER) $(@D)/scan_chains.txt
-
-# Damage a copy of the ECO database, and write its netlist beside it
-$(ECO_FAULTS):
-	@mkdir -p $(ECO_FAULT_STAGE)
-	@echo "fault: $@ from $(ECO_DB) into $(ECO_FAULT_STAGE)"
-	PFB_IN=$(ECO_DB) PFB_OUT=$(ECO_FAULT_STAGE) PFB_ORDER=$(ECO_ORDER) PFB_TOP=$(TOP) PFB_THREADS=$(THREADS) PFB_KIT=build/setup/kit.tcl \
-	  $(LAYOUT) tests/faults/$@.tcl > $(ECO_FAULT_STAGE)/$@.log 2>&1 || { tail -20 $(ECO_FAULT_STAGE)/$@.log; exit 1; }
-	@grep "^fault:" $(ECO_FAULT_STAGE)/$@.log
+	$(MAKE) --no-print-directory floorplan LEVEL=$(LEVEL) BUILD=build THREADS=$(THREADS)
+	python3 tests/faults/replace_layout.py $(LB)/floorplan/$(TOP)

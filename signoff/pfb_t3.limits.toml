@@ -1,10 +1,10 @@
-# Turret-PFB channelizer, flat block on IHP SG13G2: the specification's limits, held
-# unchanged for the metal-only ECO of release 1.3 on the layout of release 1.2.
+# Turret-PFB three-tap derivative pfb_t3, flat block on IHP SG13G2: the
+# specification's limits. Clocks, modes, ports and budgets are those of pfb.
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size: twice the estimate of 32,000 instances, as a ceiling.
-cells = 64000
+# Planned size: twice the estimate of 29,000 instances for three taps, as a ceiling.
+cells = 58000
 
 [limits]
 ir_drop_pct = 2
@@ -95,9 +95,12 @@ driver = "sg13g2_buf_4"
 load_ff = 10.0
 
 # Latency, pass-through delay and throughput, from the sustained workload run.
+# The latency is that of the four-tap block, 21 cycles (within the bound of 24),
+# so that the beamformer's delay alignment does not change.
 [[goal]]
 figure = "bench_latency_cycles"
-max = 24
+min = 21
+max = 21
 
 [[goal]]
 figure = "bench_passthrough_cycles"
@@ -107,10 +110,3 @@ max = 2
 [[goal]]
 figure = "bench_channels_per_cycle"
 min = 1.0
-
-# Outline fixed at RTL freeze: a 1.6:1 die at 52% starting utilization of the
-# frozen netlist's cells and macros, 1,997.76 x 1,247.40 um.
-[[goal]]
-figure = "die_area_um2"
-min = 2491900
-max = 2492100

@@ -1,0 +1,9 @@
+# Four-tap block pfb
+
+TOP := pfb
+LEVEL_FOLDER :=
+LEVEL_DEFINES :=
+LEVEL_DESIGN := design.json
+
+# Macro masters and their counts; no other macro may appear
+LEVEL_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist=8 RM_IHPSG13_1P_64x64_c2_bm_bist=2
