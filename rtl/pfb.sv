@@ -1,6 +1,10 @@
 // Polyphase filterbank channelizer
 
-module pfb
+`ifndef PFB_TOP
+`define PFB_TOP pfb
+`endif
+
+module `PFB_TOP
   import pfb_pkg::*;
 (
   // Clocks, resets and test
@@ -295,5 +299,14 @@ module pfb
     .pass_out_side  (pass_out_side),
     .pass_out_data  (pass_out_data)
   );
+
+`ifndef SYNTHESIS
+  // Stop a simulation of a tap count that the RTL does not build. Only three
+  // and four taps have a history macro and a coefficient layout.
+  initial begin
+    a_taps : assert (TAPS == 3 || TAPS == 4)
+      else $fatal(1, "%0d taps: only 3 or 4 are supported", TAPS);
+  end
+`endif
 
 endmodule

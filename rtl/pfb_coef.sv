@@ -24,27 +24,30 @@ module pfb_coef
 );
 
   localparam int BANKS = 2;
-  localparam int WORD_WIDTH = TAPS * COEF_WIDTH;
+  localparam int WORD_WIDTH = COEF_BANK_WIDTH;
   localparam int HALF_WIDTH = WORD_WIDTH / 2;
+  localparam int STORED_WIDTH = TAPS * COEF_WIDTH;
+  localparam logic [WORD_WIDTH-1:0] STORED_BITS = WORD_WIDTH'({STORED_WIDTH{1'b1}});
 
-  logic [WORD_WIDTH-1:0]            bank_din;
-  logic [WORD_WIDTH-1:0]            bank_mask;
-  logic [BANKS-1:0]                 mac_select;
-  logic [BANKS-1:0]                 access_select;
-  logic [BANKS-1:0]                 bank_read;
-  logic [BANKS-1:0]                 issue_read;
-  logic [BANKS-1:0][WORD_WIDTH-1:0] bank_dout;
+  logic [WORD_WIDTH-1:0]              bank_din;
+  logic [WORD_WIDTH-1:0]              bank_mask;
+  logic [BANKS-1:0]                   mac_select;
+  logic [BANKS-1:0]                   access_select;
+  logic [BANKS-1:0]                   bank_read;
+  logic [BANKS-1:0]                   issue_read;
+  logic [BANKS-1:0][STORED_WIDTH-1:0] bank_dout;
 
-  logic                             issue_active_bank;
-  logic                             capture_active_bank;
-  logic                             access_issue_half;
-  logic                             access_capture_half;
-  logic [WORD_WIDTH-1:0]            access_capture_word;
+  logic                               issue_active_bank;
+  logic                               capture_active_bank;
+  logic                               access_issue_half;
+  logic                               access_capture_half;
+  logic [WORD_WIDTH-1:0]              access_capture_word;
 
-  // Write one half of a word through the bit masks
+  // Write one half of a word through the bit masks. The masks of bits that
+  // hold no coefficient stay low, so a write there has no effect.
   assign bank_din = {access_wdata, access_wdata};
-  assign bank_mask = access_word[0] ? {{HALF_WIDTH{1'b1}}, {HALF_WIDTH{1'b0}}}
-                                    : {{HALF_WIDTH{1'b0}}, {HALF_WIDTH{1'b1}}};
+  assign bank_mask = STORED_BITS & (access_word[0] ? {{HALF_WIDTH{1'b1}}, {HALF_WIDTH{1'b0}}}
+                                                   : {{HALF_WIDTH{1'b0}}, {HALF_WIDTH{1'b1}}});
 
   // Banks
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -101,7 +104,8 @@ module pfb_coef
   end
 
   // Register port read word from the bank that was inactive at the access
-  assign access_capture_word = bank_dout[~capture_active_bank];
+  // (zeros above the coefficient bits)
+  assign access_capture_word = WORD_WIDTH'(bank_dout[~capture_active_bank]);
   assign access_rdata = access_capture_half ? access_capture_word[WORD_WIDTH-1:HALF_WIDTH]
                                             : access_capture_word[HALF_WIDTH-1:0];
 

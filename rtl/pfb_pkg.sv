@@ -2,14 +2,19 @@
 
 package pfb_pkg;
 
-  // Sizing
+  // Sizing, with the tap count from the level's PFB_TAPS define
+`ifdef PFB_TAPS
+  localparam int TAPS = `PFB_TAPS;
+`else
   localparam int TAPS = 4;
+`endif
   localparam int INPUTS = 32;
   localparam int BRANCHES = 64;
 
   // Sample and coefficient widths
   localparam int SAMPLE_WIDTH = 8;
   localparam int COEF_WIDTH = 16;
+  localparam int COEF_BANK_WIDTH = 64;
   localparam int HISTORY_WIDTH = (TAPS - 1) * 2 * SAMPLE_WIDTH;
 
   // MAC: full sum and rounded FFT input
@@ -43,6 +48,9 @@ package pfb_pkg;
   // Register port
   localparam int REG_ADDR_WIDTH = 8;
   localparam int REG_DATA_WIDTH = 32;
+
+  // Identity word, "PFB" release 1.3 or, with three taps, "PF3" release 1.0
+  localparam logic [REG_DATA_WIDTH-1:0] IDENTITY = (TAPS == 3) ? 32'h5046_3310 : 32'h5046_4213;
 
   // Test
   localparam int SCAN_CHAINS = 8;

@@ -1,7 +1,4 @@
 // Core register file and coefficient control
-//
-// Release 1.3: the CONTROL register (read_clears), read-and-clear of the
-// event counters, and the identity word of release 1.3.
 
 module pfb_regs
   import pfb_pkg::*;
@@ -38,7 +35,6 @@ module pfb_regs
   input  logic [REG_DATA_WIDTH-1:0] coef_rdata
 );
 
-  localparam logic [REG_DATA_WIDTH-1:0] IDENTITY = 32'h5046_4213;
   localparam logic [REG_ADDR_WIDTH-1:0] ADDRESS_ID = 8'h00;
   localparam logic [REG_ADDR_WIDTH-1:0] ADDRESS_SWAP = 8'h01;
   localparam logic [REG_ADDR_WIDTH-1:0] ADDRESS_SHIFT = 8'h02;

@@ -9,13 +9,14 @@ module pfb_sram_coef
   input  logic                          wen,
   input  logic                          ren,
   input  logic [5:0]                    addr,
-  input  logic [TAPS*COEF_WIDTH-1:0]    din,
-  input  logic [TAPS*COEF_WIDTH-1:0]    bm,
+  input  logic [COEF_BANK_WIDTH-1:0]    din,
+  input  logic [COEF_BANK_WIDTH-1:0]    bm,
   input  logic                          capture_enable,
   output logic [TAPS*COEF_WIDTH-1:0]    dout_q
 );
 
-  localparam int WORD_WIDTH = TAPS * COEF_WIDTH;
+  localparam int WORD_WIDTH = COEF_BANK_WIDTH;
+  localparam int STORED_WIDTH = TAPS * COEF_WIDTH;
 
   logic                  macro_men;
   logic                  macro_wen;
@@ -56,8 +57,10 @@ module pfb_sram_coef
     .gated_clk (capture_clk)
   );
 
+  // Capture the coefficient bits alone. With three taps bits 63:48 are never
+  // written and get no register.
   always_ff @(posedge capture_clk) begin
-    dout_q <= macro_dout;
+    dout_q <= macro_dout[STORED_WIDTH-1:0];
   end
 
 endmodule

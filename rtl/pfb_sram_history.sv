@@ -25,25 +25,49 @@ module pfb_sram_history
   assign macro_wen = wen & ~scan_en;
   assign macro_ren = ren & ~scan_en;
 
-  RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
-    .A_CLK       (clk),
-    .A_MEN       (macro_men),
-    .A_WEN       (macro_wen),
-    .A_REN       (macro_ren),
-    .A_ADDR      (addr),
-    .A_DIN       (din),
-    .A_DLY       (1'b1),
-    .A_DOUT      (macro_dout),
-    .A_BM        ({HISTORY_WIDTH{1'b1}}),
-    .A_BIST_CLK  (1'b0),
-    .A_BIST_EN   (1'b0),
-    .A_BIST_MEN  (1'b0),
-    .A_BIST_WEN  (1'b0),
-    .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (8'd0),
-    .A_BIST_DIN  ({HISTORY_WIDTH{1'b0}}),
-    .A_BIST_BM   ({HISTORY_WIDTH{1'b0}})
-  );
+  // Pick the macro of the history word's width. Both branches are named
+  // g_macro, so the flow finds the macro at the same path on every level.
+  if (TAPS == 3) begin : g_macro
+    RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+      .A_CLK       (clk),
+      .A_MEN       (macro_men),
+      .A_WEN       (macro_wen),
+      .A_REN       (macro_ren),
+      .A_ADDR      (addr),
+      .A_DIN       (din),
+      .A_DLY       (1'b1),
+      .A_DOUT      (macro_dout),
+      .A_BM        ({HISTORY_WIDTH{1'b1}}),
+      .A_BIST_CLK  (1'b0),
+      .A_BIST_EN   (1'b0),
+      .A_BIST_MEN  (1'b0),
+      .A_BIST_WEN  (1'b0),
+      .A_BIST_REN  (1'b0),
+      .A_BIST_ADDR (8'd0),
+      .A_BIST_DIN  ({HISTORY_WIDTH{1'b0}}),
+      .A_BIST_BM   ({HISTORY_WIDTH{1'b0}})
+    );
+  end else begin : g_macro
+    RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+      .A_CLK       (clk),
+      .A_MEN       (macro_men),
+      .A_WEN       (macro_wen),
+      .A_REN       (macro_ren),
+      .A_ADDR      (addr),
+      .A_DIN       (din),
+      .A_DLY       (1'b1),
+      .A_DOUT      (macro_dout),
+      .A_BM        ({HISTORY_WIDTH{1'b1}}),
+      .A_BIST_CLK  (1'b0),
+      .A_BIST_EN   (1'b0),
+      .A_BIST_MEN  (1'b0),
+      .A_BIST_WEN  (1'b0),
+      .A_BIST_REN  (1'b0),
+      .A_BIST_ADDR (8'd0),
+      .A_BIST_DIN  ({HISTORY_WIDTH{1'b0}}),
+      .A_BIST_BM   ({HISTORY_WIDTH{1'b0}})
+    );
+  end
 
   // Capture register
   pfb_clock_gate u_capture_gate (

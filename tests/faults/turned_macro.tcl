@@ -4,7 +4,7 @@ read_db $::env(PFB_IN)
 set block [ord::get_db_block]
 
 # Mirror the upper bank of the top pair, so that its pins face north
-set inst [$block findInst {u_history.g_bank[6].u_sram.u_macro}]
+set inst [$block findInst {u_history.g_bank[6].u_sram.g_macro.u_macro}]
 if {$inst eq "NULL"} {
     error "fault: history bank 6 not found"
 }
