@@ -36,7 +36,10 @@ ci-equivalence: $(EQUIVALENCE_BUILD)/global_place/$(TOP).odb
 	$(call equivalence_check,global_place,$(EQUIVALENCE_BUILD)/global_place/$(TOP).v)
 
 # Synthesized netlist against the RTL of another commit, given as
-# EQUIVALENCE_COMMIT=HASH, read without the level's defines
+# EQUIVALENCE_COMMIT=HASH, read without the level's defines. The history
+# macros gained a generate level (g_macro) with the choice of macro by taps;
+# a copy of the netlist names them by their earlier path, so that the
+# macros pair.
 COMMIT_RTL = $(EQUIVALENCE_BUILD)/equivalence/rtl_$(EQUIVALENCE_COMMIT)
 equivalence-commit: EQUIVALENCE_RTL = $(addprefix $(COMMIT_RTL)/,$(RTL_FILES))
 equivalence-commit: EQUIVALENCE_DEFINES =
@@ -45,7 +48,9 @@ equivalence-commit: $(EQUIVALENCE_BUILD)/synth/$(TOP).v
 	rm -rf $(COMMIT_RTL)
 	@mkdir -p $(COMMIT_RTL)
 	git archive $(EQUIVALENCE_COMMIT) rtl | tar -x -C $(COMMIT_RTL)
-	$(call equivalence_check,synth_rtl_$(EQUIVALENCE_COMMIT),$<)
+	sed 's/\.g_macro\.u_macro /.u_macro /' $< > $(COMMIT_RTL)/$(TOP).v
+	@echo "equivalence: history macros renamed from g_macro.u_macro to u_macro: $$(grep -c 'u_sram\.u_macro ' $(COMMIT_RTL)/$(TOP).v)"
+	$(call equivalence_check,synth_rtl_$(EQUIVALENCE_COMMIT),$(COMMIT_RTL)/$(TOP).v)
 
 equivalence-synth: $(EQUIVALENCE_BUILD)/synth/$(TOP).v
 	$(call equivalence_check,synth,$<)
