@@ -37,7 +37,7 @@ export PFB_HOOKS := $(LAYOUT_HOOKS)
 .PHONY: all levels release-1.2 signoff-1.2 release-1.3 signoff-1.3 setup synth floorplan scan pdn spares global_place place cts route eco finish \
         views update-views check-views check-view-faults ci-flow ci-early ci-macros level-macros release-1.0 signoff-1.0 release-1.1 signoff-1.1 \
         check-withdrawn check-floorplan check-floorplan-faults check-connections check-connections-fault check-clocks check-gds \
-        check-power-sources check-eco signoff-layout signoff signoff-level check-level picture spare-picture versions clean FORCE
+        check-power-sources check-eco signoff-layout signoff signoff-level check-level picture congestion spare-picture versions clean FORCE
 .DELETE_ON_ERROR:
 
 # Every result: both levels to GDS and the rebuilt releases 1.2 and 1.3
@@ -331,6 +331,17 @@ $(B)/$(PICTURE_STAGE)/$(TOP).png: $(B)/$(PICTURE_STAGE)/$(TOP).odb flow/picture.
 	klayout -zz -r flow/picture.py -rd shapes=$(@D)/shapes.txt -rd png=$@ >> $(@D)/picture.log 2>&1 \
 	  || { tail $(@D)/picture.log; exit 1; }
 
+# Congestion of a layout stage on the global routes: each layer's use in
+# congestion.rpt, and each gcell's busiest signal layer drawn by KLayout
+congestion: $(B)/$(PICTURE_STAGE)/congestion/congestion.png
+$(B)/$(PICTURE_STAGE)/congestion/congestion.png: $(B)/$(PICTURE_STAGE)/$(TOP).odb flow/congestion.tcl flow/picture.py $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	PFB_IN=$< PFB_OUT=$(@D) PFB_SHAPES=$(@D)/shapes.txt \
+	  $(LAYOUT) flow/congestion.tcl > $(@D)/congestion.log 2>&1 || { tail $(@D)/congestion.log; exit 1; }
+	klayout -zz -r flow/picture.py -rd shapes=$(@D)/shapes.txt -rd png=$@ >> $(@D)/congestion.log 2>&1 \
+	  || { tail $(@D)/congestion.log; exit 1; }
+	@cat $(@D)/congestion.rpt
+
 # Picture of the finished layout with the spare cell clusters marked
 SPARE_PREFIX := $(shell awk '$$1 == "set" && $$2 == "spare_prefix" { print $$3 }' flow/settings.tcl)
 spare-picture: $(B)/eco/$(TOP)_spares.png
@@ -370,6 +381,16 @@ check-floorplan-faults: $(B)/global_place/$(TOP).odb
 	  if [ $$status -ne 0 ] && grep -q "^check_floorplan: FAIL spare_clusters: .*missing ($$(cat $(FLOOR_FAULTS)/removed.txt))" $(FLOOR_FAULTS)/check.log; then \
 	    echo "check-floorplan-faults: PASS, the missing cluster failed the check"; \
 	  else echo "check-floorplan-faults: FAIL, the check did not report the missing cluster (status $$status)"; exit 1; fi
+	@mkdir -p $(FLOOR_FAULTS)/outline
+	PFB_IN=$< PFB_OUT=$(FLOOR_FAULTS)/outline $(LAYOUT) tests/floorplan/wrong_outline.tcl > $(FLOOR_FAULTS)/outline/wrong_outline.log 2>&1 \
+	  || { tail -20 $(FLOOR_FAULTS)/outline/wrong_outline.log; exit 1; }
+	@grep "^wrong_outline:" $(FLOOR_FAULTS)/outline/wrong_outline.log
+	PFB_IN=$(FLOOR_FAULTS)/outline/$(TOP).odb PFB_OUT=$(FLOOR_FAULTS)/outline PFB_FLOOR_RECORD=$(B)/floorplan/floorplan.rpt PFB_SCAN_ORDER=$(B)/global_place/scan_chains.txt \
+	  $(LAYOUT) scripts/check_floorplan.tcl > $(FLOOR_FAULTS)/outline/check.log 2>&1; status=$$?; \
+	  grep "^check_floorplan: FAIL" $(FLOOR_FAULTS)/outline/check.log; \
+	  if [ $$status -ne 0 ] && grep -q "^check_floorplan: FAIL outline: " $(FLOOR_FAULTS)/outline/check.log; then \
+	    echo "check-floorplan-faults: PASS, the widened die failed the outline check"; \
+	  else echo "check-floorplan-faults: FAIL, the check did not report the widened die (status $$status)"; exit 1; fi
 
 # Every input of every instance in the RTL connected, and seen to fail on a
 # copy of the RTL whose instances lost their scan enable connections

@@ -41,7 +41,7 @@ then redoes the floorplan and every stage after it.
 Outline
 -------
 
-The outline was fixed at RTL freeze and stands in ``flow/floorplan.tcl`` as
+The outline was fixed at RTL freeze and stands in ``flow/levels/pfb.tcl`` as
 numbers, so that the pins and the abstract stay where release 1.0 put them.
 It was sized from the frozen RTL: the cells, taken with their scan flops, and
 the macros filled 52% of the core at the floorplan, the die was 1.6 times as
@@ -94,8 +94,11 @@ Core height                                 1,224.72 um
 Channel width used                          65.78 um
 ==========================================  =============
 
-The floorplan script stops with these figures if the column does not fit the
-core height, since the outline is not to be changed to make it fit. This
+The floorplan script also counts the wires that leave each channel in the
+netlist, 170 for every pair of the current RTL, and stops if a pair needs more
+than the 216 that its channel is sized for. It stops with these figures if the
+column does not fit the core height, since the outline is not to be changed to
+make it fit. This
 happens if the cell area after the scan swap falls below about 586,000 um2,
 1.3% below this run.
 
@@ -723,10 +726,12 @@ Checks
 ------
 
 Run ``make check-floorplan`` after placement or on any later stage
-(``CHECK_STAGE=eco`` for the final layout). It holds the design to these targets: the outline
-ratio and utilization, the corridor free of macros, of TopMetal1 straps and of
+(``CHECK_STAGE=eco`` for the final layout). It holds the design to these targets: the die
+of the level's settings, its 1.6:1 ratio within 0.005, the utilization at the
+floorplan within one point of 52%, the corridor free of macros, of TopMetal1 straps and of
 cells that do not serve the pass-through, no TopMetal2 shape, the pin edges and
-layers, the pass-through pin order, the macro orientations, the distance of
+layers, the pass-through pin order, the macro masters of the level's settings
+and their orientations, the down-converter pins clear of the banks, the distance of
 the lane row's VDD edge from the banks, the Metal1 obstructions of the SRAMs,
 the signal layers Metal1 to Metal5, the distance of the pass-through flops
 from their pins, and the eight scan chains. ``make check-clocks`` reads the ECO stage's database
@@ -737,7 +742,286 @@ channel and the ``reg_clk`` tree to within 250 um of the south edge.
 ``make check-power-sources`` compares the sign-off power sources with the
 strap ends (see Power grid). ``make finish`` fails if the GDS holds any TopMetal2
 shape.
+``make check-floorplan-faults`` gives the check two damaged copies of the
+globally placed database, one without the middle spare cluster and one whose
+die is ten sites wider, and passes only if the check fails each of them.
+``make congestion`` routes a stage's database globally (``PICTURE_STAGE``,
+placement by default) and writes each signal layer's use above Metal1 to
+``congestion/congestion.rpt`` and a map of each gcell's busiest layer to
+``congestion/congestion.png`` in that stage's folder.
 ``make signoff-layout`` runs the sign-off command's layout and timing checks
 on the finished layout. ``make ci-flow`` fails on an unconstrained endpoint,
 a constraint that matches nothing, a macro off the die, off grid or overlapping
 another, and a supply pin or grid part left unconnected.
+
+Derivative pfb_t3
+-----------------
+
+The three-tap derivative keeps the arrangement of the four-tap block: the
+history column against the west edge, the coefficient banks on the north and
+south edges east of it, the corridor with its pockets, and the later FFT stages
+east of the corridor. Its history banks are ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+(416.64 x 118.78 um, signal pins on Metal2 along one long edge), so the column
+is narrower, and the die is its own. The down-converter pins enter through the
+west mouth of the channel of H4 and H5 instead of a lane.
+
+.. code-block:: text
+
+   +---------+--------------------------+--+--------+-----------------+
+   | H6 N    | C0 N, pins south         |  | north  |                 |
+   |  channel+--------------------------+  | pocket |                 |
+   | H7 FS   |                          |  +-+--+-+-+                 |
+   | H4 N    |  input, bank logic,      |    |c |                     |
+   ddc_* mouth  MAC, FFT stages 1-2     |    |o |  FFT stages 3-6,    | chan_*
+   | H5 FS   |                          |    |r |  twiddles, output,  |
+   | H2 N    |                          |    |r |  registers          |
+   |  channel|                          |    |i |                     |
+   | H3 FS   |                          |    |d |                     |
+   | H0 N    |                          |    |o |                     |
+   |  channel+--------------------------+  +-+--+-+-+                 |
+   | H1 FS   | C1 FS, pins north        |  | south  |                 |
+   +---------+--------------------------+--+ pocket-+-----------------+
+                                             pass_out_*, reg_*, clocks
+
+You build it with ``make LEVEL=pfb_t3`` and the stage's name, into the
+level's own folder ``pfb_t3`` of the build folder. The settings in
+``flow/levels/pfb_t3.tcl`` take the place of those in ``flow/settings.tcl``,
+and every other size is derived by the same scripts as for the four-tap
+block. The figures below come from the trial netlist of the RTL of commit
+857582a, synthesized and placed by ``make LEVEL=pfb_t3 place`` and checked by
+``make LEVEL=pfb_t3 check-floorplan``. The clock tree figures come from
+``make LEVEL=pfb_t3 cts`` on the same placement. The derivative has not yet
+been routed.
+
+Outline
+~~~~~~~
+
+Until the derivative's RTL freeze, ``floor_die`` is empty in its settings and
+the floorplan computes the die from the netlist. It solves
+(1.6 h - 2 x 9.60) x (h - 2 x 11.34) = A / 0.52 for the die height h, where A
+is the area of the cells after the scan swap and of the macros, takes the
+nearest whole number of rows for the core, and sets the die's width to 1.6
+times its height, rounded to whole sites. The margins are those of the
+four-tap block. At the freeze you copy the printed die into ``floor_die``, and
+the floorplan keeps it from then on. The outline and the utilization are never
+changed to make the floorplan fit.
+
+============================================  ===============================
+Figure                                        Value
+============================================  ===============================
+Cells after synthesis                         30,243 cells, 5,296 registers,
+                                              500,208 um2
+Cell area after the scan swap                 577,211 um2
+Macro area (8 x 49,488 + 2 x 50,489)          496,886 um2
+Core needed at 52%                            2,065,573 um2
+Die height solved                             1,153.57 um
+Core (3,803 sites x 299 rows)                 1,825.44 x 1,130.22 um
+Die                                           1,844.64 x 1,152.90 um (1.600:1)
+Utilization at the floorplan                  52.06%
+============================================  ===============================
+
+History column
+~~~~~~~~~~~~~~
+
+The pairs are those of the four-tap block, (H6, H7), (H4, H5), (H2, H3) and
+(H0, H1) from the top, the upper bank N and the lower FS, so that both pin
+edges face the channel between them. The backs of neighbouring pairs touch all
+the way down, because there is no lane.
+
+Each channel is sized for the wires that leave it, counted in the netlist:
+every net of a pair's banks and of their cells (``u_history/g_bank[K].u_sram``)
+that reaches another cell or a port, tie nets aside. Every pair has 122: two
+banks of 8 address, 32 read data and 4 control wires, the pair's shared 32-bit
+write bus, the clock and ``scan_en``. The channel of H4 and H5 also carries the
+23 down-converter wires from its west mouth to the input stage. At 0.42 um
+pitch on Metal3 and Metal5 and 70% of each layer's tracks, this gives the
+least widths below. The height left over is shared equally among the four
+channels.
+
+==========================================  =========================
+Figure                                      Value
+==========================================  =========================
+Banks (8 x 118.78 um)                       950.24 um
+Channels (3 x 122, 1 x 145 wires)           3 x 36.6 + 43.5 = 153.3 um
+Lane                                        none
+Column needed                               1,103.5 um
+Core height                                 1,130.22 um
+Left over, to each channel                  26.7 um, 6.67 um
+Channel widths used                         43.27 um, 50.17 um (H4, H5)
+==========================================  =========================
+
+The arrangement of the plan fits with 2.4% of the core height to spare. The
+floorplan script stops if the column does not fit, which happens if the cell
+area after the scan swap falls below about 523,000 um2, 9% below the trial
+netlist. A lane of its own would have fitted too (1,108.0 um), but the mouth
+leaves its height to the channels.
+
+The down-converter pins lie on the west edge at the middle of the channel of
+H4 and H5, and their port buffers join that channel's fence at its west end.
+Every capture register stays in its pair's channel fence, next to its bank's
+pins, and the channel drivers give each channel its own copy of the write
+data. The read data of the eight banks leave the channels east to the bank
+select in front of the MAC.
+
+Coefficient banks, corridor and pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The coefficient banks lie 9.6 um east of the column at x 435.84 um, C0 in N
+against the north edge and C1 in FS against the south edge. They are wider
+than the column, and their east edges at x 1,220.32 um set the corridor's
+least position. The corridor and its pockets have the four-tap sizes, because
+they follow from the bus and the register banks alone. The module estimate
+puts the east side at 67% and the middle column at 20%, so the corridor stays
+at its least position, as on the four-tap block.
+
+===================================================  ========================================
+Figure                                               Value
+===================================================  ========================================
+Corridor (62.88 um wide)                             x 1,274.88 to 1,337.76 um
+Pockets (163.20 x 86.94 um)                          x 1,224.96 to 1,388.16 um
+Pass-through pins, north and south (Metal2)          0.96 um pitch, x 1,244.16 to 1,368.96 um
+Farthest pass-through flop from its pin              83.7 um
+``ddc_*`` (west, Metal3)                             0.42 um pitch, y 712.32 to 721.56 um
+``chan_*`` (east, Metal3)                            1.68 um pitch, y 547.26 to 606.06 um
+``core_clk`` to ``reg_rdata[31]`` (south, Metal2)    1.92 um pitch, x 1,408.32 to 1,592.64 um
+===================================================  ========================================
+
+Every edge keeps the four-tap block's pin order.
+
+Region densities
+~~~~~~~~~~~~~~~~
+
+The estimate is the floorplan's, from the modules of each region. The placed
+figures count cells by their centre after repair and legalization, before the
+clock tree.
+
+=========  ===========  ==========  ==================  ==============
+Region     Row area     Estimate    Placed cell area    Placed density
+=========  ===========  ==========  ==================  ==============
+channels   55,248 um2   22.0%       27,299 um2          49.4%
+middle     832,646 um2  19.5%       373,251 um2         44.8%
+corridor   88,053 um2   58.6%       20,352 um2          23.1%
+east       553,488 um2  67.3%       208,295 um2         37.6%
+=========  ===========  ==========  ==================  ==============
+
+The channels are denser than on the four-tap block (31.9%), because they are
+43 um high instead of 66 um, of which the halos take 7.56 um. As there, the
+timing-driven placement moves much of the east logic into the middle column,
+and the east side ends below the average of 41%.
+
+Power grid and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/pdn.tcl`` gives the same TopMetal1 pitch of 186.96 um, from the same
+pockets, with the pairs starting 77.60 um from the core's west edge. Ten pairs
+of straps run over the 1,130 um core height, VDD at x 87.20 um to
+1,769.84 um, and the corridor and its pockets lie between the pairs at
+x 1,208.96 and 1,395.92 um. The Metal5 straps over the SRAMs are those of the
+four-tap block. The static drop has not been measured on the derivative. At
+the four-tap block's power density the strap drop, most of the total, scales
+with the square of the strap length, which puts it near 0.85 times the
+four-tap block's 0.8%. This is an estimate, and the sign-off run of the
+derivative measures it. As on the four-tap block, the rails of the rows
+beside C0 and C1 east of the banks are fed from their east end only, over
+about 171 um.
+
+The spare cell grid covers the rows east of the column from x 426.24 um with
+6 x 5 tiles of 234.80 x 226.04 um. Its 30 clusters hold 510 cells (6,260 um2),
+and the farthest open row point lies 231.0 um from a cluster, within the
+270 um reach.
+
+Clock trees
+~~~~~~~~~~~
+
+The derivative is held to the four-tap block's targets: an insertion of 1.3 ns
+and a span of 0.20 ns over the registers and SRAM clock pins at the slow
+corner. The ``core_clk`` pin lies at x 1,408.32 um, east of the south pocket,
+180 um further west than on the four-tap block. The farthest region branch, at
+the north history channels (217, 861), is 1,191 + 845 = 2,036 um from the pin,
+which takes 0.51 ns at 0.25 ns/mm. With the root's 0.11 ns and the 0.49 ns of
+the gate and leaves below it this gives 1.11 ns, and 0.19 ns is left for
+balancing.
+
+The trunk reach is 1,400 um on the derivative. The branch of the middle
+column's west half lies 1,341 um from the pin, and at the four-tap block's
+1,250 um it got a repeater. That made the register file's gated flags behind
+it the latest sinks (1.355 ns on the first global routes), and the balancing
+padded the rest of the tree up to them.
+
+==========================  =====================  =====================  ==========
+Figure, cts stage           Trunk reach 1,250 um   Trunk reach 1,400 um   Target
+==========================  =====================  =====================  ==========
+Insertion (mean), slow      1.359 ns               1.274 ns               1.3 ns
+Span, all clock pins, slow  0.169 ns               0.186 ns               0.20 ns
+SRAM clock pins, slow       1.267 to 1.364 ns      1.164 to 1.308 ns
+Insertion (mean), fast      0.619 ns               0.589 ns
+==========================  =====================  =====================  ==========
+
+Both targets are met with the longer reach, but the span leaves only 14 ps of
+the target. These are figures of the clock tree stage on its global routes.
+The routed tree has not been measured.
+
+Placed timing
+~~~~~~~~~~~~~
+
+After placement and repair, ``place/timing.rpt`` times the slow corner with
+ideal clocks, the scan flops and clock gates in place, the 5% derates and the
+0.21 ns setup uncertainty.
+
+===================================================  ==========
+Path                                                 Slack
+===================================================  ==========
+Worst ``core_clk`` path: FFT stage 1 read pointer    +0.231 ns
+to ``out_i[14]`` through the delay line's read mux
+and the butterfly sum
+History read, SRAM clock to capture register         +1.173 ns
+(5.42 ns clock to output with the derate)
+Bank select, capture register to ``mac_history``     +3.814 ns
+Coefficient read, SRAM clock to capture register     +0.551 ns
+History SRAM enable from ``scan_en``                 +0.350 ns
+Recovery, ``test_mode`` to register file resets      +0.711 ns
+``reg_clk``                                          +28.6 ns
+Total negative slack                                 0
+===================================================  ==========
+
+The path from ``scan_en`` to the SRAM enables exists in shift mode only, whose
+own constraints time it at the shift clock. The flow's constraints leave
+``scan_en`` free, so it shows at the functional clock here.
+
+Congestion
+~~~~~~~~~~
+
+``make LEVEL=pfb_t3 congestion`` routes the placed design globally with the
+flow's capacity adjustments. No gcell edge overflows, against 4,911 tracks of
+overflow on the router's first routes.
+
+========  ===========  ========  =================
+Layer     Tracks used  Use       Gcells at 90% up
+========  ===========  ========  =================
+Metal1    9,617        6.0%
+Metal2    60,751       20.2%     295
+Metal3    70,484       20.4%     217
+Metal4    70,965       23.8%     725
+Metal5    69,261       16.3%     301
+========  ===========  ========  =================
+
+Use is the share of the tracks left after the adjustments and blockages, and
+the last column counts gcells clear of the macros that use 90% or more of
+that layer's tracks after the adjustment. The four-tap block's placement, laid out by the same flow,
+has 18.5% in all and 511, 206, 920 and 297 such gcells. The busiest part of the
+derivative is the strip just east of the column between the mouths of the
+channels of H4 and H5 and of H2 and H3, where the channel wires turn north and
+south, at up to 97% of what detailed routing can fill in a 28.8 um square.
+
+Checks
+~~~~~~
+
+``make LEVEL=pfb_t3 check-floorplan`` runs every check of the four-tap block
+on the derivative. Its die is held to the one that its floorplan computed and
+recorded in ``floorplan/floorplan.rpt`` until ``floor_die`` is set, and the
+ratio, utilization, macro masters and down-converter entry to its own
+settings. The check passed after global placement and after placement, and
+``make LEVEL=pfb_t3 check-floorplan-faults`` failed both damaged copies as it
+should. ``make LEVEL=pfb_t3 check-clocks CLOCK_STAGE=cts`` passed on the clock
+tree stage, with 256 capture registers (8 x 32), each on a leaf buffer in its
+channel.

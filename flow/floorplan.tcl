@@ -92,37 +92,55 @@ foreach inst [$block getInsts] {
 set east_area [expr {$cell_area - $pass_area - $channel_area - $middle_area}]
 puts [format "floorplan: cells after scan swap %.0f um2 (%d flops), macros %.0f um2" $cell_area $flop_count $macro_area]
 
-# Set the outline fixed at RTL freeze. It was sized for 52% utilization of
-# the cells after the scan swap and the macros of the frozen RTL at a 1.6:1
-# aspect, and stays so that the pins and the abstract of the released block
-# do not move.
-lassign $floor_die die_width die_height
+# Size the outline. Once a level's RTL is frozen its die stands in the
+# level's settings, so that the pins and the abstract do not move. Until then
+# the die is computed here: 52% utilization of the cells after the scan swap
+# and the macros, a die 1.6 times as wide as tall, the margins above, and the
+# core rounded to whole rows and sites.
 set mx $floor_margin_x
 set my $floor_margin_y
+if {[llength $floor_die] == 2} {
+    lassign $floor_die die_width die_height
+    set outline_fixed 1
+} else {
+    # Solve (aspect x h - 2 mx) x (h - 2 my) = need for the die height h
+    set need [expr {($cell_area + $macro_area) / $floor_utilization}]
+    set a $floor_aspect
+    set b [expr {-2.0 * ($mx + $a * $my)}]
+    set c [expr {4.0 * $mx * $my - $need}]
+    set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+    set rows [expr {round(($height - 2.0 * $my) / $row_height)}]
+    set die_height [expr {round(($rows * $row_height + 2.0 * $my) * 100.0) / 100.0}]
+    set sites [expr {round(($a * $die_height - 2.0 * $mx) / $site_width)}]
+    set die_width [expr {round(($sites * $site_width + 2.0 * $mx) * 100.0) / 100.0}]
+    set outline_fixed 0
+}
 set core_width [expr {$die_width - 2.0 * $mx}]
 set core_height [expr {$die_height - 2.0 * $my}]
 set core_area [expr {$core_width * $core_height}]
+set aspect [expr {$die_width / $die_height}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-puts [format "floorplan: die %.2f x %.2f um (ratio %.3f), core %.2f x %.2f um = %.0f um2, utilization %.2f%%" \
-    $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $core_area [expr {100.0 * $utilization}]]
+puts [format "floorplan: %s die %.2f x %.2f um (ratio %.3f), core %.2f x %.2f um = %.0f um2 (%d sites x %d rows), utilization %.2f%%" \
+    [expr {$outline_fixed ? "fixed" : "computed"}] $die_width $die_height $aspect $core_width $core_height $core_area \
+    [expr {round($core_width / $site_width)}] [expr {round($core_height / $row_height)}] [expr {100.0 * $utilization}]]
 
 # Find the macros by master and bank index
-proc find_banks {master_name pattern} {
+proc find_banks {master_name store} {
     set banks [dict create]
     foreach inst [$::block getInsts] {
         if {[[$inst getMaster] getName] ne $master_name} {
             continue
         }
-        if {[regexp $pattern [pfb_name $inst] -> index]} {
+        if {[regexp "^u_$store\\.g_bank\\\[(\[0-9\]+)\\\]\\." [pfb_name $inst] -> index]} {
             dict set banks $index $inst
         }
     }
     return $banks
 }
-set history [find_banks $floor_history_master {^u_history\.g_bank\[([0-9]+)\]\.u_sram\.u_macro$}]
-set coef [find_banks $floor_coef_master {^u_coef\.g_bank\[([0-9]+)\]\.u_sram\.u_macro$}]
+set history [find_banks $floor_history_master history]
+set coef [find_banks $floor_coef_master coef]
 if {[dict size $history] != 8 || [dict size $coef] != 2} {
-    error "floorplan: found [dict size $history] history and [dict size $coef] coefficient macros, expected 8 and 2"
+    error "floorplan: found [dict size $history] history macros ($floor_history_master) and [dict size $coef] coefficient macros ($floor_coef_master), expected 8 and 2"
 }
 set history_master [[dict get $history 0] getMaster]
 set coef_master [[dict get $coef 0] getMaster]
@@ -131,25 +149,99 @@ set history_height [expr {[$history_master getHeight] / double($dbu)}]
 set coef_width [expr {[$coef_master getWidth] / double($dbu)}]
 set coef_height [expr {[$coef_master getHeight] / double($dbu)}]
 
-# Derive the channel and lane widths from the wires that leave them on the
-# horizontal layers, at the global router's capacity of those layers
+# Count the wires that leave a pair's channel: nets of its banks and their
+# cells that reach any other cell or a port, tie nets aside. Nets that both
+# banks share, such as the write data, count once.
+proc channel_pattern {pair} {
+    lassign $pair upper lower
+    return "^u_history\\.g_bank\\\[($upper|$lower)\\\]\\.u_sram\\."
+}
+proc channel_net_count {pair} {
+    set pattern [channel_pattern $pair]
+    set nets [dict create]
+    foreach inst [$::block getInsts] {
+        if {![regexp $pattern [pfb_name $inst]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    set count 0
+    dict for {name net} $nets {
+        set outside [expr {[llength [$net getBTerms]] > 0}]
+        set tied 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [pfb_is_tie $inst]} {
+                set tied 1
+            }
+            if {![regexp $pattern [pfb_name $inst]]} {
+                set outside 1
+            }
+        }
+        incr count [expr {$outside && !$tied}]
+    }
+    return $count
+}
+
+# Derive each channel's least width from its wires on the horizontal layers,
+# at the global router's capacity of those layers. The down-converter wires
+# take a lane of their own or join the channel whose mouth they enter.
 set track_use 0.0
 foreach layer $floor_channel_layers {
     set track_use [expr {$track_use + 1.0 - [dict get $route_layer_adjustments $layer]}]
 }
-set channel_wires [expr {2 * $floor_bank_wires}]
-set channel_min [expr {$channel_wires * $floor_channel_pitch / $track_use}]
-set lane_wires [llength [ports ddc_valid ddc_first ddc_input ddc_i ddc_q]]
-set lane_min [expr {max($lane_wires * $floor_channel_pitch / $track_use, $lane_wires * $floor_lane_pin_pitch)}]
-set lane [snap_up $lane_min $row_height]
-set column_min [expr {8 * $history_height + 4 * $channel_min + $lane}]
-puts [format "floorplan: channel needs %.1f um for %d wires, lane %.2f um for %d wires; column needs %.1f um of %.1f um" \
-    $channel_min $channel_wires $lane $lane_wires $column_min $core_height]
-if {$column_min > $core_height} {
-    error [format "floorplan: history column (8 x %.2f um + 4 x %.1f um + %.2f um = %.1f um) exceeds the core height %.1f um at %.0f%% utilization; die %.1f x %.1f um" \
-        $history_height $channel_min $lane $column_min $core_height [expr {100.0 * $floor_utilization}] $die_width $die_height]
+set ddc [ports ddc_valid ddc_first ddc_input ddc_i ddc_q]
+if {$floor_ddc_entry eq "mouth" && $floor_ddc_pair ni $floor_history_pairs} {
+    error "floorplan: the down-converter mouth names pair {$floor_ddc_pair}, which is not among {$floor_history_pairs}"
 }
-set channel [snap_down [expr {($core_height - 8 * $history_height - $lane) / 4.0}] 0.01]
+if {$floor_ddc_entry ni {lane mouth}} {
+    error "floorplan: down-converter entry $floor_ddc_entry is neither lane nor mouth"
+}
+set channel_min_sum 0.0
+foreach pair $floor_history_pairs {
+    set counted [channel_net_count $pair]
+    set wires $counted
+    if {$floor_channel_wires ne ""} {
+        if {$counted > $floor_channel_wires} {
+            error "floorplan: the netlist gives banks $pair $counted channel wires, over the $floor_channel_wires of the settings"
+        }
+        set wires $floor_channel_wires
+    }
+    if {$floor_ddc_entry eq "mouth" && $pair eq $floor_ddc_pair} {
+        incr wires [llength $ddc]
+    }
+    set need [expr {$wires * $floor_channel_pitch / $track_use}]
+    dict set channel_wires $pair $wires
+    dict set channel_need $pair $need
+    set channel_min_sum [expr {$channel_min_sum + $need}]
+    puts [format "floorplan: channel of banks %s: %d wires leave it in the netlist, sized for %d, needs %.1f um" \
+        $pair $counted $wires $need]
+}
+set lane 0.0
+if {$floor_ddc_entry eq "lane"} {
+    set lane_min [expr {max([llength $ddc] * $floor_channel_pitch / $track_use, [llength $ddc] * $floor_ddc_pin_pitch)}]
+    set lane [snap_up $lane_min $row_height]
+}
+set column_min [expr {8 * $history_height + $channel_min_sum + $lane}]
+puts [format "floorplan: column needs 8 x %.2f um of banks, %.1f um of channels and %.2f um of lane, %.1f um of %.1f um" \
+    $history_height $channel_min_sum $lane $column_min $core_height]
+if {$column_min > $core_height} {
+    error [format "floorplan: history column (8 x %.2f um + %.1f um of channels + %.2f um of lane = %.1f um) exceeds the core height %.1f um at %.0f%% utilization; die %.1f x %.1f um" \
+        $history_height $channel_min_sum $lane $column_min $core_height [expr {100.0 * $floor_utilization}] $die_width $die_height]
+}
+
+# Share the height left over equally among the channels
+set spare_height [expr {($core_height - $column_min) / [llength $floor_history_pairs]}]
+foreach pair $floor_history_pairs {
+    dict set channel_width $pair [snap_down [expr {[dict get $channel_need $pair] + $spare_height}] 0.01]
+}
+set channel [tcl::mathfunc::min {*}[dict values $channel_width]]
+set channel_min [tcl::mathfunc::max {*}[dict values $channel_need]]
 
 # Initialize the die and rows
 set core_llx $mx
@@ -175,7 +267,7 @@ proc place_macro_at {inst x y orient} {
 }
 
 # Place the history pairs from the top: upper bank N, lower bank FS, pins
-# facing the channel; the lane opens between the backs of the middle pairs
+# facing the channel; a lane opens between the backs of the middle pairs
 set cursor $core_ury
 set channels {}
 set lane_after [expr {[llength $floor_history_pairs] / 2 - 1}]
@@ -183,14 +275,14 @@ foreach pair $floor_history_pairs {
     lassign $pair upper lower
     set upper_y [expr {$cursor - $history_height}]
     place_macro_at [dict get $history $upper] $core_llx $upper_y R0
-    set lower_y [expr {$upper_y - $channel - $history_height}]
+    set lower_y [expr {$upper_y - [dict get $channel_width $pair] - $history_height}]
     place_macro_at [dict get $history $lower] $core_llx $lower_y MX
     lappend channels [list $pair [expr {$lower_y + $history_height}] $upper_y]
     set cursor $lower_y
-    if {[llength $channels] == $lane_after + 1} {
-        set lane_y1 $cursor
+    if {$floor_ddc_entry eq "lane" && [llength $channels] == $lane_after + 1} {
+        set ddc_y1 $cursor
         set cursor [expr {$cursor - $lane}]
-        set lane_y0 $cursor
+        set ddc_y0 $cursor
     }
 }
 set column_east [expr {$core_llx + $history_width}]
@@ -296,10 +388,13 @@ if {$north_count != $floor_corridor_wires || $south_count != $floor_corridor_wir
 foreach entry $channels {
     lassign $entry pair channel_y0 channel_y1
     lassign $pair upper lower
-    set count [fence channel_${upper}_$lower [list $core_llx $channel_y0 $column_east $channel_y1] \
-        "^u_history\\.g_bank\\\[($upper|$lower)\\\]\\.u_sram\\."]
+    set count [fence channel_${upper}_$lower [list $core_llx $channel_y0 $column_east $channel_y1] [channel_pattern $pair]]
     if {$count == 0} {
         error "floorplan: no cells of banks $upper and $lower for their channel"
+    }
+    if {$floor_ddc_entry eq "mouth" && $pair eq $floor_ddc_pair} {
+        set ddc_y0 $channel_y0
+        set ddc_y1 $channel_y1
     }
 }
 
@@ -312,26 +407,28 @@ while {[set joined [pfb_join_fences]] > 0} {
 # edges, so turn the row's VDD edge, the side of the cells' N-well, to the
 # farther bank. The row abuts no other row, so the core rows' alternation does
 # not bind it.
-set lane_row_y [expr {$core_lly + round((($lane_y0 + $lane_y1) / 2.0 - $core_lly) / $row_height - 0.5) * $row_height}]
-set lane_below [expr {$lane_row_y - $lane_y0}]
-set lane_above [expr {$lane_y1 - $lane_row_y - $row_height}]
-if {$lane_above >= $lane_below} {
-    set lane_orient R0
-    set lane_well $lane_above
-} else {
-    set lane_orient MX
-    set lane_well $lane_below
+if {$floor_ddc_entry eq "lane"} {
+    set lane_row_y [expr {$core_lly + round((($ddc_y0 + $ddc_y1) / 2.0 - $core_lly) / $row_height - 0.5) * $row_height}]
+    set lane_below [expr {$lane_row_y - $ddc_y0}]
+    set lane_above [expr {$ddc_y1 - $lane_row_y - $row_height}]
+    if {$lane_above >= $lane_below} {
+        set lane_orient R0
+        set lane_well $lane_above
+    } else {
+        set lane_orient MX
+        set lane_well $lane_below
+    }
+    if {$lane_well < $floor_lane_well_clearance - 1e-6} {
+        error [format "floorplan: lane row VDD edge %.2f um from a bank, needs %.2f um" $lane_well $floor_lane_well_clearance]
+    }
+    odb::dbRow_create $block lane_row $row_site [to_dbu $core_llx] [to_dbu $lane_row_y] $lane_orient HORIZONTAL \
+        [expr {int(($column_east - $core_llx) / $site_width)}] [expr {round($site_width * $dbu)}]
+    puts [format "floorplan: lane row at y %.2f, %s, VDD edge %.2f um from a bank" $lane_row_y $lane_orient $lane_well]
+    set region [odb::dbRegion_create $block ddc_lane]
+    odb::dbBox_create $region [to_dbu $core_llx] [to_dbu $ddc_y0] [to_dbu $column_east] [to_dbu $ddc_y1]
+    $region setRegionType EXCLUSIVE
+    odb::dbGroup_create $region ddc_lane
 }
-if {$lane_well < $floor_lane_well_clearance - 1e-6} {
-    error [format "floorplan: lane row VDD edge %.2f um from a bank, needs %.2f um" $lane_well $floor_lane_well_clearance]
-}
-odb::dbRow_create $block lane_row $row_site [to_dbu $core_llx] [to_dbu $lane_row_y] $lane_orient HORIZONTAL \
-    [expr {int(($column_east - $core_llx) / $site_width)}] [expr {round($site_width * $dbu)}]
-puts [format "floorplan: lane row at y %.2f, %s, VDD edge %.2f um from a bank" $lane_row_y $lane_orient $lane_well]
-set region [odb::dbRegion_create $block ddc_lane]
-odb::dbBox_create $region [to_dbu $core_llx] [to_dbu $lane_y0] [to_dbu $column_east] [to_dbu $lane_y1]
-$region setRegionType EXCLUSIVE
-odb::dbGroup_create $region ddc_lane
 
 # Place the pins
 proc pin_size {layer} {
@@ -365,13 +462,12 @@ set pass_start [snap_up [expr {$pocket_x + ($pocket_width - $pass_pitch * ([llen
 place_pin_row $pass_in north $pass_start $pass_pitch
 place_pin_row $pass_out south $pass_start $pass_pitch
 
-# Down-converter pins in the lane, on every track
+# Down-converter pins in the lane or the channel mouth, on every track
 set middle_y [expr {($core_lly + $core_ury) / 2.0}]
-set ddc [ports ddc_valid ddc_first ddc_input ddc_i ddc_q]
-set ddc_pitch $floor_lane_pin_pitch
-set ddc_start [snap_up [expr {($lane_y0 + $lane_y1) / 2.0 - $ddc_pitch * ([llength $ddc] - 1) / 2.0}] 0.42]
+set ddc_pitch $floor_ddc_pin_pitch
+set ddc_start [snap_up [expr {($ddc_y0 + $ddc_y1) / 2.0 - $ddc_pitch * ([llength $ddc] - 1) / 2.0}] 0.42]
 place_pin_row $ddc west $ddc_start $ddc_pitch
-puts [format "floorplan: down-converter lane from y %.2f to %.2f" $lane_y0 $lane_y1]
+puts [format "floorplan: down-converter pins in the %s from y %.2f to %.2f" $floor_ddc_entry $ddc_y0 $ddc_y1]
 
 # Channel pins on the east edge, centred
 set chan [ports chan_valid chan_input chan_index chan_i chan_q]
@@ -402,7 +498,7 @@ pfb_gate unplaced_ports $unplaced
 
 # Report the regions' estimated densities
 set regions [list \
-    channels $channel_area [expr {4 * $channel * $history_width}] \
+    channels $channel_area [expr {[tcl::mathop::+ {*}[dict values $channel_width]] * $history_width}] \
     middle $middle_area [free_area $column_east $corridor_x $core_lly $core_ury] \
     corridor $pass_area [expr {2 * $pocket_width * $pocket_depth}] \
     east $east_area [free_area $corridor_east $core_urx $core_lly $core_ury]]
@@ -413,9 +509,12 @@ foreach {name area room} $regions {
 
 # Record the floorplan for the later stages and the checks
 set record [open $stage_out/floorplan.rpt w]
-foreach name {die_width die_height core_llx core_lly core_urx core_ury cell_area macro_area utilization \
-    channel channel_min lane lane_y0 lane_y1 corridor_x corridor_east pocket_x pocket_east pocket_depth pass_start pass_pitch} {
+foreach name {outline_fixed die_width die_height aspect core_llx core_lly core_urx core_ury cell_area macro_area utilization \
+    column_min channel channel_min lane ddc_y0 ddc_y1 corridor_x corridor_east pocket_x pocket_east pocket_depth pass_start pass_pitch} {
     puts $record [format "%s %.4f" $name [set $name]]
+}
+foreach pair $floor_history_pairs {
+    puts $record [format "channel_%s %.4f %d" [join $pair _] [dict get $channel_width $pair] [dict get $channel_wires $pair]]
 }
 close $record
 

@@ -21,6 +21,10 @@ STYLES = {
     "spare": (11, 0xff8000, 0xa04000, 0),
     "wire": (12, 0x00b0b0, 0x008080, 0),
     "used": (13, 0xff0000, 0x800000, 0),
+    "use50": (14, 0xfff080, 0xfff080, 0),
+    "use70": (15, 0xffb040, 0xffb040, 0),
+    "use90": (16, 0xff3030, 0xff3030, 0),
+    "overflow": (17, 0x800080, 0x800080, 0),
 }
 
 layout = db.Layout()

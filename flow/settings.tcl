@@ -13,8 +13,11 @@ set flow_signal_layers Metal1-Metal5
 set flow_clock_layers Metal3-Metal5
 set flow_supply_nets {VDD VSS}
 
-# Floorplan: outline margins, and the utilization that sized the fixed outline
+# Floorplan: outline margins, the utilization of cells and macros at the
+# floorplan and the die's width over its height, which size a level's outline
+# until its RTL freeze and sized the fixed one
 set floor_utilization 0.52
+set floor_aspect 1.6
 set floor_margin_x 9.60
 set floor_margin_y 11.34
 
@@ -26,12 +29,19 @@ set floor_macro_metal1_margin 0.1
 
 # Floorplan: channel widths from the wires that leave each channel east on
 # Metal3 and Metal5 (0.42 um pitch), two banks of 8 address, 48 data in,
-# 48 data out and 4 control wires each. The down-converter wires get a lane of
-# their own between the backs of the middle pairs, one pin on each track.
-set floor_bank_wires [expr {8 + 48 + 48 + 4}]
+# 48 data out and 4 control wires each. The floorplan stops if the netlist
+# gives a pair more wires than this. Empty takes each pair's count from the
+# netlist.
+set floor_channel_wires [expr {2 * (8 + 48 + 48 + 4)}]
 set floor_channel_pitch 0.42
 set floor_channel_layers {Metal3 Metal5}
-set floor_lane_pin_pitch 0.42
+
+# Floorplan: down-converter pins, in a lane of their own between the backs of
+# the pairs above and below the middle (lane), or in the west mouth of the
+# channel of floor_ddc_pair (mouth); one pin on each track
+set floor_ddc_entry lane
+set floor_ddc_pair {}
+set floor_ddc_pin_pitch 0.42
 
 # Floorplan: least distance from the lane row's VDD edge to a bank, 1.8 um of
 # P-well (rule NW.b1) and the 0.39 um by which the cells' N-well overhangs
@@ -178,6 +188,7 @@ set eco_hold_aim 0.10
 
 # Floorplan checks
 set check_utilization_tolerance 0.01
+set check_aspect_tolerance 0.005
 set check_pass_reach 100.0
 set check_pass_reach_tolerance 0.15
 set check_south_ports {reg_* core_clk core_rst_n reg_clk reg_rst_n test_mode scan_en scan_in* scan_out*}

@@ -207,8 +207,17 @@ check clock_fanout {
     verdict clock_fanout [expr {$worst <= $check_max_fanout}] "largest clock net fanout $worst ($widest), limit $check_max_fanout"
 }
 
-# Each history bank's capture registers clocked from leaf buffers in its channel
+# Each history bank's capture registers clocked from leaf buffers in its
+# channel, one register for each read data bit of the level's history macro
 check capture_leaves {
+    set master [[ord::get_db] findMaster $floor_history_master]
+    if {$master eq "NULL"} {
+        error "no master $floor_history_master"
+    }
+    set width 0
+    foreach mterm [$master getMTerms] {
+        incr width [string match {A_DOUT\[*\]} [$mterm getName]]
+    }
     set outside {}
     set counted 0
     foreach inst [$block getInsts] {
@@ -228,8 +237,8 @@ check capture_leaves {
             lappend outside [pfb_name $inst]
         }
     }
-    verdict capture_leaves [expr {$counted == 8 * 48 && [llength $outside] == 0}] \
-        "$counted capture registers, [llength $outside] without a leaf buffer in their channel [lrange $outside 0 2]"
+    verdict capture_leaves [expr {$width > 0 && $counted == 8 * $width && [llength $outside] == 0}] \
+        "$counted capture registers of 8 x $width, [llength $outside] without a leaf buffer in their channel [lrange $outside 0 2]"
 }
 
 # The reg_clk tree stays near the south edge

@@ -35,22 +35,46 @@ set die [$block getDieArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 
-# Outline: the released die exactly, and 52% at the floorplan
-set released_die $floor_die
-check outline {
-    lassign $released_die released_width released_height
-    verdict outline [expr {[$die dx] == round($released_width * $dbu) && [$die dy] == round($released_height * $dbu)}] \
-        [format "die %.2f x %.2f um (ratio %.3f), released %.2f x %.2f um" $die_width $die_height \
-            [expr {$die_width / $die_height}] $released_width $released_height]
-    set record [open $::env(PFB_FLOOR_RECORD) r]
-    set text [read $record]
-    close $record
-    if {![regexp {utilization ([0-9.]+)} $text -> utilization]} {
-        error "no utilization in the floorplan record"
+# Outline: the die fixed in the level's settings or, until the level's RTL
+# freeze, the die that its floorplan computed; 1.6:1 on the die and 52% of
+# the core at the floorplan
+proc read_record {file} {
+    set channel [open $file r]
+    set record [dict create]
+    foreach line [split [read $channel] \n] {
+        if {[llength $line] >= 2} {
+            dict set record [lindex $line 0] [lindex $line 1]
+        }
     }
+    close $channel
+    return $record
+}
+check outline {
+    set record [read_record $::env(PFB_FLOOR_RECORD)]
+    foreach key {die_width die_height cell_area macro_area} {
+        if {![dict exists $record $key]} {
+            error "no $key in the floorplan record"
+        }
+    }
+    if {[llength $floor_die] == 2} {
+        lassign $floor_die want_width want_height
+        set source "fixed in the level's settings"
+    } else {
+        set want_width [dict get $record die_width]
+        set want_height [dict get $record die_height]
+        set source "computed by the floorplan"
+    }
+    verdict outline [expr {[$die dx] == round($want_width * $dbu) && [$die dy] == round($want_height * $dbu)}] \
+        [format "die %.2f x %.2f um, %s %.2f x %.2f um" $die_width $die_height $source $want_width $want_height]
+    set ratio [expr {$die_width / $die_height}]
+    verdict outline_ratio [expr {abs($ratio - $floor_aspect) <= $check_aspect_tolerance && abs($floor_aspect - 1.6) < 1e-9}] \
+        [format "die ratio %.4f, target %.1f within %.3f" $ratio $floor_aspect $check_aspect_tolerance]
+    set core_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
+    set utilization [expr {([dict get $record cell_area] + [dict get $record macro_area]) / $core_area}]
     verdict utilization [expr {abs($utilization - $floor_utilization) <= $check_utilization_tolerance \
         && abs($floor_utilization - 0.52) < 1e-9}] \
-        [format "%.2f%% at the floorplan, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $floor_utilization}]]
+        [format "%.2f%% of the core at the floorplan (%.0f um2 of cells after the scan swap and %.0f um2 of macros), target %.0f%%" \
+            [expr {100 * $utilization}] [dict get $record cell_area] [dict get $record macro_area] [expr {100 * $floor_utilization}]]
 }
 
 # Keep-outs: corridor free of macros, of cells other than the pass-through
@@ -268,11 +292,21 @@ proc pin_edge {inst} {
 check macros {
     set bad {}
     set banks [dict create]
+    set others {}
     foreach inst [$block getInsts] {
-        if {[regexp {^u_(history|coef)\.g_bank\[([0-9]+)\]\.u_sram\.u_macro$} [pfb_name $inst] -> store index]} {
+        set master [[$inst getMaster] getName]
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[regexp {^u_(history|coef)\.g_bank\[([0-9]+)\]\.} [pfb_name $inst] -> store index] \
+            && $master eq [expr {$store eq "history" ? $floor_history_master : $floor_coef_master}]} {
             dict set banks $store$index $inst
+        } else {
+            lappend others "[pfb_name $inst]:$master"
         }
     }
+    verdict macro_masters [expr {[dict size $banks] == 10 && [llength $others] == 0}] \
+        "[dict size $banks] banks found of 8 x $floor_history_master and 2 x $floor_coef_master, other macros: $others"
     foreach pair $floor_history_pairs {
         lassign $pair upper lower
         set a [dict get $banks history$upper]
@@ -293,39 +327,65 @@ check macros {
     verdict macro_orientation [expr {[llength $bad] == 0}] "history pairs facing, C0 north facing south, C1 south facing north; wrong: $bad"
 }
 
-# Bank edges: the lane row's VDD edge clear of the banks' N-well, and each
-# SRAM's Metal1 obstruction widened by the margin
+# Bank edges: the down-converter pins between banks, in the lane or the
+# channel mouth that the settings name; the lane row's VDD edge clear of the
+# banks' N-well; each SRAM's Metal1 obstruction widened by the margin
 check bank_edges {
     set lane ""
+    set macros {}
     foreach row [$block getRows] {
         if {[$row getName] eq "lane_row"} {
             set lane $row
         }
     }
-    if {$lane eq ""} {
-        error "no lane row"
-    }
-    set box [$lane getBBox]
-    set vdd_top [expr {[$lane getOrient] eq "R0"}]
-    set clearance 1e9
-    set macros {}
     foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        lappend macros $inst
-        set bank [$inst getBBox]
-        if {[$bank xMax] <= [$box xMin] || [$bank xMin] >= [$box xMax]} {
-            continue
-        }
-        if {$vdd_top && [$bank yMin] >= [$box yMax]} {
-            set clearance [expr {min($clearance, [um [expr {[$bank yMin] - [$box yMax]}]])}]
-        } elseif {!$vdd_top && [$bank yMax] <= [$box yMin]} {
-            set clearance [expr {min($clearance, [um [expr {[$box yMin] - [$bank yMax]}]])}]
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
         }
     }
-    verdict lane_well [expr {$clearance >= $floor_lane_well_clearance - 1e-6}] \
-        [format "lane row %s, VDD edge %.2f um from a bank (at least %.2f)" [$lane getOrient] $clearance $floor_lane_well_clearance]
+
+    # Pins that face a bank are blocked
+    set facing {}
+    set ddc_pins 0
+    foreach bterm [$block getBTerms] {
+        if {![string match ddc_* [$bterm getName]]} {
+            continue
+        }
+        incr ddc_pins
+        set pin [$bterm getBBox]
+        foreach inst $macros {
+            set bank [$inst getBBox]
+            if {[$pin yMax] > [$bank yMin] && [$pin yMin] < [$bank yMax]} {
+                lappend facing [$bterm getName]
+                break
+            }
+        }
+    }
+    set entry [expr {$lane ne "" ? "lane" : "mouth"}]
+    verdict ddc_entry [expr {$ddc_pins > 0 && [llength $facing] == 0 && $entry eq $floor_ddc_entry}] \
+        "$ddc_pins down-converter pins, [llength $facing] facing a bank [lrange $facing 0 4]; entry $entry, settings $floor_ddc_entry"
+
+    if {$floor_ddc_entry eq "lane"} {
+        if {$lane eq ""} {
+            error "no lane row"
+        }
+        set box [$lane getBBox]
+        set vdd_top [expr {[$lane getOrient] eq "R0"}]
+        set clearance 1e9
+        foreach inst $macros {
+            set bank [$inst getBBox]
+            if {[$bank xMax] <= [$box xMin] || [$bank xMin] >= [$box xMax]} {
+                continue
+            }
+            if {$vdd_top && [$bank yMin] >= [$box yMax]} {
+                set clearance [expr {min($clearance, [um [expr {[$bank yMin] - [$box yMax]}]])}]
+            } elseif {!$vdd_top && [$bank yMax] <= [$box yMin]} {
+                set clearance [expr {min($clearance, [um [expr {[$box yMin] - [$bank yMax]}]])}]
+            }
+        }
+        verdict lane_well [expr {$clearance >= $floor_lane_well_clearance - 1e-6}] \
+            [format "lane row %s, VDD edge %.2f um from a bank (at least %.2f)" [$lane getOrient] $clearance $floor_lane_well_clearance]
+    }
 
     set margin [expr {round($floor_macro_metal1_margin * $dbu)}]
     set bare {}
