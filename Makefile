@@ -306,19 +306,19 @@ $(V)/model/%.sdc: constraints/%.sdc
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
 $(V)/$(TOP)_%.lib: $(V)/$(TOP)_%.spef $(patsubst constraints/%,$(V)/model/%,$(SDC_FILES)) flow/timing_model.tcl $(FLOW_COMMON)
-	PFB_IN=$(VIEW_DB) PFB_OUT=$(V) PFB_CORNER=$* PFB_SPEF=$< PFB_MODEL_SDC=$(V)/model/$(TOP)_func.sdc \
+	PFB_IN=$(VIEW_DB) PFB_OUT=$(V) PFB_CORNER=$* PFB_SPEF=$< PFB_MODEL_SDC=$(V)/model/pfb_func.sdc \
 	  $(LAYOUT) flow/timing_model.tcl > $(V)/model_$*.log 2>&1 || { tail -20 $(V)/model_$*.log; exit 1; }
 
 # Timing at the ports at each corner, once with the ports driven as sign-off
 # drives them and once from ideal edges of the same slews, as the model sees
 # them
 $(V)/port_timing_%.txt: $(V)/$(TOP)_%.spef $(SDC_FILES) $(patsubst constraints/%,$(V)/model/%,$(SDC_FILES)) flow/port_timing.tcl $(FLOW_COMMON)
-	PFB_IN=$(VIEW_DB) PFB_OUT=$(V) PFB_CORNER=$* PFB_SPEF=$< PFB_PORTS=driven PFB_MODE_SDC=$(abspath constraints/$(TOP)_func.sdc) \
+	PFB_IN=$(VIEW_DB) PFB_OUT=$(V) PFB_CORNER=$* PFB_SPEF=$< PFB_PORTS=driven PFB_MODE_SDC=$(abspath constraints/pfb_func.sdc) \
 	  $(LAYOUT) flow/port_timing.tcl > $(V)/port_timing_$*.log 2>&1 || { tail -20 $(V)/port_timing_$*.log; exit 1; }
-	PFB_IN=$(VIEW_DB) PFB_OUT=$(V) PFB_CORNER=$* PFB_SPEF=$< PFB_PORTS=ramp PFB_MODE_SDC=$(V)/model/$(TOP)_func.sdc \
+	PFB_IN=$(VIEW_DB) PFB_OUT=$(V) PFB_CORNER=$* PFB_SPEF=$< PFB_PORTS=ramp PFB_MODE_SDC=$(V)/model/pfb_func.sdc \
 	  $(LAYOUT) flow/port_timing.tcl >> $(V)/port_timing_$*.log 2>&1 || { tail -20 $(V)/port_timing_$*.log; exit 1; }
 
-$(V)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(V)/$(TOP)_typ_1p20V_25C.spef $(SDC_FILES) flow/mode_sdc.tcl $(FLOW_COMMON)
+$(V)/$(TOP)_%.sdc: constraints/pfb_%.sdc $(V)/$(TOP)_typ_1p20V_25C.spef $(SDC_FILES) flow/mode_sdc.tcl $(FLOW_COMMON)
 	PFB_IN=$(VIEW_DB) PFB_OUT=$(V) PFB_MODE=$* PFB_MODE_SDC=$(abspath $<) PFB_SPEF=$(V)/$(TOP)_typ_1p20V_25C.spef \
 	  $(LAYOUT) flow/mode_sdc.tcl > $(V)/sdc_$*.log 2>&1 || { tail -20 $(V)/sdc_$*.log; exit 1; }
 
@@ -430,7 +430,7 @@ ECO_TEST := $(B)/checks/eco
 check-eco: $(B)/route/$(TOP).odb
 	rm -rf $(ECO_TEST)
 	@mkdir -p $(ECO_TEST)/route
-	PFB_IN=$< PFB_OUT=$(ECO_TEST)/route PFB_SDC=$(abspath constraints/$(TOP)_func.sdc) \
+	PFB_IN=$< PFB_OUT=$(ECO_TEST)/route PFB_SDC=$(abspath constraints/pfb_func.sdc) \
 	  $(LAYOUT) tests/eco/damage.tcl > $(ECO_TEST)/damage.log 2>&1 || { tail -20 $(ECO_TEST)/damage.log; exit 1; }
 	@grep "^damage:" $(ECO_TEST)/damage.log
 	$(MAKE) --no-print-directory BUILD=$(ECO_TEST) -o $(ECO_TEST)/route/$(TOP).odb setup eco
@@ -441,11 +441,11 @@ check-eco: $(B)/route/$(TOP).odb
 # of links to the project with build/ pointing at it.
 LAYOUT_CHECKS := slack,electrical,clocks,placement,macros,grid,routing,antenna
 signoff-layout: $(B)/$(TOP)/final.gds
-	@mkdir -p $(B)/signoff-root
+	@mkdir -p $(ROOT_B)/signoff-root
 	@for entry in $(CURDIR)/* $(CURDIR)/.ci; do \
-	  [ "$$(basename $$entry)" = build ] || ln -sfn $$entry $(B)/signoff-root/; done
-	ln -sfn $(B) $(B)/signoff-root/build
-	cd $(B)/signoff-root && signoff run signoff/$(TOP).toml -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(B)/signoff-layout
+	  [ "$$(basename $$entry)" = build ] || ln -sfn $$entry $(ROOT_B)/signoff-root/; done
+	ln -sfn $(ROOT_B) $(ROOT_B)/signoff-root/build
+	cd $(ROOT_B)/signoff-root && signoff run signoff/$(TOP).toml -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(B)/signoff-layout
 
 # Give SIGNOFF_FLAGS=--record to write the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=

@@ -93,7 +93,7 @@ set unmatched 0
 foreach mode $eco_modes {
     set_mode $mode
     sta::redirect_string_begin
-    set failed [catch {read_sdc [file join [file dirname $::env(PFB_SDC)] ${top}_$mode.sdc]} error]
+    set failed [catch {read_sdc [file join [file dirname $::env(PFB_SDC)] pfb_$mode.sdc]} error]
     set messages [sta::redirect_string_end]
     puts -nonewline $messages
     if {$failed} {
