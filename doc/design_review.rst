@@ -6,7 +6,7 @@ area and pin counts against the floorplan, timing budgets across boundaries and
 corners, clock and power plans, and the design's own hazards. A second reading of
 the plan added four cases (R-13 to R-16). Each finding below names the bench run
 (``+test=NAME``), flow run or check that covers it. The bench runs are listed in
-the testbench's own description (tb/README.rst).
+the testbench description, section Runs.
 
 .. list-table::
    :header-rows: 1
@@ -680,3 +680,130 @@ four-state start-up on the ECO netlist. Its findings are R13-1 to R13-10.
      - minor
      - Both documents are updated.
      - documents only
+
+Main's sources now hold the function of release 1.3, and the ECO's files are
+no longer part of main. The ECO checks named above (``make check-eco-1.3``,
+``make eco-masks``, ``make check-masks-fault``, the ``eco_1_3`` faults and the
+ECO's sign-off configuration) stay in release 1.3's commit and run on the
+rebuilt release through ``make signoff-1.3``. The bench run named for E-1 is
+main's own, and main's CI runs lock, design, bench, coverage and mutants on
+the configuration of each level, as E-3 asks.
+
+Derivative pfb_t3 review
+------------------------
+
+The plan of the derivative ``pfb_t3`` (three taps, eight 256x32 history banks,
+its own outline and sign-off, built from main's sources once they hold release
+1.3's function) was reviewed once before design work. The reading had only the
+requirements, the plan, the released documents and RTL, and the kit's views of
+the macros, and it hunted faults in ordinary operation, at limits and resets,
+and against the budgets. It also worked these cases and found them sound: the
+macro sizes and areas, the 52% outline arithmetic, the 256x32 read path with at
+least 1.3 ns left at the slow corner and its input hold (0.91 ns at slow,
+0.34 ns at fast), the two-sample history word and its write-back, the tap
+mapping and the bank rule with D = 3, the sum of three products in 26 bits,
+the 21-cycle latency with three MAC stages, the pin count of each edge of the
+smaller die, the cell ceiling against about 40,800 layout cells, and the
+channel widths. The plan was fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T-1
+     - With a bank word of ``TAPS x 16`` = 48 bits the window's halves meet at
+       bit 24. Writing 0x12345678 to 0x80 and then 0x00009ABC to 0x81 leaves
+       ``h1`` at 0x0034, and 0x81 reads back 0x009ABC00. A 48-bit word also
+       does not match the macro's 64-bit ports.
+     - serious
+     - The bank word stays 64 bits on both levels, split at bit 32, and only
+       the MAC's coefficient input is ``TAPS x 16`` bits wide. On ``pfb_t3``
+       the masks of bits 63:48 are held low, and bits 31:16 of the odd words
+       read zero.
+     - bench ``coefficient_window`` on both levels, joined to an existing
+       bench run: all 128 words with nonzero ``h1[15:8]``, loaded even word
+       first into one bank and odd word first into the other, every word read
+       back, and frames through both sets; the reference model's
+       hand-computed three-tap cases with ``h1`` = 0x7F00
+   * - T-2
+     - No arrangement of the history banks was known to fit. The 1.6:1 ratio
+       holds for the die, not the core, so at 52% the core is about 1,111 to
+       1,127 um high, while the four-tap column with write data for each bank
+       and the lane for the ``ddc_*`` pins needs 950.2 + 4 x 45.6 + 11.3 =
+       1,144 um.
+     - serious
+     - Channels sized for each pair's shared write bus (about 120 wires,
+       36.0 um) and the ``ddc_*`` pins through a channel mouth bring the
+       column to about 1,094 um. The floorplan computes the column's need from
+       the netlist and stops when it does not fit. A failure leads to a new
+       arrangement of the history, never to another outline or utilization.
+     - floorplan stage of the derivative's trial netlist, with the column and
+       outline-ratio figures in the floorplan document and the run record;
+       floorplan check on ``pfb_t3`` in CI
+   * - T-3
+     - A parameter on a new top cannot choose the taps, because ``TAPS`` is a
+       localparam of the design package that every unit imports. The units
+       keep four taps, the history wrapper keeps naming the 256x48, and a
+       wrapper top adds a hierarchy level that breaks the flow's queries.
+     - moderate
+     - The define ``PFB_TAPS`` sets ``TAPS`` in the package, a generate on
+       ``TAPS`` picks the history macro, and ``PFB_TOP`` names the top. The
+       top and the macro masters of each level come from its own settings.
+     - ``make ci-macros`` on both levels in CI (``pfb``: 8 x 256x48 and
+       2 x 64x64; ``pfb_t3``: 8 x 256x32 and 2 x 64x64, with no 256x48 and
+       no 512x64), each seen to fail with the other level's list; equivalence
+       of each level's netlist to its RTL (``make ci-equivalence``)
+   * - T-4
+     - Taking 1.3's function into main breaks main's ``make signoff``. The sum
+       check of the 1.2 rebuild fails on main's new sources, and the patch of
+       the 1.3 ECO fails on sources that already hold it. Layout checks left
+       as not run would count as failures.
+     - moderate
+     - In the same change releases 1.2 and 1.3 are rebuilt from their release
+       commits, checked against their sums and signed off by each commit's own
+       configuration. Main's ``make signoff`` builds both levels from main's
+       sources and runs each level's configuration, with every miss in
+       signoff/pending.
+     - ``make signoff`` from a clean checkout of main; ``make release-1.2``
+       and ``make release-1.3`` against their sums, and ``make signoff-1.2``
+       and ``make signoff-1.3``
+   * - T-5
+     - The project's checks hold the die of the released block (1,997.76 x
+       1,247.40 um), so the floorplan check fails on the derivative's
+       outline.
+     - moderate
+     - Each level's die and macro masters come from its own settings
+       (flow/levels). The derivative's die is computed by the floorplan until
+       its RTL freeze, and is then fixed there and in its locked limits.
+     - floorplan check on the ``pfb_t3`` build in CI
+   * - T-6
+     - Four-tap software loses ``h3`` without notice. Bits 31:8 of the
+       identity read "PFB" and bits 7:0 the release, so a 1.3 driver accepts
+       any "PFB" value, writes ``h3`` and ``h2`` to the odd words, ``h3`` is
+       dropped and the swap is taken with no error bit.
+     - moderate
+     - The derivative's identity is 0x50463310 ("PF3", release 1.0), whose
+       bits 31:8 differ from those of ``pfb``. The interface description
+       states what four-tap software sees on ``pfb_t3``.
+     - bench ``identity`` on both levels, which reads the identity, writes odd
+       words with nonzero bits 31:16 and reads zero back there on ``pfb_t3``
+   * - T-7
+     - The plan's first latency table adds up to 20 cycles and the
+       specification's to 21, while the derivative's limit is exactly 21.
+     - minor
+     - The specification's table governs, and the derivative keeps every
+       stage.
+     - the workload's latency figure, equal to 21 on both levels, against the
+       locked latency goal of each level
+   * - T-8
+     - The plan's estimate of the cell area that three taps save was about
+       twice too high (49,000 um2 against about 25,000 um2).
+     - minor
+     - The estimate is corrected, and the outline is taken from the measured
+       area only.
+     - the derivative's first synthesis record (runs/)

@@ -1,10 +1,13 @@
 Turret-PFB interface
 ====================
 
-This is what you see at the ports and registers of ``pfb``. Behaviour behind it
-(framing, filter arithmetic, latency, resets) is given in the specification.
-This document gives the ports, timing budgets, the register map and the outcome
-wherever two requests meet.
+This is what you see at the ports and registers of ``pfb`` and of its
+three-tap derivative ``pfb_t3``. Behaviour behind it (framing, filter
+arithmetic, latency, resets) is given in the specification. This document
+gives the ports, timing budgets, the register map and the outcome wherever two
+requests meet. The two blocks differ only in the identity word and in bits
+31:16 of the odd ``COEF`` words, given in section Three-tap derivative
+pfb_t3. Everything else here holds for both.
 
 Ports
 -----
@@ -233,7 +236,7 @@ Addresses are word addresses. Unlisted addresses read as zero and ignore writes.
    * - 0x00
      - ``ID``
      - read
-     - 0x50464213
+     - 0x50464213 (``pfb``), 0x50463310 (``pfb_t3``)
      - identity word (changed in 1.3)
    * - 0x01
      - ``SWAP``
@@ -274,10 +277,11 @@ Addresses are word addresses. Unlisted addresses read as zero and ignore writes.
      - unknown
      - window of 128 words onto the inactive coefficient bank
 
-Bits 31:8 of ``ID`` are 0x504642, the ASCII characters "PFB". Bits 7:4 hold the
-major and bits 3:0 the minor release, so release 1.3 reads 0x50464213.
-Releases 1.0 to 1.2 read 0x50464201, whose bits 7:0 do not follow this
-encoding.
+Bits 31:8 of ``ID`` name the block in ASCII, 0x504642 ("PFB") for ``pfb`` and
+0x504633 ("PF3") for ``pfb_t3``. Bits 7:4 hold the major and bits 3:0 the
+minor release of that block, so release 1.3 of ``pfb`` reads 0x50464213 and
+release 1.0 of ``pfb_t3`` reads 0x50463310. Releases 1.0 to 1.2 of ``pfb`` read
+0x50464201, whose bits 7:0 do not follow this encoding.
 
 ``STATUS`` bits:
 
@@ -361,7 +365,8 @@ to 0, and a register reset leaves it as it is, as it leaves the counters.
 
 ``COEF`` word ``w`` (address ``0x80 + w``) is bits 31:0 of bank word ``w[6:1]``
 for an even ``w`` (``h1`` in 31:16, ``h0`` in 15:0) and bits 63:32 for an odd
-``w`` (``h3``, ``h2``).
+``w`` (``h3``, ``h2``). In ``pfb_t3`` bits 31:16 of an odd word are not stored
+(section Three-tap derivative pfb_t3).
 
 Where requests meet
 -------------------
@@ -417,6 +422,18 @@ Where requests meet
        are not counted
    * - swap taken and a coefficient write in the same core cycle
      - the write is dropped (``swap_pending`` was set when it executed)
+   * - writes of ``COEF`` words ``2b`` and ``2b + 1``, in either order
+     - each write changes only its own half of bank word ``b``, so ``h1``
+       keeps all 16 bits whichever word is written first. The same in both
+       blocks
+   * - write of an odd ``COEF`` word with bits 31:16 not zero
+     - ``pfb`` stores bits 31:16 as ``h3``. ``pfb_t3`` stores bits 15:0 as
+       ``h2`` and nothing of bits 31:16, and sets no status bit. In both
+       blocks the write counts towards the bank's loaded flag
+   * - read of an odd ``COEF`` word
+     - ``pfb`` returns ``h3`` in bits 31:16 and ``h2`` in 15:0. ``pfb_t3``
+       returns zero in bits 31:16, whatever was written there, also before
+       the first write after power-up
    * - core reset during a transfer
      - the transfer either completes with correct data, ``reg_ack`` rising by
        the fifth ``reg_clk`` edge after ``core_rst_n`` falls, or is executed
@@ -470,6 +487,46 @@ Where requests meet
        cycle before the clear executes are counted by neither. While events
        occur, a read followed by a clear therefore misses some of them. With
        ``read_clears`` at 1 the read clears the counter itself and misses none
+
+Three-tap derivative pfb_t3
+---------------------------
+
+At its registers ``pfb_t3`` differs from ``pfb`` in two places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - ``pfb``
+     - ``pfb_t3``
+   * - ``ID``
+     - 0x50464213
+     - 0x50463310
+   * - ``COEF`` odd word ``2b + 1``, bits 15:0
+     - ``h2[b]``
+     - ``h2[b]``
+   * - ``COEF`` odd word ``2b + 1``, bits 31:16
+     - ``h3[b]``
+     - not stored, read as zero, writes have no effect
+   * - ``COEF`` even word ``2b``
+     - ``h1[b]`` in 31:16, ``h0[b]`` in 15:0
+     - ``h1[b]`` in 31:16, ``h0[b]`` in 15:0
+
+Software tells the blocks apart by bits 31:8 of ``ID``. Software written for
+``pfb`` that checks those bits refuses ``pfb_t3``. Software that does not
+check them, and loads a four-tap set into ``pfb_t3``, sees this:
+
+* The writes of ``h3`` into bits 31:16 of the odd words are dropped without a
+  status bit. Every word still counts towards the loaded flag, so the bank
+  becomes loaded and the swap is taken as usual.
+* A read-back of an odd word returns zero in bits 31:16, so a check that
+  compares the window with the written set fails on every odd word with a
+  nonzero ``h3``.
+* The channels are those of the three-tap filter ``h0`` to ``h2``, with no
+  error bit. Check ``ID`` before you load coefficients to avoid this.
+
+To load a three-tap set into ``pfb_t3``, write ``h2`` into bits 15:0 of each
+odd word and zero into bits 31:16.
 
 Changes in release 1.3
 ----------------------

@@ -6,7 +6,9 @@ It takes 8-bit complex samples from the down-converter, filters each of 64 branc
 with a four-tap FIR, transforms each 64-sample frame with a pipelined FFT and sends
 12-bit channels to the beamformer. The beamformer's 128-bit stream to the link
 framer crosses the block through two register stages. The block is one flat
-layout on IHP SG13G2, clocked at 140 MHz.
+layout on IHP SG13G2, clocked at 140 MHz. The same sources also build
+``pfb_t3``, a derivative with three taps a branch, whose differences are given
+in section Three-tap derivative pfb_t3.
 
 Ports and registers are listed in the interface description. The floorplan,
 power grid and clock trees are described in the floorplan document.
@@ -484,7 +486,7 @@ the required 24. Its stages are:
      - 1
    * - MAC products (16 by 8 bits)
      - 1
-   * - MAC sum of the four taps
+   * - MAC sum of the taps
      - 1
    * - MAC rounding
      - 1
@@ -601,6 +603,117 @@ north-south TopMetal1 straps of the block's grid, in pairs of ``VDD`` and
 at least at its north and south ends. The static drop on each rail, with the
 block fed at those points only, is at most 2% of the supply. The floorplan
 document derives the strap widths and pitches from this limit.
+
+Three-tap derivative pfb_t3
+---------------------------
+
+``pfb_t3`` is the channelizer with three taps a branch, for tiles whose
+prototype filter needs no more. It is built from the same RTL as ``pfb``, and
+the number of taps is chosen when the block is built. The Verilog define
+``PFB_TAPS`` (3 or 4, 4 when it is absent) sets ``TAPS`` in the design
+package, and ``PFB_TOP`` names the top module (``pfb`` when it is absent).
+The derivative is built with ``PFB_TAPS=3`` and ``PFB_TOP=pfb_t3``, so its
+netlist, GDS, LEF and Liberty all name the cell ``pfb_t3`` and the two blocks
+cannot be mixed up on a chip.
+
+The ports and their order, the clocks, resets, modes and port budgets, and
+every register other than ``ID`` and the ``COEF`` window are identical in the
+two blocks. So are framing, start-up, swaps and shifts, the FFT, the output
+stage, the pass-through and the scan chains. The sections above hold for
+``pfb_t3`` with the differences below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``pfb``
+     - ``pfb_t3``
+   * - Taps a branch
+     - 4
+     - 3
+   * - History macros
+     - 8 x ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 8 x ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+   * - History word
+     - 48 bits, three samples
+     - 32 bits, two samples
+   * - Coefficient bits used in each 64-bit bank word
+     - 63:0 (``h0`` to ``h3``)
+     - 47:0 (``h0`` to ``h2``)
+   * - Identity word
+     - 0x50464213 ("PFB", release 1.3)
+     - 0x50463310 ("PF3", release 1.0)
+   * - Latency, pass-through delay, throughput
+     - 21 cycles, 2 cycles, 1 sample a cycle
+     - 21 cycles, 2 cycles, 1 sample a cycle
+
+History word
+~~~~~~~~~~~~
+
+The history word is ``(TAPS - 1) x 16`` bits wide. In ``pfb_t3`` it holds the
+sample of the previous frame in bits 15:0 and the one before in bits 31:16,
+2,048 entries of 32 bits in eight macros of 256 words by 32 bits. The
+write-back puts the new sample in bits 15:0 and moves the sample of the
+previous frame to bits 31:16, which drops the oldest. The bank and row of an entry, the write-back three cycles
+after the read and the bank rule are those of ``pfb``.
+
+Three-tap sum
+~~~~~~~~~~~~~
+
+With ``x1`` and ``x2`` the samples of the two previous frames, the MAC forms:
+
+.. code-block:: text
+
+   acc = h0[b]*x0 + h1[b]*x1 + h2[b]*x2      (exact, 26 bits)
+   y   = (acc + 128) >>> 8                     (18 bits)
+
+The sum keeps the 26-bit width and the rounding of ``pfb``, so ``y`` has the
+FFT's 18-bit input width and the FFT and output stage are unchanged. The sum
+lies in -12,582,528 to 12,582,912 and ``y`` in -49,150 to 49,152. The MAC keeps
+its three stages (products, sum, rounding), so the latency stays exactly 21
+cycles.
+
+Coefficient word
+~~~~~~~~~~~~~~~~
+
+The two coefficient macros and the 64-bit bank word are those of ``pfb``, and
+the window still splits each bank word into halves at bit 32. Word ``b`` of a
+bank holds ``h0[b]`` in bits 15:0, ``h1[b]`` in 31:16 and ``h2[b]`` in 47:32.
+The bit masks of bits 63:48 are held low, so those bits are never written,
+and the MAC and the window never use them. Window word ``2b`` holds ``h1[b]``
+and ``h0[b]`` as in ``pfb``, and word ``2b + 1`` holds ``h2[b]`` in bits 15:0.
+Bits 31:16 of an odd window word are not stored. A write has no effect on
+them, and a read returns zero in them. A write to an odd word still counts
+towards the bank's loaded flag, so a bank is loaded once all 128 words have
+been written, as in ``pfb``.
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``pfb``
+     - ``pfb_t3``
+   * - History macro, each
+     - 596.48 x 118.78 um
+     - 416.64 x 118.78 um
+   * - Macro area, eight history and two coefficient macros
+     - 667,777 um2
+     - 496,886 um2
+   * - Instances
+     - about 32,000
+     - about 29,000 planned, at most 58,000
+   * - Die
+     - 1,997.76 x 1,247.40 um
+     - computed at the derivative's RTL freeze
+
+The derivative's die is a 1.6:1 rectangle sized for 52% utilization of its
+own cells and macros at the floorplan, like that of ``pfb``. The planned
+figures give about 1,840 by 1,150 um, but the outline is computed from the
+measured cell area only. The measured instance count, cell area and outline
+are given in the floorplan document once they are fixed.
 
 Changes in release 1.3
 ----------------------
