@@ -752,7 +752,7 @@ channel widths. The plan was fixed as below.
        wrapper top adds a hierarchy level that breaks the flow's queries.
      - moderate
      - The define ``PFB_TAPS`` sets ``TAPS`` in the package, a generate on
-       ``TAPS`` picks the history macro, and ``PFB_TOP`` names the top. The
+       ``TAPS`` picks the history macro, and ``PFB_T3`` names the top. The
        top and the macro masters of each level come from its own settings.
      - ``make ci-macros`` on both levels in CI (``pfb``: 8 x 256x48 and
        2 x 64x64; ``pfb_t3``: 8 x 256x32 and 2 x 64x64, with no 256x48 and

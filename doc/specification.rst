@@ -611,8 +611,8 @@ Three-tap derivative pfb_t3
 prototype filter needs no more. It is built from the same RTL as ``pfb``, and
 the number of taps is chosen when the block is built. The Verilog define
 ``PFB_TAPS`` (3 or 4, 4 when it is absent) sets ``TAPS`` in the design
-package, and ``PFB_TOP`` names the top module (``pfb`` when it is absent).
-The derivative is built with ``PFB_TAPS=3`` and ``PFB_TOP=pfb_t3``, so its
+package, and ``PFB_T3`` names the top module ``pfb_t3`` in place of
+``pfb``. The derivative is built with ``PFB_TAPS=3`` and ``PFB_T3``, so its
 netlist, GDS, LEF and Liberty all name the cell ``pfb_t3`` and the two blocks
 cannot be mixed up on a chip.
 

@@ -1,10 +1,12 @@
 // Polyphase filterbank channelizer
 
-`ifndef PFB_TOP
-`define PFB_TOP pfb
+// Name the top literally, so that tools that look a module up by its text
+// find it on both levels
+`ifdef PFB_T3
+module pfb_t3
+`else
+module pfb
 `endif
-
-module `PFB_TOP
   import pfb_pkg::*;
 (
   // Clocks, resets and test
@@ -306,6 +308,10 @@ module `PFB_TOP
   initial begin
     a_taps : assert (TAPS == 3 || TAPS == 4)
       else $fatal(1, "%0d taps: only 3 or 4 are supported", TAPS);
+`ifdef PFB_T3
+    a_level_taps : assert (TAPS == 3)
+      else $fatal(1, "pfb_t3 built with %0d taps", TAPS);
+`endif
   end
 `endif
 

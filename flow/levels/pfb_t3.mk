@@ -2,7 +2,7 @@
 
 TOP := pfb_t3
 LEVEL_FOLDER := /pfb_t3
-LEVEL_DEFINES := PFB_TAPS=3 PFB_TOP=pfb_t3
+LEVEL_DEFINES := PFB_TAPS=3 PFB_T3
 LEVEL_DESIGN := design_t3.json
 
 # Macro masters and their counts; no other macro may appear
