@@ -69,9 +69,9 @@
       "+test=framing",
       "+test=coefficients",
       "+test=core_reset",
-      "+test=reg_reset",
+      "+test=reg_reset,identity",
       "+test=reset_sweep,read_clear_resets",
-      "+test=power_up",
+      "+test=power_up,coefficient_window",
       "+test=full_scale",
       "+test=registers,read_clear",
       "+test=random +seed=7",
@@ -83,14 +83,14 @@
   "spec": "doc/specification.rst",
   "model": "model/pfb_model.py",
   "macros": [
-    "RM_IHPSG13_1P_256x48_c2_bm_bist u_history.g_bank[0].u_sram.u_macro",
-    "RM_IHPSG13_1P_256x48_c2_bm_bist u_history.g_bank[1].u_sram.u_macro",
-    "RM_IHPSG13_1P_256x48_c2_bm_bist u_history.g_bank[2].u_sram.u_macro",
-    "RM_IHPSG13_1P_256x48_c2_bm_bist u_history.g_bank[3].u_sram.u_macro",
-    "RM_IHPSG13_1P_256x48_c2_bm_bist u_history.g_bank[4].u_sram.u_macro",
-    "RM_IHPSG13_1P_256x48_c2_bm_bist u_history.g_bank[5].u_sram.u_macro",
-    "RM_IHPSG13_1P_256x48_c2_bm_bist u_history.g_bank[6].u_sram.u_macro",
-    "RM_IHPSG13_1P_256x48_c2_bm_bist u_history.g_bank[7].u_sram.u_macro",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist u_history.g_bank[0].u_sram.g_macro.u_macro",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist u_history.g_bank[1].u_sram.g_macro.u_macro",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist u_history.g_bank[2].u_sram.g_macro.u_macro",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist u_history.g_bank[3].u_sram.g_macro.u_macro",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist u_history.g_bank[4].u_sram.g_macro.u_macro",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist u_history.g_bank[5].u_sram.g_macro.u_macro",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist u_history.g_bank[6].u_sram.g_macro.u_macro",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist u_history.g_bank[7].u_sram.g_macro.u_macro",
     "RM_IHPSG13_1P_64x64_c2_bm_bist u_coef.g_bank[0].u_sram.u_macro",
     "RM_IHPSG13_1P_64x64_c2_bm_bist u_coef.g_bank[1].u_sram.u_macro"
   ],

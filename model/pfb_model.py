@@ -11,6 +11,7 @@ import numpy as np
 INPUTS = 32
 BRANCHES = 64
 TAPS = 4
+TAP_CHOICES = (3, 4)
 LATENCY = 21
 SAMPLE_BITS = 8
 COEFFICIENT_BITS = 16
@@ -79,8 +80,8 @@ def check_width(name, values):
 
 def mac(samples, history, coefficients):
     """Return y (..., 64, 2) for samples (..., 64, 2) as [I, Q], history
-    (..., 3, 64, 2) from the newest old frame to the oldest, and
-    coefficients (..., 4, 64) as h0 to h3 per branch."""
+    (..., taps - 1, 64, 2) from the newest old frame to the oldest, and
+    coefficients (..., taps, 64) as h0 upwards per branch."""
     samples = np.asarray(samples, dtype=np.int64)
     history = np.asarray(history, dtype=np.int64)
     coefficients = np.asarray(coefficients, dtype=np.int64)
@@ -92,7 +93,9 @@ def mac(samples, history, coefficients):
     if coefficients.min() < -coefficient_limit or coefficients.max() >= coefficient_limit:
         raise ValueError("coefficient outside 16 bits")
 
-    # Sum the four products exactly, then round half up
+    # Sum the products exactly, then round half up
+    if coefficients.shape[-2] != taps.shape[-3]:
+        raise ValueError("history does not match the number of taps")
     accumulator = np.sum(coefficients[..., :, :, None] * taps, axis=-3)
     y = (accumulator + 128) >> 8
     check_width("MAC", y)
@@ -270,10 +273,14 @@ def run_stream(stream, settings, ready_cycle=0):
 
     The block takes a change at once while it hunts. Here a change waits for
     its sweep boundary, so a stimulus must not request one while the block
-    is hunting after a framing error."""
+    is hunting after a framing error. The number of taps is that of the
+    coefficient sets."""
     settings = [Setting(np.asarray(s.coefficients, dtype=np.int64), int(s.shift))
                 for s in settings]
-    history = np.zeros((INPUTS, TAPS - 1, BRANCHES, 2), dtype=np.int64)
+    taps = settings[0].coefficients.shape[0]
+    if taps not in TAP_CHOICES or any(s.coefficients.shape != (taps, BRANCHES) for s in settings):
+        raise ValueError("coefficient sets must all hold 3 or 4 taps of 64 branches")
+    history = np.zeros((INPUTS, taps - 1, BRANCHES, 2), dtype=np.int64)
     hunting = True
     index = 0
     sweep = 0
@@ -366,29 +373,34 @@ def saturation_counter(clips, writes=(), resets=(), clearing_reads=()):
 # Coefficient sets
 
 def coefficient_window(coefficients):
-    """The 128 COEF window words of a set, word w at address 0x80 + w."""
+    """The 128 COEF window words of a set, word w at address 0x80 + w.
+    With three taps, bits 31:16 of the odd words are zero."""
     coefficients = np.asarray(coefficients, dtype=np.int64) & 0xFFFF
+    padded = np.zeros((4, BRANCHES), dtype=np.int64)
+    padded[:coefficients.shape[0]] = coefficients
     words = []
     for branch in range(BRANCHES):
-        h0, h1, h2, h3 = (int(coefficients[tap, branch]) for tap in range(TAPS))
+        h0, h1, h2, h3 = (int(padded[tap, branch]) for tap in range(4))
         words.append(h0 | (h1 << 16))
         words.append(h2 | (h3 << 16))
     return words
 
 
-def windowed_sinc(window):
-    """A 256-tap prototype with its cut-off at half a channel, quantized
-    so that its largest tap is 32767. Tap t of branch b is p[64 t + b]."""
-    length = TAPS * BRANCHES
+def windowed_sinc(window, taps=TAPS):
+    """A prototype of 64 points a tap (256 for four taps) with its cut-off
+    at half a channel, quantized so that its largest point is 32767. Tap t
+    of branch b is p[64 t + b]."""
+    length = taps * BRANCHES
     n = np.arange(length) - (length - 1) / 2
     prototype = np.sinc(n / BRANCHES) * window(length)
     prototype *= 32767 / np.abs(prototype).max()
-    return np.round(prototype).astype(np.int64).reshape(TAPS, BRANCHES)
+    return np.round(prototype).astype(np.int64).reshape(taps, BRANCHES)
 
 
 # Test vector files
 
-FORMAT_TAG = 0x50464256_00000002
+# Format tag by number of taps: "PFBV" for four and "PF3V" for three
+FORMAT_TAGS = {4: 0x50464256_00000002, 3: 0x50463356_00000002}
 HEADER_WORDS = 13
 SWEEP_SPACING = 2048
 
@@ -426,6 +438,7 @@ def frame_words(frame):
 
 def vector_file(name, command, sets, sweeps, stream):
     """Return the text of a vector file. sweeps lists (set number, shift)."""
+    taps = np.asarray(sets[0]).shape[0]
     settings = [Setting(sets[number], shift) for number, shift in sweeps]
     result = run_stream(stream, settings)
     if len(result.boundaries) < len(sweeps):
@@ -443,7 +456,7 @@ def vector_file(name, command, sets, sweeps, stream):
     sweep_offset = set_offset + 2 * BRANCHES * len(sets)
     stimulus_offset = sweep_offset + len(sweeps)
     expected_offset = stimulus_offset + len(stimulus)
-    header = [FORMAT_TAG, len(sets), len(sweeps), len(stimulus), len(stream),
+    header = [FORMAT_TAGS[taps], len(sets), len(sweeps), len(stimulus), len(stream),
               len(result.frames), result.frame_error_count, int(result.saturation),
               set_offset, sweep_offset, stimulus_offset, expected_offset,
               result.saturation_count]
@@ -478,7 +491,8 @@ def read_vector_file(path):
         if line:
             words.append(int(line, 16))
     header = words[:HEADER_WORDS]
-    if header[0] != FORMAT_TAG:
+    taps = {tag: count for count, tag in FORMAT_TAGS.items()}.get(header[0])
+    if taps is None:
         raise ValueError(f"{path}: unknown format tag")
     set_count, sweep_count, stimulus_count, cycles, frame_count = header[1:6]
     set_offset, sweep_offset, stimulus_offset, expected_offset = header[8:12]
@@ -486,12 +500,14 @@ def read_vector_file(path):
     sets = []
     for number in range(set_count):
         window = words[set_offset + 128 * number:set_offset + 128 * (number + 1)]
-        coefficients = np.zeros((TAPS, BRANCHES), dtype=np.int64)
+        coefficients = np.zeros((4, BRANCHES), dtype=np.int64)
         for w, word in enumerate(window):
             for half in range(2):
                 value = (word >> (16 * half)) & 0xFFFF
                 coefficients[2 * (w & 1) + half, w >> 1] = value - ((value & 0x8000) << 1)
-        sets.append(coefficients)
+        if taps == 3 and coefficients[3].any():
+            raise ValueError(f"{path}: three-tap set with bits 31:16 set in an odd word")
+        sets.append(coefficients[:taps])
     sweeps = [(word >> 32, (word >> 8) & 0xFF, word & 0xF)
               for word in words[sweep_offset:sweep_offset + sweep_count]]
 
@@ -507,7 +523,7 @@ def read_vector_file(path):
     for number in range(frame_count):
         block = words[expected_offset + 65 * number:expected_offset + 65 * (number + 1)]
         frames.append((block[0], block[1:]))
-    return dict(header=header, sets=sets, sweeps=sweeps, stream=stream, frames=frames)
+    return dict(header=header, taps=taps, sets=sets, sweeps=sweeps, stream=stream, frames=frames)
 
 
 def tone_stream(inputs, generator, amplitude, noise, time):
@@ -546,8 +562,8 @@ def frames_to_stream(frames, generator, gap_inside=0.0, gap_between=0, junk=True
     return stream
 
 
-def basic_case(generator):
-    sets = [windowed_sinc(np.hanning), windowed_sinc(np.blackman)]
+def basic_case(generator, taps=TAPS):
+    sets = [windowed_sinc(np.hanning, taps), windowed_sinc(np.blackman, taps)]
     sweeps = [(0, 9), (0, 9), (1, 8), (0, 9), (1, 7)]
     sweep_count = len(sweeps)
     time = np.arange(sweep_count * BRANCHES)
@@ -564,8 +580,8 @@ def basic_case(generator):
     return sets, sweeps, stream
 
 
-def framing_case(generator):
-    sets = [windowed_sinc(np.hanning)]
+def framing_case(generator, taps=TAPS):
+    sets = [windowed_sinc(np.hanning, taps)]
     sweeps = [(0, 8)]
 
     def frame(source, length=BRANCHES):
@@ -639,11 +655,11 @@ def full_scale_patterns():
     return unique[:INPUTS]
 
 
-def full_scale_case(generator):
-    # Coefficients of -32768 give y = 65536 for samples of -128 and -65024
-    # for 127, and +32767 gives the most negative y, -65534
-    sets = [np.full((TAPS, BRANCHES), -32768, dtype=np.int64),
-            np.full((TAPS, BRANCHES), 32767, dtype=np.int64)]
+def full_scale_case(generator, taps=TAPS):
+    # With four taps, coefficients of -32768 give y = 65536 for samples of
+    # -128 and -65024 for 127, and +32767 gives the most negative y, -65534
+    sets = [np.full((taps, BRANCHES), -32768, dtype=np.int64),
+            np.full((taps, BRANCHES), 32767, dtype=np.int64)]
     sweeps = [(0, 12), (0, 12), (0, 12), (0, 12), (0, 11), (1, 13), (1, 0)]
     patterns = full_scale_patterns()
     while len(patterns) < INPUTS:
@@ -680,12 +696,12 @@ def tie_frames(generator, count):
     return candidates[chosen]
 
 
-def rounding_case(generator):
-    # Set 0 passes y = x0 unchanged, set 1 puts a quarter of the MAC sums on a tie
-    sets = [np.zeros((TAPS, BRANCHES), dtype=np.int64),
-            np.zeros((TAPS, BRANCHES), dtype=np.int64)]
+def rounding_case(generator, taps=TAPS):
+    # Set 0 passes y = x0 unchanged, set 1 puts MAC sums on a tie
+    sets = [np.zeros((taps, BRANCHES), dtype=np.int64),
+            np.zeros((taps, BRANCHES), dtype=np.int64)]
     sets[0][0] = 256
-    sets[1][:] = np.array([128, -128, 64, -64])[:, None]
+    sets[1][:] = np.array([128, -128, 64, -64])[:taps, None]
     sweeps = [(0, 0), (0, 0), (0, 1), (1, 0), (1, 2)]
     samples = tie_frames(generator, 2 * INPUTS)
     stream = []
@@ -697,22 +713,33 @@ def rounding_case(generator):
 
 
 CASES = {
-    "vectors_basic.hex": (basic_case, 1),
-    "vectors_framing.hex": (framing_case, 2),
-    "vectors_full_scale.hex": (full_scale_case, 3),
-    "vectors_rounding.hex": (rounding_case, 4),
+    "vectors_basic": (basic_case, 1),
+    "vectors_framing": (framing_case, 2),
+    "vectors_full_scale": (full_scale_case, 3),
+    "vectors_rounding": (rounding_case, 4),
 }
-COMMAND = "python3 model/pfb_model.py --write tests/cases"
+COMMANDS = {
+    4: "python3 model/pfb_model.py --write tests/cases",
+    3: "python3 model/pfb_model.py --taps 3 --write tests/cases",
+}
+SUFFIXES = {4: "", 3: "_t3"}
+COMMAND = COMMANDS[TAPS]
 
 
-def write_vectors(folder):
+def vector_names(taps=TAPS):
+    """File names of the vector files of a tap count, by case."""
+    return {f"{case}{SUFFIXES[taps]}.hex": case for case in CASES}
+
+
+def write_vectors(folder, taps=TAPS):
     folder = pathlib.Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     summary = {}
-    for name, (case, seed) in CASES.items():
+    for name, case_name in vector_names(taps).items():
+        case, seed = CASES[case_name]
         generator = np.random.default_rng(seed)
-        sets, sweeps, stream = case(generator)
-        text, result = vector_file(name, COMMAND, sets, sweeps, stream)
+        sets, sweeps, stream = case(generator, taps)
+        text, result = vector_file(name, COMMANDS[taps], sets, sweeps, stream)
         (folder / name).write_text(text)
         summary[name] = result
         print(f"wrote {folder / name}: {len(stream)} cycles, {len(result.frames)} frames, "
@@ -726,8 +753,10 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the test vectors of the channelizer.")
     parser.add_argument("--write", metavar="FOLDER", required=True,
                         help="folder for the vector files, normally tests/cases")
+    parser.add_argument("--taps", type=int, choices=TAP_CHOICES, default=TAPS,
+                        help="taps per branch, 4 for pfb and 3 for pfb_t3")
     arguments = parser.parse_args(argv)
-    write_vectors(arguments.write)
+    write_vectors(arguments.write, arguments.taps)
     return 0
 
 

@@ -572,18 +572,20 @@ def float_filterbank(frames):
     history = {}
     spectra = []
     for frame in frames:
+        count = frame.coefficients.shape[0]
         samples = frame.samples[:, 0] + 1j * frame.samples[:, 1]
-        older = history.get(frame.tag, [np.zeros(64)] * 3)
+        older = history.get(frame.tag, [np.zeros(64)] * (count - 1))
         taps = [samples] + older
-        y = sum(frame.coefficients[t] * taps[t] for t in range(4)) / 256
+        y = sum(frame.coefficients[t] * taps[t] for t in range(count)) / 256
         spectra.append(np.fft.fft(y))
-        history[frame.tag] = [samples] + older[:2]
+        history[frame.tag] = [samples] + older[:-1]
     return spectra
 
 
-def test_filterbank_error_against_float():
+@pytest.mark.parametrize("taps", [4, 3])
+def test_filterbank_error_against_float(taps):
     generator = np.random.default_rng(1)
-    sets, sweeps, stream = model.basic_case(generator)
+    sets, sweeps, stream = model.basic_case(generator, taps)
     cases = [(stream, sets, sweeps)]
     generator = np.random.default_rng(21)
     for shift, amplitude in ((0, 2), (6, 128), (9, 128), (12, 128)):
@@ -618,31 +620,164 @@ def test_filterbank_error_against_float():
               f"rms {np.sqrt(np.mean(squares)):.3f} LSB")
 
 
+# Three taps, worked by hand
+
+def three_tap_set(branch, h0, h1, h2):
+    coefficients = np.zeros((3, 64), dtype=np.int64)
+    coefficients[:, branch] = (h0, h1, h2)
+    return coefficients
+
+
+def ddc_frame_of_zeros(source):
+    return [(1, int(position == 0), source, 0, 0) for position in range(64)]
+
+
+def test_three_tap_mac_by_hand():
+    coefficients = three_tap_set(5, 0x1234, 0x7F00, -0x8000)
+    coefficients[:, 7] = (0x0080, 0x7F00, 0x0001)
+    samples = np.zeros((64, 2), dtype=np.int64)
+    history = np.zeros((2, 64, 2), dtype=np.int64)
+    samples[5], history[0, 5], history[1, 5] = (3, -128), (-128, 127), (127, -1)
+    samples[7], history[0, 7] = (-1, 1), (1, -1)
+    y = model.mac(samples, history, coefficients)
+
+    # I: 4660 * 3 + 32512 * -128 - 32768 * 127 = -8,309,092, and
+    # (-8,309,092 + 128) / 256 = -32,456.89, so y = -32,457
+    assert y[5, 0] == -32457
+
+    # Q: 4660 * -128 + 32512 * 127 - 32768 * -1 = 3,565,312 = 13,927 * 256
+    assert y[5, 1] == 13927
+
+    # Ties: 128 * -1 + 32512 * 1 = 32,384 = 126.5 * 256 rounds up to 127,
+    # and -32,384 = -126.5 * 256 rounds up to -126
+    assert tuple(y[7]) == (127, -126)
+    assert np.count_nonzero(y) == 4
+
+    # A third history frame has no place with three taps
+    with pytest.raises(ValueError):
+        model.mac(samples, np.zeros((3, 64, 2)), coefficients)
+
+
+def test_three_tap_mac_extremes():
+    low = np.full((64, 2), -128)
+    high = np.full((64, 2), 127)
+    most_negative = np.full((3, 64), -32768)
+    most_positive = np.full((3, 64), 32767)
+
+    # 3 * 4,194,304 = 12,582,912 is 49,152 * 256. 3 * 4,161,409 = 12,484,227
+    # is 48,766.51 * 256. 3 * -4,194,176 = -12,582,528 is -49,150.5 * 256,
+    # which rounds up. 3 * -4,161,536 = -12,484,608 is -48,768 * 256.
+    cases = [
+        (low, most_negative, 49152),
+        (high, most_positive, 48767),
+        (low, most_positive, -49150),
+        (high, most_negative, -48768),
+    ]
+    for samples, coefficients, expected in cases:
+        history = np.broadcast_to(samples, (2, 64, 2))
+        assert np.all(model.mac(samples, history, coefficients) == expected)
+
+
+def test_three_tap_window_keeps_h1_whole():
+    coefficients = three_tap_set(0, 0x1234, 0x7F00, 0x9ABC - 0x10000)
+    coefficients[:, 63] = (-1, -0x8000, 0x7FFF)
+    words = model.coefficient_window(coefficients)
+    assert words[:2] == [0x7F00_1234, 0x0000_9ABC]
+    assert words[126:] == [0x8000_FFFF, 0x0000_7FFF]
+    assert all(word >> 16 == 0 for word in words[1::2])
+
+    # The four-tap window of the same set with h3 = 0x5678 differs only in bits 31:16
+    four = np.concatenate([coefficients, np.full((1, 64), 0x5678)])
+    assert model.coefficient_window(four)[:2] == [0x7F00_1234, 0x5678_9ABC]
+
+
+def test_three_tap_impulse_by_hand():
+    # An impulse (-128, 64) at branch 0 of input 5, then three frames of
+    # zeros, with h0 = 0x1234 (4660), h1 = 0x7F00 (32512) and
+    # h2 = 0x9ABC (-25924) at branch 0 and shift 4. Each y is an impulse at
+    # branch 0, so all 64 channels of a frame are equal.
+    coefficients = three_tap_set(0, 0x1234, 0x7F00, 0x9ABC - 0x10000)
+    impulse = [(1, int(position == 0), 5, -128 if position == 0 else 0, 64 if position == 0 else 0)
+               for position in range(64)]
+    stream = impulse + ddc_frame_of_zeros(5) * 3 + [(0, 0, 0, 0, 0)] * 100
+    result = model.run_stream(stream, [model.Setting(coefficients, 4)])
+    assert len(result.frames) == 4
+
+    # y = h * x / 256, rounded half up:
+    # h0: -596,480 / 256 = -2330 and 298,240 / 256 = 1165
+    # h1: -4,161,536 / 256 = -16,256 and 2,080,768 / 256 = 8128
+    # h2: 3,318,272 / 256 = 12,962 and -1,659,136 / 256 = -6481
+    # Channels at shift 4: -2330 / 16 = -145.6 gives -146, 1165 / 16 = 72.8
+    # gives 73, -16,256 / 16 = -1016, 8128 / 16 = 508, 12,962 / 16 = 810.1
+    # gives 810, -6481 / 16 = -405.06 gives -405. No fourth tap, so zero.
+    expected_y = [(-2330, 1165), (-16256, 8128), (12962, -6481), (0, 0)]
+    expected_channel = [(-146, 73), (-1016, 508), (810, -405), (0, 0)]
+    for frame, y, channel in zip(result.frames, expected_y, expected_channel):
+        assert tuple(frame.y[0]) == y
+        assert not frame.y[1:].any()
+        assert np.all(frame.words == channel)
+        assert not frame.saturated
+
+
+def test_three_tap_history_holds_two_frames():
+    settings = [model.Setting(model.windowed_sinc(np.hanning, 3), 8)]
+    coefficients = settings[0].coefficients
+    assert coefficients.shape == (3, 64)
+    stream = (ddc_frame(5, 0) + ddc_frame(6, 50) + ddc_frame(5, 100)
+              + ddc_frame(5, 150) + ddc_frame(5, 200))
+    result = model.run_stream(stream, settings)
+    frames = [frame for frame in result.frames if frame.tag == 5]
+    zero = np.zeros((64, 2), dtype=np.int64)
+    for number, frame in enumerate(frames):
+        older = [frames[number - age].samples if number - age >= 0 else zero for age in (1, 2)]
+        assert np.array_equal(frame.y, model.mac(frame.samples, np.stack(older), coefficients))
+
+
+def test_tap_counts_cannot_mix():
+    settings = [model.Setting(np.zeros((3, 64)), 0), model.Setting(np.zeros((4, 64)), 0)]
+    with pytest.raises(ValueError):
+        model.run_stream(ddc_frame(0), settings)
+
+
 # Vector files
+
+ALL_VECTORS = sorted(model.vector_names(4)) + sorted(model.vector_names(3))
+
 
 @pytest.fixture(scope="module")
 def fresh_vectors(tmp_path_factory):
     folder = tmp_path_factory.mktemp("vectors")
-    model.write_vectors(folder)
+    model.write_vectors(folder, 4)
+    model.write_vectors(folder, 3)
     return folder
 
 
-@pytest.mark.parametrize("name", sorted(model.CASES))
+def test_four_tap_vector_names_are_unchanged():
+    assert sorted(model.vector_names(4)) == [
+        "vectors_basic.hex", "vectors_framing.hex", "vectors_full_scale.hex", "vectors_rounding.hex"]
+    assert model.COMMAND == "python3 model/pfb_model.py --write tests/cases"
+
+
+@pytest.mark.parametrize("name", ALL_VECTORS)
 def test_vector_files_are_current(name, fresh_vectors):
     committed = CASES / name
     assert committed.exists(), f"{committed} is missing"
     text = committed.read_text()
     assert text == (fresh_vectors / name).read_text()
-    assert text.startswith("// Generated by 'python3 model/pfb_model.py --write tests/cases'")
+    command = model.COMMANDS[3 if name.endswith("_t3.hex") else 4]
+    assert text.startswith(f"// Generated by '{command}'")
     assert len(text) < 1 << 20
 
 
-@pytest.mark.parametrize("name", sorted(model.CASES))
+@pytest.mark.parametrize("name", ALL_VECTORS)
 def test_vector_files_read_back(name):
     path = CASES / name
     content = model.read_vector_file(path)
+    taps = content["taps"]
+    assert taps == (3 if name.endswith("_t3.hex") else 4)
+    assert all(coefficients.shape == (taps, 64) for coefficients in content["sets"])
     sweeps = [(number, shift) for _, number, shift in content["sweeps"]]
-    text, result = model.vector_file(name, model.COMMAND, content["sets"], sweeps,
+    text, result = model.vector_file(name, model.COMMANDS[taps], content["sets"], sweeps,
                                      content["stream"])
     assert text == path.read_text()
     header = content["header"]

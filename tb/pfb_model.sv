@@ -94,6 +94,7 @@ module pfb_model
   int     written_count [2];
   logic [63:0] coef [2][64];
   bit     coef_known [2][128];
+  // Three old samples an entry, of which the MAC reads TAPS - 1
   logic [47:0] history [32][64];
   longint frame_re [64];
   longint frame_im [64];
@@ -356,7 +357,7 @@ module pfb_model
       if (coef_known[bank][word])
         choice.low = word[0] ? coef[bank][word[6:1]][63:32] : coef[bank][word[6:1]][31:0];
       else
-        choice.mask = '1;
+        choice.mask = window_word(word, '1);
     end
     choice.high = choice.low;
     if (addr == ADDR_FRAME_ERRORS)
@@ -518,7 +519,7 @@ module pfb_model
       bank = !active_bank;
       word = addr[6:0];
       if (word[0])
-        coef[bank][word[6:1]][63:32] = data;
+        coef[bank][word[6:1]][63:32] = window_word(word, data);
       else
         coef[bank][word[6:1]][31:0] = data;
       coef_known[bank][word] = 1'b1;
@@ -668,7 +669,7 @@ module pfb_model
       return;
     if (written) begin
       if (race_word[0])
-        coef[race_bank][race_word[6:1]][63:32] = race_data;
+        coef[race_bank][race_word[6:1]][63:32] = window_word(race_word, race_data);
       else
         coef[race_bank][race_word[6:1]][31:0] = race_data;
     end

@@ -4,6 +4,13 @@
 
 package pfb_ref_pkg;
 
+  // Taps per branch of the level under test
+`ifdef PFB_TAPS
+  localparam int TAPS = `PFB_TAPS;
+`else
+  localparam int TAPS = 4;
+`endif
+
   // Register map
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_SWAP = 8'h01;
@@ -13,7 +20,7 @@ package pfb_ref_pkg;
   localparam logic [7:0] ADDR_SATURATIONS = 8'h05;
   localparam logic [7:0] ADDR_CONTROL = 8'h06;
   localparam logic [7:0] ADDR_COEF = 8'h80;
-  localparam logic [31:0] ID_VALUE = 32'h5046_4213;
+  localparam logic [31:0] ID_VALUE = TAPS == 3 ? 32'h5046_3310 : 32'h5046_4213;
 
   // Status bits
   localparam int ST_ACTIVE_BANK = 0;
@@ -42,6 +49,18 @@ package pfb_ref_pkg;
   // Pipeline figures
   localparam int LATENCY = 21;
   localparam int CLEAR_CYCLES = 256;
+
+  // Vector files of the reference model for this tap count
+  localparam logic [63:0] VECTOR_TAG = TAPS == 3 ? 64'h5046_3356_0000_0002 : 64'h5046_4256_0000_0002;
+  localparam string VECTOR_SUFFIX = TAPS == 3 ? "_t3" : "";
+
+  // Window word as stored. With three taps, bits 31:16 of an odd word hold
+  // no coefficient and read as zero.
+  function automatic logic [31:0] window_word(logic [6:0] word, logic [31:0] data);
+    if (TAPS == 3 && word[0])
+      return {16'b0, data[15:0]};
+    return data;
+  endfunction
 
   // Stimulus random numbers, identical in every simulator
   function automatic int unsigned next_state(int unsigned state);
@@ -85,14 +104,16 @@ package pfb_ref_pkg;
     return round_real(16384.0 * $sin(2.0 * 3.14159265358979323846 * e / 64.0));
   endfunction
 
-  // MAC of one component, rounded to the FFT input
+  // MAC of one component, rounded to the FFT input. x3 and h3 take part
+  // only with four taps.
   function automatic int mac(logic [63:0] coef, logic [7:0] x0, logic [7:0] x1,
                              logic [7:0] x2, logic [7:0] x3);
     longint acc;
     acc = longint'($signed(coef[15:0])) * longint'($signed(x0))
         + longint'($signed(coef[31:16])) * longint'($signed(x1))
-        + longint'($signed(coef[47:32])) * longint'($signed(x2))
-        + longint'($signed(coef[63:48])) * longint'($signed(x3));
+        + longint'($signed(coef[47:32])) * longint'($signed(x2));
+    if (TAPS == 4)
+      acc += longint'($signed(coef[63:48])) * longint'($signed(x3));
     return int'((acc + 128) >>> 8);
   endfunction
 

@@ -2,6 +2,12 @@
 
 `timescale 1ns/1ps
 
+`ifdef PFB_T3
+`define PFB_TOP pfb_t3
+`else
+`define PFB_TOP pfb
+`endif
+
 module pfb_tb;
   import pfb_ref_pkg::*;
 
@@ -47,7 +53,7 @@ module pfb_tb;
   logic reg_ack;
   logic [31:0] reg_rdata;
 
-  pfb dut (
+  `PFB_TOP dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .reg_clk       (reg_clk),
@@ -615,9 +621,9 @@ module pfb_tb;
     pair = u_model.coef[leaving][word / 2];
     old_value = word % 2 ? pair[63:32] : pair[31:0];
     new_value = random_word();
-    new_value = {16'($signed(new_value[28:16])), 16'($signed(new_value[12:0]))};
+    new_value = window_word(7'(word), {16'($signed(new_value[28:16])), 16'($signed(new_value[12:0]))});
     if (new_value == old_value)
-      new_value = ~new_value;
+      new_value = window_word(7'(word), ~new_value);
     reg_write_word(ADDR_SWAP, 32'(!leaving));
 
     // Spread the calls from eleven to three cycles ahead of the boundary,
@@ -771,7 +777,8 @@ module pfb_tb;
           end
         join
         check(first_word === ID_VALUE, $sformatf("identity word across reset kind %0d at half cycle %0d", kind, half_cycle));
-        check(second_word === 32'ha5a5_5a5a, $sformatf("coefficient word across reset kind %0d at half cycle %0d", kind, half_cycle));
+        check(second_word === window_word(7'h05, 32'ha5a5_5a5a),
+              $sformatf("coefficient word across reset kind %0d at half cycle %0d", kind, half_cycle));
         check(third_word === 32'd10 || (kind != 1 && third_word === 32'd0),
               $sformatf("shift register across reset kind %0d at half cycle %0d", kind, half_cycle));
         if (kind != 1) begin
@@ -1427,13 +1434,13 @@ module pfb_tb;
     int polls;
     int mismatches_before;
 
-    path = {vector_folder, "/", name};
+    path = {vector_folder, "/", name, VECTOR_SUFFIX, ".hex"};
     mismatches_before = replay_mismatches;
     for (int n = 0; n < 13; n++)
       vectors[n] = '0;
     $readmemh(path, vectors);
-    if (vectors[0] !== 64'h5046_4256_0000_0002) begin
-      check(1'b0, $sformatf("%s has no vector header", path));
+    if (vectors[0] !== VECTOR_TAG) begin
+      check(1'b0, $sformatf("%s has no vector header for %0d taps", path, TAPS));
       return;
     end
     sets = int'(vectors[1]);
@@ -1519,9 +1526,9 @@ module pfb_tb;
 
   task automatic test_vectors();
     replay_mismatches = 0;
-    replay_file("vectors_basic.hex", 1'b1);
-    replay_file("vectors_framing.hex", 1'b0);
-    replay_file("vectors_full_scale.hex", 1'b0);
+    replay_file("vectors_basic", 1'b1);
+    replay_file("vectors_framing", 1'b0);
+    replay_file("vectors_full_scale", 1'b0);
     check(replay_mismatches == 0, $sformatf("%0d channel mismatches against the vector files", replay_mismatches));
   endtask
 
@@ -1782,7 +1789,7 @@ module pfb_tb;
     core_cycles(300);
 
     // Identity word and CONTROL from power-up
-    expect_read(ADDR_ID, ID_VALUE, '1, "identity word of release 1.3");
+    expect_read(ADDR_ID, ID_VALUE, '1, "identity word");
     expect_read(ADDR_CONTROL, 32'd0, '1, "CONTROL reset value");
     reg_write_word(ADDR_CONTROL, 32'hffff_ffff);
     expect_read(ADDR_CONTROL, 32'd1, '1, "CONTROL keeps bit 0 alone");
@@ -2023,6 +2030,123 @@ module pfb_tb;
     check(reads_completed > 0 && cuts_executed > 0, "register resets on both sides of reg_ack");
   endtask
 
+  // 15. Every coefficient window word with h1[15:8] set, each pair loaded
+  // even word first into one bank and odd word first into the other
+  logic [63:0] window_sets [2][64];
+
+  function automatic void make_window_sets();
+    for (int set_number = 0; set_number < 2; set_number++)
+      for (int branch = 0; branch < 64; branch++) begin
+        window_sets[set_number][branch] = {random_word(), random_word()};
+        window_sets[set_number][branch][31:24] = 8'(1 + random_below(255));
+        window_sets[set_number][branch][63:56] = 8'(1 + random_below(255));
+      end
+
+    // Start with a pair that a bank word split at bit 24 would corrupt, and
+    // with h1 = 0x7f00
+    window_sets[0][0] = 64'h0000_9abc_1234_5678;
+    window_sets[1][0] = 64'h5678_9abc_7f00_1234;
+  endfunction
+
+  // Odd words keep bits 31:16 with four taps only
+  function automatic logic [31:0] window_expected(int set_number, int word);
+    logic [31:0] data;
+    data = word % 2 == 1 ? window_sets[set_number][word / 2][63:32] : window_sets[set_number][word / 2][31:0];
+    if (TAPS == 3 && word % 2 == 1)
+      data[31:16] = 16'h0000;
+    return data;
+  endfunction
+
+  task automatic load_window_set(int set_number, bit odd_first);
+    int word;
+    $display("LOAD window set %0d, %s word of each pair first, at %0.1f ns", set_number,
+             odd_first ? "odd" : "even", $realtime);
+    for (int branch = 0; branch < 64; branch++)
+      for (int half = 0; half < 2; half++) begin
+        word = 2 * branch + (half ^ int'(odd_first));
+        reg_write_word(ADDR_COEF + 8'(word), word % 2 == 1 ? window_sets[set_number][branch][63:32]
+                                                          : window_sets[set_number][branch][31:0]);
+      end
+  endtask
+
+  task automatic read_window_set(int set_number, string what);
+    int failures;
+    failures = check_failures;
+    for (int word = 0; word < 128; word++)
+      expect_read(ADDR_COEF + 8'(word), window_expected(set_number, word), '1,
+                  $sformatf("%s, word %0d", what, word));
+    $display("WINDOW %s: 128 words read back, %0d wrong", what, check_failures - failures);
+  endtask
+
+  task automatic test_coefficient_window();
+    logic [31:0] data;
+    int polls;
+    make_window_sets();
+    power_up();
+    load_window_set(0, 1'b0);
+    read_window_set(0, "bank 1 loaded even word first");
+    reg_write_word(ADDR_SHIFT, 32'd9);
+    reg_write_word(ADDR_SWAP, 32'd1);
+    expect_read(ADDR_SWAP, 32'd1, '1, "swap to bank 1 taken with the input idle");
+
+    // Read the odd words of bank 0, never written since power-up
+    for (int word = 1; word < 128; word += 2) begin
+      reg_read_word(ADDR_COEF + 8'(word), data);
+      check(TAPS == 4 || data[31:16] === 16'h0000,
+            $sformatf("odd word %0d never written reads 0x%08h, bits 31:16 not zero", word, data));
+    end
+    load_window_set(1, 1'b1);
+    read_window_set(1, "bank 0 loaded odd word first");
+
+    // Run frames through both sets, so that h1[15:8] reaches the MAC
+    start_traffic(4);
+    core_cycles(1600);
+    wait_input0_start();
+    reg_write_word(ADDR_SWAP, 32'd0);
+    polls = 0;
+    do begin
+      reg_read_word(ADDR_SWAP, data);
+      polls++;
+    end while (data[1] && polls < 20);
+    check(data === 32'd0, "swap to bank 0 taken under traffic");
+    core_cycles(1600);
+    read_window_set(0, "bank 1 after the swap, under traffic");
+    stop_traffic();
+    check(u_model.frames_expected >= 40, $sformatf("%0d frames through the window sets", u_model.frames_expected));
+  endtask
+
+  // 16. Identity word, and the bits of an odd window word that hold h3
+  task automatic test_identity();
+    logic [31:0] odd;
+    odd = TAPS == 3 ? 32'h0000_9abc : 32'ha5c3_9abc;
+    power_up();
+    expect_read(ADDR_ID, ID_VALUE, '1, $sformatf("identity word of %0d taps", TAPS));
+    load_set(SET_RANDOM_A);
+
+    // Write h3 bits into odd words and check that no even word moves
+    reg_write_word(ADDR_COEF, 32'h7f00_1234);
+    reg_write_word(ADDR_COEF + 8'd1, 32'ha5c3_9abc);
+    expect_read(ADDR_COEF + 8'd1, odd, '1, "odd word with bits 31:16 written");
+    expect_read(ADDR_COEF, 32'h7f00_1234, '1, "even word beside it");
+    reg_write_word(ADDR_COEF + 8'd1, 32'hffff_0000);
+    expect_read(ADDR_COEF + 8'd1, TAPS == 3 ? 32'h0000_0000 : 32'hffff_0000, '1, "odd word with bits 31:16 alone");
+    expect_read(ADDR_COEF, 32'h7f00_1234, '1, "even word after a write of bits 31:16 beside it");
+    reg_write_word(ADDR_COEF + 8'h7f, 32'h8001_7fff);
+    expect_read(ADDR_COEF + 8'h7f, TAPS == 3 ? 32'h0000_7fff : 32'h8001_7fff, '1, "last odd word");
+    expect_read(ADDR_COEF + 8'h7e, coef_sets[SET_RANDOM_A][63][31:0], '1, "last even word");
+    expect_read(ADDR_STATUS, 32'h0000_0408, '1, "bank 1 loaded, no sticky bit");
+
+    // Swap in the set with its h3 words and run six frames an input, so
+    // that a fourth tap would show in the channels
+    reg_write_word(ADDR_SHIFT, 32'd8);
+    reg_write_word(ADDR_SWAP, 32'd1);
+    expect_read(ADDR_SWAP, 32'd1, '1, "swap to bank 1 taken with the input idle");
+    for (int sweep = 0; sweep < 6; sweep++)
+      push_sweep(4);
+    wait_stream_idle();
+    expect_read(ADDR_ID, ID_VALUE, '1, "identity word after the traffic");
+  endtask
+
   // Drain the stream and the pipeline, then report
   task automatic finish_run();
     int errors;
@@ -2040,6 +2164,9 @@ module pfb_tb;
     if (test_name == "workload") begin
       rate = u_model.window_last >= u_model.window_first && u_model.window_first >= 0
            ? real'(u_model.window_channels) / real'(u_model.window_last - u_model.window_first + 1) : 0.0;
+      check(u_model.frames_timed > 0 && u_model.max_latency == LATENCY,
+            $sformatf("latency of %0d cycles over %0d frames, the specification's is %0d",
+                      u_model.max_latency, u_model.frames_timed, LATENCY));
       $display("FIGURE latency_cycles %0d", u_model.max_latency);
       $display("FIGURE passthrough_cycles %0d", u_pass.measured_delay());
       $display("FIGURE channels_per_cycle %0.4f", rate);
@@ -2103,6 +2230,8 @@ module pfb_tb;
       "vectors": test_vectors();
       "read_clear": test_read_clear();
       "read_clear_resets": test_read_clear_resets();
+      "coefficient_window": test_coefficient_window();
+      "identity": test_identity();
       default: begin
         $display("MISMATCH unknown test %s", name);
         check_failures++;
@@ -2151,7 +2280,8 @@ module pfb_tb;
     stimulus = seed_state(seed, 3);
     reg_offset_ps = 2 * core_half_ps + 2 * longint'(random_below(int'(reg_half_ps)));
     make_sets();
-    $display("START test %s seed %0d, core_clk %0.3f ns, reg_clk %0.3f ns", test_name, seed, core_period, reg_period);
+    $display("START test %s seed %0d, %0d taps, core_clk %0.3f ns, reg_clk %0.3f ns", test_name, seed, TAPS,
+             core_period, reg_period);
 
     fork
       forever #(core_half_ps / 1000.0) core_clk = ~core_clk;

@@ -2,6 +2,12 @@
 
 `timescale 1ns/1ps
 
+`ifdef PFB_T3
+`define PFB_TOP pfb_t3
+`else
+`define PFB_TOP pfb
+`endif
+
 module pfb_fourstate_tb;
 
   localparam realtime CORE_PERIOD = 7.142ns;
@@ -9,7 +15,14 @@ module pfb_fourstate_tb;
   localparam realtime RESET_LENGTH = 150ns;
   localparam realtime RUN_LENGTH = 4us;
   localparam realtime ACK_TIMEOUT = 2us;
-  localparam logic [31:0] IDENTITY = 32'h5046_4213;
+
+  // Identity word of the level, from its tap count
+`ifdef PFB_TAPS
+  localparam int TAPS = `PFB_TAPS;
+`else
+  localparam int TAPS = 4;
+`endif
+  localparam logic [31:0] IDENTITY = TAPS == 3 ? 32'h5046_3310 : 32'h5046_4213;
 
   // Clocks, resets and test pins
   logic core_clk = 1'b0;
@@ -47,7 +60,7 @@ module pfb_fourstate_tb;
   logic reg_ack;
   logic [31:0] reg_rdata;
 
-  pfb u_dut (
+  `PFB_TOP u_dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .reg_clk       (reg_clk),

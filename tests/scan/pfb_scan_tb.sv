@@ -2,6 +2,12 @@
 
 `timescale 1ns/1ps
 
+`ifdef PFB_T3
+`define PFB_TOP pfb_t3
+`else
+`define PFB_TOP pfb
+`endif
+
 module pfb_scan_tb;
 
   localparam int CHAINS = 8;
@@ -41,7 +47,7 @@ module pfb_scan_tb;
   logic reg_ack;
   logic [31:0] reg_rdata;
 
-  pfb u_dut (
+  `PFB_TOP u_dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .reg_clk       (reg_clk),
