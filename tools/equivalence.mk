@@ -49,7 +49,7 @@ equivalence-commit: $(EQUIVALENCE_BUILD)/synth/$(TOP).v
 	@mkdir -p $(COMMIT_RTL)
 	git archive $(EQUIVALENCE_COMMIT) rtl | tar -x -C $(COMMIT_RTL)
 	sed 's/\.g_macro\.u_macro /.u_macro /' $< > $(COMMIT_RTL)/$(TOP).v
-	@echo "equivalence: history macros renamed from g_macro.u_macro to u_macro: $$(grep -c 'u_sram\.u_macro ' $(COMMIT_RTL)/$(TOP).v)"
+	@echo "equivalence: history macros renamed from g_macro.u_macro to u_macro: $$(grep -c 'g_macro\.u_macro ' $<)"
 	$(call equivalence_check,synth_rtl_$(EQUIVALENCE_COMMIT),$(COMMIT_RTL)/$(TOP).v)
 
 equivalence-synth: $(EQUIVALENCE_BUILD)/synth/$(TOP).v
