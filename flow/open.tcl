@@ -318,36 +318,39 @@ proc pfb_is_repeater {inst} {
 # port, "out" forward to an output port, of those matching pattern; empty if
 # there is none
 proc pfb_port_of {iterm direction {pattern *}} {
-    for {set step 0} {$step < 50} {incr step} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-        foreach bterm [$net getBTerms] {
-            if {($direction eq "in") == ([$bterm getIoType] eq "INPUT") && [string match $pattern [$bterm getName]]} {
-                return $bterm
-            }
-        }
-        set next ""
-        foreach other [$net getITerms] {
-            set inst [$other getInst]
-            if {![pfb_is_repeater $inst]} {
+    set frontier [list $iterm]
+    for {set step 0} {$step < 50 && [llength $frontier] > 0} {incr step} {
+        set reached {}
+        foreach term $frontier {
+            set net [$term getNet]
+            if {$net eq "NULL"} {
                 continue
             }
-            if {$direction eq "in" && [$other isOutputSignal]} {
-                set next [$inst findITerm A]
-            } elseif {$direction eq "out" && [$other isInputSignal]} {
-                foreach candidate [$inst getITerms] {
-                    if {[$candidate isOutputSignal]} {
-                        set next $candidate
+            foreach bterm [$net getBTerms] {
+                if {($direction eq "in") == ([$bterm getIoType] eq "INPUT") && [string match $pattern [$bterm getName]]} {
+                    return $bterm
+                }
+            }
+
+            # Follow every repeater on the net: an output can feed a port
+            # buffer and a hold buffer of the scan chain side by side
+            foreach other [$net getITerms] {
+                set inst [$other getInst]
+                if {![pfb_is_repeater $inst]} {
+                    continue
+                }
+                if {$direction eq "in" && [$other isOutputSignal]} {
+                    lappend reached [$inst findITerm A]
+                } elseif {$direction eq "out" && [$other isInputSignal]} {
+                    foreach candidate [$inst getITerms] {
+                        if {[$candidate isOutputSignal]} {
+                            lappend reached $candidate
+                        }
                     }
                 }
             }
         }
-        if {$next eq "" || $next eq "NULL"} {
-            return ""
-        }
-        set iterm $next
+        set frontier [lsearch -all -inline -not -exact $reached NULL]
     }
     return ""
 }
