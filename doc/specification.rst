@@ -702,18 +702,28 @@ Size
    * - Macro area, eight history and two coefficient macros
      - 667,777 um2
      - 496,886 um2
-   * - Instances
-     - about 32,000
-     - about 29,000 planned, at most 58,000
+   * - Instances after synthesis, with the ten macros
+     - 32,091
+     - 30,253 (at most 58,000)
+   * - Cell area after the scan swap
+     - 609,644 um2
+     - 577,211 um2
    * - Die
      - 1,997.76 x 1,247.40 um
-     - computed at the derivative's RTL freeze
+     - 1,844.64 x 1,152.90 um
 
 The derivative's die is a 1.6:1 rectangle sized for 52% utilization of its
-own cells and macros at the floorplan, like that of ``pfb``. The planned
-figures give about 1,840 by 1,150 um, but the outline is computed from the
-measured cell area only. The measured instance count, cell area and outline
-are given in the floorplan document once they are fixed.
+own cells after the scan swap and its macros at the floorplan, like that of
+``pfb``. It was computed from the measured figures of the frozen netlist
+(52.06% of a core of 1,825.44 x 1,130.22 um), and the floorplan document
+derives the rest of its floorplan.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at commit 3a1ff9a, and its outline with it.
+Later RTL changes of ``pfb_t3`` need a reason from a report, a review or a
+failing test, and are listed with it in this section.
 
 Changes in release 1.3
 ----------------------

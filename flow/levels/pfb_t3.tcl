@@ -4,8 +4,10 @@
 set floor_history_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set floor_coef_master RM_IHPSG13_1P_64x64_c2_bm_bist
 
-# Outline: computed by the floorplan from the netlist until the RTL freeze
-set floor_die {}
+# Outline fixed at the RTL freeze, as the floorplan computed it from the
+# frozen netlist: a 1.6:1 die at 52% of 577,211 um2 of cells after the scan
+# swap and 496,886 um2 of macros
+set floor_die {1844.64 1152.90}
 
 # History channels: each sized for the wires that its pair's cells share with
 # the rest of the netlist, which the floorplan counts. Two banks of 8 address,
