@@ -790,8 +790,9 @@ and every other size is derived by the same scripts as for the four-tap
 block. The figures below come from the trial netlist of the RTL of commit
 857582a, synthesized and placed by ``make LEVEL=pfb_t3 place`` and checked by
 ``make LEVEL=pfb_t3 check-floorplan``. The clock tree figures come from
-``make LEVEL=pfb_t3 cts`` on the same placement. The derivative has not yet
-been routed.
+``make LEVEL=pfb_t3 cts`` on the same placement. The routed figures come
+from full-20, the first whole pass of the derivative to GDS and sign-off,
+which the record of that pass in runs/ describes.
 
 Outline
 ~~~~~~~
@@ -804,7 +805,8 @@ nearest whole number of rows for the core, and sets the die's width to 1.6
 times its height, rounded to whole sites. The margins are those of the
 four-tap block. At the freeze you copy the printed die into ``floor_die``, and
 the floorplan keeps it from then on. The outline and the utilization are never
-changed to make the floorplan fit.
+changed to make the floorplan fit. At the RTL freeze the die was fixed as
+1,844.64 x 1,152.90 um, the outline computed from the frozen netlist.
 
 ============================================  ===============================
 Figure                                        Value
@@ -917,11 +919,11 @@ pockets, with the pairs starting 77.60 um from the core's west edge. Ten pairs
 of straps run over the 1,130 um core height, VDD at x 87.20 um to
 1,769.84 um, and the corridor and its pockets lie between the pairs at
 x 1,208.96 and 1,395.92 um. The Metal5 straps over the SRAMs are those of the
-four-tap block. The static drop has not been measured on the derivative. At
-the four-tap block's power density the strap drop, most of the total, scales
-with the square of the strap length, which puts it near 0.85 times the
-four-tap block's 0.8%. This is an estimate, and the sign-off run of the
-derivative measures it. As on the four-tap block, the rails of the rows
+four-tap block. At the four-tap block's power density the strap drop, most
+of the total, scales with the square of the strap length, which put the
+estimate near 0.85 times the four-tap block's 0.8%. The sign-off of full-20
+measured 0.84% on VDD and 0.82% on VSS, with the block fed at the strap
+ends only. As on the four-tap block, the rails of the rows
 beside C0 and C1 east of the banks are fed from their east end only, over
 about 171 um.
 
@@ -958,8 +960,10 @@ Insertion (mean), fast      0.619 ns               0.589 ns
 ==========================  =====================  =====================  ==========
 
 Both targets are met with the longer reach, but the span leaves only 14 ps of
-the target. These are figures of the clock tree stage on its global routes.
-The routed tree has not been measured.
+the target on the clock tree stage's global routes. On the routed layout of
+full-20 the clock check read a mean insertion of 1.290 ns and a span of
+0.134 ns at the slow corner, and the sign-off read a port register skew of
+0.055 ns.
 
 Placed timing
 ~~~~~~~~~~~~~
@@ -992,26 +996,27 @@ Congestion
 ~~~~~~~~~~
 
 ``make LEVEL=pfb_t3 congestion`` routes the placed design globally with the
-flow's capacity adjustments. No gcell edge overflows, against 4,911 tracks of
-overflow on the router's first routes.
+flow's capacity adjustments and writes ``congestion.rpt`` and a map of each
+gcell's busiest signal layer (runs/ holds the map of full-21's placement). No
+gcell edge overflows, against 4,911 tracks of overflow on the router's first
+routes.
 
-========  ===========  ========  =================
-Layer     Tracks used  Use       Gcells at 90% up
-========  ===========  ========  =================
-Metal1    9,617        6.0%
-Metal2    60,751       20.2%     295
-Metal3    70,484       20.4%     217
-Metal4    70,965       23.8%     725
-Metal5    69,261       16.3%     301
-========  ===========  ========  =================
+========  ========  =======  ======  ================
+Layer     Tracks    Wires    Use     Gcells at 90% up
+========  ========  =======  ======  ================
+Metal2    322,340   85,069   26.4%   295
+Metal3    368,418   97,775   26.5%   217
+Metal4    322,332   97,600   30.3%   725
+Metal5    368,418   96,094   26.1%   301
+========  ========  =======  ======  ================
 
-Use is the share of the tracks left after the adjustments and blockages, and
-the last column counts gcells clear of the macros that use 90% or more of
-that layer's tracks after the adjustment. The four-tap block's placement, laid out by the same flow,
-has 18.5% in all and 511, 206, 920 and 297 such gcells. The busiest part of the
+Tracks are those left after the adjustments and blockages in the 30,677
+gcells of 7.2 um clear of the macros, and the last column counts the gcells
+that use 90% or more of that layer's tracks. The busiest part of the
 derivative is the strip just east of the column between the mouths of the
 channels of H4 and H5 and of H2 and H3, where the channel wires turn north and
-south, at up to 97% of what detailed routing can fill in a 28.8 um square.
+south. Single gcells at the die's edge and beside the channel edges, where
+straps or via stacks block tracks, read 100%.
 
 Checks
 ~~~~~~

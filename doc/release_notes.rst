@@ -1,6 +1,12 @@
 Turret-PFB release notes
 ========================
 
+The files that each release names below stay in its own commit (1.3:
+63019e1, 1.2: 280a3cc, 1.1: 019c4b5, 1.0: 7a1c410), from which ``make
+release-1.N`` rebuilds it and ``make signoff-1.N`` signs it off. Main has
+since taken release 1.3's function into its own sources and builds the
+three-tap derivative ``pfb_t3`` beside it, which is not yet released.
+
 Release 1.3
 -----------
 

@@ -51,6 +51,12 @@ full-15       whole sign-off  +0.278       0         +0.096       n/r       0   
 full-16       whole sign-off  +0.268       0         +0.096       n/r       0      706,299 um2 cells
 full-17       whole sign-off  +0.268       0         +0.096       n/r       0      706,299 um2 cells
 full-18       whole sign-off  +0.268       0         +0.096       n/r       0      706,299 um2 cells
+rel13         whole sign-off  +0.268       0         +0.096       n/r       0      706,299 um2 cells
+t3-place      placement       +0.231       0         not timed    0         none   n/r
+full-20       whole sign-off  +0.244       0         +0.100       n/r       0      705,140 um2 cells
+full-20 t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,790 um2 cells
+full-21       whole sign-off  +0.244       0         +0.100       n/r       0      705,139 um2 cells
+full-21 t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
@@ -121,3 +127,14 @@ Extra-drc-13 ran the kit's 862 extra DRC rules on the GDS of full-16
 marker. Full-18 is the same release run on commit e0f046e, after two goals on the
 clock tree's targets were added: SIGNOFF PASS, goals 26 of 26, the same
 final layout.
+
+Rel13 is ``make release-1.3 signoff-1.3`` from a clean clone of main
+(commit 554cb89): release 1.3 rebuilt from its commit with every sum
+matched, and SIGNOFF PASS for its own configuration (record in
+runs/main_1_3.rst). The rows from t3-place on are of main, which holds
+release 1.3's function. T3-place is the first placement of the derivative
+``pfb_t3``, full-20 the first ``make signoff`` of both levels from a clean
+clone of 6a971d4 (the row "full-20 t3" is the derivative), and full-21 the
+record runs of both levels on commit 70cc6b2, after the RTL freeze, which
+wrote their rows of runs/signoff.csv and ended SIGNOFF PASS; the
+derivative's first pass record has their figures.
