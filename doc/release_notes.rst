@@ -110,8 +110,9 @@ Open in 1.3:
 - Nine masks change (Metal1 to Metal5, Via1 to Via4), 67 of the ECO's
   shapes on the upper four; the release 1.3 layout record gives the three
   tries to change fewer.
-- The worst setup path of the block now runs through the spare cells into
-  ``read_data[0]``, with less margin than 1.2's worst path.
+- The worst setup path of the block now runs through two spare cells into
+  ``read_data[4]`` (+0.268 ns at sign-off, full-16), with less margin than
+  1.2's worst path (+0.469 ns).
 - The port register skew, the trunk timing difference, ``scan_in[1]``'s fast
   setup arc (0.02 ps inside the view check) and the pocket rows fed from one
   side stay as in 1.2.
