@@ -725,8 +725,8 @@ channel widths. The plan was fixed as below.
        the MAC's coefficient input is ``TAPS x 16`` bits wide. On ``pfb_t3``
        the masks of bits 63:48 are held low, and bits 31:16 of the odd words
        read zero.
-     - bench ``coefficient_window`` on both levels, joined to an existing
-       bench run: all 128 words with nonzero ``h1[15:8]``, loaded even word
+     - bench ``coefficient_window`` on both levels, in the run
+       ``test=power_up,coefficient_window``: all 128 words with nonzero ``h1[15:8]``, loaded even word
        first into one bank and odd word first into the other, every word read
        back, and frames through both sets; the reference model's
        hand-computed three-tap cases with ``h1`` = 0x7F00
@@ -790,7 +790,8 @@ channel widths. The plan was fixed as below.
      - The derivative's identity is 0x50463310 ("PF3", release 1.0), whose
        bits 31:8 differ from those of ``pfb``. The interface description
        states what four-tap software sees on ``pfb_t3``.
-     - bench ``identity`` on both levels, which reads the identity, writes odd
+     - bench ``identity`` on both levels, in the run
+       ``test=reg_reset,identity``, which reads the identity, writes odd
        words with nonzero bits 31:16 and reads zero back there on ``pfb_t3``
    * - T-7
      - The plan's first latency table adds up to 20 cycles and the
