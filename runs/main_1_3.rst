@@ -59,7 +59,6 @@ passed:
    eco_1_3/synth/pfb.v: OK
    eco_1_3/pfb/scan_chains.txt: OK
    eco_1_3/pfb/final.gds: OK (sum without writing times)
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  frozen       7 of 7 items passed
    PASS  goals        26 of 26 items passed
    PASS  faults       13 of 13 items passed
@@ -67,9 +66,9 @@ passed:
    SIGNOFF PASS pfb_eco_1_3: 32 passed; not applicable: lock, levels
    check-masks-fault: PASS, the damaged copy failed
 
-The lock check has nothing to compare inside the extracted tree, which
-holds no copy of the locked limits beside it; release 1.3's own release
-runs compared them. The project's own checks of release 1.3 (floorplan,
+The lock check was not applicable: it found nothing to compare against
+beside the extracted tree. Release 1.3's own release runs compared the
+locked limits. The project's own checks of release 1.3 (floorplan,
 clocks, scan shift, four-state, power sources, TopMetal2, withdrawn macro,
 masks) passed after the sign-off. ``make release-1.2`` and ``make
 signoff-1.2`` use the same arrangement for commit 280a3cc; release 1.3's
