@@ -175,6 +175,22 @@ rather than a proof (``pfb_t3``: 502 of 17,876, ``pfb``: 582 of 19,108,
 mostly FFT twiddle registers); the project's own equivalence check proves
 each level's placed netlist in CI.
 
+Full-22, ``make signoff`` at 8 threads from a clean clone of commit 346353a
+(the records above) with an empty build folder (54 minutes), rebuilt
+release 1.3, built both levels and ended:
+
+.. code-block:: text
+
+   PASS  faults       14 of 14 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS pfb: 32 passed; not applicable: rebuilt, levels
+   PASS  goals        9 of 9 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS pfb_t3: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the project's own checks passing on both levels and every figure equal
+to full-21's.
+
 Not run on ``pfb_t3``: the kit's extra DRC rules, metal density, power at
 the slow and fast corners, glitch power, the stricter antenna deck, and
 any chip-level use.

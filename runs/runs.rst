@@ -57,6 +57,8 @@ full-20       whole sign-off  +0.244       0         +0.100       n/r       0   
 full-20 t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,790 um2 cells
 full-21       whole sign-off  +0.244       0         +0.100       n/r       0      705,139 um2 cells
 full-21 t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
+full-22       whole sign-off  +0.244       0         +0.100       n/r       0      705,139 um2 cells
+full-22 t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
@@ -136,5 +138,7 @@ release 1.3's function. T3-place is the first placement of the derivative
 ``pfb_t3``, full-20 the first ``make signoff`` of both levels from a clean
 clone of 6a971d4 (the row "full-20 t3" is the derivative), and full-21 the
 record runs of both levels on commit 70cc6b2, after the RTL freeze, which
-wrote their rows of runs/signoff.csv and ended SIGNOFF PASS; the
-derivative's first pass record has their figures.
+wrote their rows of runs/signoff.csv and ended SIGNOFF PASS. Full-22 is
+``make signoff`` from a clean clone of 346353a with an empty build folder,
+which ended SIGNOFF PASS on both levels with every recorded figure matched.
+The derivative's first pass record has their figures.
