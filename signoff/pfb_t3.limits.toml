@@ -110,3 +110,11 @@ max = 2
 [[goal]]
 figure = "bench_channels_per_cycle"
 min = 1.0
+
+# Outline fixed at the RTL freeze: a 1.6:1 die at 52% starting utilization of
+# the frozen netlist's cells after the scan swap and its macros,
+# 1,844.64 x 1,152.90 um.
+[[goal]]
+figure = "die_area_um2"
+min = 2126585
+max = 2126785
