@@ -729,7 +729,9 @@ channel widths. The plan was fixed as below.
        ``test=power_up,coefficient_window``: all 128 words with nonzero ``h1[15:8]``, loaded even word
        first into one bank and odd word first into the other, every word read
        back, and frames through both sets; the reference model's
-       hand-computed three-tap cases with ``h1`` = 0x7F00
+       hand-computed three-tap cases with ``h1`` = 0x7F00; the faults
+       ``window_split_at_bit_24`` and ``odd_word_keeps_high_half`` of
+       signoff/pfb_t3.toml
    * - T-2
      - No arrangement of the history banks was known to fit. The 1.6:1 ratio
        holds for the die, not the core, so at 52% the core is about 1,111 to
@@ -792,7 +794,8 @@ channel widths. The plan was fixed as below.
        states what four-tap software sees on ``pfb_t3``.
      - bench ``identity`` on both levels, in the run
        ``test=reg_reset,identity``, which reads the identity, writes odd
-       words with nonzero bits 31:16 and reads zero back there on ``pfb_t3``
+       words with nonzero bits 31:16 and reads zero back there on ``pfb_t3``;
+       the fault ``identity_of_four_taps`` of signoff/pfb_t3.toml
    * - T-7
      - The plan's first latency table adds up to 20 cycles and the
        specification's to 21, while the derivative's limit is exactly 21.

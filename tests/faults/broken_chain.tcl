@@ -24,5 +24,5 @@ puts "fault: [$target getName] SCD moves from [[$pin getNet] getName] to [$sourc
 $pin disconnect
 $pin connect $source_net
 
-write_db $::env(PFB_OUT)/pfb.odb
-write_verilog $::env(PFB_OUT)/pfb.v
+write_db $::env(PFB_OUT)/$::env(PFB_TOP).odb
+write_verilog $::env(PFB_OUT)/$::env(PFB_TOP).v

@@ -19,5 +19,5 @@ puts "fault: [$inst getName] CLK moves from [[$pin getNet] getName] to [$root ge
 $pin disconnect
 $pin connect $root
 
-write_db $::env(PFB_OUT)/pfb.odb
-write_verilog $::env(PFB_OUT)/pfb.v
+write_db $::env(PFB_OUT)/$::env(PFB_TOP).odb
+write_verilog $::env(PFB_OUT)/$::env(PFB_TOP).v

@@ -34,7 +34,7 @@ $(FAULT_STAGE)/$(TOP).odb:
 $(DATABASE_FAULTS):
 	@mkdir -p $(FAULT_STAGE)
 	@echo "fault: $@ from $(FINAL_DB) into $(FAULT_STAGE)"
-	PFB_IN=$(FINAL_DB) PFB_OUT=$(FAULT_STAGE) PFB_ORDER=$(SCAN_ORDER_FILE) \
+	PFB_IN=$(FINAL_DB) PFB_OUT=$(FAULT_STAGE) PFB_ORDER=$(SCAN_ORDER_FILE) PFB_TOP=$(TOP) \
 	  $(LAYOUT) tests/faults/$@.tcl > $(FAULT_STAGE)/$@.log 2>&1 || { tail -20 $(FAULT_STAGE)/$@.log; exit 1; }
 	@grep "^fault:" $(FAULT_STAGE)/$@.log
 
@@ -42,7 +42,7 @@ $(DATABASE_FAULTS):
 missing_spare:
 	@mkdir -p $(FAULT_STAGE)
 	@echo "fault: $@ from $(FINAL_DB) into $(FAULT_STAGE)"
-	PFB_IN=$(FINAL_DB) PFB_OUT=$(FAULT_STAGE) PFB_TOP=$(TOP) PFB_THREADS=$(THREADS) \
+	PFB_IN=$(FINAL_DB) PFB_OUT=$(FAULT_STAGE) PFB_TOP=$(TOP) PFB_LEVEL=$(LEVEL) PFB_THREADS=$(THREADS) \
 	  $(LAYOUT) tests/floorplan/missing_spare.tcl > $(FAULT_STAGE)/$@.log 2>&1 || { tail -20 $(FAULT_STAGE)/$@.log; exit 1; }
 	@grep "^missing_spare:" $(FAULT_STAGE)/$@.log
 
@@ -66,4 +66,4 @@ unreset_request:
 # that the sign-off configuration names, for checks of the netlist alone
 netlist_only:
 	$(MAKE) --no-print-directory floorplan LEVEL=$(LEVEL) BUILD=build THREADS=$(THREADS)
-	python3 tests/faults/replace_layout.py $(LB)/floorplan/$(TOP)
+	python3 tests/faults/replace_layout.py signoff/$(TOP).toml $(LB)/floorplan/$(TOP)

@@ -17,5 +17,5 @@ place_pin -pin_name ddc_valid -layer Metal3 -location [list $x $y] -force_to_die
 set box [$bterm getBBox]
 puts "fault: ddc_valid now spans x [$box xMin] to [$box xMax], die ends at [$die xMax]"
 
-write_db $::env(PFB_OUT)/pfb.odb
-write_verilog $::env(PFB_OUT)/pfb.v
+write_db $::env(PFB_OUT)/$::env(PFB_TOP).odb
+write_verilog $::env(PFB_OUT)/$::env(PFB_TOP).v

@@ -4,7 +4,7 @@
 import re
 import sys
 
-config_file = "signoff/pfb.toml"
+config_file = sys.argv[1] if len(sys.argv) > 1 else "signoff/pfb.toml"
 text = open(config_file).read()
 
 # Move the first VDD source 10 um north, off the strap end

@@ -5,10 +5,10 @@ import shutil
 import sys
 import tomllib
 
-stem = sys.argv[1]
+config_file, stem = sys.argv[1], sys.argv[2]
 
 # Copy the database or DEF to where the sign-off configuration reads the layout
-with open("signoff/pfb.toml", "rb") as config:
+with open(config_file, "rb") as config:
     files = tomllib.load(config)["files"]
 copied = 0
 for key in ("odb", "def"):

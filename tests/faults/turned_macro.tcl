@@ -20,5 +20,5 @@ $inst setPlacementStatus $status
 set box [$inst getBBox]
 puts "fault: bank 6 is now [$inst getOrient] at [$box xMin] [$box yMin] to [$box xMax] [$box yMax]"
 
-write_db $::env(PFB_OUT)/pfb.odb
-write_verilog $::env(PFB_OUT)/pfb.v
+write_db $::env(PFB_OUT)/$::env(PFB_TOP).odb
+write_verilog $::env(PFB_OUT)/$::env(PFB_TOP).v
