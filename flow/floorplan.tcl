@@ -322,14 +322,7 @@ proc free_area {x0 x1 y0 y1} {
     }
     return $area
 }
-# Leave a lane west of the pockets for a strap pair and its clearance where
-# the rows beside the coefficient banks are fed from both sides. The pair
-# reaches half a strap west of the offset that the grid gives it.
-set strap_lane 0.0
-if {$floor_pocket_rows_fed eq "both"} {
-    set strap_lane [expr {2.5 * $pdn_top_width + $pdn_top_spacing + $pdn_top_clearance}]
-}
-set corridor_least [expr {$coef_east + $floor_macro_halo + $site_width + $strap_lane + ($pocket_width - $corridor_width) / 2.0}]
+set corridor_least [expr {$coef_east + $floor_macro_halo + $site_width + ($pocket_width - $corridor_width) / 2.0}]
 set corridor_x $corridor_least
 for {set x $corridor_least} {$x < $core_urx - $corridor_width - 50.0} {set x [expr {$x + $site_width * 10}]} {
     set middle_density [expr {$middle_area / [free_area $column_east $x $core_lly $core_ury]}]

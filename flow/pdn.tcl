@@ -36,7 +36,8 @@ if {$corridor_east < $corridor_west} {
 
 # Choose the TopMetal1 pitch so that one gap between strap pairs holds the
 # corridor and its pockets; the rails there are fed from both sides
-set pair_width [expr {2 * $pdn_top_width + $pdn_top_spacing}]
+set top_spacing 4.0
+set pair_width [expr {2 * $pdn_top_width + $top_spacing}]
 set gap [expr {$corridor_east - $corridor_west + 2 * $pdn_top_clearance}]
 set top_pitch [expr {ceil(($gap + $pair_width) / 2.28) * 2.28}]
 if {$top_pitch > $pdn_top_pitch_max} {
@@ -44,30 +45,13 @@ if {$top_pitch > $pdn_top_pitch_max} {
 }
 set pair_start [expr {$corridor_west - $pdn_top_clearance - $pair_width - $core_llx}]
 set top_offset [expr {$pair_start - floor($pair_start / $top_pitch) * $top_pitch}]
-
-# Check that the pair west of the pockets lies over the rows beside the
-# coefficient banks where those rows are to be fed from both sides
-if {$floor_pocket_rows_fed eq "both"} {
-    set rows_west -1e9
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $floor_coef_master} {
-            set rows_west [expr {max($rows_west, [[$inst getBBox] xMax] / double($dbu) + $floor_macro_halo)}]
-        }
-    }
-    set pair_west [expr {$corridor_west - $pdn_top_clearance - $pair_width - $pdn_top_width / 2.0}]
-    if {$pair_west < $rows_west} {
-        error [format "pdn: strap pair from x %.2f um starts west of the pocket rows at %.2f um" $pair_west $rows_west]
-    }
-    puts [format "pdn: pocket rows from x %.2f um fed by the pair from %.2f um and the pair east of the pockets" \
-        $rows_west $pair_west]
-}
 puts [format "pdn: TopMetal1 pairs of %.2f um straps every %.2f um from offset %.2f um; corridor %.2f to %.2f um" \
     $pdn_top_width $top_pitch $top_offset $corridor_west $corridor_east]
 
 # Core grid: Metal1 rails, TopMetal1 straps as the block's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $pdn_rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $pdn_top_width -spacing $pdn_top_spacing \
+add_pdn_stripe -grid core -layer TopMetal1 -width $pdn_top_width -spacing $top_spacing \
     -pitch $top_pitch -offset $top_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 

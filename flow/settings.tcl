@@ -62,11 +62,6 @@ set floor_pocket_density 0.60
 set floor_pocket_reach 85.0
 set floor_pass_modules {u_pass}
 
-# Floorplan: the rows beside the coefficient banks in the pocket columns are
-# fed from the strap pair east of the pockets only (east), or also from a
-# pair in a lane left between the banks and the pockets (both)
-set floor_pocket_rows_fed east
-
 # Floorplan: module groups of the regions, by instance name prefix
 set floor_middle_modules {u_input u_history u_coef u_mac u_fft.u_stage1 u_fft.u_stage2}
 set floor_channel_modules {u_history.g_bank}
@@ -95,7 +90,6 @@ set scan_band_height 15.12
 # Power grid
 set pdn_rail_width 0.44
 set pdn_top_width 3.0
-set pdn_top_spacing 4.0
 set pdn_top_clearance 6.0
 set pdn_top_pitch_max 200.0
 set pdn_macro_strap_width 2.0

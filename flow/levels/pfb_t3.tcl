@@ -27,8 +27,3 @@ set floor_port_fences {ddc_* channel_4_5 pass_in_* pass_north pass_out_* pass_so
 # branch of the middle column's west half, 1,341 um away, would otherwise get
 # a repeater that made its gated registers the latest sinks of the tree.
 set cts_trunk_reach 1400.0
-
-# Feed the rows beside the coefficient banks from both sides. Fed from the
-# east pair alone, their rails carried the block's worst drop (10.1 mV on
-# VDD) and up to 71% of the Metal1 current limit.
-set floor_pocket_rows_fed both
