@@ -37,7 +37,7 @@ export PFB_HOOKS := $(LAYOUT_HOOKS)
 .PHONY: all levels release-1.2 signoff-1.2 release-1.3 signoff-1.3 setup synth floorplan scan pdn spares global_place place cts route eco finish \
         views update-views check-views check-view-faults ci-flow ci-early ci-macros level-macros release-1.0 signoff-1.0 release-1.1 signoff-1.1 \
         check-withdrawn check-floorplan check-floorplan-faults check-connections check-connections-fault check-clocks check-gds \
-        check-power-sources check-eco signoff-layout signoff signoff-level check-level picture congestion spare-picture versions clean FORCE
+        check-power-sources check-eco antenna-strict signoff-layout signoff signoff-level check-level picture congestion spare-picture versions clean FORCE
 .DELETE_ON_ERROR:
 
 # Every result: both levels to GDS and the rebuilt releases 1.2 and 1.3
@@ -259,31 +259,41 @@ RELEASE_VIEWS := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).li
 
 views: $(VIEW_FILES) scripts/check_views.py scripts/check_view_netlist.py scripts/check_view_lef.py \
   $(foreach corner,$(VIEW_CORNERS),$(V)/port_timing_$(corner).txt) scripts/check_view_timing.py scripts/view_header.py
-	$(PYTHON_EXE) scripts/view_header.py $(addprefix $(V)/,$(RELEASE_VIEWS))
+	$(PYTHON_EXE) scripts/view_header.py --top $(TOP) --command "$(LEVEL_MAKE) views" $(addprefix $(V)/,$(RELEASE_VIEWS))
 	$(MAKE) --no-print-directory check-views
 
 # View checks alone, on the views in the build folder: the abstract against
 # the routed DEF, the formats and ports, the timing models against the
-# block's own timing at the ports, and both netlists against the routed DEF
+# block's own timing at the ports, and both netlists against the routed DEF.
+# Every check runs even when an earlier one fails.
 check-views:
-	$(PYTHON_EXE) scripts/check_view_lef.py --top $(TOP) --def $(VIEW_FROM)/$(TOP)/final.def --kit $(PFB_KIT) $(V)/$(TOP).lef
-	$(PYTHON_EXE) scripts/check_views.py --top $(TOP) --def $(VIEW_FROM)/$(TOP)/final.def \
-	  --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --rtl $(RTL_FILES) -- $(V)
-	$(PYTHON_EXE) scripts/check_view_timing.py --top $(TOP) --corners $(VIEW_CORNERS) --table $(V)/timing_compare.rst $(V)
+	status=0; \
+	$(PYTHON_EXE) scripts/check_view_lef.py --top $(TOP) --def $(VIEW_FROM)/$(TOP)/final.def --kit $(PFB_KIT) $(V)/$(TOP).lef || status=1; \
+	$(PYTHON_EXE) scripts/check_views.py --top $(TOP) --def $(VIEW_FROM)/$(TOP)/final.def --design $(LEVEL_DESIGN) \
+	  --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --rtl $(RTL_FILES) -- $(V) || status=1; \
+	$(PYTHON_EXE) scripts/check_view_timing.py --top $(TOP) --corners $(VIEW_CORNERS) $(LEVEL_VIEW_TIMING_FLAGS) \
+	  --table $(V)/timing_compare.rst $(V) || status=1; \
 	$(PYTHON_EXE) scripts/check_view_netlist.py --top $(TOP) --def $(VIEW_FROM)/$(TOP)/final.def \
-	  --lef $$(awk '$$1 == "lef" { print $$2 }' $(VIEW_FROM)/finish/views.txt) --power $(V)/$(TOP)_power.v --plain $(V)/$(TOP).v
+	  --lef $$(awk '$$1 == "lef" { print $$2 }' $(VIEW_FROM)/finish/views.txt) --power $(V)/$(TOP)_power.v --plain $(V)/$(TOP).v || status=1; \
+	exit $$status
+
+# History macro of the level, which the withdrawn macro replaces in a damaged
+# netlist
+HISTORY_MASTER := $(shell awk '$$1 == "set" && $$2 == "floor_history_master" { print $$3 }' flow/levels/$(LEVEL).tcl)
 
 # Every damaged view of tests/views, each caught by its check
 check-view-faults: views
-	tests/views/lef_faults.sh $(B)
-	tests/views/netlist_faults.sh $(B)
-	tests/views/lib_faults.sh $(B)
+	tests/views/lef_faults.sh $(B) $(TOP)
+	tests/views/netlist_faults.sh $(B) $(TOP) $(HISTORY_MASTER)
+	VIEW_TIMING_FLAGS="$(LEVEL_VIEW_TIMING_FLAGS)" tests/views/lib_faults.sh $(B) $(TOP)
 
 # Copy the views of a finished build into the repository, to be committed
 # after a layout change; the whole sign-off run compares them with the
-# rebuilt ones. views/ holds those of the newest release, release 1.3.
-VIEWS_DIR ?= views/release_1_2
+# rebuilt ones. views/ holds those of the newest release, release 1.3, and
+# each other level's views lie in the folder that its settings name.
+VIEWS_DIR ?= $(if $(LEVEL_VIEWS_DIR),$(LEVEL_VIEWS_DIR),views/release_1_2)
 update-views: views
+	@mkdir -p $(VIEWS_DIR)
 	cp $(addprefix $(V)/,$(RELEASE_VIEWS)) $(VIEWS_DIR)/
 
 $(V)/$(TOP).gds $(V)/$(TOP).v $(V)/$(TOP)_power.v $(V)/$(TOP)_pins.txt &: $(VIEW_FROM)/$(TOP)/final.gds
@@ -321,6 +331,23 @@ $(V)/port_timing_%.txt: $(V)/$(TOP)_%.spef $(SDC_FILES) $(patsubst constraints/%
 $(V)/$(TOP)_%.sdc: constraints/pfb_%.sdc $(V)/$(TOP)_typ_1p20V_25C.spef $(SDC_FILES) flow/mode_sdc.tcl $(FLOW_COMMON)
 	PFB_IN=$(VIEW_DB) PFB_OUT=$(V) PFB_MODE=$* PFB_MODE_SDC=$(abspath $<) PFB_SPEF=$(V)/$(TOP)_typ_1p20V_25C.spef \
 	  $(LAYOUT) flow/mode_sdc.tcl > $(V)/sdc_$*.log 2>&1 || { tail -20 $(V)/sdc_$*.log; exit 1; }
+
+# The kit's antenna deck made stricter, run on the finished GDS. The kit's
+# deck passes a net as protected when any diode is joined to it, also one
+# that only a higher metal joins; this copy counts a gate as protected only
+# by a diode of more than 0.16 um2 on its own net. A ratio up to 220 against
+# the limit of 200 may stand. It takes about half an hour.
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+antenna-strict: $(B)/antenna/strict.lyrdb
+$(B)/antenna/strict.lyrdb: $(B)/$(TOP)/final.gds
+	@mkdir -p $(@D)
+	@test -f $(ANTENNA_DECK) || { echo "antenna-strict: $(ANTENNA_DECK) is missing"; exit 1; }
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(dir $(ANTENNA_DECK))'|" $(ANTENNA_DECK) > $(@D)/strict.drc
+	klayout -b -r $(@D)/strict.drc -rd input=$< -rd topcell=$(TOP) -rd report=$(@D)/new.lyrdb > $(@D)/strict.log 2>&1 \
+	  || { tail -20 $(@D)/strict.log; exit 1; }
+	mv -f $(@D)/new.lyrdb $@
+	@$(PYTHON_EXE) scripts/lyrdb_markers.py $@
 
 # Picture of a layout stage, drawn by KLayout
 PICTURE_STAGE ?= place
@@ -462,9 +489,10 @@ signoff:
 	done; \
 	exit $$status
 
-# The four-tap level's view faults need its views
+# Each level's view faults and rebuilt views need its views
 SIGNOFF_NEEDS_pfb := $(R13)/sums.txt
 SIGNOFF_VIEWS_pfb := views
+SIGNOFF_VIEWS_pfb_t3 := views
 signoff-level: $(B)/$(TOP)/final.gds $(SIGNOFF_NEEDS_$(LEVEL))
 	@mkdir -p $(ROOT_B)/signoff-root
 	@for entry in $(CURDIR)/* $(CURDIR)/.ci; do \
@@ -473,7 +501,7 @@ signoff-level: $(B)/$(TOP)/final.gds $(SIGNOFF_NEEDS_$(LEVEL))
 	status=0; \
 	for target in $(SIGNOFF_VIEWS_$(LEVEL)); do $(MAKE) --no-print-directory $$target || { echo "signoff: $(LEVEL) $$target failed"; status=1; }; done; \
 	root=$(ROOT_B)/signoff-root; [ "$(ROOT_B)" = "$(CURDIR)/build" ] && root=$(CURDIR); \
-	(cd $$root && signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(B)/signoff/$(TOP)) || status=1; \
+	(cd $$root && signoff run signoff/$(TOP).toml -j $(THREADS) $(LEVEL_SIGNOFF_FLAGS) $(SIGNOFF_FLAGS) --out $(B)/signoff/$(TOP)) || status=1; \
 	$(MAKE) --no-print-directory check-level || status=1; \
 	exit $$status
 
@@ -513,7 +541,7 @@ level-macros:
 
 # Constraints and taps of the placed design, by the sign-off command
 ci-early: $(B)/global_place/$(TOP).odb
-	signoff run signoff/$(TOP).toml --early $(B)/global_place/$(TOP).def
+	signoff run signoff/$(TOP).toml --early $(B)/global_place/$(TOP).def --out $(B)/signoff-early
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -1,4 +1,4 @@
-# Abstract and parasitics of the pfb block
+# Abstract and parasitics of the block
 
 source [file join [file dirname [info script]] open.tcl]
 read_db $::env(PFB_IN)

@@ -1,4 +1,4 @@
-# Constraints of one mode of the pfb block, as read on the finished layout
+# Constraints of one mode of the block, as read on the finished layout
 
 source [file join [file dirname [info script]] open.tcl]
 set top $::env(PFB_TOP)

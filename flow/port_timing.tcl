@@ -1,4 +1,4 @@
-# Port timing of the pfb block at one corner
+# Port timing of the block at one corner
 
 source [file join [file dirname [info script]] open.tcl]
 set top $::env(PFB_TOP)
@@ -54,8 +54,10 @@ if {$ramp} {
         error "port_timing: $report gives the slew of $ramps inputs out of [llength [all_inputs]]"
     }
 }
-# Every driver with a net must have parasitics. The spare cells' outputs
-# have no net and are left out.
+# Every driver with a load must have parasitics. The spare cells' outputs
+# have no net, and the unused read data of a macro (bits 63:48 of the
+# coefficient banks at three taps) drives a net without a load or a wire,
+# so both are left out.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -64,22 +66,30 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
 }
 set missing {}
 set open 0
+set unloaded 0
 foreach line [split $annotation \n] {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} {
         continue
     }
     set pin [get_pins -quiet $name]
-    if {[llength $pin] == 1 && [get_nets -quiet -of_objects $pin] in {{} NULL}} {
-        incr open
-        continue
+    if {[llength $pin] == 1} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net in {{} NULL}} {
+            incr open
+            continue
+        }
+        if {[llength [get_pins -quiet -of_objects $net]] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0} {
+            incr unloaded
+            continue
+        }
     }
     lappend missing $name
 }
-if {$open + [llength $missing] != $listed} {
-    error "port_timing: read [expr {$open + [llength $missing]}] of $listed unannotated drivers for $corner"
+if {$open + $unloaded + [llength $missing] != $listed} {
+    error "port_timing: read [expr {$open + $unloaded + [llength $missing]}] of $listed unannotated drivers for $corner"
 }
-puts "port_timing: $listed unannotated drivers at $corner, $open of them without a net"
+puts "port_timing: $listed unannotated drivers at $corner, $open of them without a net and $unloaded without a load"
 if {[llength $missing] > 0} {
     error "port_timing: the parasitics of $corner leave [llength $missing] drivers unannotated, first [lindex $missing 0]"
 }
@@ -211,6 +221,14 @@ proc write_pass {channel pass} {
         }
         if {$wire_early eq ""} {
             error "port_timing: clock port $clock drives no pin"
+        }
+
+        # An ideal edge has no driver. Its falling edge is not estimated,
+        # because the rising edge's wire delay differs from the falling
+        # edge's own, by 0.06 ps on the reg_clk port net at fast.
+        if {$::ramp} {
+            set fall_early 0.0
+            set fall_late 0.0
         }
         puts $channel [format "clock %s %s port %s period %.5f fall_time %.5f wire %.5f" $pass $clock \
             [get_full_name $port] $period $fall_time $wire_most]

@@ -1,4 +1,4 @@
-# Timing model of the pfb block at one corner
+# Timing model of the block at one corner
 
 source [file join [file dirname [info script]] open.tcl]
 set top $::env(PFB_TOP)

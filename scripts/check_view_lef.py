@@ -659,7 +659,7 @@ def check_layer(layer, outline, obstructions, pins, shapes, nets, tech_layers, g
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top", default="pfb")
+    parser.add_argument("--top", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--kit", required=True, help="kit set-up of the build, which names the technology LEF")
     parser.add_argument("lef")

@@ -14,6 +14,11 @@ from check_views import read_liberty  # noqa: E402
 # difference widens the tolerance.
 ROUNDING_NS = 4 * 0.5e-5
 
+# An arc that differs from sign-off by 1 ps or more must pass with at least
+# 1 ps of its tolerance left, so that no verdict on a wide tolerance hangs on
+# a few hundredths of a picosecond
+LEAST_SPARE_NS = 1e-3
+
 PASSES = ("signoff", "nominal", "ramp", "ramp_nominal")
 KINDS = ("insertion", "setup", "setup against a bound", "hold", "clock to output")
 NEEDED_KINDS = ("insertion", "setup", "hold", "clock to output")
@@ -227,6 +232,12 @@ class Corner:
         self.compared = {}
         self.ports = {}
 
+    # Arcs by spare, the tolerance less the difference, least first
+    def spares(self, kind=None):
+        kinds = [kind] if kind else list(self.compared)
+        return sorted((tolerance - size, where, difference, tolerance)
+                      for name in kinds for size, where, difference, tolerance in self.compared[name])
+
     def compare(self, kind, where, port, model, expected, bound, terms):
         tolerance = ROUNDING_NS + bound + terms
         difference = model - expected
@@ -384,17 +395,21 @@ def check_corner(name, report, pins, arcs):
     return corner
 
 
-# Table of the largest difference of each kind of arc at each corner
+# Table of the largest difference and the least spare of each kind of arc at
+# each corner
 def write_table(path, corners):
-    rows = [("Corner", "Arcs", "Ports", "Compared", "Largest difference (ps)", "Where", "Tolerance there (ps)")]
+    rows = [("Corner", "Arcs", "Ports", "Compared", "Largest difference (ps)", "Where", "Tolerance there (ps)",
+             "Least spare (ps)", "Where")]
     for corner in corners:
         for kind in KINDS:
             if kind not in corner.compared:
                 continue
             compared = corner.compared[kind]
             largest = max(compared)
+            least = corner.spares(kind)[0]
             rows.append((corner.name, kind, str(len(corner.ports[kind])), str(len(compared)),
-                         f"{largest[2] * 1e3:+.2f}", f"``{largest[1]}``", f"{largest[3] * 1e3:.2f}"))
+                         f"{largest[2] * 1e3:+.2f}", f"``{largest[1]}``", f"{largest[3] * 1e3:.2f}",
+                         f"{least[0] * 1e3:.2f}", f"``{least[1]}``"))
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
     rule = "  ".join("=" * width for width in widths)
     lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(rows[0], widths)).rstrip(), rule]
@@ -408,6 +423,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--table", required=True)
+    parser.add_argument("--least-spare", action="store_true",
+                        help="fail where an arc that differs from sign-off by 1 ps or more has less than 1 ps to spare")
     parser.add_argument("views")
     options = parser.parse_args()
     views = Path(options.views)
@@ -431,10 +448,22 @@ def main():
         for kind in KINDS:
             if kind in corner.compared:
                 largest = max(corner.compared[kind])
+                least = corner.spares(kind)[0]
                 print(f"check_view_timing: {name}: {kind}: {len(corner.ports[kind])} ports, {len(corner.compared[kind])} arcs, "
-                      f"largest difference {largest[2] * 1e3:+.2f} ps at {largest[1]}, tolerance there {largest[3] * 1e3:.2f} ps")
+                      f"largest difference {largest[2] * 1e3:+.2f} ps at {largest[1]}, tolerance there {largest[3] * 1e3:.2f} ps, "
+                      f"least spare {least[0] * 1e3:.2f} ps at {least[1]}")
         ports = set().union(*corner.ports.values()) if corner.ports else set()
         print(f"check_view_timing: {name}: {len(ports)} ports compared")
+        spares = corner.spares()
+        if spares:
+            least = spares[0]
+            wide = [entry for entry in spares if abs(entry[2]) >= LEAST_SPARE_NS]
+            print(f"check_view_timing: {name}: least spare {least[0] * 1e3:.2f} ps at {least[1]} (difference "
+                  f"{least[2] * 1e3:+.2f} ps, tolerance {least[3] * 1e3:.2f} ps); "
+                  f"{len(wide)} of {len(spares)} arcs differ from sign-off by {LEAST_SPARE_NS * 1e3:g} ps or more")
+            if wide:
+                print(f"check_view_timing: {name}: least spare of those {wide[0][0] * 1e3:.2f} ps at {wide[0][1]} "
+                      f"(difference {wide[0][2] * 1e3:+.2f} ps, tolerance {wide[0][3] * 1e3:.2f} ps)")
         for check in CHECK_TYPES:
             margins = [record["uncertainty"] for (pass_name, _, kind, _), records in report.inputs.items()
                        if pass_name == "signoff" and kind == check for record in records if record["kind"] == "check"]
@@ -446,7 +475,25 @@ def main():
     print(f"check_view_timing: wrote {options.table}")
     if faults:
         fail_now(f"{len(faults)} differences between the timing models and sign-off")
-    print(f"check_view_timing: PASS {views}")
+    short = [(spare, corner.name, where, difference, tolerance) for corner in corners
+             for spare, where, difference, tolerance in corner.spares()
+             if abs(difference) >= LEAST_SPARE_NS and spare < LEAST_SPARE_NS]
+    label = "SHORT" if options.least_spare else "note: short"
+    for spare, name, where, difference, tolerance in sorted(short)[:40]:
+        print(f"check_view_timing: {label} {name}: {where}: difference {difference * 1e3:+.2f} ps, "
+              f"tolerance {tolerance * 1e3:.2f} ps, spare {spare * 1e3:.2f} ps")
+    if short and options.least_spare:
+        spare, name, where = min(entry[:3] for entry in short)
+        fail_now(f"{len(short)} arcs differ from sign-off by {LEAST_SPARE_NS * 1e3:g} ps or more and pass with less "
+                 f"than {LEAST_SPARE_NS * 1e3:g} ps of their tolerance to spare, least {spare * 1e3:.2f} ps at {name}: {where}")
+    if short:
+        print(f"check_view_timing: note: {len(short)} arcs differ from sign-off by {LEAST_SPARE_NS * 1e3:g} ps or more "
+              f"and pass with less than {LEAST_SPARE_NS * 1e3:g} ps of their tolerance to spare; "
+              f"this level does not require it")
+        print(f"check_view_timing: PASS {views}")
+    else:
+        print(f"check_view_timing: PASS {views}, every arc within {LEAST_SPARE_NS * 1e3:g} ps of sign-off "
+              f"or {LEAST_SPARE_NS * 1e3:g} ps inside its tolerance")
 
 
 if __name__ == "__main__":

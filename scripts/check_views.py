@@ -390,7 +390,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--design", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--rtl", nargs="+", required=True)

@@ -7,3 +7,12 @@ LEVEL_DESIGN := design.json
 
 # Macro masters and their counts; no other macro may appear
 LEVEL_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist=8 RM_IHPSG13_1P_64x64_c2_bm_bist=2
+
+# Make command of the level, as its generated views name it
+LEVEL_MAKE := make
+
+# Sign-off flags of the level
+LEVEL_SIGNOFF_FLAGS :=
+
+# Timing models: the spare rule of the derivative is reported, not required
+LEVEL_VIEW_TIMING_FLAGS :=

@@ -7,3 +7,15 @@ LEVEL_DESIGN := design_t3.json
 
 # Macro masters and their counts; no other macro may appear
 LEVEL_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist=8 RM_IHPSG13_1P_64x64_c2_bm_bist=2
+
+# Make command of the level, as its generated views name it, and the folder
+# of its views in the repository
+LEVEL_MAKE := make LEVEL=pfb_t3
+LEVEL_VIEWS_DIR := views/pfb_t3
+
+# Sign-off at the release bars: rebuilt views and every fault
+LEVEL_SIGNOFF_FLAGS := --release
+
+# Timing models: an arc that differs from the block's timing by 1 ps or more
+# must pass with 1 ps of its tolerance to spare
+LEVEL_VIEW_TIMING_FLAGS := --least-spare

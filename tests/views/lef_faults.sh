@@ -1,20 +1,21 @@
 #!/bin/bash
 # Faults of the abstract, each caught by its check
 #
-# Usage: tests/views/lef_faults.sh BUILD
-# Damages copies of BUILD/views/pfb.lef and fails unless the check passes the
+# Usage: tests/views/lef_faults.sh BUILD TOP
+# Damages copies of BUILD/views/TOP.lef and fails unless the check passes the
 # undamaged abstract and fails on every damaged one.
 
-build=${1:?usage: lef_faults.sh BUILD}
+build=${1:?usage: lef_faults.sh BUILD TOP}
+top=${2:?usage: lef_faults.sh BUILD TOP}
 here=$(dirname "$0")
 python=${PYTHON_EXE:-python3}
-good=$build/views/pfb.lef
+good=$build/views/$top.lef
 work=$(mktemp -d /tmp/lef_faults.XXXXXX)
 trap 'rm -rf "$work"' EXIT
 
 # Run the check on an abstract; keep its output
 check() {
-    "$python" scripts/check_view_lef.py --top pfb --def "$build/pfb/final.def" --kit "$build/setup/kit.tcl" "$1" \
+    "$python" scripts/check_view_lef.py --top "$top" --def "$build/$top/final.def" --kit "$build/setup/kit.tcl" "$1" \
         > "$work/check.log" 2>&1
 }
 

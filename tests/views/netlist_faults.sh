@@ -1,7 +1,9 @@
 #!/bin/bash
 # Faults of the final netlists
 
-build=${1:?usage: netlist_faults.sh BUILD}
+build=${1:?usage: netlist_faults.sh BUILD TOP HISTORY_MASTER}
+top=${2:?usage: netlist_faults.sh BUILD TOP HISTORY_MASTER}
+history=${3:?usage: netlist_faults.sh BUILD TOP HISTORY_MASTER}
 views=$build/views
 here=$(dirname "$0")
 python=${PYTHON_EXE:-python3}
@@ -16,7 +18,7 @@ fi
 
 # Run the check on a power and a plain netlist; keep its output
 check() {
-    "$python" scripts/check_view_netlist.py --top pfb --def "$build/pfb/final.def" --lef $lefs \
+    "$python" scripts/check_view_netlist.py --top "$top" --def "$build/$top/final.def" --lef $lefs \
         --power "$1" --plain "$2" > "$work/check.log" 2>&1
 }
 
@@ -38,8 +40,8 @@ expect_fault() {
 }
 
 missed=0
-power=$views/pfb_power.v
-plain=$views/pfb.v
+power=$views/${top}_power.v
+plain=$views/$top.v
 
 # Start from a pair that passes
 echo "netlist_faults: undamaged netlists"
@@ -62,7 +64,7 @@ expect_fault "fill cell dropped from the power netlist" "FAULT power: FILLER_\S+
 "$python" "$here/netlist_keep_physical.py" "$plain" "$power" "$work/keep_physical.v"
 expect_fault "physical cell left in the plain netlist" "FAULT plain: physical-only cell" \
     "$power" "$work/keep_physical.v"
-"$here/netlist_withdrawn_macro.sh" "$plain" "$work/withdrawn.v"
+"$here/netlist_withdrawn_macro.sh" "$plain" "$work/withdrawn.v" "$history"
 expect_fault "withdrawn macro in the plain netlist" "FAULT plain: .* fails the withdrawn macro check" \
     "$power" "$work/withdrawn.v"
 
