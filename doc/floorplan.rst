@@ -1018,6 +1018,32 @@ channels of H4 and H5 and of H2 and H3, where the channel wires turn north and
 south. Single gcells at the die's edge and beside the channel edges, where
 straps or via stacks block tracks, read 100%.
 
+Pocket rows
+~~~~~~~~~~~
+
+As on the four-tap block, the rows beside the coefficient banks in the
+pocket columns begin east of the banks' halo, at x 1,224.10 um, and the
+TopMetal1 pair west of the pockets lies over the banks. Their rails are fed
+from the pair east of the pockets alone, 171 um away, and carry the block's
+worst drop: 10.1 mV at the typical corner, with 313 uA on a rail, 71% of the
+Metal1 limit of 440 uA.
+
+A lane of 17.5 um between the banks and the pockets puts the western pair
+over these rows and feeds them from both sides (4.7 mV, 37%, and 0.67% for the
+whole block). It moves the corridor 17.76 um east, over the second FFT
+stage's delay line, and the clock tree then read an insertion of 1.305 ns
+at sign-off, past its 1.3 ns target. The lane is therefore not used, and the
+rows stay fed from one side, within their limits (runs/pfb_t3_closure.rst).
+
+Spare cells
+~~~~~~~~~~~
+
+Of the 30 clusters, 20 lie in the middle column and 10 east of the corridor;
+none lies in the history column, whose channels are fenced for the capture
+registers. A fix in the history logic takes its spares from the clusters at
+x 540 um, 114 um east of the column, 141 to 199 um from the nearest
+channel's mouth (``make LEVEL=pfb_t3 spare-picture`` draws them).
+
 Checks
 ~~~~~~
 
