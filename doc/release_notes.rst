@@ -1,11 +1,96 @@
 Turret-PFB release notes
 ========================
 
-The files that each release names below stay in its own commit (1.3:
-63019e1, 1.2: 280a3cc, 1.1: 019c4b5, 1.0: 7a1c410), from which ``make
-release-1.N`` rebuilds it and ``make signoff-1.N`` signs it off. Main has
-since taken release 1.3's function into its own sources and builds the
-three-tap derivative ``pfb_t3`` beside it, which is not yet released.
+The files that each release names below stay in its own commit (``pfb_t3``
+1.0: 0fdf19d; ``pfb`` 1.3: 63019e1, 1.2: 280a3cc, 1.1: 019c4b5, 1.0:
+7a1c410), from which ``make release-t3-1.0`` or ``make release-1.N``
+rebuilds it and ``make signoff-t3-1.0`` or ``make signoff-1.N`` signs it
+off. Main has taken release 1.3's function into its own sources and builds
+the three-tap derivative ``pfb_t3`` beside the four-tap block ``pfb``.
+
+pfb_t3 release 1.0
+------------------
+
+Release 1.0 of ``pfb_t3`` is the first release of the three-tap derivative:
+the channelizer with three taps a branch and eight 256x32 history banks, with
+the ports, clocks, budgets, latency (21 cycles) and pass-through delay of
+``pfb`` 1.3, the function of 1.3 (``CONTROL`` and the clearing reads), the
+identity 0x50463310 and its own outline of 1,844.64 x 1,152.90 um. Its RTL
+is that of the freeze at commit 3a1ff9a, and its layout is that of its first
+pass, byte for byte. The integration guide, section Three-tap derivative
+pfb_t3, says what changes for the chip and for software.
+
+What the release adds to the first pass:
+
+- Hand-off views (``views/pfb_t3/``: LEF, Liberty at three corners, SDC of
+  each mode, pin order; GDS, netlists and SPEF as build results with their
+  sums in ``flow/release_t3_1_0.sha256``), checked against the layout as the
+  four-tap views are, with every damaged copy caught. The timing models meet
+  a rule of their own: an arc that differs from the block's timing by 1 ps or
+  more keeps at least 1 ps of its tolerance (least 1.26 ps).
+- Faults: every fault of the four-tap configuration that applies to the
+  shared source and the layout, and five of the derivative's own (an odd
+  coefficient word that stores bits 31:16, a window split at bit 24, the
+  four-tap identity, a three-tap sum that drops a product and one that
+  repeats one). The configuration plants 37, all at a release.
+- The derivative's level signs off with ``--release``: rebuilt views and
+  every fault.
+- The kit's extra DRC rules, metal density, a stricter antenna deck and the
+  power at slow and fast were run once on its GDS (runs/pfb_t3_closure.rst).
+
+The figures come from rel-t3c, ``make signoff`` at 7 threads from a clean
+clone of the release commit 0fdf19d with an empty build folder, which ended
+SIGNOFF PASS for ``pfb_t3`` with ``--release`` and for ``pfb``, and the
+project's own checks passed on both. A second clean clone, rel-t3d, gave the
+same sums of every release file (``flow/release_t3_1_0.sha256``). Release
+1.3's figures are those of full-16.
+
+=========================================  ==================  ==================
+Figure                                     ``pfb`` 1.3         ``pfb_t3`` 1.0
+=========================================  ==================  ==================
+Die                                        1,997.76 x          1,844.64 x
+                                           1,247.40 um         1,152.90 um
+Cells (sign-off count), cell area          32,081              30,243, 662,789 um2
+Power, typical (slow, fast)                60.63 mW            55.82 mW (46.63,
+                                                               68.84)
+Setup, slow, func / shift                  +0.268 / +5.371 ns  +0.354 / +5.347 ns
+Hold, fast, func / shift                   +0.096 / +0.100 ns  +0.101 / +0.101 ns
+Core clock insertion / skew, sign-off      1.252 / 0.140 ns    1.282 / 0.146 ns
+Port register skew                         0.066 ns            0.088 ns
+Static IR drop, worst rail                 0.74%               0.84%
+DRC, LVS, antennas                         0, clean, 0         0, clean, 0
+Faults caught at the release               30 of 30            37 of 37
+=========================================  ==================  ==================
+
+The worst setup path of ``pfb_t3`` runs from the first twiddle stage's index
+register into its cosine register (+0.354 ns); its worst hold path at fast
+is a scan hop between two words of the third FFT stage's delay line
+(+0.101 ns). An earlier release run
+on commit 7052c53 (rel-t3a) had ended SIGNOFF FAIL with 25 of 37 faults
+caught: its build folder was so large that the fault copies lacked the
+finished database, netlist and views that the layout and view faults read.
+The faults now name those files.
+
+Not run in ``pfb_t3`` 1.0:
+
+- An ECO on its spare cells; none was needed. Its 30 clusters and where a
+  history fix would take its spares from are in runs/pfb_t3_closure.rst.
+- Glitch power, and chip-level use of its views.
+
+Open in ``pfb_t3`` 1.0:
+
+- The rows beside the coefficient banks in the pocket columns are fed from
+  one side and carry the block's worst drop (10.1 mV, 313 uA, 71% of the
+  Metal1 limit). Feeding them from both sides raised the clock insertion to
+  1.305 ns.
+- The clock span after the tree keeps 14 ps of its 0.20 ns target, short of
+  the 30 ps asked for; the routed span keeps 66 ps and sign-off reads 0.146
+  ns.
+- The unfilled block fails the kit's density rules (13 rules, listed in
+  signoff/pending with each layer's drawn density); the chip's fill must
+  bring them up.
+- The sign-off's equivalence check leaves 502 of 17,876 compare points to
+  random simulation; the placed netlist is proved equal to the RTL in CI.
 
 Release 1.3
 -----------

@@ -59,6 +59,10 @@ full-21       whole sign-off  +0.244       0         +0.100       n/r       0   
 full-21 t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
 full-22       whole sign-off  +0.244       0         +0.100       n/r       0      705,139 um2 cells
 full-22 t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
+t3-lane       whole sign-off  +0.427       0         +0.099       n/r       0      668,737 um2 cells
+rel-t3a t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
+rel-t3c t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
+rel-t3d t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
@@ -142,3 +146,12 @@ wrote their rows of runs/signoff.csv and ended SIGNOFF PASS. Full-22 is
 ``make signoff`` from a clean clone of 346353a with an empty build folder,
 which ended SIGNOFF PASS on both levels with every recorded figure matched.
 The derivative's first pass record has their figures.
+T3-lane is the record run of ``pfb_t3`` on commit 8e74845, whose floorplan
+fed the pocket rows from both sides through a strap lane; its clock
+insertion read 1.305 ns and the lane was taken out again (the derivative's
+closure record). Rel-t3a, rel-t3c and rel-t3d are ``make signoff`` at 7
+threads from clean clones with empty build folders, the derivative signed
+off with ``--release``: rel-t3a on 7052c53 failed only its faults check (25
+of 37, the fault copies lacked built files), rel-t3c and rel-t3d on the
+release commit 0fdf19d ended SIGNOFF PASS on both levels with the same sums
+(runs/pfb_t3_release_1_0.rst). Their four-tap rows equal full-22's.
