@@ -34,14 +34,15 @@ export PFB_SDC := $(abspath $(SDC_FLOW))
 export PFB_THREADS := $(THREADS)
 export PFB_HOOKS := $(LAYOUT_HOOKS)
 
-.PHONY: all levels release-1.2 signoff-1.2 release-1.3 signoff-1.3 setup synth floorplan scan pdn spares global_place place cts route eco finish \
+.PHONY: all levels release-1.2 signoff-1.2 release-1.3 signoff-1.3 release-t3-1.0 signoff-t3-1.0 setup synth floorplan scan pdn spares global_place place cts route eco finish \
         views update-views check-views check-view-faults ci-flow ci-early ci-macros level-macros release-1.0 signoff-1.0 release-1.1 signoff-1.1 \
         check-withdrawn check-floorplan check-floorplan-faults check-connections check-connections-fault check-clocks check-gds \
         check-power-sources check-eco antenna-strict signoff-layout signoff signoff-level check-level picture congestion spare-picture versions clean FORCE
 .DELETE_ON_ERROR:
 
-# Every result: both levels to GDS and the rebuilt releases 1.2 and 1.3
-all: levels release-1.2 release-1.3
+# Every result: both levels to GDS and the rebuilt releases 1.2, 1.3 and
+# pfb_t3 1.0
+all: levels release-1.2 release-1.3 release-t3-1.0
 
 levels:
 	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level finish || exit 1; done
@@ -190,6 +191,35 @@ $(R13)/sums.txt: $(R13B)/eco_1_3/$(TOP)/final.gds flow/release_1_3.sha256 script
 # Sign-off of the rebuilt release 1.3, by its own configuration
 signoff-1.3: $(R13)/sums.txt
 	$(R13_GIT) $(MAKE) $(R13_FLAGS) signoff
+
+# Release 1.0 of the derivative pfb_t3, rebuilt from the files of its commit
+# with its hand-off views. Its final DEF, netlists, scan order and SPEF
+# must have the sums of its release runs, and its GDS the sum without its
+# writing times (flow/release_t3_1_0.sha256).
+RELEASE_T3_1_0_COMMIT := 0fdf19d1a06af9c81986992e9d6adf332d64cb7c
+RELEASE_T3_1_0_THREADS := 7
+RT3 := $(ROOT_B)/release_t3_1_0
+RT3B := $(RT3)/src/build
+RT3_FLAGS = --no-print-directory -C $(RT3)/src BUILD=build LEVEL=pfb_t3 THREADS=$(RELEASE_T3_1_0_THREADS)
+RT3_GIT = GIT_DIR=$$(git rev-parse --absolute-git-dir)
+release-t3-1.0: $(RT3)/sums.txt
+$(RT3)/commit.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(RELEASE_T3_1_0_COMMIT) $(RELEASE_T3_1_0_THREADS)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+$(RT3B)/pfb_t3/pfb_t3/final.gds: $(RT3)/commit.txt
+	@git cat-file -e $(RELEASE_T3_1_0_COMMIT)^{commit} 2>/dev/null || \
+	  { echo "release-t3-1.0: commit $(RELEASE_T3_1_0_COMMIT) is not in this clone's history"; exit 1; }
+	rm -rf $(RT3)/src
+	@mkdir -p $(RT3)/src
+	git archive $(RELEASE_T3_1_0_COMMIT) | tar -x -C $(RT3)/src
+	$(RT3_GIT) $(MAKE) $(RT3_FLAGS) finish views
+$(RT3)/sums.txt: $(RT3B)/pfb_t3/pfb_t3/final.gds flow/release_t3_1_0.sha256 scripts/gds_sum.py
+	$(call release_sums,$(RT3B),flow/release_t3_1_0.sha256,pfb_t3/pfb_t3/final.gds)
+
+# Sign-off of the rebuilt derivative release 1.0, by its own configuration
+signoff-t3-1.0: $(RT3)/sums.txt
+	$(RT3_GIT) $(MAKE) $(RT3_FLAGS) signoff-level
 
 # Sums of a rebuilt release: every file but the GDS by sha256sum, the GDS by
 # its sum without writing times
