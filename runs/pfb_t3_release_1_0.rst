@@ -12,16 +12,12 @@ checks on each level.
 Runs
 ----
 
-===========  =========  ===========================================  ==========
-Run          Commit     Result                                       Time
-===========  =========  ===========================================  ==========
-rel-t3a      7052c53    ``pfb`` SIGNOFF PASS; ``pfb_t3`` SIGNOFF     about 60 min
-                        FAIL, faults 25 of 37
-rel-t3c      0fdf19d    SIGNOFF PASS ``pfb`` (32 passed) and         57 min
-                        ``pfb_t3`` (32 passed, ``--release``);
-                        own checks passed on both
-rel-t3d      0fdf19d    the same, every release sum equal           58 min
-===========  =========  ===========================================  ==========
+- rel-t3a, commit 7052c53, about 60 minutes: ``pfb`` SIGNOFF PASS;
+  ``pfb_t3`` SIGNOFF FAIL, faults 25 of 37.
+- rel-t3c, commit 0fdf19d, 57 minutes: SIGNOFF PASS ``pfb`` (32 passed) and
+  ``pfb_t3`` (32 passed, ``--release``); the own checks passed on both.
+- rel-t3d, commit 0fdf19d, 58 minutes: the same, with every release sum
+  equal to rel-t3c's.
 
 In rel-t3a every check of ``pfb_t3`` but ``faults`` passed. The sign-off
 plants each fault in a copy of the project and its build folder, and a
