@@ -18,6 +18,11 @@ Runs
   ``pfb_t3`` (32 passed, ``--release``); the own checks passed on both.
 - rel-t3d, commit 0fdf19d, 58 minutes: the same, with every release sum
   equal to rel-t3c's.
+- rel-t3e, ``make release-t3-1.0 signoff-t3-1.0`` on main (commit 8b16139),
+  3 and 20 minutes: the release rebuilt from 0fdf19d with every sum matched,
+  and SIGNOFF PASS for its own configuration with ``--release`` (31 passed:
+  rebuilt 7/7, faults 37/37, record 21/21; lock not applicable in the
+  extracted tree, which has no lock folder beside it).
 
 In rel-t3a every check of ``pfb_t3`` but ``faults`` passed. The sign-off
 plants each fault in a copy of the project and its build folder, and a

@@ -63,6 +63,7 @@ t3-lane       whole sign-off  +0.427       0         +0.099       n/r       0   
 rel-t3a t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
 rel-t3c t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
 rel-t3d t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
+rel-t3e t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
@@ -155,3 +156,5 @@ off with ``--release``: rel-t3a on 7052c53 failed only its faults check (25
 of 37, the fault copies lacked built files), rel-t3c and rel-t3d on the
 release commit 0fdf19d ended SIGNOFF PASS on both levels with the same sums
 (runs/pfb_t3_release_1_0.rst). Their four-tap rows equal full-22's.
+Rel-t3e is ``make release-t3-1.0 signoff-t3-1.0`` on main (8b16139): the
+release rebuilt from its commit with every sum matched, and SIGNOFF PASS.
