@@ -150,7 +150,8 @@ own.
   the kit's 862 extra rules, no marker (24 minutes at 4 threads).
 - density-t3, ``signoff/pfb_t3_density.toml`` with ``--only drc``: the
   kit's density rules fail on 13 rules, as an unfilled block must, and each
-  is listed in signoff/pending. ``scripts/layer_density.py`` gives the drawn
+  is listed in signoff/pending; run again with those rows, every failing
+  rule read as open and nothing else failed. ``scripts/layer_density.py`` gives the drawn
   density of each layer, which the chip's fill must bring up to the kit's
   least:
 
