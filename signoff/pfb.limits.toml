@@ -1,4 +1,6 @@
 # Turret-PFB channelizer, flat block on IHP SG13G2: the specification's limits.
+# Release 2.0, the 160 MHz speed grade: the core clock at 6.25 ns and the
+# latency held at release 1.3's 21 cycles; everything else as release 1.3.
 kind = "block"
 kit = "ihp-sg13g2"
 
@@ -28,11 +30,11 @@ name = "fast_1p32V_m40C"
 role = "fast"
 rc = "min"
 
-# Clocks in functional mode: core at 140 MHz, register port at 20 MHz.
+# Clocks in functional mode: core at 160 MHz, register port at 20 MHz.
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
-period_ns = 7.142
+period_ns = 6.25
 uncertainty_ns = [0.05, 0.21]
 
 [[timing.clock]]
@@ -94,9 +96,12 @@ driver = "sg13g2_buf_4"
 load_ff = 10.0
 
 # Latency, pass-through delay and throughput, from the sustained workload run.
+# The latency stays release 1.3's 21 cycles (at most 24), since the
+# beamformer's alignment counts it in cycles.
 [[goal]]
 figure = "bench_latency_cycles"
-max = 24
+min = 21
+max = 21
 
 [[goal]]
 figure = "bench_passthrough_cycles"
@@ -108,7 +113,8 @@ figure = "bench_channels_per_cycle"
 min = 1.0
 
 # Outline fixed at RTL freeze: a 1.6:1 die at 52% starting utilization of the
-# frozen netlist's cells and macros, 1,997.76 x 1,247.40 um.
+# frozen netlist's cells and macros, 1,997.76 x 1,247.40 um, kept from
+# release 1.3 so that release 2.0 takes its place in the chip.
 [[goal]]
 figure = "die_area_um2"
 min = 2491900
