@@ -32,6 +32,7 @@ export PFB_BUILD := $(B)
 export PFB_KIT := $(B)/setup/kit.tcl
 export PFB_SDC := $(abspath $(SDC_FLOW))
 export PFB_THREADS := $(THREADS)
+export PFB_CORE_PERIOD := $(LEVEL_CORE_PERIOD)
 export PFB_HOOKS := $(LAYOUT_HOOKS)
 
 .PHONY: all levels release-1.2 signoff-1.2 release-1.3 signoff-1.3 release-t3-1.0 signoff-t3-1.0 setup synth floorplan scan pdn spares global_place place cts route eco finish \
@@ -65,7 +66,7 @@ $(B)/setup/kit.tcl: FORCE
 # Synthesis
 synth: $(B)/synth/$(TOP).v
 $(B)/synth/inputs.sha: $(B)/setup/kit.tcl FORCE
-	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(B)/setup/kit.tcl,$(TOP) $(LEVEL_DEFINES) $(RTL_FILES) $(SDC_FLOW))
+	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(B)/setup/kit.tcl,$(TOP) $(LEVEL_DEFINES) period $(LEVEL_CORE_PERIOD) $(RTL_FILES) $(SDC_FLOW))
 $(B)/synth/$(TOP).v: $(B)/synth/inputs.sha
 	@echo "synth: $(RTL_FILES)"
 	rm -rf $(@D)/stages $(@D)/run.json
@@ -236,7 +237,7 @@ endef
 define layout_stage
 $(1): $(B)/$(1)/$(TOP).odb
 $(B)/$(1)/inputs.sha: $(2) FORCE
-	$$(call content_stamp,$(2) flow/$(1).tcl $(FLOW_COMMON) $(SDC_FILES) $(B)/setup/kit.tcl $(wildcard tools/hooks/*.tcl),$(SDC_FLOW))
+	$$(call content_stamp,$(2) flow/$(1).tcl $(FLOW_COMMON) $(SDC_FILES) $(B)/setup/kit.tcl $(wildcard tools/hooks/*.tcl),$(SDC_FLOW) period $(LEVEL_CORE_PERIOD))
 $(B)/$(1)/$(TOP).odb: $(B)/$(1)/inputs.sha
 	@echo "$(1): running, log in $(B)/$(1)/$(1).log"
 	PFB_IN=$(2) PFB_OUT=$(B)/$(1) $$(LAYOUT) flow/$(1).tcl > $(B)/$(1)/$(1).log 2>&1 || { tail -40 $(B)/$(1)/$(1).log; exit 1; }

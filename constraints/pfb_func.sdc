@@ -1,6 +1,12 @@
 # Turret-PFB functional mode
 
-set core_period 7.142
+# Core period of the level: 6.25 ns (160 MHz) for the four-tap block pfb,
+# 7.142 ns (140 MHz) for the three-tap derivative pfb_t3. The flow takes it
+# from the level's settings and each sign-off configuration from its mode.
+if {![info exists ::env(PFB_CORE_PERIOD)]} {
+    error "pfb_func.sdc: PFB_CORE_PERIOD gives no core period"
+}
+set core_period $::env(PFB_CORE_PERIOD)
 set reg_period 50.0
 
 # Clocks

@@ -5,6 +5,9 @@ LEVEL_FOLDER :=
 LEVEL_DEFINES :=
 LEVEL_DESIGN := design.json
 
+# Core clock period in ns, which the functional constraints take
+LEVEL_CORE_PERIOD := 6.25
+
 # Macro masters and their counts; no other macro may appear
 LEVEL_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist=8 RM_IHPSG13_1P_64x64_c2_bm_bist=2
 
