@@ -15,9 +15,12 @@ set crossing_bound 7.142
 
 # The two clocks are asynchronous. Every path between them ends at a two-flop
 # synchronizer or at data that a synchronized level enables two receiving edges
-# later at the earliest. Bound each direction to one functional core_clk period,
-# in every mode, so that such data has settled before its qualifier arrives, and
-# drop the hold checks, which mean nothing for an asynchronous capture.
+# later at the earliest. Bound each direction to 7.142 ns, in every mode, so that
+# such data has settled before its qualifier arrives, and drop the hold checks,
+# which mean nothing for an asynchronous capture. The bound holds at both core
+# periods: address and data are taken at least two core edges after launch
+# (12.5 ns at 6.25 ns, 14.3 ns at 7.142 ns), and read data two reg_clk edges
+# after it (100 ns).
 set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk] $crossing_bound
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk] $crossing_bound
