@@ -19,3 +19,13 @@ set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
 # the functional clock the far channels' gates made repair string buffers
 # along the 2 mm from the pin.
 set_false_path -from [get_ports scan_en] -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] -filter "name == SCE"]
+
+# Beyond those, scan_en and test_mode change only in the test modes, and in
+# the functional mode the sign-off holds both at 0 by case analysis, so that
+# it never times a path from them at the core clock. Left free here with the
+# functional input budget, they gave the flow worst paths of its own at
+# 6.25 ns, from scan_en to the history SRAM enables (-0.60 ns with the SRAM
+# clock lead) and to scan flops' SE pins. Cut their setup and recovery checks
+# at the core clock. Shift mode times them at 40 ns in the sign-off, and
+# their hold checks stay, so that repair still pads the shift paths.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
