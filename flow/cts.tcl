@@ -133,6 +133,23 @@ set tree_nets {}
 foreach region [lsort [dict keys $regions]] {
     set iterms [dict get $regions $region]
     set part [lindex [split $region _] 0]
+
+    # SRAM clock pins that lead their registers join the part's branch
+    if {$cts_macro_taps eq "branch"} {
+        set registers {}
+        foreach iterm $iterms {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                dict lappend taps $part $iterm
+                puts [format "cts: %-28s SRAM clock pin on the %s branch" [[$iterm getInst] getName] $part]
+            } else {
+                lappend registers $iterm
+            }
+        }
+        set iterms $registers
+        if {[llength $iterms] == 0} {
+            continue
+        }
+    }
     if {[llength $iterms] <= $cts_cluster_size} {
         dict lappend taps $part {*}$iterms
         continue

@@ -398,6 +398,32 @@ foreach entry $channels {
     }
 }
 
+# Fence each coefficient bank's capture registers, its capture clock gate and
+# its enable gates into rows along the bank's pin edge, across the bank's
+# width, so that each read wire runs straight from its pin to its register
+if {$floor_coef_fence_rows > 0} {
+    foreach bank [lsort -integer [dict keys $coef]] {
+        set box [[dict get $coef $bank] getBBox]
+        set macro_y0 [expr {[$box yMin] / double($dbu)}]
+        set macro_y1 [expr {[$box yMax] / double($dbu)}]
+        set depth [expr {$floor_coef_fence_rows * $row_height}]
+        if {$macro_y1 >= $core_ury - 1e-6} {
+            set y1 [expr {$core_lly + floor(($macro_y0 - $floor_macro_halo - $core_lly) / $row_height + 1e-6) * $row_height}]
+            set y0 [expr {$y1 - $depth}]
+        } else {
+            set y0 [expr {$core_lly + ceil(($macro_y1 + $floor_macro_halo - $core_lly) / $row_height - 1e-6) * $row_height}]
+            set y1 [expr {$y0 + $depth}]
+        }
+        set x0 [expr {[$box xMin] / double($dbu)}]
+        set x1 [expr {[$box xMax] / double($dbu)}]
+        set count [fence coef_$bank [list $x0 $y0 $x1 $y1] "^u_coef\\.g_bank\\\[$bank\\\]\\.u_sram\\."]
+        if {$count == 0} {
+            error "floorplan: no capture registers of coefficient bank $bank for its fence"
+        }
+        puts [format "floorplan: coefficient bank %d capture fence from y %.2f to %.2f" $bank $y0 $y1]
+    }
+}
+
 while {[set joined [pfb_join_fences]] > 0} {
     puts "floorplan: $joined cells joined their loads' fence"
 }

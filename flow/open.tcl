@@ -770,6 +770,7 @@ proc pfb_clock_paths {clock} {
 # own, which the early registers of one net share. Returns the number of
 # buffers.
 proc pfb_balance_clock {clock late} {
+    set ::pfb_balance_mark $late
     set paths [pfb_clock_paths $clock]
     set time [dict create]
     set first [dict create]
@@ -832,10 +833,15 @@ proc pfb_balance_clock {clock late} {
     return $total
 }
 
-# Latest arrival of a clock's sinks for the balancing
+# Latest arrival of a clock's sinks for the balancing. SRAM clock pins that
+# lead their own capture registers are left out, since they are timed
+# against those.
 proc pfb_latest_sink {clock} {
     set late ""
     foreach sink [dict keys [pfb_clock_paths $clock]] {
+        if {$::cts_macro_taps eq "branch" && [[[$sink getInst] getMaster] isBlock]} {
+            continue
+        }
         set time [pfb_sink_time $sink $clock]
         if {$late eq "" || $time > $late} {
             set late $time
@@ -845,13 +851,90 @@ proc pfb_latest_sink {clock} {
 }
 
 # Arrival of a sink's clock for the balancing: SRAM clock pins count the
-# lead later, so that they come that much before the registers
+# lead later, so that they come that much before the registers. An SRAM clock
+# pin on a branch of its own is counted against the mean arrival of its own
+# capture registers, so that it is on time, at the balancing's mark, when it
+# leads them by the lead.
 proc pfb_sink_time {sink clock} {
     set time [pfb_clock_arrival $sink $clock]
     if {[[[$sink getInst] getMaster] isBlock]} {
         set time [expr {$time + $::cts_macro_clock_lead}]
+        if {$::cts_macro_taps eq "branch"} {
+            set time [expr {$time + $::pfb_balance_mark - [pfb_capture_arrival [$sink getInst] $clock]}]
+        }
     }
     return $time
+}
+
+# Clock pins of the registers that an SRAM's outputs reach, directly or
+# through one buffer or inverter
+proc pfb_capture_pins {macro} {
+    set name [$macro getName]
+    if {[info exists ::pfb_capture_cache($name)]} {
+        return $::pfb_capture_cache($name)
+    }
+    set pins [dict create]
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set nets [list [$iterm getNet]]
+        for {set depth 0} {$depth < 2 && [llength $nets] > 0} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} {
+                        continue
+                    }
+                    set inst [$load getInst]
+                    if {[[$inst getMaster] isSequential]} {
+                        set clock [$inst findITerm CLK]
+                        if {$clock ne "NULL"} {
+                            dict set pins $clock 1
+                        }
+                    } elseif {[pfb_is_repeater $inst]} {
+                        foreach output [$inst getITerms] {
+                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                                lappend next [$output getNet]
+                            }
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    if {[dict size $pins] == 0} {
+        error "no capture register found behind $name"
+    }
+    set ::pfb_capture_cache($name) [dict keys $pins]
+    return $::pfb_capture_cache($name)
+}
+
+# Mean clock arrival of an SRAM's capture registers at the slow corner
+proc pfb_capture_arrival {macro clock} {
+    set total 0.0
+    set pins [pfb_capture_pins $macro]
+    foreach pin $pins {
+        set total [expr {$total + [pfb_clock_arrival $pin $clock]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Before the tree, model the SRAM clock pins' lead on the ideal clock by a
+# negative latency at each pin
+proc pfb_model_macro_lead {} {
+    if {$::cts_macro_taps ne "branch"} {
+        return
+    }
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend pins [sta::find_pin "[$inst getName]/A_CLK"]
+        }
+    }
+    set_clock_latency [expr {-$::cts_macro_clock_lead}] $pins
+    puts [format "lead: %d SRAM clock pins modelled %.3f ns ahead of the ideal clock" [llength $pins] $::cts_macro_clock_lead]
 }
 
 # Delay a clock pin by a chain of buffers in front of it, while its

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] open.tcl]
 pfb_open $::env(PFB_IN)
+pfb_model_macro_lead
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

@@ -66,6 +66,10 @@ set floor_pass_modules {u_pass}
 set floor_middle_modules {u_input u_history u_coef u_mac u_fft.u_stage1 u_fft.u_stage2}
 set floor_channel_modules {u_history.g_bank}
 
+# Floorplan: rows of a fence along each coefficient bank's pin edge for its
+# capture registers; 0 leaves them to the middle column's placement
+set floor_coef_fence_rows 0
+
 # Floorplan: fences that hold the buffers of a group of ports
 set floor_port_fences {ddc_* ddc_lane pass_in_* pass_north pass_out_* pass_south}
 
@@ -158,6 +162,12 @@ set cts_balance_rounds 3
 # so that they lead the registers a little, which the history read path
 # affords and the SRAM input hold gains from
 set cts_macro_clock_lead 0.03
+
+# Where the SRAM clock pins join the tree: with their region's registers
+# (region), or on their part's trunk branch a level ahead of the registers'
+# roots (branch), each then padded on its own wire until it leads the mean
+# arrival of its own capture registers by cts_macro_clock_lead
+set cts_macro_taps region
 set cts_hold_margin 0.1
 
 # Setup repair keeps back 0.1 ns for the slow corner's maximum wire RC, which

@@ -6,3 +6,12 @@ set floor_coef_master RM_IHPSG13_1P_64x64_c2_bm_bist
 
 # Outline fixed at the RTL freeze of release 1.0, kept by every release since
 set floor_die {1997.76 1247.40}
+
+# Release 2.0 at 6.25 ns: the SRAM reads do not close by themselves (the
+# specification, section Speed grade). Each coefficient bank's capture
+# registers are held in two rows along its pin edge, and the ten SRAM clock
+# pins join the trunk's branches and lead their own capture registers by
+# 0.3 ns, which their inputs' spare setup pays.
+set floor_coef_fence_rows 2
+set cts_macro_taps branch
+set cts_macro_clock_lead 0.3
