@@ -284,7 +284,9 @@ for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
 # because their hold times grow with the clock slew at the macro.
 global_route -start_incremental
 repair_timing -setup -setup_margin $repair_setup_margin -skip_last_gasp
+set held [pfb_hold_guard 1]
 repair_timing -hold -hold_margin $cts_hold_margin
+pfb_hold_release $held
 
 # Give new cells their fences, then legalize
 while {[set joined [pfb_join_fences]] > 0} {

@@ -308,7 +308,9 @@ while {$round < $eco_rounds && [eco_misses $figures] > 0} {
         repair_timing -setup -setup_margin $eco_setup_aim {*}$eco_setup_options
     }
     if {[eco_misses $figures hold_misses] > 0} {
+        set held [pfb_hold_guard]
         repair_timing -hold -hold_margin $eco_hold_aim {*}$eco_hold_options
+        pfb_hold_release $held
     }
 
     # Keep each diode on the net of the pin it guards. Hold buffers in front

@@ -1016,3 +1016,110 @@ proc pfb_remove_pad {pad} {
     odb::dbInst_destroy $pad
     odb::dbNet_destroy $output
 }
+
+# Whether every load of a net, followed through repeaters, is an SRAM pin or
+# an antenna diode
+proc pfb_sram_only {net} {
+    if {[info exists ::pfb_sram_only_memo($net)]} {
+        return $::pfb_sram_only_memo($net)
+    }
+    set only 1
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || $master eq $::route_diode_cell} {
+            continue
+        }
+        if {![pfb_is_repeater $inst]} {
+            set only 0
+            break
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![pfb_sram_only [$output getNet]]} {
+                set only 0
+            }
+        }
+        if {!$only} {
+            break
+        }
+    }
+    set ::pfb_sram_only_memo($net) $only
+    return $only
+}
+
+# SRAM input pins, each with its net, leaving out clock pins and tied inputs
+proc pfb_sram_inputs {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] eq "A_CLK"} {
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [pfb_is_tie [$driver getInst]]} {
+                continue
+            }
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+# Before hold repair: give the SRAM pins of a net that also feeds other
+# logic a buffer of their own, and hold every net in front of an SRAM input
+# that feeds other logic, so that hold delay goes on the SRAMs' own branches
+# and never lengthens another path. Returns the held nets.
+proc pfb_hold_guard {{split 0}} {
+    if {!$::repair_sram_hold_branches} {
+        return {}
+    }
+    array unset ::pfb_sram_only_memo
+    if {$split} {
+        set branches [dict create]
+        foreach iterm [pfb_sram_inputs] {
+            if {![pfb_sram_only [$iterm getNet]]} {
+                dict lappend branches [$iterm getNet] $iterm
+            }
+        }
+        dict for {net iterms} $branches {
+            set pins [lmap iterm $iterms {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+            insert_buffer -buffer_cell $::repair_sram_branch_cell -load_pins $pins -location [pfb_pin_centre $iterms] \
+                -buffer_name sram_branch -net_name sram_branch
+        }
+        puts "hold: [dict size $branches] SRAM input branches split from nets that feed other logic"
+        array unset ::pfb_sram_only_memo
+    }
+    set held [dict create]
+    foreach iterm [pfb_sram_inputs] {
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            if {![pfb_sram_only $net]} {
+                dict set held [$net getName] 1
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![pfb_is_repeater [$driver getInst]]} {
+                break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+    set names [dict keys $held]
+    if {[llength $names] > 0} {
+        set_dont_touch [get_nets $names]
+    }
+    puts "hold: [llength $names] nets in front of SRAM inputs that feed other logic held from hold repair"
+    return $names
+}
+
+proc pfb_hold_release {names} {
+    if {[llength $names] > 0} {
+        unset_dont_touch [get_nets $names]
+    }
+}

@@ -120,7 +120,9 @@ for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $repair_setup_margin
+set held [pfb_hold_guard]
 repair_timing -hold -hold_margin $cts_hold_margin
+pfb_hold_release $held
 puts "route: [place_macro_diodes 1] diodes at SRAM pins that repair gave new nets"
 global_connect
 while {[pfb_join_fences] > 0} {}

@@ -170,6 +170,13 @@ set cts_macro_clock_lead 0.03
 set cts_macro_taps region
 set cts_hold_margin 0.1
 
+# Hold repair in front of SRAM inputs: with 1, the SRAM pins of a net that
+# also feeds other logic get a buffer of their own before the first hold
+# repair, and nets that feed other logic are held from every hold repair, so
+# that delay cells go on each macro's own branch
+set repair_sram_hold_branches 0
+set repair_sram_branch_cell sg13g2_buf_1
+
 # Setup repair keeps back 0.1 ns for the slow corner's maximum wire RC, which
 # the sign-off extraction takes about 11% above the estimates' nominal values
 set repair_setup_margin 0.1
@@ -214,6 +221,10 @@ set check_max_fanout 8
 # derived in the floorplan document
 array set check_clock_skew_target {core_clk 0.20}
 array set check_clock_insertion_target {core_clk 1.3}
+
+# SRAM clock lead: the designed lead, up to the balancing aim above it, each
+# way widened by the difference between the flow's estimates and extraction
+set check_lead_tolerance 0.05
 set check_reg_tree_reach 250.0
 
 # Level settings: top, macro masters, outline

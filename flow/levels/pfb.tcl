@@ -15,3 +15,4 @@ set floor_die {1997.76 1247.40}
 set floor_coef_fence_rows 2
 set cts_macro_taps branch
 set cts_macro_clock_lead 0.3
+set repair_sram_hold_branches 1
