@@ -103,11 +103,13 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
                 lappend pins $pin
             }
             set macro_pins {}
+            set macro_insts {}
             foreach inst [$block getInsts] {
                 set clock_pin [$inst findITerm A_CLK]
                 if {[[$inst getMaster] isBlock] && $clock_pin ne "NULL" \
                     && [pfb_net_source [$clock_pin getNet]] eq [list port $clock]} {
                     set pin [sta::find_pin "[$inst getName]/A_CLK"]
+                    lappend macro_insts $inst
                     dict set macro_pins [get_full_name $pin] 1
                     if {$pin ni $pins} {
                         lappend pins $pin
@@ -122,6 +124,30 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
                     lappend macros $time
                 } else {
                     lappend registers $time
+                }
+            }
+
+            # Clock gates' clock pins, reported apart: each gate is fed a
+            # level ahead of its registers, by the delay of the gate and its
+            # buffer
+            set gates {}
+            foreach inst [$block getInsts] {
+                if {[[$inst getMaster] getName] ne $cts_gate_cell} {
+                    continue
+                }
+                set clock_pin [$inst findITerm CLK]
+                if {[pfb_net_source [$clock_pin getNet]] ne [list port $clock]} {
+                    continue
+                }
+                set pin [sta::find_pin "[$inst getName]/CLK"]
+                if {$pin in $pins} {
+                    continue
+                }
+                set time [arrival $pin $clock $corner]
+                if {$time eq ""} {
+                    incr missing
+                } else {
+                    lappend gates $time
                 }
             }
             set low [tcl::mathfunc::min {*}$registers]
@@ -143,10 +169,46 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
                 [format "mean %.3f ns, registers within %.3f ns of it, SRAMs within %.3f ns (up to %.3f), %d pins untimed, %d spare flops counted" \
                     $mean $far $macro_far $limit $missing $spares]
             if {$corner eq $place_slow_corner && [info exists check_clock_skew_target($clock)]} {
-                set pins [concat $registers $macros]
+                if {$cts_macro_taps eq "branch"} {
+                    set pins $registers
+                    set what "registers"
+                    if {[llength $gates] > 0} {
+                        puts $report [format "gates    %-5s %d clock gate pins at %.3f..%.3f ns" $corner [llength $gates] \
+                            [tcl::mathfunc::min {*}$gates] [tcl::mathfunc::max {*}$gates]]
+                    }
+                } else {
+                    set pins [concat $registers $macros]
+                    set what "registers and SRAM clock pins"
+                }
                 set spread [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]
                 verdict "skew_target_$clock" [expr {$spread <= $check_clock_skew_target($clock)}] \
-                    [format "registers and SRAM clock pins span %.3f ns (target %.3f)" $spread $check_clock_skew_target($clock)]
+                    [format "%s span %.3f ns (target %.3f)" $what $spread $check_clock_skew_target($clock)]
+            }
+
+            # SRAM clock pins that lead their capture registers: each lead
+            # against the mean arrival of its own capture registers
+            if {$corner eq $place_slow_corner && $cts_macro_taps eq "branch" && [llength $macros] > 0} {
+                set leads {}
+                foreach inst $macro_insts {
+                    set pin_time [arrival [sta::find_pin "[$inst getName]/A_CLK"] $clock $corner]
+                    set captures {}
+                    foreach capture [pfb_capture_pins $inst] {
+                        lappend captures [arrival [sta::find_pin "[[$capture getInst] getName]/CLK"] $clock $corner]
+                    }
+                    set capture_mean [expr {[tcl::mathop::+ {*}$captures] / [llength $captures]}]
+                    set lead [expr {$capture_mean - $pin_time}]
+                    lappend leads $lead
+                    puts $report [format "lead     %-5s %s clock %.3f ns, %d capture registers at %.3f..%.3f (mean %.3f), lead %.3f ns" \
+                        $corner [$inst getName] $pin_time [llength $captures] [tcl::mathfunc::min {*}$captures] \
+                        [tcl::mathfunc::max {*}$captures] $capture_mean $lead]
+                }
+                set least [tcl::mathfunc::min {*}$leads]
+                set most [tcl::mathfunc::max {*}$leads]
+                set low_bound [expr {$cts_macro_clock_lead - $check_lead_tolerance}]
+                set high_bound [expr {$cts_macro_clock_lead + $cts_skew_aim + $check_lead_tolerance}]
+                verdict "sram_lead_$clock" [expr {$least >= $low_bound && $most <= $high_bound}] \
+                    [format "%d SRAM clock pins lead their capture registers by %.3f..%.3f ns (spread %.3f, window %.3f..%.3f)" \
+                        [llength $leads] $least $most [expr {$most - $least}] $low_bound $high_bound]
             }
             if {$corner eq $place_slow_corner && [info exists check_clock_insertion_target($clock)]} {
                 verdict "insertion_target_$clock" [expr {$mean <= $check_clock_insertion_target($clock)}] \
@@ -154,6 +216,59 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
             }
         }
     }
+}
+
+# Hold delay cells in front of SRAM inputs may feed SRAM pins alone (a pair
+# of history banks shares its write data), since a delay on a stem that also
+# feeds other logic lengthens those paths too. Antenna diodes do not count.
+check sram_hold_branches {
+    set in_front 0
+    set shared {}
+    foreach inst [$block getInsts] {
+        if {![string match hold* [$inst getName]] || ![pfb_is_repeater $inst]} {
+            continue
+        }
+        set macros [dict create]
+        set others 0
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        while {[llength $nets] > 0} {
+            set nets [lassign $nets net]
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                set target [$load getInst]
+                if {[[$target getMaster] isBlock]} {
+                    dict set macros [$target getName] 1
+                } elseif {[[$target getMaster] getName] eq $route_diode_cell} {
+                    continue
+                } elseif {[pfb_is_repeater $target]} {
+                    foreach output [$target getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend nets [$output getNet]
+                        }
+                    }
+                } else {
+                    incr others
+                }
+            }
+        }
+        if {[dict size $macros] == 0} {
+            continue
+        }
+        incr in_front
+        if {$others > 0} {
+            lappend shared [$inst getName]
+        }
+    }
+    set required [expr {$repair_sram_hold_branches ? "" : ", not required at this level"}]
+    verdict sram_hold_branches [expr {!$repair_sram_hold_branches || [llength $shared] == 0}] \
+        "$in_front hold cells in front of SRAM inputs, [llength $shared] of them also feed other logic ([lrange $shared 0 4])$required"
 }
 
 # Each spare flop in use on an ungated leaf of its clock that had at most
