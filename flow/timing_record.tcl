@@ -11,16 +11,24 @@ set out $::env(PFB_OUT)
 file mkdir $out
 
 # Timing on wires estimated from the placement: ideal clocks with the
-# modelled SRAM lead before the tree, propagated clocks after it
+# modelled SRAM lead before the tree, propagated clocks after it. With
+# PFB_SPEF, the routed layout's extracted parasitics stand in for the
+# estimates, read with the sign-off's functional constraints.
 set stage $::env(PFB_RECORD_STAGE)
 if {$stage in {global_place place}} {
-    pfb_model_macro_lead
+    if {![info exists ::env(PFB_RECORD_NO_LEAD)]} {
+        pfb_model_macro_lead
+    }
 } else {
     set ::clock_tree_built 1
     read_sdc $::env(PFB_SDC)
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {[info exists ::env(PFB_SPEF)]} {
+    read_spef $::env(PFB_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # Every setup endpoint of the core clock, worst path to each
 set channel [open $out/endpoints.txt w]
