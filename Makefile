@@ -38,7 +38,7 @@ export PFB_HOOKS := $(LAYOUT_HOOKS)
 .PHONY: all levels release-1.2 signoff-1.2 release-1.3 signoff-1.3 release-t3-1.0 signoff-t3-1.0 setup synth floorplan scan pdn spares global_place place cts route eco finish \
         views update-views check-views check-view-faults ci-flow ci-early ci-macros level-macros release-1.0 signoff-1.0 release-1.1 signoff-1.1 \
         check-withdrawn check-floorplan check-floorplan-faults check-connections check-connections-fault check-clocks check-gds \
-        check-power-sources check-eco antenna-strict signoff-layout signoff signoff-level check-level picture congestion spare-picture versions clean FORCE
+        check-power-sources check-eco antenna-strict power-140 signoff-layout signoff signoff-level check-level picture congestion spare-picture versions clean FORCE
 .DELETE_ON_ERROR:
 
 # Every result: both levels to GDS and the rebuilt releases 1.2, 1.3 and
@@ -505,14 +505,25 @@ signoff-layout: $(B)/$(TOP)/final.gds
 	ln -sfn $(ROOT_B) $(ROOT_B)/signoff-root/build
 	cd $(ROOT_B)/signoff-root && signoff run signoff/$(TOP).toml -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(B)/signoff-layout
 
+# Power and static drop of the four-tap layout at 140 MHz, by a configuration
+# of its own whose functional mode and workload run at 7.142 ns
+power-140: $(B)/$(TOP)/final.gds
+	@mkdir -p $(ROOT_B)/signoff-root
+	@for entry in $(CURDIR)/* $(CURDIR)/.ci; do \
+	  [ "$$(basename $$entry)" = build ] || ln -sfn $$entry $(ROOT_B)/signoff-root/; done
+	ln -sfn $(ROOT_B) $(ROOT_B)/signoff-root/build
+	root=$(ROOT_B)/signoff-root; [ "$(ROOT_B)" = "$(CURDIR)/build" ] && root=$(CURDIR); \
+	cd $$root && signoff run signoff/pfb_power_140.toml -j $(THREADS) --only power,ir --out $(B)/signoff-power-140
+
 # Give SIGNOFF_FLAGS=--record to write the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 # Sign-off of every level: each is built from main's sources to GDS and
 # judged by its own configuration, then by the project's own checks of what
 # the command does not measure. The four-tap level is compared with the
-# outline, ports and pins of release 1.3, rebuilt from its commit. Every check
-# runs even when an earlier one fails.
+# outline, ports and pins of release 1.3, and the derivative with those of
+# its release 1.0, each rebuilt from its commit. Every check runs even when
+# an earlier one fails.
 signoff:
 	status=0; \
 	for level in $(LEVELS); do \
@@ -522,6 +533,7 @@ signoff:
 
 # Each level's view faults and rebuilt views need its views
 SIGNOFF_NEEDS_pfb := $(R13)/sums.txt
+SIGNOFF_NEEDS_pfb_t3 := $(RT3)/sums.txt
 SIGNOFF_VIEWS_pfb := views
 SIGNOFF_VIEWS_pfb_t3 := views
 signoff-level: $(B)/$(TOP)/final.gds $(SIGNOFF_NEEDS_$(LEVEL))
