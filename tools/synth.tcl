@@ -36,7 +36,7 @@ read_rtl -top $top {*}$define_options {*}$::env(PFB_RTL)
 read_sdc -read_dir /opt/signoff $::env(PFB_SDC)
 
 # Build, with stages for the equivalence check
-synthesize -stages $out/stages
+synthesize -effort $::env(PFB_SYNTH_EFFORT) -stages $out/stages
 
 # Report and write
 report_results
