@@ -33,12 +33,13 @@ export PFB_KIT := $(B)/setup/kit.tcl
 export PFB_SDC := $(abspath $(SDC_FLOW))
 export PFB_THREADS := $(THREADS)
 export PFB_CORE_PERIOD := $(LEVEL_CORE_PERIOD)
+export PFB_FLOW_TEST_PORTS := $(LEVEL_FLOW_TEST_PORTS)
 export PFB_HOOKS := $(LAYOUT_HOOKS)
 
 .PHONY: all levels release-1.2 signoff-1.2 release-1.3 signoff-1.3 release-t3-1.0 signoff-t3-1.0 setup synth floorplan scan pdn spares global_place place cts route eco finish \
         views update-views check-views check-view-faults ci-flow ci-early ci-macros level-macros release-1.0 signoff-1.0 release-1.1 signoff-1.1 \
         check-withdrawn check-floorplan check-floorplan-faults check-connections check-connections-fault check-clocks check-gds \
-        check-power-sources check-eco antenna-strict power-140 signoff-layout signoff signoff-level check-level picture congestion spare-picture versions clean FORCE
+        check-power-sources check-eco antenna-strict power-140 timing-record signoff-layout signoff signoff-level check-level picture congestion spare-picture versions clean FORCE
 .DELETE_ON_ERROR:
 
 # Every result: both levels to GDS and the rebuilt releases 1.2, 1.3 and
@@ -66,7 +67,7 @@ $(B)/setup/kit.tcl: FORCE
 # Synthesis
 synth: $(B)/synth/$(TOP).v
 $(B)/synth/inputs.sha: $(B)/setup/kit.tcl FORCE
-	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(B)/setup/kit.tcl,$(TOP) $(LEVEL_DEFINES) period $(LEVEL_CORE_PERIOD) $(RTL_FILES) $(SDC_FLOW))
+	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(B)/setup/kit.tcl,$(TOP) $(LEVEL_DEFINES) period $(LEVEL_CORE_PERIOD) test ports $(LEVEL_FLOW_TEST_PORTS) effort $(PFB_SYNTH_EFFORT) $(RTL_FILES) $(SDC_FLOW))
 $(B)/synth/$(TOP).v: $(B)/synth/inputs.sha
 	@echo "synth: $(RTL_FILES)"
 	rm -rf $(@D)/stages $(@D)/run.json
@@ -237,7 +238,7 @@ endef
 define layout_stage
 $(1): $(B)/$(1)/$(TOP).odb
 $(B)/$(1)/inputs.sha: $(2) FORCE
-	$$(call content_stamp,$(2) flow/$(1).tcl $(FLOW_COMMON) $(SDC_FILES) $(B)/setup/kit.tcl $(wildcard tools/hooks/*.tcl),$(SDC_FLOW) period $(LEVEL_CORE_PERIOD))
+	$$(call content_stamp,$(2) flow/$(1).tcl $(FLOW_COMMON) $(SDC_FILES) $(B)/setup/kit.tcl $(wildcard tools/hooks/*.tcl),$(SDC_FLOW) period $(LEVEL_CORE_PERIOD) test ports $(LEVEL_FLOW_TEST_PORTS))
 $(B)/$(1)/$(TOP).odb: $(B)/$(1)/inputs.sha
 	@echo "$(1): running, log in $(B)/$(1)/$(1).log"
 	PFB_IN=$(2) PFB_OUT=$(B)/$(1) $$(LAYOUT) flow/$(1).tcl > $(B)/$(1)/$(1).log 2>&1 || { tail -40 $(B)/$(1)/$(1).log; exit 1; }
@@ -388,6 +389,21 @@ $(B)/$(PICTURE_STAGE)/$(TOP).png: $(B)/$(PICTURE_STAGE)/$(TOP).odb flow/picture.
 	  $(LAYOUT) flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail $(@D)/picture.log; exit 1; }
 	klayout -zz -r flow/picture.py -rd shapes=$(@D)/shapes.txt -rd png=$@ >> $(@D)/picture.log 2>&1 \
 	  || { tail $(@D)/picture.log; exit 1; }
+
+# Timing record of a layout stage at the slow corner (RECORD_STAGE place or
+# cts, on the placement's estimates), or of the routed layout with the
+# sign-off run's parasitics and functional constraints (RECORD_STAGE signoff)
+RECORD_STAGE ?= place
+RECORD_SIGNOFF ?= $(B)/signoff/$(TOP)
+RECORD_DB = $(B)/$(if $(filter signoff,$(RECORD_STAGE)),eco,$(RECORD_STAGE))/$(TOP).odb
+RECORD_ENV = $(if $(filter signoff,$(RECORD_STAGE)),PFB_SDC=$(abspath constraints/pfb_func.sdc) \
+  PFB_SPEF=$(RECORD_SIGNOFF)/parasitics/slow_1p08V_125C.spef)
+timing-record: $(RECORD_DB) flow/timing_record.tcl scripts/timing_record.py
+	@mkdir -p $(B)/record/$(RECORD_STAGE)
+	$(RECORD_ENV) PFB_IN=$(RECORD_DB) PFB_OUT=$(B)/record/$(RECORD_STAGE) PFB_RECORD_STAGE=$(RECORD_STAGE) \
+	  $(LAYOUT) flow/timing_record.tcl > $(B)/record/$(RECORD_STAGE)/record.log 2>&1 || { tail -20 $(B)/record/$(RECORD_STAGE)/record.log; exit 1; }
+	$(PYTHON_EXE) scripts/timing_record.py $(B)/record/$(RECORD_STAGE) --period $(LEVEL_CORE_PERIOD) \
+	  $(foreach other,$(filter-out $(RECORD_STAGE),$(notdir $(wildcard $(B)/record/*))),--against $(B)/record/$(other))
 
 # Congestion of a layout stage on the global routes: each layer's use in
 # congestion.rpt, and each gcell's busiest signal layer drawn by KLayout

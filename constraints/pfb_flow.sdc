@@ -27,5 +27,11 @@ set_false_path -from [get_ports scan_en] -to [get_pins -of_objects [get_cells -h
 # 6.25 ns, from scan_en to the history SRAM enables (-0.60 ns with the SRAM
 # clock lead) and to scan flops' SE pins. Cut their setup and recovery checks
 # at the core clock. Shift mode times them at 40 ns in the sign-off, and
-# their hold checks stay, so that repair still pads the shift paths.
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+# their hold checks stay, so that repair still pads the shift paths. The
+# derivative at 7.142 ns met with them timed, and keeps its release's flow.
+if {![info exists ::env(PFB_FLOW_TEST_PORTS)]} {
+    error "pfb_flow.sdc: PFB_FLOW_TEST_PORTS is not set (cut or timed)"
+}
+if {$::env(PFB_FLOW_TEST_PORTS) eq "cut"} {
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
+}

@@ -8,6 +8,10 @@ LEVEL_DESIGN := design.json
 # Core clock period in ns, which the functional constraints take
 LEVEL_CORE_PERIOD := 6.25
 
+# Setup checks from scan_en and test_mode in the flow's constraints: cut, or
+# timed with the functional input budget
+LEVEL_FLOW_TEST_PORTS := cut
+
 # Macro masters and their counts; no other macro may appear
 LEVEL_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist=8 RM_IHPSG13_1P_64x64_c2_bm_bist=2
 
