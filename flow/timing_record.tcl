@@ -69,6 +69,27 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 close $channel
 
+# Paths that the speed grade watches: each clock gate's enable, and the
+# register file's read data
+set channel [open $out/watch.txt w]
+puts $channel "# group endpoint slack_ns startpoint"
+set enables {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $cts_gate_cell} {
+        lappend enables [get_pins "[get_full_name [get_cells [$inst getName]]]/GATE"]
+    }
+}
+foreach path [find_timing_paths -path_delay max -to $enables -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    puts $channel [format "gate_enable %s %.4f %s" [get_full_name [get_property $path endpoint]] \
+        [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+}
+set read_data [get_pins -of_objects [get_cells -hierarchical u_regs.read_data*] -filter "name == D"]
+foreach path [find_timing_paths -path_delay max -to $read_data -group_path_count 1 -endpoint_path_count 1] {
+    puts $channel [format "register_read %s %.4f %s" [get_full_name [get_property $path endpoint]] \
+        [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+}
+close $channel
+
 # Clock arrival of each SRAM clock pin against the mean of its capture
 # registers, after the tree
 if {$stage ni {global_place place}} {

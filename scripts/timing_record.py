@@ -46,7 +46,7 @@ def register_of(pin):
     """Unit and register of a register pin, bits and bank indexes folded."""
     inst = re.sub(r"\$.*$", "", pin.rsplit("/", 1)[0]) if "/" in pin else pin
     inst = inst.replace("\\", "")
-    match = re.match(r"^(.*)\.([A-Za-z_][A-Za-z_0-9]*?)(\[\d+\])?$", inst)
+    match = re.match(r"^(.*)\.([A-Za-z_][A-Za-z_0-9]*?)((?:\[\d+\])*)$", inst)
     if not match:
         return inst, ""
     unit = re.sub(r"\[\d+\]", "[*]", match.group(1))
@@ -86,7 +86,7 @@ def classes(rows, period, count):
         unit, register = register_of(pin)
         _, start_register = register_of(start)
         if not start_register:
-            start_register = start if "/" not in start else "macro output"
+            start_register = start if "/" not in start else "SRAM read data"
         groups[(unit, register, start_register)].append(slack)
     limit = 0.1 * period
     print(f"Path classes by endpoint register and start register, worst first ({count} shown)")
