@@ -811,3 +811,134 @@ channel widths. The plan was fixed as below.
      - The estimate is corrected, and the outline is taken from the measured
        area only.
      - the derivative's first synthesis record (runs/)
+
+Speed grade review
+------------------
+
+The design of the speed grade (release 2.0 of ``pfb``, the four-tap block
+closed at 160 MHz in the outline and with the pins of release 1.3, the
+latency held at exactly 21 cycles and the testbench locked) was reviewed
+once before work on it began. The reading had only the requirements, the
+proposed design, the block's documents, RTL, constraints, sign-off
+configuration and run records, and the kit's Liberty data, and it hunted
+faults in ordinary operation, at limits, resets and mode changes, and against
+the budgets. It
+also worked these cases and found them sound: the register port's crossings
+at 160 MHz (address and data taken at least 12.5 ns after their launch, read
+data 100 ns after its launch), the minimum reset lengths (150 ns still
+governs), the port budgets with 2.35 to 3.35 ns left inside the block, the
+setup of the SRAM inputs with their hold cells, scan shift at 25 MHz, and
+forming the twiddle value, the read pointers and the shift decode a cycle
+early with the ports unchanged and the latency at 21. The design was fixed as
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S-1
+     - The SRAM reads do not close at 6.25 ns by themselves. The first budget
+       counted 0.1 ns of setup and one clock leaf, but the capture registers
+       are scan flops with about 0.33 ns of setup at slow, behind the
+       capture clock gate, while ``A_CLK`` takes the ungated clock. The
+       history read then needs 5.31 x 1.05 + 0.33 + 0.01 + 0.05 = 5.97 ns of
+       the 6.04 ns, which leaves 0.07 ns. The coefficient read, whose
+       registers were not held at the pins, had 0.52 ns when placed at
+       7.142 ns, so about -0.37 ns at 6.25 ns. It holds no logic to remove,
+       and the latency allows no extra stage.
+     - serious
+     - Each coefficient bank's capture registers, capture gate and enable
+       gates are fenced at the bank's pin edge. Each of the ten SRAM clock
+       pins leads its own capture registers by a designed 0.3 ns, which the
+       inputs' spare setup pays. The span target leaves the SRAM clock pins
+       out, and their lead and its spread are reported apart. SRAM hold
+       cells go on each macro's own branch.
+     - trial placement trial-160b at 6.25 ns with the lead modelled, every
+       history and coefficient read path listed in its record in runs/;
+       sign-off slack at slow after the clock tree (run full-24); item
+       ``sram_lead`` of ``make check-clocks``
+   * - S-2
+     - The flow times ``scan_en`` and ``test_mode`` at 40% of the
+       functional period, which at 6.25 ns takes 0.535 ns more from their
+       paths. ``scan_en`` to the history SRAM enables reads about -0.19 ns
+       and to the scan flops about -0.03 ns, although the sign-off never
+       times these paths in ``func``, where case analysis holds both ports
+       at 0. Repair would buffer the ``scan_en`` tree for nothing, and an
+       offset between flow and sign-off read on the worst paths would
+       compare different paths.
+     - moderate
+     - The flow's constraints cut the setup checks from both ports at the
+       core clock, as they already did to the clock gates' SCE pins, and
+       keep their hold checks. The sign-off times them in ``shift`` at
+       40 ns. The offset is measured on paths that both check.
+     - the flow's timing record of trial-160b, with no ``scan_en`` or
+       ``test_mode`` path among the worst, and the flow-to-sign-off offset
+       on shared endpoints and for each mode and corner in the same record
+       (runs/speed_grade_trial.rst)
+   * - S-3
+     - The locked pending list holds one row ``*``, so a bench row can be
+       listed. A retiming that takes the output shift a cycle late fails the
+       locked bench, yet CI's run of lock, design and bench then reads
+       SIGNOFF OPEN with exit status 0, and the change lands.
+     - moderate
+     - The open row stays, since timing and layout misses must be listed
+       while the block closes, and the bench's content stays locked. An RTL
+       change that fails the bench, equivalence, coverage or mutants does
+       not land, and a release run allows nothing open.
+     - every landing: the sign-off run with ``--only
+       lock,design,bench,coverage,mutants`` on both levels in CI passes, and
+       no bench, equivalence, coverage or mutant row stands in
+       signoff/pending; the release run with ``--release``
+   * - S-4
+     - The power goal of 62.0 mW was set at 140 MHz and fails at 6.25 ns.
+       Main's layout drew 60.995 mW at 140 MHz, about 69.7 mW at 160 MHz. A
+       140 MHz figure cannot come from a configuration that includes
+       ``signoff/pfb.toml``, whose workload runs at the level's period, and
+       the baseline of 60.63 mW first used was that of release 1.3, not of
+       main.
+     - moderate
+     - The four-tap configuration holds the workload to at most 73.0 mW at
+       160 MHz, from main's 60.995 mW. A configuration of its own, whose
+       mode and workload run at 7.142 ns, measures the same layout at
+       140 MHz against 62.0 mW. Buffers added for speed are justified by
+       their paths.
+     - the power goal of 73.0 mW in signoff/pfb.toml (70.03 mW in full-24);
+       run power-140 of signoff/pfb_power_140.toml
+   * - S-5
+     - RTL changes shared with ``pfb_t3`` force it to be laid out again, but
+       its configuration froze nothing. Its channel widths follow the
+       netlist's wire counts, so one wire more or fewer moves all 23
+       ``ddc_*`` pins by a track, and no check fails.
+     - minor
+     - signoff/pfb_t3.toml holds the outline, ports, pins and pin order to
+       release 1.0 of ``pfb_t3``, rebuilt from its commit.
+     - the ``[frozen]`` check of signoff/pfb_t3.toml against release 1.0
+       rebuilt by ``make release-t3-1.0``, in the whole sign-off run of
+       ``pfb_t3`` (full-25 t3)
+   * - S-6
+     - Three statements of the proposed design were wrong. Not every clock-gate enable
+       comes from a register, since the control, status and counter gates
+       take framing logic and the 128-input ``bank_loaded`` AND, with at
+       least 0.48 ns left at 6.25 ns. Hold delay on a shared
+       ``access_address`` stem once cost the register read path 0.45 ns at
+       7.142 ns. The identity's low byte was documented as the block's
+       release, while release 2.0 keeps 0x13.
+     - minor
+     - The gate enables are watched in the timing reports, SRAM hold cells
+       go only on each macro's own branch, and the interface description
+       documents the low byte as the release of the function.
+     - sign-off slack at slow on the clock-gate enables (+0.693 ns at
+       worst, control, status and counter gates +1.34 to +2.13 ns) and on
+       the register read path (+0.859 ns) in full-24; the clock check's item
+       ``sram_hold_branches``, which failed on the layout before the hold
+       cells were kept on the SRAMs' own branches; the identity row of the
+       interface description, section Register map
+
+The trial placements and the first full pass at 6.25 ns left no path class
+for the RTL to fix, so the speed grade needed no RTL change, and no register
+was formed a cycle early (specification, section Speed grade).

@@ -596,6 +596,34 @@ forward, and the clock check does not hold them to the window.
 ``scan_en`` reaches every scan flop through a tree of buffers with a fanout of
 8 at most.
 
+At 160 MHz
+~~~~~~~~~~
+
+At 6.25 ns the SRAM reads need their clock ahead of their capture registers
+(the specification, section Speed grade), so main's four-tap level builds
+its tree differently from release 1.3 in three places:
+
+* The ten SRAM clock pins join their part's trunk branch, a level ahead of
+  the registers' roots, and the balancing counts each against the mean clock
+  of its own capture registers, so that it pads the pin's own wire until the
+  pin leads them by 0.30 to 0.40 ns. The clock check holds each lead to 0.25
+  to 0.45 ns and reports their spread. Its 0.20 ns span target then covers
+  the registers alone, and the clock gates' pins, fed a level early, are
+  listed apart.
+* Each coefficient bank's capture registers, capture clock gate and enable
+  gates are fenced in two rows (7.56 um) along the bank's pin edge, across
+  its 784.48 um width.
+* Before the first hold repair, the SRAM pins of a net that also feeds other
+  logic get a buffer of their own, and every hold repair leaves the nets in
+  front of SRAM inputs that feed other logic alone. Hold cells then go only
+  on the SRAMs' own branches, which the clock check's item
+  ``sram_hold_branches`` verifies.
+
+In the first pass at 160 MHz (full-24) the leads were 0.350 to 0.414 ns, the
+registers' span 0.176 ns, their mean arrival 1.287 ns and the sign-off's
+insertion 1.299 ns; 52 hold cells stand in front of SRAM inputs, none of them
+on a shared stem. The derivative keeps release 1.3's arrangement.
+
 Power
 -----
 

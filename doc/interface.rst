@@ -5,9 +5,10 @@ This is what you see at the ports and registers of ``pfb`` and of its
 three-tap derivative ``pfb_t3``. Behaviour behind it (framing, filter
 arithmetic, latency, resets) is given in the specification. This document
 gives the ports, timing budgets, the register map and the outcome wherever two
-requests meet. The two blocks differ only in the identity word and in bits
-31:16 of the odd ``COEF`` words, given in section Three-tap derivative
-pfb_t3. Everything else here holds for both.
+requests meet. The two blocks differ only in the core clock (up to 160 MHz
+for ``pfb`` since release 2.0, 140 MHz for ``pfb_t3``), in the identity word
+and in bits 31:16 of the odd ``COEF`` words, given in section Three-tap
+derivative pfb_t3. Everything else here holds for both.
 
 Ports
 -----
@@ -33,7 +34,7 @@ Every input is assumed to be driven by ``sg13g2_buf_4`` and every output loads
      - south
      -
      -
-     - core clock, 140 MHz
+     - core clock, 160 MHz (``pfb``) or 140 MHz (``pfb_t3``)
    * - ``core_rst_n``
      - in
      - 1
@@ -278,10 +279,14 @@ Addresses are word addresses. Unlisted addresses read as zero and ignore writes.
      - window of 128 words onto the inactive coefficient bank
 
 Bits 31:8 of ``ID`` name the block in ASCII, 0x504642 ("PFB") for ``pfb`` and
-0x504633 ("PF3") for ``pfb_t3``. Bits 7:4 hold the major and bits 3:0 the
-minor release of that block, so release 1.3 of ``pfb`` reads 0x50464213 and
-release 1.0 of ``pfb_t3`` reads 0x50463310. Releases 1.0 to 1.2 of ``pfb`` read
-0x50464201, whose bits 7:0 do not follow this encoding.
+0x504633 ("PF3") for ``pfb_t3``. Bits 7:0 name the release of the block's
+function, the major release in bits 7:4 and the minor in bits 3:0, so release
+1.3 of ``pfb`` reads 0x50464213 and release 1.0 of ``pfb_t3`` reads
+0x50463310. A release that changes only the layout keeps the identity word of
+the function that it carries. Release 2.0 of ``pfb``, a layout release of
+release 1.3's function at 160 MHz, therefore keeps reading 0x50464213, and
+software cannot tell it from release 1.3 by ``ID``. Releases 1.0 to 1.2 of
+``pfb`` read 0x50464201, whose bits 7:0 do not follow this encoding.
 
 ``STATUS`` bits:
 
@@ -540,7 +545,7 @@ release 1.2. It changes the register map as follows:
   clears the counter. While it is 0, which is its value after a core reset,
   the counters behave as in release 1.2.
 * ``ID`` reads 0x50464213 instead of 0x50464201, and bits 7:0 now give the
-  release.
+  release of the function.
 * In section Where requests meet, the rows on reads while ``read_clears`` is 1
   and on ``CONTROL`` are new. The rows on a core reset during a transfer, on a
   register reset alone and on a read followed by a clear state how
@@ -557,3 +562,13 @@ behaviour:
 * To use read-and-clear, write 1 to ``CONTROL`` after every core reset and
   drop the clearing writes that followed counter reads. Treat a counter read
   cut by a register reset as a possible loss of events.
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 of ``pfb`` is a new layout of release 1.3's function for a
+``core_clk`` of up to 160 MHz. Its ports, pins, budgets, channel stream,
+handshake, register map and outcomes are those of release 1.3, cycle for
+cycle, and ``ID`` still reads 0x50464213. The channel latency stays 21 cycles
+and the pass-through delay 2 cycles, which at 160 MHz is 131.25 ns and
+12.5 ns. Software written for release 1.3 needs no change.

@@ -6,9 +6,10 @@ It takes 8-bit complex samples from the down-converter, filters each of 64 branc
 with a four-tap FIR, transforms each 64-sample frame with a pipelined FFT and sends
 12-bit channels to the beamformer. The beamformer's 128-bit stream to the link
 framer crosses the block through two register stages. The block is one flat
-layout on IHP SG13G2, clocked at 140 MHz. The same sources also build
-``pfb_t3``, a derivative with three taps a branch, whose differences are given
-in section Three-tap derivative pfb_t3.
+layout on IHP SG13G2, clocked at 160 MHz since release 2.0 (section Speed
+grade). The same sources also build ``pfb_t3``, a derivative with three taps a
+branch, clocked at 140 MHz, whose differences are given in section Three-tap
+derivative pfb_t3.
 
 Ports and registers are listed in the interface description. The floorplan,
 power grid and clock trees are described in the floorplan document.
@@ -24,7 +25,7 @@ Clocks and resets
      - Shift mode
      - Logic
    * - ``core_clk``
-     - 140 MHz (7.142 ns)
+     - 160 MHz (6.25 ns) for ``pfb``, 140 MHz (7.142 ns) for ``pfb_t3``
      - 25 MHz (40 ns)
      - everything except the register port's own side
    * - ``reg_clk``
@@ -724,6 +725,312 @@ RTL freeze
 The derivative's RTL is frozen at commit 3a1ff9a, and its outline with it.
 Later RTL changes of ``pfb_t3`` need a reason from a report, a review or a
 failing test, and are listed with it in this section.
+
+Speed grade
+-----------
+
+Release 2.0 of ``pfb`` is the four-tap block closed at 160 MHz (6.25 ns), for
+tiles whose down-converter delivers each of the 32 inputs at 5.0 MS/s. It is a
+new layout of release 1.3's function in the outline and with the pins of
+release 1.3, so the same layout also takes the place of release 1.3 in a
+140 MHz tile. The derivative ``pfb_t3`` stays at 140 MHz. The sections above
+hold for release 2.0 except where this section says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 2.0
+   * - ``core_clk`` in ``func``
+     - 140 MHz (7.142 ns)
+     - 160 MHz (6.25 ns)
+   * - Setup check
+     - slow corner, 1.08 V 125 C, 5% OCV, 210 ps uncertainty
+     - unchanged
+   * - Hold check
+     - fast corner, 50 ps uncertainty
+     - unchanged
+   * - ``reg_clk``, scan shift
+     - 20 MHz, 25 MHz
+     - unchanged
+   * - Port budgets outside the block
+     - 2.9, 3.2, 3.9 and 3.6 ns, 20 ns on the register port
+     - unchanged in ns
+   * - Function and register map
+     - release 1.3
+     - unchanged, cycle for cycle at every port
+   * - Identity word
+     - 0x50464213
+     - 0x50464213
+   * - Latency, pass-through delay, throughput
+     - 21 cycles, 2 cycles, 1 sample a cycle
+     - exactly 21 cycles, 2 cycles, 1 sample a cycle
+   * - Outline
+     - 1,997.76 x 1,247.40 um
+     - unchanged
+   * - Ports, pins and pin order
+     - release 1.3
+     - unchanged
+   * - Macros
+     - 8 x ``RM_IHPSG13_1P_256x48_c2_bm_bist``, 2 x
+       ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - unchanged
+   * - Level and sign-off configuration
+     - ``pfb``, ``signoff/pfb.toml``
+     - unchanged
+   * - ``pfb_t3``
+     - 140 MHz
+     - 140 MHz
+
+The port budgets come from the neighbours' clock to output and wires, which
+this block's clock does not shorten, so they stay the same in ns and take a
+larger share of the cycle. The latency stays 21 cycles because the
+beamformer's alignment is counted in cycles. At 6.25 ns it is 131.25 ns.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The 210 ps setup uncertainty leaves 6.04 ns of the 6.25 ns cycle for clock to
+output, logic, wire and setup. The SRAM reads set the block's ceiling. Each
+bank's ``A_DOUT`` goes straight to its capture register, with no logic to
+remove, and the latency allows no extra stage. The capture registers are scan
+flops (``sg13g2_sdfrbpq_1``) behind the bank's capture clock gate, while
+``A_CLK`` takes the ungated clock, so the OCV on the two branches after their
+split (about 0.05 ns) also counts against the read.
+
+The table gives each read's budget from the slow-corner Liberty data. The
+clock to output is the rising ``A_DOUT`` arc at an 80 ps clock slew and
+10 fF on the read pin (the capture register's D input of 2.6 fF and a short
+wire), which leaves an 82 ps slew at D. The setup is that of
+``sg13g2_sdfrbpq_1`` at 82 ps on D and an 80 ps clock. The falling arc is
+about 0.11 ns faster and needs 0.01 ns more setup, so the rising arc governs.
+Every further 10 fF on a read pin costs about 23 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term (ns)
+     - History read, 256x48
+     - Coefficient read, 64x64
+   * - ``A_CLK`` to ``A_DOUT``
+     - 5.317
+     - 5.211
+   * - 5% late derate on it
+     - 0.266
+     - 0.261
+   * - Setup of the capture register
+     - 0.328
+     - 0.328
+   * - OCV on the capture clock gate's split
+     - 0.05
+     - 0.05
+   * - Need
+     - 5.960
+     - 5.849
+   * - Slack at 6.25 ns, no lead
+     - +0.080
+     - +0.191
+   * - Slack at 6.25 ns, SRAM clock 0.3 ns ahead
+     - +0.380
+     - +0.491
+
+Without a lead the history read keeps 0.08 ns, with nothing left for the skew
+between the macro's clock pin and its registers. The coefficient figure holds
+only with the registers at the pins. In the first placement (run placement-1),
+with no fence for these registers, the coefficient read kept 0.521 ns at
+7.142 ns, which would be about -0.37 ns at 6.25 ns. Each SRAM clock pin is
+therefore designed to lead its capture registers by 0.3 ns. With that lead
+the history read closes down to 0.21 + 5.960 - 0.3 = 5.87 ns, so the block's
+ceiling is about 170 MHz. Without the lead it would be 6.17 ns, or 162 MHz.
+
+The lead is paid by the SRAM inputs, which are launched by registers on the
+later clock. Their setup at the slow corner, at an 80 ps clock slew, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Setup at 50 ps input slew, rise and fall (ns)
+     - Setup at 100 ps input slew, rise and fall (ns)
+   * - ``A_MEN``
+     - 0.29, 0.42
+     - 0.34, 0.46
+   * - ``A_WEN``
+     - 0.28, 0.42
+     - 0.33, 0.46
+   * - ``A_REN``
+     - -0.10, 0.10
+     - -0.05, 0.14
+   * - ``A_ADDR``
+     - -0.76, -0.62
+     - -0.71, -0.58
+   * - ``A_DIN``, ``A_BM`` (256x48)
+     - -0.95, -0.90
+     - -0.90, -0.85
+   * - ``A_DIN``, ``A_BM`` (64x64)
+     - -0.92, -0.81
+     - -0.88, -0.77
+
+The enables need 0.3 to 0.45 ns, and address, data and bit masks have
+negative setup. With the lead an enable path keeps 6.25 - 0.21 - 0.3 - 0.46 =
+5.28 ns for its launching register's clock to output, logic and wire. The
+lead also takes 0.3 ns off the hold that the inputs' delay cells must cover.
+
+Since the port budgets stay the same in ns, each interface keeps less of the
+cycle for its path inside the block. The 210 ps uncertainty and the port
+register's setup or clock to output come out of that share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside
+     - Left inside at 6.25 ns
+     - Left inside at 7.142 ns
+   * - ``ddc_*``, input
+     - 2.9 ns
+     - 3.35 ns
+     - 4.24 ns
+   * - ``chan_*``, output
+     - 3.2 ns
+     - 3.05 ns
+     - 3.94 ns
+   * - ``pass_in_*``, input
+     - 3.9 ns
+     - 2.35 ns
+     - 3.24 ns
+   * - ``pass_out_*``, output
+     - 3.6 ns
+     - 2.65 ns
+     - 3.54 ns
+   * - ``reg_*``, on ``reg_clk``
+     - 20 ns
+     - 30 ns
+     - 30 ns
+
+The register port's crossings keep their bound of 7.142 ns. The core takes
+address and data at least two core edges after their launch, 12.5 ns at
+6.25 ns, and the ``reg_clk`` domain takes the read data two of its own edges
+after the core launches it, 100 ns. The minimum reset length stays 150 ns,
+because the longest term for ``reg_rst_n`` becomes 50 + 5 x 6.25 + 7.142 =
+88.4 ns, below three ``reg_clk`` cycles.
+
+Layout at 160 MHz
+~~~~~~~~~~~~~~~~~
+
+The cycle is met by placement and the clock tree, not by logic:
+
+* Each coefficient bank's capture registers, its capture clock gate and its
+  enable gates are fenced in two rows along the bank's pin edge, across the
+  bank's width, so that every read wire runs straight from its pin to its
+  register.
+* The ten SRAM clock pins hang on the branches of the clock trunk, a level
+  ahead of the roots of the registers. Each is padded on its own wire until
+  it leads the mean clock arrival of its own capture registers by 0.3 ns
+  (release 1.3 had 0.03 ns). The balancing aims at 0.10 ns, so a lead can come out at up to 0.4 ns, and the
+  project's clock check accepts 0.25 to 0.45 ns. Before the tree is built,
+  placement models the lead as a clock latency of -0.3 ns at each SRAM clock
+  pin.
+* The span target of 0.20 ns covers the registers, the gated ones included.
+  The SRAM clock pins are reported apart, by their lead and its spread. The
+  clock gates' own clock pins come a level earlier by design and are also
+  reported apart.
+* Hold delay cells for the SRAM inputs are placed only on each macro's own
+  branch of an input net. A pad on a stem that also feeds other logic would
+  delay every other load of that stem, the register read path included.
+
+``pfb_t3`` keeps the flow of its release 1.0, with no fence for the
+coefficient registers, a lead of 0.03 ns, its test ports timed in the flow
+and the default synthesis effort, so that main's flow rebuilds its released
+layout byte for byte. The four-tap level is synthesized at high effort: at
+6.25 ns the default effort took 53.01% of the core at the floorplan, past the
+floorplan's 52% within one point, and high effort takes 52.82%.
+
+The flow's constraints cut the setup checks from ``scan_en`` and
+``test_mode`` at the core clock. Both ports change only in the test modes.
+The sign-off holds them at 0 in ``func`` by case analysis and times them in
+``shift`` at 40 ns. Left at their functional input budget, at 6.25 ns they
+gave the flow worst paths that the sign-off never sees (``scan_en`` to the
+history SRAM enables read -0.60 ns at placement with the lead modelled), and
+repair would have buffered the ``scan_en`` tree for nothing. Their hold checks
+stay, so that repair still pads the shift paths.
+
+Power at 160 MHz
+~~~~~~~~~~~~~~~~
+
+Dynamic power grows with the clock. Main's four-tap layout drew 60.995 mW in
+the sustained workload at 140 MHz (run full-22), which scales to about
+69.7 mW at 160 MHz. The goal of ``signoff/pfb.toml`` at 160 MHz is at most
+73.0 mW, which leaves about 5% for the buffers and upsizing that closure adds.
+Each buffer added for speed must be justified by the path that needs it.
+
+Release 1.2's goal of 62.0 mW was set at 140 MHz. The same layout is measured
+at 140 MHz by a configuration of its own, ``signoff/pfb_power_140.toml``,
+whose mode and workload run at 7.142 ns, against that goal. If that figure
+ends above 62.0 mW, the release notes say that the 140 MHz tile keeps release
+1.3 for its power.
+
+RTL at 160 MHz
+~~~~~~~~~~~~~~
+
+No RTL change was made for the speed grade. The trial placements at
+6.25 ns, with scan flops, clock gates, OCV, uncertainty and, in the last one,
+the SRAM clock lead modelled, left no path class that the RTL had to fix.
+Run trial-160a placed the design with release 1.3's flow at 6.25 ns,
+trial-160c added the cut of the test ports' setup checks, and trial-160b the
+coefficient fences and the SRAM clock lead. The first full pass (full-24)
+synthesizes at high effort.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Worst setup at slow
+     - Path
+   * - trial-160a, placed
+     - -0.484 ns (126 endpoints failing)
+     - ``scan_en`` to a history SRAM enable, which the sign-off never times
+       in ``func``; FFT stage 2 outputs -0.379 ns, twiddle 2 products
+       -0.251 ns
+   * - trial-160c, placed
+     - +0.067 ns (none failing)
+     - twiddle unit 1's products from its index
+   * - trial-160b, placed
+     - +0.082 ns (none failing)
+     - twiddle unit 1's output from its high sum
+   * - trial-160b, sign-off
+     - +0.265 ns
+     - twiddle unit 1's product from its index register
+   * - full-24, placed
+     - -0.028 ns (17 failing)
+     - FFT stage 2 delay-line words from the read pointer
+   * - full-24, sign-off
+     - +0.308 ns
+     - FFT stage 1 delay-line words from the read pointer
+
+With the cut alone no endpoint failed, so the functional misses of
+trial-160a came with the flow's own ``scan_en`` paths, and the placed timing
+met the target of the speed grade (within 5% of the period, -0.31 ns) before
+any RTL change. In the sign-off of full-24 the twelve worst path classes lie
+between +0.308 and +0.386 ns: FFT delay-line words and stage outputs from
+their read pointers, twiddle products from the twiddle index, and the MAC
+products and sums. Forming one of them a cycle early would gain under
+0.03 ns before the next class sets the slack.
+
+RTL freeze of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of release 2.0 is frozen at commit 3a1ff9a, the last change to
+``rtl/``, which holds release 1.3's function and is also the derivative's
+frozen RTL. The speed grade changed no RTL file of either level, so the
+freeze paragraph of the derivative above stands as it is, no register was
+moved, and no unit needed a proof of sequential equality with release 1.3.
+The identity at the ports with release 1.3 rests on the locked testbench, run
+on the RTL and on both netlists at 6.25 ns, and on the equivalence of each
+netlist to the RTL. A later RTL change of release 2.0 needs a reason from a
+report, a review or a failing test, and is listed with it here for both
+levels.
 
 Changes in release 1.3
 ----------------------
