@@ -971,6 +971,10 @@ whose mode and workload run at 7.142 ns, against that goal. If that figure
 ends above 62.0 mW, the release notes say that the 140 MHz tile keeps release
 1.3 for its power.
 
+The first full pass at 160 MHz (run full-24) drew 70.03 mW in the sustained
+workload, and the same layout at 140 MHz (run power-140) 61.29 mW, under
+62.0 mW. Its worst static drop was 0.89% at 160 MHz.
+
 RTL at 160 MHz
 ~~~~~~~~~~~~~~
 

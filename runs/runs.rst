@@ -64,6 +64,12 @@ rel-t3a t3    whole sign-off  +0.354       0         +0.101       n/r       0   
 rel-t3c t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
 rel-t3d t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
 rel-t3e t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
+trial-160a    GDS, sign-off   -0.014       n/r       +0.099       n/r       n/r    1,343,507 um2 design
+trial-160c    placement       +0.067       0         not timed    n/r       none   n/r
+trial-160b    GDS, sign-off   +0.265       0         +0.100       n/r       n/r    n/r
+full-23       whole sign-off  +0.295       0         +0.099       n/r       0      710,920 um2 cells
+full-24       whole sign-off  +0.308       0         +0.099       n/r       0      706,012 um2 cells
+full-24 t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
@@ -158,3 +164,23 @@ release commit 0fdf19d ended SIGNOFF PASS on both levels with the same sums
 (runs/pfb_t3_release_1_0.rst). Their four-tap rows equal full-22's.
 Rel-t3e is ``make release-t3-1.0 signoff-t3-1.0`` on main (8b16139): the
 release rebuilt from its commit with every sum matched, and SIGNOFF PASS.
+
+The runs from trial-160a on are at a core period of 6.25 ns for the
+four-tap block (160 MHz); the derivative stays at 7.142 ns. Trial-160a is
+release 1.3's flow at 6.25 ns (2a0b151) taken to GDS and timed by the
+sign-off alone (``--only slack``); placed, it read -0.484 ns on a ``scan_en``
+path that the sign-off never times, with a total of -14.821 ns. Trial-160c
+(4736a28) adds the cut of those paths in the flow and was only placed.
+Trial-160b (fbcd21d) adds the coefficient fences and the SRAM clock lead,
+read +0.082 ns placed, and was taken to GDS and timed
+(``--only slack,electrical,clocks``). The trial record
+(runs/speed_grade_trial.rst) has all three. Full-23 (db70bf5) is the first
+whole run at 6.25 ns: it failed only its faults check, because the
+project's floorplan check failed on the clean layout (utilization 53.01%);
+its area is the printed figure, to five digits. Full-24 (111c88d) is
+``make signoff-level LEVEL=pfb THREADS=7 SIGNOFF_FLAGS=--record`` after
+synthesis at high effort: SIGNOFF PASS, with the project's own checks
+passing (runs/speed_grade_first_pass.rst). Full-24 t3 is the derivative's
+whole run on the same commit, whose layout equals its release 1.0 byte for
+byte: every check passed but ``[frozen]``, which refused a start equal to the
+final layout.
