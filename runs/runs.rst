@@ -70,6 +70,7 @@ trial-160b    GDS, sign-off   +0.265       0         +0.100       n/r       n/r 
 full-23       whole sign-off  +0.295       0         +0.099       n/r       0      710,920 um2 cells
 full-24       whole sign-off  +0.308       0         +0.099       n/r       0      706,012 um2 cells
 full-24 t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
+full-25 t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
@@ -183,4 +184,7 @@ synthesis at high effort: SIGNOFF PASS, with the project's own checks
 passing (runs/speed_grade_first_pass.rst). Full-24 t3 is the derivative's
 whole run on the same commit, whose layout equals its release 1.0 byte for
 byte: every check passed but ``[frozen]``, which refused a start equal to the
-final layout.
+final layout. Full-25 t3 (1e71700) is the same run with the start taken from
+the release's routed layout before its ECO stage: SIGNOFF PASS at the release
+bars (frozen 4 of 4, rebuilt views, faults 37 of 37, record 21 of 21), and
+the project's own checks passed.

@@ -157,6 +157,19 @@ synthesized netlist has 694 cells more than at 140 MHz (the ceiling is
 buffers) and fewer hold cells than full-22, so no buffer was added for speed
 beyond what synthesis builds into the logic.
 
+Releases rebuilt
+----------------
+
+``make release-1.3`` and ``make release-t3-1.0`` on main (commit fbcd21d,
+flows at 8 and 7 threads) rebuilt both releases from their commits, and
+every sum matched its release file: release 1.2 inside 1.3 (final DEF,
+netlist, synthesized netlist, scan order, GDS without writing times), the
+ECO of release 1.3 (the same five), and ``pfb_t3`` 1.0 (final DEF, netlist,
+synthesized netlist, scan order, the SPEF of three corners, the power
+netlist, GDS without writing times). full-24 held the four-tap layout to the
+rebuilt release 1.3, and full-25 t3 the derivative to its rebuilt release
+1.0.
+
 Not run
 -------
 
