@@ -65,6 +65,21 @@ Twiddle outputs, from the twiddle sums              +0.056 ns   +0.215 ns   +0.0
 MAC sums, from the products                         +0.275 ns   +0.224 ns   +0.350 ns
 ==================================================  ==========  ==========  ==========
 
+The 126 failing endpoints of trial-160a by unit and pipeline stage:
+
+=========  =============================================================  ============================
+Endpoints  Unit and stage (endpoint register)                             From
+=========  =============================================================  ============================
+88         FFT stage 2, delay-line words (``g_word[*].word_q``)           read pointer
+9          FFT stage 2, outputs (``out_i``, ``out_q``)                    read pointer
+4          FFT stages 1 and 3, outputs                                    read pointer
+11         twiddle unit 1, products and high sum                          twiddle index, products
+1          twiddle unit 2, product                                        twiddle index
+6          history banks, SRAM enables (``A_MEN``)                        ``scan_en``
+4          history capture registers (their SE pins)                      ``scan_en``
+4          coefficient capture registers                                  SRAM read data
+=========  =============================================================  ============================
+
 With the cut alone (trial-160c) no endpoint failed, so every functional miss
 of trial-160a came with the flow's own ``scan_en`` paths, which the synthesis
 and the timing-driven placement had spent their effort on. The cut removed
