@@ -76,7 +76,7 @@ Endpoints  Unit and stage (endpoint register)                             From
 11         twiddle unit 1, products and high sum                          twiddle index, products
 1          twiddle unit 2, product                                        twiddle index
 6          history banks, SRAM enables (``A_MEN``)                        ``scan_en``
-4          history capture registers (their SE pins)                      ``scan_en``
+4          history capture registers, scan enable pins (``SCE``)          ``scan_en``
 4          coefficient capture registers                                  SRAM read data
 =========  =============================================================  ============================
 
