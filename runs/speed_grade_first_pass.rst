@@ -16,15 +16,14 @@ and pins. The RTL is that of commit 3a1ff9a, unchanged by the speed grade
 Runs
 ----
 
-============  =======  =========================================================  ===================
-Run           Commit   What changed                                               Verdict
-============  =======  =========================================================  ===================
-trial-160b    fbcd21d  the trial flow to GDS, ``--only slack,electrical,clocks``   3 of 3 passed
-full-23       db70bf5  hold cells kept on the SRAMs' own branches; whole run       FAIL: faults 9 of
-                                                                                  14
-full-24       111c88d  synthesis at high effort; the derivative's release flow     SIGNOFF PASS
-power-140     111c88d  the layout of full-24 at 140 MHz, ``--only power,ir``       2 of 2 passed
-============  =======  =========================================================  ===================
+============  =======  ==========================================================  ======================
+Run           Commit   What changed                                                Verdict
+============  =======  ==========================================================  ======================
+trial-160b    fbcd21d  the trial flow to GDS, ``--only slack,electrical,clocks``    3 of 3 passed
+full-23       db70bf5  hold cells kept on the SRAMs' own branches; whole run        FAIL: faults 9 of 14
+full-24       111c88d  synthesis at high effort; the derivative's release flow      SIGNOFF PASS
+power-140     111c88d  the layout of full-24 at 140 MHz, ``--only power,ir``        2 of 2 passed
+============  =======  ==========================================================  ======================
 
 full-23 passed every check but the faults: the project's floorplan check
 failed on the clean layout (utilization 53.01% at the floorplan against 52%
@@ -54,22 +53,22 @@ Timing
 
 Worst path of each mode and corner (full-24):
 
-======  ======  ===========  ===========================================================================
-Mode    Corner  Slack (ns)   Path
-======  ======  ===========  ===========================================================================
-func    slow    setup +0.308 ``u_fft.u_stage1`` read pointer to delay-line word ``g_word[14].word_q[15]``
-func    typ     setup +1.398 ``pass_in_data[95]`` to ``u_pass.stage1_data[95]``
-func    fast    setup +1.651 ``pass_in_data[95]`` to ``u_pass.stage1_data[95]``
-func    slow    hold +0.296  ``u_regs.access_wdata[30]`` to coefficient bank 1
-func    typ     hold +0.175  ``u_regs.access_wdata[13]`` to coefficient bank 1
-func    fast    hold +0.099  ``u_regs.access_wdata[13]`` to coefficient bank 1
-shift   slow    setup +5.335 ``core_rst_n`` to the reset synchronizer's first flop
-shift   typ     setup +5.977 the same
-shift   fast    setup +6.348 the same
-shift   slow    hold +0.335  ``u_input.sample_i[7]`` to ``u_input.read_sample[15]``
-shift   typ     hold +0.188  ``reg_wdata[27]`` to ``u_regport.wdata_q[27]``
-shift   fast    hold +0.099  delay-line word to delay-line word on a scan chain
-======  ======  ===========  ===========================================================================
+======  ======  =============  ============================================================================
+Mode    Corner  Slack (ns)     Path
+======  ======  =============  ============================================================================
+func    slow    setup +0.308   ``u_fft.u_stage1`` read pointer to delay-line word ``g_word[14].word_q[15]``
+func    typ     setup +1.398   ``pass_in_data[95]`` to ``u_pass.stage1_data[95]``
+func    fast    setup +1.651   ``pass_in_data[95]`` to ``u_pass.stage1_data[95]``
+func    slow    hold +0.296    ``u_regs.access_wdata[30]`` to coefficient bank 1
+func    typ     hold +0.175    ``u_regs.access_wdata[13]`` to coefficient bank 1
+func    fast    hold +0.099    ``u_regs.access_wdata[13]`` to coefficient bank 1
+shift   slow    setup +5.335   ``core_rst_n`` to the reset synchronizer's first flop
+shift   typ     setup +5.977   the same
+shift   fast    setup +6.348   the same
+shift   slow    hold +0.335    ``u_input.sample_i[7]`` to ``u_input.read_sample[15]``
+shift   typ     hold +0.188    ``reg_wdata[27]`` to ``u_regport.wdata_q[27]``
+shift   fast    hold +0.099    delay-line word to delay-line word on a scan chain
+======  ======  =============  ============================================================================
 
 At slow, no endpoint lies within 0.3 ns of failing but two (+0.308 and
 +0.311 ns). The nearest classes (sign-off parasitics, the record of

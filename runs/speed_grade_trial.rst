@@ -49,21 +49,21 @@ functional input budget (40% of 6.25 ns), which the sign-off never does in
 (-0.484 ns), and it timed 5,454 endpoints more than with the cut, reached
 from those ports. The same RTL also missed in the FFT:
 
-==================================================  ==========  ==========  ==========
-Path class (endpoint register, from register)       trial-160a  trial-160c  trial-160b
-==================================================  ==========  ==========  ==========
-History SRAM enables, from ``scan_en``              -0.484 ns   not timed   not timed
-FFT stage 2 outputs, from the read pointer          -0.379 ns   +0.110 ns   +0.306 ns
-Twiddle 2 products, from the twiddle index          -0.251 ns   +0.195 ns   +0.356 ns
-FFT stage 2 delay-line words, from the read pointer -0.203 ns   +0.207 ns   +0.443 ns
-FFT stage 1 outputs, from the read pointer          -0.148 ns   +0.217 ns   +0.373 ns
-Twiddle 1 products, from the twiddle index          -0.120 ns   +0.067 ns   +0.109 ns
-History capture registers, from ``scan_en``         -0.089 ns   not timed   not timed
-Coefficient capture registers, from the SRAM        -0.014 ns   +0.164 ns   +0.425 ns
-History capture registers, from the SRAM            +0.060 ns   +0.079 ns   +0.349 ns
-Twiddle outputs, from the twiddle sums              +0.056 ns   +0.215 ns   +0.082 ns
-MAC sums, from the products                         +0.275 ns   +0.224 ns   +0.350 ns
-==================================================  ==========  ==========  ==========
+=====================================================  ==========  ==========  ==========
+Path class (endpoint register, from register)          trial-160a  trial-160c  trial-160b
+=====================================================  ==========  ==========  ==========
+History SRAM enables, from ``scan_en``                 -0.484 ns   not timed   not timed
+FFT stage 2 outputs, from the read pointer             -0.379 ns   +0.110 ns   +0.306 ns
+Twiddle 2 products, from the twiddle index             -0.251 ns   +0.195 ns   +0.356 ns
+FFT stage 2 delay-line words, from the read pointer    -0.203 ns   +0.207 ns   +0.443 ns
+FFT stage 1 outputs, from the read pointer             -0.148 ns   +0.217 ns   +0.373 ns
+Twiddle 1 products, from the twiddle index             -0.120 ns   +0.067 ns   +0.109 ns
+History capture registers, from ``scan_en``            -0.089 ns   not timed   not timed
+Coefficient capture registers, from the SRAM           -0.014 ns   +0.164 ns   +0.425 ns
+History capture registers, from the SRAM               +0.060 ns   +0.079 ns   +0.349 ns
+Twiddle outputs, from the twiddle sums                 +0.056 ns   +0.215 ns   +0.082 ns
+MAC sums, from the products                            +0.275 ns   +0.224 ns   +0.350 ns
+=====================================================  ==========  ==========  ==========
 
 The 126 failing endpoints of trial-160a by unit and pipeline stage:
 
