@@ -6,7 +6,7 @@ three-tap derivative ``pfb_t3``. Behaviour behind it (framing, filter
 arithmetic, latency, resets) is given in the specification. This document
 gives the ports, timing budgets, the register map and the outcome wherever two
 requests meet. The two blocks differ only in the core clock (up to 160 MHz
-for ``pfb`` since release 2.0, 140 MHz for ``pfb_t3``), in the identity word
+for ``pfb`` from release 2.0, 140 MHz for ``pfb_t3``), in the identity word
 and in bits 31:16 of the odd ``COEF`` words, given in section Three-tap
 derivative pfb_t3. Everything else here holds for both.
 
@@ -566,8 +566,8 @@ behaviour:
 Changes in release 2.0
 ----------------------
 
-Release 2.0 of ``pfb`` is a new layout of release 1.3's function for a
-``core_clk`` of up to 160 MHz. Its ports, pins, budgets, channel stream,
+Release 2.0 of ``pfb``, not yet released, is a new layout of release 1.3's
+function for a ``core_clk`` of up to 160 MHz. Its ports, pins, budgets, channel stream,
 handshake, register map and outcomes are those of release 1.3, cycle for
 cycle, and ``ID`` still reads 0x50464213. The channel latency stays 21 cycles
 and the pass-through delay 2 cycles, which at 160 MHz is 131.25 ns and
