@@ -733,9 +733,10 @@ Release 2.0 of ``pfb`` is the four-tap block closed at 160 MHz (6.25 ns), for
 tiles whose down-converter delivers each of the 32 inputs at 5.0 MS/s. It is a
 new layout of release 1.3's function in the outline and with the pins of
 release 1.3, so the same layout also takes the place of release 1.3 in a
-140 MHz tile. The derivative ``pfb_t3`` stays at 140 MHz. Main's four-tap layout at 160 MHz has had its first full pass (run
-full-24) and is not yet released. The sections above
-hold for release 2.0 except where this section says otherwise.
+140 MHz tile. The derivative ``pfb_t3`` stays at 140 MHz. Main's four-tap
+layout at 160 MHz has had its first full pass (run full-24) and is not yet
+released. The sections above hold for release 2.0 except where this section
+says otherwise.
 
 .. list-table::
    :header-rows: 1
