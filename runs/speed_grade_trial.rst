@@ -193,6 +193,16 @@ trial-160b itself was taken to GDS and timed by the sign-off
 and ``--only slack``) the sign-off read -0.014 ns at slow, on coefficient
 bank 0's read.
 
+Checks seen failing
+-------------------
+
+The clock check's new items, run on trial-160a's routed layout, fail there:
+``sram_lead_core_clk`` reads leads of -0.038 to +0.091 ns against the window
+of 0.25 to 0.45 ns, and ``sram_hold_branches`` finds 3 of 144 hold cells in
+front of SRAM inputs on stems that also feed other logic (the layout before
+the hold guard, at 6.25 ns, had 2 of 38). scripts/timing_record.py fails on
+an endpoint line that it cannot read.
+
 Not run
 -------
 
