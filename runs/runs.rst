@@ -71,6 +71,8 @@ full-23       whole sign-off  +0.295       0         +0.099       n/r       0   
 full-24       whole sign-off  +0.308       0         +0.099       n/r       0      706,012 um2 cells
 full-24 t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
 full-25 t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
+full-26       whole sign-off  +0.308       0         +0.099       n/r       0      706,012 um2 cells
+full-26 t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
@@ -187,4 +189,9 @@ byte: every check passed but ``[frozen]``, which refused a start equal to the
 final layout. Full-25 t3 (1e71700) is the same run with the start taken from
 the release's routed layout before its ECO stage: SIGNOFF PASS at the release
 bars (frozen 4 of 4, rebuilt views, faults 37 of 37, record 21 of 21), and
-the project's own checks passed.
+the project's own checks passed. Full-26 is ``make signoff``
+at 7 threads from a clean clone of 3457751 with an empty build folder, which
+rebuilt releases 1.3 and ``pfb_t3`` 1.0 first: SIGNOFF PASS on both levels
+(``pfb`` 32 passed with every recorded figure matched, ``pfb_t3`` 33
+passed), the project's own checks passing, in 63 minutes; its four-tap final
+DEF and netlist equal full-24's.
