@@ -39,7 +39,7 @@ export PFB_HOOKS := $(LAYOUT_HOOKS)
 .PHONY: all levels release-1.2 signoff-1.2 release-1.3 signoff-1.3 release-t3-1.0 signoff-t3-1.0 setup synth floorplan scan pdn spares global_place place cts route eco finish \
         views update-views check-views check-view-faults ci-flow ci-early ci-macros level-macros release-1.0 signoff-1.0 release-1.1 signoff-1.1 \
         check-withdrawn check-floorplan check-floorplan-faults check-connections check-connections-fault check-clocks check-gds \
-        check-power-sources check-eco antenna-strict power-140 timing-record signoff-layout signoff signoff-level check-level picture congestion spare-picture versions clean FORCE
+        check-power-sources check-eco antenna-strict power-140 timing-record clock-record signoff-layout signoff signoff-level check-level picture congestion spare-picture versions clean FORCE
 .DELETE_ON_ERROR:
 
 # Every result: both levels to GDS and the rebuilt releases 1.2, 1.3 and
@@ -404,6 +404,15 @@ timing-record: $(RECORD_DB) flow/timing_record.tcl scripts/timing_record.py
 	  $(LAYOUT) flow/timing_record.tcl > $(B)/record/$(RECORD_STAGE)/record.log 2>&1 || { tail -20 $(B)/record/$(RECORD_STAGE)/record.log; exit 1; }
 	$(PYTHON_EXE) scripts/timing_record.py $(B)/record/$(RECORD_STAGE) --period $(LEVEL_CORE_PERIOD) \
 	  $(foreach other,$(filter-out $(RECORD_STAGE),$(notdir $(wildcard $(B)/record/*))),--against $(B)/record/$(other))
+
+# Clock tree record of the core clock: the sign-off's parasitics (the
+# signoff timing record) against the clock check's estimates of the final
+# layout, and the tree on its first routes before any pad
+CLOCK_RECORD_TARGET := $(shell awk '$$1 == "array" && $$3 == "check_clock_insertion_target" { print $$5 }' flow/settings.tcl | tr -d '}')
+clock-record: scripts/clock_record.py
+	$(PYTHON_EXE) scripts/clock_record.py $(B)/record/signoff/clock_sinks.txt --against $(B)/checks/clock_sinks_eco.txt \
+	  --target $(CLOCK_RECORD_TARGET)
+	$(PYTHON_EXE) scripts/clock_record.py $(B)/cts/clock_first_routes.txt
 
 # Congestion of a layout stage on the global routes: each layer's use in
 # congestion.rpt, and each gcell's busiest signal layer drawn by KLayout

@@ -263,6 +263,9 @@ set marks [dict create]
 foreach clock {core_clk reg_clk} {
     dict set marks $clock [pfb_latest_sink $clock]
 }
+
+# Record the core clock's tree on its first routes, before any pad
+pfb_clock_sinks core_clk $stage_out/clock_first_routes.txt
 for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
     global_route -start_incremental
     set pads 0

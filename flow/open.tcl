@@ -1123,3 +1123,19 @@ proc pfb_hold_release {names} {
         unset_dont_touch [get_nets $names]
     }
 }
+
+# Every sink of a clock with its arrival at the slow corner and the tree's
+# cells above it, one line each, for the clock tree record
+proc pfb_clock_sinks {clock file} {
+    set channel [open $file w]
+    puts $channel "# sink master arrival_ns cells_from_the_port"
+    dict for {sink above} [pfb_clock_paths $clock] {
+        set cells [lmap iterm $above {
+            set inst [$iterm getInst]
+            format "%s:%s" [$inst getName] [[$inst getMaster] getName]
+        }]
+        puts $channel [format "%s/%s %s %.4f %s" [[$sink getInst] getName] [[$sink getMTerm] getName] \
+            [[[$sink getInst] getMaster] getName] [pfb_clock_arrival $sink $clock] [join $cells ,]]
+    }
+    close $channel
+}

@@ -104,5 +104,6 @@ if {$stage ni {global_place place}} {
         puts $channel [format "%s %.4f %.4f %.4f" [$inst getName] $pin $capture [expr {$capture - $pin}]]
     }
     close $channel
+    pfb_clock_sinks core_clk $out/clock_sinks.txt
 }
 puts "timing_record: $stage written to $out"

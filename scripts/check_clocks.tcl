@@ -300,6 +300,9 @@ check spare_clocks {
 }
 close $report
 
+# Keep each core clock sink's arrival for the clock tree record
+pfb_clock_sinks core_clk $stage_out/clock_sinks_[file tail [file dirname $::env(PFB_IN)]].txt
+
 # Every clock net within the fanout limit, and driven by a tree
 check clock_fanout {
     set worst 0
