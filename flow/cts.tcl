@@ -192,22 +192,42 @@ foreach part [lsort [dict keys $taps]] {
     set index 0
     foreach group [split_pins [dict get $taps $part]] {
         set name ${part}_[incr index]
-        set branch [clock_buffer $cts_trunk_cell clock_branch_$name $group]
-        lappend trunk $branch
+
+        # With the gates ahead, clock gates, their buffers and SRAM clock
+        # pins skip the branch buffer and take the wire that feeds it. A
+        # gated register has two more cells above it than a free one, and
+        # would otherwise set the insertion that every free root is padded up
+        # to.
+        set ahead {}
+        set behind {}
+        foreach iterm $group {
+            set inst [$iterm getInst]
+            if {$cts_gate_taps eq "ahead" && ([[$inst getMaster] isBlock] || [is_clock_gate $iterm] \
+                || [string match clock_gates_* [$inst getName]])} {
+                lappend ahead $iterm
+            } else {
+                lappend behind $iterm
+            }
+        }
+        if {[llength $behind] > 0} {
+            set branch [clock_buffer $cts_trunk_cell clock_branch_$name $behind]
+            lappend trunk $branch
+            lappend ahead [$branch findITerm A]
+        }
 
         # Split a wire longer than the trunk reach with repeaters at even
         # steps. The delay of a longer wire, and of a pad at its end, depends
         # too much on how the wire is estimated.
-        lassign [pfb_pin_centre [list [$branch findITerm A]]] x y
+        lassign [pfb_pin_centre $ahead] x y
         set steps [expr {int(ceil((abs($x - $pin_x) + abs($y - $pin_y)) / $cts_trunk_reach))}]
-        set load [$branch findITerm A]
+        set loads $ahead
         for {set step [expr {$steps - 1}]} {$step > 0} {incr step -1} {
             set place [list [expr {$pin_x + ($x - $pin_x) * $step / $steps}] [expr {$pin_y + ($y - $pin_y) * $step / $steps}]]
-            set repeater [clock_buffer $cts_trunk_cell clock_repeater_${name}_$step [list $load] $place]
+            set repeater [clock_buffer $cts_trunk_cell clock_repeater_${name}_$step $loads $place]
             lappend trunk $repeater
-            set load [$repeater findITerm A]
+            set loads [list [$repeater findITerm A]]
         }
-        set driver [clock_inverter $cts_drive_cell clock_drive_$name [list $load] [list $pin_x $pin_y]]
+        set driver [clock_inverter $cts_drive_cell clock_drive_$name $loads [list $pin_x $pin_y]]
         lappend trunk $driver
         lappend drivers [$driver findITerm A]
         puts [format "cts: branch %-21s %5d taps at (%.1f, %.1f)" $name [llength $group] {*}[pfb_pin_centre $group]]

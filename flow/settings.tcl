@@ -168,6 +168,11 @@ set cts_macro_clock_lead 0.03
 # roots (branch), each then padded on its own wire until it leads the mean
 # arrival of its own capture registers by cts_macro_clock_lead
 set cts_macro_taps region
+
+# Where clock gates and their buffers join the trunk: on their part's branch
+# buffer with the registers' roots (branch), or on the wire that feeds that
+# buffer, a level ahead of the roots (ahead)
+set cts_gate_taps branch
 set cts_hold_margin 0.1
 
 # Hold repair in front of SRAM inputs: with 1, the SRAM pins of a net that

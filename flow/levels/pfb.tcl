@@ -15,4 +15,10 @@ set floor_die {1997.76 1247.40}
 set floor_coef_fence_rows 2
 set cts_macro_taps branch
 set cts_macro_clock_lead 0.3
+
+# Clock gates, their buffers and the SRAM clock pins take the trunk ahead of
+# the branch buffers. On release 2.0's first pass the gated FFT delay-line
+# registers of the middle set the tree's latest sink, to which every free
+# root was padded (the specification, section Speed grade).
+set cts_gate_taps ahead
 set repair_sram_hold_branches 1
