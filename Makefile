@@ -37,7 +37,7 @@ export PFB_FLOW_TEST_PORTS := $(LEVEL_FLOW_TEST_PORTS)
 export PFB_HOOKS := $(LAYOUT_HOOKS)
 
 .PHONY: all levels release-1.2 signoff-1.2 release-1.3 signoff-1.3 release-t3-1.0 signoff-t3-1.0 setup synth floorplan scan pdn spares global_place place cts route eco finish \
-        views update-views check-views check-view-faults ci-flow ci-early ci-macros level-macros release-1.0 signoff-1.0 release-1.1 signoff-1.1 \
+        views update-views check-views check-view-faults check-dropin check-dropin-faults ci-flow ci-early ci-macros level-macros release-1.0 signoff-1.0 release-1.1 signoff-1.1 \
         check-withdrawn check-floorplan check-floorplan-faults check-connections check-connections-fault check-clocks check-gds \
         check-power-sources check-eco antenna-strict power-140 timing-record clock-record signoff-layout signoff signoff-level check-level picture congestion spare-picture versions clean FORCE
 .DELETE_ON_ERROR:
@@ -277,7 +277,8 @@ $(B)/$(TOP)/final.gds: $(B)/finish/$(TOP).gds scripts/check_no_topmetal2.py
 # abstract, and parasitics and a timing model at each corner, and the
 # constraints of each mode
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_MODES := func shift
+VIEW_PERIOD_MODES := $(foreach view,$(LEVEL_PERIOD_VIEWS),$(firstword $(subst =, ,$(view))))
+VIEW_MODES := func shift $(VIEW_PERIOD_MODES)
 V ?= $(B)/views
 VIEW_FROM ?= $(B)
 VIEW_DB ?= $(B)/eco/$(TOP).odb
@@ -319,11 +320,27 @@ check-view-faults: views
 	tests/views/netlist_faults.sh $(B) $(TOP) $(HISTORY_MASTER)
 	VIEW_TIMING_FLAGS="$(LEVEL_VIEW_TIMING_FLAGS)" tests/views/lib_faults.sh $(B) $(TOP)
 
+# Drop-in check: the built abstract and pin order against those of the
+# release that the level replaces in its chip. Like check-views it reads the
+# views of the build as they are.
+DROPIN_VIEWS ?= $(LEVEL_DROPIN_VIEWS)
+DROPIN_BUILT ?= $(V)
+check-dropin:
+	@[ -n "$(DROPIN_VIEWS)" ] || { echo "check-dropin: FAIL $(LEVEL) names no released views to drop in for"; exit 1; }
+	$(PYTHON_EXE) scripts/check_dropin.py --top $(TOP) --kit $(PFB_KIT) \
+	  --release-lef $(DROPIN_VIEWS)/$(TOP).lef --release-pins $(DROPIN_VIEWS)/$(TOP)_pins.txt \
+	  --built-lef $(DROPIN_BUILT)/$(TOP).lef --built-pins $(DROPIN_BUILT)/$(TOP)_pins.txt
+
+# Drop-in check of the committed views, and seen to fail on damaged copies
+check-dropin-faults: $(B)/setup/kit.tcl
+	tests/views/dropin_faults.sh $(PFB_KIT) $(TOP) $(VIEWS_DIR) $(DROPIN_VIEWS)
+
 # Copy the views of a finished build into the repository, to be committed
 # after a layout change; the whole sign-off run compares them with the
-# rebuilt ones. views/ holds those of the newest release, release 1.3, and
-# each other level's views lie in the folder that its settings name.
-VIEWS_DIR ?= $(if $(LEVEL_VIEWS_DIR),$(LEVEL_VIEWS_DIR),views/release_1_2)
+# rebuilt ones. views/ holds those of the four-tap layout, earlier releases
+# keep theirs in views/release_1_N, and each other level's views lie in the
+# folder that its settings name.
+VIEWS_DIR ?= $(if $(LEVEL_VIEWS_DIR),$(LEVEL_VIEWS_DIR),views)
 update-views: views
 	@mkdir -p $(VIEWS_DIR)
 	cp $(addprefix $(V)/,$(RELEASE_VIEWS)) $(VIEWS_DIR)/
@@ -363,6 +380,15 @@ $(V)/port_timing_%.txt: $(V)/$(TOP)_%.spef $(SDC_FILES) $(patsubst constraints/%
 $(V)/$(TOP)_%.sdc: constraints/pfb_%.sdc $(V)/$(TOP)_typ_1p20V_25C.spef $(SDC_FILES) flow/mode_sdc.tcl $(FLOW_COMMON)
 	PFB_IN=$(VIEW_DB) PFB_OUT=$(V) PFB_MODE=$* PFB_MODE_SDC=$(abspath $<) PFB_SPEF=$(V)/$(TOP)_typ_1p20V_25C.spef \
 	  $(LAYOUT) flow/mode_sdc.tcl > $(V)/sdc_$*.log 2>&1 || { tail -20 $(V)/sdc_$*.log; exit 1; }
+
+# Functional constraints at the other core periods that the level names
+ifneq ($(VIEW_PERIOD_MODES),)
+$(foreach mode,$(VIEW_PERIOD_MODES),$(V)/$(TOP)_$(mode).sdc): $(V)/$(TOP)_%.sdc: constraints/pfb_func.sdc \
+  $(V)/$(TOP)_typ_1p20V_25C.spef $(SDC_FILES) flow/mode_sdc.tcl $(FLOW_COMMON) flow/levels/$(LEVEL).mk
+	PFB_CORE_PERIOD=$(lastword $(subst =, ,$(filter $*=%,$(LEVEL_PERIOD_VIEWS)))) \
+	PFB_IN=$(VIEW_DB) PFB_OUT=$(V) PFB_MODE=$* PFB_MODE_SDC=$(abspath $<) PFB_SPEF=$(V)/$(TOP)_typ_1p20V_25C.spef \
+	  $(LAYOUT) flow/mode_sdc.tcl > $(V)/sdc_$*.log 2>&1 || { tail -20 $(V)/sdc_$*.log; exit 1; }
+endif
 
 # The kit's antenna deck made stricter, run on the finished GDS. The kit's
 # deck passes a net as protected when any diode is joined to it, also one
@@ -556,10 +582,11 @@ signoff:
 	done; \
 	exit $$status
 
-# Each level's view faults and rebuilt views need its views
+# Each level's view faults and rebuilt views need its views. The four-tap
+# layout must also drop in for release 1.3.
 SIGNOFF_NEEDS_pfb := $(R13)/sums.txt
 SIGNOFF_NEEDS_pfb_t3 := $(RT3)/sums.txt
-SIGNOFF_VIEWS_pfb := views
+SIGNOFF_VIEWS_pfb := views check-dropin
 SIGNOFF_VIEWS_pfb_t3 := views
 signoff-level: $(B)/$(TOP)/final.gds $(SIGNOFF_NEEDS_$(LEVEL))
 	@mkdir -p $(ROOT_B)/signoff-root

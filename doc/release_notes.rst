@@ -6,7 +6,10 @@ The files that each release names below stay in its own commit (``pfb_t3``
 7a1c410), from which ``make release-t3-1.0`` or ``make release-1.N``
 rebuilds it and ``make signoff-t3-1.0`` or ``make signoff-1.N`` signs it
 off. Main has taken release 1.3's function into its own sources and builds
-the three-tap derivative ``pfb_t3`` beside the four-tap block ``pfb``.
+the three-tap derivative ``pfb_t3`` beside the four-tap block ``pfb``. The
+hand-off views of ``pfb`` 1.3 and 1.2 are kept in ``views/release_1_3`` and
+``views/release_1_2``, and ``views/`` holds those of main's four-tap layout,
+release 2.0.
 
 pfb_t3 release 1.0
 ------------------
