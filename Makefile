@@ -556,15 +556,86 @@ signoff-layout: $(B)/$(TOP)/final.gds
 	ln -sfn $(ROOT_B) $(ROOT_B)/signoff-root/build
 	cd $(ROOT_B)/signoff-root && signoff run signoff/$(TOP).toml -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(B)/signoff-layout
 
-# Power and static drop of the four-tap layout at 140 MHz, by a configuration
-# of its own whose functional mode and workload run at 7.142 ns
-power-140: $(B)/$(TOP)/final.gds
+# Checks of the finished four-tap layout beside its sign-off run
+.PHONY: power-typical power-slow power-fast power-corners timing-140 timing-1.3 ports-1.3 density extra-rules release-checks
+
+# Some checks of a sign-off configuration on the finished layout, into an
+# output folder of its own, from the project or from the folder of links
+comma := ,
+define signoff_only
 	@mkdir -p $(ROOT_B)/signoff-root
 	@for entry in $(CURDIR)/* $(CURDIR)/.ci; do \
 	  [ "$$(basename $$entry)" = build ] || ln -sfn $$entry $(ROOT_B)/signoff-root/; done
 	ln -sfn $(ROOT_B) $(ROOT_B)/signoff-root/build
 	root=$(ROOT_B)/signoff-root; [ "$(ROOT_B)" = "$(CURDIR)/build" ] && root=$(CURDIR); \
-	cd $$root && signoff run signoff/pfb_power_140.toml -j $(THREADS) --only power,ir --out $(B)/signoff-power-140
+	cd $$root && signoff run signoff/$(1).toml -j $(THREADS) --only $(2) --out $(B)/$(3)
+endef
+
+# Power and static drop of the four-tap layout at 140 MHz, by a configuration
+# of its own whose functional mode and workload run at 7.142 ns
+power-140: $(B)/$(TOP)/final.gds
+	$(call signoff_only,pfb_power_140,power$(comma)ir,signoff-power-140)
+
+# Power and static drop at 160 MHz at each corner: the typical one by the
+# sign-off configuration, slow and fast by their own
+power-typical: $(B)/$(TOP)/final.gds
+	$(call signoff_only,pfb,power$(comma)ir,signoff-power-typical)
+
+power-slow: $(B)/$(TOP)/final.gds
+	$(call signoff_only,pfb_power_slow,power$(comma)ir,signoff-power-slow)
+
+power-fast: $(B)/$(TOP)/final.gds
+	$(call signoff_only,pfb_power_fast,power$(comma)ir,signoff-power-fast)
+
+power-corners: power-typical power-slow power-fast power-140
+
+# Timing of the four-tap layout at 140 MHz in every mode and corner
+timing-140: $(B)/$(TOP)/final.gds
+	$(call signoff_only,pfb_timing_140,slack$(comma)clocks$(comma)electrical,signoff-timing-140)
+
+# Timing of the rebuilt release 1.3 by its own configuration, at 7.142 ns
+timing-1.3: $(R13)/sums.txt
+	cd $(R13)/src && signoff run signoff/pfb_eco_1_3.toml -j $(THREADS) --only slack --out $(B)/signoff-timing-1.3
+
+# Slack of every port path at 7.142 ns, this layout against release 1.3,
+# by port group, mode and corner, and each port path that lost slack
+PORTS_1_3 := $(B)/ports-1.3
+ports-1.3: timing-140 timing-1.3
+	@mkdir -p $(PORTS_1_3)
+	$(PYTHON_EXE) scripts/compare_port_slack.py --labels 1.3 2.0 --table $(PORTS_1_3)/ports.rst \
+	  --worse $(PORTS_1_3)/worse.txt $(B)/signoff-timing-1.3 $(B)/signoff-timing-140
+
+# The kit's density rules on the unfilled GDS, with each layer's drawn
+# density beside them
+density: $(B)/$(TOP)/final.gds
+	@mkdir -p $(B)/density
+	$(PYTHON_EXE) scripts/layer_density.py $(B)/$(TOP)/final.gds --top $(TOP) > $(B)/density/layers.txt \
+	  || { cat $(B)/density/layers.txt; exit 1; }
+	@cat $(B)/density/layers.txt
+	$(call signoff_only,pfb_density,drc,signoff-density)
+
+# The kit's extra DRC rules, which a sign-off run with --release leaves out
+extra-rules: $(B)/$(TOP)/final.gds
+	$(call signoff_only,pfb_extra_rules,drc,signoff-extra-rules)
+
+# Every check of the finished four-tap layout beyond its sign-off run, each
+# into its own folder. Every check runs even when an earlier one fails, and
+# the target fails on any failed run or missing report. The strict antenna
+# report is read again, because make keeps it when it has markers.
+RELEASE_CHECKS := ports-1.3 power-typical power-slow power-fast power-140 density extra-rules antenna-strict
+release-checks:
+	status=0; \
+	for check in $(RELEASE_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "release-checks: $$check failed"; status=1; }; \
+	done; \
+	$(PYTHON_EXE) scripts/lyrdb_markers.py $(B)/antenna/strict.lyrdb || status=1; \
+	$(PYTHON_EXE) scripts/check_run_reports.py \
+	  --run $(B)/signoff-timing-140=slack,clocks,electrical --run $(B)/signoff-timing-1.3=slack \
+	  --run $(B)/signoff-power-typical=power,ir --run $(B)/signoff-power-slow=power,ir \
+	  --run $(B)/signoff-power-fast=power,ir --run $(B)/signoff-power-140=power,ir \
+	  --run $(B)/signoff-density=drc --run $(B)/signoff-extra-rules=drc \
+	  --file $(PORTS_1_3)/ports.rst --file $(PORTS_1_3)/worse.txt --file $(B)/density/layers.txt || status=1; \
+	exit $$status
 
 # Give SIGNOFF_FLAGS=--record to write the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
