@@ -36,15 +36,15 @@ export PFB_CORE_PERIOD := $(LEVEL_CORE_PERIOD)
 export PFB_FLOW_TEST_PORTS := $(LEVEL_FLOW_TEST_PORTS)
 export PFB_HOOKS := $(LAYOUT_HOOKS)
 
-.PHONY: all levels release-1.2 signoff-1.2 release-1.3 signoff-1.3 release-t3-1.0 signoff-t3-1.0 setup synth floorplan scan pdn spares global_place place cts route eco finish \
+.PHONY: all levels release-1.2 signoff-1.2 release-1.3 signoff-1.3 release-2.0 signoff-2.0 release-t3-1.0 signoff-t3-1.0 setup synth floorplan scan pdn spares global_place place cts route eco finish \
         views update-views check-views check-view-faults check-dropin check-dropin-faults ci-flow ci-early ci-macros level-macros release-1.0 signoff-1.0 release-1.1 signoff-1.1 \
         check-withdrawn check-floorplan check-floorplan-faults check-connections check-connections-fault check-clocks check-gds \
         check-power-sources check-eco antenna-strict power-140 timing-record clock-record signoff-layout signoff signoff-level check-level picture congestion spare-picture versions clean FORCE
 .DELETE_ON_ERROR:
 
-# Every result: both levels to GDS and the rebuilt releases 1.2, 1.3 and
+# Every result: both levels to GDS and the rebuilt releases 1.2, 1.3, 2.0 and
 # pfb_t3 1.0
-all: levels release-1.2 release-1.3 release-t3-1.0
+all: levels release-1.2 release-1.3 release-2.0 release-t3-1.0
 
 levels:
 	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level finish || exit 1; done
@@ -222,6 +222,36 @@ $(RT3)/sums.txt: $(RT3B)/pfb_t3/pfb_t3/final.gds flow/release_t3_1_0.sha256 scri
 # Sign-off of the rebuilt derivative release 1.0, by its own configuration
 signoff-t3-1.0: $(RT3)/sums.txt
 	$(RT3_GIT) $(MAKE) $(RT3_FLAGS) signoff-level
+
+# Release 2.0 of the four-tap block, the 160 MHz speed grade, rebuilt from
+# the files of its commit with its hand-off views. Its final DEF, netlists,
+# scan order, parasitics and views must have the sums of its release runs,
+# and its GDS the sum without its writing times (flow/release_2_0.sha256).
+RELEASE_2_0_COMMIT := cdb66f766ce9152183af2f3371662c0614b4c26d
+RELEASE_2_0_THREADS := 7
+R20 := $(ROOT_B)/release_2_0
+R20B := $(R20)/src/build
+R20_FLAGS = --no-print-directory -C $(R20)/src BUILD=build THREADS=$(RELEASE_2_0_THREADS)
+R20_GIT = GIT_DIR=$$(git rev-parse --absolute-git-dir)
+release-2.0: $(R20)/sums.txt
+$(R20)/commit.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(RELEASE_2_0_COMMIT) $(RELEASE_2_0_THREADS)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+$(R20B)/pfb/final.gds: $(R20)/commit.txt
+	@git cat-file -e $(RELEASE_2_0_COMMIT)^{commit} 2>/dev/null || \
+	  { echo "release-2.0: commit $(RELEASE_2_0_COMMIT) is not in this clone's history"; exit 1; }
+	rm -rf $(R20)/src
+	@mkdir -p $(R20)/src
+	git archive $(RELEASE_2_0_COMMIT) | tar -x -C $(R20)/src
+	$(R20_GIT) $(MAKE) $(R20_FLAGS) finish views
+$(R20)/sums.txt: $(R20B)/pfb/final.gds flow/release_2_0.sha256 scripts/gds_sum.py
+	$(call release_sums,$(R20B),flow/release_2_0.sha256,pfb/final.gds)
+
+# Sign-off of the rebuilt release 2.0, by its own configuration at the
+# release bars
+signoff-2.0: $(R20)/sums.txt
+	$(R20_GIT) $(MAKE) $(R20_FLAGS) signoff-level SIGNOFF_FLAGS=--release
 
 # Sums of a rebuilt release: every file but the GDS by sha256sum, the GDS by
 # its sum without writing times
