@@ -859,9 +859,11 @@ below.
        out, and their lead and its spread are reported apart. SRAM hold
        cells go on each macro's own branch.
      - trial placement trial-160b at 6.25 ns with the lead modelled, every
-       history and coefficient read path listed in its record in runs/;
-       sign-off slack at slow after the clock tree (run full-24); item
-       ``sram_lead`` of ``make check-clocks``
+       history and coefficient read path listed in its record in runs/; on
+       the release layout, sign-off slack at slow after the clock tree (reads
+       +0.372 to +0.555 ns in the timing record of full-27, whose layout the
+       release runs rel-20a and rel-20b rebuilt sum for sum) and item
+       ``sram_lead`` of ``make check-clocks`` (leads 0.348 to 0.409 ns)
    * - S-2
      - The flow times ``scan_en`` and ``test_mode`` at 40% of the
        functional period, which at 6.25 ns takes 0.535 ns more from their
@@ -879,7 +881,9 @@ below.
      - the flow's timing record of trial-160b, with no ``scan_en`` or
        ``test_mode`` path among the worst, and the flow-to-sign-off offset
        on shared endpoints and for each mode and corner in the same record
-       (runs/speed_grade_trial.rst)
+       (runs/speed_grade_trial.rst); on the release layout, the flow's cts
+       record against the sign-off's in the timing record of full-27, with no
+       ``scan_en`` or ``test_mode`` path among the worst
    * - S-3
      - The locked pending list holds one row ``*``, so a bench row can be
        listed. A retiming that takes the output shift a cycle late fails the
@@ -893,7 +897,8 @@ below.
      - every landing: the sign-off run with ``--only
        lock,design,bench,coverage,mutants`` on both levels in CI passes, and
        no bench, equivalence, coverage or mutant row stands in
-       signoff/pending; the release run with ``--release``
+       signoff/pending; the release runs rel-20a and rel-20b of ``make
+       signoff`` with ``--release`` on both levels
    * - S-4
      - The power goal of 62.0 mW was set at 140 MHz and fails at 6.25 ns.
        Main's layout drew 60.995 mW at 140 MHz, about 69.7 mW at 160 MHz. A
@@ -907,8 +912,9 @@ below.
        mode and workload run at 7.142 ns, measures the same layout at
        140 MHz against 62.0 mW. Buffers added for speed are justified by
        their paths.
-     - the power goal of 73.0 mW in signoff/pfb.toml (70.03 mW in full-24);
-       run power-140 of signoff/pfb_power_140.toml
+     - the power goal of 73.0 mW in signoff/pfb.toml (70.05 mW in full-27,
+       the release layout); run power-140 of signoff/pfb_power_140.toml on
+       the release layout (61.31 mW at 140 MHz, run checks-27)
    * - S-5
      - RTL changes shared with ``pfb_t3`` force it to be laid out again, but
        its configuration froze nothing. Its channel widths follow the
@@ -919,7 +925,7 @@ below.
        release 1.0 of ``pfb_t3``, rebuilt from its commit.
      - the ``[frozen]`` check of signoff/pfb_t3.toml against release 1.0
        rebuilt by ``make release-t3-1.0``, in the whole sign-off run of
-       ``pfb_t3`` (full-25 t3)
+       ``pfb_t3`` (full-25 t3, and in the release runs rel-20a and rel-20b)
    * - S-6
      - Three statements of the proposed design were wrong. Not every clock-gate enable
        comes from a register, since the control, status and counter gates
@@ -932,12 +938,14 @@ below.
      - The gate enables are watched in the timing reports, SRAM hold cells
        go only on each macro's own branch, and the interface description
        documents the low byte as the release of the function.
-     - sign-off slack at slow on the clock-gate enables (+0.693 ns at
-       worst, control, status and counter gates +1.34 to +2.13 ns) and on
-       the register read path (+0.859 ns) in full-24; the clock check's item
-       ``sram_hold_branches``, which failed on the layout before the hold
-       cells were kept on the SRAMs' own branches; the identity row of the
-       interface description, section Register map
+     - sign-off slack at slow on the clock-gate enables and on the register
+       read path: +0.693 ns, +1.34 to +2.13 ns for the control, status and
+       counter gates, and +0.859 ns in full-24; +0.674 ns, +1.367 to
+       +2.112 ns and +1.021 ns on the release layout (timing record of
+       full-27). The clock check's item ``sram_hold_branches``, which failed
+       on the layout before the hold cells were kept on the SRAMs' own
+       branches, passes on the release layout (43 cells, none shared). The
+       identity row of the interface description, section Register map
 
 The trial placements and the first full pass at 6.25 ns left no path class
 for the RTL to fix, so the speed grade needed no RTL change, and no register

@@ -619,10 +619,57 @@ its tree differently from release 1.3 in three places:
   on the SRAMs' own branches, which the clock check's item
   ``sram_hold_branches`` verifies.
 
-In the first pass at 160 MHz (full-24) the leads were 0.350 to 0.414 ns, the
-registers' span 0.176 ns, their mean arrival 1.287 ns and the sign-off's
-insertion 1.299 ns; 52 hold cells stand in front of SRAM inputs, none of them
-on a shared stem. The derivative keeps release 1.3's arrangement.
+* The clock gates of the middle and east, their buffers and the SRAM clock
+  pins take the trunk ahead of the branch buffers, which then drive the
+  registers' roots alone (level setting ``cts_gate_taps``).
+
+The last change sets the insertion. A gated register has two cells more above
+it than a free one (the gate and its buffer), and the balancing pads every
+early part of the tree up to the latest sink of the first routes. In the
+first pass at 160 MHz (full-24) the gated FFT delay-line registers of the
+middle north were that latest sink at 1.277 ns, below the gates' buffers on
+the branch buffer, while the free roots came at 0.71 to 0.96 ns and took up
+to five pads each. The sign-off's insertion was 1.299 ns against the tree's
+target of 1.3 ns. With the gates ahead, the latest sink of the first routes is
+1.182 ns, and in release 2.0 (full-27) the sign-off reads 1.234 ns. The clock
+tree record (``make clock-record``) gives the arrivals by branch.
+
+=====================================  ==========  ==========
+Core clock at slow                     full-24     full-27
+=====================================  ==========  ==========
+Latest sink, first routes              1.277 ns    1.182 ns
+Insertion, sign-off (mean arrival)     1.299 ns    1.234 ns
+Registers' span, sign-off parasitics   0.156 ns    0.139 ns
+Registers' span, clock check at cts    0.174 ns    0.185 ns
+Registers' span, clock check, final    0.176 ns    0.184 ns
+SRAM leads, clock check, final         0.350 to    0.348 to
+                                       0.414 ns    0.409 ns
+Hold cells in front of SRAM inputs     52          43
+Clock slew at the registers (typical)  77 ps       59 ps
+=====================================  ==========  ==========
+
+The clock check reads its own estimate of the routed wires, priced by the
+layers' nominal values, while the sign-off extracts the layout at the maximum
+RC. On full-24 the check's mean arrival was 12 ps below the sign-off's: both
+take the same 5,454 register clock pins, midway between early and late, and
+the 1,920 gated delay-line registers of the middle north read 30 ps later in
+the extraction, which accounts for 10.6 ps of the 12. On full-27 the two
+means differ by 1.3 ps. The check's span after the tree (0.185 ns) keeps
+15 ps of the 0.20 ns target, while the extracted span narrowed by 17 ps. The
+derivative keeps release 1.3's arrangement.
+
+Spare cells of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 carries the 25 clusters of release 1.2's arrangement in the same
+5 x 5 tiles (276.42 x 244.94 um from 606.08, 11.34 um), all free: 325 spare
+cells (25 ``sdfrbpq_1`` flops, 50 ``nand2_1``, 50 ``nor2_1``, 50 ``inv_2``, 25
+``mux2_1``, 25 ``a21oi_1``, 25 ``o21ai_1``, 25 ``xor2_1`` and 25 ``buf_4``),
+with one ``tiehi`` and four ``tielo`` cells a cluster, 425 cells in all. The
+farthest point of the open rows lies 259.2 um from a cluster (at most 270 um).
+The history channels, the lane, the pockets and the corridor hold none, so a
+fix there takes the clusters at the channel mouths (column x 744.48 um). The
+picture of the release record marks the clusters.
 
 Power
 -----

@@ -566,7 +566,7 @@ behaviour:
 Changes in release 2.0
 ----------------------
 
-Release 2.0 of ``pfb``, not yet released, is a new layout of release 1.3's
+Release 2.0 of ``pfb`` is a new layout of release 1.3's
 function for a ``core_clk`` of up to 160 MHz. Its ports, pins, budgets, channel stream,
 handshake, register map and outcomes are those of release 1.3, cycle for
 cycle, and ``ID`` still reads 0x50464213. The channel latency stays 21 cycles

@@ -1,15 +1,111 @@
 Turret-PFB release notes
 ========================
 
-The files that each release names below stay in its own commit (``pfb_t3``
-1.0: 0fdf19d; ``pfb`` 1.3: 63019e1, 1.2: 280a3cc, 1.1: 019c4b5, 1.0:
-7a1c410), from which ``make release-t3-1.0`` or ``make release-1.N``
-rebuilds it and ``make signoff-t3-1.0`` or ``make signoff-1.N`` signs it
-off. Main has taken release 1.3's function into its own sources and builds
+The files that each release names below stay in its own commit (``pfb``
+2.0: cdb66f7; ``pfb_t3`` 1.0: 0fdf19d; ``pfb`` 1.3: 63019e1, 1.2: 280a3cc,
+1.1: 019c4b5, 1.0: 7a1c410), from which ``make release-2.0``,
+``make release-t3-1.0`` or ``make release-1.N`` rebuilds it and ``make
+signoff-2.0``, ``make signoff-t3-1.0`` or ``make signoff-1.N`` signs it off. Main has taken release 1.3's function into its own sources and builds
 the three-tap derivative ``pfb_t3`` beside the four-tap block ``pfb``. The
 hand-off views of ``pfb`` 1.3 and 1.2 are kept in ``views/release_1_3`` and
 ``views/release_1_2``, and ``views/`` holds those of main's four-tap layout,
 release 2.0.
+
+Release 2.0
+-----------
+
+Release 2.0 of ``pfb`` is the 160 MHz speed grade: a new layout of release
+1.3's function, in 1.3's outline and with its pins, for a tile that runs the
+channelizer at 160 MHz (6.25 ns). The same layout takes 1.3's place in a
+140 MHz tile. The function, the register map, the identity word 0x50464213
+(its low byte names the function's release, 1.3), the latency of 21 cycles,
+the pass-through delay of 2 and the port budgets in ns are those of 1.3. The
+RTL is that of the freeze at commit 3a1ff9a, unchanged by the speed grade.
+Every mask differs from 1.3. The integration guide, section Updating from
+release 1.3, says which views serve which tile and what the chip must change.
+
+What changed:
+
+- Clock tree. The ten SRAM clock pins lead their capture registers by 0.35
+  to 0.41 ns, so that the SRAM reads close at 6.25 ns. Clock gates, their
+  buffers and the SRAM clock pins take the trunk ahead of the branch
+  buffers, which cut the insertion from 1.299 ns in the first pass to
+  1.234 ns.
+- Floorplan. Each coefficient bank's capture registers are fenced in two
+  rows along its pin edge. Hold cells in front of SRAM inputs stand only on
+  each SRAM's own branch.
+- Flow constraints. The flow no longer times setup from ``scan_en`` and
+  ``test_mode`` in the functional mode, which the sign-off never does.
+- Views. ``views/`` holds 2.0's views, with the functional constraints at
+  160 MHz (``pfb_func.sdc``) and at 140 MHz (``pfb_func_140.sdc``). Release
+  1.3's views moved to ``views/release_1_3``. GDS, netlists and SPEF are
+  build results with their sums in ``flow/release_2_0.sha256``.
+
+The figures come from rel-20a, ``make signoff`` at 7 threads from a clean
+clone of the release commit cdb66f7 with an empty build folder, which ended
+SIGNOFF PASS for ``pfb`` at the release bars (rebuilt views, 34 of 34
+faults) and for ``pfb_t3``, with the project's own checks passing on both. A
+second clean clone, rel-20b, gave the same sums of every release file
+(``flow/release_2_0.sha256``). The power at the other corners and at
+140 MHz, the 140 MHz timing, density and the stricter antenna deck come from
+``make release-checks`` on the same layout (run checks-27,
+runs/release_2_0.rst).
+
+=========================================  ====================  ==================
+Figure                                     ``pfb`` 2.0           ``pfb`` 1.3
+=========================================  ====================  ==================
+Core clock                                 160 MHz (6.25 ns)     140 MHz (7.142 ns)
+Cells (sign-off count), cell area          32,775, 707,696 um2   32,081, 706,299 um2
+Power, typical (slow, fast), 160 MHz       70.05 mW (58.39,
+                                           87.07)
+Power, typical, 140 MHz                    61.31 mW              60.63 mW
+Setup, slow, func / shift                  +0.280 / +5.394 ns    +0.268 / +5.371 ns
+Setup, slow, func at 7.142 ns              +1.172 ns             +0.268 ns
+Hold, fast, func / shift                   +0.100 / +0.100 ns    +0.096 / +0.100 ns
+Core clock insertion / skew, sign-off      1.234 / 0.138 ns      1.252 / 0.140 ns
+SRAM clock lead over capture registers     0.348 to 0.409 ns     about 0.03 ns
+Port register skew                         0.067 ns              0.066 ns
+Static IR drop, VDD / VSS, 160 MHz         0.89% / 0.86%         0.74% (worst rail,
+                                                                 140 MHz)
+DRC, LVS, antennas                         0, clean, 0           0, clean, 0
+Faults caught at the release               34 of 34              30 of 30
+=========================================  ====================  ==================
+
+The worst setup path at 160 MHz runs from the read pointer of the first FFT
+stage into a word of its delay line (+0.280 ns); the SRAM reads keep +0.372
+to +0.555 ns. The kit's extra DRC rules (run with the sign-off of full-27 and
+again by ``make extra-rules``) and the stricter antenna deck found no marker.
+
+Not run in ``pfb`` 2.0:
+
+- Glitch power. The sign-off's power check takes its activity from a
+  simulation without cell delays, so glitches are left out.
+- An ECO on its spare cells; none was needed. Its 25 clusters of 17 cells
+  are all free (the floorplan document, section Spare cells of release 2.0).
+- Chip-level use of its views, and the chip's antenna check on the new
+  wiring at the pins.
+
+Open in ``pfb`` 2.0:
+
+- The clock check's span after the tree is 0.185 ns, which keeps 15 ps of
+  its 0.20 ns target, short of the 30 ps asked for; the extracted span is
+  0.139 ns (runs/release_2_0.rst gives the three other tries).
+- The unfilled block fails 13 of the kit's density rules (Activ 33.6%,
+  Metal1 to Metal5 27.5, 15.5, 18.0, 17.6 and 8.5%, TopMetal1 3.2%,
+  TopMetal2 none), each listed in signoff/pending with its figure for the
+  chip's fill.
+- The sign-off's RTL check leaves 583 of 19,108 compare points (mostly FFT
+  and twiddle registers) to 20,000 random cycles; the final netlist is
+  proved equal to the synthesized one, and the flow proves the placed
+  netlist equal to the RTL in CI.
+- Four clock-to-output arcs of ``pass_out_data`` in the slow timing model
+  differ from the block's timing by about 2 ps and keep under 1 ps of their
+  tolerance; the rule of 1 ps is reported, not required, on ``pfb``.
+- At 140 MHz, 2,328 of 4,908 port paths have less slack than in 1.3, every
+  one positive; the largest loss is 0.72 ns on the ``chan_input`` outputs,
+  whose registers now sit about 1,000 um from the east pins
+  (runs/release_2_0_ports_worse.txt).
+
 
 pfb_t3 release 1.0
 ------------------

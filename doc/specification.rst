@@ -7,9 +7,9 @@ with a four-tap FIR, transforms each 64-sample frame with a pipelined FFT and se
 12-bit channels to the beamformer. The beamformer's 128-bit stream to the link
 framer crosses the block through two register stages. The block is one flat
 layout on IHP SG13G2, clocked at 140 MHz up to release 1.3 and at 160 MHz
-from release 2.0, which is in preparation (section Speed grade). The same sources also build ``pfb_t3``, a derivative with three taps a
-branch, clocked at 140 MHz, whose differences are given in section Three-tap
-derivative pfb_t3.
+from release 2.0 (section Speed grade). The same sources also build
+``pfb_t3``, a derivative with three taps a branch, clocked at 140 MHz, whose
+differences are given in section Three-tap derivative pfb_t3.
 
 Ports and registers are listed in the interface description. The floorplan,
 power grid and clock trees are described in the floorplan document.
@@ -733,10 +733,9 @@ Release 2.0 of ``pfb`` is the four-tap block closed at 160 MHz (6.25 ns), for
 tiles whose down-converter delivers each of the 32 inputs at 5.0 MS/s. It is a
 new layout of release 1.3's function in the outline and with the pins of
 release 1.3, so the same layout also takes the place of release 1.3 in a
-140 MHz tile. The derivative ``pfb_t3`` stays at 140 MHz. Main's four-tap
-layout at 160 MHz has had its first full pass (run full-24) and is not yet
-released. The sections above hold for release 2.0 except where this section
-says otherwise.
+140 MHz tile. The derivative ``pfb_t3`` stays at 140 MHz. Release 2.0 is
+the layout of commit cdb66f7. The sections above hold for release 2.0 except
+where this section says otherwise.
 
 .. list-table::
    :header-rows: 1
