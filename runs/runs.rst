@@ -73,6 +73,14 @@ full-24 t3    whole sign-off  +0.354       0         +0.101       n/r       0   
 full-25 t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
 full-26       whole sign-off  +0.308       0         +0.099       n/r       0      706,012 um2 cells
 full-26 t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
+ctree-b       GDS, ECO stage  +0.215       0         +0.100       n/r       n/r    n/r
+ctree-c       GDS, ECO stage  +0.200       0         +0.101       n/r       n/r    n/r
+ctree-d       GDS, ECO stage  +0.204       0         +0.101       n/r       n/r    n/r
+full-27       whole sign-off  +0.280       0         +0.100       n/r       0      707,696 um2 cells
+rel-20a       whole sign-off  +0.280       0         +0.100       n/r       0      707,696 um2 cells
+rel-20a t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
+rel-20b       whole sign-off  +0.280       0         +0.100       n/r       0      707,696 um2 cells
+rel-20b t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
@@ -195,3 +203,19 @@ rebuilt releases 1.3 and ``pfb_t3`` 1.0 first: SIGNOFF PASS on both levels
 (``pfb`` 32 passed with every recorded figure matched, ``pfb_t3`` 33
 passed), the project's own checks passing, in 63 minutes; its four-tap final
 DEF and netlist equal full-24's.
+
+Ctree-b to ctree-d are tries of the clock tree change that release 2.0 took
+(ctree-a, commit 5dd86b6, whose layout is full-27's), each taken to GDS on
+the same placement and read at the ECO stage, whose extraction follows the
+sign-off's: ctree-b and ctree-c with the balancing's skew aim at 0.08 and
+0.06 ns, ctree-d with only the gates' buffers ahead of the branch buffers
+(runs/release_2_0.rst). Full-27 (7924baa) is ``make signoff-level LEVEL=pfb
+THREADS=7 SIGNOFF_FLAGS=--record`` on the new tree: SIGNOFF PASS, 32 passed,
+the project's own checks and the drop-in check passing, insertion 1.234 ns.
+Rel-20a and rel-20b are ``make signoff THREADS=7 SIGNOFF_FLAGS=--release``
+from two clean clones of the release commit cdb66f7 with empty build
+folders: SIGNOFF PASS on both levels at the release bars, with the same sums
+of every release file and final DEF and netlist equal to full-27's. Checks-27
+is ``make release-checks THREADS=4`` on full-27's layout: timing at
+140 MHz, power at every corner and at 140 MHz, density, the kit's extra rules
+and the stricter antenna deck.
