@@ -471,6 +471,19 @@ cluster has left. ``make
 check-floorplan-faults`` removes the middle cluster from a copy of the placed
 database, and passes only if the check then fails on the missing cluster.
 
+Spare cells of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 carries the 25 clusters of release 1.2's arrangement in the same
+5 x 5 tiles (276.42 x 244.94 um from 606.08, 11.34 um), all free: 325 spare
+cells (25 ``sdfrbpq_1`` flops, 50 ``nand2_1``, 50 ``nor2_1``, 50 ``inv_2``, 25
+``mux2_1``, 25 ``a21oi_1``, 25 ``o21ai_1``, 25 ``xor2_1`` and 25 ``buf_4``),
+with one ``tiehi`` and four ``tielo`` cells a cluster, 425 cells in all. The
+farthest point of the open rows lies 259.2 um from a cluster (at most 270 um).
+The history channels, the lane, the pockets and the corridor hold none, so a
+fix there takes the clusters at the channel mouths (column x 744.48 um). The
+picture of the release record marks the clusters.
+
 Clock trees
 -----------
 
@@ -657,19 +670,6 @@ the extraction, which accounts for 10.6 ps of the 12. On full-27 the two
 means differ by 1.3 ps. The check's span after the tree (0.185 ns) keeps
 15 ps of the 0.20 ns target, while the extracted span narrowed by 17 ps. The
 derivative keeps release 1.3's arrangement.
-
-Spare cells of release 2.0
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 2.0 carries the 25 clusters of release 1.2's arrangement in the same
-5 x 5 tiles (276.42 x 244.94 um from 606.08, 11.34 um), all free: 325 spare
-cells (25 ``sdfrbpq_1`` flops, 50 ``nand2_1``, 50 ``nor2_1``, 50 ``inv_2``, 25
-``mux2_1``, 25 ``a21oi_1``, 25 ``o21ai_1``, 25 ``xor2_1`` and 25 ``buf_4``),
-with one ``tiehi`` and four ``tielo`` cells a cluster, 425 cells in all. The
-farthest point of the open rows lies 259.2 um from a cluster (at most 270 um).
-The history channels, the lane, the pockets and the corridor hold none, so a
-fix there takes the clusters at the channel mouths (column x 744.48 um). The
-picture of the release record marks the clusters.
 
 Power
 -----
