@@ -1,6 +1,6 @@
 # Turret-PFB channelizer, flat block on IHP SG13G2: the specification's limits.
-# Release 2.0, the 160 MHz speed grade: the core clock at 6.25 ns and the
-# latency held at release 1.3's 21 cycles; everything else as release 1.3.
+# Release 3.0: release 2.0's function and clocks (core clock at 6.25 ns,
+# latency held at 21 cycles) in an outline of at most 2.00 mm2.
 kind = "block"
 kit = "ihp-sg13g2"
 
@@ -112,10 +112,9 @@ max = 2
 figure = "bench_channels_per_cycle"
 min = 1.0
 
-# Outline fixed at RTL freeze: a 1.6:1 die at 52% starting utilization of the
-# frozen netlist's cells and macros, 1,997.76 x 1,247.40 um, kept from
-# release 1.3 so that release 2.0 takes its place in the chip.
+# Outline: the next tile's slot of at most 2.00 mm2, a rectangle between
+# 1.0:1 and 1.6:1 chosen by the floorplan (release 3.0); release 2.0's
+# 1,997.76 x 1,247.40 um outline stays with its own commit.
 [[goal]]
 figure = "die_area_um2"
-min = 2491900
-max = 2492100
+max = 2000000
