@@ -37,9 +37,9 @@ export PFB_FLOW_TEST_PORTS := $(LEVEL_FLOW_TEST_PORTS)
 export PFB_HOOKS := $(LAYOUT_HOOKS)
 
 .PHONY: all levels release-1.2 signoff-1.2 release-1.3 signoff-1.3 release-2.0 signoff-2.0 release-t3-1.0 signoff-t3-1.0 setup synth floorplan scan pdn spares global_place place cts route eco finish \
-        views update-views check-views check-view-faults check-dropin check-dropin-faults ci-flow ci-early ci-macros level-macros release-1.0 signoff-1.0 release-1.1 signoff-1.1 \
-        check-withdrawn check-floorplan check-floorplan-faults check-connections check-connections-fault check-clocks check-gds \
-        check-power-sources check-eco antenna-strict power-140 timing-record clock-record signoff-layout signoff signoff-level check-level picture congestion spare-picture versions clean FORCE
+        views update-views check-views check-view-faults check-release-sums ci-flow ci-early ci-macros level-macros release-1.0 signoff-1.0 release-1.1 signoff-1.1 \
+        check-withdrawn check-floorplan check-floorplan-faults check-port-registers check-connections check-connections-fault check-clocks check-gds \
+        check-power-sources check-eco antenna-strict timing-record clock-record trial signoff-layout signoff signoff-level check-level picture congestion spare-picture versions clean FORCE
 .DELETE_ON_ERROR:
 
 # Every result: both levels to GDS and the rebuilt releases 1.2, 1.3, 2.0 and
@@ -322,7 +322,8 @@ RELEASE_VIEWS := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).li
 
 views: $(VIEW_FILES) scripts/check_views.py scripts/check_view_netlist.py scripts/check_view_lef.py \
   $(foreach corner,$(VIEW_CORNERS),$(V)/port_timing_$(corner).txt) scripts/check_view_timing.py scripts/view_header.py
-	$(PYTHON_EXE) scripts/view_header.py --top $(TOP) --command "$(LEVEL_MAKE) views" $(addprefix $(V)/,$(RELEASE_VIEWS))
+	$(PYTHON_EXE) scripts/view_header.py --top $(TOP) --command "$(LEVEL_MAKE) views" \
+	  $(if $(LEVEL_VIEW_STATUS),--status "$(LEVEL_VIEW_STATUS)") $(addprefix $(V)/,$(RELEASE_VIEWS))
 	$(MAKE) --no-print-directory check-views
 
 # View checks alone, on the views in the build folder: the abstract against
@@ -350,25 +351,16 @@ check-view-faults: views
 	tests/views/netlist_faults.sh $(B) $(TOP) $(HISTORY_MASTER)
 	VIEW_TIMING_FLAGS="$(LEVEL_VIEW_TIMING_FLAGS)" tests/views/lib_faults.sh $(B) $(TOP)
 
-# Drop-in check: the built abstract and pin order against those of the
-# release that the level replaces in its chip. Like check-views it reads the
-# views of the build as they are.
-DROPIN_VIEWS ?= $(LEVEL_DROPIN_VIEWS)
-DROPIN_BUILT ?= $(V)
-check-dropin:
-	@[ -n "$(DROPIN_VIEWS)" ] || { echo "check-dropin: FAIL $(LEVEL) names no released views to drop in for"; exit 1; }
-	$(PYTHON_EXE) scripts/check_dropin.py --top $(TOP) --kit $(PFB_KIT) \
-	  --release-lef $(DROPIN_VIEWS)/$(TOP).lef --release-pins $(DROPIN_VIEWS)/$(TOP)_pins.txt \
-	  --built-lef $(DROPIN_BUILT)/$(TOP).lef --built-pins $(DROPIN_BUILT)/$(TOP)_pins.txt
-
-# Drop-in check of the committed views, and seen to fail on damaged copies
-check-dropin-faults: $(B)/setup/kit.tcl
-	tests/views/dropin_faults.sh $(PFB_KIT) $(TOP) $(VIEWS_DIR) $(DROPIN_VIEWS)
+# The build against the sums of the release that the level must equal, its
+# views included, so make views comes first
+check-release-sums:
+	@[ -n "$(LEVEL_RELEASE_SUMS)" ] || { echo "check-release-sums: FAIL $(LEVEL) names no release sums"; exit 1; }
+	scripts/check_release_sums.sh $(LEVEL_RELEASE_SUMS) $(ROOT_B)
 
 # Copy the views of a finished build into the repository, to be committed
 # after a layout change; the whole sign-off run compares them with the
 # rebuilt ones. views/ holds those of the four-tap layout, earlier releases
-# keep theirs in views/release_1_N, and each other level's views lie in the
+# keep theirs in views/release_N_M, and each other level's views lie in the
 # folder that its settings name.
 VIEWS_DIR ?= $(if $(LEVEL_VIEWS_DIR),$(LEVEL_VIEWS_DIR),views)
 update-views: views
@@ -587,7 +579,7 @@ signoff-layout: $(B)/$(TOP)/final.gds
 	cd $(ROOT_B)/signoff-root && signoff run signoff/$(TOP).toml -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(B)/signoff-layout
 
 # Checks of the finished four-tap layout beside its sign-off run
-.PHONY: power-typical power-slow power-fast power-corners timing-140 timing-1.3 ports-1.3 density extra-rules release-checks
+.PHONY: power-typical power-slow power-fast power-corners density extra-rules release-checks
 
 # Some checks of a sign-off configuration on the finished layout, into an
 # output folder of its own, from the project or from the folder of links
@@ -601,11 +593,6 @@ define signoff_only
 	cd $$root && signoff run signoff/$(1).toml -j $(THREADS) --only $(2) --out $(B)/$(3)
 endef
 
-# Power and static drop of the four-tap layout at 140 MHz, by a configuration
-# of its own whose functional mode and workload run at 7.142 ns
-power-140: $(B)/$(TOP)/final.gds
-	$(call signoff_only,pfb_power_140,power$(comma)ir,signoff-power-140)
-
 # Power and static drop at 160 MHz at each corner: the typical one by the
 # sign-off configuration, slow and fast by their own
 power-typical: $(B)/$(TOP)/final.gds
@@ -617,23 +604,7 @@ power-slow: $(B)/$(TOP)/final.gds
 power-fast: $(B)/$(TOP)/final.gds
 	$(call signoff_only,pfb_power_fast,power$(comma)ir,signoff-power-fast)
 
-power-corners: power-typical power-slow power-fast power-140
-
-# Timing of the four-tap layout at 140 MHz in every mode and corner
-timing-140: $(B)/$(TOP)/final.gds
-	$(call signoff_only,pfb_timing_140,slack$(comma)clocks$(comma)electrical,signoff-timing-140)
-
-# Timing of the rebuilt release 1.3 by its own configuration, at 7.142 ns
-timing-1.3: $(R13)/sums.txt
-	cd $(R13)/src && signoff run signoff/pfb_eco_1_3.toml -j $(THREADS) --only slack --out $(B)/signoff-timing-1.3
-
-# Slack of every port path at 7.142 ns, this layout against release 1.3,
-# by port group, mode and corner, and each port path that lost slack
-PORTS_1_3 := $(B)/ports-1.3
-ports-1.3: timing-140 timing-1.3
-	@mkdir -p $(PORTS_1_3)
-	$(PYTHON_EXE) scripts/compare_port_slack.py --labels 1.3 2.0 --table $(PORTS_1_3)/ports.rst \
-	  --worse $(PORTS_1_3)/worse.txt $(B)/signoff-timing-1.3 $(B)/signoff-timing-140
+power-corners: power-typical power-slow power-fast
 
 # The kit's density rules on the unfilled GDS, with each layer's drawn
 # density beside them
@@ -652,7 +623,7 @@ extra-rules: $(B)/$(TOP)/final.gds
 # into its own folder. Every check runs even when an earlier one fails, and
 # the target fails on any failed run or missing report. The strict antenna
 # report is read again, because make keeps it when it has markers.
-RELEASE_CHECKS := ports-1.3 power-typical power-slow power-fast power-140 density extra-rules antenna-strict
+RELEASE_CHECKS := power-typical power-slow power-fast density extra-rules antenna-strict
 release-checks:
 	status=0; \
 	for check in $(RELEASE_CHECKS); do \
@@ -660,11 +631,10 @@ release-checks:
 	done; \
 	$(PYTHON_EXE) scripts/lyrdb_markers.py $(B)/antenna/strict.lyrdb || status=1; \
 	$(PYTHON_EXE) scripts/check_run_reports.py \
-	  --run $(B)/signoff-timing-140=slack,clocks,electrical --run $(B)/signoff-timing-1.3=slack \
 	  --run $(B)/signoff-power-typical=power,ir --run $(B)/signoff-power-slow=power,ir \
-	  --run $(B)/signoff-power-fast=power,ir --run $(B)/signoff-power-140=power,ir \
+	  --run $(B)/signoff-power-fast=power,ir \
 	  --run $(B)/signoff-density=drc --run $(B)/signoff-extra-rules=drc \
-	  --file $(PORTS_1_3)/ports.rst --file $(PORTS_1_3)/worse.txt --file $(B)/density/layers.txt || status=1; \
+	  --file $(B)/density/layers.txt || status=1; \
 	exit $$status
 
 # Give SIGNOFF_FLAGS=--record to write the run's figures to runs/signoff.csv.
@@ -673,9 +643,10 @@ SIGNOFF_FLAGS ?=
 # Sign-off of every level: each is built from main's sources to GDS and
 # judged by its own configuration, then by the project's own checks of what
 # the command does not measure. The four-tap level is compared with the
-# outline, ports and pins of release 1.3, and the derivative with those of
-# its release 1.0, each rebuilt from its commit. Every check runs even when
-# an earlier one fails.
+# ports and pin order of release 2.0, and the derivative with the outline,
+# ports and pins of its release 1.0, each rebuilt from its commit. The
+# derivative's build must also have the sums of that release. Every check
+# runs even when an earlier one fails.
 signoff:
 	status=0; \
 	for level in $(LEVELS); do \
@@ -683,11 +654,10 @@ signoff:
 	done; \
 	exit $$status
 
-# Each level's view faults and rebuilt views need its views. The four-tap
-# layout must also drop in for release 1.3.
-SIGNOFF_NEEDS_pfb := $(R13)/sums.txt
+# Each level's view faults and rebuilt views need its views
+SIGNOFF_NEEDS_pfb := $(R20)/sums.txt
 SIGNOFF_NEEDS_pfb_t3 := $(RT3)/sums.txt
-SIGNOFF_VIEWS_pfb := views check-dropin
+SIGNOFF_VIEWS_pfb := views
 SIGNOFF_VIEWS_pfb_t3 := views
 signoff-level: $(B)/$(TOP)/final.gds $(SIGNOFF_NEEDS_$(LEVEL))
 	@mkdir -p $(ROOT_B)/signoff-root
@@ -704,7 +674,7 @@ signoff-level: $(B)/$(TOP)/final.gds $(SIGNOFF_NEEDS_$(LEVEL))
 # Own checks of a level's finished layout
 check-level: $(B)/$(TOP)/final.gds
 	status=0; \
-	for check in check-withdrawn check-connections check-floorplan check-clocks check-gds check-power-sources check-scan check-fourstate; do \
+	for check in check-withdrawn check-connections check-floorplan check-clocks check-gds check-power-sources check-scan check-fourstate $(LEVEL_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_STAGE=eco SCAN_STAGE=finish \
 	    FOURSTATE_NETLIST=$(B)/finish/$(TOP).v || { echo "signoff: $(LEVEL) $$check failed"; status=1; }; \
 	done; \

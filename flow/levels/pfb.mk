@@ -9,9 +9,8 @@ LEVEL_DESIGN := design.json
 LEVEL_CORE_PERIOD := 6.25
 
 # Extra views of the functional constraints at other core periods, as
-# name=period in ns. The block also takes release 1.3's place in the 140 MHz
-# tile, whose chip times it at 7.142 ns.
-LEVEL_PERIOD_VIEWS := func_140=7.142
+# name=period in ns
+LEVEL_PERIOD_VIEWS :=
 
 # Setup checks from scan_en and test_mode in the flow's constraints: cut, or
 # timed with the functional input budget
@@ -23,9 +22,12 @@ LEVEL_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist=8 RM_IHPSG13_1P_64x64_c2_bm_bist
 # Make command of the level, as its generated views name it
 LEVEL_MAKE := make
 
-# Released views that the layout must drop in for: the same outline, pins,
-# pin order and obstructions
-LEVEL_DROPIN_VIEWS := views/release_1_3
+# State of the layout, which the first line of each generated view gives.
+# Leave it empty for a release.
+LEVEL_VIEW_STATUS := layout in preparation, not a release
+
+# Own checks of the finished layout beyond those of every level
+LEVEL_CHECKS := check-port-registers
 
 # Sign-off flags of the level
 LEVEL_SIGNOFF_FLAGS :=

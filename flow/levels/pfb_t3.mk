@@ -20,6 +20,13 @@ LEVEL_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist=8 RM_IHPSG13_1P_64x64_c2_bm_bist
 LEVEL_MAKE := make LEVEL=pfb_t3
 LEVEL_VIEWS_DIR := views/pfb_t3
 
+# Sums of the release whose layout and views the build must equal, over
+# paths in the build folder
+LEVEL_RELEASE_SUMS := flow/release_t3_1_0.sha256
+
+# Own checks of the finished layout beyond those of every level
+LEVEL_CHECKS := check-release-sums
+
 # Sign-off at the release bars: rebuilt views and every fault
 LEVEL_SIGNOFF_FLAGS := --release
 
