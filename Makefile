@@ -523,6 +523,13 @@ check-floorplan-faults: $(B)/global_place/$(TOP).odb
 	    echo "check-floorplan-faults: PASS, the widened die failed the outline check"; \
 	  else echo "check-floorplan-faults: FAIL, the check did not report the widened die (status $$status)"; exit 1; fi
 
+# Distance from each port's pin to its registers, against the level's reach
+PORT_CHECK = $(B)/checks/port_registers/$(subst /,_,$(CHECK_STAGE))
+check-port-registers: $(B)/$(CHECK_STAGE)/$(TOP).odb
+	@mkdir -p $(PORT_CHECK)
+	PFB_IN=$< PFB_OUT=$(PORT_CHECK) $(LAYOUT) scripts/check_port_registers.tcl > $(PORT_CHECK)/check.log 2>&1; \
+	  status=$$?; grep "^check_port_registers" $(PORT_CHECK)/check.log || tail $(PORT_CHECK)/check.log; exit $$status
+
 # Every input of every instance in the RTL connected, and seen to fail on a
 # copy of the RTL whose instances lost their scan enable connections
 CONNECTION_FAULT := $(B)/checks/connections

@@ -814,6 +814,17 @@ from their pins, and the eight scan chains. ``make check-clocks`` reads the ECO 
 above, the ``core_clk`` tree to its skew target of 0.20 ns at the slow corner,
 every clock net to a fanout of 8, each capture register to a leaf buffer in its
 channel and the ``reg_clk`` tree to within 250 um of the south edge.
+``make check-port-registers`` (``CHECK_STAGE`` as for the floorplan check)
+measures the Manhattan distance from each signal pin to its port registers
+and holds it to the reach that ``flow/levels/pfb.tcl`` gives the port's
+pattern. An input's registers are the flops whose data input it reaches
+through buffers and inverters alone, and an output's register is the flop
+that drives it so. Clock ports, resets into synchronizers, ``scan_en``,
+``test_mode``, the gated scan outputs and ports that meet logic first have
+none, and they are listed in the report
+(``checks/port_registers/STAGE/port_registers.rpt`` in the build folder).
+The sign-off fault ``port_register_moved`` moves the ``chan_valid`` flop
+600 um west in a copy of the finished layout, which the check must fail.
 ``make check-power-sources`` compares the sign-off power sources with the
 strap ends (see Power grid). ``make finish`` fails if the GDS holds any TopMetal2
 shape.

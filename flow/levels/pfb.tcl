@@ -22,3 +22,11 @@ set cts_macro_clock_lead 0.3
 # root was padded (the specification, section Speed grade).
 set cts_gate_taps ahead
 set repair_sram_hold_branches 1
+
+# Port registers: the farthest distance from the pin, by the first pattern
+# that matches a port. The down-converter pins enter through the lane across
+# the 596 um history column, so their registers may lie that much farther
+# away. Scan chains begin at the south end of their strips and shift at
+# 25 MHz, so a scan input may run the die's width to its first flop. Every
+# port that a pattern other than * matches must have a register.
+set check_port_register_reach {ddc_* 850.0 chan_* 250.0 pass_* 250.0 scan_in* 1650.0 * 250.0}

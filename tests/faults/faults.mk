@@ -20,7 +20,7 @@ SCAN_ORDER_FILE := $(LB)/global_place/scan_chains.txt
 # Makefile. A check of a stage that has one would rebuild it in a copy,
 # because the stage stamps hold the absolute path of the build.
 FAULT_STAGE := $(LB)/fault
-DATABASE_FAULTS := turned_macro pin_off_edge broken_chain clock_sink
+DATABASE_FAULTS := turned_macro pin_off_edge broken_chain clock_sink port_register_moved
 .PHONY: fault_stage $(DATABASE_FAULTS) missing_spare skipped_flop withdrawn_macro topmetal2_shape unreset_request netlist_only
 
 # Give the stage "fault" an undamaged copy of the finished layout, unless a
