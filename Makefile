@@ -473,6 +473,20 @@ $(B)/$(PICTURE_STAGE)/congestion/congestion.png: $(B)/$(PICTURE_STAGE)/$(TOP).od
 	  || { tail $(@D)/congestion.log; exit 1; }
 	@cat $(@D)/congestion.rpt
 
+# Record of a placed trial of the floorplan: the placement picture and the
+# global route's congestion map, the timing record, the port registers, port
+# paths and an estimate of power, gathered in trial/summary.txt. The port
+# register check's verdict is recorded, not enforced, because a trial is
+# judged on it.
+TRIAL_NAME ?= $(notdir $(ROOT_B))
+trial: $(B)/place/$(TOP).odb flow/trial_record.tcl scripts/trial_summary.py
+	@mkdir -p $(B)/trial
+	$(MAKE) --no-print-directory picture congestion PICTURE_STAGE=place
+	$(MAKE) --no-print-directory -s timing-record RECORD_STAGE=place > $(B)/trial/timing_record.txt
+	PFB_IN=$< PFB_OUT=$(B)/trial $(LAYOUT) scripts/check_port_registers.tcl > $(B)/trial/port_registers.log 2>&1 || true
+	PFB_IN=$< PFB_OUT=$(B)/trial $(LAYOUT) flow/trial_record.tcl > $(B)/trial/trial.log 2>&1 || { tail -20 $(B)/trial/trial.log; exit 1; }
+	$(PYTHON_EXE) scripts/trial_summary.py $(B) --name $(TRIAL_NAME)
+
 # Picture of the finished layout with the spare cell clusters marked
 SPARE_PREFIX := $(shell awk '$$1 == "set" && $$2 == "spare_prefix" { print $$3 }' flow/settings.tcl)
 spare-picture: $(B)/eco/$(TOP)_spares.png

@@ -157,7 +157,9 @@ proc channel_pattern {pair} {
     return "^u_history\\.g_bank\\\[($upper|$lower)\\\]\\.u_sram\\."
 }
 proc channel_net_count {pair} {
-    set pattern [channel_pattern $pair]
+    return [wires_leaving [channel_pattern $pair]]
+}
+proc wires_leaving {pattern} {
     set nets [dict create]
     foreach inst [$::block getInsts] {
         if {![regexp $pattern [pfb_name $inst]]} {
@@ -287,18 +289,65 @@ foreach pair $floor_history_pairs {
 }
 set column_east [expr {$core_llx + $history_width}]
 
-# Place the coefficient banks on the north and south edges, pins facing the MAC
-set coef_x [snap_up [expr {$column_east + $floor_column_gap}] $site_width]
-place_macro_at [dict get $coef 0] $coef_x [expr {$core_ury - $coef_height}] R0
-place_macro_at [dict get $coef 1] $coef_x $core_lly MX
-set coef_east [expr {$coef_x + $coef_width}]
-
 # Size the corridor and its pockets
 set corridor_width [snap_up [expr {double($floor_corridor_wires) / $floor_corridor_layers * $floor_corridor_pitch / $floor_corridor_track_use}] $site_width]
 set bank_area [expr {$pass_area / 2.0}]
 set pocket_area [expr {$bank_area / $floor_pocket_density}]
 set pocket_width [snap_up [expr {max($corridor_width, $pocket_area / $floor_pocket_reach)}] $site_width]
 set pocket_depth [snap_up [expr {$pocket_area / $pocket_width}] $row_height]
+
+if {$floor_arrangement ni {row corridor_west}} {
+    error "floorplan: arrangement $floor_arrangement is neither row nor corridor_west"
+}
+if {$floor_arrangement eq "row"} {
+    # Place the coefficient banks on the north and south edges, pins facing the MAC
+    set coef_x [snap_up [expr {$column_east + $floor_column_gap}] $site_width]
+    place_macro_at [dict get $coef 0] $coef_x [expr {$core_ury - $coef_height}] R0
+    place_macro_at [dict get $coef 1] $coef_x $core_lly MX
+    set coef_east [expr {$coef_x + $coef_width}]
+} else {
+    # Open the corridor and its pockets beside the history column
+    set pocket_x [snap_up [expr {$column_east + $floor_column_gap}] $site_width]
+    set pocket_east [expr {$pocket_x + $pocket_width}]
+    set corridor_x [snap_up [expr {$pocket_x + ($pocket_width - $corridor_width) / 2.0}] $site_width]
+    set corridor_east [expr {$corridor_x + $corridor_width}]
+
+    # Size the channel of the coefficient pair from the wires that leave it
+    # through its mouths on the horizontal layers; its two fences hold at
+    # least their rows of capture registers
+    set coef_pattern {^u_coef\.g_bank\[(0|1)\]\.u_sram\.}
+    set coef_wires [wires_leaving $coef_pattern]
+    set coef_sized $coef_wires
+    if {$floor_coef_channel_wires ne ""} {
+        if {$coef_wires > $floor_coef_channel_wires} {
+            error "floorplan: the netlist gives the coefficient pair $coef_wires channel wires, over the $floor_coef_channel_wires of the settings"
+        }
+        set coef_sized $floor_coef_channel_wires
+    }
+    set coef_need [expr {$coef_sized * $floor_channel_pitch / $track_use}]
+    set coef_least [expr {2 * ($floor_coef_fence_rows * $row_height + $floor_macro_halo)}]
+    set coef_channel [expr {$floor_macro_halo * 2 + [snap_up [expr {max($coef_need, $coef_least) - 2 * $floor_macro_halo}] $row_height]}]
+    puts [format "floorplan: channel of the coefficient pair: %d wires leave it in the netlist, sized for %d, needs %.1f um, %.2f um wide" \
+        $coef_wires $coef_sized $coef_need $coef_channel]
+
+    # Place the coefficient pair on the north edge east of the north pocket,
+    # pins facing their channel
+    # Rows between the north pocket and the pair are fed by neither the
+    # column nor the pair: leave room there for the TopMetal1 strap pair that
+    # the power grid puts one clearance east of the pocket, and its pitch
+    # rounding of one TopMetal1 track
+    set strap_room [expr {$pdn_top_clearance + 2 * $pdn_top_width + $pdn_top_spacing + 2.28}]
+    set coef_x [snap_up [expr {$pocket_east + $strap_room + $floor_macro_halo}] $site_width]
+    set coef_east [expr {$coef_x + $coef_width}]
+    if {$coef_east + $floor_macro_halo > $core_urx} {
+        error [format "floorplan: coefficient pair from x %.2f to %.2f um does not fit the core, east edge %.2f um" \
+            $coef_x $coef_east $core_urx]
+    }
+    set coef_upper_y [expr {$core_ury - $coef_height}]
+    set coef_lower_y [expr {$coef_upper_y - $coef_channel - $coef_height}]
+    place_macro_at [dict get $coef 0] $coef_x $coef_upper_y R0
+    place_macro_at [dict get $coef 1] $coef_x $coef_lower_y MX
+}
 puts [format "floorplan: corridor %.2f um wide; pockets %.2f x %.2f um for %.0f um2 of flops each" \
     $corridor_width $pocket_width $pocket_depth $bank_area]
 
@@ -322,21 +371,23 @@ proc free_area {x0 x1 y0 y1} {
     }
     return $area
 }
-set corridor_least [expr {$coef_east + $floor_macro_halo + $site_width + ($pocket_width - $corridor_width) / 2.0}]
-set corridor_x $corridor_least
-for {set x $corridor_least} {$x < $core_urx - $corridor_width - 50.0} {set x [expr {$x + $site_width * 10}]} {
-    set middle_density [expr {$middle_area / [free_area $column_east $x $core_lly $core_ury]}]
-    set east_density [expr {$east_area / [free_area [expr {$x + $corridor_width}] $core_urx $core_lly $core_ury]}]
-    set corridor_x $x
-    if {$middle_density <= $east_density} {
-        break
+if {$floor_arrangement eq "row"} {
+    set corridor_least [expr {$coef_east + $floor_macro_halo + $site_width + ($pocket_width - $corridor_width) / 2.0}]
+    set corridor_x $corridor_least
+    for {set x $corridor_least} {$x < $core_urx - $corridor_width - 50.0} {set x [expr {$x + $site_width * 10}]} {
+        set middle_density [expr {$middle_area / [free_area $column_east $x $core_lly $core_ury]}]
+        set east_density [expr {$east_area / [free_area [expr {$x + $corridor_width}] $core_urx $core_lly $core_ury]}]
+        set corridor_x $x
+        if {$middle_density <= $east_density} {
+            break
+        }
     }
+    set corridor_x [snap_up $corridor_x $site_width]
+    set corridor_east [expr {$corridor_x + $corridor_width}]
+    set pocket_x [expr {$corridor_x - ($pocket_width - $corridor_width) / 2.0}]
+    set pocket_x [snap_up $pocket_x $site_width]
+    set pocket_east [expr {$pocket_x + $pocket_width}]
 }
-set corridor_x [snap_up $corridor_x $site_width]
-set corridor_east [expr {$corridor_x + $corridor_width}]
-set pocket_x [expr {$corridor_x - ($pocket_width - $corridor_width) / 2.0}]
-set pocket_x [snap_up $pocket_x $site_width]
-set pocket_east [expr {$pocket_x + $pocket_width}]
 puts [format "floorplan: corridor from x %.2f to %.2f, pockets from %.2f to %.2f" $corridor_x $corridor_east $pocket_x $pocket_east]
 
 # Cut rows under the macros and their halos
@@ -358,6 +409,18 @@ set north_pocket [list $pocket_x [expr {$core_ury - $pocket_depth}] $pocket_east
 set south_pocket [list $pocket_x $core_lly $pocket_east [expr {$core_lly + $pocket_depth}]]
 create_blockage -region [list $corridor_x [expr {$core_lly + $pocket_depth}] $corridor_east [expr {$core_ury - $pocket_depth}]] \
     -max_density [expr {100.0 * $floor_corridor_density}]
+
+# Thin out the logic on both sides of the corridor where the top history
+# channel and the coefficient pair's west mouth turn south past the pair
+if {$floor_arrangement eq "corridor_west" && $floor_crossing_depth > 0} {
+    set crossing_y0 [expr {$coef_lower_y - $floor_crossing_depth}]
+    set crossing_y1 [expr {$core_ury - $pocket_depth}]
+    foreach {x0 x1} [list [expr {$column_east + $floor_macro_halo}] $corridor_x $corridor_east [expr {$coef_x - $floor_macro_halo}]] {
+        create_blockage -region [list $x0 $crossing_y0 $x1 $crossing_y1] -max_density [expr {100.0 * $floor_crossing_density}]
+    }
+    puts [format "floorplan: crossing beside the corridor from y %.2f to %.2f at %.0f%% density" \
+        $crossing_y0 $crossing_y1 [expr {100.0 * $floor_crossing_density}]]
+}
 
 # Fence the pass-through banks into their pockets
 proc fence {name box pattern} {
@@ -402,6 +465,7 @@ foreach entry $channels {
 # its enable gates into rows along the bank's pin edge, across the bank's
 # width, so that each read wire runs straight from its pin to its register
 if {$floor_coef_fence_rows > 0} {
+    set coef_fences {}
     foreach bank [lsort -integer [dict keys $coef]] {
         set box [[dict get $coef $bank] getBBox]
         set macro_y0 [expr {[$box yMin] / double($dbu)}]
@@ -421,6 +485,15 @@ if {$floor_coef_fence_rows > 0} {
             error "floorplan: no capture registers of coefficient bank $bank for its fence"
         }
         puts [format "floorplan: coefficient bank %d capture fence from y %.2f to %.2f" $bank $y0 $y1]
+        lappend coef_fences $y0 $y1
+    }
+
+    # Keep other logic out of the facing pair's channel between the two
+    # fences, whose tracks carry the read wires to the mouths
+    if {$floor_arrangement eq "corridor_west"} {
+        set middle [lsort -real [lrange $coef_fences 0 3]]
+        create_blockage -region [list $x0 [lindex $middle 1] $x1 [lindex $middle 2]] -max_density [expr {100.0 * $floor_corridor_density}]
+        puts [format "floorplan: coefficient channel kept for wires from y %.2f to %.2f" [lindex $middle 1] [lindex $middle 2]]
     }
 }
 
@@ -504,7 +577,112 @@ place_pin_row $chan east $chan_start $floor_pin_pitch_east
 set south [ports core_clk core_rst_n test_mode scan_en scan_in scan_out reg_clk reg_rst_n \
     reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata]
 set south_start [snap_up [expr {$pocket_east + 20.0}] 0.48]
+set south_end [expr {$south_start + $floor_pin_pitch_south * ([llength $south] - 1)}]
+if {$south_end > $die_width - $floor_margin_x} {
+    error [format "floorplan: the last of %d south pins falls at x %.2f um, off the die's %.2f um less its margin" \
+        [llength $south] $south_end $die_width]
+}
 place_pin_row $south south $south_start $floor_pin_pitch_south
+
+# Fence the registers of the ports that the settings name beside their
+# pins, where the placer would pull them towards the logic that they share
+array set flop_master $scan_flop_pairs
+foreach {plain scan} $scan_flop_pairs {
+    set flop_master($scan) $scan
+}
+proc port_registers {bterm} {
+    set found {}
+    set queue [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set input [expr {[$bterm getIoType] eq "INPUT"}]
+            if {$input == [$iterm isOutputSignal]} {
+                continue
+            }
+            if {[info exists ::flop_master([[$inst getMaster] getName])]} {
+                if {!$input || [[$iterm getMTerm] getName] eq "D"} {
+                    lappend found $inst
+                }
+            } elseif {[pfb_is_repeater $inst]} {
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal] == $input && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+                        lappend queue [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+foreach {patterns name depth} $floor_port_register_fences {
+    set registers {}
+    set x0 1e9
+    set y0 1e9
+    set x1 -1e9
+    set y1 -1e9
+    foreach bterm [$block getBTerms] {
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                set matched 1
+            }
+        }
+        if {!$matched || [[$bterm getNet] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [$bterm getBBox]
+        set x0 [expr {min($x0, [$pin xMin] / double($dbu))}]
+        set y0 [expr {min($y0, [$pin yMin] / double($dbu))}]
+        set x1 [expr {max($x1, [$pin xMax] / double($dbu))}]
+        set y1 [expr {max($y1, [$pin yMax] / double($dbu))}]
+        set registers [concat $registers [port_registers $bterm]]
+    }
+    set registers [lsort -unique $registers]
+    if {[llength $registers] == 0} {
+        error "floorplan: no port registers of $patterns for fence $name"
+    }
+    set area 0.0
+    foreach inst $registers {
+        set master [$inst getMaster]
+        if {[info exists scan_twin([$master getName])]} {
+            set master [$db findMaster $scan_twin([$master getName])]
+        }
+        set area [expr {$area + [master_area $master]}]
+    }
+    if {$x1 >= $die_width - 1.0} {
+        set box [list [expr {$core_urx - $depth}] [expr {max($core_lly, $y0 - $depth)}] $core_urx [expr {min($core_ury, $y1 + $depth)}]]
+    } elseif {$y0 <= 1.0} {
+        # Other pins share the south edge: span the group's own pins alone
+        set box [list $x0 $core_lly $x1 [expr {$core_lly + $depth}]]
+    } elseif {$x0 <= 1.0} {
+        # Pins in the lane: hold the registers where the lane leaves the column
+        set lane_end [expr {$column_east + $floor_macro_halo}]
+        set box [list $lane_end [expr {max($core_lly, $y0 - $depth)}] [expr {$lane_end + $depth}] [expr {min($core_ury, $y1 + $depth)}]]
+    } else {
+        error "floorplan: port fence $name only on the east, south or west edge"
+    }
+    lassign $box bx0 by0 bx1 by1
+    set room [expr {($bx1 - $bx0) * ($by1 - $by0)}]
+    if {$area > 0.5 * $room} {
+        error [format "floorplan: port fence %s of %.0f um2 holds %.0f um2 of registers, over half" $name $room $area]
+    }
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [to_dbu $bx0] [to_dbu $by0] [to_dbu $bx1] [to_dbu $by1]
+    $region setRegionType EXCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $registers {
+        $group addInst $inst
+    }
+    puts [format "floorplan: fence %s holds %d port registers of %s (%.0f um2) in %.2f x %.2f um at (%.2f, %.2f)" \
+        $name [llength $registers] $patterns $area [expr {$bx1 - $bx0}] [expr {$by1 - $by0}] $bx0 $by0]
+}
 
 # Every port must now be placed
 set unplaced 0
@@ -522,12 +700,77 @@ foreach bterm [$block getBTerms] {
 }
 pfb_gate unplaced_ports $unplaced
 
+# Stop on a pin off the die, over a macro, or over a fence other than its
+# own port fence: a pin there has no room for its buffer and wire
+proc own_fence {name} {
+    foreach {pattern fence} $::floor_port_fences {
+        if {[string match $pattern $name]} {
+            return $fence
+        }
+    }
+    return ""
+}
+set reach [to_dbu 20.0]
+set die [$block getDieArea]
+set blocked {}
+foreach bterm [$block getBTerms] {
+    set pin [$bterm getBBox]
+    set name [$bterm getName]
+    if {[$pin xMin] < [$die xMin] || [$pin xMax] > [$die xMax] || [$pin yMin] < [$die yMin] || [$pin yMax] > [$die yMax]} {
+        lappend blocked "$name off the die"
+        continue
+    }
+    set x0 [expr {max([$die xMin], [$pin xMin] - $reach)}]
+    set x1 [expr {min([$die xMax], [$pin xMax] + $reach)}]
+    set y0 [expr {max([$die yMin], [$pin yMin] - $reach)}]
+    set y1 [expr {min([$die yMax], [$pin yMax] + $reach)}]
+    set cx [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set cy [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin] \
+            && (($cx > [$box xMin] && $cx < [$box xMax]) || ($cy > [$box yMin] && $cy < [$box yMax]))} {
+            lappend blocked "$name over [pfb_name $inst]"
+        }
+    }
+    foreach region [$block getRegions] {
+        if {[$region getName] eq [own_fence $name]} {
+            continue
+        }
+        foreach box [$region getBoundaries] {
+            if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin] \
+                && (($cx > [$box xMin] && $cx < [$box xMax]) || ($cy > [$box yMin] && $cy < [$box yMax]))} {
+                lappend blocked "$name over fence [$region getName]"
+            }
+        }
+    }
+}
+foreach entry [lrange $blocked 0 9] {
+    puts "floorplan: pin $entry"
+}
+if {[llength $blocked] > 0} {
+    error "floorplan: [llength $blocked] pins off the die, over a macro or over another fence"
+}
+
 # Report the regions' estimated densities
-set regions [list \
-    channels $channel_area [expr {[tcl::mathop::+ {*}[dict values $channel_width]] * $history_width}] \
-    middle $middle_area [free_area $column_east $corridor_x $core_lly $core_ury] \
-    corridor $pass_area [expr {2 * $pocket_width * $pocket_depth}] \
-    east $east_area [free_area $corridor_east $core_urx $core_lly $core_ury]]
+if {$floor_arrangement eq "row"} {
+    set regions [list \
+        channels $channel_area [expr {[tcl::mathop::+ {*}[dict values $channel_width]] * $history_width}] \
+        middle $middle_area [free_area $column_east $corridor_x $core_lly $core_ury] \
+        corridor $pass_area [expr {2 * $pocket_width * $pocket_depth}] \
+        east $east_area [free_area $corridor_east $core_urx $core_lly $core_ury]]
+} else {
+    set strip_area [expr {$corridor_width * ($core_height - 2 * $pocket_depth) + 2 * $pocket_width * $pocket_depth}]
+    set coef_rows [expr {$coef_width * ($coef_channel - 2 * $floor_macro_halo)}]
+    set regions [list \
+        channels $channel_area [expr {[tcl::mathop::+ {*}[dict values $channel_width]] * $history_width}] \
+        corridor $pass_area [expr {2 * $pocket_width * $pocket_depth}] \
+        logic [expr {$middle_area + $east_area}] \
+            [expr {[free_area $column_east $core_urx $core_lly $core_ury] - $strip_area - $coef_rows}]]
+}
 puts "floorplan: region estimate (cells after scan swap)"
 foreach {name area room} $regions {
     puts [format "floorplan:   %-9s %10.0f um2 of cells in %10.0f um2, density %.1f%%" $name $area $room [expr {100.0 * $area / $room}]]

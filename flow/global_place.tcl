@@ -68,7 +68,9 @@ place_bank {^u_pass\.stage2_} out [lindex $pockets 0] 0
 
 # Place once to learn where the flops lie, and let the buffers that the
 # placer added for the banks into their channel
-global_placement -timing_driven -density $place_density
+set place_routing [expr {$place_routability ? "-routability_driven" : ""}]
+set place_resize [expr {$place_keep_resize ne "" ? [list -keep_resize_below_overflow $place_keep_resize] : ""}]
+global_placement -timing_driven {*}$place_routing {*}$place_resize -density $place_density
 while {[set joined [pfb_join_fences]] > 0} {
     puts "place: $joined cells joined their loads' fence"
 }
@@ -307,7 +309,7 @@ global_connect
 
 # Place again with the chains in, without new buffers, which would stand
 # outside the fences of their loads
-global_placement -timing_driven -incremental -density $place_density -keep_resize_below_overflow 0
+global_placement -timing_driven {*}$place_routing -incremental -density $place_density -keep_resize_below_overflow 0
 
 # Keep other logic out of the corridor
 pfb_clear_corridor

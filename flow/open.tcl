@@ -207,11 +207,13 @@ proc pfb_geometry {} {
     }
     dict set geometry pockets $pockets
     set strip {}
+    set tallest 0
     foreach blockage [$block getBlockages] {
         set box [$blockage getBBox]
         set x0 [expr {[$box xMin] / double($dbu)}]
-        if {$x0 > $column_east && [$blockage getMaxDensity] > 0} {
+        if {$x0 > $column_east && [$blockage getMaxDensity] > 0 && [$box dy] > $tallest} {
             set strip [list $x0 [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+            set tallest [$box dy]
         }
     }
     foreach region [$block getRegions] {
@@ -252,14 +254,43 @@ proc pfb_region {geometry x y} {
     return east
 }
 
+# Region of a point for the density report: a facing coefficient pair's
+# channel apart, else as pfb_region
+proc density_region {geometry coefficients x y} {
+    if {$coefficients ne "" && [inside $x $y $coefficients]} {
+        return coefficients
+    }
+    return [pfb_region $geometry $x $y]
+}
+
 # Cell density of each region: cell area over row area, by cell centre
 proc pfb_density_report {file} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set geometry [pfb_geometry]
-    foreach name {channels middle corridor east} {
+    set names {channels middle corridor east}
+    foreach name {channels middle corridor east coefficients} {
         set row_area($name) 0.0
         set cell_area($name) 0.0
+    }
+
+    # A facing coefficient pair's channel, from its two fences, counts apart
+    set coefficients {}
+    set fences {}
+    foreach region [$block getRegions] {
+        if {[regexp {^coef_[0-9]+$} [$region getName]]} {
+            foreach box [$region getBoundaries] {
+                lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    if {[llength $fences] == 2} {
+        lassign [lsort -integer -index 1 $fences] low high
+        if {[lindex $high 1] - [lindex $low 3] < 200 * $dbu} {
+            set coefficients [list [expr {[lindex $low 0] / double($dbu)}] [expr {[lindex $low 1] / double($dbu)}] \
+                [expr {[lindex $high 2] / double($dbu)}] [expr {[lindex $high 3] / double($dbu)}]]
+            lappend names coefficients
+        }
     }
     foreach row [$block getRows] {
         set box [$row getBBox]
@@ -268,7 +299,7 @@ proc pfb_density_report {file} {
         set step 4.8
         for {set x [expr {[$box xMin] / double($dbu)}]} {$x < [$box xMax] / double($dbu)} {set x [expr {$x + $step}]} {
             set width [expr {min($step, [$box xMax] / double($dbu) - $x)}]
-            set region [pfb_region $geometry [expr {$x + $width / 2.0}] $y]
+            set region [density_region $geometry $coefficients [expr {$x + $width / 2.0}] $y]
             set row_area($region) [expr {$row_area($region) + $width * $height}]
         }
     }
@@ -278,13 +309,13 @@ proc pfb_density_report {file} {
             continue
         }
         set box [$inst getBBox]
-        set region [pfb_region $geometry [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        set region [density_region $geometry $coefficients [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
         set cell_area($region) [expr {$cell_area($region) + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     }
     set channel [open $file w]
-    puts $channel [format "%-9s %12s %12s %8s" region row_um2 cell_um2 density]
-    foreach name {channels middle corridor east} {
-        puts $channel [format "%-9s %12.0f %12.0f %7.1f%%" $name $row_area($name) $cell_area($name) \
+    puts $channel [format "%-12s %12s %12s %8s" region row_um2 cell_um2 density]
+    foreach name $names {
+        puts $channel [format "%-12s %12.0f %12.0f %7.1f%%" $name $row_area($name) $cell_area($name) \
             [expr {$row_area($name) > 0 ? 100.0 * $cell_area($name) / $row_area($name) : 0.0}]]
     }
     close $channel

@@ -36,8 +36,7 @@ if {$corridor_east < $corridor_west} {
 
 # Choose the TopMetal1 pitch so that one gap between strap pairs holds the
 # corridor and its pockets; the rails there are fed from both sides
-set top_spacing 4.0
-set pair_width [expr {2 * $pdn_top_width + $top_spacing}]
+set pair_width [expr {2 * $pdn_top_width + $pdn_top_spacing}]
 set gap [expr {$corridor_east - $corridor_west + 2 * $pdn_top_clearance}]
 set top_pitch [expr {ceil(($gap + $pair_width) / 2.28) * 2.28}]
 if {$top_pitch > $pdn_top_pitch_max} {
@@ -51,7 +50,7 @@ puts [format "pdn: TopMetal1 pairs of %.2f um straps every %.2f um from offset %
 # Core grid: Metal1 rails, TopMetal1 straps as the block's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $pdn_rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $pdn_top_width -spacing $top_spacing \
+add_pdn_stripe -grid core -layer TopMetal1 -width $pdn_top_width -spacing $pdn_top_spacing \
     -pitch $top_pitch -offset $top_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 

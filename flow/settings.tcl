@@ -73,6 +73,24 @@ set floor_coef_fence_rows 0
 # Floorplan: fences that hold the buffers of a group of ports
 set floor_port_fences {ddc_* ddc_lane pass_in_* pass_north pass_out_* pass_south}
 
+# Floorplan: fences that hold the registers of a group of ports beside their
+# pins, as pattern, fence name and depth into the core in um
+set floor_port_register_fences {}
+
+# Floorplan: macro arrangement. In a row, the coefficient banks lie on the
+# north and south edges beside the history column and the corridor east of
+# them; with corridor_west the corridor lies beside the column and the
+# coefficient banks face each other on the north edge east of it.
+set floor_arrangement row
+
+# Floorplan, corridor_west: wires that the coefficient pair's channel is
+# sized for (empty takes the netlist's count), and the depth below the pair
+# and density of the partial blockages beside the corridor where the top
+# channels' wires turn south (depth 0 leaves them out)
+set floor_coef_channel_wires {}
+set floor_crossing_depth 0.0
+set floor_crossing_density 0.30
+
 # Floorplan: pins
 set floor_pin_layer_vertical Metal2
 set floor_pin_layer_horizontal Metal3
@@ -94,6 +112,7 @@ set scan_band_height 15.12
 # Power grid
 set pdn_rail_width 0.44
 set pdn_top_width 3.0
+set pdn_top_spacing 4.0
 set pdn_top_clearance 6.0
 set pdn_top_pitch_max 200.0
 set pdn_macro_strap_width 2.0
@@ -121,8 +140,14 @@ set spare_pitch 280.0
 set spare_block_rows 3
 set spare_reach 270.0
 
-# Placement
+# Placement; with place_routability, global placement also spreads the cells
+# of congested gcells
 set place_density 0.60
+set place_routability 0
+
+# Buffers of the timing-driven global placement's own repair are kept below
+# this overflow (empty leaves the placer's default)
+set place_keep_resize {}
 set place_slow_corner slow
 set place_channel_buffer sg13g2_buf_4
 

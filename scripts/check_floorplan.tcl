@@ -36,8 +36,8 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 
 # Outline: the die fixed in the level's settings or, until the level's RTL
-# freeze, the die that its floorplan computed; 1.6:1 on the die and 52% of
-# the core at the floorplan
+# freeze, the die that its floorplan computed, at the level's ratio and
+# utilization at the floorplan
 proc read_record {file} {
     set channel [open $file r]
     set record [dict create]
@@ -67,13 +67,12 @@ check outline {
     verdict outline [expr {[$die dx] == round($want_width * $dbu) && [$die dy] == round($want_height * $dbu)}] \
         [format "die %.2f x %.2f um, %s %.2f x %.2f um" $die_width $die_height $source $want_width $want_height]
     set ratio [expr {$die_width / $die_height}]
-    verdict outline_ratio [expr {abs($ratio - $floor_aspect) <= $check_aspect_tolerance && abs($floor_aspect - 1.6) < 1e-9}] \
-        [format "die ratio %.4f, target %.1f within %.3f" $ratio $floor_aspect $check_aspect_tolerance]
+    verdict outline_ratio [expr {abs($ratio - $floor_aspect) <= $check_aspect_tolerance}] \
+        [format "die ratio %.4f, target %.4f within %.3f" $ratio $floor_aspect $check_aspect_tolerance]
     set core_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
     set utilization [expr {([dict get $record cell_area] + [dict get $record macro_area]) / $core_area}]
-    verdict utilization [expr {abs($utilization - $floor_utilization) <= $check_utilization_tolerance \
-        && abs($floor_utilization - 0.52) < 1e-9}] \
-        [format "%.2f%% of the core at the floorplan (%.0f um2 of cells after the scan swap and %.0f um2 of macros), target %.0f%%" \
+    verdict utilization [expr {abs($utilization - $floor_utilization) <= $check_utilization_tolerance}] \
+        [format "%.2f%% of the core at the floorplan (%.0f um2 of cells after the scan swap and %.0f um2 of macros), target %.2f%%" \
             [expr {100 * $utilization}] [dict get $record cell_area] [dict get $record macro_area] [expr {100 * $floor_utilization}]]
 }
 
@@ -321,10 +320,19 @@ check macros {
     if {[pin_edge $north] ne "south" || abs([um [[$north getBBox] yMax]] - $core_ury) > 0.01} {
         lappend bad C0
     }
-    if {[pin_edge $south] ne "north" || abs([um [[$south getBBox] yMin]] - $core_lly) > 0.01} {
-        lappend bad C1
+    if {$floor_arrangement eq "row"} {
+        set placement "C1 south facing north"
+        if {[pin_edge $south] ne "north" || abs([um [[$south getBBox] yMin]] - $core_lly) > 0.01} {
+            lappend bad C1
+        }
+    } else {
+        set placement "C1 below C0 facing north"
+        if {[pin_edge $south] ne "north" || [[$south getBBox] yMax] >= [[$north getBBox] yMin] \
+            || [[$south getBBox] xMin] != [[$north getBBox] xMin]} {
+            lappend bad C1
+        }
     }
-    verdict macro_orientation [expr {[llength $bad] == 0}] "history pairs facing, C0 north facing south, C1 south facing north; wrong: $bad"
+    verdict macro_orientation [expr {[llength $bad] == 0}] "history pairs facing, C0 north facing south, $placement; wrong: $bad"
 }
 
 # Bank edges: the down-converter pins between banks, in the lane or the

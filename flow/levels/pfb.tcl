@@ -4,8 +4,47 @@
 set floor_history_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set floor_coef_master RM_IHPSG13_1P_64x64_c2_bm_bist
 
-# Outline fixed at the RTL freeze of release 1.0, kept by every release since
-set floor_die {1997.76 1247.40}
+# Outline of release 3.0 in at most 2.00 mm2. The history column sets the
+# height, and the die takes the width that is left.
+set floor_die {1603.20 1247.40}
+set floor_aspect 1.2852
+set floor_utilization 0.6598
+
+# Corridor and pockets beside the history column, the coefficient banks a
+# facing pair on the north edge east of the north pocket, so that the south
+# edge east of the south pocket is free for the south pins
+set floor_arrangement corridor_west
+
+# Port registers held by their pins. The placer pulled the channel outputs'
+# registers about 1,000 um from their pins in release 2.0, and on the first
+# placement in this outline the register port's and the down-converter's
+# registers 600 to 1,000 um.
+set floor_port_register_fences {
+    chan_* chan_registers 40.0
+    {reg_req reg_addr* reg_write reg_wdata* reg_ack reg_rdata*} reg_registers 80.0
+    {ddc_*} ddc_registers 40.0
+}
+set floor_port_fences {ddc_* ddc_lane pass_in_* pass_north pass_out_* pass_south chan_* chan_registers
+    reg_req reg_registers reg_addr* reg_registers reg_write reg_registers reg_wdata* reg_registers
+    reg_ack reg_registers reg_rdata* reg_registers}
+
+# Coefficient pair's channel sized as the history channels are, for each
+# bank's 6 address, 64 data in, 64 data out and 4 control wires
+set floor_coef_channel_wires [expr {2 * (6 + 64 + 64 + 4)}]
+
+# The top history channel's wires and the coefficient pair's west mouth
+# turn south beside the corridor and overflowed the global routes there on
+# every trial. Keep the logic on both sides of the corridor thin from the
+# north pocket to 300 um below the pair.
+set floor_crossing_depth 300.0
+set floor_crossing_density 0.10
+
+# Global routing keeps back 15% of Metal4 and Metal5 instead of 30%, as
+# this kit has routed at size; Metal2 and Metal3 carry the cells' pins
+set route_layer_adjustments {Metal1 0.0 Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+
+# Spare grid of 5 x 5 tiles over the 987.52 um east of the column
+set spare_pitch 246.0
 
 # Release 2.0 at 6.25 ns: the SRAM reads do not close by themselves (the
 # specification, section Speed grade). Each coefficient bank's capture
@@ -30,3 +69,10 @@ set repair_sram_hold_branches 1
 # 25 MHz, so a scan input may run the die's width to its first flop. Every
 # port that a pattern other than * matches must have a register.
 set check_port_register_reach {ddc_* 850.0 chan_* 250.0 pass_* 250.0 scan_in* 1650.0 * 250.0}
+
+# Placement. The logic fills about 61% of its rows at global placement, so
+# routability-driven spreading is used. Buffers that the placer's own repair
+# adds to a fence's nets while it runs stop it (see the tool notes), so none
+# is kept; the placement stage repairs the design after it.
+set place_routability 1
+set place_keep_resize 0
