@@ -14,7 +14,7 @@ estimate_parasitics -placement
 # Region of a core clock load: a history channel by its fence, otherwise a
 # tile of the middle column, the east side or a corridor pocket by place
 proc clock_region {iterm} {
-    global geometry dbu cts_middle_split_x cts_split_y
+    global geometry dbu cts_middle_split_x cts_split_y cts_east_tiles
     set group [pfb_load_group $iterm]
     if {[string match channel_* $group]} {
         return $group
@@ -26,6 +26,14 @@ proc clock_region {iterm} {
     set region [pfb_region $geometry $x $y]
     if {$region eq "middle"} {
         return "middle_[expr {$x < $cts_middle_split_x ? "west" : "east"}]_$half"
+    }
+    if {$region eq "east" && [llength $cts_east_tiles] == 2} {
+        lassign $cts_east_tiles columns rows
+        lassign [dict get $geometry strip] x0 y0 x1 y1
+        lassign [dict get $geometry core] core_x0 core_y0 core_x1 core_y1
+        set column [expr {min($columns - 1, int(($x - $x1) / (($core_x1 - $x1) / $columns)))}]
+        set row [expr {min($rows - 1, int(($y - $core_y0) / (($core_y1 - $core_y0) / $rows)))}]
+        return "east_${column}_$row"
     }
     return ${region}_$half
 }

@@ -198,6 +198,10 @@ set cts_macro_taps region
 # buffer with the registers' roots (branch), or on the wire that feeds that
 # buffer, a level ahead of the roots (ahead)
 set cts_gate_taps branch
+
+# Clock regions east of the corridor: the north and south halves (empty), or
+# a grid of columns and rows, each with its own root
+set cts_east_tiles {}
 set cts_hold_margin 0.1
 
 # Hold repair in front of SRAM inputs: with 1, the SRAM pins of a net that

@@ -22,8 +22,14 @@ foreach region [$block getRegions] {
         lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
+lassign [dict get $geometry strip] strip_x0 strip_y0 strip_x1 strip_y1
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
+
+    # Thinned logic beside the corridor strip takes spares like any other
+    if {[$blockage getMaxDensity] > 0 && ([$box xMax] == [to_dbu $strip_x0] || [$box xMin] == [to_dbu $strip_x1])} {
+        continue
+    }
     lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set halo [to_dbu $floor_macro_halo]

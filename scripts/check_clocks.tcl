@@ -326,7 +326,8 @@ check clock_fanout {
 }
 
 # Each history bank's capture registers clocked from leaf buffers in its
-# channel, one register for each read data bit of the level's history macro
+# channel, one register for each read data bit of the level's history macro.
+# Tie cells that repair names after a register are not registers.
 check capture_leaves {
     set master [[ord::get_db] findMaster $floor_history_master]
     if {$master eq "NULL"} {
@@ -339,7 +340,7 @@ check capture_leaves {
     set outside {}
     set counted 0
     foreach inst [$block getInsts] {
-        if {![regexp {^u_history\.g_bank\[([0-9]+)\]\.u_sram\.dout_q} [pfb_name $inst]]} {
+        if {![regexp {^u_history\.g_bank\[([0-9]+)\]\.u_sram\.dout_q} [pfb_name $inst]] || [$inst findITerm CLK] eq "NULL"} {
             continue
         }
         incr counted

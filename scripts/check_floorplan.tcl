@@ -431,6 +431,9 @@ check pass_reach {
     set lost 0
     foreach inst [$block getInsts] {
         set name [pfb_name $inst]
+        if {[$inst findITerm D] eq "NULL" || [$inst findITerm Q] eq "NULL"} {
+            continue
+        }
         if {[regexp {^u_pass\.stage1_} $name]} {
             set bterm [pfb_port_of [$inst findITerm D] in pass_*]
         } elseif {[regexp {^u_pass\.stage2_} $name]} {
@@ -821,8 +824,12 @@ check spares {
             lappend keepouts [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
         }
     }
+    lassign [dict get $geometry strip] strip_x0 strip_y0 strip_x1 strip_y1
     foreach blockage [$block getBlockages] {
         set box [$blockage getBBox]
+        if {[$blockage getMaxDensity] > 0 && (abs([um [$box xMax]] - $strip_x0) < 1e-3 || abs([um [$box xMin]] - $strip_x1) < 1e-3)} {
+            continue
+        }
         lappend keepouts [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
     }
     set farthest 0.0

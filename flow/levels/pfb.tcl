@@ -62,6 +62,12 @@ set cts_macro_clock_lead 0.3
 set cts_gate_taps ahead
 set repair_sram_hold_branches 1
 
+# Release 3.0: the logic east of the corridor spans 864 x 1,225 um. As two
+# halves, each root's tree reached 1.53 ns and spread the registers over
+# 0.26 ns. A root for each of 4 columns by 3 rows of tiles keeps the trees
+# short (3 x 3 and 3 x 4 tiles left less margin).
+set cts_east_tiles {4 3}
+
 # Port registers: the farthest distance from the pin, by the first pattern
 # that matches a port. The down-converter pins enter through the lane across
 # the 596 um history column, so their registers may lie that much farther
