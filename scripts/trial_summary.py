@@ -71,7 +71,10 @@ def main():
     lines.append(f"Placement timing at the slow corner: worst setup {float(worst.group(1)):+.3f} ns, "
                  f"total negative {float(tns.group(1)):.2f} ns")
     lines.append("")
-    lines.append(read(trial / "timing_record.txt").rstrip())
+    record = read(trial / "timing_record.txt").rstrip()
+    for folder in {str(build.resolve()), str(build.absolute())}:
+        record = record.replace(folder + "/", "build/")
+    lines.append(record)
     lines.append("")
 
     # Port registers and port paths
