@@ -5,19 +5,19 @@ pfb,bench_latency_cycles,21
 pfb,bench_passthrough_cycles,2
 pfb,bench_sustained_end_ns,102706
 pfb,bench_sustained_start_ns,51513
-pfb,cell_area_um2,707696
-pfb,core_area_um2,2.42318e+06
-pfb,die_area_um2,2.49201e+06
+pfb,cell_area_um2,734275
+pfb,core_area_um2,1.93996e+06
+pfb,die_area_um2,1.99983e+06
 pfb,excepted_endpoints,312
 pfb,exceptions,8
-pfb,hold_slack_ns,0.100057
+pfb,hold_slack_ns,0.096414
 pfb,max_delays_ns,7.142
 pfb,period_ns,6.25
-pfb,power_mw,70.0543
-pfb,setup_slack_ns,0.279857
+pfb,power_mw,71.3804
+pfb,setup_slack_ns,0.311059
 pfb,synth_cells,32775
 pfb,timed_endpoints,23977
-pfb,wire_length_um,2.57263e+06
+pfb,wire_length_um,2.62469e+06
 pfb_t3,bench_channels_per_cycle,1
 pfb_t3,bench_cycles,15568
 pfb_t3,bench_latency_cycles,21
