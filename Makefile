@@ -600,7 +600,7 @@ signoff-layout: $(B)/$(TOP)/final.gds
 	cd $(ROOT_B)/signoff-root && signoff run signoff/$(TOP).toml -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(B)/signoff-layout
 
 # Checks of the finished four-tap layout beside its sign-off run
-.PHONY: power-typical power-slow power-fast power-corners density extra-rules release-checks
+.PHONY: ports-2.0 power-typical power-slow power-fast power-corners density extra-rules release-checks
 
 # Some checks of a sign-off configuration on the finished layout, into an
 # output folder of its own, from the project or from the folder of links
@@ -626,6 +626,16 @@ power-fast: $(B)/$(TOP)/final.gds
 	$(call signoff_only,pfb_power_fast,power$(comma)ir,signoff-power-fast)
 
 power-corners: power-typical power-slow power-fast
+
+# Slack of every port path at 6.25 ns, main's four-tap layout against
+# release 2.0, each from its own whole sign-off run (make signoff and make
+# signoff-2.0), by port group, mode and corner, and each port path that lost
+# slack
+PORTS_2_0 := $(B)/ports-2.0
+ports-2.0:
+	@mkdir -p $(PORTS_2_0)
+	$(PYTHON_EXE) scripts/compare_port_slack.py --labels 2.0 main --table $(PORTS_2_0)/ports.rst \
+	  --worse $(PORTS_2_0)/worse.txt $(R20B)/signoff/$(TOP) $(B)/signoff/$(TOP)
 
 # The kit's density rules on the unfilled GDS, with each layer's drawn
 # density beside them
