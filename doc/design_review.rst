@@ -412,8 +412,9 @@ once and the first led to R-22.
      - The plan states which views change. The committed abstract and pin
        order are unchanged since release 1.0, and the integration guide says
        what to take over, with the port timing against 1.0.
-     - ``git diff 7a1c410 -- views/pfb.lef views/pfb_pins.txt`` (empty);
-       sign-off ``rebuilt``; ``make release-ports``
+     - ``git diff 7a1c410 019c4b5 -- views/pfb.lef views/pfb_pins.txt``
+       (empty, release 1.0 against 1.1); sign-off ``rebuilt``; ``make
+       release-ports``
    * - R-32
      - The ECO starts from a rebuild of 1.0. After a tool or kit update the
        rebuild can differ from the delivered 1.0 without a failure, and a
@@ -913,8 +914,9 @@ below.
        140 MHz against 62.0 mW. Buffers added for speed are justified by
        their paths.
      - the power goal of 73.0 mW in signoff/pfb.toml (70.05 mW in full-27,
-       the release layout); run power-140 of signoff/pfb_power_140.toml on
-       the release layout (61.31 mW at 140 MHz, run checks-27)
+       the release layout); signoff/pfb_power_140.toml, which came with
+       commit 470e845 and stays in release 2.0's history, on the release
+       layout (61.31 mW at 140 MHz, run checks-27)
    * - S-5
      - RTL changes shared with ``pfb_t3`` force it to be laid out again, but
        its configuration froze nothing. Its channel widths follow the
@@ -950,3 +952,141 @@ below.
 The trial placements and the first full pass at 6.25 ns left no path class
 for the RTL to fix, so the speed grade needed no RTL change, and no register
 was formed a cycle early (specification, section Speed grade).
+
+Area recovery review
+--------------------
+
+The design of the area recovery (release 3.0 of ``pfb``, release 2.0's
+function at 160 MHz in an outline of at most 2.00 mm2, with new pin
+positions on the same edges in the same order, the RTL and the testbench
+unchanged) was reviewed once before work on it began. Two readings had only
+the requirements, the proposed design and the block's documents, settings
+and run records. One worked through ordinary operation, limits and budgets,
+the other limits, mode changes and budgets, and both found the fault of the
+south edge (A-1). They also worked these cases and found them sound, on the
+arrangement before the fix where the layout matters: the area budget (a die
+of 1,603.2 x 1,247.40 um and 1,999,832 um2, a core of 1,939,956 um2, 66.0%
+utilization at the floorplan, 25.4 um of width to spare beside the column),
+the logic rows at about 64% at sign-off and 56% at global placement, the
+TopMetal1 pitch of 186.96 um in the new core, the static drop at about 1.1
+to 1.4% with the densest rail at about half of the Metal1 limit and the
+pocket rows at about 67%, the ``chan_*``, ``ddc_*`` and ``pass_in_*`` pins,
+the clock trunk to the north channels, the SRAM clock lead window, the
+latency, function, scan and resets, ``[frozen]`` with ``ports`` and
+``pin_order`` as the check of a new outline, the rebuild of release 2.0 from
+its own commit, and CI at about 8 to 9 minutes. The design was fixed as
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A-1
+     - The south pins do not fit the first arrangement. Keeping the history
+       column makes the die 1,247.40 um tall and so at most 1,603.2 um
+       wide. With the column, coefficient bank C1 (784.48 um) and the south
+       pocket in one row, the pocket ends at x 1,568.16 um. The pin order
+       puts the 97 pins from ``core_clk`` to ``reg_rdata[31]`` east of the
+       ``pass_out_*`` pins, and at 1.92 um pitch from 20 um east of the
+       pocket they run to x 1,772.64 um, 89 of them off the die. West of
+       the pocket the south edge is all macro, and even with a pin on every
+       Metal2 track the die would need 2.03 mm2.
+     - serious
+     - The corridor and its pockets move directly east of the history
+       column, and the coefficient banks become a facing pair on the north
+       edge east of the north pocket, so the south edge east of the south
+       pocket is free of macros. The floorplan stops on a pin off the die,
+       over a macro or over a fence other than its own. Every candidate is
+       judged with the south pins placed.
+     - the floorplan's pin stop on every trial; the floorplan check's items
+       ``pin_sides`` and ``pass_pins`` in CI at global placement; the
+       ``[frozen]`` items ``ports`` and ``pin_order`` against release 2.0
+       rebuilt from its commit, in the first whole sign-off run (full-30);
+       the fault ``swapped_south_pins``, which trades two south pins and
+       fails ``frozen:pin_order``
+   * - A-2
+     - The gates tied to release 1.3's outline fail on the first run in the
+       new one: the drop-in check in ``make signoff`` (an outline of 1,603.2
+       against 1,997.76 um), its CI step on the committed views, its fault
+       ``dropin_pin_moved``, whose expected message names x 1,996.760, the
+       floorplan check's ratio (1.6 within 0.005) and utilization (52%
+       within one point), and the feed points of the 140 MHz power
+       configuration at x 1,762.88 and 1,949.84 um, which lie off the new
+       die and which no check compares.
+     - moderate
+     - The drop-in check with its fault and CI step, and the 140 MHz timing
+       and power configurations, belong to release 2.0 and stay in its
+       history, where ``make signoff-2.0`` runs them on the rebuilt release.
+       Main's ``pfb`` holds its ports and pin order to release 2.0 by
+       ``[frozen]`` instead, with a fault of its own. The floorplan check
+       holds the level's own ratio and utilization. Release 2.0's views move
+       to ``views/release_2_0``.
+     - CI without the drop-in step on the first landing in the new
+       outline; the ``faults`` item of ``make signoff`` whole in full-30;
+       the fault ``swapped_south_pins`` seen failing ``frozen:pin_order``;
+       the floorplan check's items ``outline_ratio`` (1.2852 within 0.005)
+       and ``utilization`` (65.98% within one point) in CI and in full-30
+   * - A-3
+     - The design allowed an RTL change with a reason, yet promised
+       ``pfb_t3`` byte for byte. One source serves both levels, and the
+       channel widths of ``pfb_t3`` follow its netlist's wire counts, so one
+       changed wire moves its column and its ``ddc_*`` pins and fails its
+       ``[frozen]`` ``pins``. Nothing checked the claim, since the release
+       runs compared sums by hand.
+     - moderate
+     - The RTL does not change in this work, and every new setting belongs
+       to the ``pfb`` level. ``make signoff`` checks the ``pfb_t3`` build
+       against the sums of its release 1.0. Should an RTL change be needed
+       after all, ``pfb_t3`` is laid out again under its own configuration
+       and the documents stop calling it byte for byte.
+     - ``make LEVEL=pfb_t3 check-release-sums`` inside ``make signoff``,
+       against flow/release_t3_1_0.sha256; the fault ``gds_unlike_release``,
+       a copy whose GDS has one shape more, seen failing it; ``[frozen]`` of
+       ``pfb_t3``, 4 of 4 items, in full-30
+   * - A-4
+     - A bus over a coefficient bank on Metal5, between the macro's straps,
+       cannot be routed. The bus runs north to south, while Metal5 runs east
+       to west and carries 2.0 um straps every 10 um across each bank (about
+       six over the 64.36 um bank). Taking them out over a window of about
+       79 um would cut that part of the bank's Metal4 supply pins from
+       TopMetal1.
+     - moderate
+     - Dropped as a candidate. A second candidate, had one been needed,
+       would have been the split column.
+     - none needed; the floorplan document, section Release 3.0 in
+       2.00 mm2, says why the candidate was not tried
+   * - A-5
+     - The spare grid at release 2.0's tile size of 280 um gives 4 x 5 = 20
+       clusters (340 cells, not 425) over the 987.52 um east of the column.
+       The centres of the west column's tiles fall at the corridor, and the
+       farthest row point lies about 271.5 um from a cluster, beyond the
+       270 um reach.
+     - minor
+     - The ``pfb`` level's tile size is at most 246 um (``spare_pitch``),
+       which gives 5 x 5 tiles and keeps 25 clusters of 17 cells within
+       270 um of every row point.
+     - the floorplan check's items ``spare_clusters``, ``spare_places``,
+       ``spare_ties`` and ``spare_reach`` on the trial placement in CI and on
+       the first full pass (full-30)
+
+Results. In full-30 the floorplan's pin stop held on every trial, and the
+sign-off's ``[frozen]`` passed ``ports`` and ``pin_order`` against release
+2.0 with no change, while the fault ``swapped_south_pins`` failed
+``frozen:pin_order`` (A-1). CI on the new floorplan ran without the drop-in
+step and passed its 23 steps, the floorplan check passed ``outline_ratio``
+and ``utilization`` at the level's values, and ``make signoff-2.0`` judged
+release 2.0 with its own drop-in check (A-2). ``make signoff`` found main's
+``pfb_t3`` build equal to all nine sums of its release 1.0, the fault
+``gds_unlike_release`` failed the check, and ``pfb_t3``'s ``[frozen]``
+passed 4 of 4 (A-3, full-31). The spare items passed on the trial placement
+and on the finished layout, whose farthest row point lies 250.6 um from a
+cluster (A-5). Full-30 failed only ``rebuilt`` on ``pfb``, on a view that an
+earlier build had left in the build folder; full-31, the two levels' whole
+runs on the same commit after it was removed, ended SIGNOFF PASS on both
+(``pfb`` 33 passed, faults 16 of 16; ``pfb_t3`` at the release bars, 33
+passed, faults 38 of 38).

@@ -36,19 +36,23 @@ The placed densities are those of the first route record. The outline is
 fixed; the spare cell, clock tree and power sections give the figures of
 release 1.2 and name their runs. You
 change a target or a margin in ``flow/settings.tcl``, and ``make floorplan``
-then redoes the floorplan and every stage after it.
+then redoes the floorplan and every stage after it. The arrangement drawn
+above is that of releases 1.0 to 2.0. Release 3.0, which main lays out in
+2.00 mm2, moves the corridor and the coefficient banks, and section Release
+3.0 in 2.00 mm2 gives what changes with them.
 
 Outline
 -------
 
-The outline was fixed at RTL freeze and stands in ``flow/levels/pfb.tcl`` as
-numbers, so that the pins and the abstract stay where release 1.0 put them.
+The outline of releases 1.0 to 2.0 was fixed at RTL freeze and stood in
+``flow/levels/pfb.tcl`` as numbers, so that the pins and the abstract stayed
+where release 1.0 put them.
 It was sized from the frozen RTL: the cells, taken with their scan flops, and
 the macros filled 52% of the core at the floorplan, the die was 1.6 times as
 wide as tall, with margins of 9.60 um at the sides and 11.34 um at the top and
 bottom (20 sites and 3 rows), and the core was rounded to whole rows and
-sites. Cells that later releases add raise the utilization a little, and the
-floorplan check holds it within one point of 52%.
+sites. Cells that later releases added raised the utilization a little, and
+the floorplan check held it within one point of 52%.
 
 ========================================  ==================
 Figure                                    Value
@@ -761,8 +765,9 @@ the repair on the global routes, a second pass guards each SRAM pin that a
 hold buffer gave a new net without a diode within 20 um (21 diodes in run
 full-5). Global
 routing keeps 30% of the tracks of Metal2 to Metal5 back for detailed
-routing, the figure from which the channel widths are derived. Timing is
-repaired on the global routes, antennas are repaired with diodes, the rows are
+routing, the figure from which the channel widths are derived. Release 3.0
+keeps 15% back on Metal4 and Metal5 (section Release 3.0 in 2.00 mm2).
+Timing is repaired on the global routes, antennas are repaired with diodes, the rows are
 filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8`` (no decap cells, which break
 rule M1.b), and detailed routing follows. Between the global routes and the
 repair, the early clock branches are balanced (see Clock trees).
@@ -802,8 +807,10 @@ Checks
 
 Run ``make check-floorplan`` after placement or on any later stage
 (``CHECK_STAGE=eco`` for the final layout). It holds the design to these targets: the die
-of the level's settings, its 1.6:1 ratio within 0.005, the utilization at the
-floorplan within one point of 52%, the corridor free of macros, of TopMetal1 straps and of
+of the level's settings, the ratio of the level's settings within 0.005, the
+utilization at the floorplan within one point of the level's settings (1.2852
+and 65.98% on ``pfb`` since release 3.0, 1.6 and 52% before it and on
+``pfb_t3``), the corridor free of macros, of TopMetal1 straps and of
 cells that do not serve the pass-through, no TopMetal2 shape, the pin edges and
 layers, the pass-through pin order, the macro masters of the level's settings
 and their orientations, the down-converter pins clear of the banks, the distance of
@@ -839,6 +846,499 @@ placement by default) and writes each signal layer's use above Metal1 to
 on the finished layout. ``make ci-flow`` fails on an unconstrained endpoint,
 a constraint that matches nothing, a macro off the die, off grid or overlapping
 another, and a supply pin or grid part left unconnected.
+
+Release 3.0 in 2.00 mm2
+-----------------------
+
+Release 3.0 lays release 2.0's function out anew in 1,603.20 x 1,247.40 um,
+within the next tile's slot of 2.00 mm2. The specification, section Area
+recovery, derives the outline and gives the area budget and the density of
+each region. The history column is that of the sections above. The corridor
+and its pockets now lie directly east of the column, and the two coefficient
+banks face each other on the north edge east of the north pocket. The south
+edge east of the south pocket is then free of macros for the clock, test and
+register port pins. The MAC, the FFT stages, the twiddle multipliers, the
+output stage and the register file fill the rows east of the corridor, and
+the history read wires cross the corridor on Metal3 and Metal5. In the
+drawing, colons mark the thinned logic beside the corridor.
+
+.. code-block:: text
+
+   +-----------+--------+-+------------------------------------------+
+   | H6 N      | north  | | C0 N, pins south                         |
+   |  channel  | pocket | +------------------------------------------+
+   | H7 FS     +--+--+--+ |   capture fences, channel kept for wires |
+   | H4 N      |: |c |:   +------------------------------------------+
+   |  channel  |: |o |:   | C1 FS, pins north                        |
+   | H5 FS     |: |r |:   +------------------------------------------+
+   ddc_* lane  |  |r |                                               |
+   | H2 N      |  |i |    MAC, FFT stages, twiddles, output stage,   | chan_*
+   |  channel  |  |d |    register file                              |
+   | H3 FS     |  |o |                                               |
+   | H0 N      |  |r |                                               |
+   |  channel  +--+--+--+                                            |
+   | H1 FS     | south  |                                            |
+   +-----------+ pocket-+--------------------------------------------+
+                pass_out_*  core_clk to reg_rdata[31]
+
+The level setting ``floor_arrangement`` selects the arrangement:
+``corridor_west`` for this one, ``row`` for that of release 2.0, which
+``pfb_t3`` keeps. Every setting below belongs to the ``pfb`` level
+(``flow/levels/pfb.tcl``), so the derivative's layout stays that of its
+release 1.0, which ``make signoff`` checks against the release's sums. The
+figures
+are those that ``flow/floorplan.tcl``, ``flow/pdn.tcl`` and
+``flow/spares.tcl`` print for the chosen floorplan.
+
+Column, corridor and pockets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The column keeps its pairs, channels and lane, and fills the core height as
+before. Since global routing now keeps back 15% of Metal5 (see Placement and
+routing), a channel for 216 wires needs 58.5 um at 0.42 um pitch on Metal3
+and Metal5, and the column needs 1,195.7 um of the 1,224.72 um core. The
+height left over goes to the channels, which stay 65.78 um wide.
+
+The corridor and the pockets keep their sizes, because they follow from the
+bus and the register banks alone. The pockets begin 9.76 um east of the
+column, the gap of 9.60 um rounded up to the site grid.
+
+============================================  ==========================
+Figure                                        Value
+============================================  ==========================
+Pockets (163.20 x 86.94 um)                   x 615.84 to 779.04 um
+Corridor (62.88 um wide)                      x 666.24 to 729.12 um
+Pass-through pins, north and south (Metal2)   0.96 um pitch, x 635.04 to
+                                              759.84 um
+Gap from the north pocket to C0 and C1        22.08 um, x 779.04 to
+                                              801.12 um
+============================================  ==========================
+
+The gap between the north pocket and the coefficient pair holds a TopMetal1
+strap pair (see Power grid of release 3.0). Its width is the strap pair's
+clearance to the pocket (6 um), the pair (10 um), one TopMetal1 track for
+the rounding of the strap pitch (2.28 um) and the pair's halo (3.78 um),
+rounded up to the site grid.
+
+Coefficient pair
+~~~~~~~~~~~~~~~~
+
+C0 lies in N against the north edge at y 1,171.70 um and C1 in FS at
+y 1,031.74 um, both from x 801.12 um to 1,585.60 um, so that their pin edges
+face the channel between them. The pair ends 8.0 um inside the core's east
+edge. The channel is 75.60 um high and is sized as the history channels are,
+for each bank's 6 address, 64 write data, 64 read data and 4 control wires
+(276 wires). At 0.42 um pitch and at the global router's capacity of Metal3
+(70%) and Metal5 (85%) these need 74.8 um, which the floorplan rounds to
+whole rows beside the halos. The netlist gives 184 wires, and the floorplan
+stops if it gives more than 276.
+
+Each bank's capture registers, capture clock gate and enable gates (65 cells
+a bank) are fenced in two rows along the bank's pin edge, across its width,
+as in release 2.0. The fence of C0 runs from y 1,156.68 to 1,164.24 um and
+that of C1 from y 1,099.98 to 1,107.54 um. The rows between the two fences
+are kept for the wires that run from the fences to the channel's mouths, by
+a partial placement blockage at 10%.
+
+Thinned logic beside the corridor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wires of the top history channel and those of the coefficient pair's
+west mouth turn south beside the corridor, and on every trial they
+overflowed the global routes there. Partial placement blockages at 10%
+therefore thin the logic on both sides of the corridor, from the north
+pocket down to 300 um below the pair (y 731.74 to 1,149.12 um): between the
+column's halo and the corridor (x 609.86 to 666.24 um), and between the
+corridor and the pair's halo (x 729.12 to 797.34 um). The level settings
+``floor_crossing_depth`` and ``floor_crossing_density`` give the depth and
+the density. Spare clusters may stand in these rows.
+
+Pins of release 3.0
+~~~~~~~~~~~~~~~~~~~
+
+Every port keeps its edge, layer, pitch and order, and the pins move with
+the outline. Those of the west edge and the ``chan_*`` rows keep their
+heights, because the column and the core height are unchanged.
+
+=================================  =====  ===========================  ===========================
+Ports                              Edge   Release 2.0                  Release 3.0
+=================================  =====  ===========================  ===========================
+``pass_in_*``, ``pass_out_*``      north  x 1,424.16 to 1,548.96 um    x 635.04 to 759.84 um
+                                   south
+``core_clk`` to ``reg_rdata[31]``  south  x 1,588.32 to 1,772.64 um    x 799.20 to 983.52 um
+``chan_*``                         east   y 594.30 to 653.10 um        y 594.30 to 653.10 um
+``ddc_*``                          west   y 619.50 to 628.74 um        y 619.50 to 628.74 um
+=================================  =====  ===========================  ===========================
+
+The 97 south pins start 20 um east of the south pocket and run at 1.92 um
+pitch, so they need 204.32 um of edge with no macro above it. The floorplan
+stops if the last of them falls beyond the die less its margin. It then
+stops on any pin that lies off the die, or that has a macro or a fence other
+than its own port fence within 20 um in line with it, since such a pin has
+no room for its buffer and wire. A port's own fence is the lane for
+``ddc_*``, a pocket for ``pass_in_*`` and ``pass_out_*``, and its port
+register fence for ``chan_*`` and the register port. The check lists the
+first ten pins that it stops on.
+
+Port registers
+~~~~~~~~~~~~~~
+
+In release 2.0 the placer pulled the ``chan_input`` output registers about
+1,000 um from the east pins, and on the first placement in this outline it
+pulled the register port's and the down-converter's registers 600 to
+1,000 um away. Each group of port registers is therefore held by an
+exclusive fence beside its pins. The floorplan finds the registers through
+buffers and inverters from each pin, sizes the fence from the pins and a
+depth (level setting ``floor_port_register_fences``), and stops if the
+registers would fill more than half of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fence
+     - Ports
+     - Registers
+     - Size
+     - Lower left corner, place
+   * - ``chan_registers``
+     - ``chan_*``
+     - 36, 2,286 um2
+     - 40.00 x 139.00 um
+     - (1,553.60, 554.20) um, at the east edge
+   * - ``reg_registers``
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - 74, 4,699 um2
+     - 142.28 x 80.00 um
+     - (841.34, 11.34) um, over the register port's pins
+   * - ``ddc_registers``
+     - ``ddc_*``
+     - 23, 1,461 um2
+     - 40.00 x 89.44 um
+     - (609.86, 579.40) um, at the lane's east end
+
+``make check-port-registers`` holds each port's registers to the reach that
+the level setting ``check_port_register_reach`` gives the first pattern that
+matches the port, measured from the pin along x and y.
+
+===============  =========  ============================================
+Ports            Reach      Reason
+===============  =========  ============================================
+``ddc_*``        850 um     the pins enter through the lane, across the
+                            596 um column
+``chan_*``       250 um
+``pass_*``       250 um
+``scan_in*``     1,650 um   a chain begins at the south end of its strip
+                            and shifts at 25 MHz, so its first flop may
+                            lie the die's width away
+every other      250 um
+===============  =========  ============================================
+
+Every port that a pattern other than ``*`` matches must have a register. On
+release 2.0's finished layout the check fails, as it should: the
+``chan_input`` registers lie 994 to 1,019 um from their pins, the
+``reg_rdata`` registers up to 562 um, and ``ddc_first`` and ``ddc_valid``
+919 and 865 um. The chosen trial passes with 403 ports within their reach.
+CI runs the check at global placement, and ``make signoff`` runs it on the
+finished layout. The sign-off fault ``port_register_moved`` moves the
+``chan_valid`` flop 600 um west in a copy of the finished layout, which the
+check must fail.
+
+Power grid of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/pdn.tcl`` derives the TopMetal1 pitch from the pockets as before.
+The pockets and their 6 um clearances (175.20 um) and one strap pair (10 um)
+round up to 186.96 um on the TopMetal1 track pitch of 2.28 um, so the pitch
+is that of release 2.0. The pairs are placed so that one pair stands just
+west of the pockets and the next one pitch east of it, beyond the pockets,
+which gives an offset of 29.36 um from the core's west edge.
+
+==============================  ============================================
+Figure                          Value
+==============================  ============================================
+Pairs                           9, each VDD with VSS 4.0 um east of it
+Strap width                     3.0 um
+Pitch                           186.96 um
+VDD strap centres               x 38.96 um and every 186.96 um to 1,534.64 um
+Pair west of the pockets        x 599.84 and 606.84 um, over the column's
+                                east edge
+Pair in the gap                 x 786.80 and 793.80 um
+==============================  ============================================
+
+On every trial before the chosen one the pair east of the pockets lay over
+the coefficient pair. The rows between the column and the coefficient pair,
+the north pocket's among them, then crossed no strap, and the grid generator
+put TopMetal1 straps into the corridor (at x 694.58 and 703.70 um), which
+the floorplan check forbids. The 22 um gap takes the pair instead. Note that
+the rows east of the column begin at x 610.08 um, beyond the pair over the
+column's edge. The rails from there to the gap, the pockets' and the
+corridor's included, are therefore fed from the pair in the gap alone, over
+176.7 um on VDD and 183.7 um on VSS. Release 2.0's pocket rows were fed the
+same way, over 171.4 and 178.4 um.
+
+On the first full pass (full-30) the sign-off read the worst static drop at
+that west end, 17.0 mV (1.42%) on VDD at x 611.5 um and 19.6 mV (1.63%) on
+VSS at x 616.8 um, against 2% a rail. The largest Metal1 rail currents flow
+into the pair in the gap from the north pocket's rows, 376 uA on VDD (85%
+of the Metal1 limit of 440 uA) and 338 uA on VSS (77%), both under the
+limit.
+
+The sign-off configuration feeds every strap at its north and south ends
+only, 18 points on each net. ``scripts/power_sources.py`` writes them from
+the final DEF, and ``make check-power-sources`` fails when they differ from
+the strap ends of the layout.
+
+Spare cells of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout keeps 25 clusters of 17 cells. Over the 987.52 um of core east of
+the column, release 2.0's tile size of 280 um would give 4 x 5 tiles, so
+only 20 clusters, with the centres of the west column's tiles at the
+corridor's east edge and the farthest row point about 271.5 um from a
+cluster. The level setting ``spare_pitch`` is therefore 246 um, which gives
+5 x 5 tiles of 197.50 x 244.94 um from x 606.08 um. From a tile's centre to
+its corners is 98.75 + 122.47 = 221.2 um along x and y, which leaves 48.8 um
+of the 270 um reach for a cluster that a keep-out moves off its tile's
+centre.
+
+The centres of the west column's tiles (x 704.83 um) fall in the corridor,
+so those clusters stand in the thinned rows east of it, at x 739.68 um. The
+north row of tiles lies mostly under the coefficient pair, so its other four
+clusters stand just below C1, at y 1,018.71 um, 95 um from their tiles'
+centres. The floorplan check's items ``spare_clusters``, ``spare_places``,
+``spare_ties`` and ``spare_reach`` hold the grid as for release 2.0, and they
+read the thinned rows as open rows. On the first full pass (full-30) all 25
+clusters were complete and free, and the farthest row point lay 250.6 um
+from a cluster, at x 610.1 um beside the column.
+
+Clock roots
+~~~~~~~~~~~
+
+The ``core_clk`` pin lies at x 799.20 um, the west end of the south pins,
+just east of the south pocket. The logic east of the corridor spans 864.48 x
+1,224.72 um. Split into two halves, as in release 2.0, each half's tree
+reached 1.526 ns and the registers spread over 0.264 ns. The level setting
+``cts_east_tiles`` splits that side into 4 columns by 3 rows of tiles
+(216.12 x 408.24 um), each with a root of its own at the centre of its free
+registers. The other regions and the trunk are built as in release 2.0. The
+clock check read these figures on the passes that chose the tiling, the
+tiles at the ECO stage:
+
+==================  ========================  ===============  ================
+East side           Insertion (mean), slow    Register span    SRAM lead
+==================  ========================  ===============  ================
+two halves          1.396 ns                  0.264 ns
+3 x 3 tiles         1.296 ns                  0.196 ns
+3 x 4 tiles         1.374 ns
+4 x 3 tiles         1.263 ns                  0.171 ns         0.310 to 0.408 ns
+4 x 3, sign-off     1.280 ns                  0.222 ns         0.330 to 0.423 ns
+Target              at most 1.3 ns            at most 0.20 ns  0.25 to 0.45 ns
+==================  ========================  ===============  ================
+
+The last row reads the same layout (full-30) on the sign-off's parasitics.
+There the registers span 0.222 ns, 22 ps over the target, which stays open:
+the trunk branch to the north-east tiles, through its repeater, reads 53 to
+55 ps later than the clock check estimates it, and its latest sinks are
+coefficient bank 1's capture registers behind their clock gate.
+
+The derivative keeps its two halves.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The logic fills about 61% of its rows at global placement, so congestion
+rather than timing decided the arrangement. Three settings of the ``pfb``
+level follow from the trials:
+
+* Global routing keeps back 15% of the tracks on Metal4 and Metal5 instead
+  of 30%. Metal2 and Metal3 keep 30%, because they carry the cells' pins.
+  This alone took the overflow of trial B from 1,875 to 703 tracks (trial
+  D). Trial J1, taken through routing as a test, ended the global route
+  after the clock tree at 779 tracks of overflow, most of it in the 20 um
+  strip east of the pair, and detailed routing still reached no violation
+  in 5 iterations.
+* Global placement is routability-driven (``place_routability``), so it also
+  spreads the cells of congested gcells.
+* The placer's timing-driven global placement keeps none of its own repair
+  buffers (``place_keep_resize`` 0). Its repair stopped the placer when it
+  buffered a net into a port register fence that held no movable cell at its
+  start (trial A2, described in the tool notes of tools/). The placement
+  stage repairs the design after global placement.
+
+Trials and the choice
+~~~~~~~~~~~~~~~~~~~~~
+
+Every trial used this outline and the history column above, and was placed
+at 6.25 ns with the scan flops, clock gates, OCV, uncertainty and SRAM clock
+lead modelled, then routed globally by ``make congestion
+PICTURE_STAGE=place`` with overflow allowed. The overflow is the global
+router's final count of tracks over capacity on gcell edges. Slack is that
+of the placement stage at the slow corner with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 48 14 14 14
+
+   * - Trial
+     - Change against the trial it builds on
+     - Overflow, tracks on edges
+     - Worst and total slack (ns)
+     - Global route wire (mm)
+   * - A
+     - The arrangement as first scripted, one fence over the whole
+       coefficient channel (56.70 um, for the netlist's 184 wires), and a
+       fence for the ``chan_*`` port registers
+     - 2,316 on 1,443
+     - -0.34, -0.56
+     - 3,697
+   * - A2
+     - A with fences for the register port's and the down-converter's
+       registers
+     - stopped in global placement
+     -
+     -
+   * - A3
+     - A with the channel for 276 wires (83.16 um), the logic beside the
+       corridor at 30% for 150 um below the pair, routability-driven
+       placement and the register port and down-converter fences
+     - 1,243 on 579
+     - -0.44, -4.04
+     - 3,488
+   * - B
+     - A3 keeping none of the placer's repair buffers
+     - 1,875 on 1,155
+     - -0.09, -0.25
+     - 3,570
+   * - C
+     - B with pockets of 126.72 x 113.40 um and the pair moved west with
+       them
+     - 2,251 on 938
+     - -0.18, -0.69
+     - 3,557
+   * - D
+     - B with 15% kept back on Metal4 and Metal5 instead of 30%
+     - 703 on 306
+     - -0.13, -0.51
+     - 3,616
+   * - E
+     - B with the MAC registers fenced under the pair across its width
+     - 1,094 on 558
+     - -0.38, -2.64
+     - 3,600
+   * - F
+     - D and E together
+     - 560 on 211
+     - -0.15, -0.50
+     - 3,597
+   * - G
+     - F with the channel for 230 wires and the pair 4 um from the pocket
+     - 733 on 397
+     - -0.11, -0.43
+     - 3,714
+   * - H
+     - F with the pair 4 um from the pocket
+     - 1,078 on 672
+     - -0.28, -1.99
+     - 3,661
+   * - I
+     - H with the channel for 320 wires
+     - 1,027 on 566
+     - -0.57, -4.82
+     - 3,642
+   * - J1
+     - F with the logic beside the corridor at 10% for 300 um below the
+       pair
+     - 337 on 170
+     - -0.46, -7.16
+     - 3,564
+   * - J2
+     - J1 with the pair flush with the core's east edge
+     - 375 on 178
+     - -0.69, -3.03
+     - 3,674
+   * - J3
+     - J1 with capture fences of two rows along each bank's pin edge and
+       the channel between them kept for wires at 10%
+     - 27 on 26
+     - -4.01, -230.74 (MAC adder stretched over the 784 um MAC fence)
+     - 3,315
+   * - J4
+     - J3 without the MAC fence
+     - 7 on 6
+     - -0.19, -2.09
+     - 3,262
+   * - J5
+     - J3 with a MAC fence 240 um wide
+     - 20 on 18
+     - -3.26, -41.37
+     - 3,335
+   * - first
+     - Candidate 1: the arrangement with J3's capture fences and none of
+       the measures against congestion (30% kept back on every layer, the
+       channel for the netlist's 184 wires, no thinning, no
+       routability-driven placement)
+     - 203 on 183
+     - -0.13, -1.47
+     - 3,409
+   * - narrow-pockets
+     - Candidate 2: J4 with pockets of 126.72 x 113.40 um and a strap gap
+     - 70 on 62
+     - -0.15, -0.39
+     - 3,338
+   * - chosen
+     - Candidate 3: J4 with the 22 um gap between the north pocket and the
+       pair for a TopMetal1 strap pair, and spare clusters allowed in the
+       thinned rows (its first run, without them there, read -0.41 and
+       -0.82 ns)
+     - 2 on 2
+     - -0.10, -0.10
+     - 3,263
+
+``make trial`` gathers the record of a placed trial: the outline and region
+figures, the placed densities, the global routes by layer, the timing
+record, the SRAM paths, the port registers, the port paths and a power
+estimate, with a picture of the placement and a congestion map. The records
+of the three candidates are named first, narrow-pockets and chosen, and
+runs/release_3_0_trials.rst keeps them.
+
+The chosen candidate was taken. Its global routes overflow by 2 tracks on 2
+gcell edges, against 70 and 203 on the other candidates, with the shortest
+wire of the three, and it is the only one whose grid leaves the corridor
+free of straps. Its placed timing is also the best of the three: one
+endpoint fails, by 0.10 ns in twiddle unit 2, against 5 and 26. Every
+candidate holds all 403 port registers within their reach.
+
+The split column, two columns of two history pairs each, was not tried.
+The congestion of the first trials lay at the coefficient pair's mouths and
+in the corner between the top history channel and the pair. A split column
+keeps the pair on the north edge and so keeps both, and the capture fences
+of J3 cleared them.
+
+A bus over a coefficient bank is no candidate. The bus runs north to south,
+and over a macro only Metal5 is free, which runs east to west and carries
+the macro grid's 2.0 um straps, VDD and VSS in turn every 10 um, about six
+across a coefficient bank. A window of about 79 um cut in them for the 131
+wires would leave that part of the bank's Metal4 supply pins without a
+path to TopMetal1.
+
+Checks of release 3.0
+~~~~~~~~~~~~~~~~~~~~~
+
+``make check-floorplan`` holds the die to 1,603.20 x 1,247.40 um, the ratio
+to the level's 1.2852 within 0.005 and the utilization at the floorplan to
+the level's 65.98% within one point (``floor_aspect`` and
+``floor_utilization`` in ``flow/levels/pfb.tcl``). The values of 1.6:1 and
+52% of releases 1.0 to 2.0 would fail the new outline. Its other items are
+those of release 2.0, among them ``pin_sides``, ``pass_pins``,
+``corridor_straps`` and the spare items. CI runs it at global placement on
+every landing, and every trial was floorplanned with the south pins placed
+and the pin stop above. The sign-off configuration holds the die's width and
+height to the same figures as goals, within the locked limit of
+2,000,000 um2, and its ``[frozen]`` check holds the ports and the pin order
+to release 2.0 rebuilt from its commit (``make release-2.0``).
+The fault ``swapped_south_pins`` trades two south pins of a copy of the
+finished layout, which ``[frozen]`` must fail.
 
 Derivative pfb_t3
 -----------------

@@ -5,11 +5,15 @@ The files that each release names below stay in its own commit (``pfb``
 2.0: cdb66f7; ``pfb_t3`` 1.0: 0fdf19d; ``pfb`` 1.3: 63019e1, 1.2: 280a3cc,
 1.1: 019c4b5, 1.0: 7a1c410), from which ``make release-2.0``,
 ``make release-t3-1.0`` or ``make release-1.N`` rebuilds it and ``make
-signoff-2.0``, ``make signoff-t3-1.0`` or ``make signoff-1.N`` signs it off. Main has taken release 1.3's function into its own sources and builds
-the three-tap derivative ``pfb_t3`` beside the four-tap block ``pfb``. The
-hand-off views of ``pfb`` 1.3 and 1.2 are kept in ``views/release_1_3`` and
-``views/release_1_2``, and ``views/`` holds those of main's four-tap layout,
-release 2.0.
+signoff-2.0``, ``make signoff-t3-1.0`` or ``make signoff-1.N`` signs it off.
+Main has taken release 1.3's function into its own sources and builds the
+three-tap derivative ``pfb_t3`` beside the four-tap block ``pfb``. Main's
+four-tap block is being laid out anew as release 3.0, release 2.0's function
+in 1,603.20 x 1,247.40 um (the specification, section Area recovery), which
+is not released. The hand-off views of ``pfb`` 2.0, 1.3 and 1.2 are kept in
+``views/release_2_0``, ``views/release_1_3`` and ``views/release_1_2``.
+``views/`` holds the views rebuilt from main's layout, and their first line
+says "layout in preparation, not a release".
 
 Release 2.0
 -----------
@@ -36,10 +40,11 @@ What changed:
   each SRAM's own branch.
 - Flow constraints. The flow no longer times setup from ``scan_en`` and
   ``test_mode`` in the functional mode, which the sign-off never does.
-- Views. ``views/`` holds 2.0's views, with the functional constraints at
-  160 MHz (``pfb_func.sdc``) and at 140 MHz (``pfb_func_140.sdc``). Release
-  1.3's views moved to ``views/release_1_3``. GDS, netlists and SPEF are
-  build results with their sums in ``flow/release_2_0.sha256``.
+- Views. 2.0's views, with the functional constraints at 160 MHz
+  (``pfb_func.sdc``) and at 140 MHz (``pfb_func_140.sdc``), were released in
+  ``views/`` and now stand unchanged in ``views/release_2_0``. Release 1.3's
+  views moved to ``views/release_1_3``. GDS, netlists and SPEF are build
+  results with their sums in ``flow/release_2_0.sha256``.
 
 The figures come from rel-20a, ``make signoff`` at 7 threads from a clean
 clone of the release commit cdb66f7 with an empty build folder, which ended
@@ -49,7 +54,13 @@ second clean clone, rel-20b, gave the same sums of every release file
 (``flow/release_2_0.sha256``). The power at the other corners and at
 140 MHz, the 140 MHz timing, density and the stricter antenna deck come from
 ``make release-checks`` on the same layout (run checks-27,
-runs/release_2_0.rst).
+runs/release_2_0.rst). The 140 MHz timing and power configurations that it
+ran came with commit 470e845, after the release commit, and stay in release
+2.0's history. ``make signoff-2.0`` judges the layout rebuilt from cdb66f7 by
+that commit's configuration at the release bars, the drop-in check against
+release 1.3 included. Its one run ended SIGNOFF PASS for ``pfb`` (32 passed,
+lock and levels not applicable), with the drop-in check and the project's
+own checks passing.
 
 =========================================  ====================  ==================
 Figure                                     ``pfb`` 2.0           ``pfb`` 1.3

@@ -7,7 +7,8 @@ with a four-tap FIR, transforms each 64-sample frame with a pipelined FFT and se
 12-bit channels to the beamformer. The beamformer's 128-bit stream to the link
 framer crosses the block through two register stages. The block is one flat
 layout on IHP SG13G2, clocked at 140 MHz up to release 1.3 and at 160 MHz
-from release 2.0 (section Speed grade). The same sources also build
+from release 2.0 (section Speed grade). Release 3.0 lays the same function
+out in at most 2.00 mm2 (section Area recovery). The same sources also build
 ``pfb_t3``, a derivative with three taps a branch, clocked at 140 MHz, whose
 differences are given in section Three-tap derivative pfb_t3.
 
@@ -710,7 +711,7 @@ Size
      - 609,644 um2
      - 577,211 um2
    * - Die
-     - 1,997.76 x 1,247.40 um
+     - 1,997.76 x 1,247.40 um (releases 1.0 to 2.0)
      - 1,844.64 x 1,152.90 um
 
 The derivative's die is a 1.6:1 rectangle sized for 52% utilization of its
@@ -966,15 +967,20 @@ the sustained workload at 140 MHz (run full-22), which scales to about
 73.0 mW, which leaves about 5% for the buffers and upsizing that closure adds.
 Each buffer added for speed must be justified by the path that needs it.
 
-Release 1.2's goal of 62.0 mW was set at 140 MHz. The same layout is measured
+Release 1.2's goal of 62.0 mW was set at 140 MHz. Release 2.0 is measured
 at 140 MHz by a configuration of its own, ``signoff/pfb_power_140.toml``,
 whose mode and workload run at 7.142 ns, against that goal. If that figure
-ends above 62.0 mW, the release notes say that the 140 MHz tile keeps release
-1.3 for its power.
+ended above 62.0 mW, the release notes would say that the 140 MHz tile keeps
+release 1.3 for its power. That configuration and the 140 MHz timing
+configuration came with commit 470e845 and stay in release 2.0's history.
+They measure a drop-in for release 1.3 in the 140 MHz tile, which release
+3.0 is not, and their feed points lie off its die, so release 3.0 has no
+140 MHz goal (section Area recovery).
 
 The first full pass at 160 MHz (run full-24) drew 70.03 mW in the sustained
 workload, and the same layout at 140 MHz (run power-140) 61.29 mW, under
-62.0 mW. Its worst static drop was 0.89% at 160 MHz.
+62.0 mW. Its worst static drop was 0.89% at 160 MHz. Release 2.0 drew
+70.05 mW at 160 MHz and 61.31 mW at 140 MHz (run checks-27).
 
 RTL at 160 MHz
 ~~~~~~~~~~~~~~
@@ -1036,6 +1042,151 @@ on the RTL and on both netlists at 6.25 ns, and on the equivalence of each
 netlist to the RTL. A later RTL change of release 2.0 needs a reason from a
 report, a review or a failing test, and is listed with it here for both
 levels.
+
+Area recovery
+-------------
+
+Release 3.0 of ``pfb`` is release 2.0's function at 160 MHz laid out anew in
+an outline of at most 2.00 mm2, for a tile that gives the channelizer no more
+room. Release 2.0 takes 2.49 mm2. Release 3.0 is a new footprint, not a
+drop-in. The chip takes its new abstract, and every port stays on the same
+edge and in the same order as in release 2.0. Its RTL is that of the freeze
+at commit 3a1ff9a, unchanged, so ``pfb_t3`` keeps its release 1.0 byte for
+byte. Release 3.0 is being laid out on main and is not released, and release
+2.0 stays the current release. The sections above hold for release 3.0 except
+where this section says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 3.0
+   * - Function, register map, identity word
+     - release 1.3, 0x50464213
+     - unchanged, cycle for cycle at every port
+   * - Latency, pass-through delay, throughput
+     - exactly 21 cycles, 2 cycles, 1 sample a cycle
+     - unchanged
+   * - Clocks, modes, corners, uncertainty
+     - ``core_clk`` at 160 MHz and ``reg_clk`` at 20 MHz in ``func``, both
+       at 25 MHz in ``shift``, setup at slow and hold at fast
+     - unchanged
+   * - Port budgets outside the block
+     - 2.9, 3.2, 3.9 and 3.6 ns, 20 ns on the register port
+     - unchanged
+   * - Macros
+     - 8 x ``RM_IHPSG13_1P_256x48_c2_bm_bist``, 2 x
+       ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - unchanged
+   * - Outline
+     - 1,997.76 x 1,247.40 um (2,492,006 um2, 1.602:1)
+     - 1,603.20 x 1,247.40 um (1,999,832 um2, 1.2852:1), within the limit of
+       2,000,000 um2
+   * - Ports, their edges and order
+     - those of release 1.3
+     - those of release 2.0, held by ``[frozen]`` (``ports`` and
+       ``pin_order``) against release 2.0 rebuilt from its commit
+   * - Pin positions
+     - those of release 1.3
+     - moved with the outline (the floorplan document, section Release 3.0 in
+       2.00 mm2)
+   * - Core clock tree at slow
+     - insertion at most 1.3 ns, register span at most 0.20 ns, SRAM clock
+       pins 0.25 to 0.45 ns ahead of their capture registers
+     - unchanged
+   * - Power and static drop
+     - at most 73.0 mW at the typical corner in the sustained workload, at
+       most 2% a rail with the straps fed at their ends
+     - unchanged
+   * - 140 MHz timing and power
+     - measured by configurations of their own, as a drop-in for release 1.3
+     - none, since release 3.0 is no drop-in
+
+Area budget
+~~~~~~~~~~~
+
+The budget is derived from the netlist of the frozen RTL, synthesized at high
+effort as for release 2.0, with every flop counted as its scan twin.
+
+============================================  ======================================
+Figure                                        Value
+============================================  ======================================
+Macro area (8 x 70,850 + 2 x 50,489)          667,777 um2
+Cell area after the scan swap (5,536 flops)   612,251 um2
+Core (3,300 sites x 324 rows)                 1,584.00 x 1,224.72 um, 1,939,956 um2
+Utilization at the floorplan                  65.98% (52.82% in release 2.0)
+============================================  ======================================
+
+The floorplan estimates each region's density from the modules that belong
+there. Over the three regions the cells take 54.1% of the room on average.
+The channels, the lane, the corridor and the pockets keep their sizes and
+stay sparse, so the rest of the logic is packed denser than that.
+
+=========  ================  ===========  =======
+Region     Cells after swap  Area         Density
+=========  ================  ===========  =======
+channels   24,632 um2        156,946 um2  15.7%
+corridor   16,638 um2        28,377 um2   58.6%
+logic      570,981 um2       946,880 um2  60.3%
+=========  ================  ===========  =======
+
+After placement and repair, the chosen floorplan trial placed these
+densities, counted by cell centre over each region's rows. The middle is the
+strip between the history column and the corridor, and the coefficient rows
+are those of the channel between the two coefficient banks.
+
+============  ===========  ===========  =======
+Region        Row area     Cell area    Density
+============  ===========  ===========  =======
+channels      132,745 um2  40,902 um2   30.8%
+middle        62,415 um2   23,016 um2   36.9%
+corridor      93,950 um2   21,907 um2   23.3%
+east          881,659 um2  590,781 um2  67.0%
+coefficients  50,277 um2   15,236 um2   30.3%
+============  ===========  ===========  =======
+
+The clock tree, hold and repair buffers, tie cells and spare cells add cell
+area after placement. In release 2.0 the cells placed at sign-off took
+707,696 um2, 95,445 um2 more than after the scan swap. In the first full
+pass of release 3.0 (run full-30) they took 734,270 um2, 122,019 um2 more,
+in 46,108 placed cells (43,145 in release 2.0). At sign-off that pass drew
+71.38 mW at the typical corner, within the 73.0 mW goal, with 1.42% of
+static drop on VDD and 1.63% on VSS, and kept +0.311 ns of setup at the slow
+corner and +0.096 ns of hold at the fast one.
+
+Outline of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The history column is kept as released, four facing pairs with channels of
+65.78 um and the down-converter lane between the second and third pair, and
+it fills the core's 1,224.72 um. The die therefore stays 1,247.40 um tall,
+with the margins of 11.34 um at the top and bottom. At that height 2.00 mm2
+allows 1,603.33 um of width. With the side margins of 9.60 um on the site
+grid of 0.48 um, the widest core holds 3,300 sites, which gives a die of
+1,603.20 um and 1,999,832 um2. One site more would take 2,000,430 um2.
+
+The arrangement needs nearly all of that width. From west to east it takes
+the margin (9.60 um), the history column (596.48 um), the gap to the pockets
+(9.76 um), the pockets (163.20 um), the gap for a TopMetal1 strap pair
+(22.08 um), the coefficient pair (784.48 um), its halo (3.78 um) and the
+margin, about 1,599 um. The outline is therefore the full 2.00 mm2, with
+the ratio 1.2852:1, inside the range of 1.0:1 to 1.6:1. The floorplan trials
+show that routing needs the gaps. With the pair 4 um from the pocket, or
+flush with the core's east edge, the global routes overflowed more than with
+the gaps (the floorplan document, section Trials and the choice).
+
+The south edge sets the arrangement. In release 2.0's order, from west to
+east, the 131 ``pass_out_*`` pins lie across the south pocket, and the 97
+pins from ``core_clk`` to ``reg_rdata[31]`` follow at 1.92 um pitch from
+20 um east of the pocket, which takes 204.32 um of edge free of macros.
+Release 2.0's arrangement would put the column, a coefficient bank and the
+pocket in one row across this die. The pocket would then end at
+x 1,568.16 um, and the last south pin would fall at x 1,772.64 um, 89 pins
+off the die. The corridor and its pockets therefore lie directly east of the
+history column, and the coefficient banks face each other on the north edge
+east of the north pocket. The south pins then run from x 799.20 to
+983.52 um, along an edge free of macros.
 
 Changes in release 1.3
 ----------------------
