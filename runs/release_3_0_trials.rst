@@ -136,3 +136,30 @@ J1 was also taken through routing as a test. The route stage's global route,
 after the clock tree, ended at 779 tracks of overflow, most of it in the strip
 east of the pair, and detailed routing still reached no violation in five
 iterations.
+
+.. image:: release_3_0_chosen_placement.png
+   :width: 600
+   :alt: Placement of the chosen candidate
+
+.. image:: release_3_0_chosen_congestion.png
+   :width: 600
+   :alt: Busiest signal layer of each gcell on the chosen candidate's global
+         route
+
+.. image:: release_3_0_first_placement.png
+   :width: 600
+   :alt: Placement of candidate first
+
+.. image:: release_3_0_first_congestion.png
+   :width: 600
+   :alt: Congestion of candidate first, hottest in the corner west of the
+         coefficient pair
+
+.. image:: release_3_0_narrow_placement.png
+   :width: 600
+   :alt: Placement of candidate narrow
+
+.. image:: release_3_0_narrow_congestion.png
+   :width: 600
+   :alt: Congestion of candidate narrow
+

@@ -81,6 +81,17 @@ rel-20a       whole sign-off  +0.280       0         +0.100       n/r       0   
 rel-20a t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
 rel-20b       whole sign-off  +0.280       0         +0.100       n/r       0      707,696 um2 cells
 rel-20b t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
+trial-A       global route    -0.34        -0.56     not timed    2,316     none   1,279,917 um2 design
+trial-J4      global route    -0.19        -2.09     not timed    7         none   1,279,917 um2 design
+trial-first   global route    -0.13        -1.47     not timed    203       none   1,279,917 um2 design
+trial-narrow  global route    -0.15        -0.39     not timed    70        none   1,279,917 um2 design
+trial-chosen  global route    -0.10        -0.10     not timed    2         none   1,279,917 um2 design
+pass-30a      GDS, ECO stage  +0.13        0         +0.10        34        0      n/r
+tiles-4x3     GDS, ECO stage  +0.28        0         +0.10        n/r       0      n/r
+so-20         whole sign-off  +0.280       0         +0.100       n/r       0      707,696 um2 cells
+full-30       whole sign-off  +0.311       0         +0.096       37        0      734,270 um2 cells
+full-31       whole sign-off  +0.311       0         +0.096       37        0      734,270 um2 cells
+full-31 t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
@@ -219,3 +230,26 @@ of every release file and final DEF and netlist equal to full-27's. Checks-27
 is ``make release-checks THREADS=4`` on full-27's layout: timing at
 140 MHz, power at every corner and at 140 MHz, density, the kit's extra rules
 and the stricter antenna deck.
+
+Trial-A to trial-chosen are five of the eighteen floorplan trials of release
+3.0 in 1,603.20 x 1,247.40 um, each placed and globally routed on the
+placement with overflow allowed; overflow there is at the capacity
+adjustments of the trial (0.3, or 0.15 on Metal4 and Metal5 from trial D on).
+Every trial and the three candidates' records are in
+runs/release_3_0_trials.rst. Pass-30a (15a4a22) took the chosen floorplan to
+the ECO stage with release 2.0's clock roots; tiles-4x3 (db7bfb0) with a
+root for each of 4 x 3 tiles east of the corridor, which the first full pass
+kept. So-20 is ``make signoff-2.0`` on main: release 2.0 rebuilt from cdb66f7
+and signed off by its own configuration at the release bars, SIGNOFF PASS
+(32 passed, ``lock`` and ``levels`` not applicable in the rebuilt tree) in
+33 minutes at 7 threads. Full-30 (e1b8ee7) is ``make signoff THREADS=14
+SIGNOFF_FLAGS=--record``, the first full pass of release 3.0
+(runs/release_3_0_first_pass.rst): every check of ``pfb`` passed but
+``rebuilt``, which read a view that release 2.0's view build had left in the
+build folder; its overflow is that of the route stage's global route after
+the clock tree. Full-31 is ``make signoff-level`` of each
+level at 7 threads, side by side, on commit e980415 after the stale view was
+removed: SIGNOFF PASS on both (``pfb`` 33 passed with every recorded figure
+matched; ``pfb_t3`` at the release bars, 33 passed, faults 38 of 38), the
+project's own checks passing, ``pfb_t3``'s build equal to its release 1.0's
+nine sums.
