@@ -25,6 +25,10 @@ full-31     e980415  ``make signoff-level`` of ``pfb`` and of ``pfb_t3``, side b
                      view removed from the build folder
 so-20       cdb66f7  ``make signoff-2.0``: release 2.0 rebuilt from its commit and
                      signed off by its own configuration at the release bars
+relchk      4853258  ``make release-2.0 release-t3-1.0`` into an empty build
+                     folder: both releases rebuilt from their commits, every sum
+                     of flow/release_2_0.sha256 and flow/release_t3_1_0.sha256
+                     matched (GDS by the sum without writing times), in 9 minutes
 ==========  =======  ==============================================================
 
 Pass-30a missed both clock targets at the clock check: the registers' mean
@@ -111,6 +115,15 @@ check's estimate, through its trunk repeater, and its latest sinks are
 coefficient bank 1's capture registers behind their clock gate (1.415 ns);
 the corridor and the south-west tiles read 18 to 35 ps earlier (from
 1.193 ns). This is open.
+
+Two tries on the same floorplan, each taken to GDS and read on the
+sign-off's parasitics (``--only parasitics`` and ``make timing-record
+RECORD_STAGE=signoff``), did not close it. With the trunk split every 700 um
+instead of 1,250 um (reach-700) every long branch got a repeater more:
+the span fell to 0.165 ns, but the mean arrival rose to 1.379 ns, over the
+1.3 ns target, and the clock check read 1.365 ns. With the balancing's skew
+aim at 0.07 ns instead of 0.10 ns (aim-0.07) the pads added more than they
+evened out: 1.414 ns and 0.232 ns. Neither was kept.
 
 Port paths against release 2.0
 ------------------------------

@@ -92,6 +92,8 @@ so-20         whole sign-off  +0.280       0         +0.100       n/r       0   
 full-30       whole sign-off  +0.311       0         +0.096       37        0      734,270 um2 cells
 full-31       whole sign-off  +0.311       0         +0.096       37        0      734,270 um2 cells
 full-31 t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
+reach-700     parasitics      n/r          n/r       n/r          n/r       n/r    n/r
+aim-0.07      parasitics      n/r          n/r       n/r          n/r       n/r    n/r
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
@@ -252,4 +254,8 @@ level at 7 threads, side by side, on commit e980415 after the stale view was
 removed: SIGNOFF PASS on both (``pfb`` 33 passed with every recorded figure
 matched; ``pfb_t3`` at the release bars, 33 passed, faults 38 of 38), the
 project's own checks passing, ``pfb_t3``'s build equal to its release 1.0's
-nine sums.
+nine sums. Reach-700 and
+aim-0.07 took full-31's floorplan to GDS with the trunk split every 700 um
+and with the balancing's skew aim at 0.07 ns, and read the clock on the
+sign-off's extraction: span 0.165 and 0.232 ns, mean arrival 1.379 and
+1.414 ns, so neither was kept (runs/release_3_0_first_pass.rst).
