@@ -112,9 +112,11 @@ max = 2
 figure = "bench_channels_per_cycle"
 min = 1.0
 
-# Outline: the next tile's slot of at most 2.00 mm2, a rectangle between
-# 1.0:1 and 1.6:1 chosen by the floorplan (release 3.0); release 2.0's
-# 1,997.76 x 1,247.40 um outline stays with its own commit.
+# Outline: the next tile's slot of at most 2.00 mm2 (release 3.0), fixed at
+# the outline that the floorplan trials chose, 1,603.20 x 1,247.40 um
+# (1,999,832 um2); release 2.0's 1,997.76 x 1,247.40 um outline stays with
+# its own commit.
 [[goal]]
 figure = "die_area_um2"
+min = 1999700
 max = 2000000
