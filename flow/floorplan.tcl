@@ -296,6 +296,11 @@ set pocket_area [expr {$bank_area / $floor_pocket_density}]
 set pocket_width [snap_up [expr {max($corridor_width, $pocket_area / $floor_pocket_reach)}] $site_width]
 set pocket_depth [snap_up [expr {$pocket_area / $pocket_width}] $row_height]
 
+# Rows along the pass-through pins, added to each pocket, for the port
+# buffers alone
+set pass_pin_depth [expr {$floor_pass_pin_rows * $row_height}]
+set pocket_depth [expr {$pocket_depth + $pass_pin_depth}]
+
 if {$floor_arrangement ni {row corridor_west}} {
     error "floorplan: arrangement $floor_arrangement is neither row nor corridor_west"
 }
@@ -438,6 +443,14 @@ proc fence {name box pattern} {
     }
     puts "floorplan: fence $name holds $count cells"
     return $count
+}
+if {$floor_pass_pin_rows > 0} {
+    lassign $north_pocket x0 y0 x1 y1
+    fence pass_north_pins [list $x0 [expr {$y1 - $pass_pin_depth}] $x1 $y1] {^$}
+    set north_pocket [list $x0 $y0 $x1 [expr {$y1 - $pass_pin_depth}]]
+    lassign $south_pocket x0 y0 x1 y1
+    fence pass_south_pins [list $x0 $y0 $x1 [expr {$y0 + $pass_pin_depth}]] {^$}
+    set south_pocket [list $x0 [expr {$y0 + $pass_pin_depth}] $x1 $y1]
 }
 set north_count [fence pass_north $north_pocket {^u_pass\.stage1_}]
 set south_count [fence pass_south $south_pocket {^u_pass\.stage2_}]

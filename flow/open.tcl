@@ -197,15 +197,22 @@ proc pfb_geometry {} {
     }
     dict set geometry column_east $column_east
     set pockets {}
+    set pin_rows {}
     foreach region [$block getRegions] {
         if {[string match pass_* [$region getName]]} {
             foreach box [$region getBoundaries] {
-                lappend pockets [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                set area [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
                     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+                if {[string match *_pins [$region getName]]} {
+                    lappend pin_rows $area
+                } else {
+                    lappend pockets $area
+                }
             }
         }
     }
     dict set geometry pockets $pockets
+    dict set geometry pin_rows $pin_rows
     set strip {}
     set tallest 0
     foreach blockage [$block getBlockages] {
@@ -238,7 +245,7 @@ proc inside {x y box} {
 
 # Region of a point: channels, middle, corridor (strip and pockets) or east
 proc pfb_region {geometry x y} {
-    foreach pocket [dict get $geometry pockets] {
+    foreach pocket [concat [dict get $geometry pockets] [dict get $geometry pin_rows]] {
         if {[inside $x $y $pocket]} {
             return corridor
         }
@@ -615,6 +622,22 @@ proc pfb_move_into {inst fence {stay 0}} {
     $inst setLocation $x $y
 }
 
+# Rows along the input pins that a pass-through repeater joins: the port
+# fence of the input that drives it, where that fence is a pocket's pin rows;
+# empty otherwise
+proc pfb_pin_rows_of {inst} {
+    lassign [pfb_source_of [$inst findITerm A]] kind name
+    if {$kind ne "port"} {
+        return ""
+    }
+    foreach {pattern fence} $::floor_port_fences {
+        if {[string match $pattern $name] && [string match *_pins $fence]} {
+            return [[ord::get_db_block] findGroup $fence]
+        }
+    }
+    return ""
+}
+
 # Put repeaters of the pass-through data into the corridor strip's fence and
 # move them inside it; returns the count
 proc pfb_fence_pass_repeaters {} {
@@ -624,6 +647,15 @@ proc pfb_fence_pass_repeaters {} {
     set repeaters 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] eq "NULL" && [pfb_is_repeater $inst] && [pfb_on_pass_data $inst]} {
+            # Repeaters ahead of the input registers join the rows along the
+            # input pins, where the floorplan has them
+            set rows [pfb_pin_rows_of $inst]
+            if {$rows ne ""} {
+                $rows addInst $inst
+                pfb_move_into $inst [lindex [[$rows getRegion] getBoundaries] 0] 1
+                incr repeaters
+                continue
+            }
             $group addInst $inst
             set box [$inst getBBox]
             set x [expr {min(max([$box xMin], [$strip xMin]), [$strip xMax] - [$box dx])}]

@@ -60,6 +60,7 @@ set floor_corridor_track_use 0.5
 set floor_corridor_density 0.10
 set floor_pocket_density 0.60
 set floor_pocket_reach 85.0
+set floor_pass_pin_rows 0
 set floor_pass_modules {u_pass}
 
 # Floorplan: module groups of the regions, by instance name prefix

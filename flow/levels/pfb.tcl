@@ -15,6 +15,19 @@ set floor_utilization 0.6598
 # edge east of the south pocket is free for the south pins
 set floor_arrangement corridor_west
 
+# Pass-through port buffers in rows of their own along the pins. On release
+# 3.0's first pass the registers filled the pockets' rows next to the pins;
+# hold repair after the tree turned 127 of the 131 north input buffers into
+# delay cells, and legalization pushed them below the registers, so that
+# each bit's wire ran from the pin past its register and back. The route
+# stage's global route overflowed there by 37 tracks (the north pocket at
+# y 1,166 to 1,195 um, 108%); pockets 30 rows deep at 45% density instead
+# read 61. Six rows along each pocket's pins hold its port buffers and the
+# hold buffers ahead of the input registers, all 131 north cells as delay
+# cells at half the rows' length; the route stage's global route then read
+# no overflow.
+set floor_pass_pin_rows 6
+
 # Port registers held by their pins. The placer pulled the channel outputs'
 # registers about 1,000 um from their pins in release 2.0, and on the first
 # placement in this outline the register port's and the down-converter's
@@ -24,7 +37,7 @@ set floor_port_register_fences {
     {reg_req reg_addr* reg_write reg_wdata* reg_ack reg_rdata*} reg_registers 80.0
     {ddc_*} ddc_registers 40.0
 }
-set floor_port_fences {ddc_* ddc_lane pass_in_* pass_north pass_out_* pass_south chan_* chan_registers
+set floor_port_fences {ddc_* ddc_lane pass_in_* pass_north_pins pass_out_* pass_south_pins chan_* chan_registers
     reg_req reg_registers reg_addr* reg_registers reg_write reg_registers reg_wdata* reg_registers
     reg_ack reg_registers reg_rdata* reg_registers}
 
