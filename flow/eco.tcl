@@ -229,6 +229,153 @@ proc eco_unchanged {inst cells} {
         && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]}]
 }
 
+# Earliest and latest clock arrival of the core clock's registers on the
+# extraction at the slow corner of the first mode, the SRAM clock pins left
+# out where they lead their capture registers
+proc eco_clock_span {} {
+    set kept [info exists ::pfb_arrival_scene]
+    set ::pfb_arrival_scene [lindex $::eco_modes 0]_slow
+    set times {}
+    foreach sink [dict keys [pfb_clock_paths core_clk]] {
+        if {$::cts_macro_taps eq "branch" && [[[$sink getInst] getMaster] isBlock]} {
+            continue
+        }
+        lappend times [pfb_clock_arrival $sink core_clk]
+    }
+    if {!$kept} {
+        unset ::pfb_arrival_scene
+    }
+    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+proc eco_span_over {} {
+    if {$::eco_clock_span_aim eq ""} {
+        return 0
+    }
+    lassign [eco_clock_span] early late
+    return [expr {$late - $early > $::eco_clock_span_aim + $::cts_balance_tolerance}]
+}
+
+# Speed the branch of the core clock's latest register where the extraction
+# reads it later than the estimates that padded it: the pad nearest the root
+# on that register's path takes the stronger cell of eco_clock_pad_cells that
+# brings the latest register earliest, if by at least 5 ps. A new size keeps
+# the nets, so the extraction still holds for the timing that judges it.
+# Returns the pads resized.
+proc eco_clock_speed {} {
+    set paths [pfb_clock_paths core_clk]
+    set late ""
+    dict for {sink above} $paths {
+        if {$::cts_macro_taps eq "branch" && [[[$sink getInst] getMaster] isBlock]} {
+            continue
+        }
+        set time [pfb_clock_arrival $sink core_clk]
+        if {$late eq "" || $time > $late} {
+            set late $time
+            set latest $sink
+        }
+    }
+    set pad ""
+    foreach node [dict get $paths $latest] {
+        if {[string match clock_pad* [[$node getInst] getName]]} {
+            set pad [$node getInst]
+            break
+        }
+    }
+    if {$pad eq ""} {
+        return {}
+    }
+    set name [$pad getName]
+    set cell [get_cells $name]
+    set first [[$pad getMaster] getName]
+    set best $first
+    set best_late $late
+    unset_dont_touch $cell
+    foreach master $::eco_clock_pad_cells {
+        replace_cell $cell $master
+        set time [pfb_latest_sink core_clk]
+        puts [format "eco: clock pad %s as %s: latest register %.4f ns" $name $master $time]
+        if {$time < $best_late} {
+            set best $master
+            set best_late $time
+        }
+    }
+    if {$best_late > $late - 0.005} {
+        set best $first
+    }
+    replace_cell $cell $best
+    set_dont_touch $cell
+    if {$best eq $first} {
+        return {}
+    }
+    puts [format "eco: clock pad %s from %s to %s: latest register %.4f to %.4f ns" $name $first $best $late $best_late]
+    return [list "$name $first $best"]
+}
+
+# Pad the core clock's early sinks up to the span aim below its latest
+# register, on the extraction; returns the number of buffers
+proc eco_clock_balance {} {
+    set ::pfb_arrival_scene [lindex $::eco_modes 0]_slow
+    set ::eco_resized [concat $::eco_resized [eco_clock_speed]]
+
+    # One pad a tree cell: the nets that a pad splits lose their extracted
+    # wire until the round is routed, so that a chain would be timed too early
+    set chain $::cts_pad_chain_limit
+    set ::cts_pad_chain_limit 1
+    set aim $::cts_skew_aim
+    set ::cts_skew_aim $::eco_clock_span_aim
+    set pads 0
+    if {[eco_span_over]} {
+        set pads [pfb_balance_clock core_clk [pfb_latest_sink core_clk]]
+    }
+    set ::cts_skew_aim $aim
+    set ::cts_pad_chain_limit $chain
+    unset ::pfb_arrival_scene
+    return $pads
+}
+
+# Worst slack of each endpoint under an aim over every scene, by check
+proc eco_endpoints {delay aim} {
+    set slacks [dict create]
+    foreach mode $::eco_modes {
+        foreach corner $::eco_corners {
+            sta::redirect_string_begin
+            report_checks -path_delay $delay -scenes ${mode}_$corner -slack_max $aim -group_path_count 1000000 \
+                -endpoint_path_count 1 -format end -digits 3 -no_line_splits
+            set text [sta::redirect_string_end]
+            foreach line [split $text \n] {
+                if {[regexp {^(\S+)\s.*\s(-?[0-9]+\.[0-9]+) \((MET|VIOLATED)\)\s*$} $line -> endpoint slack]
+                    && $slack < $aim && (![dict exists $slacks $endpoint] || $slack < [dict get $slacks $endpoint])} {
+                    dict set slacks $endpoint $slack
+                }
+            }
+        }
+    }
+    return $slacks
+}
+
+# Put a delay cell in front of each cell pin that hold repair left under the
+# hold aim, where the pin's worst setup slack has the room; returns the pins
+proc eco_hold_pads {} {
+    if {$::eco_hold_pad_cell eq ""} {
+        return {}
+    }
+    set padded {}
+    set setup [eco_endpoints max $::eco_hold_pad_setup_room]
+    dict for {endpoint slack} [eco_endpoints min $::eco_hold_aim] {
+        set pin [sta::find_pin $endpoint]
+        if {$pin eq "" || [dict exists $setup $endpoint]} {
+            puts "eco: hold at $endpoint ($slack ns) left: [expr {$pin eq "" ? "a port" : "no setup room"}]"
+            continue
+        }
+        insert_buffer -buffer_cell $::eco_hold_pad_cell -load_pins [list $pin] \
+            -location [pfb_pin_centre [list [sta::sta_to_db_pin $pin]]] \
+            -buffer_name hold_pad -net_name hold_pad
+        lappend padded "$endpoint $slack"
+    }
+    return $padded
+}
+
 # List the wire shapes of every routed signal net
 proc eco_wires {} {
     set wires {}
@@ -252,6 +399,11 @@ set report [list "ECO of $top" "" "Input: $::env(PFB_IN)" \
     "Aims: setup slack $eco_setup_aim ns, hold slack $eco_hold_aim ns, no broken slew, capacitance or fanout limit" ""]
 set figures [eco_timing]
 lappend report [eco_table "Timing before the ECO" $figures]
+if {$eco_clock_span_aim ne ""} {
+    lassign [eco_clock_span] early late
+    lappend report [format "Core clock registers on the extraction before the ECO: %.4f to %.4f ns, span %.4f ns (aim %.3f)" \
+        $early $late [expr {$late - $early}] $eco_clock_span_aim] ""
+}
 
 # Record the cells, the wires and the pin that each diode guards, which is
 # the nearest SRAM input on its net, else the nearest cell input
@@ -293,7 +445,9 @@ foreach inst [$block getInsts] {
 
 set round 0
 set diodes_moved {}
-while {$round < $eco_rounds && [eco_misses $figures] > 0} {
+set hold_padded {}
+set eco_resized {}
+while {$round < $eco_rounds && ([eco_misses $figures] > 0 || [eco_span_over])} {
     incr round
     puts "eco: round $round"
 
@@ -301,6 +455,12 @@ while {$round < $eco_rounds && [eco_misses $figures] > 0} {
     remove_fillers
     global_route -start_incremental
     set placed [eco_cells]
+    if {[eco_span_over]} {
+        set pads [eco_clock_balance]
+        puts "eco: clock balance on the extraction resized [llength $eco_resized] pads and added $pads buffers"
+        lappend report "Round $round: clock balance on the extraction resized [llength $eco_resized] pads ([join $eco_resized {, }]) and added $pads buffers" ""
+        set eco_resized {}
+    }
     if {[eco_misses $figures {slew capacitance fanout}] > 0} {
         repair_design
     }
@@ -311,6 +471,9 @@ while {$round < $eco_rounds && [eco_misses $figures] > 0} {
         set held [pfb_hold_guard]
         repair_timing -hold -hold_margin $eco_hold_aim {*}$eco_hold_options
         pfb_hold_release $held
+        foreach item [eco_hold_pads] {
+            lappend hold_padded "round $round: $item"
+        }
     }
 
     # Keep each diode on the net of the pin it guards. Hold buffers in front
@@ -388,6 +551,14 @@ while {$round < $eco_rounds && [eco_misses $figures] > 0} {
     eco_extract round$round
     set figures [eco_timing]
     lappend report [eco_table "Timing after round $round" $figures]
+    if {$eco_clock_span_aim ne ""} {
+        lassign [eco_clock_span] early late
+        lappend report [format "Core clock registers on the extraction after round %d: %.4f to %.4f ns, span %.4f ns" \
+            $round $early $late [expr {$late - $early}]] ""
+    }
+}
+foreach item $hold_padded {
+    lappend report "Delay cell in front of $item ns after hold repair"
 }
 
 # List the changes against the routed layout

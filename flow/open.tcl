@@ -763,7 +763,8 @@ proc pfb_wire_shapes {wire} {
 # between early and late. Behind an inverter the pin sees it fall.
 proc pfb_clock_arrival {iterm {clock core_clk}} {
     set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    with_output_to_variable text {report_arrival -scene $::place_slow_corner -digits 6 $pin}
+    set scene [expr {[info exists ::pfb_arrival_scene] ? $::pfb_arrival_scene : $::place_slow_corner}]
+    with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
     set number {(-?[0-9]+\.[0-9]+)}
     if {![regexp "\\($clock \\^\\) . \\S+ . \\S+" $text line] \
         || !([regexp "r $number:$number" $line -> early late] || [regexp "f $number:$number" $line -> early late])} {

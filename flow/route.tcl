@@ -100,7 +100,7 @@ set marks [dict create]
 foreach clock {core_clk reg_clk} {
     dict set marks $clock [pfb_latest_sink $clock]
 }
-for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
+for {set round 1} {$round <= $route_balance_rounds} {incr round} {
     global_route -start_incremental
     set pads 0
     dict for {clock late} $marks {

@@ -183,6 +183,8 @@ set cts_pad_strong_load 0.010
 set cts_pad_chain_limit 12
 set cts_balance_tolerance 0.02
 set cts_balance_rounds 3
+set route_balance_rounds 3
+# (the route stage's balance rounds on the global routes, as the tree stage's)
 
 # SRAM clock pins are balanced as if they came 0.03 ns later than they do,
 # so that they lead the registers a little, which the history read path
@@ -238,6 +240,15 @@ set eco_rounds 2
 set eco_setup_aim 0.06
 set eco_hold_aim 0.10
 
+# ECO clock balance on the extraction: the register span that a round pads
+# the core clock's early sinks to, none where empty. Hold pads: a delay cell
+# in front of each pin that hold repair left under the hold aim, where the
+# pin's worst setup slack has the room given; none where the cell is empty.
+set eco_clock_span_aim ""
+set eco_clock_pad_cells {sg13g2_buf_8 sg13g2_buf_16}
+set eco_hold_pad_cell ""
+set eco_hold_pad_setup_room 1.0
+
 # Floorplan checks
 set check_utilization_tolerance 0.01
 set check_aspect_tolerance 0.005
@@ -256,6 +267,10 @@ set check_max_fanout 8
 # derived in the floorplan document
 array set check_clock_skew_target {core_clk 0.20}
 array set check_clock_insertion_target {core_clk 1.3}
+
+# Parasitics of the clock check on a routed database: estimated (the global
+# routes) or extracted (the kit's rules, as the ECO stage extracts)
+set check_clock_parasitics estimated
 
 # SRAM clock lead: the designed lead, up to the balancing aim above it, each
 # way widened by the difference between the flow's estimates and extraction

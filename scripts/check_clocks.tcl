@@ -25,9 +25,56 @@ set ::clock_tree_built 1
 pfb_open $::env(PFB_IN) $cts_corners
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-if {[catch {estimate_parasitics -global_routing}]} {
+
+# Parasitics: on a routed database of a level that asks for it, the routed
+# wires extracted with the kit's rules and the sign-off's cut resistances,
+# one SPEF a corner scaled by the corner's capacitance factor, as the ECO
+# stage extracts them; else the global routes' or the placement's estimates
+proc routed {} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+set parasitics estimated
+if {$check_clock_parasitics eq "extracted" && [routed]} {
+    pfb_hook extract
+    set tech [ord::get_db_tech]
+    set kept {}
+    dict for {layer ohms} $eco_via_resistance {
+        set cut [$tech findLayer $layer]
+        lappend kept $cut [$cut getResistance]
+        $cut setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $eco_rc_rules
+    set nominal $stage_out/clocks_nominal.spef
+    write_spef $nominal
+    foreach {cut ohms} $kept {
+        $cut setResistance $ohms
+    }
+    foreach corner $cts_corners {
+        set file $stage_out/clocks_$corner.spef
+        set source [open $nominal r]
+        set text [read $source]
+        close $source
+        if {![regsub -line {^\*C_UNIT\s+1\s+PF$} $text "*C_UNIT [dict get $eco_cap_scale $corner] PF" text]} {
+            error "check_clocks: no *C_UNIT 1 PF line in $nominal"
+        }
+        set target [open $file w]
+        puts -nonewline $target $text
+        close $target
+        read_spef -corner $corner $file
+        file delete $file
+    }
+    file delete $nominal
+    set parasitics extracted
+} elseif {[catch {estimate_parasitics -global_routing}]} {
     estimate_parasitics -placement
 }
+puts "check_clocks: parasitics $parasitics"
 read_sdc $::env(PFB_SDC)
 set_propagated_clock [all_clocks]
 
@@ -83,6 +130,7 @@ puts "check_clocks: [dict size $spares_in_use] spare cells in use, [llength $spa
 
 # Insertion delay and skew of each clock at each corner
 set report [open $stage_out/clocks.rpt w]
+puts $report "Clock arrivals on $parasitics parasitics of $::env(PFB_IN)"
 puts $report [format "%-8s %-5s %8s %8s %8s %8s %8s  %s" clock corner sinks min_ns mean_ns max_ns skew_ns "macros min..max ns"]
 foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
     set period [get_property [get_clocks $clock] period]

@@ -95,3 +95,26 @@ set check_port_register_reach {ddc_* 850.0 chan_* 250.0 pass_* 250.0 scan_in* 16
 # is kept; the placement stage repairs the design after it.
 set place_routability 1
 set place_keep_resize 0
+
+# Clock balance on the extraction. On release 3.0's first pass the register
+# span read 0.171 ns on the clock check's estimates and 0.222 ns at sign-off:
+# the estimates that the tree's balance reads (the kit's extraction rules on
+# the global routes) put the registers 52 to 94 ps earlier than the
+# extraction at the slow corner, and the branch to the north-east tiles
+# 112 to 124 ps earlier, so that the balance padded that branch's trunk
+# (a strong pad between its drive and its repeater) and left it the latest
+# on the extraction. The route stage no longer balances, since its pads land
+# on that branch too. The ECO stage balances on its extraction: a round
+# gives the pad nearest the root above the latest register a stronger cell
+# where that brings the latest register at least 5 ps earlier, then pads the
+# early sinks, one buffer a tree cell, while the span exceeds its aim. The
+# clock check reads the extraction of the routed layout.
+set route_balance_rounds 0
+set eco_clock_span_aim 0.17
+set eco_rounds 3
+set check_clock_parasitics extracted
+
+# Hold repair left one scan input 1 ps under the hold aim in both rounds of
+# the first pass (u_mac.out_i[15] SCD, +0.099 ns at the fast corner): a pin
+# that repair leaves under the aim gets a delay cell in front of it
+set eco_hold_pad_cell sg13g2_dlygate4sd1_1
