@@ -36,7 +36,7 @@ export PFB_CORE_PERIOD := $(LEVEL_CORE_PERIOD)
 export PFB_FLOW_TEST_PORTS := $(LEVEL_FLOW_TEST_PORTS)
 export PFB_HOOKS := $(LAYOUT_HOOKS)
 
-.PHONY: all levels release-1.2 signoff-1.2 release-1.3 signoff-1.3 release-2.0 signoff-2.0 release-t3-1.0 signoff-t3-1.0 setup synth floorplan scan pdn spares global_place place cts route eco finish \
+.PHONY: all levels release-1.2 signoff-1.2 release-1.3 signoff-1.3 release-2.0 signoff-2.0 release-sums pin-table release-t3-1.0 signoff-t3-1.0 setup synth floorplan scan pdn spares global_place place cts route eco finish \
         views update-views check-views check-view-faults check-release-sums ci-flow ci-early ci-macros level-macros release-1.0 signoff-1.0 release-1.1 signoff-1.1 \
         check-withdrawn check-floorplan check-floorplan-faults check-port-registers check-connections check-connections-fault check-clocks check-gds \
         check-power-sources check-eco antenna-strict timing-record clock-record trial signoff-layout signoff signoff-level check-level picture congestion spare-picture versions clean FORCE
@@ -252,6 +252,20 @@ $(R20)/sums.txt: $(R20B)/pfb/final.gds flow/release_2_0.sha256 scripts/gds_sum.p
 # release bars
 signoff-2.0: $(R20)/sums.txt
 	$(R20_GIT) $(MAKE) $(R20_FLAGS) signoff-level SIGNOFF_FLAGS=--release
+
+# Sums file of a release from the build folder of a release run
+# (RELEASE_SUMS_FROM, RELEASE_SUMS_TO, RELEASE_SUMS_NOTE)
+release-sums:
+	@[ -n "$(RELEASE_SUMS_FROM)" ] && [ -n "$(RELEASE_SUMS_TO)" ] || \
+	  { echo "release-sums: give RELEASE_SUMS_FROM and RELEASE_SUMS_TO"; exit 1; }
+	scripts/release_sums.sh $(RELEASE_SUMS_FROM) $(TOP) $(RELEASE_SUMS_TO) $(RELEASE_SUMS_NOTE)
+
+# Pin position table of the finished layout for the integration guide
+PIN_TABLE ?= doc/pins.rst
+PIN_TABLE_TITLE ?= Pin positions of main's layout
+pin-table: $(B)/$(TOP)/final.def scripts/pin_table.py
+	$(PYTHON_EXE) scripts/pin_table.py $< --title "$(PIN_TABLE_TITLE)" \
+	  --source "the final DEF of '$(LEVEL_MAKE) finish'" -o $(PIN_TABLE)
 
 # Sums of a rebuilt release: every file but the GDS by sha256sum, the GDS by
 # its sum without writing times
