@@ -24,6 +24,9 @@ proc clock_region {iterm} {
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set half [expr {$y >= $cts_split_y ? "north" : "south"}]
     set region [pfb_region $geometry $x $y]
+    if {$region eq "middle" && $::cts_middle_whole} {
+        return middle
+    }
     if {$region eq "middle"} {
         return "middle_[expr {$x < $cts_middle_split_x ? "west" : "east"}]_$half"
     }

@@ -183,6 +183,8 @@ set cts_pad_strong_load 0.010
 set cts_pad_chain_limit 12
 set cts_balance_tolerance 0.02
 set cts_balance_rounds 3
+# One root for the middle column's registers, or one a quarter of it
+set cts_middle_whole 0
 set route_balance_rounds 3
 # (the route stage's balance rounds on the global routes, as the tree stage's)
 

@@ -81,6 +81,13 @@ set repair_sram_hold_branches 1
 # short (3 x 3 and 3 x 4 tiles left less margin).
 set cts_east_tiles {4 3}
 
+# The middle column between the history column and the corridor is 60 um
+# wide, and its registers are the down-converter's port registers, whose
+# fence lies across the column's middle at half height. In quarters they
+# took two roots, the trunk's ninth load over the fanout limit of 8; they
+# take one.
+set cts_middle_whole 1
+
 # Port registers: the farthest distance from the pin, by the first pattern
 # that matches a port. The down-converter pins enter through the lane across
 # the 596 um history column, so their registers may lie that much farther
