@@ -256,82 +256,100 @@ proc eco_span_over {} {
     return [expr {$late - $early > $::eco_clock_span_aim + $::cts_balance_tolerance}]
 }
 
-# Speed the branch of the core clock's latest register where the extraction
-# reads it later than the estimates that padded it: the pad nearest the root
-# on that register's path takes the stronger cell of eco_clock_pad_cells that
-# brings the latest register earliest, if by at least 5 ps. A new size keeps
-# the nets, so the extraction still holds for the timing that judges it.
-# Returns the pads resized.
-proc eco_clock_speed {} {
-    set paths [pfb_clock_paths core_clk]
-    set late ""
-    dict for {sink above} $paths {
+# Balance the core clock on the extraction by the size of the tree's pads
+# alone. A new size keeps the nets, so the extraction still holds for the
+# timing that judges it; a new pad would split a net, which has no extracted
+# wire until it is routed, and chains of new pads were timed too early and
+# overshot. While the register span exceeds its aim, each step tries every
+# balance pad on the latest register's path with the stronger cells of
+# eco_clock_pad_cells, and every balance pad on the earliest register's path
+# with the weaker cells of eco_clock_slow_pad_cells, and keeps the one size
+# that narrows the span most, by at least 2 ps, without a later latest
+# register. Returns the pads resized, each as "name old new".
+proc eco_clock_registers {} {
+    set times [dict create]
+    dict for {sink above} [pfb_clock_paths core_clk] {
         if {$::cts_macro_taps eq "branch" && [[[$sink getInst] getMaster] isBlock]} {
             continue
         }
-        set time [pfb_clock_arrival $sink core_clk]
-        if {$late eq "" || $time > $late} {
-            set late $time
-            set latest $sink
-        }
+        dict set times $sink [list [pfb_clock_arrival $sink core_clk] $above]
     }
-    set pad ""
-    foreach node [dict get $paths $latest] {
-        if {[string match clock_pad* [[$node getInst] getName]]} {
-            set pad [$node getInst]
-            break
-        }
-    }
-    if {$pad eq ""} {
-        return {}
-    }
-    set name [$pad getName]
-    set cell [get_cells $name]
-    set first [[$pad getMaster] getName]
-    set best $first
-    set best_late $late
-    unset_dont_touch $cell
-    foreach master $::eco_clock_pad_cells {
-        replace_cell $cell $master
-        set time [pfb_latest_sink core_clk]
-        puts [format "eco: clock pad %s as %s: latest register %.4f ns" $name $master $time]
-        if {$time < $best_late} {
-            set best $master
-            set best_late $time
-        }
-    }
-    if {$best_late > $late - 0.005} {
-        set best $first
-    }
-    replace_cell $cell $best
-    set_dont_touch $cell
-    if {$best eq $first} {
-        return {}
-    }
-    puts [format "eco: clock pad %s from %s to %s: latest register %.4f to %.4f ns" $name $first $best $late $best_late]
-    return [list "$name $first $best"]
+    return $times
 }
 
-# Pad the core clock's early sinks up to the span aim below its latest
-# register, on the extraction; returns the number of buffers
+proc eco_clock_extremes {times} {
+    set early ""
+    set late ""
+    dict for {sink entry} $times {
+        set time [lindex $entry 0]
+        if {$late eq "" || $time > [lindex $late 0]} {
+            set late [list $time $sink]
+        }
+        if {$early eq "" || $time < [lindex $early 0]} {
+            set early [list $time $sink]
+        }
+    }
+    return [list $early $late]
+}
+
+proc eco_clock_resize {} {
+    set resized {}
+    for {set step 0} {$step < $::eco_clock_resize_limit} {incr step} {
+        set times [eco_clock_registers]
+        lassign [eco_clock_extremes $times] early late
+        set span [expr {[lindex $late 0] - [lindex $early 0]}]
+        if {$span <= $::eco_clock_span_aim} {
+            break
+        }
+        set trials {}
+        foreach {end cells} [list $late $::eco_clock_pad_cells $early $::eco_clock_slow_pad_cells] {
+            foreach node [lindex [dict get $times [lindex $end 1]] 1] {
+                if {[string match clock_pad* [[$node getInst] getName]]} {
+                    foreach cell $cells {
+                        lappend trials [list [$node getInst] $cell]
+                    }
+                }
+            }
+        }
+        set best ""
+        set best_span [expr {$span - 0.002}]
+        foreach trial $trials {
+            lassign $trial pad cell
+            set name [$pad getName]
+            set first [[$pad getMaster] getName]
+            if {$cell eq $first} {
+                continue
+            }
+            unset_dont_touch [get_cells $name]
+            replace_cell [get_cells $name] $cell
+            lassign [eco_clock_extremes [eco_clock_registers]] new_early new_late
+            replace_cell [get_cells $name] $first
+            set_dont_touch [get_cells $name]
+            set new_span [expr {[lindex $new_late 0] - [lindex $new_early 0]}]
+            if {$new_span < $best_span && [lindex $new_late 0] <= [lindex $late 0] + 1e-4} {
+                set best [list $pad $first $cell]
+                set best_span $new_span
+            }
+        }
+        if {$best eq ""} {
+            break
+        }
+        lassign $best pad first cell
+        set name [$pad getName]
+        unset_dont_touch [get_cells $name]
+        replace_cell [get_cells $name] $cell
+        set_dont_touch [get_cells $name]
+        puts [format "eco: clock pad %s from %s to %s: register span %.4f to %.4f ns" $name $first $cell $span $best_span]
+        lappend resized "$name $first $cell"
+    }
+    return $resized
+}
+
 proc eco_clock_balance {} {
     set ::pfb_arrival_scene [lindex $::eco_modes 0]_slow
-    set ::eco_resized [concat $::eco_resized [eco_clock_speed]]
-
-    # One pad a tree cell: the nets that a pad splits lose their extracted
-    # wire until the round is routed, so that a chain would be timed too early
-    set chain $::cts_pad_chain_limit
-    set ::cts_pad_chain_limit 1
-    set aim $::cts_skew_aim
-    set ::cts_skew_aim $::eco_clock_span_aim
-    set pads 0
-    if {[eco_span_over]} {
-        set pads [pfb_balance_clock core_clk [pfb_latest_sink core_clk]]
-    }
-    set ::cts_skew_aim $aim
-    set ::cts_pad_chain_limit $chain
+    set ::eco_resized [concat $::eco_resized [eco_clock_resize]]
     unset ::pfb_arrival_scene
-    return $pads
+    return 0
 }
 
 # Worst slack of each endpoint under an aim over every scene, by check
@@ -457,8 +475,8 @@ while {$round < $eco_rounds && ([eco_misses $figures] > 0 || [eco_span_over])} {
     set placed [eco_cells]
     if {[eco_span_over]} {
         set pads [eco_clock_balance]
-        puts "eco: clock balance on the extraction resized [llength $eco_resized] pads and added $pads buffers"
-        lappend report "Round $round: clock balance on the extraction resized [llength $eco_resized] pads ([join $eco_resized {, }]) and added $pads buffers" ""
+        puts "eco: clock balance on the extraction resized [llength $eco_resized] pads"
+        lappend report "Round $round: clock balance on the extraction resized [llength $eco_resized] pads ([join $eco_resized {, }])" ""
         set eco_resized {}
     }
     if {[eco_misses $figures {slew capacitance fanout}] > 0} {

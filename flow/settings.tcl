@@ -242,12 +242,16 @@ set eco_rounds 2
 set eco_setup_aim 0.06
 set eco_hold_aim 0.10
 
-# ECO clock balance on the extraction: the register span that a round pads
-# the core clock's early sinks to, none where empty. Hold pads: a delay cell
-# in front of each pin that hold repair left under the hold aim, where the
-# pin's worst setup slack has the room given; none where the cell is empty.
+# ECO clock balance on the extraction: the register span that a round
+# resizes the tree's pads to, none where empty; the stronger and weaker
+# cells that a pad may take, and the most pads resized a round. Hold pads: a
+# delay cell in front of each pin that hold repair left under the hold aim,
+# where the pin's worst setup slack has the room given; none where the cell
+# is empty.
 set eco_clock_span_aim ""
 set eco_clock_pad_cells {sg13g2_buf_8 sg13g2_buf_16}
+set eco_clock_slow_pad_cells {sg13g2_buf_1 sg13g2_buf_2}
+set eco_clock_resize_limit 8
 set eco_hold_pad_cell ""
 set eco_hold_pad_setup_room 1.0
 

@@ -111,11 +111,13 @@ set place_keep_resize 0
 # 112 to 124 ps earlier, so that the balance padded that branch's trunk
 # (a strong pad between its drive and its repeater) and left it the latest
 # on the extraction. The route stage no longer balances, since its pads land
-# on that branch too. The ECO stage balances on its extraction: a round
-# gives the pad nearest the root above the latest register a stronger cell
-# where that brings the latest register at least 5 ps earlier, then pads the
-# early sinks, one buffer a tree cell, while the span exceeds its aim. The
-# clock check reads the extraction of the routed layout.
+# on that branch too. The ECO stage balances on its extraction by the sizes
+# of the tree's pads alone: while the span exceeds its aim, it gives a pad on
+# the latest register's path a stronger cell, or one on the earliest
+# register's path a weaker cell, whichever narrows the span most without a
+# later latest register. New pads were tried there and overshot, because a
+# split net has no extracted wire until it is routed. The clock check reads
+# the extraction of the routed layout.
 set route_balance_rounds 0
 set eco_clock_span_aim 0.17
 set eco_rounds 3
