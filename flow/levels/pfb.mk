@@ -24,7 +24,7 @@ LEVEL_MAKE := make
 
 # State of the layout, which the first line of each generated view gives.
 # Leave it empty for a release.
-LEVEL_VIEW_STATUS := layout in preparation, not a release
+LEVEL_VIEW_STATUS :=
 
 # Own checks of the finished layout beyond those of every level
 LEVEL_CHECKS := check-port-registers
