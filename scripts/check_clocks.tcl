@@ -40,6 +40,7 @@ proc routed {} {
 }
 set parasitics estimated
 if {$check_clock_parasitics eq "extracted" && [routed]} {
+    set parasitics extract
     pfb_hook extract
     set tech [ord::get_db_tech]
     set kept {}
@@ -49,12 +50,22 @@ if {$check_clock_parasitics eq "extracted" && [routed]} {
         $cut setResistance $ohms
     }
     define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $eco_rc_rules
-    set nominal $stage_out/clocks_nominal.spef
-    write_spef $nominal
+    set refused [catch {extract_parasitics -ext_model_file $eco_rc_rules} message]
     foreach {cut ohms} $kept {
         $cut setResistance $ohms
     }
+}
+if {$parasitics eq "extract" && $refused} {
+    # A layout that the extraction refuses fails; the other items are then
+    # read on the estimates, so that they still say what they find
+    verdict parasitics 0 "extraction refused ([lindex [split $message \n] 0]), the items below read the estimates"
+    set parasitics estimated
+    if {[catch {estimate_parasitics -global_routing}]} {
+        estimate_parasitics -placement
+    }
+} elseif {$parasitics eq "extract"} {
+    set nominal $stage_out/clocks_nominal.spef
+    write_spef $nominal
     foreach corner $cts_corners {
         set file $stage_out/clocks_$corner.spef
         set source [open $nominal r]
