@@ -9,6 +9,7 @@ folder=${1:?$usage}
 top=${2:?$usage}
 output=${3:?$usage}
 shift 3
+output=$(realpath -m "$output")
 here=$(cd "$(dirname "$0")" && pwd)
 python=${PYTHON_EXE:-python3}
 
