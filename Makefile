@@ -36,7 +36,7 @@ export PFB_CORE_PERIOD := $(LEVEL_CORE_PERIOD)
 export PFB_FLOW_TEST_PORTS := $(LEVEL_FLOW_TEST_PORTS)
 export PFB_HOOKS := $(LAYOUT_HOOKS)
 
-.PHONY: all levels release-1.2 signoff-1.2 release-1.3 signoff-1.3 release-2.0 signoff-2.0 release-sums pin-table release-t3-1.0 signoff-t3-1.0 setup synth floorplan scan pdn spares global_place place cts route eco finish \
+.PHONY: all levels release-1.2 signoff-1.2 release-1.3 signoff-1.3 release-2.0 signoff-2.0 release-3.0 signoff-3.0 release-sums pin-table release-t3-1.0 signoff-t3-1.0 setup synth floorplan scan pdn spares global_place place cts route eco finish \
         views update-views check-views check-view-faults check-release-sums ci-flow ci-early ci-macros level-macros release-1.0 signoff-1.0 release-1.1 signoff-1.1 \
         check-withdrawn check-floorplan check-floorplan-faults check-port-registers check-connections check-connections-fault check-clocks check-gds \
         check-power-sources check-eco antenna-strict timing-record clock-record trial signoff-layout signoff signoff-level check-level picture congestion spare-picture versions clean FORCE
@@ -44,7 +44,7 @@ export PFB_HOOKS := $(LAYOUT_HOOKS)
 
 # Every result: both levels to GDS and the rebuilt releases 1.2, 1.3, 2.0 and
 # pfb_t3 1.0
-all: levels release-1.2 release-1.3 release-2.0 release-t3-1.0
+all: levels release-1.2 release-1.3 release-2.0 release-3.0 release-t3-1.0
 
 levels:
 	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level finish || exit 1; done
@@ -252,6 +252,36 @@ $(R20)/sums.txt: $(R20B)/pfb/final.gds flow/release_2_0.sha256 scripts/gds_sum.p
 # release bars
 signoff-2.0: $(R20)/sums.txt
 	$(R20_GIT) $(MAKE) $(R20_FLAGS) signoff-level SIGNOFF_FLAGS=--release
+
+# Release 3.0 of the four-tap block, the same function in 1,603.20 x
+# 1,247.40 um, rebuilt from the files of its commit with its hand-off views.
+# Its final DEF, netlists, scan order, parasitics and views must have the
+# sums of its release runs, and its GDS the sum without its writing times
+# (flow/release_3_0.sha256).
+RELEASE_3_0_COMMIT := a266c8200f35d24a6ee121b6e81adccefd8f5a8d
+RELEASE_3_0_THREADS := 7
+R30 := $(ROOT_B)/release_3_0
+R30B := $(R30)/src/build
+R30_FLAGS = --no-print-directory -C $(R30)/src BUILD=build THREADS=$(RELEASE_3_0_THREADS)
+release-3.0: $(R30)/sums.txt
+$(R30)/commit.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(RELEASE_3_0_COMMIT) $(RELEASE_3_0_THREADS)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+$(R30B)/pfb/final.gds: $(R30)/commit.txt
+	@git cat-file -e $(RELEASE_3_0_COMMIT)^{commit} 2>/dev/null || \
+	  { echo "release-3.0: commit $(RELEASE_3_0_COMMIT) is not in this clone's history"; exit 1; }
+	rm -rf $(R30)/src
+	@mkdir -p $(R30)/src
+	git archive $(RELEASE_3_0_COMMIT) | tar -x -C $(R30)/src
+	$(R20_GIT) $(MAKE) $(R30_FLAGS) finish views
+$(R30)/sums.txt: $(R30B)/pfb/final.gds flow/release_3_0.sha256 scripts/gds_sum.py
+	$(call release_sums,$(R30B),flow/release_3_0.sha256,pfb/final.gds)
+
+# Sign-off of the rebuilt release 3.0, by its own configuration at the
+# release bars
+signoff-3.0: $(R30)/sums.txt
+	$(R20_GIT) $(MAKE) $(R30_FLAGS) signoff-level SIGNOFF_FLAGS=--release
 
 # Sums file of a release from the build folder of a release run
 # (RELEASE_SUMS_FROM, RELEASE_SUMS_TO, RELEASE_SUMS_NOTE)

@@ -26,8 +26,10 @@ LEVEL_MAKE := make
 # Leave it empty for a release.
 LEVEL_VIEW_STATUS :=
 
-# Own checks of the finished layout beyond those of every level
-LEVEL_CHECKS := check-port-registers
+# Own checks of the finished layout beyond those of every level, and the
+# release whose sums main's build must have
+LEVEL_CHECKS := check-port-registers check-release-sums
+LEVEL_RELEASE_SUMS := flow/release_3_0.sha256
 
 # Sign-off flags of the level
 LEVEL_SIGNOFF_FLAGS :=
