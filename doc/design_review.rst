@@ -1090,3 +1090,83 @@ earlier build had left in the build folder; full-31, the two levels' whole
 runs on the same commit after it was removed, ended SIGNOFF PASS on both
 (``pfb`` 33 passed, faults 16 of 16; ``pfb_t3`` at the release bars, 33
 passed, faults 38 of 38).
+
+Findings of release 3.0's first pass
+------------------------------------
+
+The first full pass of release 3.0 (full-30, full-31, runs/release_3_0_first_pass.rst)
+signed off on both levels but left four findings in its record, each of
+which was taken to its cause before the release (runs/release_3_0.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R3-1
+     - The route stage's global route after the clock tree left 37 tracks of
+       overflow (Metal2 27, Metal4 10) at the north pocket (x 648 to 677 um,
+       y 1,166 to 1,195 um, 108%), where placement had left 2, so detailed
+       routing started with overflow. Cause: the pass-through registers
+       filled the pocket's rows next to the north pins; hold repair after
+       the tree turned 127 of the 131 input buffers into delay cells, and
+       legalization pushed them below the registers, so each bit's wire ran
+       from the pin past its register and back. The tree put 22 buffers and
+       repair one hold cell into the same fence.
+     - moderate
+     - Six rows along each pocket's pins for its port buffers and the hold
+       buffers ahead of the input registers (level setting
+       ``floor_pass_pin_rows``); the registers take the rows below. A
+       deeper pocket at 45% density instead (run r1) read 61 tracks.
+     - the route stage's global route: 0 tracks in runs r3 and r5, 2 on
+       the release layout in one gcell of the TopMetal1 gap beside
+       coefficient bank 1, which came with the middle column's single clock
+       root and stays open; the congestion maps of the tree stage's layout
+       before and after (runs/release_3_0.rst)
+   * - R3-2
+     - The register span read 0.222 ns on the sign-off's parasitics against
+       the 0.20 ns target (the clock check's estimate 0.171 ns). Cause: the
+       estimates that the tree's balance reads (the kit's extraction rules
+       on the global routes) put the registers 52 to 94 ps before the
+       extraction at the slow corner, and the branch to the north-east
+       tiles 112 to 124 ps before it. The balance therefore gave that
+       branch's trunk a pad that on the extraction made it the latest, and
+       the route stage's balance added to it. The clock check's estimate
+       read that branch 53 to 55 ps early, so its span passed.
+     - moderate
+     - The route stage no longer balances; the ECO stage balances on its
+       own extraction by the sizes of the tree's pads alone: stronger cells
+       on the latest register's path, weaker ones on the earliest's, while
+       the span exceeds 0.17 ns. The clock check extracts a routed layout as
+       the ECO stage does. On the release layout the ECO stage resized six
+       pads and took the span from 0.245 to 0.193 ns. New pads on the routed
+       layout were tried and overshot (runs r2, r4, e5 and r6), because a
+       split net has no extracted wire until it is routed.
+     - the clock check on the release layout (extracted parasitics: span
+       0.189 ns, mean 1.289 ns), the sign-off of the release runs, and the
+       check's span item failing on the first pass's layout (0.225 ns)
+   * - R3-3
+     - One hold endpoint ended 1 ps under the ECO stage's 0.10 ns aim
+       (``u_mac.out_i[15]`` scan input, sign-off +0.096 ns at fast).
+     - minor
+     - A pin that hold repair leaves under the aim gets a delay cell where
+       its setup slack allows (``eco_hold_pad_cell``). On the release
+       layout hold repair itself reached the aim (+0.101 ns at the ECO
+       stage), so no delay cell was needed.
+     - the ECO report and the sign-off's hold at the fast corner of the
+       release runs
+   * - R3-4
+     - Static drop rose from 0.89% to 1.63% (VSS) at the west ends of the
+       rows east of the column, fed from one side over about 177 um, and
+       the largest Metal1 rail current is 85% of its limit in the north
+       pocket rows.
+     - minor
+     - Within the limits; the floorplan document, section Power grid of
+       release 3.0, states the feed of those rows, each rail's margin and
+       that no second feed was tried, with the reason.
+     - the sign-off's drop and current figures of the release runs, and the
+       power runs of the release checks

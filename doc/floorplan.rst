@@ -899,14 +899,25 @@ routing), a channel for 216 wires needs 58.5 um at 0.42 um pitch on Metal3
 and Metal5, and the column needs 1,195.7 um of the 1,224.72 um core. The
 height left over goes to the channels, which stay 65.78 um wide.
 
-The corridor and the pockets keep their sizes, because they follow from the
-bus and the register banks alone. The pockets begin 9.76 um east of the
-column, the gap of 9.60 um rounded up to the site grid.
+The corridor and the pockets keep their widths, because they follow from
+the bus and the register banks alone. The pockets begin 9.76 um east of the
+column, the gap of 9.60 um rounded up to the site grid. Each pocket has six
+more rows (22.68 um) along its pins, a fence of their own (``pass_north_pins``
+and ``pass_south_pins``) for the port buffers and the hold buffers ahead of
+the input registers, and its registers take the 86.94 um of rows beyond
+them. On the first full pass the registers filled the rows next to the
+pins, and hold repair after the tree turned 127 of the 131 north input
+buffers into delay cells, which legalization pushed below the registers:
+each bit's wire then ran from the pin past its register and back, and the
+route stage's global route overflowed by 37 tracks there. With the pin rows
+it reads none. The farthest pass-through register lies 106.3 um from its
+pin (the floorplan check allows about 100 um, up to 115).
 
 ============================================  ==========================
 Figure                                        Value
 ============================================  ==========================
-Pockets (163.20 x 86.94 um)                   x 615.84 to 779.04 um
+Pockets (163.20 x 109.62 um, pin rows         x 615.84 to 779.04 um
+included)
 Corridor (62.88 um wide)                      x 666.24 to 729.12 um
 Pass-through pins, north and south (Metal2)   0.96 um pitch, x 635.04 to
                                               759.84 um
@@ -1084,6 +1095,20 @@ into the pair in the gap from the north pocket's rows, 376 uA on VDD (85%
 of the Metal1 limit of 440 uA) and 338 uA on VSS (77%), both under the
 limit.
 
+Feed and margins of those rows. The rows from x 610.08 um to the gap, the
+pockets' and the corridor's among them, take their supply from the pair in
+the gap alone, through the Metal1 rails over 176.7 um (VDD) and 183.7 um
+(VSS). The pair over the column's edge ends 1.74 um (VSS strap, x 608.34 um)
+short of the rows' west end, so it feeds none of them. The release layout's
+figures and margins are in the last table of section Checks of release 3.0.
+A second feed was not tried. It would take the pair over the column's edge
+at least 4.6 um east, two TopMetal1 tracks, so that its straps' via stacks
+reach the rows' west ends; those stacks would then stand in the 9.76 um
+gap between the column and the pockets, through which the top history
+channel's wires and the column's north-south wiring pass, and the pitch
+that puts one pair in the gap east of the pockets would no longer hold. With
+both figures within their limits, the release keeps the single feed.
+
 The sign-off configuration feeds every strap at its north and south ends
 only, 18 points on each net. ``scripts/power_sources.py`` writes them from
 the final DEF, and ``make check-power-sources`` fails when they differ from
@@ -1133,14 +1158,44 @@ two halves          1.396 ns                  0.264 ns
 3 x 4 tiles         1.374 ns
 4 x 3 tiles         1.263 ns                  0.171 ns         0.310 to 0.408 ns
 4 x 3, sign-off     1.280 ns                  0.222 ns         0.330 to 0.423 ns
+release, sign-off   1.290 ns                  0.191 ns         0.327 to 0.401 ns
 Target              at most 1.3 ns            at most 0.20 ns  0.25 to 0.45 ns
 ==================  ========================  ===============  ================
 
-The last row reads the same layout (full-30) on the sign-off's parasitics.
-There the registers span 0.222 ns, 22 ps over the target, which stays open:
-the trunk branch to the north-east tiles, through its repeater, reads 53 to
-55 ps later than the clock check estimates it, and its latest sinks are
-coefficient bank 1's capture registers behind their clock gate.
+The row "4 x 3, sign-off" reads the same layout as the row above it (full-30)
+on the sign-off's parasitics, and the row "release" the release layout
+(rel-30a).
+There the registers spanned 0.222 ns, 22 ps over the target: the estimates
+that the tree's balance reads (the kit's extraction rules on the global
+routes) put the registers 52 to 94 ps before the extraction at the slow
+corner, and the branch to the north-east tiles 112 to 124 ps before it, so
+that the balance gave that branch's trunk a strong pad that on the
+extraction made it the latest, and the route stage's balance added to it.
+
+Release 3.0 balances on the extraction instead. The route stage no longer
+balances (``route_balance_rounds 0``). Each round of the ECO stage, on the
+stage's own extraction at the slow corner and while the register span
+exceeds 0.17 ns (``eco_clock_span_aim``), tries every balance pad on the
+latest register's path with a stronger cell (``eco_clock_pad_cells``) and
+every one on the earliest register's path with a weaker cell
+(``eco_clock_slow_pad_cells``), and keeps the one size that narrows the span
+most, by at least 2 ps, without a later latest register. A new size keeps
+the nets, so the extraction still holds for the timing that judges it. New
+pads were tried there too and overshot, because a pad splits a net, which
+has no extracted wire until the round is routed. On the release layout the
+first round resized five pads (two on the earliest registers' paths to
+buf_2 and buf_1, three on the latest's to buf_8) and the second one more,
+which took the span from 0.245 to 0.193 ns on the ECO stage's extraction;
+the sign-off reads 0.191 ns and a mean arrival of 1.290 ns. The clock check
+now extracts a routed layout as the ECO stage does and reads within 3 ps of
+the sign-off on every branch; on the first pass's layout it reads a span of
+0.225 ns and fails its span item.
+
+The middle column, 60 um wide between the history column and the corridor,
+holds the down-converter's port registers in a fence across its half height.
+Taken in quarters, as in release 2.0, they needed two roots, which made the
+trunk's ninth load against the fanout limit of 8; the level setting
+``cts_middle_whole`` gives them one.
 
 The derivative keeps its two halves.
 
@@ -1339,6 +1394,22 @@ height to the same figures as goals, within the locked limit of
 to release 2.0 rebuilt from its commit (``make release-2.0``).
 The fault ``swapped_south_pins`` trades two south pins of a copy of the
 finished layout, which ``[frozen]`` must fail.
+
+The supply of the release layout (runs/release_3_0.rst). The worst drop of
+both rails and the largest Metal1 rail currents lie in the rows between the
+column and the gap pair, the north pocket's pin rows among them (VSS at
+x 619.7 um, y 1,175.2 um; the currents at x 784.8 and 793.3 um, where the
+rails meet the pair):
+
+=====================================  ==============  ==============  ======
+Supply figure of the release layout    VDD             VSS             Limit
+=====================================  ==============  ==============  ======
+Static drop, typical (rel-30a)         1.33%, 16.0 mV  1.40%, 16.8 mV  2%
+Static drop, slow / fast (checks-36)   1.37 / 1.33%    1.51 / 1.37%    2%
+Margin to the limit, worst corner      0.63 points     0.49 points
+Largest Metal1 rail current (rel-30a)  366 uA, 83%     336 uA, 76%     440 uA
+Margin to the current limit            17%             24%
+=====================================  ==============  ==============  ======
 
 Derivative pfb_t3
 -----------------

@@ -1052,9 +1052,9 @@ room. Release 2.0 takes 2.49 mm2. Release 3.0 is a new footprint, not a
 drop-in. The chip takes its new abstract, and every port stays on the same
 edge and in the same order as in release 2.0. Its RTL is that of the freeze
 at commit 3a1ff9a, unchanged, so ``pfb_t3`` keeps its release 1.0 byte for
-byte. Release 3.0 is being laid out on main and is not released, and release
-2.0 stays the current release. The sections above hold for release 3.0 except
-where this section says otherwise.
+byte. Release 3.0 is the current release of ``pfb``; release 2.0 stays
+buildable from its commit for tiles that keep its outline. The sections above
+hold for release 3.0 except where this section says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -1090,7 +1090,16 @@ where this section says otherwise.
    * - Pin positions
      - those of release 1.3
      - moved with the outline (the floorplan document, section Release 3.0 in
-       2.00 mm2)
+       2.00 mm2; the table generated from the release layout, Pin positions
+       of release 3.0)
+   * - Pass-through pockets
+     - registers and port buffers in one fence each
+     - six rows along the pins for the port buffers and the hold buffers
+       ahead of the input registers, the registers in the rows beyond
+   * - Clock balance
+     - on the estimates, after the tree and again on the global routes
+     - after the tree on the estimates, then in the ECO stage on its
+       extraction of the routed layout
    * - Core clock tree at slow
      - insertion at most 1.3 ns, register span at most 0.20 ns, SRAM clock
        pins 0.25 to 0.45 ns ahead of their capture registers
