@@ -129,8 +129,8 @@ Port paths against release 2.0
 ------------------------------
 
 ``make ports-2.0`` compares every port path of full-30 with release 2.0's own
-sign-off run so-20, both at 6.25 ns (runs/release_3_0_ports.rst,
-runs/release_3_0_ports_worse.txt). Every port path keeps positive slack.
+sign-off run so-20, both at 6.25 ns (runs/release_3_0_first_ports.rst,
+runs/release_3_0_first_ports_worse.txt). Every port path keeps positive slack.
 2,490 of 4,908 port paths lost some; the largest setup loss of a functional
 path is 0.461 ns at ``ddc_input[3]`` (group worst +1.653 ns) and the largest
 hold loss 0.698 ns at ``chan_input[4]`` (+0.505 ns left, group worst
@@ -187,10 +187,10 @@ Spares: 25 clusters of 17 cells, all free; the farthest row point lies
 ``pin_order`` against release 2.0 rebuilt from its commit, and its fault
 ``swapped_south_pins`` was caught.
 
-.. image:: release_3_0_layout.png
+.. image:: release_3_0_first_layout.png
    :width: 600
    :alt: The routed four-tap layout of full-30 in 1,603.20 x 1,247.40 um
 
-.. image:: release_3_0_spares.png
+.. image:: release_3_0_first_spares.png
    :width: 600
    :alt: The same layout with its 25 spare clusters marked

@@ -94,6 +94,18 @@ full-31       whole sign-off  +0.311       0         +0.096       37        0   
 full-31 t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
 reach-700     parasitics      n/r          n/r       n/r          n/r       n/r    n/r
 aim-0.07      parasitics      n/r          n/r       n/r          n/r       n/r    n/r
+r1            GDS             n/r          n/r       n/r          61        n/r    n/r
+r2            GDS, ECO        +0.100       0         +0.100       12        0      n/r
+r3            GDS, ECO        +0.097       0         +0.100       0         0      n/r
+r4            GDS, ECO        n/r          n/r       n/r          0         0      n/r
+r5            GDS, ECO        +0.132       0         +0.101       0         0      n/r
+r6            GDS, ECO        n/r          n/r       n/r          2         0      n/r
+r7            GDS, ECO        +0.220       0         +0.101       2         0      n/r
+rel-30x       whole sign-off  n/r          n/r       n/r          2         n/r    n/r
+rel-30a       whole sign-off  +0.274       0         +0.087       2         0      732,938 um2 cells
+rel-30a t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
+rel-30b       whole sign-off  +0.274       0         +0.087       2         0      732,938 um2 cells
+rel-30b t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
@@ -259,3 +271,23 @@ aim-0.07 took full-31's floorplan to GDS with the trunk split every 700 um
 and with the balancing's skew aim at 0.07 ns, and read the clock on the
 sign-off's extraction: span 0.165 and 0.232 ns, mean arrival 1.379 and
 1.414 ns, so neither was kept (runs/release_3_0_first_pass.rst).
+
+R1 to r7 are the layout passes that closed release 3.0's first-pass
+findings (runs/release_3_0.rst); their setup and hold are the ECO stage's on
+its own extraction, which follows the sign-off's, and their overflow is the
+route stage's global route after the clock tree. R1 deepened the pockets,
+r2 gave them pin rows, r3 moved the input side's hold buffers into those rows
+and stopped the route stage's clock balance, r4 to r7 changed the ECO
+stage's clock balance (r6 also the middle column's clock root). R7's layout
+is release 3.0's. Rel-30x is ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean clone of r7's commit 5e291cc: ``pfb`` ended SIGNOFF FAIL on two faults
+whose checks no longer printed the expected message on the new layout, and
+the run was stopped. Rel-30a and rel-30b are the release runs of release
+3.0, the same command from two clean clones of a266c82: SIGNOFF PASS on both
+levels at the release bars with the project's own checks passing, 65
+minutes each, the same 17 sums of the release files, and ``pfb_t3`` equal
+to its release 1.0's nine sums. Checks-36 is ``make release-checks
+THREADS=2`` on r7's build, whose sums equal the release's; its density run
+found two rules of signoff/pending passing on the new layout (AFil.g,
+M1Fil.h), whose rows were removed, and checks-36b is ``make density`` again
+with the remaining rows at this layout's figures.
