@@ -68,3 +68,46 @@ check-fourstate: $(FOURSTATE_NETLIST)
 	@for run in rtl netlist; do grep -qx passed $(FOURSTATE_DIR)/$$run.result || failed=1; done; \
 	  if [ -n "$$failed" ]; then echo "check-fourstate: FAIL"; exit 1; fi
 	@echo "check-fourstate: PASS"
+
+# Sustained workload on the routed netlist for glitch power, once with the
+# typical corner's delays (timed) and once without (zero). The first run of
+# each must pass and prints the sustained window. A second run of the same
+# stimulus writes the activity of that window alone and is stopped at its
+# end, which exits 1, so its status file must show that stop. The stop is
+# recorded at the last event before the end. Times are in ticks of the
+# bench's 1 ps precision. Timing checks are reported, not turned into
+# unknowns, because the synchronizers miss them by design.
+GLITCH_NETLIST ?= $(SIM_BUILD)/$(TOP)/final.v
+GLITCH_DIR = $(SIM_BUILD)/checks/glitch
+GLITCH_SDF = $(GLITCH_DIR)/$(TOP)_typ.sdf
+GLITCH_WORKLOAD = +test=workload +period_ns=$(LEVEL_CORE_PERIOD)
+GLITCH_FILES = -F tests/glitch/bench.f -F tests/glitch/models.f $(GLITCH_NETLIST)
+GLITCH_DELAYS_zero = -nospecify
+GLITCH_DELAYS_timed = -sdf max:pfb_tb.dut=$(GLITCH_SDF) +no_notifier -tchk_report $(basename $@)_checks.txt
+
+$(GLITCH_DIR)/timed_bench.log $(GLITCH_DIR)/timed.saif: $(GLITCH_SDF)
+
+$(GLITCH_DIR)/%_bench.log: $(GLITCH_NETLIST) tests/glitch/bench.f tests/glitch/models.f $(wildcard tb/*.sv)
+	@mkdir -p $(@D)
+	@echo "glitch-power: simulating the workload ($*), log in $@"
+	@start=$$(date +%s); \
+	  $(SIMULATE) --top pfb_tb $(GLITCH_DELAYS_$*) $(GLITCH_FILES) $(GLITCH_WORKLOAD) > $@.new 2>&1; \
+	  status=$$?; \
+	  grep -E "^(\[sdf\]|\[tchk\]|FIGURE|BENCH|MISMATCH|ERROR|FATAL|error)" $@.new | cut -c1-200 | head -20; \
+	  echo "glitch-power: $* run ended with status $$status after $$(( $$(date +%s) - start )) s"; \
+	  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $@.new; then echo "glitch-power: FAIL, the $* run did not pass"; exit 1; fi
+	@mv $@.new $@
+
+$(GLITCH_DIR)/%.saif: $(GLITCH_DIR)/%_bench.log
+	@start=$$(awk '$$1 == "FIGURE" && $$2 == "sustained_start_ns" { print $$3 }' $<); \
+	  end=$$(awk '$$1 == "FIGURE" && $$2 == "sustained_end_ns" { print $$3 }' $<); \
+	  if [ -z "$$start" ] || [ -z "$$end" ]; then echo "glitch-power: FAIL, $< gives no sustained window"; exit 1; fi; \
+	  echo "glitch-power: activity of the $* run from $$start to $$end ns, log in $(@D)/$*_window.log"; \
+	  begun=$$(date +%s); \
+	  $(SIMULATE) --top pfb_tb $(GLITCH_DELAYS_$*) $(GLITCH_FILES) $(GLITCH_WORKLOAD) \
+	    --activity $@.new --activity-scope pfb_tb.dut --activity-from $$((start * 1000)) -timeout $$((end * 1000)) \
+	    --status $(@D)/$*_status.txt --status-ended > $(@D)/$*_window.log 2>&1; \
+	  echo "glitch-power: $* window run stopped after $$(( $$(date +%s) - begun )) s: $$(tr '\n' ' ' < $(@D)/$*_status.txt)"; \
+	  if ! grep -q "^timeout " $(@D)/$*_status.txt || [ ! -s $@.new ]; then \
+	    echo "glitch-power: FAIL, the $* window run did not reach the end of the window"; tail -5 $(@D)/$*_window.log; exit 1; fi
+	@mv $@.new $@
