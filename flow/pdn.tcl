@@ -39,6 +39,16 @@ if {$corridor_east < $corridor_west} {
 set pair_width [expr {2 * $pdn_top_width + $pdn_top_spacing}]
 set gap [expr {$corridor_east - $corridor_west + 2 * $pdn_top_clearance}]
 set top_pitch [expr {ceil(($gap + $pair_width) / 2.28) * 2.28}]
+
+# Stand the pair east of the corridor against its pockets instead, where
+# its via stacks would otherwise fill the tracks beside the coefficient pair
+if {$pdn_top_clearance_east ne ""} {
+    set reach [expr {$corridor_east + $pdn_top_clearance_east - ($corridor_west - $pdn_top_clearance - $pair_width)}]
+    set top_pitch [expr {floor($reach / 2.28) * 2.28}]
+    if {$corridor_west - $pdn_top_clearance - $pair_width + $top_pitch < $corridor_east} {
+        error "pdn: the strap pair east of the corridor would cover its pockets"
+    }
+}
 if {$top_pitch > $pdn_top_pitch_max} {
     error [format "pdn: TopMetal1 pitch %.2f um over %.2f um" $top_pitch $pdn_top_pitch_max]
 }

@@ -115,6 +115,7 @@ set pdn_rail_width 0.44
 set pdn_top_width 3.0
 set pdn_top_spacing 4.0
 set pdn_top_clearance 6.0
+set pdn_top_clearance_east ""
 set pdn_top_pitch_max 200.0
 set pdn_macro_strap_width 2.0
 set pdn_macro_strap_pitch 20.0

@@ -52,6 +52,12 @@ set floor_coef_channel_wires [expr {2 * (6 + 64 + 64 + 4)}]
 set floor_crossing_depth 300.0
 set floor_crossing_density 0.10
 
+# Strap pair east of the corridor against the north and south pockets. On
+# release 3.0 it stood 4.3 um from the coefficient pair's west edge, and its
+# via stacks took the tracks where the pair's wires turn south beside bank 1:
+# the route stage's global route read 2 tracks of overflow there.
+set pdn_top_clearance_east 1.0
+
 # Global routing keeps back 15% of Metal4 and Metal5 instead of 30%, as
 # this kit has routed at size; Metal2 and Metal3 carry the cells' pins
 set route_layer_adjustments {Metal1 0.0 Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
