@@ -248,6 +248,19 @@ lappend trunk [clock_inverter $cts_drive_cell clock_trunk $drivers [list $pin_x 
 set_dont_touch [lmap inst $trunk {get_cells [$inst getName]}]
 global_connect
 
+# Route the trunk's long wires wide, so that their resistance does not set
+# the arrival of the farthest branches
+if {$cts_trunk_width ne ""} {
+    create_ndr -name clock_trunk -width *$cts_trunk_width -spacing *$cts_trunk_width
+    foreach inst $trunk {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                assign_ndr -ndr clock_trunk -net [[$iterm getNet] getName]
+            }
+        }
+    }
+}
+
 # Give every clock gate of both clocks a buffer beside it, so that the
 # gate's weak output drives one small load and the tree behind it starts
 # from a strong driver

@@ -159,6 +159,9 @@ set cts_cluster_size 8
 set cts_root_cell sg13g2_buf_16
 set cts_trunk_cell sg13g2_buf_16
 set cts_trunk_reach 1250.0
+# Width and spacing of the trunk's wires, as a multiple of each layer's own;
+# the layer's own where empty
+set cts_trunk_width ""
 set cts_gate_cell sg13g2_slgcp_1
 set cts_gate_buffer_cell sg13g2_buf_8
 

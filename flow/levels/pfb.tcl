@@ -127,6 +127,12 @@ set place_keep_resize 0
 set route_balance_rounds 0
 set eco_clock_span_aim 0.17
 set eco_rounds 3
+
+# Trunk wires at twice the width and spacing. The trunk's nets ran up to
+# 2.0 mm at the least width of Metal4 and Metal5, and the branch to the
+# coefficient banks' capture gates took 0.28 ns through its pad, most of it
+# in the wire before the pad.
+set cts_trunk_width 2
 set check_clock_parasitics extracted
 
 # Hold repair left one scan input 1 ps under the hold aim in both rounds of
