@@ -39,19 +39,8 @@ source $kit_set_rc
 # resistance for the extraction only, so that the database keeps its own.
 define_process_corner -ext_model_index 0 nominal
 proc eco_extract {name} {
-    set tech [ord::get_db_tech]
-    set kept {}
-    dict for {layer ohms} $::eco_via_resistance {
-        set cut [$tech findLayer $layer]
-        lappend kept $cut [$cut getResistance]
-        $cut setResistance $ohms
-    }
-    extract_parasitics -ext_model_file $::eco_rc_rules
     set nominal $::stage_out/${name}_nominal.spef
-    write_spef $nominal
-    foreach {cut ohms} $kept {
-        $cut setResistance $ohms
-    }
+    pfb_extract_nominal $nominal
     foreach corner $::eco_corners {
         set file $::stage_out/${name}_$corner.spef
         set source [open $nominal r]
@@ -73,22 +62,40 @@ proc eco_extract {name} {
         if {!$scaled} {
             error "eco: no *C_UNIT 1 PF line in $nominal"
         }
-        read_spef -name $corner $file
+        read_spef -name [eco_spef_name $corner $name] $file
         file delete $file
     }
     file delete $nominal
+    set ::eco_extraction $name
+    if {$::eco_retime_rounds && [info exists ::eco_scenes]} {
+        eco_scenes
+        set_mode [lindex $::eco_modes 0]
+    }
+}
+
+# Define a scene for each mode and corner on the latest extraction. A SPEF
+# read again under a name that a scene already times leaves that scene on
+# the parasitics it had, so each extraction takes a name of its own and the
+# scenes are defined again.
+proc eco_spef_name {corner extraction} {
+    return [expr {$::eco_retime_rounds ? "${corner}_$extraction" : $corner}]
+}
+proc eco_scenes {} {
+    foreach mode $::eco_modes {
+        foreach corner $::eco_corners {
+            define_scene ${mode}_$corner -mode $mode -liberty $::libraries($corner) \
+                -spef [eco_spef_name $corner $::eco_extraction]
+        }
+    }
+    set ::eco_scenes 1
 }
 eco_extract before
 
-# Define a scene for each mode and corner, timed with propagated clocks
+# Time each scene with propagated clocks
 foreach mode $eco_modes {
     set_mode $mode
 }
-foreach mode $eco_modes {
-    foreach corner $eco_corners {
-        define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner) -spef $corner
-    }
-}
+eco_scenes
 set unmatched 0
 foreach mode $eco_modes {
     set_mode $mode
@@ -292,6 +299,44 @@ proc eco_clock_extremes {times} {
     return [list $early $late]
 }
 
+# Mean register arrival and each SRAM clock pin's lead on its capture
+# registers, for the clock check's insertion target and lead window
+proc eco_clock_limits {times} {
+    set total 0.0
+    dict for {sink entry} $times {
+        set total [expr {$total + [lindex $entry 0]}]
+    }
+    set leads {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set captures [lmap pin [pfb_capture_pins $inst] {lindex [dict get $times $pin] 0}]
+        set mean [expr {[tcl::mathop::+ {*}$captures] / [llength $captures]}]
+        lappend leads [expr {$mean - [pfb_clock_arrival [$inst findITerm A_CLK] core_clk]}]
+    }
+    return [list [expr {$total / [dict size $times]}] $leads]
+}
+
+# Whether a trial keeps the mean under its target and each lead in its
+# window, or leaves no limit worse than it was
+proc eco_clock_within {limits before} {
+    lassign $limits mean leads
+    lassign $before old_mean old_leads
+    set target $::check_clock_insertion_target(core_clk)
+    if {$mean > $target + 1e-4 && $mean > $old_mean + 1e-4} {
+        return 0
+    }
+    set low [expr {$::cts_macro_clock_lead - $::check_lead_tolerance}]
+    set high [expr {$::cts_macro_clock_lead + $::cts_skew_aim + $::check_lead_tolerance}]
+    foreach lead $leads old $old_leads {
+        if {($lead < $low - 1e-4 && $lead < $old - 1e-4) || ($lead > $high + 1e-4 && $lead > $old + 1e-4)} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc eco_clock_resize {} {
     set resized {}
     for {set step 0} {$step < $::eco_clock_resize_limit} {incr step} {
@@ -313,6 +358,7 @@ proc eco_clock_resize {} {
         }
         set best ""
         set best_span [expr {$span - 0.002}]
+        set limits [eco_clock_limits $times]
         foreach trial $trials {
             lassign $trial pad cell
             set name [$pad getName]
@@ -322,11 +368,18 @@ proc eco_clock_resize {} {
             }
             unset_dont_touch [get_cells $name]
             replace_cell [get_cells $name] $cell
-            lassign [eco_clock_extremes [eco_clock_registers]] new_early new_late
+            set new_times [eco_clock_registers]
+            lassign [eco_clock_extremes $new_times] new_early new_late
+            set within [eco_clock_within [eco_clock_limits $new_times] $limits]
             replace_cell [get_cells $name] $first
             set_dont_touch [get_cells $name]
             set new_span [expr {[lindex $new_late 0] - [lindex $new_early 0]}]
-            if {$new_span < $best_span && [lindex $new_late 0] <= [lindex $late 0] + 1e-4} {
+            puts [format "eco: clock trial %s %s: span %.4f, latest %.4f, limits %s" \
+                $name $cell $new_span [lindex $new_late 0] [expr {$within ? "kept" : "broken"}]]
+            if {[lindex $new_late 0] > [lindex $late 0] + 1e-4 || !$within} {
+                continue
+            }
+            if {$new_span < $best_span} {
                 set best [list $pad $first $cell]
                 set best_span $new_span
             }

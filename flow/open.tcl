@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source $::env(PFB_KIT)
 
 set ::stage_out $::env(PFB_OUT)
+set ::pfb_flow_dir [file dirname [file normalize [info script]]]
 set ::stage_gates {}
 file mkdir $::stage_out
 set_thread_count $::flow_threads
@@ -1202,4 +1203,41 @@ proc pfb_clock_sinks {clock file} {
             [[[$sink getInst] getMaster] getName] [pfb_clock_arrival $sink $clock] [join $cells ,]]
     }
     close $channel
+}
+
+# Extract the routed layout at the kit's nominal rules into a SPEF file,
+# with the cuts' sign-off resistance. The layout tool's own extraction reads
+# wide wires with less resistance than sign-off's does, so with
+# flow_extraction signoff the layout goes as DEF to OpenROAD, which extracts
+# it as sign-off does.
+proc pfb_extract_nominal {spef} {
+    if {$::flow_extraction eq "signoff"} {
+        set def [file rootname $spef].def
+        set log [file rootname $spef].log
+        write_def $def
+        set failed [catch {exec env PFB_EXTRACT_DEF=$def PFB_EXTRACT_SPEF=$spef \
+            openroad -no_splash -no_init -threads 1 -exit [file join $::pfb_flow_dir extract.tcl] > $log 2>@1} error]
+        file delete $def
+        if {$failed || ![file exists $spef]} {
+            error "extraction of [file tail $def] failed, see $log"
+        }
+        return
+    }
+    set tech [ord::get_db_tech]
+    set kept {}
+    dict for {layer ohms} $::eco_via_resistance {
+        set cut [$tech findLayer $layer]
+        lappend kept $cut [$cut getResistance]
+        $cut setResistance $ohms
+    }
+    set failed [catch {extract_parasitics -ext_model_file $::eco_rc_rules} error]
+    if {!$failed} {
+        write_spef $spef
+    }
+    foreach {cut ohms} $kept {
+        $cut setResistance $ohms
+    }
+    if {$failed} {
+        error $error
+    }
 }

@@ -236,9 +236,17 @@ set route_fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set eco_rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set eco_via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set eco_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+# Extraction of routed layouts by the layout tool itself (layout), or by
+# OpenROAD as sign-off extracts (signoff)
+set flow_extraction layout
 set eco_corners {slow typ fast}
 set eco_modes {func shift}
 set eco_rounds 2
+
+# Time each ECO round on its own extraction. Without it a round after the
+# first is timed on the extraction before the ECO, as the releases of
+# pfb_t3 and pfb up to release 3.0's first cut were.
+set eco_retime_rounds 0
 
 # ECO aims: sign-off must read at least 30 ps of setup and 80 ps of hold. On
 # the tree of release 1.2 this stage's slack read up to 28 ps of setup and

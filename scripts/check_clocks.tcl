@@ -42,18 +42,9 @@ set parasitics estimated
 if {$check_clock_parasitics eq "extracted" && [routed]} {
     set parasitics extract
     pfb_hook extract
-    set tech [ord::get_db_tech]
-    set kept {}
-    dict for {layer ohms} $eco_via_resistance {
-        set cut [$tech findLayer $layer]
-        lappend kept $cut [$cut getResistance]
-        $cut setResistance $ohms
-    }
     define_process_corner -ext_model_index 0 nominal
-    set refused [catch {extract_parasitics -ext_model_file $eco_rc_rules} message]
-    foreach {cut ohms} $kept {
-        $cut setResistance $ohms
-    }
+    set nominal $stage_out/clocks_nominal.spef
+    set refused [catch {pfb_extract_nominal $nominal} message]
 }
 if {$parasitics eq "extract" && $refused} {
     # A layout that the extraction refuses fails; the other items are then
@@ -64,8 +55,6 @@ if {$parasitics eq "extract" && $refused} {
         estimate_parasitics -placement
     }
 } elseif {$parasitics eq "extract"} {
-    set nominal $stage_out/clocks_nominal.spef
-    write_spef $nominal
     foreach corner $cts_corners {
         set file $stage_out/clocks_$corner.spef
         set source [open $nominal r]

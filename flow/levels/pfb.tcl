@@ -128,11 +128,26 @@ set route_balance_rounds 0
 set eco_clock_span_aim 0.17
 set eco_rounds 3
 
+# Release 3.0's first cut timed its ECO rounds after the first on the route
+# stage's extraction: its last round read +0.101 ns of hold at the fast
+# corner where its own layout, extracted afresh, reads +0.087 ns, as sign-off
+# did (u_fft.u_twiddle2.real_high_q[14] SCD).
+set eco_retime_rounds 1
+
 # Trunk wires at twice the width and spacing. The trunk's nets ran up to
 # 2.0 mm at the least width of Metal4 and Metal5, and the branch to the
 # coefficient banks' capture gates took 0.28 ns through its pad, most of it
 # in the wire before the pad.
 set cts_trunk_width 2
+
+# The trunk's wide wires read up to 1.5 times the resistance at sign-off
+# that the layout tool's extraction gives them, 0.7 to 0.9 times the
+# capacitance. On the first layout with them the ECO stage read +0.103 ns of
+# hold at the fast corner and a mean register arrival of 1.298 ns, where
+# sign-off read +0.078 and 1.308 ns, so the ECO stage and the clock check
+# extract as sign-off does.
+set flow_extraction signoff
+
 set check_clock_parasitics extracted
 
 # Hold repair left one scan input 1 ps under the hold aim in both rounds of
