@@ -111,3 +111,14 @@ $(GLITCH_DIR)/%.saif: $(GLITCH_DIR)/%_bench.log
 	  if ! grep -q "^timeout " $(@D)/$*_status.txt || [ ! -s $@.new ]; then \
 	    echo "glitch-power: FAIL, the $* window run did not reach the end of the window"; tail -5 $(@D)/$*_window.log; exit 1; fi
 	@mv $@.new $@
+
+# Summary of each run in plain keys for the report: the delays annotated
+# (timed run), where the window run stopped, and the time in ps of each
+# timing check that the window run missed
+$(GLITCH_DIR)/%_summary.txt: $(GLITCH_DIR)/%.saif
+	@{ grep -m1 '^\[sdf\]' $(@D)/$*_bench.log | sed -n \
+	     's/.* cells \([0-9]*\)\/\([0-9]*\) matched.* IOPATH \([0-9]*\) (\([0-9]*\) applied).* parse errors \([0-9]*\);.*/cells_matched \1\ncells \2\ncell_delays \3\ncell_delays_applied \4\ndelay_file_errors \5/p'; \
+	   awk '$$1 == "timeout" { printf "stop_ns %.3f\n", $$2 / 1000.0 }' $(@D)/$*_status.txt; \
+	   if [ -f $(@D)/$*_checks.txt ]; then awk -F'\t' 'NR > 1 && NF { print "missed_check_ps", $$1 }' $(@D)/$*_checks.txt; fi; \
+	 } > $@
+
