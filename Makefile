@@ -620,6 +620,50 @@ POWER_CONFIG ?= signoff/$(TOP).toml
 check-power-sources:
 	$(PYTHON_EXE) scripts/power_sources.py --check $(POWER_CONFIG) $(POWER_DEF)
 
+# Glitch power of the finished layout: the workload's power at the typical
+# corner on the activity of a simulation with the layout's delays, against
+# the same on a simulation without them. The simulations are in
+# tools/simulation.mk. Less than GLITCH_MIN_ANNOTATED of the pins with
+# activity read from the files fails the check.
+.PHONY: glitch-power check-glitch-fault
+GLITCH_SPEF ?= $(V)/$(TOP)_typ_1p20V_25C.spef
+GLITCH_SCOPE ?= pfb_tb/dut
+GLITCH_MIN_ANNOTATED ?= 0.99
+GLITCH_POWER = PFB_IN=$(VIEW_DB) PFB_CORNER=typ PFB_SPEF=$(GLITCH_SPEF) PFB_MODE_SDC=$(abspath constraints/pfb_func.sdc)
+
+$(GLITCH_SDF): $(VIEW_DB) $(GLITCH_SPEF) constraints/pfb_func.sdc flow/sdf.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	@echo "glitch-power: writing the delays, log in $(@D)/sdf.log"
+	$(GLITCH_POWER) PFB_OUT=$(@D) $(LAYOUT) flow/sdf.tcl > $(@D)/sdf.log 2>&1 || { tail -20 $(@D)/sdf.log; exit 1; }
+
+$(GLITCH_DIR)/power_%.json: $(GLITCH_DIR)/%.saif $(VIEW_DB) $(GLITCH_SPEF) scripts/activity_power.tcl $(FLOW_COMMON)
+	$(GLITCH_POWER) PFB_OUT=$(@D) PFB_LABEL=$* PFB_ACTIVITY=$< PFB_ACTIVITY_SCOPE=$(GLITCH_SCOPE) \
+	  $(LAYOUT) scripts/activity_power.tcl > $(@D)/power_$*.log 2>&1 || { tail -20 $(@D)/power_$*.log; exit 1; }
+	@grep -E "^activity_power|^Total" $(@D)/power_$*.log
+
+GLITCH_RUNS = $(foreach run,zero timed,$(GLITCH_DIR)/$(run)_bench.log $(GLITCH_DIR)/$(run).saif $(GLITCH_DIR)/$(run)_summary.txt \
+  $(GLITCH_DIR)/power_$(run).json)
+glitch-power: $(GLITCH_RUNS) scripts/glitch_report.py
+	$(PYTHON_EXE) scripts/glitch_report.py $(GLITCH_DIR) --corner typ_1p20V_25C --period $(LEVEL_CORE_PERIOD) \
+	  --min-annotated $(GLITCH_MIN_ANNOTATED) --signoff $(B)/signoff/$(TOP)/report.json -o $(GLITCH_DIR)/glitch_power.txt
+
+# The report must fail when the timed activity is read under the bench's top,
+# which holds none of the block's nets
+GLITCH_FAULT = $(GLITCH_DIR)/fault
+check-glitch-fault: $(GLITCH_RUNS)
+	rm -rf $(GLITCH_FAULT)
+	@mkdir -p $(GLITCH_FAULT)
+	for file in zero_bench.log zero_window.log zero_summary.txt zero.saif power_zero.json power_zero.txt \
+	  timed_bench.log timed_window.log timed_summary.txt timed.saif; do ln -s ../$$file $(GLITCH_FAULT)/$$file; done
+	$(GLITCH_POWER) PFB_OUT=$(GLITCH_FAULT) PFB_LABEL=timed PFB_ACTIVITY=$(GLITCH_DIR)/timed.saif PFB_ACTIVITY_SCOPE=pfb_tb \
+	  $(LAYOUT) scripts/activity_power.tcl > $(GLITCH_FAULT)/power_timed.log 2>&1 || { tail -20 $(GLITCH_FAULT)/power_timed.log; exit 1; }
+	@$(PYTHON_EXE) scripts/glitch_report.py $(GLITCH_FAULT) --corner typ_1p20V_25C --period $(LEVEL_CORE_PERIOD) \
+	  --min-annotated $(GLITCH_MIN_ANNOTATED) -o $(GLITCH_FAULT)/glitch_power.txt > $(GLITCH_FAULT)/report.log 2>&1; status=$$?; \
+	  grep "FAIL" $(GLITCH_FAULT)/report.log; \
+	  if [ $$status -ne 0 ] && grep -q "FAIL timed: activity annotated on" $(GLITCH_FAULT)/report.log; then \
+	    echo "check-glitch-fault: PASS, the activity under the wrong scope failed the check"; \
+	  else echo "check-glitch-fault: FAIL, the check passed on activity under the wrong scope (status $$status)"; exit 1; fi
+
 # ECO test: the ECO stage must repair a copy of the routed layout to which
 # tests/eco/damage.tcl gives setup and hold misses, and route it clean
 ECO_TEST := $(B)/checks/eco
