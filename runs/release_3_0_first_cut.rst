@@ -1,8 +1,10 @@
-Release 3.0: the release layout in 2.00 mm2
-============================================
+Release 3.0, first cut: the release layout in 2.00 mm2
+=======================================================
 
-Release 3.0 of ``pfb`` is the layout of commit a266c82: release 2.0's
-function at 6.25 ns in 1,603.20 x 1,247.40 um. It differs from the first full
+The first cut of release 3.0 of ``pfb`` was the layout of commit a266c82:
+release 2.0's function at 6.25 ns in 1,603.20 x 1,247.40 um. The second cut
+(runs/release_3_0.rst) replaced it, because its route stage's global route
+kept 2 tracks of overflow and its hold stayed under the aim. It differs from the first full
 pass (full-30, full-31, runs/release_3_0_first_pass.rst) in the pass-through
 pockets' pin rows, in the clock tree's balance and in one clock root, which
 the findings R3-1 to R3-4 of that pass asked for (the design review, section
@@ -13,7 +15,7 @@ with an empty build folder, and from ``make release-checks`` on the same
 layout (checks-36). The release run rel-30b rebuilt the layout from a second
 clean clone with the same sums.
 
-.. image:: release_3_0_layout.png
+.. image:: release_3_0_first_cut_layout.png
    :width: 700
    :alt: The routed four-tap layout of release 3.0: the history column on the
          west edge, the corridor and its pockets with their pin rows beside
@@ -101,7 +103,7 @@ violation. This stays open.
    :alt: Congestion of the first pass's tree stage layout on its global
          routes: the north pocket's rows over capacity
 
-.. image:: release_3_0_tree_congestion_release.png
+.. image:: release_3_0_first_cut_tree_congestion.png
    :width: 600
    :alt: Congestion of the release layout's tree stage on its global routes,
          with the pockets' pin rows
@@ -213,7 +215,7 @@ its aim on its own extraction (+0.101 ns), so it changed nothing there, and
 the sign-off reads this path 14 ps lower. The sign-off's hold check, with
 its 50 ps of uncertainty, passes; the aim is not reached on the release
 layout and stays open. The five worst hold paths at fast are scan inputs or
-FFT stage 5 registers (+0.087 to +0.099 ns, runs/release_3_0_worst_paths.txt).
+FFT stage 5 registers (+0.087 to +0.099 ns, runs/release_3_0_first_cut_worst_paths.txt).
 
 Static drop (R3-4)
 ------------------
@@ -295,7 +297,7 @@ shift fast    +6.330 ns                                       +0.087 ns
 The 20 worst setup paths at slow in ``func`` on the sign-off's parasitics
 (``make timing-record RECORD_STAGE=signoff``) are FFT twiddle and stage
 registers from +0.273 ns; 12 endpoints lie below 5% of the period
-(0.312 ns) and none fails. runs/release_3_0_worst_paths.txt lists the paths
+(0.312 ns) and none fails. runs/release_3_0_first_cut_worst_paths.txt lists the paths
 that the sign-off reports for each mode, corner and check (scripts/worst_paths.py).
 
 ============================  ===================  ===================
@@ -318,9 +320,9 @@ DRC, LVS, antennas                  0, clean, 0            0, clean, 0
 Faults caught                       35 of 35               34 of 34
 ==================================  =====================  =====================
 
-The port paths against release 2.0 (runs/release_3_0_ports.rst, by group,
+The port paths against release 2.0 (runs/release_3_0_first_cut_ports.rst, by group,
 mode, corner and check, and every path that lost slack in
-runs/release_3_0_ports_worse.txt) are all positive: 2,595 of 4,908 paths lost
+runs/release_3_0_first_cut_ports_worse.txt) are all positive: 2,595 of 4,908 paths lost
 slack. The largest losses are ``scan_out[6]`` in ``shift`` (0.96 ns of a
 23 ns margin), ``chan_input[4]`` hold at slow (0.71 ns, +0.416 ns left) and
 ``ddc_q[6]`` setup at slow (0.33 ns, +1.648 ns left). The ``chan_*`` outputs
@@ -393,7 +395,7 @@ differ from sign-off by 1 ps or more with less than 1 ps of their tolerance
 to spare, all at the slow corner: 174 ``pass_in_*`` hold and setup arcs, 6
 ``ddc_*`` hold arcs, 5 ``scan_in`` hold arcs and the ``core_clk`` minimum
 insertion (differences +1.00 to +1.04 ps, spare 0.27 to 0.34 ps).
-runs/release_3_0_model_arcs.txt lists each with its figures. Release 2.0
+runs/release_3_0_first_cut_model_arcs.txt lists each with its figures. Release 2.0
 had four such arcs (``pass_out_data`` clock to output, 0.76 to 1.00 ps to
 spare).
 
