@@ -40,19 +40,21 @@ set pair_width [expr {2 * $pdn_top_width + $pdn_top_spacing}]
 set gap [expr {$corridor_east - $corridor_west + 2 * $pdn_top_clearance}]
 set top_pitch [expr {ceil(($gap + $pair_width) / 2.28) * 2.28}]
 
-# Stand the pair east of the corridor against its pockets instead, where
-# its via stacks would otherwise fill the tracks beside the coefficient pair
+set pair_start [expr {$corridor_west - $pdn_top_clearance - $pair_width - $core_llx}]
+
+# Stand the pair east of the corridor against its pockets instead, where its
+# via stacks would otherwise fill the tracks beside the coefficient pair. Its
+# VDD strap's west edge keeps the clearance given from the pockets, and the
+# pair west of them, one pitch on the TopMetal1 tracks away, at least the
+# usual clearance. Strap positions are centres.
 if {$pdn_top_clearance_east ne ""} {
-    set reach [expr {$corridor_east + $pdn_top_clearance_east - ($corridor_west - $pdn_top_clearance - $pair_width)}]
-    set top_pitch [expr {floor($reach / 2.28) * 2.28}]
-    if {$corridor_west - $pdn_top_clearance - $pair_width + $top_pitch < $corridor_east} {
-        error "pdn: the strap pair east of the corridor would cover its pockets"
-    }
+    set east_centre [expr {$corridor_east + $pdn_top_clearance_east + $pdn_top_width / 2.0 - $core_llx}]
+    set top_pitch [expr {floor(($east_centre - $pair_start) / 2.28) * 2.28}]
+    set pair_start [expr {$east_centre - $top_pitch}]
 }
 if {$top_pitch > $pdn_top_pitch_max} {
     error [format "pdn: TopMetal1 pitch %.2f um over %.2f um" $top_pitch $pdn_top_pitch_max]
 }
-set pair_start [expr {$corridor_west - $pdn_top_clearance - $pair_width - $core_llx}]
 set top_offset [expr {$pair_start - floor($pair_start / $top_pitch) * $top_pitch}]
 puts [format "pdn: TopMetal1 pairs of %.2f um straps every %.2f um from offset %.2f um; corridor %.2f to %.2f um" \
     $pdn_top_width $top_pitch $top_offset $corridor_west $corridor_east]
@@ -62,7 +64,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with PO
 add_pdn_stripe -grid core -layer Metal1 -width $pdn_rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $pdn_top_width -spacing $pdn_top_spacing \
     -pitch $top_pitch -offset $top_offset
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+set via_limit [expr {$pdn_top_via_columns eq "" ? {} : [list -max_columns $pdn_top_via_columns]}]
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} {*}$via_limit
 
 # Macro grids: Metal5 straps across each SRAM over its Metal4 supply pins
 set sram_masters {}

@@ -116,6 +116,9 @@ set pdn_top_width 3.0
 set pdn_top_spacing 4.0
 set pdn_top_clearance 6.0
 set pdn_top_clearance_east ""
+# Most via cuts across a TopMetal1 strap where it meets a Metal1 rail; all
+# that fit where empty
+set pdn_top_via_columns ""
 set pdn_top_pitch_max 200.0
 set pdn_macro_strap_width 2.0
 set pdn_macro_strap_pitch 20.0

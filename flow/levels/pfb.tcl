@@ -53,10 +53,16 @@ set floor_crossing_depth 300.0
 set floor_crossing_density 0.10
 
 # Strap pair east of the corridor against the north and south pockets. On
-# release 3.0 it stood 4.3 um from the coefficient pair's west edge, and its
-# via stacks took the tracks where the pair's wires turn south beside bank 1:
-# the route stage's global route read 2 tracks of overflow there.
+# release 3.0's first cut it stood 4.3 um from the coefficient pair's west
+# edge, and its via stacks took the tracks where the pair's wires turn south
+# beside bank 1: the route stage's global route read 2 tracks of overflow
+# there. Moved against the pockets, the pair's via stacks still took tracks
+# in other saturated gcells of its column (2 tracks, Metal4). Five cuts
+# across each strap instead of seven leave about one more vertical track
+# under it on Metal2 and Metal4; four cuts read 1.95% of drop on VSS at the
+# typical corner against the limit of 2%, five 1.58%.
 set pdn_top_clearance_east 1.0
+set pdn_top_via_columns 5
 
 # Global routing keeps back 15% of Metal4 and Metal5 instead of 30%, as
 # this kit has routed at size; Metal2 and Metal3 carry the cells' pins
