@@ -258,7 +258,7 @@ signoff-2.0: $(R20)/sums.txt
 # Its final DEF, netlists, scan order, parasitics and views must have the
 # sums of its release runs, and its GDS the sum without its writing times
 # (flow/release_3_0.sha256).
-RELEASE_3_0_COMMIT := a266c8200f35d24a6ee121b6e81adccefd8f5a8d
+RELEASE_3_0_COMMIT := 8fb46f3ef88659b23cb2ec3e068ae528f12c8734
 RELEASE_3_0_THREADS := 7
 R30 := $(ROOT_B)/release_3_0
 R30B := $(R30)/src/build

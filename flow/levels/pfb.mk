@@ -27,10 +27,9 @@ LEVEL_MAKE := make
 LEVEL_VIEW_STATUS :=
 
 # Own checks of the finished layout beyond those of every level, and the
-# release whose sums main's build must have. This layout is the release
-# being cut, whose sums come from its own release runs.
-LEVEL_CHECKS := check-port-registers
-LEVEL_RELEASE_SUMS :=
+# release whose sums main's build must have
+LEVEL_CHECKS := check-port-registers check-release-sums
+LEVEL_RELEASE_SUMS := flow/release_3_0.sha256
 
 # Sign-off flags of the level
 LEVEL_SIGNOFF_FLAGS :=
