@@ -1096,7 +1096,11 @@ Findings of release 3.0's first pass
 
 The first full pass of release 3.0 (full-30, full-31, runs/release_3_0_first_pass.rst)
 signed off on both levels but left four findings in its record, each of
-which was taken to its cause before the release (runs/release_3_0.rst).
+which was taken to its cause before the release. The first cut of the
+release (runs/release_3_0_first_cut.rst) closed R3-2 and R3-4 and left R3-1
+and R3-3 open; the second cut (runs/release_3_0.rst) closed them. R3-5 came
+from the glitch power check, which the release checks ran for the first
+time.
 
 .. list-table::
    :header-rows: 1
@@ -1122,11 +1126,18 @@ which was taken to its cause before the release (runs/release_3_0.rst).
        buffers ahead of the input registers (level setting
        ``floor_pass_pin_rows``); the registers take the rows below. A
        deeper pocket at 45% density instead (run r1) read 61 tracks.
-     - the route stage's global route: 0 tracks in runs r3 and r5, 2 on
-       the release layout in one gcell of the TopMetal1 gap beside
-       coefficient bank 1, which came with the middle column's single clock
-       root and stays open; the congestion maps of the tree stage's layout
-       before and after (runs/release_3_0.rst)
+       The first cut then read 2 tracks in one gcell beside coefficient
+       bank 1's north-west corner, where the corridor's east strap pair
+       stood 4.3 um from the bank and its via stacks took the tracks on
+       which the pair's read data turn south. The TopMetal1 pitch now puts
+       that pair 1 um from the pockets (``pdn_top_clearance_east``,
+       180.12 um), and the vias from Metal1 to TopMetal1 take five cuts
+       across each strap instead of seven (``pdn_top_via_columns``), which
+       leaves about one more vertical track under every strap; moving the
+       bank east overflowed the gap at the core's east edge.
+     - the route stage's global route: 0 tracks in the release runs
+       rel-30c and rel-30d (2 on the first cut, 37 on the first pass); the
+       congestion maps of the tree stage's layout (runs/release_3_0.rst)
    * - R3-2
      - The register span read 0.222 ns on the sign-off's parasitics against
        the 0.20 ns target (the clock check's estimate 0.171 ns). Cause: the
@@ -1145,20 +1156,28 @@ which was taken to its cause before the release (runs/release_3_0.rst).
        the ECO stage does. On the release layout the ECO stage resized six
        pads and took the span from 0.245 to 0.193 ns. New pads on the routed
        layout were tried and overshot (runs r2, r4, e5 and r6), because a
-       split net has no extracted wire until it is routed.
-     - the clock check on the release layout (extracted parasitics: span
-       0.189 ns, mean 1.289 ns), the sign-off of the release runs, and the
-       check's span item failing on the first pass's layout (0.225 ns)
+       split net has no extracted wire until it is routed. For the second
+       cut's strap pitch, the trunk's wires take twice the width and
+       spacing (``cts_trunk_width``), the ECO stage and the clock check
+       extract as sign-off does, and the balance takes no size that puts
+       the mean over its target or an SRAM's lead outside its window.
+     - the sign-off's parasitics of the release runs (span 0.197 ns, mean
+       1.299 ns, leads 0.335 to 0.397 ns), the clock check on the same
+       extraction, and the check's span item failing on the first pass's
+       layout (0.225 ns)
    * - R3-3
      - One hold endpoint ended 1 ps under the ECO stage's 0.10 ns aim
        (``u_mac.out_i[15]`` scan input, sign-off +0.096 ns at fast).
      - minor
      - A pin that hold repair leaves under the aim gets a delay cell where
-       its setup slack allows (``eco_hold_pad_cell``). On the release
-       layout hold repair itself reached the aim (+0.101 ns at the ECO
-       stage), so no delay cell was needed.
-     - the ECO report and the sign-off's hold at the fast corner of the
-       release runs
+       its setup slack allows (``eco_hold_pad_cell``). The first cut's ECO
+       stage read +0.101 ns and sign-off +0.087 ns, because each round read
+       its extraction under the name that its scenes already timed, which
+       leaves them on the first extraction. Each extraction now takes a name
+       of its own (``eco_retime_rounds``), and with the wide trunk wires the
+       ECO stage extracts as sign-off does (``flow_extraction``).
+     - the sign-off's hold at the fast corner of the release runs
+       (+0.101 ns in both modes); the ECO report
    * - R3-4
      - Static drop rose from 0.89% to 1.63% (VSS) at the west ends of the
        rows east of the column, fed from one side over about 177 um, and
@@ -1169,4 +1188,15 @@ which was taken to its cause before the release (runs/release_3_0.rst).
        release 3.0, states the feed of those rows, each rail's margin and
        that no second feed was tried, with the reason.
      - the sign-off's drop and current figures of the release runs, and the
-       power runs of the release checks
+       power runs of the release checks (runs/release_3_0.rst)
+   * - R3-5
+     - Glitch power, measured for the first time (``make glitch-power``):
+       the sustained workload at the typical corner draws 16.08 mW (25%) more
+       with the layout's delays than without, so the release would draw
+       about 87 to 89 mW against the goal of 73.0 mW, which the sign-off
+       judges on activity without delays.
+     - moderate
+     - None in this release. The glitches lie mostly on the nets of
+       arithmetic cells (``xnor2``, ``xor2``, ``nand2b``, ``a21oi``), and
+       curbing them would change the RTL, which is frozen for this release.
+     - the glitch power check and its fault (runs/glitch_power_3_0.rst)

@@ -1058,35 +1058,49 @@ check must fail.
 Power grid of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``flow/pdn.tcl`` derives the TopMetal1 pitch from the pockets as before.
-The pockets and their 6 um clearances (175.20 um) and one strap pair (10 um)
-round up to 186.96 um on the TopMetal1 track pitch of 2.28 um, so the pitch
-is that of release 2.0. The pairs are placed so that one pair stands just
-west of the pockets and the next one pitch east of it, beyond the pockets,
-which gives an offset of 29.36 um from the core's west edge.
+``flow/pdn.tcl`` stands the pair east of the pockets with its VDD strap's
+west edge 1 um from them (``pdn_top_clearance_east``) and takes the largest
+pitch on the TopMetal1 track pitch of 2.28 um that keeps the pair west of
+the pockets at least its usual clearance from them. That gives 180.12 um.
+The first cut of the release took release 2.0's pitch of 186.96 um, which
+put the pair east of the pockets 4.3 um from the coefficient pair's west
+edge. Its via stacks, which take the Metal2 to Metal5 tracks under each
+strap, then stood where the coefficient pair's read data turn south beside
+bank 1, and the route stage's global route kept 2 tracks of overflow there.
+Moved against the pockets, the pair's stacks still took tracks in other
+saturated gcells of its column (2 tracks on Metal4), so the vias from
+Metal1 to TopMetal1 take five cuts across each strap instead of seven
+(``pdn_top_via_columns``). That leaves about one more vertical track under
+each strap on Metal2 and Metal4, and the route stage's global route reads no
+overflow. Four cuts also read none, but left 1.95% of drop on VSS at the
+typical corner.
 
 ==============================  ============================================
 Figure                          Value
 ==============================  ============================================
 Pairs                           9, each VDD with VSS 4.0 um east of it
 Strap width                     3.0 um
-Pitch                           186.96 um
-VDD strap centres               x 38.96 um and every 186.96 um to 1,534.64 um
-Pair west of the pockets        x 599.84 and 606.84 um, over the column's
+Pitch                           180.12 um
+VDD strap centres               x 61.06 um and every 180.12 um to 1,502.02 um
+Pair west of the pockets        x 601.42 and 608.42 um, over the column's
                                 east edge
-Pair in the gap                 x 786.80 and 793.80 um
+Pair east of the pockets        x 781.54 and 788.54 um, 1.0 um from the
+                                pockets
+Via cuts, Metal1 to TopMetal1   5 across each strap (Via1 to Via4), 3 on
+                                TopVia1: 17.3 ohm a stack (12.8 ohm with 7)
 ==============================  ============================================
 
 On every trial before the chosen one the pair east of the pockets lay over
 the coefficient pair. The rows between the column and the coefficient pair,
 the north pocket's among them, then crossed no strap, and the grid generator
 put TopMetal1 straps into the corridor (at x 694.58 and 703.70 um), which
-the floorplan check forbids. The 22 um gap takes the pair instead. Note that
-the rows east of the column begin at x 610.08 um, beyond the pair over the
-column's edge. The rails from there to the gap, the pockets' and the
-corridor's included, are therefore fed from the pair in the gap alone, over
-176.7 um on VDD and 183.7 um on VSS. Release 2.0's pocket rows were fed the
-same way, over 171.4 and 178.4 um.
+the floorplan check forbids. The pair therefore stands between the pockets and the
+coefficient pair. Note that the rows east of the column begin at
+x 610.08 um, beyond the pair over the column's edge. The rails from there to
+the pair east of the pockets, the pockets' and the corridor's included, are
+therefore fed from that pair alone, over 170.0 um on VDD and 177.0 um on VSS
+(the first cut 176.7 and 183.7 um, release 2.0 171.4 and 178.4 um). The rows
+east of the last pair are fed from it alone over 83.1 um.
 
 On the first full pass (full-30) the sign-off read the worst static drop at
 that west end, 17.0 mV (1.42%) on VDD at x 611.5 um and 19.6 mV (1.63%) on
@@ -1095,18 +1109,18 @@ into the pair in the gap from the north pocket's rows, 376 uA on VDD (85%
 of the Metal1 limit of 440 uA) and 338 uA on VSS (77%), both under the
 limit.
 
-Feed and margins of those rows. The rows from x 610.08 um to the gap, the
-pockets' and the corridor's among them, take their supply from the pair in
-the gap alone, through the Metal1 rails over 176.7 um (VDD) and 183.7 um
-(VSS). The pair over the column's edge ends 1.74 um (VSS strap, x 608.34 um)
-short of the rows' west end, so it feeds none of them. The release layout's
+Feed and margins of those rows. The rows from x 610.08 um to the pair east
+of the pockets, the pockets' and the corridor's among them, take their
+supply from that pair alone, through the Metal1 rails over 170.0 um (VDD)
+and 177.0 um (VSS). The pair over the column's edge ends 0.16 um (VSS strap,
+x 609.92 um) short of the rows' west end, so it feeds none of them. The release layout's
 figures and margins are in the last table of section Checks of release 3.0.
 A second feed was not tried. It would take the pair over the column's edge
 at least 4.6 um east, two TopMetal1 tracks, so that its straps' via stacks
 reach the rows' west ends; those stacks would then stand in the 9.76 um
 gap between the column and the pockets, through which the top history
 channel's wires and the column's north-south wiring pass, and the pitch
-that puts one pair in the gap east of the pockets would no longer hold. With
+that puts one pair against the pockets' east edge would no longer hold. With
 both figures within their limits, the release keeps the single feed.
 
 The sign-off configuration feeds every strap at its north and south ends
@@ -1158,13 +1172,14 @@ two halves          1.396 ns                  0.264 ns
 3 x 4 tiles         1.374 ns
 4 x 3 tiles         1.263 ns                  0.171 ns         0.310 to 0.408 ns
 4 x 3, sign-off     1.280 ns                  0.222 ns         0.330 to 0.423 ns
-release, sign-off   1.290 ns                  0.191 ns         0.327 to 0.401 ns
+first cut           1.290 ns                  0.191 ns         0.327 to 0.401 ns
+release, sign-off   1.299 ns                  0.197 ns         0.335 to 0.397 ns
 Target              at most 1.3 ns            at most 0.20 ns  0.25 to 0.45 ns
 ==================  ========================  ===============  ================
 
 The row "4 x 3, sign-off" reads the same layout as the row above it (full-30)
-on the sign-off's parasitics, and the row "release" the release layout
-(rel-30a).
+on the sign-off's parasitics, the row "first cut" the first cut of the
+release (rel-30a), and the row "release" the release layout (rel-30e).
 There the registers spanned 0.222 ns, 22 ps over the target: the estimates
 that the tree's balance reads (the kit's extraction rules on the global
 routes) put the registers 52 to 94 ps before the extraction at the slow
@@ -1182,14 +1197,30 @@ every one on the earliest register's path with a weaker cell
 most, by at least 2 ps, without a later latest register. A new size keeps
 the nets, so the extraction still holds for the timing that judges it. New
 pads were tried there too and overshot, because a pad splits a net, which
-has no extracted wire until the round is routed. On the release layout the
-first round resized five pads (two on the earliest registers' paths to
-buf_2 and buf_1, three on the latest's to buf_8) and the second one more,
-which took the span from 0.245 to 0.193 ns on the ECO stage's extraction;
-the sign-off reads 0.191 ns and a mean arrival of 1.290 ns. The clock check
+has no extracted wire until the round is routed. On the first cut of the
+release the first round resized five pads (two on the earliest registers'
+paths to buf_2 and buf_1, three on the latest's to buf_8) and the second one
+more, which took the span from 0.245 to 0.193 ns on the ECO stage's
+extraction; the sign-off read 0.191 ns and a mean arrival of 1.290 ns. The clock check
 now extracts a routed layout as the ECO stage does and reads within 3 ps of
 the sign-off on every branch; on the first pass's layout it reads a span of
 0.225 ns and fails its span item.
+
+The second cut of the release changed three things. Each ECO round is timed
+on its own extraction (``eco_retime_rounds``): the first cut read each new
+extraction under the name that its scenes already timed, which left them on
+the route stage's extraction. On the layout of the new strap pitch the
+latest registers, the coefficient banks' capture registers, then hung on a
+trunk net of 1.85 mm at the least Metal4 and Metal5 width, whose pad took
+0.28 ns, most of it in the wire ahead of it. The trunk's nets now take a
+rule of twice the width and spacing (``cts_trunk_width``). The layout tool's
+extraction reads those wide wires with 0.67 to 0.84 times sign-off's
+resistance, so the ECO stage and the clock check have OpenROAD extract the
+routed layout as sign-off does (``flow_extraction signoff``). The balance
+also takes no size that puts the mean arrival over its target or an SRAM's
+lead outside its window. On the release layout the first round resized four
+pads and took the span from 0.270 to 0.197 ns, with a mean of 1.299 ns and
+SRAM leads of 0.335 to 0.397 ns, which the sign-off reads alike.
 
 The middle column, 60 um wide between the history column and the corridor,
 holds the down-converter's port registers in a fence across its half height.
@@ -1397,19 +1428,21 @@ finished layout, which ``[frozen]`` must fail.
 
 The supply of the release layout (runs/release_3_0.rst). The worst drop of
 both rails and the largest Metal1 rail currents lie in the rows between the
-column and the gap pair, the north pocket's pin rows among them (VSS at
-x 619.7 um, y 1,175.2 um; the currents at x 784.8 and 793.3 um, where the
-rails meet the pair):
+column and the pair east of the pockets, the north pocket's pin rows among
+them (VDD at x 611.5 um, y 559.8 um; VSS at x 613.4 um, y 1,153.2 um; the
+currents at x 755 to 785 um, y 1,157 to 1,198 um, where the rails run into
+the pair):
 
-=====================================  ==============  ==============  ======
-Supply figure of the release layout    VDD             VSS             Limit
-=====================================  ==============  ==============  ======
-Static drop, typical (rel-30a)         1.33%, 16.0 mV  1.40%, 16.8 mV  2%
-Static drop, slow / fast (checks-36)   1.37 / 1.33%    1.51 / 1.37%    2%
-Margin to the limit, worst corner      0.63 points     0.49 points
-Largest Metal1 rail current (rel-30a)  366 uA, 83%     336 uA, 76%     440 uA
-Margin to the current limit            17%             24%
-=====================================  ==============  ==============  ======
+=========================================  ==============  ==============  ======
+Supply figure of the release layout        VDD             VSS             Limit
+=========================================  ==============  ==============  ======
+Static drop, typical (rel-30e)             1.40%, 16.8 mV  1.58%, 19.0 mV  2%
+Static drop, slow / fast (checks-37)       1.45 / 1.39%    1.56 / 1.64%    2%
+Margin to the limit, worst corner          0.55 points     0.36 points
+Largest Metal1 rail current, typical       366 uA, 83%     328 uA, 75%     440 uA
+Largest Metal1 rail current, fast          407 uA, 93%     344 uA, 78%     440 uA
+Margin to the current limit, worst corner  7%              22%
+=========================================  ==============  ==============  ======
 
 Derivative pfb_t3
 -----------------

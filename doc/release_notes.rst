@@ -2,7 +2,7 @@ Turret-PFB release notes
 ========================
 
 The files that each release names below stay in its own commit (``pfb``
-3.0: a266c82; 2.0: cdb66f7; ``pfb_t3`` 1.0: 0fdf19d; ``pfb`` 1.3: 63019e1,
+3.0: 8fb46f3; 2.0: cdb66f7; ``pfb_t3`` 1.0: 0fdf19d; ``pfb`` 1.3: 63019e1,
 1.2: 280a3cc, 1.1: 019c4b5, 1.0: 7a1c410), from which ``make release-3.0``,
 ``make release-2.0``, ``make release-t3-1.0`` or ``make release-1.N``
 rebuilds it and ``make signoff-3.0``, ``make signoff-2.0``, ``make
@@ -25,6 +25,13 @@ no drop-in for release 2.0 or 1.3: the 420 ports stand on the same edges in
 the same order, at new positions (the integration guide, section Updating
 from release 2.0).
 
+Release 3.0 was first cut at commit a266c82. Its route stage's global route
+kept 2 tracks of overflow before detailed routing and its hold at the fast
+corner read +0.087 ns against the flow's aim of 0.10 ns, so it was cut
+again at commit 8fb46f3, which these notes describe. Against the first cut
+the signal pins, the outline and the function are unchanged; the TopMetal1
+straps moved to a pitch of 180.12 um (doc/pins.rst), and every view is new.
+
 What changed against release 2.0:
 
 - Floorplan. The history column keeps the west edge; the pass-through
@@ -34,56 +41,58 @@ What changed against release 2.0:
   registers. The port registers of ``chan_*``, the register port and
   ``ddc_*`` are fenced near their pins.
 - Clock tree. The east side's registers take a root in each of 4 x 3 tiles,
-  the middle column's one root. The ECO stage balances the tree on its own
-  extraction by the sizes of the tree's pads, and the route stage no longer
-  balances on the global routes' estimates.
-- Power grid. 9 TopMetal1 strap pairs at release 2.0's pitch, one of them in
-  a 22 um gap between the north pocket and the coefficient pair.
+  the middle column's one root, and the trunk's wires are twice the width
+  and spacing. The ECO stage balances the tree on its own extraction, made
+  as sign-off extracts, by the sizes of the tree's pads, within the clock
+  check's mean and lead limits; the route stage no longer balances.
+- Power grid. 9 TopMetal1 strap pairs every 180.12 um, one of them 1 um east
+  of the pockets, with five via cuts across each strap where it meets a
+  Metal1 rail.
 - Views. New abstract, models, pin order and constraints in ``views/``;
   release 2.0's stay in ``views/release_2_0``. GDS, netlists and SPEF are
   build results with their sums in ``flow/release_3_0.sha256``.
 
-The figures come from rel-30a, ``make signoff`` at 7 threads from a clean
-clone of the release commit a266c82 with an empty build folder, which ended
+The figures come from rel-30e, ``make signoff`` at 7 threads from a clean
+clone of the release commit 8fb46f3 with an empty build folder, which ended
 SIGNOFF PASS on both levels at the release bars, with the project's own
-checks passing on both. A second clean clone, rel-30b, gave the same sums of
+checks passing on both. A second clean clone, rel-30f, gave the same sums of
 every release file (``flow/release_3_0.sha256``). The power at the other
-corners, density, the kit's extra rules and the stricter antenna deck come
-from ``make release-checks`` on the same layout (run checks-36,
+corners, density, the kit's extra rules, the stricter antenna deck and glitch
+power come from the release checks on the same layout (run checks-37,
 runs/release_3_0.rst). Release 2.0's figures are those of its release run
 rel-20a, and its SRAM reads those of the record run full-27 on the same
 layout.
 
 ================================  ========================  =============================
-Figure at 160 MHz (sign-off)      Release 3.0 (rel-30a)     Release 2.0 (rel-20a)
+Figure at 160 MHz (sign-off)      Release 3.0 (rel-30e)     Release 2.0 (rel-20a)
 ================================  ========================  =============================
 Outline                           1,603.20 x 1,247.40 um    1,997.76 x 1,247.40 um
 Area                              1,999,832 um2             2,492,006 um2
 Utilization at the floorplan      65.98%                    52.82%
-Setup at slow, func / shift       +0.274 / +5.300 ns        +0.280 / +5.394 ns
-Hold at fast, func and shift      +0.087 ns                 +0.100 ns
-SRAM reads at slow                +0.308 to +0.510 ns       +0.372 to +0.555 ns (full-27)
-Clock insertion (mean) at slow    1.290 ns                  1.234 ns
-Register span at slow             0.191 ns                  0.138 ns
-SRAM clock lead                   0.327 to 0.401 ns         0.348 to 0.409 ns
-Port register skew                0.081 ns                  0.067 ns
-Power, typical / slow / fast      71.19 / 59.37 / 88.38 mW  70.05 / 58.39 / 87.07 mW
-Static drop, VDD / VSS (typical)  1.33 / 1.40%              0.89 / 0.86%
-Cell area                         732,938 um2               707,696 um2
+Setup at slow, func / shift       +0.258 / +5.328 ns        +0.280 / +5.394 ns
+Hold at fast, func and shift      +0.101 ns                 +0.100 ns
+SRAM reads at slow                +0.281 to +0.501 ns       +0.372 to +0.555 ns (full-27)
+Clock insertion (mean) at slow    1.299 ns                  1.234 ns
+Register span at slow             0.197 ns                  0.138 ns
+SRAM clock lead                   0.335 to 0.397 ns         0.348 to 0.409 ns
+Port register skew                0.080 ns                  0.067 ns
+Power, typical / slow / fast      70.72 / 59.00 / 87.82 mW  70.05 / 58.39 / 87.07 mW
+Glitch power, typical             +16.08 mW (25.3%)         not run
+Static drop, VDD / VSS (typical)  1.40 / 1.58%              0.89 / 0.86%
+Cell area                         731,927 um2               707,696 um2
 Synthesized cells                 32,775                    32,775
 DRC, LVS, antennas                0, clean, 0               0, clean, 0
 Faults caught at the release      35 of 35                  34 of 34
 ================================  ========================  =============================
 
-The port paths keep positive slack in every mode and corner; 2,595 of 4,908
-have less slack than in release 2.0, most ``scan_out[6]`` in shift (0.96 ns
-of 23 ns) and ``chan_input[4]`` hold at slow (0.71 ns, +0.416 ns left), while
-the ``chan_*`` outputs gain 0.86 ns of setup at slow (runs/release_3_0_ports.rst).
+The port paths keep positive slack in every mode and corner (at least
++0.102 ns); 2,630 of 4,908 have less slack than in release 2.0, most
+``scan_out[6]`` in shift (0.98 ns of 23 ns) and ``chan_input[4]`` hold at slow
+(0.68 ns, +0.520 ns left), while the ``chan_*`` outputs gain 0.86 ns of setup
+at slow (runs/release_3_0_ports.rst).
 
 Not run in ``pfb`` 3.0:
 
-- Glitch power. The sign-off's power check takes its activity from a
-  simulation without cell delays, so glitches are left out.
 - An ECO on its spare cells; none was needed. Its 25 clusters of 17 cells
   are all free, every row within 250.6 um of one.
 - Chip-level use of its views, and the chip's antenna check on the new
@@ -91,20 +100,21 @@ Not run in ``pfb`` 3.0:
 
 Open in ``pfb`` 3.0:
 
-- Hold at fast reads +0.087 ns at sign-off against the flow's aim of
-  0.10 ns (release 2.0: +0.100 ns), on the scan input of
-  ``u_fft.u_twiddle2.real_high_q[14]``; the ECO stage's extraction read
-  +0.101 ns there. The sign-off's hold check passes.
-- The route stage's global route after the clock tree reads 2 tracks of
-  overflow in one gcell beside coefficient bank 1 before detailed routing,
-  which then ends with no violation (37 tracks in the first pass).
+- Glitch power. With the layout's delays the sustained workload draws
+  16.08 mW (25.3%) more at the typical corner than without them, so the
+  block would draw about 87 to 89 mW against the configuration's goal of
+  73.0 mW, which the sign-off judges on activity without delays
+  (runs/glitch_power_3_0.rst). Nothing was changed for it, because the
+  glitches lie in the arithmetic and the RTL is frozen.
+- The register span (0.197 ns) and the mean insertion (1.299 ns) keep 3 and
+  1 ps of their targets, and the largest VDD rail current at the fast
+  corner 7% of its limit.
 - The timing models' 1 ps spare rule, which the four-tap level reports and
-  does not require, finds 186 arcs at slow with 0.27 to 0.34 ps to spare
-  (runs/release_3_0_model_arcs.txt): 174 ``pass_in_*`` hold and setup arcs,
-  6 ``ddc_*`` hold arcs, 5 ``scan_in`` hold arcs and the ``core_clk``
-  minimum insertion.
-- The unfilled block fails 11 of the kit's density rules (signoff/pending,
-  with this layout's densities); the chip's fill brings them up.
+  does not require, finds 26 ``pass_out_data`` clock-to-output arcs at slow
+  with 0.85 to 0.98 ps to spare (runs/release_3_0_model_arcs.txt).
+- The unfilled block fails 11 of the kit's density rules
+  (signoff/pending, with this layout's densities); the chip's fill brings
+  them up.
 - Carried: 583 of 19,108 compare points of the sign-off's RTL check rest on
   random cycles.
 

@@ -1177,9 +1177,10 @@ grid of 0.48 um, the widest core holds 3,300 sites, which gives a die of
 
 The arrangement needs nearly all of that width. From west to east it takes
 the margin (9.60 um), the history column (596.48 um), the gap to the pockets
-(9.76 um), the pockets (163.20 um), the gap for a TopMetal1 strap pair
-(22.08 um), the coefficient pair (784.48 um), its halo (3.78 um) and the
-margin, about 1,599 um. The outline is therefore the full 2.00 mm2, with
+(9.76 um), the pockets (163.20 um), the gap beside the coefficient pair
+(22.08 um), through which the pair's wires turn south and along whose west
+side a TopMetal1 strap pair runs, the coefficient pair (784.48 um), its
+halo (3.78 um) and the margin, about 1,599 um. The outline is therefore the full 2.00 mm2, with
 the ratio 1.2852:1, inside the range of 1.0:1 to 1.6:1. The floorplan trials
 show that routing needs the gaps. With the pair 4 um from the pocket, or
 flush with the core's east edge, the global routes overflowed more than with
