@@ -106,6 +106,19 @@ rel-30a       whole sign-off  +0.274       0         +0.087       2         0   
 rel-30a t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
 rel-30b       whole sign-off  +0.274       0         +0.087       2         0      732,938 um2 cells
 rel-30b t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
+k1            GDS, ECO        +0.196       0         +0.101       0         0      n/r
+k7            GDS, ECO        +0.267       0         +0.100       0         0      n/r
+so-k7         parasitics      +0.285       0         +0.078       0         0      734,937 um2 cells
+k8            GDS, ECO        +0.285       0         +0.100       0         0      n/r
+rel-30c       whole sign-off  n/r          n/r       n/r          0         0      n/r
+q2            global route    n/r          n/r       n/r          2         n/r    n/r
+q5            GDS, ECO        +0.203       0         +0.100       0         0      n/r
+r37           GDS, ECO        +0.258       0         +0.101       0         0      n/r
+so-r37        parasitics      +0.258       0         +0.101       0         0      731,927 um2 cells
+rel-30e       whole sign-off  +0.258       0         +0.101       0         0      731,927 um2 cells
+rel-30e t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
+rel-30f       whole sign-off  +0.258       0         +0.101       0         0      731,927 um2 cells
+rel-30f t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
@@ -291,3 +304,21 @@ THREADS=2`` on r7's build, whose sums equal the release's; its density run
 found two rules of signoff/pending passing on the new layout (AFil.g,
 M1Fil.h), whose rows were removed, and checks-36b is ``make density`` again
 with the remaining rows at this layout's figures.
+
+K1 to k8, q1 to q7 and r37 are the layout passes of release 3.0's second
+cut (runs/release_3_0.rst); their setup and hold are the ECO stage's on its
+own extraction, which from k8 on is made as sign-off extracts, and their
+overflow is the route stage's global route after the clock tree. K1 timed
+each ECO round on its own extraction, k7 added the trunk's wide wires and
+k8 the sign-off's extraction in the ECO stage; q2 moved the corridor's east
+strap pair clear of the pockets, q5 took four via cuts across each strap and
+r37 five. So-k7 and so-r37 are sign-off runs of the timing, clock and layout
+groups alone. Rel-30c is ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean clone of k8's commit 04782a0 with views: ``pfb`` ended SIGNOFF FAIL on
+the floorplan check's ``corridor_straps`` item and four faults that run it,
+and the run was stopped, as was rel-30d. Rel-30e and rel-30f are the release
+runs of release 3.0, the same command from two clean clones of 8fb46f3:
+SIGNOFF PASS on both levels at the release bars with the project's own checks
+passing, 56 minutes each, the same 17 sums of the release files as r37, and
+``pfb_t3`` equal to its release 1.0's nine sums.
+
