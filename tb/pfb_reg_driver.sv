@@ -75,6 +75,7 @@ module pfb_reg_driver
   logic [31:0] rdata_before;
   bit          rdata_loaded;
   bit          rdata_changed;
+  bit          read_done;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed))
@@ -133,6 +134,7 @@ module pfb_reg_driver
     rdata_before = '0;
     rdata_loaded = 1'b0;
     rdata_changed = 1'b0;
+    read_done = 1'b0;
     reg_req = 1'b0;
     reg_write = 1'b0;
     reg_addr = '0;
@@ -286,6 +288,10 @@ module pfb_reg_driver
         protocol_error("reg_rdata changed without a completed transfer");
       if (changed && reg_ack === 1'b1 && ack_before === 1'b1 && !resetting)
         protocol_error("reg_rdata changed while reg_ack is high");
+
+      // A write leaves reg_rdata as it is once a read has completed
+      if (ack_rose && reg_write === 1'b1 && read_done && (changed || rdata_changed) && !resetting)
+        protocol_error("reg_rdata changed for a write");
     end
     if (ack_fell)
       rise_edge = -1;
@@ -366,6 +372,8 @@ module pfb_reg_driver
       // Hold the request a little longer now and then, which reg_ack must follow
       rdata = reg_rdata;
       rdata_loaded = 1'b1;
+      if (!write)
+        read_done = 1'b1;
       hold = random_word() % 8;
       if (hold < 3)
         for (int n = 0; n <= hold && reg_rst_n === 1'b1; n++)

@@ -719,6 +719,25 @@ module pfb_tb;
     check(data === ID_VALUE, "identity word right after a register reset");
     expect_read(ADDR_SWAP, 32'd1, '1, "register reset keeps the active bank");
 
+    // Cut a read after the core has taken it, then write: reg_rdata keeps
+    // the word of the last completed read
+    reg_read_word(ADDR_ID, data);
+    u_reg.repeat_after_reset = 1'b0;
+    fork
+      reg_read_word(ADDR_STATUS, data);
+      begin
+        wait (reg_req === 1'b1);
+        @(posedge reg_clk);
+        #(1.0);
+        pulse_reset(1'b0, 1'b1);
+      end
+    join
+    u_reg.repeat_after_reset = 1'b1;
+    reg_write_word(ADDR_STATUS, 32'd0);
+    check(reg_rdata === ID_VALUE,
+          $sformatf("reg_rdata 0x%08h after a write that follows a read cut by a register reset, expected 0x%08h",
+                    reg_rdata, ID_VALUE));
+
     // Load bank 0, then repeat a swap request cut by a register reset
     load_set(SET_RANDOM_B);
     wait_input0_start();
