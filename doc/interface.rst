@@ -218,13 +218,16 @@ Register port:
 A transfer takes about six ``reg_clk`` cycles and a few ``core_clk`` cycles. The
 port ignores ``reg_req`` while either domain is in reset, as seen through its
 synchronizers. ``reg_rdata`` keeps its
-value until the next completed read, since a write leaves it unchanged, and it is
-unknown after power-up until the first read.
+value until the next completed read, since a write leaves it unchanged; a read
+cut by a register reset may also load it, without a ``reg_ack``. It is unknown
+after power-up until the first read.
 
 Register map
 ------------
 
 Addresses are word addresses. Unlisted addresses read as zero and ignore writes.
+Bits that the table does not name read as zero and ignore writes, and a write
+to ``ID`` has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +403,10 @@ Where requests meet
      - the second is ignored once the first is taken, or finds
        ``swap_pending`` already set
    * - shift write while a shift is pending
-     - replaces the pending value
+     - replaces the pending value. A write executed in the core cycle in which
+       the pending shift is applied leaves the earlier value to the frame
+       that starts at that boundary, and the new value stays pending for the
+       next boundary
    * - shift write and swap request before one boundary
      - both apply from the same frame
    * - ``STATUS`` write 1 to clear and a new event in the same core cycle
@@ -441,7 +447,8 @@ Where requests meet
        the first write after power-up
    * - core reset during a transfer
      - the transfer either completes with correct data, ``reg_ack`` rising by
-       the fifth ``reg_clk`` edge after ``core_rst_n`` falls, or is executed
+       the fifth ``reg_clk`` edge after ``core_rst_n`` falls at the functional
+       clocks (later with a slower ``core_clk``), or is executed
        again once the core leaves reset. A read executed again has no side
        effect, because the reset sets ``read_clears`` to 0. Writes other than
        counter clears can repeat

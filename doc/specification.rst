@@ -35,6 +35,8 @@ Clocks and resets
      - the register port's handshake, address, data and read-data registers
 
 The two clocks are asynchronous. Both must run while their reset is asserted.
+Either clock may run slower than its functional frequency, at any ratio to the
+other, with the general reset minimum below.
 
 Each domain has its own active-low reset, ``core_rst_n`` and ``reg_rst_n``.
 The reset pin may change at any time. Each domain samples its reset pin through
@@ -554,10 +556,12 @@ acknowledge only while its synchronized request is high. The port takes no new
 request and completes no transfer while its synchronized core-ready flag is low,
 which is the case from the third ``reg_clk`` edge after the core enters reset
 until the core is back. Within that window a transfer that the core executed
-before the reset may still complete, with correct data: ``reg_rdata`` is loaded
-by the fourth ``reg_clk`` edge after ``core_rst_n`` falls and ``reg_ack`` rises
-by the fifth. A request captured in the same window waits and is executed once
-the core leaves reset, as is a transfer whose acknowledge had not arrived.
+before the reset may still complete, with correct data: at the functional
+clocks ``reg_rdata`` is loaded by the fourth ``reg_clk`` edge after
+``core_rst_n`` falls and ``reg_ack`` rises by the fifth. With a slower
+``core_clk`` the core enters reset later, and the transfer can complete
+later. A request captured in the same window waits and is executed once the
+core leaves reset, as is a transfer whose acknowledge had not arrived.
 
 ``reg_ack`` may still rise on the first ``reg_clk`` edge after ``reg_rst_n``
 falls, before the port enters reset. From the second edge on, the port raises no
