@@ -134,7 +134,7 @@ register behind a closed gate is cleared like any other.
      - the port captures a request
    * - ``reg_clk``
      - ``reg_rdata``
-     - the acknowledge arrives
+     - the acknowledge of a read arrives
 
 The synchronizers, the core's handshake flags, ``read_clears`` and the rest of
 the data path run on the free clock.
@@ -520,9 +520,10 @@ registers other than the port logic live in the core domain.
    executes the access once for each rising request, holds the read data in a
    register, and raises its acknowledge.
 #. The acknowledge crosses back through a two-flop synchronizer. When it arrives
-   and the core-ready flag is high, the port loads ``reg_rdata`` from the core's
-   read-data register, drops its internal request, and raises ``reg_ack`` one cycle
-   later.
+   and the core-ready flag is high, the port drops its internal request and
+   raises ``reg_ack`` one cycle later; for a read, it loads ``reg_rdata`` from
+   the core's read-data register on the same edge. The acknowledge of a write
+   leaves ``reg_rdata`` as it is.
 #. The core drops its acknowledge when the request has fallen. The port lowers
    ``reg_ack`` once ``reg_req`` is low and the core's acknowledge has returned low,
    and only then takes a new request.
@@ -730,6 +731,9 @@ RTL freeze
 The derivative's RTL is frozen at commit 3a1ff9a, and its outline with it.
 Later RTL changes of ``pfb_t3`` need a reason from a report, a review or a
 failing test, and are listed with it in this section.
+
+* The register port loads ``reg_rdata`` for reads alone. Its reason and test
+  are those of both levels, in section RTL freeze of release 2.0.
 
 Speed grade
 -----------
@@ -1047,6 +1051,22 @@ netlist to the RTL. A later RTL change of release 2.0 needs a reason from a
 report, a review or a failing test, and is listed with it here for both
 levels.
 
+* The register port loads ``reg_rdata`` for reads alone (``rtl/pfb_regport.sv``,
+  the enable of the read-data gate is a completed transfer that is not a
+  write), in both levels. Reason: a failing test. The gate was enabled by
+  every completed transfer, so the acknowledge of a write loaded
+  ``reg_rdata`` from the core's read-data register. The core loads that
+  register for every read that it executes, also one whose ``reg_ack`` a
+  register reset cut, so the next write showed that read's word, against the
+  interface description (section Register transfers) and section Register
+  port. Test: the locked testbench's run ``test=reg_reset,identity`` cuts a
+  read of ``STATUS`` after the port took it and then writes, and its
+  register driver fails a run in which ``reg_rdata`` changes for a write once
+  a read has completed; the run failed on both levels before the change and
+  passes after it. The other registers that an acknowledge loads, the
+  port's handshake flags, hold no data; the core's read-data register loads
+  for reads alone.
+
 Area recovery
 -------------
 
@@ -1055,8 +1075,8 @@ an outline of at most 2.00 mm2, for a tile that gives the channelizer no more
 room. Release 2.0 takes 2.49 mm2. Release 3.0 is a new footprint, not a
 drop-in. The chip takes its new abstract, and every port stays on the same
 edge and in the same order as in release 2.0. Its RTL is that of the freeze
-at commit 3a1ff9a, unchanged, so ``pfb_t3`` keeps its release 1.0 byte for
-byte. Release 3.0 is the current release of ``pfb``; release 2.0 stays
+at commit 3a1ff9a. Main's layout of this outline carries that RTL with the
+change listed in section RTL freeze of release 2.0. Release 3.0 is the current release of ``pfb``; release 2.0 stays
 buildable from its commit for tiles that keep its outline. The sections above
 hold for release 3.0 except where this section says otherwise.
 

@@ -33,6 +33,7 @@ module pfb_regport
   logic                      idle;
   logic                      capture;
   logic                      complete;
+  logic                      rdata_load;
   logic                      finish;
   logic                      request_clk;
   logic                      rdata_clk;
@@ -87,10 +88,13 @@ module pfb_regport
     wdata_q <= reg_wdata;
   end
 
-  // Read data capture
+  // Read data capture, for reads alone: a write leaves reg_rdata as it is,
+  // whatever the core's read data holds
+  assign rdata_load = complete && !write_q;
+
   pfb_clock_gate u_rdata_gate (
     .clk       (reg_clk),
-    .enable    (complete),
+    .enable    (rdata_load),
     .scan_en   (scan_en),
     .gated_clk (rdata_clk)
   );
