@@ -39,7 +39,7 @@ export PFB_HOOKS := $(LAYOUT_HOOKS)
 .PHONY: all levels release-1.2 signoff-1.2 release-1.3 signoff-1.3 release-2.0 signoff-2.0 release-3.0 signoff-3.0 release-sums pin-table release-t3-1.0 signoff-t3-1.0 setup synth floorplan scan pdn spares global_place place cts route eco finish \
         views update-views check-views check-view-faults check-release-sums ci-flow ci-early ci-macros level-macros release-1.0 signoff-1.0 release-1.1 signoff-1.1 \
         check-withdrawn check-floorplan check-floorplan-faults check-port-registers check-connections check-connections-fault check-clocks check-gds \
-        check-power-sources check-eco antenna-strict timing-record clock-record trial signoff-layout signoff signoff-level check-level picture congestion spare-picture versions clean FORCE
+        check-power-sources check-unconstrained-fault check-eco antenna-strict timing-record clock-record trial signoff-layout signoff signoff-level check-level picture congestion spare-picture versions clean FORCE
 .DELETE_ON_ERROR:
 
 # Every result: both levels to GDS and the rebuilt releases 1.2, 1.3, 2.0 and
@@ -805,9 +805,36 @@ CI_STAGES := floorplan scan pdn spares global_place
 ci-flow: global_place check-withdrawn
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=global_place
 	$(MAKE) --no-print-directory check-power-sources POWER_DEF=$(B)/pdn/$(TOP).def
-	@awk '$$2 != 0 { print "ci-flow: FAIL " FILENAME ": " $$0; failed = 1 } END { exit failed }' \
-	  $(foreach stage,$(CI_STAGES),$(B)/$(stage)/gates.rpt)
+	@$(GATE_JUDGE) $(foreach stage,$(CI_STAGES),$(B)/$(stage)/gates.rpt)
 	@echo "ci-flow: PASS"
+
+# Judge of the stage gates: any figure that is not zero fails
+GATE_JUDGE = awk '$$2 != 0 { print "ci-flow: FAIL " FILENAME ": " $$0; failed = 1 } END { exit failed }'
+
+# The unconstrained endpoint gate seen to fail: on the placed design it reads
+# 0 with the flow's constraints, 1 with the output delay of one port removed
+# and 2 with that of a second, and the judge of the stage gates passes the
+# first and fails the other two
+UNCONSTRAINED_FAULT := $(B)/checks/unconstrained_gate
+check-unconstrained-fault: $(B)/global_place/$(TOP).odb
+	rm -rf $(UNCONSTRAINED_FAULT)
+	@mkdir -p $(UNCONSTRAINED_FAULT)
+	PFB_IN=$< PFB_OUT=$(UNCONSTRAINED_FAULT) $(LAYOUT) tests/flow/unconstrained_gate.tcl > $(UNCONSTRAINED_FAULT)/gate.log 2>&1 \
+	  || { tail -20 $(UNCONSTRAINED_FAULT)/gate.log; exit 1; }
+	@grep "^unconstrained_gate:" $(UNCONSTRAINED_FAULT)/gate.log
+	@status=0; \
+	for expect in none=0 one=1 two=2; do \
+	  folder=$${expect%=*}; count=$${expect#*=}; \
+	  [ "$$(cat $(UNCONSTRAINED_FAULT)/$$folder/gates.rpt 2>/dev/null)" = "unconstrained_endpoints $$count" ] || \
+	    { echo "check-unconstrained-fault: FAIL, $$folder reads '$$(cat $(UNCONSTRAINED_FAULT)/$$folder/gates.rpt 2>/dev/null)', not $$count"; status=1; }; \
+	done; \
+	$(GATE_JUDGE) $(UNCONSTRAINED_FAULT)/none/gates.rpt || { echo "check-unconstrained-fault: FAIL, the judge failed the flow's constraints"; status=1; }; \
+	for folder in one two; do \
+	  if $(GATE_JUDGE) $(UNCONSTRAINED_FAULT)/$$folder/gates.rpt > /dev/null; then \
+	    echo "check-unconstrained-fault: FAIL, the judge passed $$folder"; status=1; fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "check-unconstrained-fault: PASS, one and two unconstrained endpoints failed the gate"; \
+	exit $$status
 
 # Macro masters of the level in its synthesized and placed netlists, and the
 # count seen to fail on the other level's netlist

@@ -86,8 +86,14 @@ proc pfb_check_unconstrained {} {
     check_setup -unconstrained_endpoints
     set messages [sta::redirect_string_end]
     puts -nonewline $messages
+    # The timer writes the singular for one endpoint ("There is 1
+    # unconstrained endpoint"); a message that names unconstrained endpoints
+    # but matches neither form stops the stage.
     set count 0
-    regexp {There are ([0-9]+) unconstrained endpoints} $messages -> count
+    if {![regexp {There (?:is|are) ([0-9]+) unconstrained endpoints?\M} $messages -> count]
+        && [regexp -nocase {unconstrained} $messages]} {
+        error "pfb_check_unconstrained: no count in the timer's message: $messages"
+    }
     if {$count > 0} {
         report_checks -unconstrained -format end -group_path_count 20
     }

@@ -61,7 +61,7 @@ if {$ramp} {
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
+if {![regexp {Found (\d+) unannotated drivers?\M} $annotation -> listed]} {
     error "port_timing: no count of unannotated drivers for $corner"
 }
 set missing {}
