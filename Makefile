@@ -39,7 +39,7 @@ export PFB_HOOKS := $(LAYOUT_HOOKS)
 .PHONY: all levels release-1.2 signoff-1.2 release-1.3 signoff-1.3 release-2.0 signoff-2.0 release-3.0 signoff-3.0 release-sums pin-table release-t3-1.0 signoff-t3-1.0 setup synth floorplan scan pdn spares global_place place cts route eco finish \
         views update-views check-views check-view-faults check-release-sums ci-flow ci-early ci-macros level-macros release-1.0 signoff-1.0 release-1.1 signoff-1.1 \
         check-withdrawn check-floorplan check-floorplan-faults check-port-registers check-connections check-connections-fault check-clocks check-gds \
-        check-power-sources check-unconstrained-fault check-eco antenna-strict timing-record clock-record trial signoff-layout signoff signoff-level check-level picture congestion spare-picture versions clean FORCE
+        check-power-sources check-unconstrained-fault check-eco antenna-strict timing-record test-port-paths clock-record trial signoff-layout signoff signoff-level check-level picture congestion spare-picture versions clean FORCE
 .DELETE_ON_ERROR:
 
 # Every result: both levels to GDS and the rebuilt releases 1.2, 1.3, 2.0 and
@@ -496,6 +496,19 @@ timing-record: $(RECORD_DB) flow/timing_record.tcl scripts/timing_record.py
 	  $(LAYOUT) flow/timing_record.tcl > $(B)/record/$(RECORD_STAGE)/record.log 2>&1 || { tail -20 $(B)/record/$(RECORD_STAGE)/record.log; exit 1; }
 	$(PYTHON_EXE) scripts/timing_record.py $(B)/record/$(RECORD_STAGE) --period $(LEVEL_CORE_PERIOD) \
 	  $(foreach other,$(filter-out $(RECORD_STAGE),$(notdir $(wildcard $(B)/record/*))),--against $(B)/record/$(other))
+
+# Worst paths from scan_en and test_mode in scan shift at each corner, on
+# the sign-off run's parasitics and the shift constraints, gathered into one
+# table
+TEST_PORT_DIR = $(B)/record/test_ports
+test-port-paths: $(B)/eco/$(TOP).odb flow/test_port_paths.tcl constraints/pfb_shift.sdc
+	@mkdir -p $(TEST_PORT_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	  PFB_IN=$< PFB_OUT=$(TEST_PORT_DIR) PFB_CORNER=$$corner PFB_SPEF=$(RECORD_SIGNOFF)/parasitics/$$corner.spef \
+	    PFB_MODE_SDC=$(abspath constraints/pfb_shift.sdc) \
+	    $(LAYOUT) flow/test_port_paths.tcl > $(TEST_PORT_DIR)/$$corner.log 2>&1 || { tail -20 $(TEST_PORT_DIR)/$$corner.log; exit 1; }; \
+	done
+	cat $(foreach corner,$(VIEW_CORNERS),$(TEST_PORT_DIR)/test_ports_$(corner).txt) | grep -v '^#' | sort -k1,1 -k3,3 -k2,2
 
 # Clock tree record of the core clock: the sign-off's parasitics (the
 # signoff timing record) against the clock check's estimates of the final

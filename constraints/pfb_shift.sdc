@@ -8,9 +8,11 @@ create_clock -name reg_clk -period $shift_period [get_ports reg_clk]
 set_clock_uncertainty -setup 0.21 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# Hold scan_en and test_mode high, so that every flop shifts and test_mode
-# bypasses the reset synchronizers.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# scan_en and test_mode are not held by case analysis here, so that this
+# mode times them at the shift clock: scan_en at every scan flop's scan
+# enable, the clock gates' test enables, the SRAM enable gating and the
+# scan-out gates, and test_mode at the bypass of the reset synchronizers.
+# The functional mode holds both at 0.
 
 # Derates, drive, load and exceptions
 source [file join [file dirname [info script]] pfb_common.sdc]
@@ -36,6 +38,18 @@ set_input_delay {*}$reg_outside -max $port_budget $reg_inputs
 set_input_delay {*}$reg_outside -min 0.0 $reg_inputs
 set_output_delay {*}$reg_outside -max $port_budget $reg_outputs
 set_output_delay {*}$reg_outside -min 0.0 $reg_outputs
+
+# scan_en and test_mode reach registers of both clocks, so each also has the
+# budget on reg_clk. A delay on one clock paired with a register of the other
+# is no path of the block: the crossing bound of the shared constraints,
+# which ignores clock latency, is for data launched in one domain and taken
+# in the other, and each register is timed against the delay on its own
+# clock.
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$reg_outside -max -add_delay $port_budget $test_inputs
+set_input_delay {*}$reg_outside -min -add_delay 0.0 $test_inputs
+set_false_path -from [get_clocks core_clk] -through $test_inputs -to [get_clocks reg_clk]
+set_false_path -from [get_clocks reg_clk] -through $test_inputs -to [get_clocks core_clk]
 
 # Resets, each on its own domain's clock
 # The reset exceptions in the shared file bound these paths. The input delays
