@@ -24,12 +24,10 @@ LEVEL_MAKE := make
 
 # State of the layout, which the first line of each generated view gives.
 # Leave it empty for a release.
-LEVEL_VIEW_STATUS :=
+LEVEL_VIEW_STATUS := main's layout, not a release
 
-# Own checks of the finished layout beyond those of every level, and the
-# release whose sums main's build must have
-LEVEL_CHECKS := check-port-registers check-release-sums
-LEVEL_RELEASE_SUMS := flow/release_3_0.sha256
+# Own checks of the finished layout beyond those of every level
+LEVEL_CHECKS := check-port-registers
 
 # Sign-off flags of the level
 LEVEL_SIGNOFF_FLAGS :=

@@ -20,12 +20,12 @@ LEVEL_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist=8 RM_IHPSG13_1P_64x64_c2_bm_bist
 LEVEL_MAKE := make LEVEL=pfb_t3
 LEVEL_VIEWS_DIR := views/pfb_t3
 
-# Sums of the release whose layout and views the build must equal, over
-# paths in the build folder
-LEVEL_RELEASE_SUMS := flow/release_t3_1_0.sha256
+# State of the layout, which the first line of each generated view gives.
+# Leave it empty for a release.
+LEVEL_VIEW_STATUS := main's layout, not a release
 
 # Own checks of the finished layout beyond those of every level
-LEVEL_CHECKS := check-release-sums
+LEVEL_CHECKS :=
 
 # Sign-off at the release bars: rebuilt views and every fault
 LEVEL_SIGNOFF_FLAGS := --release
