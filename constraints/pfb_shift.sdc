@@ -40,16 +40,17 @@ set_output_delay {*}$reg_outside -max $port_budget $reg_outputs
 set_output_delay {*}$reg_outside -min 0.0 $reg_outputs
 
 # scan_en and test_mode reach registers of both clocks, so each also has the
-# budget on reg_clk. A delay on one clock paired with a register of the other
-# is no path of the block: the crossing bound of the shared constraints,
-# which ignores clock latency, is for data launched in one domain and taken
-# in the other, and each register is timed against the delay on its own
-# clock.
+# budget on reg_clk, and each register's hold is timed against the delay on
+# its own clock. The delay on one clock paired with a register of the other
+# is a crossing, which the shared constraints bound to 7.142 ns without clock
+# latency, for data launched in one domain and taken in the other. These
+# ports settle within one shift period of the edge at the block's pins,
+# their budget outside included, at the registers of either clock, so that
+# period bounds every path from them.
 set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$reg_outside -max -add_delay $port_budget $test_inputs
 set_input_delay {*}$reg_outside -min -add_delay 0.0 $test_inputs
-set_false_path -from [get_clocks core_clk] -through $test_inputs -to [get_clocks reg_clk]
-set_false_path -from [get_clocks reg_clk] -through $test_inputs -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency -from $test_inputs -to [get_clocks {core_clk reg_clk}] $shift_period
 
 # Resets, each on its own domain's clock
 # The reset exceptions in the shared file bound these paths. The input delays

@@ -857,6 +857,11 @@ set_max_delay -ignore_clock_latency\
 set_max_delay -ignore_clock_latency\
     -from [list [get_ports {core_rst_n}]\
            [get_ports {reg_rst_n}]] 7.1420
+set_max_delay -ignore_clock_latency\
+    -from [list [get_ports {scan_en}]\
+           [get_ports {test_mode}]]\
+    -to [list [get_clocks {core_clk}]\
+           [get_clocks {reg_clk}]] 40.0000
 set_false_path -hold\
     -from [get_clocks {core_clk}]\
     -to [get_clocks {reg_clk}]
@@ -866,16 +871,6 @@ set_false_path -hold\
 set_false_path -hold\
     -from [list [get_ports {core_rst_n}]\
            [get_ports {reg_rst_n}]]
-set_false_path\
-    -from [get_clocks {core_clk}]\
-    -through [list [get_ports {scan_en}]\
-           [get_ports {test_mode}]]\
-    -to [get_clocks {reg_clk}]
-set_false_path\
-    -from [get_clocks {reg_clk}]\
-    -through [list [get_ports {scan_en}]\
-           [get_ports {test_mode}]]\
-    -to [get_clocks {core_clk}]
 ###############################################################################
 # Environment
 ###############################################################################
