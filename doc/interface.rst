@@ -60,15 +60,15 @@ Every input is assumed to be driven by ``sg13g2_buf_4`` and every output loads
      - in
      - 1
      - south
-     - static
-     -
+     - shift clocks, both; static in function
+     - 40% of 40 ns
      - high in scan shift
    * - ``scan_en``
      - in
      - 1
      - south
-     - static in function
-     -
+     - shift clocks, both; static in function
+     - 40% of 40 ns
      - scan shift enable
    * - ``scan_in``
      - in

@@ -600,6 +600,16 @@ the resets are held inactive, the reset synchronizers are bypassed, the clock
 gates are open and every SRAM enable is low. Clock gates are ``sg13g2_slgcp_1``
 cells behind a wrapper, with their test enable on ``scan_en``.
 
+The sign-off's ``shift`` mode times ``scan_en`` and ``test_mode`` at the shift
+clock: each changes at the block's pins between 0 and 16 ns (40% of the 40 ns
+period) after the clock edge, on either clock. Every path from them settles
+within one shift period of that edge, and each register's hold is checked
+against its own clock. So ``scan_en`` is timed to every scan flop's scan
+enable, the clock gates' test enables, the SRAM enable gating and the
+scan-out gates, and ``test_mode`` to the clear pins of the registers that the
+internal resets clear, through the bypass of the reset synchronizers. The
+``func`` mode holds both at 0.
+
 Power
 -----
 
@@ -960,8 +970,9 @@ floorplan's 52% within one point, and high effort takes 52.82%.
 The flow's constraints cut the setup checks from ``scan_en`` and
 ``test_mode`` at the core clock. Both ports change only in the test modes.
 The sign-off holds them at 0 in ``func`` by case analysis and times them in
-``shift`` at 40 ns. Left at their functional input budget, at 6.25 ns they
-gave the flow worst paths that the sign-off never sees (``scan_en`` to the
+``shift`` at 40 ns, with 40% of the period as their budget (section Test).
+Left at their functional input budget, at 6.25 ns they gave the flow worst
+paths that the sign-off never sees (``scan_en`` to the
 history SRAM enables read -0.60 ns at placement with the lead modelled), and
 repair would have buffered the ``scan_en`` tree for nothing. Their hold checks
 stay, so that repair still pads the shift paths.
