@@ -770,7 +770,10 @@ release-checks:
 	exit $$status
 
 # Give SIGNOFF_FLAGS=--record to write the run's figures to runs/signoff.csv.
+# The sign-off writes the record only in a run without the release bars, so
+# a record run leaves out a level's --release.
 SIGNOFF_FLAGS ?=
+SIGNOFF_LEVEL_FLAGS = $(if $(filter --record,$(SIGNOFF_FLAGS)),$(filter-out --release,$(LEVEL_SIGNOFF_FLAGS)),$(LEVEL_SIGNOFF_FLAGS))
 
 # Sign-off of every level: each is built from main's sources to GDS and
 # judged by its own configuration, then by the project's own checks of what
@@ -799,7 +802,7 @@ signoff-level: $(B)/$(TOP)/final.gds $(SIGNOFF_NEEDS_$(LEVEL))
 	status=0; \
 	for target in $(SIGNOFF_VIEWS_$(LEVEL)); do $(MAKE) --no-print-directory $$target || { echo "signoff: $(LEVEL) $$target failed"; status=1; }; done; \
 	root=$(ROOT_B)/signoff-root; [ "$(ROOT_B)" = "$(CURDIR)/build" ] && root=$(CURDIR); \
-	(cd $$root && signoff run signoff/$(TOP).toml -j $(THREADS) $(LEVEL_SIGNOFF_FLAGS) $(SIGNOFF_FLAGS) --out $(B)/signoff/$(TOP)) || status=1; \
+	(cd $$root && signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_LEVEL_FLAGS) $(SIGNOFF_FLAGS) --out $(B)/signoff/$(TOP)) || status=1; \
 	$(MAKE) --no-print-directory check-level || status=1; \
 	exit $$status
 
