@@ -134,6 +134,118 @@ dict for {name endpoint} $bounded {
     puts "timing_model: setup of $name to $endpoint counts from the clock edge at its port"
 }
 
+# Clock to output: the writer's late arcs (those without an sdf_cond) read
+# a constant 1.06 ps over its early ones at every table point of an output
+# whose earliest and latest arrivals the timer gives as equal without
+# derates, which left pass_out_data arcs of the derivative's layout with
+# less than 1 ps of the view check's tolerance to spare. Write each late
+# table again as its early table plus the timer's own spread between the
+# latest and the earliest arrival at that output, without derates, from an
+# ideal clock edge with the constraints' load.
+set templates [dict create]
+set pin ""
+set inside ""
+set tables [dict create]
+set number 0
+foreach line $output {
+    if {[regexp {^\s*lu_table_template\((\S+)\)} $line -> template]} {
+        set inside $template
+    } elseif {$inside ne "" && [regexp {^\s*index_([12])\("([^"]*)"\);} $line -> axis values]} {
+        dict set templates $inside $axis $values
+    } elseif {$inside ne "" && [regexp {^\s*\}} $line]} {
+        set inside ""
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set related ""
+        set kind ""
+        set early 0
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+        set related ""
+        set kind ""
+        set early 0
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type : (\S+);} $line -> kind]} {
+    } elseif {[regexp {^\s*sdf_cond : } $line]} {
+        set early 1
+    } elseif {$kind eq "rising_edge" && [regexp {^\s*cell_(rise|fall)\((\S+)\)} $line -> edge template]} {
+        if {[dict exists $tables $pin $related $edge $early]} {
+            error "timing_model: $pin has two [expr {$early ? "early" : "late"}] $edge tables from $related"
+        }
+        dict set tables $pin $related $edge $early [list $template [expr {$number + 1}]]
+    }
+    incr number
+}
+if {[dict size $tables] == 0} {
+    error "timing_model: no clock-to-output table found"
+}
+
+# Read a table's rows from its first line on
+proc table_rows {start} {
+    set rows {}
+    set at $start
+    while 1 {
+        set line [lindex $::output $at]
+        if {![regexp {"([^"]*)"} $line -> row]} {
+            error "timing_model: no table row at line [expr {$at + 1}]"
+        }
+        lappend rows [split $row ,]
+        if {[regexp {"\);\s*$} $line]} {
+            return $rows
+        }
+        incr at
+    }
+}
+
+unset_timing_derate
+set clock_of [dict create]
+foreach clock [all_clocks] {
+    dict set clock_of [get_full_name [lindex [get_property $clock sources] 0]] [get_name $clock]
+}
+set rewritten 0
+set spreads {}
+dict for {name by_clock} $tables {
+    dict for {related by_edge} $by_clock {
+        dict for {edge pair} $by_edge {
+            if {![dict exists $pair 0] || ![dict exists $pair 1]} {
+                error "timing_model: $name lacks an early or a late $edge table from $related"
+            }
+            lassign [dict get $pair 1] early_template early_start
+            lassign [dict get $pair 0] late_template late_start
+            if {[dict get $templates $early_template] ne [dict get $templates $late_template]} {
+                error "timing_model: the early and late $edge tables of $name have different indexes"
+            }
+            set arrival [dict create]
+            foreach delay {max min} {
+                foreach end [find_timing_paths -${edge}_to [get_ports $name] -path_delay $delay -group_path_count 1000 -endpoint_path_count 1] {
+                    if {![$end is_unconstrained] && [get_name [$end source_clk]] eq [dict get $clock_of $related]} {
+                        dict set arrival $delay [get_property $end arrival]
+                    }
+                }
+            }
+            if {[dict size $arrival] != 2} {
+                error "timing_model: no early or no late path from $related to $edge of $name"
+            }
+            set spread [expr {[dict get $arrival max] - [dict get $arrival min]}]
+            lappend spreads $spread
+            set early_rows [table_rows $early_start]
+            set late_rows [table_rows $late_start]
+            if {[llength $early_rows] != [llength $late_rows]} {
+                error "timing_model: the early and late $edge tables of $name differ in shape"
+            }
+            set indent [lindex [regexp -inline {^\s*} [lindex $output $late_start]] 0]
+            set count [llength $early_rows]
+            for {set row 0} {$row < $count} {incr row} {
+                set values [join [lmap value [lindex $early_rows $row] {format %.5f [expr {$value + $spread}]}] ,]
+                set text [expr {$row == 0 ? "${indent}values(\"$values\"" : "$indent\"$values\""}]
+                append text [expr {$row == $count - 1 ? ");" : ",\\"}]
+                lset output [expr {$late_start + $row}] $text
+            }
+            incr rewritten
+        }
+    }
+}
+puts [format "timing_model: %d late clock-to-output tables written from the early ones, spread %.5f to %.5f ns" \
+    $rewritten [tcl::mathfunc::min {*}$spreads] [tcl::mathfunc::max {*}$spreads]]
+
 set channel [open $model.new w]
 puts -nonewline $channel [join $output \n]
 close $channel
