@@ -1047,7 +1047,10 @@ below.
      - ``make LEVEL=pfb_t3 check-release-sums`` inside ``make signoff``,
        against flow/release_t3_1_0.sha256; the fault ``gds_unlike_release``,
        a copy whose GDS has one shape more, seen failing it; ``[frozen]`` of
-       ``pfb_t3``, 4 of 4 items, in full-30
+       ``pfb_t3``, 4 of 4 items, in full-30. The register port change after
+       release 3.0 then laid ``pfb_t3`` out again: that check and its fault
+       left ``make signoff``, ``make release-t3-1.0`` checks the release's
+       sums from its commit, and ``[frozen]`` passed 4 of 4 items in full-33
    * - A-4
      - A bus over a coefficient bank on Metal5, between the macro's straps,
        cannot be routed. The bus runs north to south, while Metal5 runs east

@@ -8,9 +8,76 @@ The files that each release names below stay in its own commit (``pfb``
 rebuilds it and ``make signoff-3.0``, ``make signoff-2.0``, ``make
 signoff-t3-1.0`` or ``make signoff-1.N`` signs it off. Main has taken release
 1.3's function into its own sources and builds the three-tap derivative
-``pfb_t3`` beside the four-tap block ``pfb``. The hand-off views of ``pfb``
-3.0 are in ``views/``, those of 2.0, 1.3 and 1.2 in ``views/release_2_0``,
-``views/release_1_3`` and ``views/release_1_2``.
+``pfb_t3`` beside the four-tap block ``pfb``. The hand-off views of main's
+layouts are in ``views/`` and ``views/pfb_t3``, those of ``pfb`` 3.0, 2.0,
+1.3 and 1.2 in ``views/release_3_0``, ``views/release_2_0``,
+``views/release_1_3`` and ``views/release_1_2``, and those of ``pfb_t3`` 1.0
+in ``views/release_t3_1_0``.
+
+Main after release 3.0 (not a release)
+--------------------------------------
+
+Main's layouts of both levels carry three changes against release 3.0 of
+``pfb`` and release 1.0 of ``pfb_t3``. Their figures are recorded by
+full-33 (``make signoff SIGNOFF_FLAGS=--record`` on commit 79549d9) and
+they are signed off by final-33 (``make signoff`` on commit e75fa34), but
+they are not a release: no release runs from clean clones were made and no
+release sums were written. Their views are in ``views/`` and
+``views/pfb_t3``; those of release 3.0 and ``pfb_t3`` 1.0 stay in
+``views/release_3_0`` and ``views/release_t3_1_0``.
+
+- Register port, both levels. ``reg_rdata`` loads only when a read
+  completes. Every release up to 3.0, and ``pfb_t3`` 1.0, load it at the
+  acknowledge of every transfer, writes included, from the core's read-data
+  register, which the core loads for every read that it executes. After a
+  read that a register reset cut once the core had executed it, the next
+  write's ``reg_ack`` shows that read's word in ``reg_rdata`` (0x00004411 of
+  ``STATUS`` in the locked testbench's run ``test=reg_reset,identity``),
+  where the interface description says that a write leaves it unchanged.
+  On those releases, read again before using ``reg_rdata`` after a register
+  reset that may have cut a read.
+- Scan shift timing, both levels. The sign-off's ``shift`` mode no longer
+  holds ``scan_en`` and ``test_mode`` by case analysis: each has 40% of the
+  40 ns shift period as its budget on both clocks, every path from them is
+  bounded by one shift period, and hold is checked against each register's
+  own clock (the specification, section Test). In every release neither
+  port was timed in any mode, and the timing models carry no arc on them.
+  Worst paths in ``shift`` (``pfb`` / ``pfb_t3``): ``scan_en`` setup +4.918
+  / +5.468 ns at slow, to ``scan_out``; hold +0.167 / +0.143 ns at fast;
+  ``test_mode`` recovery +18.887 / +19.605 ns at slow, removal +0.135 /
+  +0.148 ns at fast (runs/main_test_ports.txt).
+- Timing models, both levels. The late clock-to-output arcs are written
+  from the early ones and the timer's spread between latest and earliest
+  arrival, which is 0 at every output; the releases' late arcs read about
+  1.06 ps over the early ones.
+- Flow. The stage gate on unconstrained endpoints counts one endpoint as
+  one (it read 0 for exactly one before), and ``make
+  check-unconstrained-fault`` shows it failing on one and on two.
+- Layout. Both levels were laid out anew by the flow from the same
+  floorplans (no functional ECO). Outlines, pins, pin order and straps are
+  those of release 3.0 and ``pfb_t3`` 1.0; the abstracts' obstructions, the
+  timing models and the constraints views changed.
+
+==========================================  ===================  ===================  ===================  ===================
+Figure (sign-off)                           ``pfb`` main         ``pfb`` 3.0          ``pfb_t3`` main      ``pfb_t3`` 1.0
+                                            (full-33)            (rel-30e)            (full-33)            (rel-t3c)
+==========================================  ===================  ===================  ===================  ===================
+Setup at slow, func / shift (ns)            +0.276 / +4.918      +0.258 / +5.328      +0.303 / +5.356      +0.354 / +5.347
+Hold at fast, func and shift (ns)           +0.101               +0.101               +0.097               +0.101
+Power, typical corner                       71.14 mW             70.72 mW             55.77 mW             55.82 mW
+Static drop, VDD / VSS                      1.65% / 1.64%        1.40% / 1.58%        1.54% / 0.87%        0.84% / 0.82%
+Core clock mean arrival, slow (ns)          1.225                1.299                1.271                1.282
+Port register skew, slow (ns)               0.111                0.080                0.053                0.088
+Cells synthesized                           32,716               32,775               30,375               30,243
+Cell area                                   733,560 um2          731,927 um2          660,070 um2          662,789 um2
+==========================================  ===================  ===================  ===================  ===================
+
+Not run on main's layouts: power at the slow and fast corners, glitch
+power, metal density, the kit's extra DRC rules, the stricter antenna deck,
+the port comparison against release 2.0 and chip-level use of the views.
+``pfb``'s model check reports 183 arcs with less than 1 ps of their
+tolerance to spare, all ``pass_in_data`` hold at slow; the derivative's
+passes its 1 ps rule (least 2.97 ps).
 
 Release 3.0
 -----------
@@ -48,9 +115,10 @@ What changed against release 2.0:
 - Power grid. 9 TopMetal1 strap pairs every 180.12 um, one of them 1 um east
   of the pockets, with five via cuts across each strap where it meets a
   Metal1 rail.
-- Views. New abstract, models, pin order and constraints in ``views/``;
-  release 2.0's stay in ``views/release_2_0``. GDS, netlists and SPEF are
-  build results with their sums in ``flow/release_3_0.sha256``.
+- Views. New abstract, models, pin order and constraints, now in
+  ``views/release_3_0``; release 2.0's stay in ``views/release_2_0``. GDS,
+  netlists and SPEF are build results with their sums in
+  ``flow/release_3_0.sha256``.
 
 The figures come from rel-30e, ``make signoff`` at 7 threads from a clean
 clone of the release commit 8fb46f3 with an empty build folder, which ended
@@ -236,9 +304,10 @@ pfb_t3, says what changes for the chip and for software.
 
 What the release adds to the first pass:
 
-- Hand-off views (``views/pfb_t3/``: LEF, Liberty at three corners, SDC of
-  each mode, pin order; GDS, netlists and SPEF as build results with their
-  sums in ``flow/release_t3_1_0.sha256``), checked against the layout as the
+- Hand-off views (now in ``views/release_t3_1_0``: LEF, Liberty at three
+  corners, SDC of each mode, pin order; GDS, netlists and SPEF as build
+  results with their sums in ``flow/release_t3_1_0.sha256``), checked
+  against the layout as the
   four-tap views are, with every damaged copy caught. The timing models meet
   a rule of their own: an arc that differs from the block's timing by 1 ps or
   more keeps at least 1 ps of its tolerance (least 1.26 ps).

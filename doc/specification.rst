@@ -962,8 +962,9 @@ The cycle is met by placement and the clock tree, not by logic:
 
 ``pfb_t3`` keeps the flow of its release 1.0, with no fence for the
 coefficient registers, a lead of 0.03 ns, its test ports timed in the flow
-and the default synthesis effort, so that main's flow rebuilds its released
-layout byte for byte. The four-tap level is synthesized at high effort: at
+and the default synthesis effort. Main's flow rebuilt its released layout
+byte for byte until the register port change, with which it lays the
+derivative out anew. The four-tap level is synthesized at high effort: at
 6.25 ns the default effort took 53.01% of the core at the floorplan, past the
 floorplan's 52% within one point, and high effort takes 52.82%.
 
