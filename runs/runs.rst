@@ -119,6 +119,22 @@ rel-30e       whole sign-off  +0.258       0         +0.101       0         0   
 rel-30e t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
 rel-30f       whole sign-off  +0.258       0         +0.101       0         0      731,927 um2 cells
 rel-30f t3    whole sign-off  +0.354       0         +0.101       n/r       0      662,789 um2 cells
+m43           GDS, ECO        +0.28        0         +0.10        n/r       0      n/r
+m43 t3        GDS, ECO        +0.26        0         +0.10        n/r       0      n/r
+so-m43        parasitics      +0.276       0         +0.101       n/r       n/r    n/r
+so-m43 t3     parasitics      +0.303       0         +0.097       n/r       n/r    n/r
+full-32x      whole sign-off  n/r          n/r       n/r          n/r       n/r    n/r
+m44           GDS, ECO        +0.28        0         +0.10        n/r       0      n/r
+m44 t3        GDS, ECO        +0.26        0         +0.10        n/r       0      n/r
+so-m44        parasitics      +0.276       0         +0.101       n/r       n/r    n/r
+so-m44 t3     parasitics      +0.303       0         +0.097       n/r       n/r    n/r
+full-32       whole sign-off  +0.276       0         +0.101       n/r       0      733,560 um2 cells
+full-32 t3    whole sign-off  +0.303       0         +0.097       n/r       0      660,070 um2 cells
+t3-buf4       GDS, ECO        +0.23        0         +0.10        n/r       0      n/r
+full-33       whole sign-off  +0.276       0         +0.101       n/r       0      733,560 um2 cells
+full-33 t3    whole sign-off  +0.303       0         +0.097       n/r       0      660,070 um2 cells
+final-33      whole sign-off  +0.276       0         +0.101       n/r       0      733,560 um2 cells
+final-33 t3   whole sign-off  +0.303       0         +0.097       n/r       0      660,070 um2 cells
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
@@ -322,3 +338,18 @@ SIGNOFF PASS on both levels at the release bars with the project's own checks
 passing, 56 minutes each, the same 17 sums of the release files as r37, and
 ``pfb_t3`` equal to its release 1.0's nine sums.
 
+M43 and m44 are the layout passes of main after release 3.0 with the
+register port change (runs/main_after_3_0.rst); their setup and hold are the
+ECO stage's on its own extraction, and so-m43 and so-m44 the sign-off's
+slack check alone. M44 took the final form of the shift constraints, which
+the ECO stage reads, so every stage ran again; its cells and wires are
+m43's. Full-32x was ``make signoff SIGNOFF_FLAGS=--record`` on b9a87f0,
+stopped after ``pfb`` failed three checks on the first shift constraints.
+Full-32 is the same command on 7c42625: ``pfb`` SIGNOFF PASS, ``pfb_t3``
+stopped, since the sign-off refuses a record at the release bars; full-32 t3
+ran the derivative's record alone and failed four view faults on the model
+check's spare rule. T3-buf4 gave the derivative's outputs ``sg13g2_buf_4``
+and was not kept. Full-33 is ``make signoff SIGNOFF_FLAGS=--record`` on
+79549d9, after the timing models' fix, and final-33 ``make signoff`` on
+e75fa34. The layouts of m44, full-32, full-33 and final-33 are the
+same on each level.
