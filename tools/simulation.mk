@@ -122,3 +122,46 @@ $(GLITCH_DIR)/%_summary.txt: $(GLITCH_DIR)/%.saif
 	   if [ -f $(@D)/$*_checks.txt ]; then awk -F'\t' 'NR > 1 && NF { print "missed_check_ps", $$1 }' $(@D)/$*_checks.txt; fi; \
 	 } > $@
 
+
+# Output stage limits at the ports, on the RTL: every channel of frames
+# whose value lies at the edges of the 12-bit range for shifts 0 to 3, and
+# the saturation count (tests/limits). The fault target runs the same bench
+# on a copy of the RTL in which a shifted 2047 with its rounding bit set
+# wraps to -2048, and passes only when the bench fails there.
+LIMITS_RTL ?= $(RTL_FILES)
+LIMITS_DIR = $(SIM_BUILD)/checks/limits
+LIMITS_FAULT = tests/faults/output_maximum_wraps.patch
+LIMITS_PERIOD = +period_ns=$(LEVEL_CORE_PERIOD)
+
+define limits_run
+	@mkdir -p $(LIMITS_DIR)
+	@echo "$(1): simulating $(2), log in $(LIMITS_DIR)/$(2).log"
+	@$(SIMULATE) --top pfb_limits_tb -F tests/limits/bench.f -F tests/limits/models.f $(3) $(LIMITS_PERIOD) \
+	  > $(LIMITS_DIR)/$(2).log 2>&1; \
+	  echo $$? > $(LIMITS_DIR)/$(2).status; \
+	  grep -E "^(MISMATCH|BENCH|SUMMARY|ERROR|FATAL|error)" $(LIMITS_DIR)/$(2).log | head -20
+endef
+
+# A run passes when the simulator ends with status 0 and the last line of
+# the bench is BENCH PASS, with no BENCH FAIL or MISMATCH before it
+limits_passed = [ "$$(cat $(LIMITS_DIR)/$(1).status)" = 0 ] && \
+  [ "$$(grep -E '^BENCH ' $(LIMITS_DIR)/$(1).log | tail -n 1)" = "BENCH PASS" ] && \
+  ! grep -qE '^(BENCH FAIL|MISMATCH)' $(LIMITS_DIR)/$(1).log
+
+.PHONY: check-limits check-limits-fault
+
+check-limits:
+	$(call limits_run,check-limits,rtl,$(LIMITS_RTL))
+	@if $(call limits_passed,rtl); then echo "check-limits: PASS"; else echo "check-limits: FAIL"; exit 1; fi
+
+check-limits-fault:
+	@rm -rf $(LIMITS_DIR)/fault && mkdir -p $(LIMITS_DIR)/fault/rtl
+	@cp $(LIMITS_RTL) $(LIMITS_DIR)/fault/rtl/
+	@patch -s -p1 -d $(LIMITS_DIR)/fault < $(LIMITS_FAULT) || { echo "check-limits-fault: FAIL, $(LIMITS_FAULT) does not apply"; exit 1; }
+	$(call limits_run,check-limits-fault,fault_rtl,$(addprefix $(LIMITS_DIR)/fault/,$(LIMITS_RTL)))
+	@if $(call limits_passed,fault_rtl); then \
+	  echo "check-limits-fault: FAIL, the bench passed on $(LIMITS_FAULT)"; exit 1; \
+	elif ! grep -q '^MISMATCH' $(LIMITS_DIR)/fault_rtl.log; then \
+	  echo "check-limits-fault: FAIL, the run on $(LIMITS_FAULT) ended without a mismatch"; exit 1; \
+	else \
+	  echo "check-limits-fault: PASS, the bench failed on $(LIMITS_FAULT)"; fi
