@@ -50,6 +50,13 @@ release sums were written. Their views are in ``views/`` and
   from the early ones and the timer's spread between latest and earliest
   arrival, which is 0 at every output; the releases' late arcs read about
   1.06 ps over the early ones.
+- Tests, both levels. A second bench at the ports, tests/limits, puts
+  channels on both sides of every limit of the output stage at shifts 0 to
+  3, with the saturation count; the main bench reaches a shifted 2047 only at
+  shift 0. No RTL changed: the output stage's rounding and saturation are
+  the same code in every release, and the bench passes on the RTL of
+  release 3.0 and of ``pfb_t3`` 1.0 (runs/output_stage_limits.rst); it was
+  not run on the RTL of earlier releases.
 - Flow. The stage gate on unconstrained endpoints counts one endpoint as
   one (it read 0 for exactly one before), and ``make
   check-unconstrained-fault`` shows it failing on one and on two.

@@ -135,6 +135,8 @@ full-33       whole sign-off  +0.276       0         +0.101       n/r       0   
 full-33 t3    whole sign-off  +0.303       0         +0.097       n/r       0      660,070 um2 cells
 final-33      whole sign-off  +0.276       0         +0.101       n/r       0      733,560 um2 cells
 final-33 t3   whole sign-off  +0.303       0         +0.097       n/r       0      660,070 um2 cells
+final-34      whole sign-off  +0.276       0         +0.101       n/r       0      733,560 um2 cells
+final-34 t3   whole sign-off  +0.303       0         +0.097       n/r       0      660,070 um2 cells
 ============  ==============  ===========  ========  ===========  ========  =====  =============================
 
 The global routes g1 to g4 and the changes between them are in the channel
@@ -353,3 +355,9 @@ and was not kept. Full-33 is ``make signoff SIGNOFF_FLAGS=--record`` on
 79549d9, after the timing models' fix, and final-33 ``make signoff`` on
 e75fa34. The layouts of m44, full-32, full-33 and final-33 are the
 same on each level.
+
+Final-34 is ``make LEVEL=pfb signoff-level THREADS=7`` and the same for
+``pfb_t3``, side by side, on d254570, with the output stage limits bench and
+its fault in both sign-off configurations (runs/output_stage_limits.rst).
+The flow rebuilt both layouts into an empty build folder with final-33's
+final DEF sums, and every figure equals final-33's.
